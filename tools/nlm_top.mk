@@ -1,0 +1,120 @@
+# Top level: synthesis with the tile as a macro (gatesyn), then layout (laypnr in OpenROAD-flow-scripts).
+# Included after tools.mk, whose kit variables, content stamps and stage restarts it shares.
+
+TOP := nlm_top
+TOP_DIR := $(BUILD_DIR)/$(TOP)
+TOP_RTL ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+TOP_SDC := $(PROJECT_ROOT)/constraints/$(TOP).sdc
+TOP_FLOW := $(PROJECT_ROOT)/flow/$(TOP)
+TOP_SYNTH := $(TOP_DIR)/synth
+TOP_STAMPS := $(TOP_DIR)/stamps
+TOP_ORFS := $(TOP_DIR)/orfs
+TOP_RESULTS := $(TOP_ORFS)/results/asap7/$(TOP)/base
+
+# macro views: the kit's line buffer and the tile's own views
+RAM_LEF := $(ASAP7_LEF_DIR)/fakeram_256x64.lef
+RAM_LIB := $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+TILE_VIEWS ?= $(TILE_DIR)/views
+TILE_LEF ?= $(TILE_VIEWS)/$(TILE).lef
+TILE_SLOW_LIB ?= $(TILE_VIEWS)/$(TILE)_SS.lib
+TILE_FAST_LIB ?= $(TILE_VIEWS)/$(TILE)_FF.lib
+TILE_GDS ?= $(TILE_DIR)/final/$(TILE).gds
+TOP_MACRO_VIEWS := $(RAM_LEF) $(RAM_LIB) $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
+TOP_SYNTH_SETTINGS := $(THREADS) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(SLVT_MAX_PCT) $(LEAK_PRICE)
+
+$(eval $(call content_stamp,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl \
+    $(TOP_MACRO_VIEWS),$(TOP_SYNTH_SETTINGS)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha,$(TOP_FLOW)/config.mk $(TOP_FLOW)/macros.tcl \
+    $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/floorplan_post.tcl $(COMMON_FLOW)/scan_swap.tcl,$(LAYOUT_DONT_USE)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,$(TOP_FLOW)/scan_stitch.tcl,))
+$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,$(COMMON_FLOW)/post_cts.tcl,))
+
+# synthesis
+# The tile is not read as RTL: its Liberty view stands for it, after the kit's libraries and the line buffer.
+$(TOP_SYNTH)/$(TOP).v: $(TOP_STAMPS)/synth.sha
+	@mkdir -p $(TOP_SYNTH)
+	SYNTH_OUT=$(TOP_SYNTH) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) SYNTH_SOURCES='$(TOP_RTL)' \
+	SYNTH_LIBS='$(SLOW_LIBS) $(RAM_LIB) $(TILE_SLOW_LIB)' SYNTH_TECH_LEF=$(ASAP7_TECH_LEF) \
+	SYNTH_CELL_LEFS='$(CELL_LEFS) $(RAM_LEF) $(TILE_LEF)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_LEAK_PRICE=$(LEAK_PRICE) SYNTH_SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
+	SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=medium \
+	/usr/bin/time -f 'runtime %e s' -o $(TOP_SYNTH)/runtime.txt \
+	$(GATESYN) $(TOOLS_DIR)/synth.tcl > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
+	cp $(TOP_SYNTH)/netlist.v $@
+	@cat $(TOP_SYNTH)/threshold.rpt $(TOP_SYNTH)/runtime.txt
+
+# equivalence of the synthesized netlist with the RTL, the line buffers and tiles compared at their pins
+# Two clocks need the control rule off, so glitches and crossings are left to sign-off.
+TOP_EQ = $(realpath $(BUILD_DIR))/$(TOP)/eqcheck
+TOP_EQ_LIBS = $(SLOW_LIBS) $(RAM_LIB) $(TILE_SLOW_LIB)
+$(TOP_DIR)/eqcheck/verdict.txt: $(TOP_SYNTH)/$(TOP).v
+	rm -rf $(TOP_EQ) && mkdir -p $(TOP_EQ)/in
+	cp $(TOP_SYNTH)/$(TOP).v $(TOP_EQ)/in/netlist.v
+	cp -r $(TOP_SYNTH)/hints $(TOP_EQ)/in/hints
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(TOP_EQ_LIBS)) --findings $(TOP_EQ)/in/findings.txt \
+	    -o $(TOP_EQ)/in/ref.v $(TOP_RTL) > $(TOP_EQ)/ref.log 2>&1
+	{ $(PYTHON) $(TOOLS_DIR)/eqcheck_job.py --top $(TOP) --clock clk --clock reg_clk --reference in/ref.v \
+	    --netlist in/netlist.v --hints in/hints --threads $(THREADS) $(addprefix --lib ,$(TOP_EQ_LIBS)); \
+	    echo "control_rule: off"; } > $(TOP_EQ)/job.yaml
+	cd $(TOP_EQ) && /usr/bin/time -f 'runtime %e s' -o runtime.txt $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	    status=$$?; grep Verdict eqcheck.out | tail -1 > verdict.txt; cat verdict.txt runtime.txt; exit $$status
+
+# layout
+TOP_ORFS_MAKE = MAKEFLAGS= $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+    DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_ORFS) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+    SYNTH_NETLIST_FILES=$(TOP_SYNTH)/$(TOP).v TILE_LEF=$(TILE_LEF) TILE_SLOW_LIB=$(TILE_SLOW_LIB) \
+    TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_GDS=$(TILE_GDS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+    -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+# A new netlist or new constraints restart the flow from its start, since the flow is told to take
+# them as old; a stage whose scripts changed loses its results and those of every later stage.
+.PHONY: top-layout-inputs
+top-layout-inputs: $(TOP_SYNTH)/$(TOP).v $(TOP_STAMPS)/floorplan.sha $(TOP_STAMPS)/place.sha $(TOP_STAMPS)/cts.sha
+	@mkdir -p $(TOP_RESULTS)
+	@if ! cmp -s $(TOP_SYNTH)/$(TOP).v $(TOP_RESULTS)/1_2_yosys.v || ! cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc; then \
+	    echo "restart at synthesis"; \
+	    rm -f $(TOP_RESULTS)/[1-6]_*; \
+	    cp $(TOP_SYNTH)/$(TOP).v $(TOP_RESULTS)/1_2_yosys.v; \
+	    cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc; \
+	fi
+	@for stage in floorplan:2 place:3 cts:4; do \
+	    name=$${stage%:*}; number=$${stage#*:}; \
+	    first=$$(ls $(TOP_RESULTS)/$${number}_*.odb 2>/dev/null | head -1); \
+	    if [ -n "$$first" ] && [ $(TOP_STAMPS)/$$name.sha -nt $$first ]; then \
+	        echo "restart at $$name"; \
+	        for later in $$(seq $$number 6); do rm -f $(TOP_RESULTS)/$${later}_*; done; \
+	    fi; \
+	done
+
+.PHONY: top-synth top-eqcheck top-floorplan top-place top-cts top-route top-ci top-report top-early
+top-synth: $(TOP_SYNTH)/$(TOP).v
+top-eqcheck: $(TOP_DIR)/eqcheck/verdict.txt
+
+top-floorplan: top-layout-inputs
+	$(TOP_ORFS_MAKE) floorplan
+
+top-place: top-layout-inputs
+	$(TOP_ORFS_MAKE) place
+	DEF_DB=$(TOP_RESULTS)/3_place.odb DEF_OUT=$(TOP_DIR)/$(TOP)_placed.def \
+	    $(LAYPNR) -exit -no_init $(COMMON_FLOW)/write_def.tcl > $(TOP_DIR)/write_def.log 2>&1
+
+top-cts: top-layout-inputs
+	$(TOP_ORFS_MAKE) cts
+
+top-route: top-layout-inputs
+	$(TOP_ORFS_MAKE) finish
+
+# CI: synthesis, floorplan and global placement, then the flow's own checks and the equivalence proof
+top-ci: top-layout-inputs top-eqcheck
+	$(TOP_ORFS_MAKE) $(TOP_RESULTS)/3_3_place_gp.odb
+	CHECK_DB=$(TOP_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(TOP_SDC) CHECK_LIBS='$(TOP_EQ_LIBS)' \
+	    $(LAYPNR) -exit -no_init $(COMMON_FLOW)/ci_checks.tcl 2>&1 | tee $(TOP_DIR)/ci_checks.log
+	@tail -1 $(TOP_DIR)/ci_checks.log | grep -q '^checks: pass'
+
+# placed cells by unit, and slow-corner timing at placement
+top-report: top-place
+	REPORT_DB=$(TOP_RESULTS)/3_place.odb REPORT_SDC=$(TOP_SDC) REPORT_LIBS='$(SLOW_LIBS) $(RAM_LIB) $(TILE_SLOW_LIB)' \
+	    $(LAYPNR) -exit -no_init $(TOP_FLOW)/report_place.tcl 2>&1 | tee $(TOP_DIR)/report_place.log
+
+top-early: top-place
+	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/$(TOP)_placed.def --out $(TOP_DIR)/early

@@ -1,0 +1,51 @@
+# Synthesis of one level with gatesyn, driven by the variables that tools.mk exports
+set out $::env(SYNTH_OUT)
+file mkdir $out
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# libraries and cell limits
+read_liberty {*}$::env(SYNTH_LIBS)
+read_lef $::env(SYNTH_TECH_LEF) {*}$::env(SYNTH_CELL_LEFS)
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# Leakier twins count as larger by this share, which is how the SLVT share is held down.
+set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+
+# sources
+read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_SOURCES)
+
+# Registers pair by name with the RTL, so that sign-off's register mapping and the equivalence check hold.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# inferred clock gates
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+write_hints $out/hints
+
+write_netlist $out/$::env(SYNTH_TOP).v
+write_register_record $out/registers.tsv
+
+# reports
+report_results
+report_cell_usage -flat
+report_checks -path_count 20
+
+# threshold mix
+set counts [dict create L 0 R 0 SL 0]
+foreach cell [get_cells *] {
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [get_property $cell ref_name] -> flavour]} { dict incr counts $flavour }
+}
+set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
+set share [expr {$total ? 100.0 * [dict get $counts SL] / $total : 0.0}]
+set report [open $out/threshold.rpt w]
+puts $report [format "cells %d lvt %d rvt %d slvt %d slvt_pct %.1f" $total [dict get $counts L] [dict get $counts R] [dict get $counts SL] $share]
+close $report
+if {$share > $::env(SYNTH_SLVT_MAX_PCT)} {
+    error [format "SLVT share %.1f%% is over %s%%" $share $::env(SYNTH_SLVT_MAX_PCT)]
+}
