@@ -1,0 +1,45 @@
+# nlm_tile constraints (ps, fF)
+# MODE is func or shift at sign-off. The layout flow leaves it unset and times function with scan_en
+# free, so that the shift paths between flops get hold repair too.
+source /opt/signoff/sdc.tcl
+if {[info exists ::MODE]} {
+    set mode $::MODE
+} elseif {[info exists ::env(MODE)]} {
+    set mode $::env(MODE)
+} else {
+    set mode flow
+}
+
+# clock
+set period [expr {$mode eq "shift" ? 10000 : 941}]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# mode
+if {$mode eq "func"} {
+    # scan_en is held low in function, so every flop takes its data input and the clock gates follow their enables.
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    # scan_en is held high in shift, so every flop takes its scan input and every clock gate is open.
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# port electrical
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# boundary with the top
+# In function the top takes 565 ps of each boundary path and the tile the other 376. In shift every port
+# has the top's scan budget of 2.5 ns.
+set tile_inputs [all_inputs -no_clocks]
+set budget [expr {$mode eq "shift" ? 2500 : 565}]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max $budget $tile_inputs
+set_input_delay {*}$outside -min 0 $tile_inputs
+set_output_delay {*}$outside -max $budget [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

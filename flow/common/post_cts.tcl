@@ -1,0 +1,12 @@
+# Port budgets against the built tree, then setup and hold repair
+# The constraints are read again once the tree exists, so that port delays count from the mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+report_worst_slack -max
+report_worst_slack -min
