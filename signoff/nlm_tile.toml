@@ -1,0 +1,41 @@
+include = "signoff/nlm_tile.limits.toml"
+design = "designs/nlm_tile.json"
+patience = 2
+
+[files]
+synth = "build/nlm_tile/synth/nlm_tile.v"
+def = "build/nlm_tile/final/nlm_tile.def"
+gds = "build/nlm_tile/final/nlm_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/nlm_tile.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nlm_tile.sdc"]
+vars = { MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in layout, after synthesis"
+
+# boundary budgets: the top takes 565 ps of each boundary path, the tile 376
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.565]
+output_ns = [0.0, 0.565]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
