@@ -6,7 +6,7 @@
 // a sequential divider normalizes the sums. A registered hold freezes the stages from distance
 // to the accumulators, while the divider and the result register run on.
 module nlm_tile #(
-  parameter int WINDOW_COLUMNS = 7
+  parameter int WINDOW_COLUMNS = 9
 ) (
   input  logic                            clk,
   input  logic                            rst_n,

@@ -4,7 +4,7 @@
 // Row 0 loads the row sums in place of adding them, a frozen stage holds both sums, and the
 // cycle after row 13 is added the normalizer takes the finished sums.
 module nlm_tile_accumulate #(
-  parameter int WINDOW_COLUMNS = 7,
+  parameter int WINDOW_COLUMNS = 9,
   parameter int PRODUCT_BITS   = $clog2(WINDOW_COLUMNS * 255 * 1023 + 1),
   parameter int WEIGHT_BITS    = $clog2(WINDOW_COLUMNS * 255 + 1)
 ) (

@@ -5,7 +5,7 @@
 // levels, then five), and the third stage adds the last two rows into the 15-bit distance. The
 // centre pixel of every candidate and the row flags travel alongside for the later stages.
 module nlm_tile_distance #(
-  parameter int WINDOW_COLUMNS = 7
+  parameter int WINDOW_COLUMNS = 9
 ) (
   input  logic                            clk,
   input  logic                            rst_n,

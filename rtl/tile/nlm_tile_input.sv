@@ -1,6 +1,6 @@
 // Port registers of the strip bus and the reference patch
 module nlm_tile_input #(
-  parameter int WINDOW_COLUMNS = 7
+  parameter int WINDOW_COLUMNS = 9
 ) (
   input  logic                            clk,
   input  logic                            rst_n,

@@ -5,7 +5,7 @@
 // rows or fewer. The second stage adds those rows, which takes three 3:2 levels and one
 // carry-propagate adder. The weight row sum is a plain adder in the first stage.
 module nlm_tile_products #(
-  parameter int WINDOW_COLUMNS = 7,
+  parameter int WINDOW_COLUMNS = 9,
   parameter int PRODUCT_BITS   = $clog2(WINDOW_COLUMNS * 255 * 1023 + 1),
   parameter int WEIGHT_BITS    = $clog2(WINDOW_COLUMNS * 255 + 1)
 ) (

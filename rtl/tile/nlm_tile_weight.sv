@@ -1,6 +1,6 @@
 // Table weights of the window row's candidates
 module nlm_tile_weight #(
-  parameter int WINDOW_COLUMNS = 7
+  parameter int WINDOW_COLUMNS = 9
 ) (
   input  logic                           clk,
   input  logic                           rst_n,

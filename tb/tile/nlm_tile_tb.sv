@@ -5,7 +5,7 @@ module nlm_tile_tb;
   import nlm_model_pkg::*;
 
   // Must equal the default WINDOW_COLUMNS of nlm_tile
-  localparam int W = 7;
+  localparam int W = 9;
   localparam int SLICE_BITS = 50 * (W + 4);
 
   // Tile interface figures

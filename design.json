@@ -1,0 +1,98 @@
+{
+  "top": "nlm_top",
+  "files": [
+    "rtl/lib/nlm_clock_gate.sv",
+    "rtl/lib/nlm_line_buffer.sv",
+    "rtl/lib/nlm_reset_sync.sv",
+    "rtl/lib/nlm_sync2.sv",
+    "rtl/tile/nlm_tile_input.sv",
+    "rtl/tile/nlm_tile_config.sv",
+    "rtl/tile/nlm_tile_compress.sv",
+    "rtl/tile/nlm_tile_distance.sv",
+    "rtl/tile/nlm_tile_weight.sv",
+    "rtl/tile/nlm_tile_products.sv",
+    "rtl/tile/nlm_tile_accumulate.sv",
+    "rtl/tile/nlm_tile_normalize.sv",
+    "rtl/tile/nlm_tile.sv",
+    "rtl/top/nlm_stream_slave.sv",
+    "rtl/top/nlm_row_writer.sv",
+    "rtl/top/nlm_disparity_input.sv",
+    "rtl/top/nlm_row_ring.sv",
+    "rtl/top/nlm_row_control.sv",
+    "rtl/top/nlm_buffer_select.sv",
+    "rtl/top/nlm_feeder_loader.sv",
+    "rtl/top/nlm_feeder_strip.sv",
+    "rtl/top/nlm_feeder.sv",
+    "rtl/top/nlm_collector.sv",
+    "rtl/top/nlm_reg_port.sv",
+    "rtl/top/nlm_registers.sv",
+    "rtl/top/nlm_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "nlm_top_tb",
+    "files": [
+      "model/nlm_model_pkg.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/top/nlm_top_bench_pkg.sv",
+      "tb/top/nlm_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=frames +seed=1",
+      "+test=stalls +seed=2",
+      "+test=malformed +seed=3",
+      "+test=resets +seed=4",
+      "+test=registers +seed=5",
+      "+test=edges +seed=6"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/nlm_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "nlm_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/nlm_top/config.mk",
+    "sdc": [
+      "constraints/nlm_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "mpixels_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,138 @@
+// Register port: four-phase request/acknowledge from reg_clk into clk.
+//
+// The reg_clk side takes a request from the pins, holds its address, data and
+// direction in registers and raises request, which a two-flop synchronizer
+// carries into clk. The clk side issues one access to the register block, and
+// when it is done raises ack, which returns through a second synchronizer
+// together with the held read data. Request falls once ack is seen, ack follows
+// it down, and reg_ack falls when both the master's reg_req and the returned
+// ack are low, so the next access always starts from an idle handshake.
+module nlm_reg_port (
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_mode,
+  output logic        access_valid,
+  output logic        access_write,
+  output logic [7:0]  access_addr,
+  output logic [31:0] access_wdata,
+  input  logic        access_done,
+  input  logic [31:0] access_rdata
+);
+
+  logic        reg_reset_synced_n;
+  logic        reg_reset_n;
+  logic        request_in;
+  logic        request;
+  logic        hold_write;
+  logic [7:0]  hold_addr;
+  logic [31:0] hold_wdata;
+  logic        ack_synced;
+  logic        idle;
+  logic        start;
+  logic        request_synced;
+  logic        in_flight;
+  logic        ack;
+  logic [31:0] read_data;
+
+  // reg_clk reset
+  nlm_sync2 u_reg_reset_sync (
+    .clk(reg_clk),
+    .d(reg_rst_n),
+    .q(reg_reset_synced_n)
+  );
+
+  assign reg_reset_n = scan_mode ? reg_rst_n : reg_reset_synced_n;
+
+  // reg_clk side
+  nlm_sync2 u_ack_sync (
+    .clk(reg_clk),
+    .d(ack),
+    .q(ack_synced)
+  );
+
+  assign idle = !request & !reg_ack;
+  assign start = idle & request_in;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_reset_n) begin
+      request_in <= 1'b0;
+      request <= 1'b0;
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      request_in <= reg_req;
+      if (start) begin
+        request <= 1'b1;
+      end else if (request & ack_synced) begin
+        request <= 1'b0;
+        reg_ack <= 1'b1;
+        if (!hold_write) begin
+          reg_rdata <= read_data;
+        end
+      end else if (reg_ack & !request_in & !ack_synced) begin
+        reg_ack <= 1'b0;
+      end
+    end
+  end
+
+  // Address, data and direction stay put from request high until the
+  // returned ack falls, which covers every cycle in which clk reads them.
+  always_ff @(posedge reg_clk) begin
+    if (start) begin
+      hold_write <= reg_write;
+      hold_addr <= reg_addr;
+      hold_wdata <= reg_wdata;
+    end
+  end
+
+  // clk side
+  nlm_sync2 u_request_sync (
+    .clk(clk),
+    .d(request),
+    .q(request_synced)
+  );
+
+  assign access_valid = request_synced & !ack & !in_flight & rst_n;
+
+  // A request withdrawn by a reg_clk reset turns a write that still waits into
+  // a read, so it ends at once and never lands with the next access's data.
+  assign access_write = hold_write & request_synced;
+  assign access_addr = hold_addr;
+  assign access_wdata = hold_wdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= 1'b0;
+    end else if (access_valid) begin
+      in_flight <= 1'b1;
+    end else if (access_done) begin
+      in_flight <= 1'b0;
+    end
+  end
+
+  // ack and read data have no reset. An access done before a clk reset still
+  // completes with its data, and ack only falls after the request does, so a
+  // clk reset never makes an access run twice.
+  always_ff @(posedge clk) begin
+    if (!request_synced) begin
+      ack <= 1'b0;
+    end else if (access_done) begin
+      ack <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_done) begin
+      read_data <= access_rdata;
+    end
+  end
+
+endmodule
