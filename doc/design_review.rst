@@ -1,0 +1,210 @@
+=========================
+Savanna-NLM design review
+=========================
+
+Before design work started, the plan was checked against the requirements alone.
+Concrete cases were worked through it step by step, and its budgets for area,
+pins, timing, clocks and power were recomputed. Only faults that could be shown
+with a failing case were kept. A second reading of the fixed plan found five
+more (R11 to R15). Every fix below is part of the Savanna-NLM specification and
+of the ports and registers document, and no requirement was eased.
+
+The last column names the run that covers each case. Testbench runs are named by
+their plusargs. A run marked "passes" or "fails" was run at W = 9 on the RTL and
+testbench as they stand, with the plusargs that sign-off runs, and is not yet a
+recorded run. One marked "planned" has not run. The failing cases are described
+at the W of the plan (7) unless they name W.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The top's cell budget counted caches, strip flops and selection but not
+       the rotation of 12 buffers onto 11 cache rows (about 5,800 cells), the
+       word alignment (2,600), hold buffers on some 360 SRAM inputs, shift-path
+       hold buffers, strip repeaters and the clock tree. The top comes to about
+       29,000 placed cells, not 17,000, and W cannot close the gap because the
+       60-bit word sizes the load path.
+     - high
+     - The top is budgeted at about 29,000 cells. The cheapest structure that
+       meets timing is taken, counted per unit at the first synthesis, and the
+       planned size is corrected to that count. The first synthesis (W = 7,
+       clock gating, before layout) counted 38,046 cells, above the 29,000 and
+       above the specification's cell limit of 34,000 for the top, so this
+       finding stays open.
+     - first synthesis of the top, with cells per unit in the Savanna-NLM
+       specification, section Sizes and margins. The placed count at W = 9
+       comes from [fill: run record of the top's layout].
+   * - R2
+     - An output stall froze the whole feeder. A read issued the cycle before
+       the freeze came out of the SRAM while the cache did not take it, and the
+       next cycle without chip enable left the read data unknown, so 66 pixels
+       of a cache were stale and a whole group came out wrong. Reads are in
+       flight in about 10 of every 14 cycles.
+     - medium
+     - SRAM reads and cache reloads never stop for ``hold``. A reload always
+       fills the cache that is not being broadcast. Only the strip sequencer,
+       the strip register and the tiles freeze. The testbenches' SRAM model
+       gives unknown read data after a cycle without chip enable.
+     - ``nlm_top_tb +test=stalls`` (random ``luma_tready`` stalls of 1 to 40
+       cycles at every phase of a group), passes
+   * - R3
+     - A color row that loses its ``tlast`` makes a frame one row short. The
+       feeder then keeps ten buffers for an output row that never completes,
+       the next frame fills the two free buffers, and every stream stops until
+       reset. A frame of fewer than 11 input rows does the same.
+     - medium
+     - A color ``tuser`` starts a new frame. Output rows that can no longer
+       complete are abandoned and their buffers freed, data left over on the
+       other streams is dropped up to their ``tuser``, a row longer than a
+       buffer is cut at word 255, and sticky STATUS bits record each event.
+     - ``nlm_top_tb +test=malformed`` (short frame, lost ``tlast``, long row,
+       unequal row counts, stray ``tuser``, each followed by a good frame),
+       fails. Every case passes but the stray ``tuser``, after which the good
+       frame never comes out. The stray frame takes that good frame's mono
+       frame, because frames are paired in order (Savanna-NLM specification,
+       section Frames), so the fix does not cover a stray color ``tuser``.
+   * - R4
+     - The ``clk`` side has carried out a read and raised its acknowledge when
+       ``rst_n`` falls alone. The reset clears the read data about 3 ns later,
+       while the ``reg_clk`` side, which learns of the reset no sooner than of
+       the acknowledge, returns ``reg_rdata = 0``.
+     - medium
+     - The read-data register has no reset, so an access carried out before the
+       reset completes with its data. No access starts while the ``clk`` domain
+       is in reset, and a ``clk`` reset returns the configuration to its
+       defaults.
+     - ``nlm_top_tb +test=resets`` (``rst_n`` at each cycle of a read and a
+       write, an access in the first cycle after each reset), passes
+   * - R5
+     - An update is about ten writes (250 ns). A frame start inside that window
+       runs a whole frame with part of the table new and part old. The input
+       ``tuser`` is also the wrong instant, because the old frame's last row is
+       still being computed then.
+     - medium
+     - The COMMIT bit. The pending set is copied to the active set only at the
+       feeder's frame start with COMMIT set, which clears it. CONTROL reads 1
+       while a commit waits.
+     - ``nlm_top_tb +test=frames`` (a new table committed in every phase of a
+       frame start, each frame checked against one configuration), passes
+   * - R6
+     - The SRAM's Liberty charges 1.345 pJ per clock edge, 2.86 mW per buffer
+       with a free-running clock and 69 mW for all 24, against the 1.0 mW per
+       buffer that the IR budget assumes.
+     - medium
+     - Each buffer's clock passes its own clock gate, enabled by its chip
+       enable. The IR analysis counts each buffer at its Liberty power plus
+       1.0 mW, which is at least the assumption.
+     - power and IR checks of the top's sign-off run, per-buffer power from
+       its instance report, run [fill] (planned)
+   * - R7
+     - The throughput claim was wrong in three places. A frame start waits for
+       ten input rows of each camera (3,840 cycles at S = 1,460). At S = 8 a
+       mono row takes 21 beats against a 14-cycle output row (405 Mpixel/s).
+       At S = 1,460 the half group gives 605.5 Mpixel/s.
+     - medium
+     - The specification states these figures. Full rate (607.1 Mpixel/s)
+       holds within a frame for S a multiple of 8 and at least 16, and
+       ``mpixels_per_s`` is measured at S = 1,456 from the second output row to
+       the end of the frame.
+     - ``nlm_top_tb +test=workload`` (goal at least 607) and
+       ``nlm_top_tb +test=edges`` (S = 8 and S = 1,460), both pass, with the
+       measured figures in [fill: run record of the top testbench]
+   * - R8
+     - ``tready`` is a registered output. In the cycle in which the synchronous
+       reset first acts it is still 1, a beat transfers at that edge, and the
+       same edge clears the input register, so the beat is accepted by a port
+       whose logic is in reset.
+     - low
+     - The stream port registers take the synchronized reset one cycle before
+       the rest of the domain.
+     - ``nlm_top_tb +test=resets``, with assertions that no beat transfers
+       while the domain is in reset, passes
+   * - R9
+     - At S = 1,460 and d = 63 the half-full last group needs mono column 1,536,
+       which is word 256 and does not exist. At W = 9 it reaches column 1,538,
+       and the loader's fifth word is word 257.
+     - low
+     - The word address wraps at 8 bits there, and the four results that use
+       those pixels are dropped whatever their value.
+     - ``nlm_top_tb +test=edges`` (S = 1,460, d = 63, no unknown value on any
+       output in the four-state simulator), passes in the two-state simulator,
+       and the four-state run is planned
+   * - R10
+     - The tile's port places were counted as about 700 against 714 ports at
+       W = 9, so W = 9 seemed not to fit.
+     - low
+     - Every other track on M3 and M5 along 68 um gives 944 and 708 places, so
+       every W fits. W is now 9, and the tile's 67 um edge gives 930 and 697.
+     - floorplan check in CI (every tile port on the south edge, in bus order),
+       planned
+   * - R11
+     - A mono frame three or more rows short, or a disparity stream several rows
+       short, leaves the feeder waiting for data of the current frame that will
+       never come, while that stream already waits at the next frame's
+       ``tuser``. The block hangs until reset.
+     - medium
+     - When the feeder needs a mono row or disparity of the current frame and
+       that stream has already delivered its next ``tuser``, the rest of the
+       frame is abandoned, its buffers are freed, the other streams are dropped
+       up to their next ``tuser``, and STATUS bit 0 is set.
+     - ``nlm_top_tb +test=malformed`` (mono frame three rows short, disparity
+       several rows short, each followed by a good frame), both cases pass,
+       and the run fails on its stray ``tuser`` case (R3)
+   * - R12
+     - The feeder sends the nine configuration words at a frame start while the
+       collector may still hold ``hold`` high for the old frame's last results.
+       A tile that freezes ``cfg_`` with ``hold`` loses those words, and the
+       frame runs with part of the old configuration.
+     - medium
+     - ``cfg_`` ignores ``hold`` at both ends.
+     - ``nlm_tile_tb +test=config`` (words written while ``hold`` is high),
+       passes, and ``nlm_top_tb +test=frames``, passes
+   * - R13
+     - A color stream running ahead delivers the next frame's ``tuser`` while
+       the old frame's last output rows still need mono rows and disparities.
+       Discarding mono and disparity on a color ``tuser``, as first planned,
+       drops data that a legal frame needs.
+     - high
+     - Data that remaining rows of the old frame still use is kept. Only what is
+       left over once the old frame has ended is dropped.
+     - ``nlm_top_tb +test=malformed`` and ``nlm_top_tb +test=frames`` (color
+       ahead of mono at a frame end, legal input), ``frames`` passes and
+       ``malformed`` fails (R3)
+   * - R14
+     - The ``clk`` side has carried out an access and raised its acknowledge
+       when ``rst_n`` falls. The reset clears the acknowledge while the request
+       is still high, and after the reset the ``clk`` side sees a new request
+       and carries out the access a second time.
+     - medium
+     - The ``clk`` side's acknowledge has no reset and falls only when the
+       synchronized request falls. The minimum reset lengths cover the
+       handshake's return to idle.
+     - ``nlm_top_tb +test=resets`` (``rst_n`` in each cycle of a transfer
+       between the clocks, at the minimum length, with a check that the access
+       runs once), passes
+   * - R15
+     - Software writes part of an update while COMMIT is set from an earlier
+       update. The next frame start copies the pending set with half of the
+       new writes in it. A write during the copy and tile load can do the same.
+     - medium
+     - A write to any pending register clears COMMIT, so software must set it
+       again, and register writes wait while the copy and the tile load are in
+       progress.
+     - ``nlm_top_tb +test=frames`` (writes while COMMIT waits: COMMIT clears and
+       the frame uses the old set), passes
+
+Not reached
+===========
+
+These questions were not worked through and stay open: hold across the tile
+boundary at the fast corner, the joins between tile and top chains in shift
+mode, and IR drop over the tiles with real power figures. Disparity rows whose
+byte count does not match the row were reached only as far as R11 and the
+STATUS bit for a misplaced ``disp_tlast``.

@@ -1,0 +1,856 @@
+=========================
+Savanna-NLM specification
+=========================
+
+Savanna-NLM is a non-local-means denoiser for the luma of the SoC's low-light
+color camera. For every output pixel it compares the 5x5 patch around the pixel
+with the patches of a 7-row window in the color image and of the same window in
+the mono image, shifted by the stereo disparity, and returns the weighted mean of
+the candidates' centre pixels. The block is hardened in ASAP7 at 1.0625 GHz
+(941 ps) as a top level ``nlm_top`` with eight identical hardened tiles
+(``nlm_tile``) and 24 line buffers (``fakeram_256x64``).
+
+The window has W columns, where W is the parameter ``WINDOW_COLUMNS`` of both
+``nlm_top`` and ``nlm_tile`` (odd, 5 to 9). W is changed only at its default,
+never at an instance. The default is 9, chosen at the first layout of the tile
+(section Sizes and margins), and every figure below is given at W = 9 unless it
+names W. The RTL and both testbenches work for every odd W from 5 to 9.
+
+Ports, registers and the rules where requests meet are specified in the
+Savanna-NLM ports and registers document. The bit-exact reference model is the
+package ``nlm_model_pkg`` (model/), which both testbenches use.
+
+
+Function
+========
+
+Stripe coordinates
+------------------
+
+The block works on a vertical stripe of the image. An output row has S pixels,
+where S is the programmed stripe width (a multiple of 4, from 8 to 1,460). The
+sender supplies every margin the filter needs, so the block does no border
+padding. Around an output pixel the filter reaches (W+3)/2 columns to each side
+((W-1)/2 for the window and 2 for the patch) and 5 rows up and down (3 for the
+window and 2 for the patch).
+
+=============================  ================================  =======================
+quantity                       rule                              S = 1,456, W = 9
+=============================  ================================  =======================
+color input row                S + W + 3 pixels                  1,468 pixels, 367 beats
+mono input row                 S + W + 66 pixels                 1,531 pixels, 383 beats
+color column of pixel x        x + (W+3)/2                       x + 6
+mono column of pixel x         x + (W+3)/2 + d                   x + 6 + d
+input rows per frame           H + 10 for H output rows
+input row of output row y      y + 5 (the window's centre row)
+disparity d                    min(disp, 63), one per group
+=============================  ================================  =======================
+
+Input rows are padded at the end to a whole beat of four pixels, and the pad
+pixels are never used by a result that leaves the block. The mono row carries 63
+extra columns to cover the largest disparity. At S = 1,460 it is 1,535 pixels,
+which fits the 1,536 pixels of one line buffer.
+
+Output pixels are computed in groups of eight adjacent pixels (x a multiple of
+8), and every pixel of a group uses the group's one disparity. When S is 4 mod 8,
+the last group of a row is half full, and its upper four results are dropped.
+
+Formats
+-------
+
+All arithmetic is exact and in unsigned integers. Pixels are 10 bits.
+
+* The distance D of a candidate is the sum of the 25 absolute differences between
+  its patch and the reference patch (15 bits, at most 25 x 1,023 = 25,575).
+* Its weight is ``table[min(D >> shift, 31)]``, an 8-bit entry of a 32-entry
+  table. The shift is ``shift_color`` for the color window and ``shift_mono``
+  for the mono window (4 bits each).
+* The centre candidate of the color window is the reference pixel itself. It
+  takes ``self_weight`` instead of its table entry. The mono centre takes its
+  table entry like any other candidate.
+* Over the 14 window rows the tile sums the weights (15 bits) and the products
+  of weight and candidate centre pixel (25 bits). With 14 x 9 candidates of
+  weight 255, the sums reach 32,130 and 32,868,990, so both widths hold for
+  every W.
+* The result is ``min(floor((2 * weighted + weights) / (2 * weights)), 1023)``,
+  which is the quotient rounded half up, or the reference pixel when
+  ``weights = 0``.
+
+Every product has a pixel of at most 1,023, so ``weighted`` never exceeds
+1,023 x ``weights``, and the rounded quotient is at most 1,023. The clamp can
+therefore never act, and the RTL has no logic for it. The divider produces
+exactly 10 quotient bits, which is exact over that whole range. No test can
+reach the clamp.
+
+Strips
+------
+
+A group is computed in 14 cycles. In each cycle the feeder broadcasts one strip
+to all eight tiles. A strip is one window row of candidate patches for the whole
+group, 5 pixel rows by W + 11 columns (20 columns, 1,000 bits). For the group at x,
+strip column 0 is color column x (or mono column x + d). For window row dy of
+output row y, strip row 0 is input row y + 3 + dy, the top row of the patches.
+
+The strip is ordered column-major. The pixel at strip column c, row r sits at
+bits ``10*(5c + r)`` and up. Tile k (0 to 7) takes strip columns k to k + W + 3,
+which is the contiguous range ``strip_data[50*k +: 50*(W+4)]`` (650 bits), and
+computes pixel x + k. Because each slice is one range, the bus is never crossed
+on its way along the tiles.
+
+The 14 strips of a group always go out in this order:
+
+=====  ======  ======  ==========================================
+row    camera  dy      flags
+=====  ======  ======  ==========================================
+0      color   0       ``strip_first``
+1-3    color   -3..-1
+4-6    color   +1..+3
+7-13   mono    -3..+3  ``strip_mono``, and ``strip_last`` on row 13
+=====  ======  ======  ==========================================
+
+The tile captures its reference patch from row 0 (slice columns (W-1)/2 to
+(W+7)/2), so no separate reference is sent. Candidate j (0 to W-1) of a strip is
+the patch at slice columns j to j + 4, and its centre pixel is slice column
+j + 2, row 2. On row 0, candidate (W-1)/2 is the reference itself and takes the
+self weight. The reference centre pixel is slice column (W+3)/2, row 2 of row 0.
+
+As an example, take the group at x = 16 and tile 3. Its pixel is 19, its slice
+is strip columns 3 to 15 (color columns 19 to 31), its reference patch is slice
+columns 4 to 8, and its reference centre is slice column 6, which is color
+column 25 = 19 + 6.
+
+
+Pipeline and throughput
+=======================
+
+Groups follow each other with no idle cycle, also across row ends, so within a
+frame the block produces 8 pixels every 14 cycles. The feeder holds, per camera,
+a cache of the 11 input rows that a group needs, W + 11 pixels each (2,200 bits
+per camera). While the 7 color strips of a group are broadcast, the mono cache
+is reloaded for the same group, and while the 7 mono strips go out, the color
+cache is reloaded for the next group. A reload reads ceil((W + 16) / 6) words
+from each of the camera's 11 buffers in parallel (4 at W = 5 and 7, and 5 at
+W = 9), so its reads take 5 of its 7 cycles.
+
+Tile pipeline
+-------------
+
+Cycle t is the cycle in which a strip transfers at the tile's port. Without
+``hold``, the strip's contents are in the registers below in the cycles given.
+The stage count is the same at every W.
+
+==========  ================  ==================================================
+cycle       stage             work
+==========  ================  ==================================================
+t+1         input             strip and flags as received, reference patch (row 0
+                              only, loaded at the port edge), registered ``hold``
+t+2         distance 1        absolute differences, two 3:2 levels (12 rows per
+                              candidate)
+t+3         distance 2        five more 3:2 levels (2 rows per candidate)
+t+4         distance 3        carry-propagate add, 15-bit distances
+t+5         weight            shift, clamp to 31, table look-up, self weight
+t+6         products 1        partial products of all W candidates in one tree
+                              (5 rows at W = 9), weight row sum
+t+7         products 2        product row sum and weight row sum
+t+8         accumulate        the two running sums include the row
+t+9..t+18   normalize         restoring division, one quotient bit per cycle
+t+19        output            ``result_valid`` and ``result_data`` at the port
+==========  ================  ==================================================
+
+The accumulate stage is the critical loop of the design. It holds one 25-bit and
+one 15-bit adder, each alone in a one-cycle loop with its load and hold choice.
+The sums load a pixel's first row (``strip_first``) in place of adding it and
+hold while the stage is frozen, and nothing else sits in that loop.
+
+The normalizer divides ``2 * weighted + weights`` (26 bits) by ``2 * weights``.
+In the cycle after row 13 is added it loads the numerator, the divisor, a flag
+for ``weights = 0`` and the reference centre pixel. Ten steps follow, each of
+which compares the remainder with ``weights`` (both sides of the trial
+subtraction halved, so the next numerator bit just passes) and shifts in one
+quotient bit. The tenth step writes the quotient, or the reference pixel when
+the weight sum is 0, straight into the output register. The divider is busy for
+11 cycles per pixel, and pixels reach it at least 14 cycles apart.
+
+The tile's latency, from the cycle in which the row-13 strip transfers at the
+port to the cycle in which ``result_valid`` is high, is exactly 19 cycles
+without ``hold``, against the 24 allowed. The tile testbench measures it in every
+run (``FIGURE latency_cycles 19`` in all eight runs of ``nlm_tile_tb``).
+
+Hold in the tile
+----------------
+
+The input register captures the port in every cycle, and a strip transfers only
+in a cycle with ``strip_valid = 1`` and ``hold = 0``. The tile registers
+``hold`` once, and every stage from distance 1 through the accumulators uses the
+registered value as its freeze enable. A transferred strip is therefore always
+taken by distance 1 in the next cycle, and each cycle of hold delays every row
+still ahead of the accumulators by one cycle. The normalizer and the output
+register never freeze, and the ``cfg_`` bus ignores ``hold``.
+
+If ``hold`` is high at the port in cycle h, the last row that can reach the
+accumulators does so at the edge that ends cycle h, so its result appears by
+cycle h + 12. Results are at least 14 cycles apart, so while ``hold`` stays high
+after it rises, at most one result leaves the tile. The tile testbench saw at
+most one in every run.
+
+Throughput
+----------
+
+At 1.0625 GHz, 8 pixels per 14 cycles is 607.1 Mpixel/s. That rate holds within
+a frame for every S that is a multiple of 8 and at least 16. Three cases differ:
+
+* S = 1,460 (4 mod 8). A row has 182 full groups and one half group, so it gives
+  1,460 pixels in 183 x 14 = 2,562 cycles, or 605.5 Mpixel/s.
+* S = 8. An output row takes 14 cycles, but its mono input row (83 pixels,
+  padded to 84) takes 21 beats at one beat per cycle. The input then sets the
+  rate to 8 pixels per 21 cycles, or 405 Mpixel/s. At S = 16 the mono row takes
+  23 beats against 28 cycles, and full rate returns.
+* Frame start. The last output row of a frame keeps 11 buffers of each camera,
+  so only one row of the new frame can be written meanwhile. The other ten rows
+  arrive after it, 10 x 384 beats = 3,840 cycles (3.6 us) at S = 1,460, about
+  1.5 output rows. The ISP's vertical blanking must cover this fill, or the new
+  frame starts that much later.
+
+The figure ``mpixels_per_s`` is measured on the sustained workload at S = 1,456,
+from the first output beat of the second output row to the last beat of the
+frame, with every input valid and the output always ready. It therefore leaves
+out the frame-start fill. Measured: [fill: figure] Mpixel/s in run [fill: run
+record of the top testbench] (``nlm_top_tb +test=workload``).
+
+
+Units
+=====
+
+========================  ====================================================
+unit                      job
+========================  ====================================================
+register port             four-phase request/acknowledge in ``reg_clk``, carried
+                          into ``clk`` by two-flop synchronizers
+registers                 pending and active configuration, COMMIT, STATUS
+stream slaves             port registers, ``tready`` and a small FIFO per input
+color and mono writers    4-pixel beats packed into 6-pixel words, written into
+                          the buffer that the row control assigns
+disparity input           a FIFO of one byte per group, saturation at 63
+row control               a ring of 12 buffers per camera, frame ends and
+                          abandoned frames
+feeder                    cache loaders, strip sequencer and strip register,
+                          tile configuration load
+collector                 eight results per group, output FIFO, the luma port,
+                          ``hold``
+line buffers              24 ``nlm_line_buffer`` wrappers, 12 per camera
+tiles                     ``u_tile0`` to ``u_tile7``, tile k computes pixel x + k
+========================  ====================================================
+
+Stream slaves
+  Each input port has a registered ``tready``, an input register and a FIFO
+  (4 beats for color and mono, 8 bytes for disparity). Because ``tready`` is a
+  register, a beat can still arrive in the cycle after it falls, so ``tready``
+  stays high only while at least two FIFO places will be free.
+
+Writers
+  A writer packs three beats into two words (pixel 6k + i of a row in word k,
+  bits 10i+9 to 10i, bits 63 to 60 written 0), keeping 0, 2 or 4 pixels between
+  beats, and writes the buffer that follows the complete rows of its ring. A row
+  starts only while the ring has a free buffer and ends on ``tlast``. A beat with
+  ``tuser`` in the middle of a row also ends the row there. The row is kept as
+  complete, and the ``tuser`` beat starts the next row, which is the first row of
+  a new frame. Words past 255 are dropped up to ``tlast`` (STATUS bit 1 or 2,
+  once per row). The writer passes each row's beat count to the row control.
+
+Disparity input
+  It queues each byte with its ``tuser`` and ``tlast`` and saturates the value
+  at 63 on the way out. The feeder pops one byte per group, when the group's mono
+  load starts.
+
+Row control
+  Each camera has a ring of its 12 buffers. Rows take buffers in arrival order,
+  across frame boundaries, with no fixed mapping of rows to buffers. The ring
+  keeps the base buffer (the oldest complete row), the count of complete rows,
+  and for each buffer a flag that its row began with ``tuser`` and the row's beat
+  count. The writer fills buffer base + count, which is outside the 11 rows that
+  the feeder reads (base to base + 10), so a buffer is never written and read at
+  once. After the last group of an output row, each loader releases its base
+  row in the cycle in which its last read address is at the SRAM pins, and the
+  writer may use that buffer from the next cycle on. The frame rules that the row
+  control applies are given below in section Frames.
+
+Feeder
+  It starts an output row at a row boundary (no row in progress, both loaders
+  done reading, no configuration load running) when the row control offers one.
+  Its pipeline is given below. At the frame start it takes a waiting commit and
+  loads the tiles (section Frame start). SRAM reads and cache reloads never stop
+  for ``hold``, because a reload always fills the cache that is not being
+  broadcast. Only the strip sequencer and the strip register freeze.
+
+Collector
+  Each group's tags (first of frame, last of row, half) are queued when its first
+  strip leaves and are matched with its results, which all eight tiles return in
+  the same cycle. Results pass a one-cycle register into a FIFO of 5 groups and
+  leave as two luma beats (tile 0 in bits 9:0 of the first beat, tile 4 in bits
+  9:0 of the second), or one beat with ``tlast`` for a half group. ``luma_tvalid``
+  is low between groups, so at full rate the port carries 2 beats in every 14
+  cycles. ``luma_tready`` drives only the output register's enable and the
+  FIFO's read pointer.
+
+Tile
+  The stages of the tile pipeline above, and its active configuration registers
+  (table, both shifts, self weight), which are loaded over ``cfg_``.
+
+Feeder pipeline
+---------------
+
+=========  ======================================================================
+stage      work
+=========  ======================================================================
+decision   a load starts in the very cycle in which the last strip of its cache
+           leaves, which W = 9 needs
+read       address and read-mask registers drive the SRAM pins, each buffer's
+           pins shared with its writer
+rotate     the read words are rotated from buffer order to row order (shifts by
+           1, 2, 4 and 8 buffers) and registered
+align      two successive rotated words, a 6:1 pixel select at the start offset
+           (3:1 for color, whose offsets are 0, 2 or 4), written into the cache as
+           a 6-pixel chunk
+strip      strip register, whose rows shift up by one with the bottom row loaded
+           from a 14:1 select, or all five rows loaded from a 5:1 select (color
+           dy = 0, -3 and +1, and mono dy = -3)
+=========  ======================================================================
+
+The mono start word and offset are the quotient and remainder of
+(x mod 6 + d) / 6, added to the color start. Read data
+is taken into the rotation register in the cycle after the read, whatever
+``hold`` does.
+
+Frames
+------
+
+The row control is either running a frame or seeking the start of the next one,
+and it decides only at a row boundary. The window of a camera is ready when its
+ring holds 11 complete rows with no frame flag past the base row. It is broken
+when a flagged row, complete or still arriving, lies at base + 1 to base + 10,
+since it can then never become ready. While running, a boundary is handled in
+this order:
+
+#. If a group of the previous row ran without its disparity, the frame is
+   abandoned.
+#. If the color window is broken, the frame ends. This is how a color ``tuser``
+   ends a frame, and it sets no status bit.
+#. If the color window is ready and the mono window is broken, the frame is
+   abandoned.
+#. If both windows are ready and a disparity byte is present, the row is offered
+   to the feeder, unless the byte's ``tuser`` does not match "this is row 0", in
+   which case the frame is abandoned.
+#. Otherwise the row control waits.
+
+At a frame end or an abandon, both cameras release their base row and the
+control seeks. An abandon sets STATUS bit 0. While seeking, in every cycle and
+for each stream alone, a complete color or mono base row without a flag is
+released unread, and a disparity byte without ``tuser`` is dropped. Seeking ends
+when both base rows are complete and flagged and the disparity byte at the head
+carries ``tuser``, and the next row offered is row 0 of a frame. The block
+leaves reset seeking, so a stream that starts in mid-frame is dropped up to its
+first ``tuser``. Rows of an old frame that are still arriving while the control
+seeks are written and released as they complete, so the writers never stop.
+A well-formed frame leaves exactly ten mono rows at its end (the rows of the last
+window past its base), so STATUS bit 4 is set when more than ten mono rows are
+released at one frame end, or when any disparity byte is dropped.
+
+Each group pops its disparity byte when its mono load starts. If the byte at the
+head carries ``tuser`` while a later group of the row waits for it, the byte is
+left in place, the remaining groups of the row use d = 0, the row completes and
+leaves whole, and the frame is abandoned at the next boundary. The luma stream
+therefore carries only whole rows.
+
+Frames of the three streams are paired in the order in which they arrive, and
+nothing in the data tells the block which frames belong together. A stray color
+``tuser`` gives the color stream one frame more than the others. The stray frame
+then takes the next mono frame, which is used up or dropped with it, so every
+later color frame is computed with its own disparity frame but the mono frame
+after its own, until a reset. The outcome for each kind of malformed input
+is given in the Savanna-NLM ports and registers document, section Frames and
+malformed input.
+
+The length checks behind STATUS bits 3 and 5 are made where the data is used,
+against the stripe width of the frame that the data belongs to, because the rows
+and bytes of a frame arrive before its width becomes active at the commit.
+
+Frame start
+-----------
+
+When the row control offers row 0 of a frame and COMMIT is clear, the row starts
+in that cycle, and a COMMIT set later waits for the next frame start. When
+COMMIT is set, the feeder first waits until no group is left in the tiles (the
+collector's tag count is zero, both caches are consumed and the mono loader is
+idle). In the cycle B in which that holds:
+
+===============  ================================================================
+cycle            what happens
+===============  ================================================================
+B                ``cfg_load_busy`` rises, and register writes wait from here on
+B + 1            ``commit_take`` for one cycle if COMMIT is still set, and the
+                 active set takes the pending set at the end of the cycle. If a
+                 write has cleared COMMIT meanwhile, busy falls instead and the
+                 row starts without a load.
+B + 2 to B + 10  the nine ``cfg_`` words (table words 0 to 7, then word 8 with
+                 the shifts and the self weight) are registered from the active
+                 set, and each is at the tile ports one cycle later
+B + 11           busy is low, and the color load of the frame's first group
+                 starts
+B + 19           the frame's first strip is at the tile ports
+===============  ================================================================
+
+The active stripe width, shifts and table therefore change only between two
+frames, and every frame runs on one complete set.
+
+Hold and the collector FIFO
+---------------------------
+
+``hold`` is one register in the collector, which drives the ``hold`` pins of all
+eight tiles and is also the freeze enable of the feeder's strip sequencer and
+strip register, so a strip transfers exactly when ``hold`` is low. The register
+is set while the groups in the FIFO and in the result register number at least
+2. When it rises, at most one group is already on its way out of the tiles, and
+the collector allows two more after ``hold`` reaches the tiles
+(``RESULTS_AFTER_HOLD = 2`` in the collector), which gives 2 + 1 + 2 = 5 groups,
+the FIFO's depth. The tile delivers at most one, so one place is spare. With
+``luma_tready`` always high a group waits at most 2 cycles in the FIFO, so
+``hold`` never rises in normal operation.
+
+Port latencies
+--------------
+
+These latencies follow from the RTL cycle by cycle and are hidden within a
+frame, where rows arrive a whole row ahead of their use.
+
+* Input to first strip. With the feeder waiting at a boundary for a color row and
+  the writer's FIFO empty, a last beat that transfers in cycle t completes the
+  row in t + 2 (t + 3 when the row ends in a 2-pixel word), the row starts in
+  t + 3, the cache is ready at the end of t + 10 (t + 9 at W = 5 and 7), and the
+  first strip is at the tile ports in t + 11. A mono row that arrives last is
+  first used by the mono dy = -3 strip 7 cycles later, in t + 18.
+* Results to luma. The tiles return a group's results in cycle r. Beat 0 (pixels
+  x to x + 3) is at the luma port in r + 3, and beat 1 in r + 4 with
+  ``luma_tready`` high.
+
+
+Memories
+========
+
+Each camera has 12 line buffers of 256 x 64 bits. A buffer holds one input row,
+six pixels per word, so up to 1,536 pixels. An output row needs 11 input rows of
+each camera, so 11 buffers are read while the twelfth is written. Read data
+appears the cycle after the access and is captured then, because the macro's
+read data is not held after a cycle without chip enable.
+
+A row is complete in the cycle in which its last word is registered for writing.
+That word reaches the SRAM one cycle later, which is one cycle before the
+earliest read of it. A buffer passes from the feeder back to its writer only
+after the feeder's last read of it for the output row that retires it, and the
+writer's first write to it reaches the SRAM two cycles after that read. For
+output row y the feeder uses input rows y to y + 10, so once row y is done the
+buffer of input row y is free for input row y + 12.
+
+At S = 1,460 and d = 63 the half group at the row end starts at mono column
+1,519 and reaches column 1,538, past the 1,535 pixels of the row, and its five
+words are words 253 to 257. The word address wraps at 8 bits there, and the
+results that use those pixels are the dropped upper half of the group.
+
+Each buffer's clock passes its own clock gate (``nlm_clock_gate``, the kit's ICG
+cell), enabled by its chip enable, so an idle buffer draws no clock power. The
+kit's model ORs each write into the old word, so the testbenches use a model of
+their own (tb/models/) with plain writes and unknown read data after a cycle
+without chip enable. The SRAM has typical timing only, so every figure that rests
+on it is an estimate.
+
+
+Clocks, resets and modes
+========================
+
+=========  ==========  ================  ================  =======================
+clock      port        func              shift             domain
+=========  ==========  ================  ================  =======================
+clk        clk         941 ps            10 ns             everything but the
+                                                           register port front end
+reg_clk    reg_clk     5.0 ns            10 ns             register port front end
+=========  ==========  ================  ================  =======================
+
+The two clocks are asynchronous. Uncertainty is 28 ps for setup and 8 ps for hold
+in both modes, with 5% on-chip variation on cells and nets. Timing is signed off
+at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
+
+======  =========  ===========  =============================================
+mode    scan_en    scan_mode    use
+======  =========  ===========  =============================================
+func    0          0            normal operation
+shift   1          1            scan shift, both clocks at 100 MHz
+======  =========  ===========  =============================================
+
+Crossings
+---------
+
+The only paths between the clocks are the register port's handshake and the two
+reset pins. Every other path stays inside one clock, and none inside a clock is
+multicycle or false.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 18 22
+
+   * - from
+     - to
+     - kind
+     - qualified by
+   * - pin ``rst_n``
+     - ``u_reset_sync.u_sync`` (clk)
+     - reset synchronizer
+     -
+   * - pin ``reg_rst_n``
+     - ``u_reg_port.u_reg_reset_sync`` (reg_clk)
+     - reset synchronizer
+     -
+   * - ``u_reg_port.request`` (reg_clk)
+     - ``u_reg_port.u_request_sync`` (clk)
+     - two-flop synchronizer
+     -
+   * - ``u_reg_port.ack`` (clk)
+     - ``u_reg_port.u_ack_sync`` (reg_clk)
+     - two-flop synchronizer
+     -
+   * - ``u_reg_port.hold_write``, ``hold_addr``, ``hold_wdata`` (reg_clk)
+     - pending set, COMMIT, STATUS and access control in ``u_registers``, and
+       ``u_reg_port.read_data`` through the read select (clk)
+     - held bus
+     - synchronized request
+   * - ``u_reg_port.read_data`` (clk)
+     - ``u_reg_port.reg_rdata`` (reg_clk)
+     - held bus
+     - synchronized acknowledge
+
+The held request bus loads only when the handshake is idle, which needs the
+returned acknowledge low, which in turn needs the synchronized request to have
+fallen, so no ``clk`` register reads the bus while it changes. The read data
+changes only at the next access, after ``reg_rdata`` has taken it.
+
+Each crossing is constrained with a maximum delay that ignores clock latency,
+and with no hold check, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - paths
+     - bound
+     - reason
+   * - request and acknowledge into their synchronizers
+     - 941 ps
+     - The first stage of a synchronizer may go metastable, so only the wire
+       delay is bounded and a hold check means nothing.
+   * - held request bus into ``clk``
+     - 941 ps
+     - The bus is first used at least two ``clk`` cycles after the first stage
+       caught the request, so a bus one period slower than the request still
+       meets setup. It is stable from request high until after the
+       acknowledge falls.
+   * - read data into ``reg_clk``
+     - 941 ps
+     - It is captured at least two ``reg_clk`` cycles after the acknowledge
+       was caught, and it holds until the next access.
+   * - reset pins into their synchronizers
+     - port budget plus one period (1,411 ps for ``rst_n``, 7.0 ns for
+       ``reg_rst_n``)
+     - The pins are asynchronous and reach their domains only through the
+       synchronizers.
+
+Resets
+------
+
+``rst_n`` (``clk``) and ``reg_rst_n`` (``reg_clk``) are active low and
+asynchronous at the pins. Each passes a two-flop synchronizer, and every other
+register resets synchronously, because ASAP7's scan flops have no asynchronous
+reset. Data registers that are only read under a valid bit have no reset.
+
+In ``clk`` the synchronizer (``nlm_reset_sync``) has two outputs, and both edges
+of the reset reach ``rst_main_n`` exactly one cycle after ``rst_early_n``.
+
+* ``rst_early_n`` resets every ``tready`` register and the luma output valid.
+* ``rst_main_n`` resets everything else, the input registers behind ``tready``
+  included. A beat that transfers at the first edge of the early reset lands in
+  an input register that is not yet in reset, and is then cleared with the rest
+  of the domain, so no beat transfers into logic that is in reset.
+* The tiles get a register that copies ``rst_main_n``, so they leave and enter
+  reset one cycle after the rest of the domain.
+
+The ``reg_clk`` domain has one reset, synchronized in ``nlm_reg_port``, because
+that side has no transfer that a port register could lose. With
+``scan_mode = 1`` both synchronized resets follow their pins directly. The
+tiles' reset register has no such bypass, because it is a scan flop, so in scan
+mode the tiles follow ``rst_n`` one cycle late.
+
+A reset of one domain alone does the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - in its own domain
+     - as seen from the other domain
+   * - ``rst_n``
+     - Every ``clk`` register returns to its default, the configuration
+       included (pending and active sets, COMMIT, STATUS, the tiles'
+       registers). The frame in progress is lost, and the luma stream can end
+       in a partial row. All ``tready`` and ``luma_tvalid`` are low until the
+       reset ends. Buffer contents are kept but never used again.
+     - The register port keeps running. A new access waits until the ``clk``
+       domain has left reset. An access already carried out completes with its
+       acknowledge, a read with the value it read, because the acknowledge and
+       the read-data register have no reset.
+   * - ``reg_rst_n``
+     - The front end's request, its copy of ``reg_req``, ``reg_ack`` and
+       ``reg_rdata`` return to 0. An access in progress has been carried out
+       once or not at all.
+     - Streams and configuration are untouched. The ``clk`` side drops an access
+       that it has not yet carried out (a write still waiting for a tile load
+       becomes a read and ends), and it returns to idle when it sees the
+       request fall.
+
+After a ``clk`` reset, software must write the configuration again. The exact
+outcome for each phase of a register access is given in the Savanna-NLM ports
+and registers document, section Resets.
+
+Reset lengths
+-------------
+
+Every reset is synchronous, so both clocks must run during any reset. A pin held
+low for N periods of its clock gives at least N - 1 clean low samples, because
+the first sample may be marginal.
+
+===========================  ====================================================
+reset                        minimum length at the pin
+===========================  ====================================================
+``rst_n`` alone              3 ``clk`` cycles (2.823 ns)
+``reg_rst_n`` alone          4 ``reg_clk`` cycles (20 ns)
+both together, and power-up  both low together for at least 20 ns, with
+                             ``rst_n`` rising no earlier than 20 ns after
+                             ``reg_rst_n`` falls
+===========================  ====================================================
+
+``rst_n`` alone
+  The port registers must still be in reset at the first edge of the main reset.
+  Otherwise, in the cycle after the early reset ends, they reload from logic that
+  is not yet reset (the luma output register would take a beat from the
+  collector FIFO at the edge that clears the FIFO). Two early edges are needed,
+  so N - 1 >= 2. The tiles' one-cycle later reset costs nothing, because the
+  feeder cannot send a strip or a configuration word for thousands of cycles
+  after a reset. The register handshake adds nothing, since a ``clk`` reset does
+  not disturb it.
+
+``reg_rst_n`` alone
+  The front end must not start a new access until the ``clk`` side has let go of
+  the old one and any acknowledge it raised has drained out of the synchronizer.
+  After the first ``reg_clk`` reset edge R0, the ``clk`` side sees the request
+  low by R0 + 3T (T = 941 ps), a one-cycle acknowledge pulse ends by R0 + 4T,
+  and with the 941 ps path bound the acknowledge synchronizer input is quiet by
+  R0 + 5.6 ns, just over one ``reg_clk`` period. Its first stage is clean from
+  R2 and its second from R3, and the first start after a reset whose last edge
+  is Rk reads the second stage at Rk + 1, so k >= 2 and N = 4.
+
+Both together
+  At power-up both resets are required. The acknowledge register has no reset and
+  becomes known only once the synchronized request is known, which needs the
+  ``reg_clk`` reset, and the ``clk`` domain must not leave reset before that.
+  With both pins falling at 0 ns, the acknowledge is known by 18.8 ns, while the
+  main ``clk`` reset can release no earlier than 20 ns + 3T.
+
+In scan mode both resets follow their pins without the synchronizers, so two
+cycles of the 10 ns shift clock cover the early and main offset and the tiles'
+register.
+
+
+Floorplan
+=========
+
+Tile
+----
+
+The tile is sized at 58% utilization and at most 1.4:1, with routing on M1 to
+M5 only. At W = 9 the tile is placed in a core of 67.0 by 94.0 um with
+3,870 um2 of cells (run record "Tile size and the window-column count").
+
+Every port sits on the south edge, in the strip bus's bit order, on M3 and M5 at
+every other track. Along 67 um that gives 67 / 0.072 = 930 places on M3 and
+67 / 0.096 = 697 on M5, 1,627 in all. The tile has 50(W + 4) + 64 ports (514,
+614 and 714 at W = 5, 7 and 9), so every W fits with room to spare. The order
+is written by flow/nlm_tile/pin_order.py from the default of
+``WINDOW_COLUMNS`` into flow/nlm_tile/pin_order.txt. The strip bits of the west
+half of the slice come first, then the control, configuration, result and scan
+ports, then the rest of the strip.
+
+Inside, data flows north from the port edge through the distance trees to the
+accumulators and back to the normalizer and result register near the edge.
+
+Top
+---
+
+The top is about 480 by 250 um (1.9:1). The layout computes the die from the
+tile's and the line buffer's views, the spine height and the channels, and the
+die of the final layout is [fill: die size and its run record].
+
+* A feeder spine at least 45 um tall runs east to west through the middle, and
+  the floorplan script stops if the tile rows leave less.
+* Four tiles sit north of it (R0, ports facing south) and four south of it (MX,
+  ports facing north). A row of four tiles with 10 um channels is
+  4 x 67 + 3 x 10 = 298 um wide. Mirroring about the x axis keeps the pin order
+  along the edge, so one bus order serves both rows.
+* The 12 color buffers stand at the west end and the 12 mono buffers at the east
+  end, each group in three columns of four, pins facing the spine. A buffer is
+  16.72 by 42.0 um with its pins on one long edge (M4), so a column is 168 um
+  tall, and three columns with an 8 um pin channel each take 74 um.
+* Height is 94 + 45 + 94 = 233 um and width 298 + 2 x 74 = 446 um before the
+  margins and the gaps beside the buffers.
+* The color half of the feeder lies in the west half of the spine and the mono
+  half in the east. The strip register and its 1,000-bit bus run along the whole
+  spine, and M6 over the tiles carries what the spine cannot. The longest strip
+  net is about 250 um with a fanout of up to eight tiles.
+* The color stream enters the south edge under the color buffers and the mono
+  stream under the mono buffers. Disparity and luma pass the south row's middle
+  channel to the spine. Along the south edge, west to east, the order is color,
+  disparity, luma, mono, which is the order of the ISP neighbours. The register
+  port sits on the west edge above the color buffers, and clock, ``rst_n`` and
+  the scan ports below them.
+* Signals use M1 to M7. Power uses M8 and M9 over everything.
+
+Each SRAM is clocked through its own clock gate, which the tree treats as a
+register sink. The top's tree balances each tile's clock pin against the latency
+that the tile's timing view gives.
+
+
+Power
+=====
+
+The static IR drop limit of 3% per rail is shared between the levels: 1.0%
+inside a tile and 2.0% at the top (7 mV and 14 mV at the typical corner's
+0.70 V). Their drops add, because a tile is fed only through its own M5 straps.
+
+The tile's grid ends in M5 straps, which serve as its power pins. The top joins
+them through M6 and M7 and carries its own mesh on M8 and M9 over the whole die.
+The SoC feeds the block from bumps over the M9 straps, one 16 um pad per rail
+every 50 um, which is about 9 x 5 = 45 pads per rail over the die. Sign-off takes
+each pad's footprint on the M9 straps below it as feed points, so the M9 straps
+of each rail must lie at most 16 um apart, or a pad could miss its rail.
+
+Each line buffer is counted at 1.0 mW on top of the clock-edge power that its
+Liberty charges. The Liberty charges 1.345 pJ per clock edge, both edges
+counted, which would be 2.86 mW per buffer with a free-running clock, so each
+buffer's clock is gated. A buffer in use is read 5 times in 14 cycles, so its
+gated clock costs about 1.0 mW (an estimate, from a typical-only model).
+
+=====================  ========================================
+figure                 value
+=====================  ========================================
+block power            [fill: power] mW, measured in run [fill: run record]
+IR drop, tile          [fill: IR drop]%, measured in run [fill: run record]
+IR drop, top           [fill: IR drop]%, measured in run [fill: run record]
+=====================  ========================================
+
+
+Sizes and margins
+=================
+
+Boundary budget
+  The strip, flags, ``hold`` and ``cfg_`` leave a register in the top and end in
+  a tile input register, and ``result_`` runs the other way. The top gets 60% of
+  the period (565 ps) and the tile 40% (376 ps). The tile is therefore
+  constrained with 565 ps of external delay on each of these ports and on its
+  reset. The split will be refined from the placed top's wires [fill: final
+  split and its run record].
+
+Top port budgets
+  The outside takes 376 ps (color, luma), 424 ps (mono) and 471 ps (disparity)
+  of each ``clk`` period, and 2.0 ns of each ``reg_clk`` period, counted from the
+  mean clock arrival at the port registers. Since every stream port is registered
+  at the edge, the inside keeps the rest of the period, less setup and
+  uncertainty (941 - 471 = 470 ps at the disparity port).
+
+Window columns and the tile size
+  W is set at the first layout to bring the tile nearest 26,000 placed cells. The
+  tile was synthesized and placed at W = 7 and W = 9 with the same scripts (run
+  record "Tile size and the window-column count"). Placement adds about 16% to
+  the synthesized count, and W = 9 lands 471 cells above 26,000 while W = 7 lands
+  5,551 below, so W is 9.
+
+  ====  ==================  ===============================
+  W     synthesized cells   placed cells (logic and taps)
+  ====  ==================  ===============================
+  7     17,617              20,449
+  9     22,647              26,471
+  ====  ==================  ===============================
+
+Top size
+  The requirements plan a top of 17,000 cells, and the plan corrected that to
+  about 29,000 (Savanna-NLM design review, R1). The first synthesis of the top,
+  at W = 7 with the tiles as black boxes and clock gating, counted 38,046 cells
+  (10,107 registers) before layout. That is above the 29,000 of the plan and
+  above the specification's cell limit of 34,000 for the top. Most of it is in
+  the two cache loaders (13,253 cells for mono, 11,315 for color), each of which
+  holds 3,300 registers at W = 7 (cache 1,980, rotated word 660 and previous
+  word 660),
+  and every register costs an inverter because the kit's flops have only QN. The
+  largest saving open is to drop the rotated-word register and do the rotation
+  and the alignment in one stage after the SRAM, which costs margin on the SRAM
+  output path. No function is cut and nothing is added to reach a figure.
+
+  ======================  ==================  =========================================
+  level                   planned (placed)    measured
+  ======================  ==================  =========================================
+  tile                    26,000              26,471 placed at W = 9 (run record "Tile
+                                              size and the window-column count")
+  top                     29,000              38,046 synthesized at W = 7, before
+                                              layout. Placed at W = 9: [fill: cells]
+                                              in run [fill: run record of the top's
+                                              layout]
+  ======================  ==================  =========================================
+
+SLVT
+  At most 25% of the cells at each level use SLVT, for the SoC's standby budget.
+  [fill: share at each level, measured in its layout run record]
+
+
+Scan
+====
+
+Scan is full muxed-D with ASAP7's SDFH cells, which have only QN, so the chains
+invert. The flow swaps the flops after the floorplan and stitches the chains by
+location after the first global placement. The tile has four chains
+(``scan_in[3:0]``, ``scan_out[3:0]``). The top has its own chains in each clock
+domain, joined with the tiles' chains into 16 top chains of balanced length. No
+chain mixes clock domains or ends on a synchronizer's first stage. Every clock
+gate takes ``scan_en`` on its SE pin. The RTL ties ``scan_out`` to 0, and the
+top ties the tiles' ``scan_in`` to 0, because the chains exist only after layout.
+
+
+Verification
+============
+
+The tile testbench (``nlm_tile_tb``) checks random and structured strips against
+the model, with ``hold`` at every phase and configuration loads between pixels,
+and prints ``FIGURE latency_cycles``. Its eight runs (random, structured,
+weights, hold, config, reset and latency) all pass at W = 9 and report a latency
+of 19 cycles and at most one result while ``hold`` is high. The bench's
+assertion on results during hold still allows two.
+
+The top testbench (``nlm_top_tb``) checks whole frames, stalls, malformed input,
+commits and resets, and measures ``FIGURE mpixels_per_s`` on the sustained
+workload. The cases each run covers are listed in the Savanna-NLM design review.
+At W = 9 six of its seven runs pass on the RTL as it stands. The malformed run
+fails on its stray color ``tuser`` case, whose outcome is given in section Frames
+above, and none of these runs is recorded yet.
+Both testbenches are written from this specification and the ports and
+registers document, independently of the RTL. Resets are applied at exactly the
+minimum lengths above.
+
+Short scripts of the project cover what the testbenches and sign-off do not: a
+scan shift simulation through every chain, a four-state simulation in which no
+control output is unknown after reset, and flat timing across the hierarchy
+with every tile's accumulator loops at both corners [fill: script names and
+their run records].
