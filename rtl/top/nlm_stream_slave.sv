@@ -33,12 +33,20 @@ module nlm_stream_slave #(
   logic                    pop;
 
   // port registers
+  // tready falls on the early reset, one cycle before the rest of the domain, so the last beat that
+  // transfers lands in the input register while it is still out of reset.
   always_ff @(posedge clk) begin
     if (!rst_early_n) begin
       ready_q <= 1'b0;
-      input_valid_q <= 1'b0;
     end else begin
       ready_q <= count_next <= (POINTER_BITS + 1)'(DEPTH - 2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_main_n) begin
+      input_valid_q <= 1'b0;
+    end else begin
       input_valid_q <= port_valid & ready_q;
     end
   end
