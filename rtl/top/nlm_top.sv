@@ -654,9 +654,8 @@ module nlm_top #(
   );
 
   // tiles
-  nlm_tile #(
-    .WINDOW_COLUMNS(WINDOW_COLUMNS)
-  ) u_tile0 (
+  // The tile is a hardened block, so it takes its own default window width; it must equal ours.
+  nlm_tile u_tile0 (
     .clk         (clk),
     .rst_n       (tile_rst_n_q),
     .strip_valid (strip_valid),
@@ -675,9 +674,7 @@ module nlm_top #(
     .scan_out    ()
   );
 
-  nlm_tile #(
-    .WINDOW_COLUMNS(WINDOW_COLUMNS)
-  ) u_tile1 (
+  nlm_tile u_tile1 (
     .clk         (clk),
     .rst_n       (tile_rst_n_q),
     .strip_valid (strip_valid),
@@ -696,9 +693,7 @@ module nlm_top #(
     .scan_out    ()
   );
 
-  nlm_tile #(
-    .WINDOW_COLUMNS(WINDOW_COLUMNS)
-  ) u_tile2 (
+  nlm_tile u_tile2 (
     .clk         (clk),
     .rst_n       (tile_rst_n_q),
     .strip_valid (strip_valid),
@@ -717,9 +712,7 @@ module nlm_top #(
     .scan_out    ()
   );
 
-  nlm_tile #(
-    .WINDOW_COLUMNS(WINDOW_COLUMNS)
-  ) u_tile3 (
+  nlm_tile u_tile3 (
     .clk         (clk),
     .rst_n       (tile_rst_n_q),
     .strip_valid (strip_valid),
@@ -738,9 +731,7 @@ module nlm_top #(
     .scan_out    ()
   );
 
-  nlm_tile #(
-    .WINDOW_COLUMNS(WINDOW_COLUMNS)
-  ) u_tile4 (
+  nlm_tile u_tile4 (
     .clk         (clk),
     .rst_n       (tile_rst_n_q),
     .strip_valid (strip_valid),
@@ -759,9 +750,7 @@ module nlm_top #(
     .scan_out    ()
   );
 
-  nlm_tile #(
-    .WINDOW_COLUMNS(WINDOW_COLUMNS)
-  ) u_tile5 (
+  nlm_tile u_tile5 (
     .clk         (clk),
     .rst_n       (tile_rst_n_q),
     .strip_valid (strip_valid),
@@ -780,9 +769,7 @@ module nlm_top #(
     .scan_out    ()
   );
 
-  nlm_tile #(
-    .WINDOW_COLUMNS(WINDOW_COLUMNS)
-  ) u_tile6 (
+  nlm_tile u_tile6 (
     .clk         (clk),
     .rst_n       (tile_rst_n_q),
     .strip_valid (strip_valid),
@@ -801,9 +788,7 @@ module nlm_top #(
     .scan_out    ()
   );
 
-  nlm_tile #(
-    .WINDOW_COLUMNS(WINDOW_COLUMNS)
-  ) u_tile7 (
+  nlm_tile u_tile7 (
     .clk         (clk),
     .rst_n       (tile_rst_n_q),
     .strip_valid (strip_valid),
