@@ -20,12 +20,14 @@ TILE_SLOW_LIB ?= $(TILE_VIEWS)/$(TILE)_SS.lib
 TILE_FAST_LIB ?= $(TILE_VIEWS)/$(TILE)_FF.lib
 TILE_GDS ?= $(TILE_DIR)/final/$(TILE).gds
 TOP_MACRO_VIEWS := $(RAM_LEF) $(RAM_LIB) $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
-TOP_SYNTH_SETTINGS := $(THREADS) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(SLVT_MAX_PCT) $(LEAK_PRICE)
+TOP_LATE_DERATE ?= 1.10
+TOP_SYNTH_SETTINGS := $(THREADS) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(SLVT_MAX_PCT) $(LEAK_PRICE) $(TOP_LATE_DERATE)
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl \
     $(TOP_MACRO_VIEWS),$(TOP_SYNTH_SETTINGS)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha,$(TOP_FLOW)/config.mk $(TOP_FLOW)/macros.tcl \
-    $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/floorplan_post.tcl $(COMMON_FLOW)/scan_swap.tcl,$(LAYOUT_DONT_USE)))
+    $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/floorplan_post.tcl $(COMMON_FLOW)/scan_swap.tcl $(COMMON_FLOW)/scan_swap_macros.tcl \
+    $(TOP_FLOW)/die_size.py $(TILE_LEF),$(LAYOUT_DONT_USE)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,$(TOP_FLOW)/scan_stitch.tcl,))
 $(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,$(COMMON_FLOW)/post_cts.tcl,))
 
@@ -37,10 +39,9 @@ $(TOP_SYNTH)/$(TOP).v: $(TOP_STAMPS)/synth.sha
 	SYNTH_LIBS='$(SLOW_LIBS) $(RAM_LIB) $(TILE_SLOW_LIB)' SYNTH_TECH_LEF=$(ASAP7_TECH_LEF) \
 	SYNTH_CELL_LEFS='$(CELL_LEFS) $(RAM_LEF) $(TILE_LEF)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_LEAK_PRICE=$(LEAK_PRICE) SYNTH_SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
-	SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=medium \
+	SYNTH_LATE_DERATE=$(TOP_LATE_DERATE) SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=medium \
 	/usr/bin/time -f 'runtime %e s' -o $(TOP_SYNTH)/runtime.txt \
 	$(GATESYN) $(TOOLS_DIR)/synth.tcl > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
-	cp $(TOP_SYNTH)/netlist.v $@
 	@cat $(TOP_SYNTH)/threshold.rpt $(TOP_SYNTH)/runtime.txt
 
 # equivalence of the synthesized netlist with the RTL, the line buffers and tiles compared at their pins
@@ -63,13 +64,19 @@ $(TOP_DIR)/eqcheck/verdict.txt: $(TOP_SYNTH)/$(TOP).v
 TOP_ORFS_MAKE = MAKEFLAGS= $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
     DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_ORFS) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
     SYNTH_NETLIST_FILES=$(TOP_SYNTH)/$(TOP).v TILE_LEF=$(TILE_LEF) TILE_SLOW_LIB=$(TILE_SLOW_LIB) \
-    TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_GDS=$(TILE_GDS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
-    -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+    TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_GDS=$(TILE_GDS) TOP_SIZE_MK=$(TOP_DIR)/die_size.mk \
+    DONT_USE_CELLS='$(LAYOUT_DONT_USE)' -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+$(TOP_DIR)/die_size.mk: $(TOP_FLOW)/config.mk $(TOP_FLOW)/die_size.py $(TILE_LEF) $(RAM_LEF)
+	@mkdir -p $(TOP_DIR)
+	$(PYTHON) $(TOP_FLOW)/die_size.py --config $(TOP_FLOW)/config.mk --lef $(TILE_LEF) --lef $(RAM_LEF) \
+	    --aspect 1.9 --site 0.054 0.27 > $@
+	@cat $@
 
 # A new netlist or new constraints restart the flow from its start, since the flow is told to take
 # them as old; a stage whose scripts changed loses its results and those of every later stage.
 .PHONY: top-layout-inputs
-top-layout-inputs: $(TOP_SYNTH)/$(TOP).v $(TOP_STAMPS)/floorplan.sha $(TOP_STAMPS)/place.sha $(TOP_STAMPS)/cts.sha
+top-layout-inputs: $(TOP_SYNTH)/$(TOP).v $(TOP_DIR)/die_size.mk $(TOP_STAMPS)/floorplan.sha $(TOP_STAMPS)/place.sha $(TOP_STAMPS)/cts.sha
 	@mkdir -p $(TOP_RESULTS)
 	@if ! cmp -s $(TOP_SYNTH)/$(TOP).v $(TOP_RESULTS)/1_2_yosys.v || ! cmp -s $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc; then \
 	    echo "restart at synthesis"; \
