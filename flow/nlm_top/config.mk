@@ -1,0 +1,69 @@
+# nlm_top layout settings, by stage of the flow
+
+export DESIGN_NAME     = nlm_top
+export DESIGN_NICKNAME = nlm_top
+export PLATFORM        = asap7
+
+TOP_FLOW     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+
+# netlist, constraints and macro views
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/nlm_top/synth/nlm_top.v
+export SDC_FILE             = $(PROJECT_ROOT)/constraints/nlm_top.sdc
+export CONSTRAINTS_SDC      = $(SDC_FILE)
+
+TILE_VIEWS    ?= $(PROJECT_ROOT)/build/nlm_tile/views
+TILE_LEF      ?= $(TILE_VIEWS)/nlm_tile.lef
+TILE_SLOW_LIB ?= $(TILE_VIEWS)/nlm_tile_SS.lib
+TILE_FAST_LIB ?= $(TILE_VIEWS)/nlm_tile_FF.lib
+TILE_GDS      ?= $(PROJECT_ROOT)/build/nlm_tile/final/nlm_tile.gds
+RAM_LIB        = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(TILE_LEF)
+export ADDITIONAL_LIBS = $(RAM_LIB) $(TILE_SLOW_LIB)
+export ADDITIONAL_GDS  = $(TILE_GDS)
+
+# corners
+export ASAP7_USE_VT   ?= RVT LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(RAM_LIB) $(TILE_SLOW_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(RAM_LIB) $(TILE_FAST_LIB)
+
+# floorplan
+# die_size.py sizes the die from the tile and line-buffer views around these channels and margins
+# (um), at about 2:1, into the file that TOP_SIZE_MK names.
+export DIE_MARGIN   = 1.08
+export SPINE_HEIGHT = 70
+export EDGE_MARGIN  = 5
+export END_MARGIN   = 3
+export BUFFER_GAP   = 10
+export TILE_CHANNEL = 10
+export PIN_CHANNEL  = 8
+include $(TOP_SIZE_MK)
+export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/pins.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MACRO_PLACE_HALO  = 0 0
+export PDN_TCL           = $(TOP_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_post.tcl
+export SCAN_SWAP_TCL     ?= $(PROJECT_ROOT)/flow/common/scan_swap_macros.tcl
+
+# placement
+# Scan chains are stitched after the first global placement. A tile chain counts as this many flops
+# when the chains are balanced.
+export PLACE_DENSITY         = 0.55
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export TILE_CHAIN_FLOPS     ?= 1000
+export SCAN_BUFFER_CELL      = $(word 1,$(MIN_BUF_CELL_AND_PORTS))
+
+# clock tree
+# Port budgets count from the built tree, so the constraints are read again before timing repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
