@@ -67,11 +67,15 @@
     "plusargs": [
       "+test=workload",
       "+test=frames +seed=1",
-      "+test=stalls +seed=2",
-      "+test=malformed +seed=3",
-      "+test=resets +seed=4",
-      "+test=registers +seed=5",
-      "+test=edges +seed=6"
+      "+test=frames +seed=2 +stripe=20",
+      "+test=frames +seed=3",
+      "+test=stalls +seed=4",
+      "+test=stalls +seed=5 +stripe=60",
+      "+test=malformed +seed=6 +stripe=16",
+      "+test=malformed +seed=7 +stripe=28",
+      "+test=resets +seed=8",
+      "+test=registers +seed=9",
+      "+test=edges +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,1681 @@
+`timescale 1ns / 1ps
+// Self-checking testbench of nlm_top
+module nlm_top_tb;
+
+  import nlm_model_pkg::*;
+  import nlm_top_bench_pkg::*;
+
+  // Minimum reset lengths, in cycles of each clock and in ns for both pins
+  // together. They can be changed with +reset_clk_cycles, +reset_reg_cycles
+  // and +reset_both_ns.
+  int unsigned reset_clk_cycles;
+  int unsigned reset_reg_cycles;
+  real reset_both_ns;
+
+  // A pin level reaches the port registers three edges after it is sampled:
+  // two synchronizer stages, then the register that takes the reset.
+  localparam int unsigned RESET_LATENCY_EDGES = 3;
+
+  localparam int unsigned REG_TIMEOUT_CYCLES = 2000;
+  localparam int unsigned MAX_REPORTS = 20;
+
+  // Clocks and resets
+  real clk_period_ns;
+  real clk_high_ns;
+  real reg_period_ns;
+  real reg_clk_offset_ns;
+  logic clk;
+  logic reg_clk;
+  logic rst_n;
+  logic reg_rst_n;
+
+  // Ports
+  logic [39:0] color_tdata;
+  logic color_tvalid;
+  logic color_tuser;
+  logic color_tlast;
+  logic color_tready;
+  logic [39:0] mono_tdata;
+  logic mono_tvalid;
+  logic mono_tuser;
+  logic mono_tlast;
+  logic mono_tready;
+  logic [7:0] disp_tdata;
+  logic disp_tvalid;
+  logic disp_tuser;
+  logic disp_tlast;
+  logic disp_tready;
+  logic [39:0] luma_tdata;
+  logic luma_tvalid;
+  logic luma_tuser;
+  logic luma_tlast;
+  logic luma_tready;
+  logic reg_req;
+  logic reg_write;
+  logic [7:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en;
+  logic scan_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  nlm_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .color_tdata(color_tdata),
+    .color_tvalid(color_tvalid),
+    .color_tuser(color_tuser),
+    .color_tlast(color_tlast),
+    .color_tready(color_tready),
+    .mono_tdata(mono_tdata),
+    .mono_tvalid(mono_tvalid),
+    .mono_tuser(mono_tuser),
+    .mono_tlast(mono_tlast),
+    .mono_tready(mono_tready),
+    .disp_tdata(disp_tdata),
+    .disp_tvalid(disp_tvalid),
+    .disp_tuser(disp_tuser),
+    .disp_tlast(disp_tlast),
+    .disp_tready(disp_tready),
+    .luma_tdata(luma_tdata),
+    .luma_tvalid(luma_tvalid),
+    .luma_tuser(luma_tuser),
+    .luma_tlast(luma_tlast),
+    .luma_tready(luma_tready),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run state
+  string test_name;
+  int unsigned seed;
+  int unsigned errors;
+  bit judging;
+  longint unsigned clk_cycle;
+  longint unsigned watchdog_cycles;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_REPORTS)
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // Clock generation
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 0.941;
+    clk_high_ns = real'(int'(clk_period_ns * 500.0)) / 1000.0;
+    forever begin
+      #(clk_period_ns - clk_high_ns);
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    if (!$value$plusargs("reg_period_ns=%f", reg_period_ns))
+      reg_period_ns = 5.0;
+    reg_clk_offset_ns = real'($urandom_range(1, 997)) * reg_period_ns / 1000.0;
+    #(reg_clk_offset_ns);
+    forever begin
+      #(reg_period_ns / 2.0);
+      reg_clk = 1'b1;
+      #(reg_period_ns / 2.0);
+      reg_clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    clk_cycle <= clk_cycle + 1;
+
+  // Watchdog
+  always @(posedge clk)
+    if (watchdog_cycles != 0 && clk_cycle > watchdog_cycles) begin
+      $display("ERROR watchdog: test %s still running after %0d cycles", test_name, clk_cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+  // ---------------------------------------------------------------------------
+  // Reset windows and port assertions
+
+  bit [RESET_LATENCY_EDGES:0] clk_pin_samples;
+  bit [RESET_LATENCY_EDGES:0] reg_pin_samples;
+  bit clk_closed;
+  bit reg_closed;
+
+  // At an edge the clk domain is in reset, and its ports must be shut, when
+  // rst_n was low at the edge three edges earlier.
+  always @(posedge clk) begin
+    clk_pin_samples = {clk_pin_samples[RESET_LATENCY_EDGES-1:0], rst_n === 1'b1};
+    clk_closed = !clk_pin_samples[RESET_LATENCY_EDGES];
+
+    if (judging && clk_closed) begin
+      if (color_tready !== 1'b0)
+        fail("color_tready is not low while the clk domain is in reset");
+      if (mono_tready !== 1'b0)
+        fail("mono_tready is not low while the clk domain is in reset");
+      if (disp_tready !== 1'b0)
+        fail("disp_tready is not low while the clk domain is in reset");
+      if (luma_tvalid !== 1'b0)
+        fail("luma_tvalid is not low while the clk domain is in reset");
+    end
+
+    if (judging && !clk_closed) begin
+      if ($isunknown({color_tready, mono_tready, disp_tready, luma_tvalid}))
+        fail("unknown value on a stream handshake output");
+      if (luma_tvalid === 1'b1 && $isunknown({luma_tdata, luma_tuser, luma_tlast}))
+        fail("unknown value on luma data while luma_tvalid is high");
+      if ($isunknown(scan_out))
+        fail("unknown value on scan_out");
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    reg_pin_samples = {reg_pin_samples[RESET_LATENCY_EDGES-1:0], reg_rst_n === 1'b1};
+    reg_closed = !reg_pin_samples[RESET_LATENCY_EDGES];
+    if (judging && reg_closed && reg_ack !== 1'b0)
+      fail("reg_ack is not low while the reg_clk domain is in reset");
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stream sources
+
+  typedef struct packed {
+    logic user;
+    logic last;
+    logic [39:0] data;
+  } beat_t;
+
+  beat_t color_queue[$];
+  beat_t mono_queue[$];
+  beat_t disp_queue[$];
+
+  // Percent of cycles in which a source with data holds tvalid low
+  int unsigned color_gap_percent;
+  int unsigned mono_gap_percent;
+  int unsigned disp_gap_percent;
+
+  // While a clk reset is under way the sources keep tvalid high with noise
+  bit sources_in_reset;
+  bit sources_flush;
+
+  longint unsigned color_rows_sent;
+
+  always @(posedge clk) begin
+    if (color_tvalid === 1'b1 && color_tready === 1'b1 && color_tlast === 1'b1)
+      color_rows_sent <= color_rows_sent + 1;
+    if (sources_flush) begin
+      color_queue.delete();
+      color_tvalid <= 1'b0;
+    end else if (sources_in_reset) begin
+      color_tvalid <= $urandom_range(0, 3) != 0;
+      color_tdata <= {$urandom, $urandom};
+      color_tuser <= 1'($urandom);
+      color_tlast <= 1'($urandom);
+    end else if (!(color_tvalid === 1'b1 && color_tready !== 1'b1)) begin
+      if (color_queue.size() > 0 && $urandom_range(0, 99) >= color_gap_percent) begin
+        color_tvalid <= 1'b1;
+        color_tdata <= color_queue[0].data;
+        color_tuser <= color_queue[0].user;
+        color_tlast <= color_queue[0].last;
+        void'(color_queue.pop_front());
+      end else begin
+        color_tvalid <= 1'b0;
+        color_tdata <= {$urandom, $urandom};
+        color_tuser <= 1'($urandom);
+        color_tlast <= 1'($urandom);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (sources_flush) begin
+      mono_queue.delete();
+      mono_tvalid <= 1'b0;
+    end else if (sources_in_reset) begin
+      mono_tvalid <= $urandom_range(0, 3) != 0;
+      mono_tdata <= {$urandom, $urandom};
+      mono_tuser <= 1'($urandom);
+      mono_tlast <= 1'($urandom);
+    end else if (!(mono_tvalid === 1'b1 && mono_tready !== 1'b1)) begin
+      if (mono_queue.size() > 0 && $urandom_range(0, 99) >= mono_gap_percent) begin
+        mono_tvalid <= 1'b1;
+        mono_tdata <= mono_queue[0].data;
+        mono_tuser <= mono_queue[0].user;
+        mono_tlast <= mono_queue[0].last;
+        void'(mono_queue.pop_front());
+      end else begin
+        mono_tvalid <= 1'b0;
+        mono_tdata <= {$urandom, $urandom};
+        mono_tuser <= 1'($urandom);
+        mono_tlast <= 1'($urandom);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (sources_flush) begin
+      disp_queue.delete();
+      disp_tvalid <= 1'b0;
+    end else if (sources_in_reset) begin
+      disp_tvalid <= $urandom_range(0, 3) != 0;
+      disp_tdata <= 8'($urandom);
+      disp_tuser <= 1'($urandom);
+      disp_tlast <= 1'($urandom);
+    end else if (!(disp_tvalid === 1'b1 && disp_tready !== 1'b1)) begin
+      if (disp_queue.size() > 0 && $urandom_range(0, 99) >= disp_gap_percent) begin
+        disp_tvalid <= 1'b1;
+        disp_tdata <= disp_queue[0].data[7:0];
+        disp_tuser <= disp_queue[0].user;
+        disp_tlast <= disp_queue[0].last;
+        void'(disp_queue.pop_front());
+      end else begin
+        disp_tvalid <= 1'b0;
+        disp_tdata <= 8'($urandom);
+        disp_tuser <= 1'($urandom);
+        disp_tlast <= 1'($urandom);
+      end
+    end
+  end
+
+  function automatic bit sources_empty();
+    return color_queue.size() == 0 && mono_queue.size() == 0 && disp_queue.size() == 0 &&
+           color_tvalid !== 1'b1 && mono_tvalid !== 1'b1 && disp_tvalid !== 1'b1;
+  endfunction
+
+  // Beats of image rows: tuser on the first beat when the rows open a frame
+  function automatic void image_beats(nlm_image_t image, int first, int count, bit frame_start,
+                                      ref beat_t beats[$]);
+    for (int r = first; r < first + count; r++) begin
+      int words = image[r].size() / 4;
+      for (int k = 0; k < words; k++) begin
+        beat_t beat;
+        for (int i = 0; i < 4; i++)
+          beat.data[10 * i +: 10] = image[r][4 * k + i];
+        beat.user = frame_start && r == first && k == 0;
+        beat.last = k == words - 1;
+        beats.push_back(beat);
+      end
+    end
+  endfunction
+
+  function automatic void disparity_beats(disparity_rows_t rows, int first, int count,
+                                          bit frame_start, ref beat_t beats[$]);
+    for (int r = first; r < first + count; r++)
+      for (int g = 0; g < rows[r].size(); g++) begin
+        beat_t beat;
+        beat.data = 40'(rows[r][g] & 8'hFF);
+        beat.user = frame_start && r == first && g == 0;
+        beat.last = g == rows[r].size() - 1;
+        beats.push_back(beat);
+      end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Configuration history: configs[k] is the pending set at the k-th COMMIT,
+  // configs[0] the reset values. A frame may use any entry from config_used on.
+
+  nlm_config pending;
+  nlm_config configs[$];
+  int config_used;
+
+  function automatic void configs_reset();
+    nlm_config defaults = new();
+    pending = new();
+    configs.delete();
+    configs.push_back(defaults);
+    config_used = 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Luma monitor and scoreboard
+
+  typedef int unsigned pixel_row_t[$];
+
+  nlm_frame expected_frames[$];
+  nlm_frame current_frame;
+  int current_row;
+  int current_beat;
+  bit current_failed;
+  int candidate_index[$];
+  bit candidate_alive[$];
+  pixel_row_t candidate_pixels[$];
+  bit luma_ignore;
+  bit luma_stall_mode;
+  int unsigned frames_checked;
+  int unsigned rows_checked;
+  longint unsigned luma_beats;
+
+  // Figures of the last frame
+  longint unsigned row_first_cycles[int];
+  longint unsigned frame_last_cycle;
+
+  function automatic void scoreboard_flush();
+    expected_frames.delete();
+    current_frame = null;
+  endfunction
+
+  function automatic void expect_frame(nlm_frame frame);
+    expected_frames.push_back(frame);
+  endfunction
+
+  function automatic bit scoreboard_empty();
+    return expected_frames.size() == 0 && current_frame == null;
+  endfunction
+
+  function automatic void open_frame();
+    current_frame = expected_frames.pop_front();
+    row_first_cycles.delete();
+    current_row = 0;
+    current_beat = 0;
+    current_failed = 0;
+    candidate_index.delete();
+    candidate_alive.delete();
+    for (int k = config_used; k < configs.size(); k++)
+      if (stripe_acting(configs[k].stripe) == current_frame.stripe) begin
+        candidate_index.push_back(k);
+        candidate_alive.push_back(1);
+      end
+    if (current_frame.exact && candidate_index.size() == 0) begin
+      fail($sformatf("frame %s: no committed configuration has stripe %0d", current_frame.name,
+                     current_frame.stripe));
+      current_failed = 1;
+    end
+  endfunction
+
+  function automatic void close_frame();
+    if (current_frame.exact && !current_failed)
+      for (int i = 0; i < candidate_index.size(); i++)
+        if (candidate_alive[i]) begin
+          config_used = candidate_index[i];
+          break;
+        end
+    frames_checked++;
+    frame_last_cycle = clk_cycle;
+    current_frame = null;
+  endfunction
+
+  function automatic void row_expectations();
+    candidate_pixels.delete();
+    for (int i = 0; i < candidate_index.size(); i++) begin
+      pixel_row_t row;
+      if (candidate_alive[i])
+        for (int x = 0; x < int'(current_frame.stripe); x++)
+          row.push_back(current_frame.expected_pixel(configs[candidate_index[i]], x, current_row));
+      candidate_pixels.push_back(row);
+    end
+  endfunction
+
+  // Whether whole-row beats match a row of a frame under some candidate set
+  function automatic bit row_matches(nlm_frame frame, int row, beat_t beats[$]);
+    for (int k = config_used; k < configs.size(); k++) begin
+      bit same = stripe_acting(configs[k].stripe) == frame.stripe;
+      for (int x = 0; same && x < int'(frame.stripe); x++)
+        if (beats[x / 4].data[10 * (x % 4) +: 10] != 10'(frame.expected_pixel(configs[k], x, row)))
+          same = 0;
+      if (same)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  // Rows of a frame that is not judged pixel by pixel are held until they are
+  // whole. A row that opens with tuser and matches row 0 of the next frame
+  // belongs to that frame, so the unjudged frame may give any number of rows.
+  beat_t loose_beats[$];
+  int loose_rows;
+
+  function automatic void open_next_frame();
+    while (expected_frames.size() > 0 && expected_frames[0].rows_expected == 0)
+      void'(expected_frames.pop_front());
+    if (expected_frames.size() > 0)
+      open_frame();
+    loose_rows = 0;
+    loose_beats.delete();
+  endfunction
+
+  function automatic void check_luma_beat(bit [39:0] data, bit user, bit last);
+    beat_t beat;
+    beat_t beats[$];
+    beat.data = data;
+    beat.user = user;
+    beat.last = last;
+
+    if (current_frame == null)
+      open_next_frame();
+    if (current_frame == null) begin
+      fail("luma beat while no output row is expected");
+      return;
+    end
+    if (current_frame.exact) begin
+      check_exact_beat(beat);
+      return;
+    end
+
+    loose_beats.push_back(beat);
+    if (loose_beats.size() < int'(current_frame.stripe) / 4)
+      return;
+    beats = loose_beats;
+    loose_beats.delete();
+    if (beats[0].user && expected_frames.size() > 0 && expected_frames[0].exact &&
+        expected_frames[0].rows_expected > 0 && row_matches(expected_frames[0], 0, beats)) begin
+      close_frame();
+      open_next_frame();
+      foreach (beats[i])
+        check_exact_beat(beats[i]);
+      return;
+    end
+    foreach (beats[i])
+      if (beats[i].last !== (i == beats.size() - 1))
+        fail($sformatf("frame %s row %0d beat %0d: luma_tlast is %0b", current_frame.name,
+                       loose_rows, i, beats[i].last));
+    loose_rows++;
+    rows_checked++;
+    if (loose_rows == int'(current_frame.rows_expected))
+      close_frame();
+  endfunction
+
+  function automatic void check_exact_beat(beat_t beat);
+    int beats_per_row = int'(current_frame.stripe) / 4;
+    bit any_alive;
+
+    if (current_beat == 0)
+      row_first_cycles[current_row] = clk_cycle;
+    if (beat.user !== (current_row == 0 && current_beat == 0))
+      fail($sformatf("frame %s row %0d beat %0d: luma_tuser is %0b", current_frame.name,
+                     current_row, current_beat, beat.user));
+    if (beat.last !== (current_beat == beats_per_row - 1))
+      fail($sformatf("frame %s row %0d beat %0d: luma_tlast is %0b", current_frame.name,
+                     current_row, current_beat, beat.last));
+
+    if (!current_failed && current_frame.judged(current_row)) begin
+      if (current_beat == 0)
+        row_expectations();
+      any_alive = 0;
+      for (int i = 0; i < candidate_index.size(); i++)
+        if (candidate_alive[i]) begin
+          for (int p = 0; p < 4; p++)
+            if (beat.data[10 * p +: 10] != 10'(candidate_pixels[i][4 * current_beat + p]))
+              candidate_alive[i] = 0;
+          any_alive |= candidate_alive[i];
+        end
+      if (!any_alive) begin
+        string detail = "";
+        int shown = 0;
+        while (shown + 1 < candidate_pixels.size() && candidate_pixels[shown].size() == 0)
+          shown++;
+        for (int p = 0; p < 4; p++)
+          detail = {detail, $sformatf(" x=%0d got %0d expected %0d;", 4 * current_beat + p,
+                                      beat.data[10 * p +: 10],
+                                      candidate_pixels[shown].size() > 0 ?
+                                      candidate_pixels[shown][4 * current_beat + p] : 0)};
+        fail($sformatf("frame %s row %0d: no configuration gives these pixels (%0d candidates):%s",
+                       current_frame.name, current_row, candidate_index.size(), detail));
+        current_failed = 1;
+      end
+    end
+
+    current_beat++;
+    if (current_beat == beats_per_row) begin
+      current_beat = 0;
+      current_row++;
+      rows_checked++;
+      if (current_row == int'(current_frame.rows_expected))
+        close_frame();
+    end
+  endfunction
+
+  // A luma beat that waits stays on the port unchanged until it transfers
+  bit luma_waiting;
+  logic [41:0] luma_waiting_beat;
+
+  always @(posedge clk) begin
+    if (judging && !clk_closed && luma_waiting &&
+        (luma_tvalid !== 1'b1 || {luma_tuser, luma_tlast, luma_tdata} !== luma_waiting_beat))
+      fail("a waiting luma beat changed before it transferred");
+    luma_waiting = luma_tvalid === 1'b1 && luma_tready !== 1'b1 && !clk_closed && rst_n === 1'b1;
+    luma_waiting_beat = {luma_tuser, luma_tlast, luma_tdata};
+  end
+
+  always @(posedge clk) begin
+    if (luma_tvalid === 1'b1 && luma_tready === 1'b1) begin
+      luma_beats = luma_beats + 1;
+      if (judging && !luma_ignore)
+        check_luma_beat(luma_tdata, luma_tuser, luma_tlast);
+    end
+  end
+
+  // Output stalls of 1 to 40 cycles; the phase is counted from the first beat
+  int unsigned stall_left;
+  int unsigned run_left;
+  int unsigned stalls_started;
+  bit [13:0] stall_phases;
+  longint unsigned phase_origin;
+
+  always @(posedge clk) begin
+    if (!luma_stall_mode) begin
+      luma_tready <= 1'b1;
+    end else if (stall_left > 0) begin
+      stall_left = stall_left - 1;
+      luma_tready <= 1'b0;
+    end else if (run_left > 0) begin
+      run_left = run_left - 1;
+      luma_tready <= 1'b1;
+    end else begin
+      stall_left = $urandom_range(1, 40) - 1;
+      run_left = $urandom_range(0, 30);
+      luma_tready <= 1'b0;
+      if (luma_beats > 0) begin
+        stalls_started++;
+        stall_phases[(clk_cycle - phase_origin) % 14] = 1'b1;
+      end
+    end
+    if (luma_beats == 0)
+      phase_origin = clk_cycle;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register port master (reg_clk) and handshake checks
+
+  longint unsigned reg_requests;
+  longint unsigned reg_acks;
+  bit reg_req_seen;
+  bit reg_ack_seen;
+  logic [31:0] reg_rdata_seen;
+  realtime last_ack_time;
+
+  // Every ack answers one request: it rises only while req is high, falls
+  // only after req has fallen, and rises once per request.
+  always @(posedge reg_clk) begin
+    if (reg_rst_n !== 1'b1 || !judging) begin
+      reg_requests = 0;
+      reg_acks = 0;
+    end else begin
+      if (reg_req === 1'b1 && !reg_req_seen)
+        reg_requests++;
+      if (reg_ack === 1'b1 && !reg_ack_seen) begin
+        reg_acks++;
+        if (reg_req !== 1'b1)
+          fail("reg_ack rose while reg_req was low");
+        if (reg_acks > reg_requests)
+          fail("reg_ack rose twice for one request");
+      end
+      if (reg_ack !== 1'b1 && reg_ack_seen && reg_req === 1'b1)
+        fail("reg_ack fell while reg_req was still high");
+      if (reg_ack === 1'b1 && reg_ack_seen && reg_write === 1'b0 && reg_rdata !== reg_rdata_seen)
+        fail("reg_rdata changed while reg_ack was high");
+      if ($isunknown(reg_ack))
+        fail("unknown value on reg_ack");
+    end
+    reg_req_seen = reg_req === 1'b1;
+    reg_ack_seen = reg_ack === 1'b1;
+    reg_rdata_seen = reg_rdata;
+  end
+
+  // One four-phase access. The master samples at the rising edge of reg_clk
+  // and drives at the falling one. It drops the access when reg_rst_n falls;
+  // completed says whether the handshake ended normally.
+  task automatic reg_access(input bit write, input bit [7:0] address, input bit [31:0] value,
+                            output bit [31:0] data, output bit completed);
+    int unsigned cycles = 0;
+    completed = 0;
+    data = 0;
+    @(negedge reg_clk);
+    if (reg_rst_n !== 1'b1)
+      return;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = value;
+    reg_req = 1'b1;
+    do begin
+      @(posedge reg_clk);
+      cycles++;
+    end while (reg_ack !== 1'b1 && reg_rst_n === 1'b1 && cycles < REG_TIMEOUT_CYCLES);
+    if (reg_rst_n !== 1'b1) begin
+      @(negedge reg_clk);
+      reg_req = 1'b0;
+      return;
+    end
+    if (cycles >= REG_TIMEOUT_CYCLES) begin
+      fail($sformatf("register access to 0x%02h got no reg_ack", address));
+      @(negedge reg_clk);
+      reg_req = 1'b0;
+      return;
+    end
+    last_ack_time = $realtime;
+    data = reg_rdata;
+    if (!write && $isunknown(reg_rdata))
+      fail($sformatf("unknown reg_rdata from 0x%02h", address));
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    cycles = 0;
+    do begin
+      @(posedge reg_clk);
+      cycles++;
+    end while (reg_ack === 1'b1 && reg_rst_n === 1'b1 && cycles < REG_TIMEOUT_CYCLES);
+    if (reg_rst_n !== 1'b1)
+      return;
+    if (cycles >= REG_TIMEOUT_CYCLES) begin
+      fail($sformatf("reg_ack from 0x%02h never fell", address));
+      return;
+    end
+    completed = 1;
+  endtask
+
+  // Writes keep the bench's copy of the pending set; COMMIT records it
+  task automatic reg_write_word(bit [7:0] address, bit [31:0] value);
+    bit [31:0] ignored;
+    bit completed;
+    // The block may act on a write before the handshake ends
+    if (address >= ADDR_STRIPE && address <= ADDR_TABLE + 7)
+      pending.write_register(address, value);
+    if (address == ADDR_CONTROL && value[0])
+      configs.push_back(pending.copy());
+    reg_access(1, address, value, ignored, completed);
+    if (!completed)
+      fail($sformatf("write to 0x%02h did not complete", address));
+  endtask
+
+  task automatic reg_read_word(bit [7:0] address, output bit [31:0] value);
+    bit completed;
+    reg_access(0, address, 0, value, completed);
+    if (!completed)
+      fail($sformatf("read of 0x%02h did not complete", address));
+  endtask
+
+  task automatic reg_expect(bit [7:0] address, bit [31:0] expected, string what);
+    bit [31:0] value;
+    reg_read_word(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, address, value,
+                     expected));
+  endtask
+
+  // Loads a whole pending set and commits it
+  task automatic load_config(nlm_config settings);
+    reg_write_word(ADDR_STRIPE, settings.register_value(ADDR_STRIPE));
+    reg_write_word(ADDR_SHIFTS, settings.register_value(ADDR_SHIFTS));
+    for (int k = 0; k < 8; k++)
+      reg_write_word(8'(ADDR_TABLE + k), settings.register_value(8'(ADDR_TABLE + k)));
+    reg_write_word(ADDR_CONTROL, 1);
+  endtask
+
+  // Commit made while nothing is in flight: the next frame must use it
+  task automatic load_config_idle(nlm_config settings);
+    load_config(settings);
+    config_used = configs.size() - 1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  task automatic wait_fraction(real period);
+    #(period * real'($urandom_range(100, 900)) / 1000.0);
+    away_from_edges();
+  endtask
+
+  // Reset pins never change within 60 ps of an edge of either clock, so the
+  // synchronizers sample them the same way in every simulator.
+  function automatic real edge_distance(real since_origin, real half_a, real half_b);
+    real period = half_a + half_b;
+    real phase = since_origin - $floor(since_origin / period) * period;
+    real distance = phase;
+    if (period - phase < distance)
+      distance = period - phase;
+    if ((phase > half_a ? phase - half_a : half_a - phase) < distance)
+      distance = phase > half_a ? phase - half_a : half_a - phase;
+    return distance;
+  endfunction
+
+  task automatic away_from_edges();
+    while (edge_distance($realtime, clk_period_ns - clk_high_ns, clk_high_ns) < 0.06 ||
+           edge_distance($realtime - reg_clk_offset_ns, reg_period_ns / 2.0, reg_period_ns / 2.0) < 0.06)
+      #0.05;
+  endtask
+
+  function automatic void clk_reset_begin();
+    luma_ignore = 1;
+    sources_in_reset = 1;
+    scoreboard_flush();
+    configs_reset();
+  endfunction
+
+  function automatic void clk_reset_end();
+    sources_in_reset = 0;
+    sources_flush = 1;
+    luma_ignore = 0;
+  endfunction
+
+  // rst_n low for the given number of clk periods, from a random phase
+  task automatic clk_reset(int unsigned cycles);
+    @(posedge clk);
+    wait_fraction(clk_period_ns);
+    rst_n = 1'b0;
+    clk_reset_begin();
+    #(clk_period_ns * real'(cycles));
+    rst_n = 1'b1;
+    clk_reset_end();
+    @(negedge clk);
+    @(negedge clk);
+    sources_flush = 0;
+  endtask
+
+  task automatic reg_reset(int unsigned cycles);
+    @(posedge reg_clk);
+    wait_fraction(reg_period_ns);
+    reg_rst_n = 1'b0;
+    #(reg_period_ns * real'(cycles));
+    reg_rst_n = 1'b1;
+  endtask
+
+  // Both pins fall together and rise together
+  task automatic both_reset();
+    @(posedge clk);
+    wait_fraction(clk_period_ns);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    clk_reset_begin();
+    #(reset_both_ns);
+    away_from_edges();
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    clk_reset_end();
+    @(negedge clk);
+    @(negedge clk);
+    sources_flush = 0;
+  endtask
+
+  // Waits for the clk domain to leave reset
+  task automatic wait_clk_open();
+    do @(posedge clk);
+    while (clk_closed || rst_n !== 1'b1);
+    repeat (2) @(posedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Frames
+
+  // Queues the three streams of a frame and its expectation
+  task automatic send_frame(nlm_frame frame);
+    image_beats(frame.color, 0, frame.color.size(), 1, color_queue);
+    image_beats(frame.mono, 0, frame.mono.size(), 1, mono_queue);
+    disparity_beats(frame.disparity, 0, frame.disparity.size(), 1, disp_queue);
+    expect_frame(frame);
+  endtask
+
+  function automatic nlm_frame new_frame(int unsigned stripe, int unsigned rows, string name,
+                                         int unsigned max_disparity = 63);
+    nlm_frame frame = new(stripe, rows, name);
+    int unsigned style = $urandom_range(0, 9);
+    frame.fill(style, max_disparity);
+    return frame;
+  endfunction
+
+  // Cycles of one output row at full rate, and of a frame with its fill
+  function automatic longint unsigned frame_cycles(int unsigned stripe, int unsigned rows);
+    longint unsigned row = longint'(groups_of(stripe)) * 14;
+    longint unsigned input_row = longint'(beats_of(mono_pixels(stripe)));
+    return (rows + 11) * (input_row + row) + 2000;
+  endfunction
+
+  task automatic wait_done(longint unsigned cycles, string what);
+    longint unsigned limit = clk_cycle + cycles;
+    while (!(scoreboard_empty() && sources_empty()) && clk_cycle < limit)
+      @(posedge clk);
+    if (!scoreboard_empty()) begin
+      int unsigned rows_missing = 0;
+      foreach (expected_frames[i])
+        rows_missing += expected_frames[i].rows_expected;
+      if (current_frame != null)
+        rows_missing += current_frame.rows_expected - current_row;
+      fail($sformatf("%s: %0d output rows missing after %0d cycles (frame %s)", what,
+                     rows_missing, cycles,
+                     current_frame != null ? current_frame.name :
+                     expected_frames.size() > 0 ? expected_frames[0].name : "-"));
+      scoreboard_flush();
+    end
+    if (!sources_empty())
+      fail($sformatf("%s: inputs not accepted after %0d cycles (color %0d, mono %0d, disp %0d beats left)",
+                     what, cycles, color_queue.size(), mono_queue.size(), disp_queue.size()));
+    repeat (50) @(posedge clk);
+  endtask
+
+  // STATUS must hold the required bits and no others but the allowed ones;
+  // it is cleared afterwards. Rows of a frame that changes S are checked
+  // against the old width, so such a frame may set bits 3 and 5.
+  localparam bit [31:0] STRIPE_CHANGE_BITS = (1 << STATUS_DISPARITY_LENGTH) | (1 << STATUS_SHORT_ROW);
+
+  task automatic status_expect(bit [31:0] required, bit [31:0] allowed, string what);
+    bit [31:0] value;
+    reg_read_word(ADDR_STATUS, value);
+    if ((value & required) != required || (value & ~(required | allowed)) != 0)
+      fail($sformatf("%s: STATUS is 0x%02h, bits 0x%02h must be set and only 0x%02h more may be",
+                     what, value, required, allowed));
+    if (value != 0) begin
+      reg_write_word(ADDR_STATUS, ~value);
+      reg_expect(ADDR_STATUS, value, {what, ", after writing 0 to the set bits"});
+    end
+    reg_write_word(ADDR_STATUS, value);
+    reg_expect(ADDR_STATUS, 0, {what, ", after clearing"});
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+
+  task automatic start_up();
+    // Noise on every input before the first reset; nothing is judged yet
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    sources_in_reset = 1;
+    repeat ($urandom_range(3, 20)) begin
+      @(negedge reg_clk);
+      {reg_req, reg_write} = 2'($urandom);
+      reg_addr = 8'($urandom);
+      reg_wdata = $urandom;
+    end
+    reg_req = 1'b0;
+    both_reset();
+    wait_clk_open();
+    repeat (reset_reg_cycles) @(posedge reg_clk);
+    judging = 1;
+  endtask
+
+  task automatic test_workload();
+    nlm_config settings = new();
+    nlm_frame frame;
+    int unsigned rows = 3;
+
+    settings.randomize_weights();
+    settings.stripe = DEFAULT_STRIPE;
+    load_config_idle(settings);
+    frame = new_frame(DEFAULT_STRIPE, rows, "workload");
+    frame.fill(9, 8);
+    send_frame(frame);
+    watchdog_cycles = clk_cycle + 3 * frame_cycles(DEFAULT_STRIPE, rows);
+    wait_done(2 * frame_cycles(DEFAULT_STRIPE, rows), "workload");
+    $display("FIGURE mpixels_per_s %0.1f", measured_rate(DEFAULT_STRIPE, rows));
+  endtask
+
+  // Waits until a frame start has taken a waiting COMMIT
+  task automatic wait_commit_taken(longint unsigned cycles, output bit taken);
+    bit [31:0] value;
+    longint unsigned limit = clk_cycle + cycles;
+    do reg_read_word(ADDR_CONTROL, value);
+    while (value[0] && clk_cycle < limit);
+    taken = !value[0];
+  endtask
+
+  // A new set is committed around the start of each frame but the first, when
+  // its eleventh color row has gone in. Some updates rewrite only part of the
+  // set, and some are written while the previous COMMIT may still wait.
+  task automatic commit_traffic(int unsigned stripe, longint unsigned frame_rows[$]);
+    for (int f = 0; f + 1 < frame_rows.size(); f++) begin
+      nlm_config settings = new();
+      bit taken;
+      settings.randomize_weights();
+      settings.stripe = stripe;
+      if ($urandom_range(0, 3) != 0)
+        wait_commit_taken(frame_cycles(stripe, 4), taken);
+      // Later frames have started already
+      if (color_rows_sent >= frame_rows[frame_rows.size() - 1])
+        break;
+      if ($urandom_range(0, 2) == 0) begin
+        reg_write_word(ADDR_SHIFTS, settings.register_value(ADDR_SHIFTS));
+        reg_write_word(8'(ADDR_TABLE + $urandom_range(0, 7)), $urandom);
+      end else begin
+        reg_write_word(ADDR_STRIPE, settings.register_value(ADDR_STRIPE));
+        reg_write_word(ADDR_SHIFTS, settings.register_value(ADDR_SHIFTS));
+        for (int k = 0; k < 8; k++)
+          reg_write_word(8'(ADDR_TABLE + k), settings.register_value(8'(ADDR_TABLE + k)));
+      end
+      while (color_rows_sent < frame_rows[f + 1] + 10)
+        @(posedge clk);
+      repeat ($urandom_range(0, 120)) @(posedge clk);
+      reg_write_word(ADDR_CONTROL, 1);
+    end
+  endtask
+
+  task automatic frames_at(int unsigned stripe, int unsigned count);
+    nlm_config settings = new();
+    longint unsigned budget = 0;
+    longint unsigned frame_rows[$];
+    longint unsigned rows_before;
+    bit taken;
+    settings.randomize_weights();
+    settings.stripe = stripe;
+    load_config_idle(settings);
+    rows_before = color_rows_sent;
+    for (int f = 0; f < int'(count); f++) begin
+      int unsigned rows = $urandom_range(1, 4);
+      frame_rows.push_back(rows_before);
+      rows_before += rows + 10;
+      send_frame(new_frame(stripe, rows, $sformatf("S%0d-%0d", stripe, f)));
+      budget += frame_cycles(stripe, rows);
+    end
+    wait_commit_taken(budget, taken);
+    if (!taken)
+      fail("COMMIT still waiting after the next frame has started");
+    commit_traffic(stripe, frame_rows);
+    wait_done(budget + 5000, $sformatf("frames at S=%0d", stripe));
+  endtask
+
+  // A write while COMMIT waits clears it; the next frame keeps the old set
+  task automatic commit_cancel(int unsigned stripe);
+    nlm_config old_settings;
+    nlm_config settings = new();
+    bit [31:0] value;
+
+    // Start from a known active set
+    settings.randomize_weights();
+    settings.stripe = stripe;
+    load_config_idle(settings);
+    send_frame(new_frame(stripe, 1, "before cancelled commit"));
+    wait_done(frame_cycles(stripe, 1), "before cancelled commit");
+    old_settings = configs[config_used].copy();
+
+    settings = new();
+    settings.randomize_weights();
+    settings.stripe = stripe;
+    load_config(settings);
+    reg_expect(ADDR_CONTROL, 1, "COMMIT waiting");
+    reg_write_word(ADDR_CONTROL, 0);
+    reg_expect(ADDR_CONTROL, 1, "COMMIT after writing 0");
+    reg_write_word(ADDR_CONTROL, 1);
+    void'(configs.pop_back());
+    reg_expect(ADDR_CONTROL, 1, "COMMIT after writing 1 again");
+
+    // Words outside the pending set leave COMMIT alone
+    reg_write_word(8'($urandom_range(5, 7)), $urandom);
+    reg_write_word(ADDR_ID, $urandom);
+    reg_write_word(ADDR_STATUS, 32'h3F);
+    reg_write_word(8'($urandom_range(16, 255)), $urandom);
+    reg_expect(ADDR_CONTROL, 1, "COMMIT after writes outside the pending set");
+    value = $urandom;
+    reg_write_word(ADDR_TABLE + 8'($urandom_range(0, 7)), value);
+    void'(configs.pop_back());
+    reg_expect(ADDR_CONTROL, 0, "COMMIT after a pending write");
+    config_used = configs.size() - 1;
+    if (!configs[config_used].same_as(old_settings))
+      fail("bench: configuration history lost the active set");
+    send_frame(new_frame(stripe, 2, "after cancelled commit"));
+    wait_done(frame_cycles(stripe, 2), "cancelled commit");
+
+    reg_write_word(ADDR_CONTROL, 1);
+    config_used = configs.size() - 1;
+    send_frame(new_frame(stripe, 2, "after second commit"));
+    wait_done(frame_cycles(stripe, 2), "second commit");
+    reg_expect(ADDR_CONTROL, 0, "COMMIT after its frame");
+  endtask
+
+  task automatic test_frames();
+    int unsigned stripes[$] = '{8, 12, 16, 20, 24, 28, 32, 36, 44, 52, 60};
+    stripes.shuffle();
+    void'($value$plusargs("stripe=%d", stripes[0]));
+    color_gap_percent = $urandom_range(0, 1) * $urandom_range(0, 30);
+    mono_gap_percent = $urandom_range(0, 1) * $urandom_range(0, 30);
+    disp_gap_percent = $urandom_range(0, 1) * $urandom_range(0, 60);
+    watchdog_cycles = clk_cycle + 600000;
+    frames_at(stripes[0], 6);
+    status_expect(0, STRIPE_CHANGE_BITS, "after well-formed frames");
+    commit_cancel(stripes[0]);
+    status_expect(0, 0, "after frames at one stripe width");
+    frames_at(stripes[1], 4);
+    status_expect(0, STRIPE_CHANGE_BITS, "after well-formed frames");
+  endtask
+
+  task automatic test_stalls();
+    int unsigned stripe = 8 * $urandom_range(4, 8);
+    void'($value$plusargs("stripe=%d", stripe));
+    watchdog_cycles = clk_cycle + 600000;
+    luma_stall_mode = 1;
+    frames_at(stripe, 5);
+    frames_at(stripe + 4, 4);
+    luma_stall_mode = 0;
+    $display("stalls: %0d started, phases seen %014b", stalls_started, stall_phases);
+    if (stall_phases != '1)
+      fail("stalls did not start at every phase of a group");
+    status_expect(0, STRIPE_CHANGE_BITS, "after stalled frames");
+  endtask
+
+  // Output rate from the first beat of output row 1 to the end of the frame
+  function automatic real measured_rate(int unsigned stripe, int unsigned rows);
+    real microseconds = real'(frame_last_cycle - row_first_cycles[1] + 1) * clk_period_ns / 1000.0;
+    return real'((rows - 1) * stripe) / microseconds;
+  endfunction
+
+  // Rows that take less than a group start and end within a few cycles, so
+  // their rate is taken between the first beats of rows 1 and rows - 1.
+  function automatic real row_rate(int unsigned stripe, int unsigned rows);
+    real microseconds = real'(row_first_cycles[rows - 1] - row_first_cycles[1]) * clk_period_ns /
+                        1000.0;
+    return real'((rows - 2) * stripe) / microseconds;
+  endfunction
+
+  task automatic test_edges();
+    nlm_config settings = new();
+    nlm_frame frame;
+    watchdog_cycles = clk_cycle + 300000;
+
+    // Smallest stripe, written below the limit
+    settings.randomize_weights();
+    settings.stripe = 4;
+    load_config_idle(settings);
+    reg_expect(ADDR_STRIPE, 4, "STRIPE below the limit");
+    send_frame(new_frame(8, 6, "S8"));
+    wait_done(frame_cycles(8, 6), "S=8");
+    $display("rate at S=8: %0.1f Mpixel/s", row_rate(8, 6));
+
+    // Largest stripe with the largest disparity: its half group reads past the buffer
+    settings.randomize_weights();
+    settings.stripe = MAX_STRIPE;
+    load_config_idle(settings);
+    frame = new_frame(MAX_STRIPE, 2, "S1460 d63", 63);
+    foreach (frame.disparity[r, g])
+      frame.disparity[r][g] = ($urandom_range(0, 1) != 0) ? 63 : $urandom_range(63, 255);
+    send_frame(frame);
+    wait_done(frame_cycles(MAX_STRIPE, 2), "S=1460");
+    $display("rate at S=1460: %0.1f Mpixel/s", measured_rate(MAX_STRIPE, 2));
+    status_expect(0, STRIPE_CHANGE_BITS, "after stripe edges");
+  endtask
+
+  task automatic test_registers();
+    nlm_config settings = new();
+    watchdog_cycles = clk_cycle + 200000;
+
+    // Reset values
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    reg_expect(ADDR_CONTROL, 0, "CONTROL after reset");
+    reg_expect(ADDR_STATUS, 0, "STATUS after reset");
+    reg_expect(ADDR_STRIPE, DEFAULT_STRIPE, "STRIPE after reset");
+    reg_expect(ADDR_SHIFTS, 32'h0000_FF00, "SHIFTS after reset");
+    for (int k = 0; k < 8; k++)
+      reg_expect(8'(ADDR_TABLE + k), 0, "TABLE after reset");
+
+    // Read-only and unmapped words
+    reg_write_word(ADDR_ID, $urandom);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    for (int i = 0; i < 12; i++) begin
+      bit [7:0] address;
+      do address = 8'($urandom);
+      while (address <= ADDR_SHIFTS || (address >= ADDR_TABLE && address <= ADDR_TABLE + 7));
+      if (i < 3)
+        address = 8'(5 + i);
+      reg_write_word(address, $urandom);
+      reg_expect(address, 0, "unmapped word");
+    end
+
+    // Every bit of the pending set, and the unused bits
+    for (int pass = 0; pass < 3; pass++) begin
+      bit [31:0] pattern = (pass == 0) ? 32'hFFFF_FFFF : (pass == 1) ? 32'h0 : $urandom;
+      reg_write_word(ADDR_STRIPE, pattern);
+      reg_expect(ADDR_STRIPE, pattern & 32'h7FC, "STRIPE read back");
+      reg_write_word(ADDR_SHIFTS, pattern);
+      reg_expect(ADDR_SHIFTS, pattern & 32'hFFFF, "SHIFTS read back");
+      for (int k = 0; k < 8; k++) begin
+        bit [31:0] word = $urandom ^ pattern;
+        reg_write_word(8'(ADDR_TABLE + k), word);
+        reg_expect(8'(ADDR_TABLE + k), word, "TABLE read back");
+      end
+    end
+    reg_expect(ADDR_CONTROL, 0, "CONTROL after pending writes");
+    reg_write_word(ADDR_CONTROL, 32'hFFFF_FFFE);
+    reg_expect(ADDR_CONTROL, 0, "CONTROL after writing 0 to COMMIT");
+    reg_write_word(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_STATUS, 0, "STATUS after clearing nothing");
+
+    // A commit applies the whole pending set to the next frame
+    settings.randomize_weights();
+    settings.stripe = 16;
+    load_config_idle(settings);
+    reg_expect(ADDR_CONTROL, 1, "COMMIT waiting");
+    send_frame(new_frame(16, 2, "first commit"));
+    wait_done(frame_cycles(16, 2), "first commit");
+    reg_expect(ADDR_CONTROL, 0, "COMMIT after its frame");
+    send_frame(new_frame(16, 1, "no commit"));
+    wait_done(frame_cycles(16, 1), "no commit");
+
+    // Pending reads after a commit, then the cancel case
+    for (int k = 0; k < 8; k++)
+      reg_expect(8'(ADDR_TABLE + k), settings.register_value(8'(ADDR_TABLE + k)), "pending TABLE");
+    commit_cancel(16);
+
+    // The default set passes pixels unchanged
+    clk_reset(reset_clk_cycles);
+    wait_clk_open();
+    settings = new();
+    settings.stripe = 12;
+    reg_write_word(ADDR_STRIPE, 12);
+    reg_write_word(ADDR_CONTROL, 1);
+    config_used = configs.size() - 1;
+    send_frame(new_frame(12, 2, "default weights"));
+    wait_done(frame_cycles(12, 2), "default weights");
+  endtask
+
+  // Malformed input, each case followed by a well-formed frame
+
+  // Beats of a frame's color rows with one row changed by the caller
+  function automatic int row_start(beat_t beats[$], int row);
+    int found = 0;
+    if (row == 0)
+      return 0;
+    foreach (beats[i])
+      if (beats[i].last) begin
+        found++;
+        if (found == row)
+          return i + 1;
+      end
+    return -1;
+  endfunction
+
+  task automatic malformed_case(string name, int unsigned stripe, bit [31:0] required);
+    int unsigned rows = 5;
+    nlm_frame frame = new_frame(stripe, rows, name);
+    nlm_frame good = new_frame(stripe, 2, {"good after ", name});
+    beat_t color[$];
+    beat_t mono[$];
+    beat_t disparity[$];
+
+    image_beats(frame.color, 0, frame.color.size(), 1, color);
+    image_beats(frame.mono, 0, frame.mono.size(), 1, mono);
+    disparity_beats(frame.disparity, 0, frame.disparity.size(), 1, disparity);
+
+    case (name)
+      "short color frame": begin
+        color.delete();
+        image_beats(frame.color, 0, rows + 7, 1, color);
+        frame.rows_expected = rows - 3;
+      end
+      "color frame of eight rows", "eight rows while COMMIT waits": begin
+        // Such a frame has no output row, so no disparity either
+        color.delete();
+        mono.delete();
+        disparity.delete();
+        image_beats(frame.color, 0, 8, 1, color);
+        image_beats(frame.mono, 0, 8, 1, mono);
+        frame.rows_expected = 0;
+      end
+      "lost tlast": begin
+        // Rows 12 and 13 arrive as one row, so the frame is one row short
+        color[row_start(color, 13) - 1].last = 1'b0;
+        frame.color.delete(13);
+        frame.spoil_input_row(12);
+        frame.rows_expected = rows - 1;
+      end
+      "long color row": begin
+        int start = row_start(color, 6);
+        for (int k = 0; k < 420; k++) begin
+          beat_t beat;
+          beat.data = {$urandom, $urandom};
+          beat.user = 1'b0;
+          beat.last = 1'b0;
+          color.insert(start, beat);
+        end
+        for (int i = start - 1; i < start + 420; i++)
+          color[i].last = i == start + 419;
+      end
+      "long mono row": begin
+        int start = row_start(mono, 2);
+        for (int k = 0; k < 420; k++) begin
+          beat_t beat;
+          beat.data = {$urandom, $urandom};
+          beat.user = 1'b0;
+          beat.last = 1'b0;
+          mono.insert(start, beat);
+        end
+        for (int i = start - 1; i < start + 420; i++)
+          mono[i].last = i == start + 419;
+      end
+      "unequal row counts": begin
+        nlm_frame extra = new_frame(stripe, 2, "extra rows");
+        image_beats(extra.mono, 0, 2, 0, mono);
+        disparity_beats(extra.disparity, 0, 2, 0, disparity);
+      end
+      "mono frame three rows short": begin
+        mono.delete();
+        image_beats(frame.mono, 0, rows + 7, 1, mono);
+        frame.rows_expected = rows - 3;
+      end
+      "disparity three rows short": begin
+        disparity.delete();
+        disparity_beats(frame.disparity, 0, rows - 3, 1, disparity);
+        frame.rows_expected = rows - 3;
+      end
+      "disparity tlast misplaced": begin
+        foreach (disparity[i])
+          disparity[i].last = 1'b0;
+        disparity[0].last = 1'b1;
+        disparity[disparity.size() - 1].last = 1'b1;
+      end
+      "short color row": begin
+        // Row 12 loses its last two beats
+        int start = row_start(color, 13);
+        color.delete(start - 1);
+        color.delete(start - 2);
+        color[start - 3].last = 1'b1;
+        frame.spoil_input_row(12);
+      end
+      "stray tuser": begin
+        // A tuser in the middle of row 6
+        color[row_start(color, 6) + 2].user = 1'b1;
+        frame.exact = 0;
+      end
+      default: fail({"bench: unknown case ", name});
+    endcase
+
+    foreach (color[i])
+      color_queue.push_back(color[i]);
+    foreach (mono[i])
+      mono_queue.push_back(mono[i]);
+    foreach (disparity[i])
+      disp_queue.push_back(disparity[i]);
+    expect_frame(frame);
+    send_frame(good);
+    wait_done(frame_cycles(stripe, rows) + frame_cycles(stripe, 2) + 5000, name);
+    status_expect(required, 6'h3F, name);
+  endtask
+
+  // A case that fails is followed by a reset, so that each case is judged alone
+  task automatic malformed_alone(string name, nlm_config settings, bit [31:0] required);
+    int unsigned errors_before = errors;
+    // The short frame never starts in the feeder, so the next frame takes the commit
+    if (name == "eight rows while COMMIT waits") begin
+      nlm_config update = new();
+      update.randomize_weights();
+      update.stripe = settings.stripe;
+      load_config_idle(update);
+    end
+    malformed_case(name, settings.stripe, required);
+    if (errors != errors_before) begin
+      $display("case %s failed; the block is reset before the next case", name);
+      clk_reset(reset_clk_cycles);
+      wait_clk_open();
+      load_config_idle(settings);
+    end
+  endtask
+
+  task automatic test_malformed();
+    nlm_config settings = new();
+    int unsigned stripe = 8 * $urandom_range(2, 4) + 4 * $urandom_range(0, 1);
+    void'($value$plusargs("stripe=%d", stripe));
+    watchdog_cycles = clk_cycle + 400000;
+    settings.randomize_weights();
+    settings.stripe = stripe;
+    load_config_idle(settings);
+    malformed_alone("short color frame", settings, 1 << STATUS_DROPPED);
+    malformed_alone("color frame of eight rows", settings, 0);
+    malformed_alone("eight rows while COMMIT waits", settings, 0);
+    malformed_alone("lost tlast", settings, 0);
+    malformed_alone("long color row", settings, 1 << STATUS_COLOR_CUT);
+    malformed_alone("long mono row", settings, 1 << STATUS_MONO_CUT);
+    malformed_alone("unequal row counts", settings, 1 << STATUS_DROPPED);
+    malformed_alone("mono frame three rows short", settings, 1 << STATUS_ABANDONED);
+    malformed_alone("disparity three rows short", settings, 1 << STATUS_ABANDONED);
+    malformed_alone("disparity tlast misplaced", settings, 1 << STATUS_DISPARITY_LENGTH);
+    malformed_alone("short color row", settings, 1 << STATUS_SHORT_ROW);
+    malformed_alone("stray tuser", settings, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets in mid-traffic and at every cycle of a register access
+
+  // Starts frames and returns while they are under way
+  task automatic traffic(int unsigned stripe, int unsigned frames);
+    nlm_config settings = new();
+    settings.randomize_weights();
+    settings.stripe = stripe;
+    load_config_idle(settings);
+    for (int f = 0; f < int'(frames); f++)
+      send_frame(new_frame(stripe, 3, $sformatf("traffic %0d", f)));
+  endtask
+
+  // After a clk reset: registers at reset values, then a frame that must be exact
+  task automatic after_clk_reset(int unsigned stripe, string what);
+    reg_expect(ADDR_CONTROL, 0, {what, ": CONTROL"});
+    reg_expect(ADDR_STATUS, 0, {what, ": STATUS"});
+    reg_expect(ADDR_SHIFTS, 32'h0000_FF00, {what, ": SHIFTS"});
+    reg_expect(ADDR_TABLE + 3, 0, {what, ": TABLE3"});
+    traffic(stripe, 1);
+    wait_done(frame_cycles(stripe, 3) + 10000, what);
+  endtask
+
+  // Access in the first reg_clk cycle after rst_n rises: it waits for the
+  // domain to leave reset and must then take effect.
+  task automatic clk_reset_then_access(int unsigned stripe);
+    fork
+      clk_reset(reset_clk_cycles);
+      begin
+        bit [31:0] value;
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        reg_write_word(ADDR_STRIPE, stripe);
+        reg_expect(ADDR_STRIPE, stripe, "write in the first cycle after rst_n");
+        reg_read_word(ADDR_ID, value);
+        if (value != ID_VALUE)
+          fail("ID read after rst_n");
+      end
+    join
+  endtask
+
+  task automatic reg_reset_then_access();
+    bit [31:0] value;
+    reg_reset(reset_reg_cycles);
+    reg_read_word(ADDR_ID, value);
+    if (value != ID_VALUE)
+      fail($sformatf("ID read in the first cycle after reg_rst_n gives 0x%08h", value));
+  endtask
+
+  // Clocks from the rise of reg_req to the fall of reg_ack
+  int unsigned access_clk_cycles;
+
+  task automatic measure_access();
+    bit [31:0] value;
+    bit completed;
+    longint unsigned start;
+    fork
+      reg_access(0, ADDR_ID, 0, value, completed);
+      begin
+        wait (reg_req === 1'b1);
+        start = clk_cycle;
+        wait (reg_ack === 1'b1);
+        wait (reg_ack === 1'b0);
+        access_clk_cycles = int'(clk_cycle - start);
+      end
+    join
+    $display("register access: %0d clk cycles from request to idle", access_clk_cycles);
+  endtask
+
+  // rst_n falls the given number of clk cycles after reg_req rises
+  task automatic clk_reset_during_access(bit write, int unsigned offset);
+    bit [31:0] value;
+    bit [31:0] stripe_before = 32'(8 * $urandom_range(2, 180));
+    bit [31:0] written = 32'(8 * $urandom_range(2, 180) + 4);
+    bit [31:0] readback;
+    bit completed;
+    realtime reset_time;
+    reg_write_word(ADDR_STRIPE, stripe_before);
+    fork
+      if (write)
+        reg_access(1, ADDR_STRIPE, written, value, completed);
+      else
+        reg_access(0, (offset % 2 != 0) ? ADDR_ID : ADDR_STRIPE, 0, value, completed);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (offset) @(posedge clk);
+        wait_fraction(clk_period_ns);
+        rst_n = 1'b0;
+        reset_time = $realtime;
+        clk_reset_begin();
+        #(clk_period_ns * real'(reset_clk_cycles));
+        rst_n = 1'b1;
+        clk_reset_end();
+        @(negedge clk);
+        @(negedge clk);
+        sources_flush = 0;
+      end
+    join
+    if (!completed)
+      fail($sformatf("access caught by rst_n at cycle %0d did not complete", offset));
+    wait_clk_open();
+    reg_read_word(ADDR_STRIPE, readback);
+    if (write) begin
+      // The acknowledge needs two reg_clk edges to cross, so the clk side
+      // had carried the write out before then and must not run it again.
+      if (reset_time > last_ack_time - 2.0 * reg_period_ns && readback != DEFAULT_STRIPE)
+        fail($sformatf("write acknowledged before rst_n (cycle %0d) ran again: STRIPE 0x%0h",
+                       offset, readback));
+      if (readback != DEFAULT_STRIPE && readback != written)
+        fail($sformatf("write caught by rst_n at cycle %0d: STRIPE 0x%0h", offset, readback));
+    end else if (offset % 2 != 0) begin
+      if (value != ID_VALUE)
+        fail($sformatf("read of ID caught by rst_n at cycle %0d returned 0x%08h", offset, value));
+    end else begin
+      if (value != stripe_before && value != DEFAULT_STRIPE)
+        fail($sformatf("read of STRIPE caught by rst_n at cycle %0d returned 0x%08h", offset,
+                       value));
+      if (readback != DEFAULT_STRIPE)
+        fail($sformatf("STRIPE after rst_n is 0x%0h", readback));
+    end
+  endtask
+
+  // reg_rst_n falls the given number of reg_clk cycles after reg_req rises
+  task automatic reg_reset_during_access(bit write, int unsigned offset);
+    bit [31:0] value;
+    bit [31:0] stripe_before = 32'(8 * $urandom_range(2, 180));
+    bit [31:0] written = 32'(8 * $urandom_range(2, 180) + 4);
+    bit [31:0] readback;
+    bit completed;
+    reg_write_word(ADDR_STRIPE, stripe_before);
+    fork
+      reg_access(write, write ? ADDR_STRIPE : ADDR_ID, written, value, completed);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (offset) @(posedge reg_clk);
+        wait_fraction(reg_period_ns);
+        reg_rst_n = 1'b0;
+        #(reg_period_ns * real'(reset_reg_cycles));
+        reg_rst_n = 1'b1;
+      end
+    join
+    reg_read_word(ADDR_ID, readback);
+    if (readback != ID_VALUE)
+      fail($sformatf("ID read in the first cycle after reg_rst_n (cycle %0d) gives 0x%08h",
+                     offset, readback));
+    reg_read_word(ADDR_STRIPE, readback);
+    if (write && readback != stripe_before && readback != written)
+      fail($sformatf("write caught by reg_rst_n at cycle %0d: STRIPE 0x%0h", offset, readback));
+    if (!write && readback != stripe_before)
+      fail($sformatf("read caught by reg_rst_n at cycle %0d changed STRIPE to 0x%0h", offset,
+                     readback));
+    if (!write && completed && value != ID_VALUE)
+      fail($sformatf("read caught by reg_rst_n at cycle %0d returned 0x%08h", offset, value));
+  endtask
+
+  // Both resets fall together the given number of clk cycles after reg_req rises
+  task automatic both_reset_during_access(int unsigned offset);
+    bit [31:0] value;
+    bit [31:0] written = 32'(8 * $urandom_range(2, 180) + 4);
+    bit [31:0] readback;
+    bit completed;
+    reg_write_word(ADDR_STRIPE, 32'(8 * $urandom_range(2, 180)));
+    fork
+      reg_access(1, ADDR_STRIPE, written, value, completed);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (offset) @(posedge clk);
+        both_reset();
+      end
+    join
+    reg_read_word(ADDR_ID, readback);
+    if (readback != ID_VALUE)
+      fail($sformatf("ID read in the first cycle after both resets gives 0x%08h", readback));
+    reg_read_word(ADDR_STRIPE, readback);
+    if (readback != DEFAULT_STRIPE)
+      fail($sformatf("write caught by both resets at cycle %0d: STRIPE 0x%0h", offset, readback));
+  endtask
+
+  task automatic test_resets();
+    int unsigned stripe = 8 * $urandom_range(2, 4);
+    watchdog_cycles = clk_cycle + 400000;
+
+    // rst_n alone in mid-traffic, with output stalls
+    luma_stall_mode = 1;
+    traffic(stripe, 3);
+    repeat ($urandom_range(400, 1200)) @(posedge clk);
+    clk_reset_then_access(stripe);
+    luma_stall_mode = 0;
+    after_clk_reset(stripe, "after rst_n in traffic");
+
+    // reg_rst_n alone in mid-traffic: the frames go on untouched
+    traffic(stripe, 2);
+    repeat ($urandom_range(200, 800)) @(posedge clk);
+    fork
+      begin
+        bit [31:0] value;
+        bit completed;
+        reg_access(0, ADDR_ID, 0, value, completed);
+      end
+      begin
+        wait (reg_req === 1'b1);
+        repeat ($urandom_range(0, 6)) @(posedge reg_clk);
+        reg_reset_then_access();
+      end
+    join
+    reg_expect(ADDR_STRIPE, stripe, "STRIPE after reg_rst_n");
+    wait_done(2 * frame_cycles(stripe, 3) + 10000, "traffic through reg_rst_n");
+
+    // Both in mid-traffic
+    traffic(stripe, 3);
+    repeat ($urandom_range(400, 1200)) @(posedge clk);
+    both_reset();
+    reg_expect(ADDR_ID, ID_VALUE, "ID in the first cycle after both resets");
+    reg_expect(ADDR_STRIPE, DEFAULT_STRIPE, "STRIPE after both resets");
+    after_clk_reset(stripe, "after both resets in traffic");
+
+    // Every cycle of a register access
+    measure_access();
+    for (int offset = 0; offset <= int'(access_clk_cycles) + 2; offset++) begin
+      clk_reset_during_access(1, offset);
+      clk_reset_during_access(0, offset);
+    end
+    for (int offset = 0; offset <= int'(access_clk_cycles * clk_period_ns / reg_period_ns) + 2;
+         offset++) begin
+      reg_reset_during_access(1, offset);
+      reg_reset_during_access(0, offset);
+    end
+    for (int offset = 0; offset <= int'(access_clk_cycles) + 2; offset += 2)
+      both_reset_during_access(offset);
+
+    // Still working afterwards
+    configs_reset();
+    after_clk_reset(stripe, "after the access sweeps");
+
+    // In test mode the resets follow the pin without the synchronizer delay
+    scan_mode_reset();
+    after_clk_reset(stripe, "after a reset in scan_mode");
+  endtask
+
+  // rst_n is released after scan_mode has fallen again, so that the usual
+  // synchronizer delay applies to the release.
+  task automatic scan_mode_reset();
+    @(negedge clk);
+    scan_mode = 1'b1;
+    repeat (4) @(negedge clk);
+    wait_fraction(clk_period_ns);
+    rst_n = 1'b0;
+    clk_reset_begin();
+    @(posedge clk);
+    repeat (reset_clk_cycles) begin
+      @(posedge clk);
+      if (color_tready !== 1'b0 || mono_tready !== 1'b0 || disp_tready !== 1'b0 ||
+          luma_tvalid !== 1'b0)
+        fail("a stream port is open one cycle after rst_n fell in scan_mode");
+    end
+    @(negedge clk);
+    scan_mode = 1'b0;
+    repeat (4) @(negedge clk);
+    wait_fraction(clk_period_ns);
+    rst_n = 1'b1;
+    clk_reset_end();
+    repeat (2) @(negedge clk);
+    sources_flush = 0;
+    wait_clk_open();
+  endtask
+
+  initial begin
+    errors = 0;
+    judging = 0;
+    clk_cycle = 0;
+    watchdog_cycles = 0;
+    luma_ignore = 0;
+    luma_stall_mode = 0;
+    luma_beats = 0;
+    frames_checked = 0;
+    rows_checked = 0;
+    stall_left = 0;
+    run_left = 0;
+    stalls_started = 0;
+    stall_phases = 0;
+    phase_origin = 0;
+    sources_in_reset = 0;
+    sources_flush = 0;
+    color_gap_percent = 0;
+    mono_gap_percent = 0;
+    disp_gap_percent = 0;
+    color_rows_sent = 0;
+    clk_pin_samples = '1;
+    reg_pin_samples = '1;
+    clk_closed = 0;
+    reg_closed = 0;
+    reg_requests = 0;
+    reg_acks = 0;
+    reg_req_seen = 0;
+    reg_ack_seen = 0;
+    luma_waiting = 0;
+    current_frame = null;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    luma_tready = 1'b1;
+    color_tvalid = 1'b0;
+    mono_tvalid = 1'b0;
+    disp_tvalid = 1'b0;
+    configs_reset();
+
+    if (!$value$plusargs("reset_clk_cycles=%d", reset_clk_cycles))
+      reset_clk_cycles = 3;
+    if (!$value$plusargs("reset_reg_cycles=%d", reset_reg_cycles))
+      reset_reg_cycles = 4;
+    if (!$value$plusargs("reset_both_ns=%f", reset_both_ns))
+      reset_both_ns = 20.0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "frames";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    $display("test %s, clk %0.3f ns, reg_clk %0.3f ns", test_name, clk_period_ns, reg_period_ns);
+
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "frames": test_frames();
+      "stalls": test_stalls();
+      "malformed": test_malformed();
+      "resets": test_resets();
+      "registers": test_registers();
+      "edges": test_edges();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    $display("%0d frames and %0d rows checked, %0d luma beats, %0d cycles", frames_checked,
+             rows_checked, luma_beats, clk_cycle);
+    if (errors == 0 && frames_checked == 0 && test_name != "resets")
+      fail("no frame was checked");
+    if (errors > MAX_REPORTS)
+      $display("%0d more errors not shown", errors - MAX_REPORTS);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
