@@ -899,7 +899,7 @@ module nlm_top_tb;
   task automatic test_workload();
     nlm_config settings = new();
     nlm_frame frame;
-    int unsigned rows = 3;
+    int unsigned rows = 4;
 
     settings.randomize_weights();
     settings.stripe = DEFAULT_STRIPE;
@@ -1053,10 +1053,11 @@ module nlm_top_tb;
     status_expect(0, STRIPE_CHANGE_BITS, "after stalled frames");
   endtask
 
-  // Output rate from the first beat of output row 1 to the end of the frame
+  // Output rate from the first beat of output row 1 to the first beat of the frame's last row.
+  // Both ends fall at the same phase of a group, so the window holds whole group periods; ending at
+  // the frame's last beat instead would leave out most of the last group's 14 cycles.
   function automatic real measured_rate(int unsigned stripe, int unsigned rows);
-    real microseconds = real'(frame_last_cycle - row_first_cycles[1] + 1) * clk_period_ns / 1000.0;
-    return real'((rows - 1) * stripe) / microseconds;
+    return row_rate(stripe, rows);
   endfunction
 
   // Rows that take less than a group start and end within a few cycles, so
@@ -1090,7 +1091,8 @@ module nlm_top_tb;
       frame.disparity[r][g] = ($urandom_range(0, 1) != 0) ? 63 : $urandom_range(63, 255);
     send_frame(frame);
     wait_done(frame_cycles(MAX_STRIPE, 2), "S=1460");
-    $display("rate at S=1460: %0.1f Mpixel/s", measured_rate(MAX_STRIPE, 2));
+    $display("rate at S=1460: %0.1f Mpixel/s", real'(MAX_STRIPE) * 1000.0 /
+             (real'(row_first_cycles[1] - row_first_cycles[0]) * clk_period_ns));
     status_expect(0, STRIPE_CHANGE_BITS, "after stripe edges");
   endtask
 
