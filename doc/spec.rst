@@ -196,7 +196,7 @@ most one in every run.
 Throughput
 ----------
 
-At 1.0625 GHz, 8 pixels per 14 cycles is 607.1 Mpixel/s. That rate holds within
+At 1.0625 GHz, 8 pixels per 14 cycles is 607.1 Mpixel/s (607.3 at a 941 ps period). That rate holds within
 a frame for every S that is a multiple of 8 and at least 16. Three cases differ:
 
 * S = 1,460 (4 mod 8). A row has 182 full groups and one half group, so it gives
@@ -212,10 +212,20 @@ a frame for every S that is a multiple of 8 and at least 16. Three cases differ:
   frame starts that much later.
 
 The figure ``mpixels_per_s`` is measured on the sustained workload at S = 1,456,
-from the first output beat of the second output row to the last beat of the
-frame, with every input valid and the output always ready. It therefore leaves
-out the frame-start fill. Measured: [fill: figure] Mpixel/s in run [fill: run
-record of the top testbench] (``nlm_top_tb +test=workload``).
+with every input valid and the output always ready, from the first output beat of
+the second output row to the first beat of the last output row. Both ends fall at
+the same phase of a group, so the window holds whole 14-cycle group periods and
+leaves out the frame-start fill. (Ending the window at the frame's last beat would
+leave out most of the last group's period and read above the rate the pipeline
+allows.) At the bench's 941 ps clock the limit is 8 / (14 x 0.941 ns) = 607.3
+Mpixel/s. The bench run ``nlm_top_tb +test=workload`` measures 607.3 Mpixel/s over
+four output rows (run record "Top bench and the sustained workload").
+
+The short runs at the stripe extremes (``+test=edges``) print their rates for
+information. At S = 1,460 the run reads 605.6 Mpixel/s over one output row (605.5 at 1.0625 GHz). At S = 8
+it reads above 405 Mpixel/s, because its frame is short and rows written during the
+frame-start fill are still ahead of the feeder; the 405 Mpixel/s above holds once
+that lead is used up.
 
 
 Units
