@@ -13,7 +13,14 @@ set_dont_use $::env(SYNTH_DONT_USE)
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
 # sources
-read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_SOURCES)
+# A hardened block without views yet (SYNTH_BLACKBOX) stays an instance with its RTL's ports.
+set blackboxes {}
+if {[info exists ::env(SYNTH_BLACKBOX)]} {
+    foreach module $::env(SYNTH_BLACKBOX) {
+        lappend blackboxes -blackbox $module
+    }
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$blackboxes {*}$::env(SYNTH_SOURCES)
 
 # Registers pair by name with the RTL, so that sign-off's register mapping and the equivalence check hold.
 set_register_policy keep
@@ -25,6 +32,12 @@ set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# Layout takes about 5% more of each register path than the estimate (scan flops, threshold swaps, wires),
+# so synthesis times late cell delays by its own, larger derate and builds the faster structures.
+if {[info exists ::env(SYNTH_LATE_DERATE)]} {
+    set_timing_derate -late $::env(SYNTH_LATE_DERATE) -cell_delay
+}
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 write_hints $out/hints
 
@@ -34,6 +47,7 @@ write_register_record $out/registers.tsv
 # reports
 report_results
 report_cell_usage -flat
+report_estimate -path_count 20
 report_checks -path_count 20
 
 # threshold mix

@@ -26,14 +26,17 @@ asap7_libs = $(foreach vt,$(VT_NAMES),$(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)
     $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SLOW_LIBS := $(call asap7_libs,SS)
 FAST_LIBS := $(call asap7_libs,FF)
+TYPICAL_LIBS := $(call asap7_libs,TT)
 CELL_LEFS := $(foreach tag,$(VT_TAGS),$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 
 # Cells that neither synthesis nor repair may pick. Every flop must have a scan twin, so DFFHQx4 and the
 # other flops without one are barred, as are the platform's small cells, and scan flops come in at layout.
-# Synthesis holds SLVT to its share of the cells; layout repair takes no SLVT, so the share can only fall.
+# Synthesis holds SLVT to its share of the cells, and layout repair takes no SLVT unless LAYOUT_SLVT = 1,
+# so the share can only fall after synthesis; the layout check measures it at each saved stage.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDFL* ICGx*DC*
 SYNTH_DONT_USE := $(DONT_USE) SDF*
-LAYOUT_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+LAYOUT_SLVT ?= 0
+LAYOUT_DONT_USE := $(DONT_USE) $(if $(filter 1,$(LAYOUT_SLVT)),,*_ASAP7_75t_SL)
 CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
 SLVT_MAX_PCT := 25
 LEAK_PRICE ?= 0.04
@@ -64,13 +67,24 @@ TILE_STAMPS := $(TILE_DIR)/stamps
 TILE_ORFS := $(TILE_DIR)/orfs
 TILE_RESULTS := $(TILE_ORFS)/results/asap7/$(TILE)/base
 TILE_LOGS := $(TILE_ORFS)/logs/asap7/$(TILE)/base
-TILE_SYNTH_SETTINGS := $(THREADS) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(SLVT_MAX_PCT) $(LEAK_PRICE)
+# Synthesis times late cell delays 5% slower than the constraints do, which is about what layout took from
+# the estimate of the accumulator loop at W = 9.
+TILE_LATE_DERATE ?= 1.10
+TILE_SYNTH_SETTINGS := $(THREADS) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(SLVT_MAX_PCT) $(LEAK_PRICE) $(TILE_LATE_DERATE)
+
+# pin order
+# The committed order follows the default of WINDOW_COLUMNS in the tile's RTL; it is rewritten only when
+# its content changes, so the floorplan stamp moves only then.
+TILE_PIN_ORDER := $(TILE_FLOW)/pin_order.txt
+$(TILE_PIN_ORDER): $(TILE_FLOW)/pin_order.py $(PROJECT_ROOT)/rtl/tile/$(TILE).sv
+	$(PYTHON) $(TILE_FLOW)/pin_order.py --rtl $(PROJECT_ROOT)/rtl/tile/$(TILE).sv > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; echo "changed: $(notdir $@)"; fi
 
 $(eval $(call content_stamp,$(TILE_STAMPS)/synth.sha,$(TILE_RTL) $(TILE_SDC) $(TOOLS_DIR)/synth.tcl,$(TILE_SYNTH_SETTINGS)))
-$(eval $(call content_stamp,$(TILE_STAMPS)/floorplan.sha,$(TILE_FLOW)/config.mk $(TILE_FLOW)/pins.tcl \
+$(eval $(call content_stamp,$(TILE_STAMPS)/floorplan.sha,$(TILE_FLOW)/config.mk $(TILE_FLOW)/footprint.tcl $(TILE_FLOW)/pins.tcl \
     $(TILE_FLOW)/pin_order.txt $(TILE_FLOW)/pdn.tcl $(COMMON_FLOW)/scan_swap.tcl $(COMMON_FLOW)/taps.tcl \
     $(TILE_DIR)/floorplan_size.mk,$(LAYOUT_DONT_USE)))
-$(TILE_STAMPS)/floorplan.sha: $(TILE_DIR)/floorplan_size.mk
+$(TILE_STAMPS)/floorplan.sha: $(TILE_DIR)/floorplan_size.mk $(TILE_PIN_ORDER)
 $(eval $(call content_stamp,$(TILE_STAMPS)/place.sha,$(COMMON_FLOW)/scan_stitch.tcl,))
 $(eval $(call content_stamp,$(TILE_STAMPS)/cts.sha,$(COMMON_FLOW)/post_cts.tcl,))
 
@@ -80,24 +94,29 @@ $(TILE_SYNTH)/$(TILE).v: $(TILE_STAMPS)/synth.sha
 	SYNTH_OUT=$(TILE_SYNTH) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TILE) SYNTH_SOURCES='$(TILE_RTL)' \
 	SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_TECH_LEF=$(ASAP7_TECH_LEF) SYNTH_CELL_LEFS='$(CELL_LEFS)' \
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_LEAK_PRICE=$(LEAK_PRICE) \
-	SYNTH_SLVT_MAX_PCT=$(SLVT_MAX_PCT) SYNTH_SDC=$(TILE_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=medium \
+	SYNTH_SLVT_MAX_PCT=$(SLVT_MAX_PCT) SYNTH_LATE_DERATE=$(TILE_LATE_DERATE) SYNTH_SDC=$(TILE_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=medium \
 	/usr/bin/time -f 'runtime %e s' -o $(TILE_SYNTH)/runtime.txt \
 	$(GATESYN) $(TOOLS_DIR)/synth.tcl > $(TILE_SYNTH)/synth.log 2>&1 || { tail -20 $(TILE_SYNTH)/synth.log; exit 1; }
 	@cat $(TILE_SYNTH)/threshold.rpt $(TILE_SYNTH)/runtime.txt
 
-# equivalence of the synthesized netlist with the RTL
-# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with inputs below.
+# equivalence with the RTL
+# eqcheck refuses paths through links and inputs in its own folder, so each job runs in the real folder
+# with its inputs one folder below. Arguments: folder, netlist, options of the reference, options of the job.
+define tile_eqcheck
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(2) $(1)/in/netlist.v
+	cp -r $(TILE_SYNTH)/hints $(1)/in/hints
+	cd $$(realpath $(1)) && $(GATESYN) ref --top $(TILE) $(addprefix --lib ,$(SLOW_LIBS)) $(3) \
+	    --findings in/findings.txt -o in/ref.v $(TILE_RTL) > ref.log 2>&1 || { tail -5 ref.log; exit 1; }
+	cd $$(realpath $(1)) && $(PYTHON) $(TOOLS_DIR)/eqcheck_job.py --top $(TILE) --clock clk --reference in/ref.v \
+	    --netlist in/netlist.v --hints in/hints --threads $(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) $(4) > job.yaml
+	cd $$(realpath $(1)) && { /usr/bin/time -f 'runtime %e s' -o runtime.txt $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	    status=$$?; grep Verdict eqcheck.out | tail -1 > verdict.txt; cat verdict.txt runtime.txt; \
+	    [ $$status = 0 ] || { echo "eqcheck exit $$status"; rm -f verdict.txt; }; exit $$status; }
+endef
+
 $(TILE_DIR)/eqcheck/verdict.txt: $(TILE_SYNTH)/$(TILE).v
-	@mkdir -p $(TILE_DIR)/eqcheck
-	cd $$(realpath $(TILE_DIR)/eqcheck) && rm -rf in && mkdir in && \
-	cp $(TILE_SYNTH)/$(TILE).v in/netlist.v && cp -r $(TILE_SYNTH)/hints in/hints && \
-	$(GATESYN) ref --top $(TILE) $(addprefix --lib ,$(SLOW_LIBS)) --findings in/findings.txt \
-	    -o in/ref.v $(TILE_RTL) > ref.log 2>&1 && \
-	$(PYTHON) $(TOOLS_DIR)/eqcheck_job.py --top $(TILE) --clock clk --reference in/ref.v --netlist in/netlist.v \
-	    --hints in/hints --threads $(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) > job.yaml && \
-	{ /usr/bin/time -f 'runtime %e s' -o runtime.txt $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
-	  status=$$?; grep Verdict eqcheck.out | tail -1 > verdict.txt; cat verdict.txt runtime.txt; \
-	  [ $$status = 0 ] || rm -f verdict.txt; exit $$status; }
+	$(call tile_eqcheck,$(TILE_DIR)/eqcheck,$<,,)
 
 # layout
 TILE_ORFS_MAKE = MAKEFLAGS= $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
@@ -132,7 +151,7 @@ tile-layout-inputs: $(TILE_SYNTH)/$(TILE).v $(TILE_DIR)/floorplan_size.mk $(TILE
 	    fi; \
 	done
 
-.PHONY: tile-synth tile-eqcheck tile-floorplan tile-place tile-cts tile-route tile-ci tile-views tile-early
+.PHONY: tile-synth tile-eqcheck tile-floorplan tile-place tile-cts tile-route tile-ci tile-views tile-early tile-report
 tile-synth: $(TILE_SYNTH)/$(TILE).v
 tile-eqcheck: $(TILE_DIR)/eqcheck/verdict.txt
 
@@ -154,46 +173,79 @@ tile-route: tile-layout-inputs
 	    $(LAYPNR) -exit -no_init $(COMMON_FLOW)/write_def.tcl > $(TILE_DIR)/final/write_def.log 2>&1
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_DIR)/final/$(TILE).gds
 
-# CI: synthesis, floorplan and global placement, then the flow's own checks and the equivalence proof
-tile-ci: tile-layout-inputs tile-eqcheck
+# CI: synthesis, floorplan and global placement with the chains stitched, the CI and layout checks on that
+# database, and the proof that its netlist equals the RTL. Every part runs, and any failure fails the target.
+TILE_CI_DIR ?= $(TILE_DIR)/ci
+tile-ci: tile-layout-inputs
 	$(TILE_ORFS_MAKE) $(TILE_RESULTS)/3_3_place_gp.odb
-	$(MAKE) -f $(TOOLS_DIR)/tools.mk tile-ci-check tile-layout-check TILE_STAGE=3_3_place_gp
+	@status=0; \
+	$(MAKE) -f $(TOOLS_DIR)/tools.mk tile-ci-check || status=1; \
+	$(MAKE) -f $(TOOLS_DIR)/tools.mk tile-layout-check TILE_STAGE=3_3_place_gp || status=1; \
+	$(MAKE) -f $(TOOLS_DIR)/tools.mk tile-ci-eqcheck || status=1; \
+	if [ $$status = 0 ]; then echo "tile-ci: pass"; else echo "tile-ci: FAIL"; fi; exit $$status
 
-# The CI checks alone on the last global placement; TILE_CI_SDC=tests/cases/... runs them on a bad input.
+# The netlist of the global placement, and its copy without the scan outputs, which the RTL ties to 0
+# while layout drives them from the chains. With scan_en held at 0 the chains are out of the function.
+# A bad input runs with NETLIST_CASE naming a file of tests/cases/ci_checks and TILE_CI_DIR a folder of its own.
+NETLIST_CASE ?=
+$(TILE_CI_DIR)/$(TILE)_gp.v: $(TILE_RESULTS)/3_3_place_gp.odb $(COMMON_FLOW)/write_netlist.tcl
+	@mkdir -p $(TILE_CI_DIR)
+	NETLIST_DB=$< NETLIST_CASE=$(NETLIST_CASE) NETLIST_OUT=$@ NETLIST_CHECK_OUT=$(TILE_CI_DIR)/$(TILE)_gp_check.v NETLIST_REMOVE_PORTS='scan_out*' \
+	    $(LAYPNR) -exit -no_init $(COMMON_FLOW)/write_netlist.tcl > $(TILE_CI_DIR)/write_netlist.log 2>&1 \
+	    || { tail -5 $(TILE_CI_DIR)/write_netlist.log; rm -f $@; exit 1; }
+
+.PHONY: tile-ci-eqcheck
+tile-ci-eqcheck: $(TILE_CI_DIR)/$(TILE)_gp.v
+	$(call tile_eqcheck,$(TILE_CI_DIR)/eqcheck,$(TILE_CI_DIR)/$(TILE)_gp_check.v,--remove-port scan_out,--constant scan_en=0)
+
+# The CI checks alone on the last global placement. A bad input runs them with TILE_CI_SDC or CHECK_CASE
+# naming a file of tests/cases/ci_checks.
 TILE_CI_SDC ?= $(TILE_SDC)
+CHECK_CASE ?=
 .PHONY: tile-ci-check
 tile-ci-check:
-	CHECK_DB=$(TILE_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(TILE_CI_SDC) CHECK_LIBS='$(SLOW_LIBS)' \
+	CHECK_DB=$(TILE_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(TILE_CI_SDC) CHECK_LIBS='$(SLOW_LIBS)' CHECK_CASE=$(CHECK_CASE) \
 	    $(LAYPNR) -exit -no_init $(COMMON_FLOW)/ci_checks.tcl > $(TILE_DIR)/ci_checks.log 2>&1; \
-	    status=$$?; grep -E '^(FAIL|checks)' $(TILE_DIR)/ci_checks.log; exit $$status
+	    status=$$?; grep -E '^(case|FAIL|checks)' $(TILE_DIR)/ci_checks.log; \
+	    grep -q '^checks: pass' $(TILE_DIR)/ci_checks.log || status=1; exit $$status
 
-# Floorplan and scan targets of a saved stage; CHECK_PIN_ORDER=tests/cases/... runs them on a bad input.
+# Floorplan and scan targets of a saved stage (TILE_STAGE); CHECK_CASE names a bad input of tests/cases/layout_checks.
 .PHONY: tile-layout-check
 tile-layout-check:
-	CHECK_DB=$(TILE_RESULTS)/$(TILE_STAGE).odb $(LAYPNR) -exit -no_init $(TILE_FLOW)/layout_checks.tcl \
-	    > $(TILE_DIR)/layout_checks_$(TILE_STAGE).log 2>&1; \
-	    status=$$?; grep -E '^(core|FAIL|layout checks)' $(TILE_DIR)/layout_checks_$(TILE_STAGE).log; exit $$status
+	CHECK_DB=$(TILE_RESULTS)/$(TILE_STAGE).odb CHECK_SLVT_MAX_PCT=$(SLVT_MAX_PCT) CHECK_CASE=$(CHECK_CASE) \
+	    $(LAYPNR) -exit -no_init $(TILE_FLOW)/layout_checks.tcl > $(TILE_DIR)/layout_checks_$(TILE_STAGE).log 2>&1; \
+	    status=$$?; grep -E '^(case|core|FAIL|layout checks)' $(TILE_DIR)/layout_checks_$(TILE_STAGE).log; \
+	    grep -q '^layout checks: pass' $(TILE_DIR)/layout_checks_$(TILE_STAGE).log || status=1; exit $$status
 
 # Sign-off's early checks of the constraints and taps on the placed tile
 tile-early: tile-place
 	signoff run signoff/$(TILE).toml --early $(TILE_DIR)/$(TILE)_placed.def --out $(TILE_DIR)/early
 
-# Timing views, one session a corner, from the constraints without their driving cells
+# Timing views at the slow, typical and fast corners, one session each, from the constraints without their
+# driving cells; the abstract LEF comes from the slow session.
+TILE_VIEWS_DIR := $(TILE_DIR)/views
 tile-views: tile-route
-	@mkdir -p $(TILE_DIR)/views
-	grep -v '^set_driving_cell' $(TILE_SDC) > $(TILE_DIR)/views/$(TILE)_views.sdc
-	for corner in slow fast; do \
-	    libs='$(SLOW_LIBS)'; [ $$corner = fast ] && libs='$(FAST_LIBS)'; \
-	    VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DB=$(TILE_RESULTS)/6_final.odb \
-	    VIEW_SPEF=$(TILE_RESULTS)/6_final.spef VIEW_SDC=$(TILE_DIR)/views/$(TILE)_views.sdc VIEW_OUT=$(TILE_DIR)/views \
-	    $(LAYPNR) -exit -no_init $(COMMON_FLOW)/views.tcl > $(TILE_DIR)/views/$$corner.log 2>&1 || exit 1; \
+	rm -rf $(TILE_VIEWS_DIR) && mkdir -p $(TILE_VIEWS_DIR)
+	grep -v '^\s*set_driving_cell' $(TILE_SDC) > $(TILE_VIEWS_DIR)/$(TILE)_views.sdc
+	for corner in SS TT FF; do \
+	    case $$corner in SS) libs='$(SLOW_LIBS)';; TT) libs='$(TYPICAL_LIBS)';; FF) libs='$(FAST_LIBS)';; esac; \
+	    VIEW_CORNER=$$corner VIEW_LEF=$$([ $$corner = SS ] && echo 1 || echo 0) VIEW_LIBS="$$libs" \
+	    VIEW_DB=$(TILE_RESULTS)/6_final.odb VIEW_SPEF=$(TILE_RESULTS)/6_final.spef \
+	    VIEW_SDC=$(TILE_VIEWS_DIR)/$(TILE)_views.sdc VIEW_OUT=$(TILE_VIEWS_DIR) \
+	    $(LAYPNR) -exit -no_init $(COMMON_FLOW)/views.tcl > $(TILE_VIEWS_DIR)/$$corner.log 2>&1 \
+	        || { tail -5 $(TILE_VIEWS_DIR)/$$corner.log; exit 1; }; \
+	    test -s $(TILE_VIEWS_DIR)/$(TILE)_$$corner.lib || { echo "no $(TILE)_$$corner.lib"; exit 1; }; \
 	done
+	test -s $(TILE_VIEWS_DIR)/$(TILE).lef
+	@ls -l $(TILE_VIEWS_DIR)/$(TILE).lef $(TILE_VIEWS_DIR)/$(TILE)_*.lib
 
-# Slack, worst paths, cells and threshold mix of a saved stage at the slow corner (TILE_STAGE=3_place, 4_cts ..)
+# Slack, worst paths, cells and threshold mix of a saved stage at the slow corner (TILE_STAGE=3_place, 4_cts ..);
+# the final stage is timed with its extracted parasitics.
 TILE_STAGE ?= 3_place
 .PHONY: tile-report
 tile-report:
 	REPORT_LIBS='$(SLOW_LIBS)' REPORT_DB=$(TILE_RESULTS)/$(TILE_STAGE).odb REPORT_SDC=$(TILE_RESULTS)/$(TILE_STAGE).sdc \
 	REPORT_PROPAGATED=$(if $(filter 1_% 2_% 3_%,$(TILE_STAGE)),0,1) REPORT_PATHS=20 PLATFORM_DIR=$(ASAP7_DIR) \
+	REPORT_SPEF=$(if $(filter 6_final,$(TILE_STAGE)),$(TILE_RESULTS)/6_final.spef,) \
 	$(LAYPNR) -exit -no_init $(COMMON_FLOW)/report_stage.tcl > $(TILE_DIR)/$(TILE_STAGE)_slow.rpt 2>&1
 	@grep -E '^(worst slack|tns|cells:|threshold|Design area)' $(TILE_DIR)/$(TILE_STAGE)_slow.rpt
