@@ -5,6 +5,12 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set failures {}
 
+# A bad case under tests/cases/ci_checks changes the database here, in memory only.
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    puts "case: $::env(CHECK_CASE)"
+    source $::env(CHECK_CASE)
+}
+
 # constraints that match nothing
 # The object queries are wrapped while the constraints are read, so that an empty answer is recorded.
 set ::unmatched_queries {}

@@ -69,8 +69,12 @@ def main():
 
     site_width, row_height = args.site
     core_area = area * 100.0 / args.utilization
+    # The height stays within the aspect ratio, and the core widens by sites until it holds the area.
     width = snap(math.sqrt(core_area / args.aspect), site_width)
-    height = snap(core_area / width, row_height)
+    height = math.floor(args.aspect * width / row_height + 1e-9) * row_height
+    while width * height < core_area:
+        width += site_width
+        height = math.floor(args.aspect * width / row_height + 1e-9) * row_height
     margin_x = snap(args.margin, site_width)
     margin_y = snap(args.margin, row_height)
 

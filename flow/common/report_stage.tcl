@@ -4,7 +4,11 @@ read_db $::env(REPORT_DB)
 read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(REPORT_PROPAGATED)} { set_propagated_clock [all_clocks] }
-estimate_parasitics -placement
+if {$::env(REPORT_SPEF) ne ""} {
+    read_spef $::env(REPORT_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # slack
 report_worst_slack -max -digits 1

@@ -82,8 +82,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
     # The chain's last QN reaches scan_out through a buffer, so the port has a driver of its own. The port
     # leaves its old net, which after buffer removal can be the tie net that also feeds constant flops.
+    # That net loses the port's name too, or a netlist would join it to the port bit and the tie would
+    # fight the buffer.
     set port [$block findBTerm scan_out\[$chain\]]
-    if {[$port getNet] ne "NULL"} { $port disconnect }
+    set old_net [$port getNet]
+    if {$old_net ne "NULL"} {
+        $port disconnect
+        if {[$old_net getName] eq [$port getName]} { $old_net rename "scan_out_old_$chain" }
+    }
     set output [odb::dbNet_create $block "scan_out_chain_$chain"]
     $port connect $output
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_BUFFER_CELL)] "scan_out_buffer_$chain"]

@@ -10,6 +10,6 @@ set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $::env(VIEW_OUT)/${design}_$::env(VIEW_CORNER).lib
-if {$::env(VIEW_CORNER) eq "slow"} {
+if {$::env(VIEW_LEF)} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)/$design.lef
 }

@@ -23,8 +23,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # The core size comes from the synthesized area with scan flops, at 58% and 1.4 high to 1 wide.
 include $(FLOORPLAN_SIZE_MK)
 
-# The pin script runs as FOOTPRINT_TCL, right after the tracks are made, so the flow places no pins itself.
-export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
+# The pin script runs from FOOTPRINT_TCL, right after the tracks are made, so the flow places no pins itself.
+export FOOTPRINT_TCL = $(TILE_FLOW)/footprint.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export TAPCELL_TCL = $(COMMON_FLOW)/taps.tcl
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
