@@ -7,7 +7,10 @@
 // group of the row ran without its disparity), the frame is abandoned. Either
 // way both base rows are released and the control seeks: it releases complete
 // rows without a frame flag and drops disparities without tuser until all three
-// streams stand at a frame start.
+// streams stand at a frame start. While seeking, the control counts how far the
+// color rows run ahead of the mono rows since the two last started a frame
+// together, and a frame start that the other camera has passed by more than a
+// few rows is taken as stray and dropped with its frame.
 module nlm_row_control #(
   parameter int WINDOW_COLUMNS = 9
 ) (
@@ -43,13 +46,18 @@ module nlm_row_control #(
   output logic       row_short
 );
 
+  localparam logic signed [5:0] START_SLACK = 6'sd4;
+  localparam logic signed [5:0] LEAD_LIMIT = 6'sd31;
+
   logic color_release_all;
   logic color_complete;
+  logic color_started;
   logic color_flag;
   logic color_window_ready;
   logic color_window_broken;
   logic mono_release_all;
   logic mono_complete;
+  logic mono_started;
   logic mono_flag;
   logic mono_window_ready;
   logic mono_window_broken;
@@ -60,6 +68,10 @@ module nlm_row_control #(
   logic       row_first_q;
   logic       missing_q;
   logic [3:0] mono_dropped_q;
+  logic       paired_q;
+  logic signed [5:0] lead_q;
+  logic       start_unused_q;
+  logic       start_long_q;
 
   logic frame_end;
   logic abandon;
@@ -67,6 +79,15 @@ module nlm_row_control #(
   logic seek_mono;
   logic seek_disp;
   logic seek_done;
+  logic color_ahead;
+  logic mono_ahead;
+  logic color_passed;
+  logic mono_passed;
+  logic stray_color;
+  logic stray_mono;
+  logic disp_owed;
+  logic disp_owed_drop;
+  logic starts_apart;
 
   nlm_row_ring #(
     .ROW_EXTRA(WINDOW_COLUMNS + 3)
@@ -85,6 +106,7 @@ module nlm_row_control #(
     .write_buffer (color_write_buffer),
     .buffer_free  (color_buffer_free),
     .base_complete(color_complete),
+    .base_started (color_started),
     .base_flag    (color_flag),
     .window_ready (color_window_ready),
     .window_broken(color_window_broken)
@@ -107,6 +129,7 @@ module nlm_row_control #(
     .write_buffer (mono_write_buffer),
     .buffer_free  (mono_buffer_free),
     .base_complete(mono_complete),
+    .base_started (mono_started),
     .base_flag    (mono_flag),
     .window_ready (mono_window_ready),
     .window_broken(mono_window_broken)
@@ -137,15 +160,62 @@ module nlm_row_control #(
   end
 
   // seeking the next frame start
-  assign seek_color = seeking_q & color_complete & !color_flag;
-  assign seek_mono = seeking_q & mono_complete & !mono_flag;
+  assign seek_color = seeking_q & color_complete & !color_flag & !color_ahead;
+  assign seek_mono = seeking_q & mono_complete & !mono_flag & !mono_ahead;
   assign seek_disp = seeking_q & disp_head_valid & !disp_head_tuser;
-  assign seek_done = seeking_q & color_complete & color_flag & mono_complete & mono_flag
-                     & disp_head_valid & disp_head_tuser;
 
-  assign color_release_all = color_release | seek_color | frame_end | abandon;
-  assign mono_release_all = mono_release | seek_mono | frame_end | abandon;
-  assign disp_drop = seek_disp;
+  // Frame starts of the two cameras pair when they lie at most START_SLACK rows
+  // apart, counted from the rows released since the last pairing. A camera that
+  // has gone further past the other's frame start without one of its own shows
+  // that start to be stray, and that frame is dropped up to its next flagged
+  // row. A camera that runs LEAD_LIMIT rows ahead stops dropping rows so that
+  // the count stays exact.
+  assign color_ahead = paired_q & (lead_q >= LEAD_LIMIT);
+  assign mono_ahead = paired_q & (lead_q <= -LEAD_LIMIT);
+  assign color_passed = color_started & (color_flag ? (lead_q > START_SLACK) : (lead_q >= START_SLACK));
+  assign mono_passed = mono_started & (mono_flag ? (lead_q < -START_SLACK) : (lead_q <= -START_SLACK));
+  assign stray_color = seeking_q & paired_q & color_complete & color_flag & mono_passed;
+  assign stray_mono = seeking_q & paired_q & mono_complete & mono_flag & color_passed;
+  assign starts_apart = paired_q & ((lead_q > START_SLACK) | (lead_q < -START_SLACK));
+
+  // A frame that ends before its first row leaves its disparity start at the
+  // head. With 11 rows or more on either camera the frame had disparities of its
+  // own, so that byte goes with the rest of them.
+  assign disp_owed = start_unused_q & (start_long_q | (mono_dropped_q >= 4'd11));
+  assign disp_owed_drop = seeking_q & disp_owed & disp_head_valid & disp_head_tuser;
+
+  assign seek_done = seeking_q & color_complete & color_flag & mono_complete & mono_flag
+                     & disp_head_valid & disp_head_tuser & !disp_owed & !starts_apart;
+
+  assign color_release_all = color_release | seek_color | stray_color | frame_end | abandon;
+  assign mono_release_all = mono_release | seek_mono | stray_mono | frame_end | abandon;
+  assign disp_drop = seek_disp | disp_owed_drop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      paired_q <= 1'b0;
+      lead_q <= '0;
+      start_unused_q <= 1'b0;
+      start_long_q <= 1'b0;
+    end else begin
+      if (seek_done) begin
+        paired_q <= 1'b1;
+      end
+      if (seek_done) begin
+        lead_q <= '0;
+      end else if (paired_q & color_release_all & !mono_release_all) begin
+        lead_q <= lead_q + 6'sd1;
+      end else if (paired_q & mono_release_all & !color_release_all) begin
+        lead_q <= lead_q - 6'sd1;
+      end
+      if ((frame_end | abandon) & row_first_q) begin
+        start_unused_q <= 1'b1;
+        start_long_q <= abandon;
+      end else if (seek_done | disp_owed_drop) begin
+        start_unused_q <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -176,8 +246,8 @@ module nlm_row_control #(
       end else if (seek_mono & (mono_dropped_q != 4'd15)) begin
         mono_dropped_q <= mono_dropped_q + 4'd1;
       end
-      frame_abandoned <= abandon;
-      data_dropped <= seek_disp | (seek_mono & (mono_dropped_q == 4'd10));
+      frame_abandoned <= abandon | stray_color | stray_mono;
+      data_dropped <= disp_drop | (seek_mono & (mono_dropped_q == 4'd10));
     end
   end
 

@@ -24,6 +24,7 @@ module nlm_row_ring #(
   output logic [3:0] write_buffer,
   output logic       buffer_free,
   output logic       base_complete,
+  output logic       base_started,
   output logic       base_flag,
   output logic       window_ready,
   output logic       window_broken
@@ -109,6 +110,7 @@ module nlm_row_ring #(
   assign write_buffer = write_q;
   assign buffer_free = count_q != 4'd12;
   assign base_complete = count_q != 4'd0;
+  assign base_started = (count_q != 4'd0) | writing_q;
   assign base_flag = flag_rotated[0];
   assign window_broken = |flag_known;
   assign window_ready = (count_q >= 4'd11) & !window_broken;
