@@ -9,11 +9,16 @@ with a failing case were kept. A second reading of the fixed plan found five
 more (R11 to R15). Every fix below is part of the Savanna-NLM specification and
 of the ports and registers document, and no requirement was eased.
 
-The last column names the run that covers each case. Testbench runs are named by
-their plusargs. A run marked "passes" or "fails" was run at W = 9 on the RTL and
-testbench as they stand, with the plusargs that sign-off runs, and is not yet a
-recorded run. One marked "planned" has not run. The failing cases are described
-at the W of the plan (7) unless they name W.
+The last column names the run that covers each case and says whether the case
+is closed. Testbench runs are named by their plusargs. Every top testbench run
+named below passed at W = 9 in the sign-off bench run of the run record "Top
+bench and the sustained workload" (15 of 15 items, all eleven runs), whose RTL
+and testbench match commit cffe7d6 file for file, and again in a sign-off run on
+that commit. Every tile testbench run passed in the tile's sign-off (run record
+"First sign-off of the tile"), which gave SIGNOFF PASS with 100% line and branch
+coverage, 30 of 30 mutants and 19 of 20 control mutants caught. A run marked
+"planned" has not run. The failing cases are described at the W of the plan (7)
+unless they name W.
 
 .. list-table::
    :header-rows: 1
@@ -34,13 +39,15 @@ at the W of the plan (7) unless they name W.
      - high
      - The top is budgeted at about 29,000 cells. The cheapest structure that
        meets timing is taken, counted per unit at the first synthesis, and the
-       planned size is corrected to that count. The first synthesis (W = 7,
-       clock gating, before layout) counted 38,046 cells, above the 29,000 and
-       above the specification's cell limit of 34,000 for the top, so this
-       finding stays open.
-     - first synthesis of the top, with cells per unit in the Savanna-NLM
-       specification, section Sizes and margins. The placed count at W = 9
-       comes from [fill: run record of the top's layout].
+       planned size is corrected to that count.
+     - Open. At W = 9 the placed top holds 51,060 cells, taps aside (32,353
+       from synthesis, 18,611 buffers and resized cells and 96 ties from the
+       layout), in the W = 9, 70 um run of the run record "Height of the top's
+       feeder spine". That is above the plan's 29,000 and the specification's
+       limit of 34,000. The excess comes from the strip bus's repeaters (8,899
+       of the added cells sit on the nets into the tiles) and from the cache
+       loaders, which hold 3,300 registers per camera at W = 7 (Savanna-NLM
+       specification, section Sizes and margins).
    * - R2
      - An output stall froze the whole feeder. A read issued the cycle before
        the freeze came out of the SRAM while the cache did not take it, and the
@@ -53,7 +60,7 @@ at the W of the plan (7) unless they name W.
        the strip register and the tiles freeze. The testbenches' SRAM model
        gives unknown read data after a cycle without chip enable.
      - ``nlm_top_tb +test=stalls`` (random ``luma_tready`` stalls of 1 to 40
-       cycles at every phase of a group), passes
+       cycles at every phase of a group), passes. Closed.
    * - R3
      - A color row that loses its ``tlast`` makes a frame one row short. The
        feeder then keeps ten buffers for an output row that never completes,
@@ -64,12 +71,16 @@ at the W of the plan (7) unless they name W.
        complete are abandoned and their buffers freed, data left over on the
        other streams is dropped up to their ``tuser``, a row longer than a
        buffer is cut at word 255, and sticky STATUS bits record each event.
-     - ``nlm_top_tb +test=malformed`` (short frame, lost ``tlast``, long row,
-       unequal row counts, stray ``tuser``, each followed by a good frame),
-       fails. Every case passes but the stray ``tuser``, after which the good
-       frame never comes out. The stray frame takes that good frame's mono
-       frame, because frames are paired in order (Savanna-NLM specification,
-       section Frames), so the fix does not cover a stray color ``tuser``.
+     - ``nlm_top_tb +test=malformed`` (short frame, frame of eight rows, lost
+       ``tlast``, long rows, unequal row counts, short row, stray color
+       ``tuser``, each followed by a good frame), passes, with the stray start
+       found and dropped (Savanna-NLM specification, section Pairing frame
+       starts). Closed for these cases. Not covered: a stray ``tuser`` on mono,
+       and the two known limits of the pairing rule (a stray frame of five rows or
+       fewer is not caught, and cameras whose frames differ by more than four
+       rows lose every later frame until a reset), and
+       the 31-row bound, which no run reaches (a mutant that removes its mono
+       side survives in the sign-off run on commit cffe7d6).
    * - R4
      - The ``clk`` side has carried out a read and raised its acknowledge when
        ``rst_n`` falls alone. The reset clears the read data about 3 ns later,
@@ -81,7 +92,7 @@ at the W of the plan (7) unless they name W.
        is in reset, and a ``clk`` reset returns the configuration to its
        defaults.
      - ``nlm_top_tb +test=resets`` (``rst_n`` at each cycle of a read and a
-       write, an access in the first cycle after each reset), passes
+       write, an access in the first cycle after each reset), passes. Closed.
    * - R5
      - An update is about ten writes (250 ns). A frame start inside that window
        runs a whole frame with part of the table new and part old. The input
@@ -92,7 +103,8 @@ at the W of the plan (7) unless they name W.
        feeder's frame start with COMMIT set, which clears it. CONTROL reads 1
        while a commit waits.
      - ``nlm_top_tb +test=frames`` (a new table committed in every phase of a
-       frame start, each frame checked against one configuration), passes
+       frame start, each frame checked against one configuration), passes.
+       Closed.
    * - R6
      - The SRAM's Liberty charges 1.345 pJ per clock edge, 2.86 mW per buffer
        with a free-running clock and 69 mW for all 24, against the 1.0 mW per
@@ -101,8 +113,9 @@ at the W of the plan (7) unless they name W.
      - Each buffer's clock passes its own clock gate, enabled by its chip
        enable. The IR analysis counts each buffer at its Liberty power plus
        1.0 mW, which is at least the assumption.
-     - power and IR checks of the top's sign-off run, per-buffer power from
-       its instance report, run [fill] (planned)
+     - Open. Power and IR checks of the top's sign-off run, with per-buffer
+       power from its instance report, have not run at the top [fill: run
+       record].
    * - R7
      - The throughput claim was wrong in three places. A frame start waits for
        ten input rows of each camera (3,840 cycles at S = 1,460). At S = 8 a
@@ -114,8 +127,10 @@ at the W of the plan (7) unless they name W.
        ``mpixels_per_s`` is measured at S = 1,456 from the second output row to
        the end of the frame.
      - ``nlm_top_tb +test=workload`` (goal at least 607) and
-       ``nlm_top_tb +test=edges`` (S = 8 and S = 1,460), both pass, with the
-       measured figures in [fill: run record of the top testbench]
+       ``nlm_top_tb +test=edges`` (S = 8 and S = 1,460), both pass. The
+       workload measures 607.3 Mpixel/s over whole group periods, and the edges
+       run reads 605.6 Mpixel/s at S = 1,460 (run record "Top bench and the
+       sustained workload"). Closed.
    * - R8
      - ``tready`` is a registered output. In the cycle in which the synchronous
        reset first acts it is still 1, a beat transfers at that edge, and the
@@ -125,7 +140,7 @@ at the W of the plan (7) unless they name W.
      - The stream port registers take the synchronized reset one cycle before
        the rest of the domain.
      - ``nlm_top_tb +test=resets``, with assertions that no beat transfers
-       while the domain is in reset, passes
+       while the domain is in reset, passes. Closed.
    * - R9
      - At S = 1,460 and d = 63 the half-full last group needs mono column 1,536,
        which is word 256 and does not exist. At W = 9 it reaches column 1,538,
@@ -133,17 +148,19 @@ at the W of the plan (7) unless they name W.
      - low
      - The word address wraps at 8 bits there, and the four results that use
        those pixels are dropped whatever their value.
-     - ``nlm_top_tb +test=edges`` (S = 1,460, d = 63, no unknown value on any
-       output in the four-state simulator), passes in the two-state simulator,
-       and the four-state run is planned
+     - ``nlm_top_tb +test=edges`` (S = 1,460, d = 63), passes in the two-state
+       simulator. The four-state run, with no unknown value on any output, is
+       planned, so the case is partly covered.
    * - R10
      - The tile's port places were counted as about 700 against 714 ports at
        W = 9, so W = 9 seemed not to fit.
      - low
      - Every other track on M3 and M5 along 68 um gives 944 and 708 places, so
        every W fits. W is now 9, and the tile's 67 um edge gives 930 and 697.
-     - floorplan check in CI (every tile port on the south edge, in bus order),
-       planned
+     - The tile's layout check (every signal port one pin on M3 or M5 at the
+       south edge, in the order of the pin-order file), run at every stage of
+       the layout of the run record "First sign-off of the tile", passes.
+       Closed.
    * - R11
      - A mono frame three or more rows short, or a disparity stream several rows
        short, leaves the feeder waiting for data of the current frame that will
@@ -154,9 +171,10 @@ at the W of the plan (7) unless they name W.
        that stream has already delivered its next ``tuser``, the rest of the
        frame is abandoned, its buffers are freed, the other streams are dropped
        up to their next ``tuser``, and STATUS bit 0 is set.
-     - ``nlm_top_tb +test=malformed`` (mono frame three rows short, disparity
-       several rows short, each followed by a good frame), both cases pass,
-       and the run fails on its stray ``tuser`` case (R3)
+     - ``nlm_top_tb +test=malformed``, cases "mono frame three rows short"
+       and "disparity three rows short", each followed by a good frame, both
+       pass with STATUS bit 0. Closed for those lengths. A mono frame more than
+       four rows short is a known limit of the pairing rule (R3).
    * - R12
      - The feeder sends the nine configuration words at a frame start while the
        collector may still hold ``hold`` high for the old frame's last results.
@@ -164,8 +182,11 @@ at the W of the plan (7) unless they name W.
        frame runs with part of the old configuration.
      - medium
      - ``cfg_`` ignores ``hold`` at both ends.
-     - ``nlm_tile_tb +test=config`` (words written while ``hold`` is high),
-       passes, and ``nlm_top_tb +test=frames``, passes
+     - ``nlm_tile_tb +test=config`` (all nine words written while ``hold`` is
+       high, and with ``hold`` toggling around them), passes. Closed at the
+       tile. At the top, ``nlm_top_tb +test=stalls`` commits new sets while
+       the luma port stalls, but the bench does not confirm that ``hold`` is
+       high during a tile load, so the top side is only partly covered.
    * - R13
      - A color stream running ahead delivers the next frame's ``tuser`` while
        the old frame's last output rows still need mono rows and disparities.
@@ -174,9 +195,16 @@ at the W of the plan (7) unless they name W.
      - high
      - Data that remaining rows of the old frame still use is kept. Only what is
        left over once the old frame has ended is dropped.
-     - ``nlm_top_tb +test=malformed`` and ``nlm_top_tb +test=frames`` (color
-       ahead of mono at a frame end, legal input), ``frames`` passes and
-       ``malformed`` fails (R3)
+     - Partly covered. ``nlm_top_tb +test=frames`` and ``+test=stalls`` send
+       frames back to back, and a color row is about a third as long as a mono
+       row, so the color stream reaches the next frame's ``tuser`` while the
+       old frame's last output rows still wait for mono rows. Every row of the
+       old frame comes out exact, so no data they use was dropped. The bench
+       does not force this order or check that it happened, and it never has
+       mono or disparity ahead of color. ``nlm_top_tb +test=malformed`` case
+       "unequal row counts" (two extra mono and disparity rows) passes and
+       covers the other half of the fix, the drop of what is left over, with
+       STATUS bit 4.
    * - R14
      - The ``clk`` side has carried out an access and raised its acknowledge
        when ``rst_n`` falls. The reset clears the acknowledge while the request
@@ -188,7 +216,7 @@ at the W of the plan (7) unless they name W.
        handshake's return to idle.
      - ``nlm_top_tb +test=resets`` (``rst_n`` in each cycle of a transfer
        between the clocks, at the minimum length, with a check that the access
-       runs once), passes
+       runs once), passes. Closed.
    * - R15
      - Software writes part of an update while COMMIT is set from an earlier
        update. The next frame start copies the pending set with half of the
@@ -197,8 +225,14 @@ at the W of the plan (7) unless they name W.
      - A write to any pending register clears COMMIT, so software must set it
        again, and register writes wait while the copy and the tile load are in
        progress.
-     - ``nlm_top_tb +test=frames`` (writes while COMMIT waits: COMMIT clears and
-       the frame uses the old set), passes
+     - ``nlm_top_tb +test=frames`` and ``+test=registers``, both pass. Their
+       cancelled-commit case sets COMMIT, checks that writing 0 or 1 to CONTROL
+       and writes to unused words, ID and STATUS leave it set, writes one TABLE
+       word, checks that COMMIT reads 0, and checks that the next frame uses the
+       old set and the frame after a new COMMIT the new one. The frames runs
+       also write partial updates while an earlier COMMIT may still wait, and
+       accept either set per frame. A write that lands during the copy and tile
+       load is not aimed at, so that half of the fix is only partly covered.
 
 Not reached
 ===========

@@ -10,8 +10,9 @@ stereo engine's disparity stream and the ISP stage that takes the denoised luma.
 Its ports and registers are specified in the Savanna-NLM ports and registers
 document.
 
-Sign-off status: [fill: verdict of the last full build, run and date of the
-run record].
+Sign-off status: the tile is signed off at W = 9 (SIGNOFF PASS, run record
+"First sign-off of the tile"). The top is not signed off yet [fill: verdict of
+the top's full build and its run record].
 
 
 Clocks
@@ -121,7 +122,7 @@ figure            value
 ================  ==========================================
 block power       [fill] mW on the sustained workload, run [fill]
 IR drop, top      [fill]%, run [fill]
-IR drop, tile     [fill]%, run [fill]
+IR drop, tile     0.28% (VDD), 0.23% (VSS), run record "First sign-off of the tile"
 ================  ==========================================
 
 The line buffers have a typical timing and power view only, so every figure that

@@ -178,9 +178,10 @@ Rates
   and throughput.
 
 After a reset of the ``clk`` domain each input stream is taken to be outside a
-frame. Its beats are accepted and dropped up to the first beat with ``tuser``.
-Disparity bytes dropped there set STATUS bit 4, and so do more than ten mono rows.
-Color rows dropped there set no bit.
+frame. Its beats are accepted and dropped up to the first beat with ``tuser``,
+and the first frame start of each camera pair with each other, however far apart
+they lie. Disparity bytes dropped there set STATUS bit 4, and so do more than ten
+mono rows. Color rows dropped there set no bit.
 
 Frames and malformed input
 --------------------------
@@ -203,15 +204,27 @@ a status bit.
 A beat with ``tuser`` in the middle of a color or mono row ends that row there,
 as ``tlast`` would, and starts the first row of a new frame.
 
-Malformed input never stops the block. After any case below but a stray color
-``tuser``, the next well-formed frame (all three streams start with ``tuser``,
-H + 10 rows of the stated length on each camera, H rows of ceil(S/8)
-disparities) comes out exact. In a malformed frame, the count and framing of the luma rows are as
-stated, but the pixel values of rows that use missing or misplaced data are not
-specified. The table leaves out STATUS bit 4, which follows its own rule in every
-case. It is set when more than ten mono rows, or any disparity byte, are dropped
-at the end of a frame. A frame that ends or is abandoned early therefore usually
-sets it too.
+Frames carry no number, so the block pairs the frame starts of the two cameras
+by position. From each pairing it counts the color rows released minus the mono
+rows released, and two frame starts pair when that count lies between -4 and +4.
+A camera's frame start that the other camera has passed by more than four rows
+without a ``tuser`` of its own is a stray start, and its frame is dropped up to
+that camera's next ``tuser`` (STATUS bit 0). The rule and its limits are given in
+the Savanna-NLM specification, section Pairing frame starts. While frames are
+being dropped, a camera that gets 31 rows ahead of the other holds its ``tready``
+low until the other catches up.
+
+Malformed input never stops the streams. After every case below but the last
+three, the next well-formed frame (all three streams start with ``tuser``, H +
+10 rows of the stated length on each camera, H rows of ceil(S/8) disparities)
+comes out exact. In a malformed frame, the count and framing of the luma rows
+are as stated, but the pixel values of rows that use missing or misplaced data
+are not specified. The table leaves out STATUS bit 4, which follows its own rule
+in every case. It is set when more than ten mono rows, or any disparity byte,
+are dropped at the end of a frame. The byte that carries the ``tuser`` of a
+dropped frame counts as well, and it is dropped with that frame when the frame
+had 11 or more rows on either camera. A frame that ends or is abandoned early
+therefore usually sets bit 4 too.
 
 .. list-table::
    :header-rows: 1
@@ -221,17 +234,17 @@ sets it too.
      - what the block does
      - STATUS bits other than 4
      - luma stream
-   * - a color frame of H' + 10 rows, fewer than the mono frame's
+   * - a color frame of H' + 10 rows, one to four fewer than the mono frame's
      - The frame ends after H' output rows. The mono rows and disparities left
        over are dropped up to their ``tuser``.
      - none
      - H' rows, exact (none if fewer than 11 color rows)
-   * - a mono frame with more rows than the color frame
+   * - a mono frame with one to four more rows than the color frame
      - The extra mono rows are dropped at the frame end.
      - none
      - exact
-   * - a mono frame k rows short (it delivers its next ``tuser`` while the
-       current frame still needs its rows)
+   * - a mono frame one to four rows short (it delivers its next ``tuser``
+       while the current frame still needs its rows)
      - The rest of the current frame is abandoned and its buffers are freed.
        Color and disparity are dropped up to their next ``tuser``.
      - 0
@@ -254,19 +267,23 @@ sets it too.
        dropped.
      - 3
      - values unspecified from the first misplaced byte
-   * - a color ``tuser`` in mid-frame
-     - A new color frame starts there, and the old frame ends at the first
-       output row whose color window reaches it. Frames are paired in order, so
-       the new color frame takes the next mono and disparity frames. When a
-       frame ends before its first output row, the row control also releases
-       the first row of its mono frame, and the rest of that mono frame is then
-       dropped, while the disparity frame stays at its start. From here on
-       each color frame is paired with its own disparity frame but with the
-       mono frame after its own, and only a ``rst_n`` with all three streams
-       restarted at a frame start brings them back in step.
-     - none
-     - the old frame's completed rows, then later frames with their row counts
-       but unspecified values
+   * - a color ``tuser`` in mid-frame that leaves a stray frame of six rows
+       or more (the split row counted)
+     - A stray color frame starts there, and the old frame ends at the first
+       output row whose color window reaches it. Once mono has dropped more
+       than four rows past the stray start, the stray frame is dropped up to
+       the next color ``tuser``, and that frame pairs with the next mono and
+       disparity frames.
+     - 0
+     - the old frame's completed rows, then the next frame exact
+   * - a mono ``tuser`` in mid-frame that leaves a stray frame of six rows or
+       more
+     - The old frame is abandoned at the first output row whose mono window
+       reaches it. The stray mono frame is dropped up to the next mono
+       ``tuser``, and that frame pairs with the next color and disparity
+       frames.
+     - 0
+     - the old frame's completed rows, then the next frame exact
    * - a color row without ``tlast``
      - It is written together with the next row as one, so the frame has one
        row fewer and one mono row too many.
@@ -287,6 +304,26 @@ sets it too.
        held.
      - 5, if an output row used it
      - rows that use the missing pixels have unspecified values
+   * - a color or mono ``tuser`` in mid-frame that leaves a stray frame of
+       four rows or fewer
+     - It is taken as a real frame start. The stray frame pairs with the other
+       camera's next frame and gives no row, and that next frame is then lost.
+     - 0
+     - the old frame's completed rows, no row of the next frame, then the
+       frame after it exact
+   * - a stray frame of exactly five rows
+     - It pairs as above, and then differs from the other camera's frame by
+       five rows, as in the next case.
+     - 0
+     - the old frame's completed rows, then no row until a ``rst_n``
+   * - a color frame more than four rows shorter or longer than its mono
+       frame (for example a mono frame five rows short)
+     - The old frame ends or is abandoned as above. The next frame start of
+       the camera with fewer rows is then taken as stray, the difference stays
+       in the row count, and the frame starts of both cameras are found stray
+       in turn from then on.
+     - 0
+     - the old frame's completed rows, then no row until a ``rst_n``
 
 The length checks behind bits 3 and 5 use the stripe width of the frame that the
 data belongs to, because they are made where the data is used. Bit 3 is checked
@@ -354,13 +391,14 @@ STATUS bits are set by these events.
 ===  ====================================================================
 bit  set when
 ===  ====================================================================
-0    a frame is abandoned (Savanna-NLM specification, section Frames)
+0    a frame is abandoned, or a stray frame start is dropped (Savanna-NLM
+     specification, sections Frames and Pairing frame starts)
 1    a color row reaches word 256 (once per row)
 2    a mono row reaches word 256 (once per row)
 3    a disparity byte that a group uses has ``disp_tlast`` different from
      "last group of the row"
 4    more than ten mono rows are dropped at one frame end, or any disparity
-     byte is dropped
+     byte is dropped, the ``tuser`` byte of a dropped frame included
 5    a row that an output row used is released with fewer beats than
      ceil((S + W + 3) / 4) (color) or ceil((S + W + 66) / 4) (mono)
 ===  ====================================================================

@@ -241,8 +241,8 @@ stream slaves             port registers, ``tready`` and a small FIFO per input
 color and mono writers    4-pixel beats packed into 6-pixel words, written into
                           the buffer that the row control assigns
 disparity input           a FIFO of one byte per group, saturation at 63
-row control               a ring of 12 buffers per camera, frame ends and
-                          abandoned frames
+row control               a ring of 12 buffers per camera, frame ends,
+                          abandoned frames and stray frame starts
 feeder                    cache loaders, strip sequencer and strip register,
                           tile configuration load
 collector                 eight results per group, output FIFO, the luma port,
@@ -356,14 +356,16 @@ At a frame end or an abandon, both cameras release their base row and the
 control seeks. An abandon sets STATUS bit 0. While seeking, in every cycle and
 for each stream alone, a complete color or mono base row without a flag is
 released unread, and a disparity byte without ``tuser`` is dropped. Seeking ends
-when both base rows are complete and flagged and the disparity byte at the head
-carries ``tuser``, and the next row offered is row 0 of a frame. The block
+when both base rows are complete and flagged and pair (section Pairing frame
+starts below), and the disparity byte at the head carries a ``tuser`` that no
+dropped frame owns. The next row offered is then row 0 of a frame. The block
 leaves reset seeking, so a stream that starts in mid-frame is dropped up to its
 first ``tuser``. Rows of an old frame that are still arriving while the control
-seeks are written and released as they complete, so the writers never stop.
-A well-formed frame leaves exactly ten mono rows at its end (the rows of the last
-window past its base), so STATUS bit 4 is set when more than ten mono rows are
-released at one frame end, or when any disparity byte is dropped.
+seeks are written and released as they complete, so the writers do not stop
+(with one exception, the 31-row bound below). A well-formed frame leaves exactly
+ten mono rows at its end (the rows of the last window past its base), so STATUS
+bit 4 is set when more than ten mono rows are released at one frame end, or when
+any disparity byte is dropped.
 
 Each group pops its disparity byte when its mono load starts. If the byte at the
 head carries ``tuser`` while a later group of the row waits for it, the byte is
@@ -371,18 +373,80 @@ left in place, the remaining groups of the row use d = 0, the row completes and
 leaves whole, and the frame is abandoned at the next boundary. The luma stream
 therefore carries only whole rows.
 
-Frames of the three streams are paired in the order in which they arrive, and
-nothing in the data tells the block which frames belong together. A stray color
-``tuser`` gives the color stream one frame more than the others. The stray frame
-then takes the next mono frame, which is used up or dropped with it, so every
-later color frame is computed with its own disparity frame but the mono frame
-after its own, until a reset. The outcome for each kind of malformed input
-is given in the Savanna-NLM ports and registers document, section Frames and
-malformed input.
-
 The length checks behind STATUS bits 3 and 5 are made where the data is used,
 against the stripe width of the frame that the data belongs to, because the rows
 and bytes of a frame arrive before its width becomes active at the commit.
+
+Pairing frame starts
+--------------------
+
+Frames carry no number, so the row control pairs the frame starts of the two
+cameras by their position in rows. From each pairing (the cycle in which a seek
+ends) it counts the lead, which is the color rows released minus the mono rows
+released, in a 6-bit signed register that counts while running and while
+seeking. Both cameras release together while a frame runs, so after a frame end
+the lead is the difference between the two cameras' frame lengths, and while
+seeking it tells how far one camera has dropped rows past the other.
+
+* Two flagged base rows pair when the lead lies between -4 and +4.
+* A camera's flagged, complete base row is a stray start when the other camera
+  has gone more than four rows past it without a frame start of its own. This
+  holds when the other camera's base row is known (complete, or being written so
+  that its flag is known), and by the lead the other camera is at least four
+  rows ahead with an unflagged base row, or more than four rows ahead with a
+  flagged one. The stray row is
+  released, the seek drops the rest of its frame up to the camera's next flagged
+  row, and STATUS bit 0 is set. Both cameras can never be stray at once.
+* Before the first pairing after a reset there is no count, so neither rule
+  applies and the first flagged row of each camera pairs.
+* A camera that is 31 rows ahead (lead +31 or -31) stops releasing rows while
+  seeking until the other catches up, so the count stays exact in 6 bits. Its
+  ring then fills and its ``tready`` stays low. Streams that arrive in step never
+  come near this bound. It is reached only when one camera drops a long stray
+  frame much faster than the other drops its old one.
+
+The disparity byte with ``tuser`` that a pairing found stays at the head until
+row 0 of the frame pops it. A frame that ends or is abandoned before its row 0
+leaves it there. If that frame had 11 or more rows on either camera, it had
+disparities of its own, and the byte is dropped while seeking together with the
+rest of them (STATUS bit 4) before the next pairing. An abandon before row 0
+always has 11 color rows, and for a frame end the mono rows released at that end,
+base row included, decide. With fewer rows on both cameras the frame had no
+disparity, and the byte belongs to the next frame and stays.
+
+As an example, take the stray case of the top testbench at S = 16. Color sends
+rows 0 to 5 of frame f and two beats of row 6, then a beat with ``tuser`` that
+opens a stray frame f' (the rest of row 6 and rows 7 to 14, nine rows), then
+frame g. Mono sends the 15 rows of f, then g. When f' starts, the color window
+breaks, so f ends without a row, and both cameras release their base row with
+the lead at 0. Color drops its six further rows of f (row 6 ends at the
+``tuser`` beat) and waits at f'. Mono drops its rows of f, and when its base is
+row 11 of f, unflagged, the lead is -4 and f' is stray. The disparity start of f
+is dropped in the same cycle, because 11 mono rows of f have been released by
+then. Color drops f' up to g, mono reaches g, the lead is +1, and g pairs with g
+and comes out exact.
+
+The rule has two known limits.
+
+* A stray ``tuser`` that leaves a stray frame of four rows or fewer (the split
+  row counted) is taken as a real frame start. The stray frame pairs with the
+  other camera's next frame and gives no row, that next frame is lost, and the
+  frame after it pairs again, because the lead starts from 0 at the pairing. A
+  stray frame of exactly five rows is not caught either, because the split row
+  counts on both sides, and it then differs from the other camera's frame by
+  five rows, which is the second limit.
+* When the two cameras' frames differ in length by more than four rows, the next
+  frame start of the camera with fewer rows is taken as stray. The lead returns
+  to 0 only at a pairing, so the difference stays, the starts of both cameras
+  are then found stray in turn, and every later frame is dropped until a
+  ``rst_n``. A color frame more than four rows shorter or longer than its mono
+  frame does this, whichever camera is at fault. The top testbench has no such
+  case. The outcome follows from the rule and was seen in a simulation of the
+  top with a behavioural tile, with differences of five and six rows in either
+  direction and with color stray frames of one to six rows.
+
+The outcome for each kind of malformed input is given in the Savanna-NLM ports
+and registers document, section Frames and malformed input.
 
 Frame start
 -----------
@@ -684,8 +748,11 @@ Tile
 ----
 
 The tile is sized at 58% utilization and at most 1.4:1, with routing on M1 to
-M5 only. At W = 9 the tile is placed in a core of 67.0 by 94.0 um with
-3,870 um2 of cells (run record "Tile size and the window-column count").
+M5 only. At W = 9 the first placement had a core of 67.0 by 94.0 um with
+3,870 um2 of cells (run record "Tile size and the window-column count"). The
+signed-off layout has a die of 68.742 by 95.31 um (core 66.582 by 93.15 um) and
+4,013.6 um2 of cells, 65.2% of the core (run record "First sign-off of the
+tile").
 
 Every port sits on the south edge, in the strip bus's bit order, on M3 and M5 at
 every other track. Along 67 um that gives 67 / 0.072 = 930 places on M3 and
@@ -759,7 +826,8 @@ gated clock costs about 1.0 mW (an estimate, from a typical-only model).
 figure                 value
 =====================  ========================================
 block power            [fill: power] mW, measured in run [fill: run record]
-IR drop, tile          [fill: IR drop]%, measured in run [fill: run record]
+IR drop, tile          0.28% on VDD and 0.23% on VSS, in the tile's sign-off
+                       (run record "First sign-off of the tile")
 IR drop, top           [fill: IR drop]%, measured in run [fill: run record]
 =====================  ========================================
 
@@ -800,25 +868,34 @@ Top size
   The requirements plan a top of 17,000 cells, and the plan corrected that to
   about 29,000 (Savanna-NLM design review, R1). The first synthesis of the top,
   at W = 7 with the tiles as black boxes and clock gating, counted 38,046 cells
-  (10,107 registers) before layout. That is above the 29,000 of the plan and
-  above the specification's cell limit of 34,000 for the top. Most of it is in
-  the two cache loaders (13,253 cells for mono, 11,315 for color), each of which
-  holds 3,300 registers at W = 7 (cache 1,980, rotated word 660 and previous
-  word 660),
-  and every register costs an inverter because the kit's flops have only QN. The
-  largest saving open is to drop the rotated-word register and do the rotation
-  and the alignment in one stage after the SRAM, which costs margin on the SRAM
-  output path. No function is cut and nothing is added to reach a figure.
+  (10,107 registers) before layout. Most of it is in the two cache loaders
+  (13,253 cells for mono, 11,315 for color), each of which holds 3,300 registers
+  at W = 7 (cache 1,980, rotated word 660 and previous word 660), and every
+  register costs an inverter because the kit's flops have only QN.
+
+  At W = 9 with a 70 um spine, the top's placement holds 51,060 cells, taps and
+  end caps aside (the W = 9, 70 um run of the run record "Height of the top's
+  feeder spine", placement report). Synthesis gave 32,353 of them, 24,305 in the
+  feeder, and the layout added 18,611 buffers and resized cells and 96 ties. Of
+  the added cells, 8,899 are repeaters on the nets into the tiles, most of them
+  on the strip bus, whose 1,000 nets run up to about 250 um to as many as eight
+  tiles. The
+  count is above the 29,000 of the plan and above the specification's cell limit
+  of 34,000 for the top. The largest saving open in the RTL is to drop the
+  rotated-word register and do the rotation and the alignment in one stage after
+  the SRAM, which costs margin on the SRAM output path. No function is cut and
+  nothing is added to reach a figure.
 
   ======================  ==================  =========================================
   level                   planned (placed)    measured
   ======================  ==================  =========================================
-  tile                    26,000              26,471 placed at W = 9 (run record "Tile
-                                              size and the window-column count")
-  top                     29,000              38,046 synthesized at W = 7, before
-                                              layout. Placed at W = 9: [fill: cells]
-                                              in run [fill: run record of the top's
-                                              layout]
+  tile                    26,000              27,050 placed at W = 9 in the signed-off
+                                              layout (run record "First sign-off of
+                                              the tile")
+  top                     29,000              51,060 placed at W = 9 (32,353 from
+                                              synthesis), before the clock tree (run
+                                              record "Height of the top's feeder
+                                              spine")
   ======================  ==================  =========================================
 
 SLVT
@@ -845,16 +922,25 @@ Verification
 The tile testbench (``nlm_tile_tb``) checks random and structured strips against
 the model, with ``hold`` at every phase and configuration loads between pixels,
 and prints ``FIGURE latency_cycles``. Its eight runs (random, structured,
-weights, hold, config, reset and latency) all pass at W = 9 and report a latency
-of 19 cycles and at most one result while ``hold`` is high. The bench's
-assertion on results during hold still allows two.
+weights, hold, config, reset and latency) all pass at W = 9 in the tile's
+sign-off, which reports a latency of 19 cycles, 100% line and branch coverage
+(154 lines, 69 branches), 30 of 30 mutants caught and 19 of 20 control mutants
+caught (run record "First sign-off of the tile"). The surviving mutant holds the
+input stage's ``hold`` at 0 in its transfer term. The tile saw at most one result
+while ``hold`` was high, and the bench's assertion on results during hold still
+allows two.
 
 The top testbench (``nlm_top_tb``) checks whole frames, stalls, malformed input,
 commits and resets, and measures ``FIGURE mpixels_per_s`` on the sustained
-workload. The cases each run covers are listed in the Savanna-NLM design review.
-At W = 9 six of its seven runs pass on the RTL as it stands. The malformed run
-fails on its stray color ``tuser`` case, whose outcome is given in section Frames
-above, and none of these runs is recorded yet.
+workload. Its seven tests run as the eleven runs that sign-off lists, and all
+eleven pass at W = 9 (15 of 15 bench items in the run record "Top bench and the
+sustained workload", whose RTL and testbench match commit cffe7d6 file for file,
+and again in a sign-off run on that commit). The cases each run covers are listed
+in the Savanna-NLM design review. The sign-off run on commit cffe7d6 also passed
+coverage and mutants, with 27 of 30 mutants and 17 of 20 control mutants caught
+[fill: run record]. One surviving control mutant holds the mono side of the
+31-row bound (section Pairing frame starts) open, so no run reaches that bound.
+Gate-level simulation of the top has not run.
 Both testbenches are written from this specification and the ports and
 registers document, independently of the RTL. Resets are applied at exactly the
 minimum lengths above.
