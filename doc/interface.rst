@@ -315,15 +315,17 @@ therefore usually sets bit 4 too.
      - It pairs as above, and then differs from the other camera's frame by
        five rows, as in the next case.
      - 0
-     - the old frame's completed rows, then no row until a ``rst_n``
+     - the old frame's completed rows, no row of the next two frames, then
+       the streams pair again
    * - a color frame more than four rows shorter or longer than its mono
        frame (for example a mono frame five rows short)
      - The old frame ends or is abandoned as above. The next frame start of
-       the camera with fewer rows is then taken as stray, the difference stays
-       in the row count, and the frame starts of both cameras are found stray
-       in turn from then on.
+       the camera with fewer rows is then taken as stray, and then the other
+       camera's. A seek drops at most two stray frames, so the starts after
+       them pair whatever the row count.
      - 0
-     - the old frame's completed rows, then no row until a ``rst_n``
+     - the old frame's completed rows, no row of the next frame, then the
+       streams pair again
 
 The length checks behind bits 3 and 5 use the stripe width of the frame that the
 data belongs to, because they are made where the data is used. Bit 3 is checked

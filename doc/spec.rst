@@ -436,14 +436,15 @@ The rule has two known limits.
   counts on both sides, and it then differs from the other camera's frame by
   five rows, which is the second limit.
 * When the two cameras' frames differ in length by more than four rows, the next
-  frame start of the camera with fewer rows is taken as stray. The lead returns
-  to 0 only at a pairing, so the difference stays, the starts of both cameras
-  are then found stray in turn, and every later frame is dropped until a
-  ``rst_n``. A color frame more than four rows shorter or longer than its mono
-  frame does this, whichever camera is at fault. The top testbench has no such
-  case. The outcome follows from the rule and was seen in a simulation of the
-  top with a behavioural tile, with differences of five and six rows in either
-  direction and with color stray frames of one to six rows.
+  frame start of the camera with fewer rows is taken as stray, and then the other
+  camera's start too, because the lead returns to 0 only at a pairing. To keep
+  this from going on for ever, a seek drops at most two stray frames; after the
+  second, the next frame starts of the two cameras pair whatever the lead. So the
+  frame after the faulty one is lost and the streams pair again at the one after
+  it. A simulation of the top with a behavioural tile and a mono frame five rows
+  longer than its color frame showed the two drops and the pairing that follows
+  (the pixels of the frames after it were not judged there). The top testbench
+  has no such case yet.
 
 The outcome for each kind of malformed input is given in the Savanna-NLM ports
 and registers document, section Frames and malformed input.

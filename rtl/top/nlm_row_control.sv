@@ -69,6 +69,8 @@ module nlm_row_control #(
   logic       missing_q;
   logic [3:0] mono_dropped_q;
   logic       paired_q;
+  logic [1:0] strays_q;
+  logic       strays_left;
   logic signed [5:0] lead_q;
   logic       start_unused_q;
   logic       start_long_q;
@@ -174,9 +176,12 @@ module nlm_row_control #(
   assign mono_ahead = paired_q & (lead_q <= -LEAD_LIMIT);
   assign color_passed = color_started & (color_flag ? (lead_q > START_SLACK) : (lead_q >= START_SLACK));
   assign mono_passed = mono_started & (mono_flag ? (lead_q < -START_SLACK) : (lead_q <= -START_SLACK));
-  assign stray_color = seeking_q & paired_q & color_complete & color_flag & mono_passed;
-  assign stray_mono = seeking_q & paired_q & mono_complete & mono_flag & color_passed;
-  assign starts_apart = paired_q & ((lead_q > START_SLACK) | (lead_q < -START_SLACK));
+  // After two stray drops in one seek the next frame starts pair whatever their distance. Frames whose
+  // lengths differ by more than START_SLACK rows keep the count apart, and would else be dropped for ever.
+  assign strays_left = strays_q != 2'd2;
+  assign stray_color = seeking_q & paired_q & strays_left & color_complete & color_flag & mono_passed;
+  assign stray_mono = seeking_q & paired_q & strays_left & mono_complete & mono_flag & color_passed;
+  assign starts_apart = paired_q & strays_left & ((lead_q > START_SLACK) | (lead_q < -START_SLACK));
 
   // A frame that ends before its first row leaves its disparity start at the
   // head. With 11 rows or more on either camera the frame had disparities of its
@@ -194,12 +199,18 @@ module nlm_row_control #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       paired_q <= 1'b0;
+      strays_q <= 2'd0;
       lead_q <= '0;
       start_unused_q <= 1'b0;
       start_long_q <= 1'b0;
     end else begin
       if (seek_done) begin
         paired_q <= 1'b1;
+      end
+      if (seek_done) begin
+        strays_q <= 2'd0;
+      end else if (stray_color | stray_mono) begin
+        strays_q <= strays_q + 2'd1;
       end
       if (seek_done) begin
         lead_q <= '0;
