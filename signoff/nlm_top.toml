@@ -28,7 +28,38 @@ gds = "build/nlm_tile/final/nlm_tile.gds"
 lib = { slow = "build/nlm_tile/views/nlm_tile_SS.lib", typical = "build/nlm_tile/views/nlm_tile_TT.lib", fast = "build/nlm_tile/views/nlm_tile_FF.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added in layout, after synthesis"
+reason = "scan flops and chains are added in layout, after synthesis; the top's chains reach each tile's scan_in, which the RTL ties low and which nothing reads while scan_en is low"
+
+# clock-domain crossings, all at the register port and the reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.first_q"]
+modes = ["func"]
+reason = "asynchronous reset pin of the clk domain, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_port.u_reg_reset_sync.first_q"]
+modes = ["func"]
+reason = "asynchronous reset pin of the reg_clk domain, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_port.ack"]
+reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.hold_write"]
+reason = "address, write data and direction are held from the request's rise until after the acknowledge falls; the clk side uses them only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data is held from the access until the next access completes; reg_rdata loads it only on the synchronized acknowledge"
