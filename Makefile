@@ -7,25 +7,31 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 CI_DIR := $(BUILD_DIR)/ci
 
-.PHONY: all ci ci-function ci-layout ci-early signoff signoff-tile signoff-top views
+.PHONY: all ci ci-function-tile ci-function-top ci-layout ci-early ci-early-tile ci-early-top signoff signoff-tile signoff-top views pictures
 
 all: views
 
 # CI: the sign-off's function checks at both levels, the tile's flow through global placement with
 # its checks and the equivalence proof, then the early checks of constraints and taps at each level.
-ci: ci-function ci-layout ci-early
+# The steps write to folders of their own, so make may run them side by side.
+ci: ci-function-tile ci-function-top ci-layout ci-early
 
-ci-function:
+ci-function-tile:
 	$(SIGNOFF) run signoff/nlm_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/nlm_tile.function
-	$(SIGNOFF) run signoff/nlm_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/nlm_top.function
+
+ci-function-top:
+	$(SIGNOFF) run signoff/nlm_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/nlm_top.function
 
 ci-layout: tile-ci
 
-ci-early: tile-ci top-synth
-	DEF_DB=$(TILE_RESULTS)/3_3_place_gp.odb DEF_OUT=$(CI_DIR)/nlm_tile_global_place.def \
-	    $(LAYPNR) -exit -no_init $(COMMON_FLOW)/write_def.tcl > $(CI_DIR)/write_def.log 2>&1
-	$(SIGNOFF) run signoff/nlm_tile.toml --early $(CI_DIR)/nlm_tile_global_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/nlm_tile.early
-	$(SIGNOFF) run signoff/nlm_top.toml --early $(TOP_SYNTH)/$(TOP).v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/nlm_top.early
+ci-early: ci-early-tile ci-early-top
+
+ci-early-tile: tile-ci
+	$(MAKE) tile-ci-def
+	$(SIGNOFF) run signoff/nlm_tile.toml --early $(TILE_CI_DEF) -j $(SIGNOFF_JOBS) --out $(CI_DIR)/nlm_tile.early
+
+ci-early-top: top-ci-synth
+	$(SIGNOFF) run signoff/nlm_top.toml --early $(TOP_CI)/$(TOP).v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/nlm_top.early
 
 # Hand-off views of both levels
 views: tile-views top-route
@@ -38,3 +44,14 @@ signoff-tile: tile-views
 
 signoff-top: top-route
 	$(SIGNOFF) run signoff/nlm_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/nlm_top
+
+# Pictures of the final layouts for the run records and the README (written by flow/nlm_top/picture.tcl)
+PICTURE_LEFS = $(ASAP7_TECH_LEF) $(CELL_LEFS) $(RAM_LEF) $(TILE_LEF)
+pictures:
+	@mkdir -p runs/images
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(ASAP7_TECH_LEF) $(CELL_LEFS)' PICTURE_DEF=$(TILE_DIR)/final/$(TILE).def \
+	    PICTURE_LAYERS='M2 M3 M4 M5' PICTURE_WIDTH=500 PICTURE_PNG=runs/images/nlm_tile.png \
+	    openroad -gui -exit -no_init flow/nlm_top/picture.tcl > $(BUILD_DIR)/picture_tile.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=$(TOP_DIR)/final/$(TOP).def \
+	    PICTURE_WIDTH=900 PICTURE_PNG=runs/images/nlm_top.png \
+	    openroad -gui -exit -no_init flow/nlm_top/picture.tcl > $(BUILD_DIR)/picture_top.log 2>&1

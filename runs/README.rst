@@ -1,0 +1,76 @@
+Runs
+====
+
+One row per run that decided something. Figures are at the slow corner (SS, 0.63 V, 100 C) unless
+a column says otherwise; WNS and TNS are setup slack, hold is the worst hold slack at the fast corner.
+Each run has its record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - `Tile size and the window-column count <tile_window_columns.rst>`_, W = 7
+     - tile
+     - 18c550b
+     - detailed placement
+     - -7.1
+     - -9.7
+     - -8.8 (SS, before the tree)
+     - not run
+     - not run
+     - 20,449
+     - 3,090
+   * - `Tile size and the window-column count <tile_window_columns.rst>`_, W = 9
+     - tile
+     - 18c550b (W = 9 in a scratch copy)
+     - detailed placement
+     - -42.1
+     - -240
+     - -7.6 (SS, before the tree)
+     - not run
+     - not run
+     - 26,471
+     - 3,870
+   * - `Tile timing at nine window columns <tile_synthesis_margin.rst>`_, synthesis derate 1.10
+     - tile
+     - 1b9337e
+     - routed
+     - +18.1
+     - 0
+     - +23.9
+     - 8
+     - 0
+     - 26,438
+     - 4,009
+   * - `First sign-off of the tile <tile_signoff.rst>`_, final layout
+     - tile
+     - 0d5201f
+     - routed, views
+     - +24.6
+     - 0
+     - +26.8
+     - 10
+     - 0
+     - 27,049
+     - 4,044
+   * - `First sign-off of the tile <tile_signoff.rst>`_, sign-off
+     - tile
+     - 0d5201f
+     - SIGNOFF PASS
+     - +33.8
+     - 0
+     - +6.1 (FF)
+     - 10
+     - 0
+     - 27,050
+     - 4,014
