@@ -26,10 +26,11 @@ TOP_SYNTH_SETTINGS := $(THREADS) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(SLVT_MAX
 $(eval $(call content_stamp,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl \
     $(TOP_MACRO_VIEWS),$(TOP_SYNTH_SETTINGS)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha,$(TOP_FLOW)/config.mk $(TOP_FLOW)/macros.tcl \
-    $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/floorplan_post.tcl $(COMMON_FLOW)/scan_swap.tcl $(COMMON_FLOW)/scan_swap_macros.tcl \
+    $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/floorplan_post.tcl $(COMMON_FLOW)/scan_swap.tcl $(COMMON_FLOW)/scan_swap_macros.tcl \
+    $(TOOLS_DIR)/nlm_top_layout.tcl \
     $(TOP_FLOW)/die_size.py $(TILE_LEF),$(LAYOUT_DONT_USE)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,$(TOP_FLOW)/scan_stitch.tcl,))
-$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,$(COMMON_FLOW)/post_cts.tcl,))
+$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,$(COMMON_FLOW)/post_cts.tcl $(TOP_FLOW)/final_pre.tcl,))
 
 # synthesis
 # The tile is not read as RTL: its Liberty view stands for it, after the kit's libraries and the line buffer.
@@ -43,6 +44,34 @@ $(TOP_SYNTH)/$(TOP).v: $(TOP_STAMPS)/synth.sha
 	/usr/bin/time -f 'runtime %e s' -o $(TOP_SYNTH)/runtime.txt \
 	$(GATESYN) $(TOOLS_DIR)/synth.tcl > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
 	@cat $(TOP_SYNTH)/threshold.rpt $(TOP_SYNTH)/runtime.txt
+
+# CI synthesis: the tile is a black box built from nothing but its RTL's ports, since CI makes no tile
+# views. The netlist serves the early sign-off check of the top's constraints.
+TOP_CI := $(TOP_DIR)/ci
+$(eval $(call content_stamp,$(TOP_CI)/synth.sha,$(TOP_RTL) $(TILE_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl \
+    $(RAM_LEF) $(RAM_LIB),$(TOP_SYNTH_SETTINGS)))
+
+$(TOP_CI)/$(TOP).v: $(TOP_CI)/synth.sha
+	@mkdir -p $(TOP_CI)
+	SYNTH_OUT=$(TOP_CI) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) SYNTH_SOURCES='$(TOP_RTL) $(TILE_RTL)' \
+	SYNTH_BLACKBOX=$(TILE) SYNTH_LIBS='$(SLOW_LIBS) $(RAM_LIB)' SYNTH_TECH_LEF=$(ASAP7_TECH_LEF) \
+	SYNTH_CELL_LEFS='$(CELL_LEFS) $(RAM_LEF)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_LEAK_PRICE=$(LEAK_PRICE) SYNTH_SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
+	SYNTH_LATE_DERATE=$(TOP_LATE_DERATE) SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=medium \
+	/usr/bin/time -f 'runtime %e s' -o $(TOP_CI)/runtime.txt \
+	$(GATESYN) $(TOOLS_DIR)/synth.tcl > $(TOP_CI)/synth.log 2>&1 || { tail -20 $(TOP_CI)/synth.log; exit 1; }
+	@cat $(TOP_CI)/threshold.rpt $(TOP_CI)/runtime.txt
+
+# The tile's global placement as DEF, for the tile's early check in CI; tile-ci makes the database.
+TILE_CI_DEF := $(TILE_CI_DIR)/$(TILE)_global_place.def
+$(TILE_CI_DEF): $(TILE_RESULTS)/3_3_place_gp.odb $(COMMON_FLOW)/write_def.tcl
+	@mkdir -p $(TILE_CI_DIR)
+	DEF_DB=$< DEF_OUT=$@ $(LAYPNR) -exit -no_init $(COMMON_FLOW)/write_def.tcl > $(TILE_CI_DIR)/write_def.log 2>&1 \
+	    || { tail -5 $(TILE_CI_DIR)/write_def.log; rm -f $@; exit 1; }
+
+.PHONY: top-ci-synth tile-ci-def
+top-ci-synth: $(TOP_CI)/$(TOP).v
+tile-ci-def: $(TILE_CI_DEF)
 
 # equivalence of the synthesized netlist with the RTL, the line buffers and tiles compared at their pins
 # Two clocks need the control rule off, so glitches and crossings are left to sign-off.
@@ -65,7 +94,8 @@ TOP_ORFS_MAKE = MAKEFLAGS= $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOM
     DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_ORFS) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
     SYNTH_NETLIST_FILES=$(TOP_SYNTH)/$(TOP).v TILE_LEF=$(TILE_LEF) TILE_SLOW_LIB=$(TILE_SLOW_LIB) \
     TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_GDS=$(TILE_GDS) TOP_SIZE_MK=$(TOP_DIR)/die_size.mk \
-    DONT_USE_CELLS='$(LAYOUT_DONT_USE)' -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+    DONT_USE_CELLS='$(LAYOUT_DONT_USE)' LAYOUT_TOOL_TCL=$(TOOLS_DIR)/nlm_top_layout.tcl \
+    -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 $(TOP_DIR)/die_size.mk: $(TOP_FLOW)/config.mk $(TOP_FLOW)/die_size.py $(TILE_LEF) $(RAM_LEF)
 	@mkdir -p $(TOP_DIR)
@@ -108,8 +138,22 @@ top-place: top-layout-inputs
 top-cts: top-layout-inputs
 	$(TOP_ORFS_MAKE) cts
 
+# Routing to GDS with the tile's GDS merged, then the files that sign-off reads: the final DEF and GDS,
+# the power feed points under the bump pads, and a picture of the layout.
+TOP_FINAL := $(TOP_DIR)/final
+OPENROAD ?= openroad
+TOP_PICTURE_LEFS = $(ASAP7_TECH_LEF) $(CELL_LEFS) $(RAM_LEF) $(TILE_LEF)
 top-route: top-layout-inputs
 	$(TOP_ORFS_MAKE) finish
+	@mkdir -p $(TOP_FINAL)
+	DEF_DB=$(TOP_RESULTS)/6_final.odb DEF_OUT=$(TOP_FINAL)/$(TOP).def \
+	    $(LAYPNR) -exit -no_init $(COMMON_FLOW)/write_def.tcl > $(TOP_FINAL)/write_def.log 2>&1
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/$(TOP).gds
+	$(PYTHON) $(TOP_FLOW)/bumps.py --def $(TOP_FINAL)/$(TOP).def > $(TOP_FINAL)/$(TOP)_power.toml
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(TOP_PICTURE_LEFS)' PICTURE_DEF=$(TOP_FINAL)/$(TOP).def \
+	    PICTURE_PNG=$(TOP_FINAL)/$(TOP).png $(OPENROAD) -gui -exit -no_splash $(TOP_FLOW)/picture.tcl \
+	    > $(TOP_FINAL)/picture.log 2>&1
+	@ls -l $(TOP_FINAL)/$(TOP).def $(TOP_FINAL)/$(TOP).gds $(TOP_FINAL)/$(TOP)_power.toml $(TOP_FINAL)/$(TOP).png
 
 # CI: synthesis, floorplan and global placement, then the flow's own checks and the equivalence proof
 top-ci: top-layout-inputs top-eqcheck
