@@ -42,7 +42,10 @@ signoff: signoff-tile signoff-top
 signoff-tile: tile-views
 	$(SIGNOFF) run signoff/nlm_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/nlm_tile
 
+# The feed points at the bump pads are committed beside the configuration; the built ones must equal them.
 signoff-top: top-route
+	cmp $(TOP_DIR)/final/$(TOP)_power.toml signoff/$(TOP)_power.toml || \
+	    { echo "the feed points changed: copy $(TOP_DIR)/final/$(TOP)_power.toml to signoff/ and commit it"; exit 1; }
 	$(SIGNOFF) run signoff/nlm_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/nlm_top
 
 # Pictures of the final layouts for the run records and the README (written by flow/nlm_top/picture.tcl)

@@ -114,6 +114,13 @@ if {$::MODE eq "flow"} {
     # mode leaves it (10 ns less the 2.5 ns port budget) rather than a 941 ps check, which would
     # buffer its ten thousand loads for speed.
     set_max_delay 7500 -from [get_ports scan_en]
+
+    # Scan inputs of flops and tiles take data only in shift, whose clock is 10 ns, and function holds
+    # scan_en low, so their paths get the same bound. Their hold checks stay.
+    set scan_inputs [get_pins -quiet {*/SI u_tile*/scan_in*}]
+    if {[llength $scan_inputs]} {
+        set_max_delay 7500 -to $scan_inputs
+    }
 }
 
 # Clock-domain crossings

@@ -1,4 +1,4 @@
-include = "signoff/nlm_top.limits.toml"
+include = ["signoff/nlm_top.limits.toml", "signoff/nlm_top_power.toml"]
 design = "design.json"
 patience = 4
 
@@ -28,7 +28,7 @@ gds = "build/nlm_tile/final/nlm_tile.gds"
 lib = { slow = "build/nlm_tile/views/nlm_tile_SS.lib", typical = "build/nlm_tile/views/nlm_tile_TT.lib", fast = "build/nlm_tile/views/nlm_tile_FF.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0, "u_tile*/scan_in*" = 0 }
+hold = { scan_en = 0, scan_mode = 0, "nlm_tile/scan_in*" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in layout, after synthesis; the top's chains reach each tile's scan_in, which the RTL ties low and which nothing reads while scan_en is low"

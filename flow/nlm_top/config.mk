@@ -34,7 +34,7 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(RAM_LIB) $(TILE_FAST_LIB)
 # die_size.py sizes the die from the tile and line-buffer views around these channels and margins
 # (um), at about 2:1, into the file that TOP_SIZE_MK names.
 export DIE_MARGIN   = 1.08
-export SPINE_HEIGHT = 70
+export SPINE_HEIGHT = 80
 export EDGE_MARGIN  = 5
 export END_MARGIN   = 3
 export BUFFER_GAP   = 10
@@ -67,3 +67,7 @@ export HOLD_SLACK_MARGIN      = 10
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL     = $(TOP_FLOW)/fastroute.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_pre.tcl

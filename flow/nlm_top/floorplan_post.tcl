@@ -25,3 +25,8 @@ puts "floorplan: $removed unloaded tie cells removed"
 
 # The scan swap makes every flop anew, and the timer drops the exceptions that named the old ones.
 read_sdc $::env(CONSTRAINTS_SDC)
+
+# Settings of the layout tool's own, which the tool layer names, stay in the database for every later stage.
+if {[info exists ::env(LAYOUT_TOOL_TCL)] && $::env(LAYOUT_TOOL_TCL) ne ""} {
+    source $::env(LAYOUT_TOOL_TCL)
+}

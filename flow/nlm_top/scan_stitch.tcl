@@ -186,9 +186,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     # The chain reaches scan_out through a buffer of its own, on a net of the port's own: in the RTL
-    # every scan output shares the one constant net.
+    # every scan output shares the one constant net. That net keeps its other loads (the line buffers'
+    # unused write bits) and may carry the port's name, which a netlist would read as a second driver
+    # of the port, so it is renamed.
     set port [$block findBTerm "scan_out\[$chain\]"]
+    set constant [$port getNet]
     $port disconnect
+    if {$constant ne "NULL" && [$constant getName] eq [$port getName]} {
+        $constant rename "scan_constant_$chain"
+    }
     set output [odb::dbNet_create $block "scan_out_net_$chain"]
     $port connect $output
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
