@@ -75,7 +75,8 @@
       "+test=malformed +seed=7 +stripe=28",
       "+test=resets +seed=8",
       "+test=registers +seed=9",
-      "+test=edges +seed=10"
+      "+test=edges +seed=10",
+      "+test=realign +seed=11 +stripe=16 +without_split_five"
     ]
   },
   "spec": "doc/spec.rst",

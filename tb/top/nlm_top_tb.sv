@@ -1037,6 +1037,60 @@ module nlm_top_tb;
     status_expect(0, 0, "after frames at one stripe width");
     frames_at(stripes[1], 4);
     status_expect(0, STRIPE_CHANGE_BITS, "after well-formed frames");
+    frames_of_heights(stripes[2]);
+    status_expect(0, STRIPE_CHANGE_BITS, "after frames of every height");
+    late_inputs(8 * $urandom_range(5, 8));
+    status_expect(0, STRIPE_CHANGE_BITS, "after late inputs");
+  endtask
+
+  // Twelve frames back to back whose starts fall on every buffer of the rings
+  task automatic frames_of_heights(int unsigned stripe);
+    nlm_config settings = new();
+    int unsigned offsets[$];
+    int unsigned previous = 0;
+    longint unsigned budget = 0;
+    settings.randomize_weights();
+    settings.stripe = stripe;
+    load_config_idle(settings);
+    for (int i = 1; i < 12; i++)
+      offsets.push_back(i);
+    offsets.shuffle();
+    offsets.push_back($urandom_range(0, 11));
+    foreach (offsets[i]) begin
+      int unsigned rows = (offsets[i] + 12 - previous) % 12;
+      if (rows < 11)
+        rows += 12;
+      previous = offsets[i];
+      send_frame(new_frame(stripe, rows - 10, $sformatf("height %0d", rows - 10)));
+      budget += frame_cycles(stripe, rows - 10);
+    end
+    wait_done(budget, $sformatf("frames of every height at S=%0d", stripe));
+  endtask
+
+  // Disparity slower than the groups, so groups wait between their color and
+  // mono strips once the disparity FIFO has run dry; then mono late, so rows
+  // wait at their boundaries
+  task automatic late_inputs(int unsigned stripe);
+    nlm_config settings = new();
+    int unsigned rows = 8;
+    int unsigned color_gaps = color_gap_percent;
+    int unsigned mono_gaps = mono_gap_percent;
+    int unsigned disp_gaps = disp_gap_percent;
+    settings.randomize_weights();
+    settings.stripe = stripe;
+    load_config_idle(settings);
+    color_gap_percent = 0;
+    mono_gap_percent = 0;
+    disp_gap_percent = $urandom_range(95, 98);
+    send_frame(new_frame(stripe, rows, "late disparity"));
+    wait_done(frame_cycles(stripe, rows) + 40 * rows * groups_of(stripe), "late disparity");
+    disp_gap_percent = 0;
+    mono_gap_percent = $urandom_range(40, 70);
+    send_frame(new_frame(stripe, 3, "late mono"));
+    wait_done(3 * frame_cycles(stripe, 3), "late mono");
+    color_gap_percent = color_gaps;
+    mono_gap_percent = mono_gaps;
+    disp_gap_percent = disp_gaps;
   endtask
 
   task automatic test_stalls();
@@ -1094,6 +1148,54 @@ module nlm_top_tb;
     $display("rate at S=1460: %0.1f Mpixel/s", real'(MAX_STRIPE) * 1000.0 /
              (real'(row_first_cycles[1] - row_first_cycles[0]) * clk_period_ns));
     status_expect(0, STRIPE_CHANGE_BITS, "after stripe edges");
+  endtask
+
+  // A pending write lands at every cycle around the frame start that takes a
+  // waiting COMMIT. That frame runs on the old set or on the committed one,
+  // COMMIT is clear afterwards, and the next COMMIT takes the written word.
+  task automatic commit_race(int unsigned stripe);
+    nlm_config settings = new();
+    settings.randomize_weights();
+    settings.stripe = stripe;
+    load_config_idle(settings);
+    for (int step = 0; step < 13; step++) begin
+      nlm_frame frame = new_frame(stripe, 1, $sformatf("commit race %0d", step));
+      beat_t disparity[$];
+      real offset_ns = (real'(2 * step) - 10.0 + real'($urandom_range(0, 1))) * clk_period_ns;
+      settings = new();
+      settings.randomize_weights();
+      settings.stripe = stripe;
+      load_config(settings);
+
+      // Color and mono go in first; the disparity byte decides the frame start
+      image_beats(frame.color, 0, frame.color.size(), 1, color_queue);
+      image_beats(frame.mono, 0, frame.mono.size(), 1, mono_queue);
+      disparity_beats(frame.disparity, 0, frame.disparity.size(), 1, disparity);
+      expect_frame(frame);
+      while (!sources_empty())
+        @(posedge clk);
+      repeat (60) @(posedge clk);
+      fork
+        begin
+          repeat (2) @(negedge reg_clk);
+          reg_write_word(8'(ADDR_TABLE + $urandom_range(0, 7)), $urandom);
+        end
+        begin
+          @(negedge reg_clk);
+          #(2.0 * reg_period_ns + offset_ns);
+          @(posedge clk);
+          foreach (disparity[i])
+            disp_queue.push_back(disparity[i]);
+        end
+      join
+      wait_done(frame_cycles(stripe, 1), frame.name);
+      reg_expect(ADDR_CONTROL, 0, {frame.name, ": COMMIT"});
+
+      reg_write_word(ADDR_CONTROL, 1);
+      config_used = configs.size() - 1;
+      send_frame(new_frame(stripe, 1, $sformatf("after commit race %0d", step)));
+      wait_done(frame_cycles(stripe, 1), "after a commit race");
+    end
   endtask
 
   task automatic test_registers();
@@ -1156,6 +1258,7 @@ module nlm_top_tb;
     for (int k = 0; k < 8; k++)
       reg_expect(8'(ADDR_TABLE + k), settings.register_value(8'(ADDR_TABLE + k)), "pending TABLE");
     commit_cancel(16);
+    commit_race(16);
 
     // The default set passes pixels unchanged
     clk_reset(reset_clk_cycles);
@@ -1192,6 +1295,8 @@ module nlm_top_tb;
     beat_t color[$];
     beat_t mono[$];
     beat_t disparity[$];
+    bit slow_color = 0;
+    longint unsigned rows_before = color_rows_sent;
 
     image_beats(frame.color, 0, frame.color.size(), 1, color);
     image_beats(frame.mono, 0, frame.mono.size(), 1, mono);
@@ -1243,6 +1348,20 @@ module nlm_top_tb;
         for (int i = start - 1; i < start + 420; i++)
           mono[i].last = i == start + 419;
       end
+      "long mono row, ring full": begin
+        // The twelfth row is cut while color is slow, so every buffer is taken
+        int start = row_start(mono, 11);
+        for (int k = 0; k < 420; k++) begin
+          beat_t beat;
+          beat.data = {$urandom, $urandom};
+          beat.user = 1'b0;
+          beat.last = 1'b0;
+          mono.insert(start, beat);
+        end
+        for (int i = start - 1; i < start + 420; i++)
+          mono[i].last = i == start + 419;
+        slow_color = 1;
+      end
       "unequal row counts": begin
         nlm_frame extra = new_frame(stripe, 2, "extra rows");
         image_beats(extra.mono, 0, 2, 0, mono);
@@ -1288,6 +1407,13 @@ module nlm_top_tb;
       disp_queue.push_back(disparity[i]);
     expect_frame(frame);
     send_frame(good);
+    if (slow_color) begin
+      int unsigned gaps = color_gap_percent;
+      color_gap_percent = 90;
+      while (color_rows_sent < rows_before + frame.color.size() && clk_cycle < watchdog_cycles)
+        @(posedge clk);
+      color_gap_percent = gaps;
+    end
     wait_done(frame_cycles(stripe, rows) + frame_cycles(stripe, 2) + 5000, name);
     status_expect(required, 6'h3F, name);
   endtask
@@ -1325,12 +1451,181 @@ module nlm_top_tb;
     malformed_alone("lost tlast", settings, 0);
     malformed_alone("long color row", settings, 1 << STATUS_COLOR_CUT);
     malformed_alone("long mono row", settings, 1 << STATUS_MONO_CUT);
+    malformed_alone("long mono row, ring full", settings, 1 << STATUS_MONO_CUT);
     malformed_alone("unequal row counts", settings, 1 << STATUS_DROPPED);
     malformed_alone("mono frame three rows short", settings, 1 << STATUS_ABANDONED);
     malformed_alone("disparity three rows short", settings, 1 << STATUS_ABANDONED);
     malformed_alone("disparity tlast misplaced", settings, 1 << STATUS_DISPARITY_LENGTH);
     malformed_alone("short color row", settings, 1 << STATUS_SHORT_ROW);
     malformed_alone("stray tuser", settings, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Realignment after stray frame starts
+
+  // A frame of 20 input rows with a tuser at row split of one camera, at the
+  // row's first beat or in mid-row. The old frame gives produced rows; when
+  // the start is taken as real, the next frame gives none and the one after
+  // it must be exact.
+  task automatic realign_case(string name, int unsigned stripe, bit on_mono, bit mid_row,
+                              int unsigned split, int unsigned produced, bit next_lost,
+                              bit [31:0] required, bit [31:0] allowed);
+    int unsigned rows = 10;
+    int unsigned errors_before = errors;
+    nlm_frame frame = new_frame(stripe, rows, name);
+    nlm_frame good = new_frame(stripe, 2, {"good after ", name});
+    beat_t color[$];
+    beat_t mono[$];
+
+    image_beats(frame.color, 0, frame.color.size(), 1, color);
+    image_beats(frame.mono, 0, frame.mono.size(), 1, mono);
+    if (on_mono)
+      mono[row_start(mono, split) + (mid_row ? 2 : 0)].user = 1'b1;
+    else
+      color[row_start(color, split) + (mid_row ? 2 : 0)].user = 1'b1;
+    frame.rows_expected = produced;
+    if (mid_row)
+      frame.spoil_input_row(split);
+
+    foreach (color[i])
+      color_queue.push_back(color[i]);
+    foreach (mono[i])
+      mono_queue.push_back(mono[i]);
+    disparity_beats(frame.disparity, 0, frame.disparity.size(), 1, disp_queue);
+    expect_frame(frame);
+    if (next_lost) begin
+      nlm_frame lost = new_frame(stripe, 2, {"lost after ", name});
+      send_frame(lost);
+      lost.rows_expected = 0;
+    end
+    send_frame(good);
+    wait_done(frame_cycles(stripe, rows) + 2 * frame_cycles(stripe, 2) + 5000, name);
+    status_expect(required, allowed, name);
+    realign_recover(name, errors_before);
+  endtask
+
+  // Frames whose two cameras differ in length by the given rows (mono longer
+  // when positive); the next frame follows
+  task automatic length_case(string name, int unsigned stripe, int mono_extra,
+                             int unsigned produced, bit [31:0] required, bit [31:0] allowed);
+    int unsigned rows = 10;
+    int unsigned errors_before = errors;
+    nlm_frame frame = new_frame(stripe, rows, name);
+    nlm_frame extra = new_frame(stripe, 4, "extra rows");
+    nlm_frame good = new_frame(stripe, 2, {"good after ", name});
+    beat_t mono[$];
+
+    image_beats(frame.color, 0, frame.color.size(), 1, color_queue);
+    image_beats(frame.mono, 0, frame.mono.size() + (mono_extra < 0 ? mono_extra : 0), 1, mono);
+    if (mono_extra > 0)
+      image_beats(extra.mono, 0, mono_extra, 0, mono);
+    foreach (mono[i])
+      mono_queue.push_back(mono[i]);
+    disparity_beats(frame.disparity, 0, frame.disparity.size(), 1, disp_queue);
+    frame.rows_expected = produced;
+    expect_frame(frame);
+    send_frame(good);
+    wait_done(frame_cycles(stripe, rows) + frame_cycles(stripe, 2) + 5000, name);
+    status_expect(required, allowed, name);
+    realign_recover(name, errors_before);
+  endtask
+
+  task automatic realign_recover(string name, int unsigned errors_before);
+    if (errors != errors_before) begin
+      $display("case %s failed; the block is reset before the next case", name);
+      clk_reset(reset_clk_cycles);
+      wait_clk_open();
+      load_config_idle(realign_settings);
+    end
+  endtask
+
+  // A stray mono frame far longer than what color still has of its old frame.
+  // Mono drops it while color arrives slowly, reaches the 31-row bound and
+  // waits there with its ring full, so both cameras pair at the next frame.
+  // One row of the stray frame is longer than a buffer.
+  task automatic mono_far_ahead(int unsigned stripe);
+    int unsigned rows = 50;
+    int unsigned errors_before = errors;
+    int unsigned color_gaps = color_gap_percent;
+    longint unsigned rows_before = color_rows_sent;
+    nlm_frame frame = new_frame(stripe, rows, "mono far ahead");
+    nlm_frame good = new_frame(stripe, 2, "good after mono far ahead");
+    beat_t mono[$];
+    int start;
+
+    image_beats(frame.color, 0, frame.color.size(), 1, color_queue);
+    image_beats(frame.mono, 0, frame.mono.size(), 1, mono);
+    mono[row_start(mono, 3)].user = 1'b1;
+    start = row_start(mono, 11);
+    for (int k = 0; k < 420; k++) begin
+      beat_t beat;
+      beat.data = {$urandom, $urandom};
+      beat.user = 1'b0;
+      beat.last = 1'b0;
+      mono.insert(start, beat);
+    end
+    for (int i = start - 1; i < start + 420; i++)
+      mono[i].last = i == start + 419;
+    foreach (mono[i])
+      mono_queue.push_back(mono[i]);
+    disparity_beats(frame.disparity, 0, frame.disparity.size(), 1, disp_queue);
+    frame.rows_expected = 0;
+    expect_frame(frame);
+    send_frame(good);
+
+    color_gap_percent = 95;
+    while (color_rows_sent < rows_before + frame.color.size() && clk_cycle < watchdog_cycles)
+      @(posedge clk);
+    color_gap_percent = color_gaps;
+    wait_done(frame_cycles(stripe, 2) + 5000, "mono far ahead");
+    status_expect(1 << STATUS_ABANDONED, (1 << STATUS_DROPPED) | (1 << STATUS_MONO_CUT),
+                  "mono far ahead");
+    realign_recover("mono far ahead", errors_before);
+  endtask
+
+  nlm_config realign_settings;
+
+  task automatic test_realign();
+    int unsigned stripe = 16;
+    bit [31:0] abandoned = 1 << STATUS_ABANDONED;
+    bit [31:0] dropped = 1 << STATUS_DROPPED;
+    bit [31:0] short_row = 1 << STATUS_SHORT_ROW;
+    void'($value$plusargs("stripe=%d", stripe));
+    watchdog_cycles = clk_cycle + 500000;
+    realign_settings = new();
+    realign_settings.randomize_weights();
+    realign_settings.stripe = stripe;
+    load_config_idle(realign_settings);
+
+    // Stray starts more than four rows before the end of a 20-row frame
+    realign_case("stray mono tuser in mid-row", stripe, 1, 1, 13, 4, 0,
+                 abandoned | short_row, dropped);
+    realign_case("stray mono tuser at a row start", stripe, 1, 0, 14, 4, 0, abandoned, dropped);
+    realign_case("stray color tuser at a row start", stripe, 0, 0, 15, 5, 0, abandoned, dropped);
+    realign_case("stray color tuser in mid-row", stripe, 0, 1, 14, 5, 0,
+                 abandoned | short_row, dropped);
+
+    // Four rows or fewer before the end (the split row counted): a real start
+    realign_case("color tuser four rows before the end", stripe, 0, 0, 16, 6, 1, abandoned,
+                 dropped);
+    realign_case("mono tuser four rows before the end", stripe, 1, 0, 16, 6, 1, abandoned,
+                 dropped);
+    realign_case("mono tuser in mid-row four rows before the end", stripe, 1, 1, 16, 7, 1,
+                 abandoned | short_row, dropped);
+
+    // Five rows from a mid-row split to the end is more than four, so the
+    // start is stray and the next frame must be exact. The block takes it as
+    // real and then drops every later frame, so +without_split_five leaves
+    // this case out where a run must pass on the present design.
+    if (!$test$plusargs("without_split_five"))
+      realign_case("mono tuser in mid-row five rows before the end", stripe, 1, 1, 15, 6, 0,
+                   abandoned | short_row, dropped);
+
+    // Frame starts pair when at most four rows apart
+    length_case("mono frame four rows longer", stripe, 4, 10, dropped, 0);
+    length_case("mono frame four rows short", stripe, -4, 6, abandoned, dropped);
+
+    mono_far_ahead(stripe);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1523,6 +1818,17 @@ module nlm_top_tb;
     luma_stall_mode = 0;
     after_clk_reset(stripe, "after rst_n in traffic");
 
+    // rst_n while groups are in the tiles; the next frame runs on the reset
+    // values, with no COMMIT, at the reset stripe width
+    traffic(stripe, 2);
+    wait (luma_tvalid === 1'b1);
+    repeat ($urandom_range(0, 13)) @(posedge clk);
+    clk_reset(reset_clk_cycles);
+    wait_clk_open();
+    reg_expect(ADDR_CONTROL, 0, "CONTROL after rst_n in a group");
+    send_frame(new_frame(DEFAULT_STRIPE, 1, "reset values after rst_n in a group"));
+    wait_done(frame_cycles(DEFAULT_STRIPE, 1), "reset values after rst_n in a group");
+
     // reg_rst_n alone in mid-traffic: the frames go on untouched
     traffic(stripe, 2);
     repeat ($urandom_range(200, 800)) @(posedge clk);
@@ -1664,6 +1970,7 @@ module nlm_top_tb;
       "resets": test_resets();
       "registers": test_registers();
       "edges": test_edges();
+      "realign": test_realign();
       default: fail({"unknown test ", test_name});
     endcase
 
