@@ -74,3 +74,58 @@ Each run has its record beside this file.
      - 0
      - 27,050
      - 4,014
+   * - `Height of the top's feeder spine <top_spine_height.rst>`_
+     - top
+     - 0d01a99
+     - detailed placement
+     - -60.1
+     - -192.7
+     - -3.9 (SS, before the tree)
+     - not run
+     - not run
+     - 51,060
+     - not read
+   * - `Crowding of the top's spine at W = 9 <top_congestion.rst>`_, stock repair
+     - top
+     - 0d01a99 + row-control edits
+     - global route
+     - +10.4
+     - 0
+     - +10.0
+     - 3,083
+     - not run
+     - 78,736
+     - 11,142
+   * - `Crowding of the top's spine at W = 9 <top_congestion.rst>`_, spine 80 um, crosstalk repair off
+     - top
+     - 0d01a99 + row-control edits
+     - global route
+     - +40.4
+     - 0
+     - +10.0
+     - 311
+     - not run
+     - 45,341
+     - 8,336
+   * - `First routed top and its first sign-off <top_first_route.rst>`_, route 1
+     - top
+     - 0d01a99 + row-control edits
+     - routed, GDS; sign-off cut in drc
+     - +39.7
+     - 0
+     - +10.4
+     - 180
+     - 0 router; deck unfinished
+     - 47,614
+     - 8,414
+   * - `First routed top and its first sign-off <top_first_route.rst>`_, route 3
+     - top
+     - cffe7d6 + row-control edits
+     - routed, GDS
+     - +30.9
+     - 0
+     - +10.3
+     - 94
+     - 0 router; deck not run
+     - 45,702
+     - 8,293
