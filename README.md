@@ -19,7 +19,7 @@ and the integration notes are [doc/integration.rst](doc/integration.rst). Runs a
 Figures of the tile come from its whole sign-off run (commit `0d5201f`, run record
 [First sign-off of the tile](runs/tile_signoff.rst)). Figures of the top come from its first routed
 layout (run record [First routed top and its first sign-off](runs/top_first_route.rst), route 3,
-RTL of commit `cffe7d6`) and from the bench run of commit `dde2861`
+whose netlist is byte for byte the synthesis of the RTL at commit `893f6af`, which is unchanged since) and from the bench run of commit `dde2861`
 ([Top bench and the sustained workload](runs/top_bench_workload.rst)).
 
 | target (specification) | tile `nlm_tile` | top `nlm_top` |
