@@ -49,8 +49,9 @@ are in [signoff/pending](signoff/pending).
 Closed so far: the trial netlist (specification, reference model, full-size RTL at nine window
 columns, both benches with coverage and mutants in CI, constraints by mode, both levels placed within
 5% of the period) and the first routed pass of both levels. Open: the top's DRC, a whole sign-off
-of the top on a layout of the current RTL, one failing bench case of the frame realignment, four
-surviving mutants at the top (27 of 30 and 19 of 20 caught), the project's own scripts (scan shift
+of the top on a layout of the current RTL, one failing bench case of the frame realignment, three
+surviving mutants at the top and one at the tile (the bars pass; the top's last CI run caught 27 of 30
+and 19 of 20 in control logic), the project's own scripts (scan shift
 simulation, four-state simulation, flat timing across the hierarchy, the targets that the command
 does not measure), the RTL freeze and the hand-off views.
 
@@ -64,7 +65,8 @@ It runs the sign-off's function checks at both levels (`signoff run ... --only
 lock,design,bench,coverage,mutants`), the tile's flow through global placement with the flow checks
 (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the
 layout check of floorplan and scan targets and the equivalence proof of that netlist against the RTL,
-then `signoff run --early` on both levels.
+then `signoff run --early` on both levels. From a clean clone with an empty HOME it took 12 minutes
+on this machine, with make running its steps three at a time.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the whole sign-off, the tile
 first. `make views` builds the hand-off views. Every result lands under `build/`, which a clean
