@@ -68,6 +68,7 @@ export HOLD_SLACK_MARGIN      = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL     = $(TOP_FLOW)/fastroute.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/buffer_pin_stubs.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_pre.tcl

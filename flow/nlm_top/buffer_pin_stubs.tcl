@@ -1,0 +1,35 @@
+# M4 stubs on the line buffers' unrouted pins
+# The kit's line buffer has 24 nm square M4 pins, below M4's 44 nm minimum length. A pin that the router
+# leaves alone (the unused read bits) keeps that shape, so each gets a 72 nm stub of its own net, reaching
+# 48 nm out of the macro, before detailed routing sees it as a fixed shape.
+set block [ord::get_db_block]
+set m4 [[ord::get_db_tech] findLayer M4]
+set reach [$block micronsToDbu 0.048]
+set stubs 0
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} { continue }
+    set origin [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} { continue }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { continue }
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "[$inst getName]_[[$iterm getMTerm] getName]_stub"]
+            $iterm connect $net
+        }
+        set pin [$iterm getBBox]
+        if {[$pin xMin] - [$origin xMin] < [$origin xMax] - [$pin xMax]} {
+            set x1 [expr {[$pin xMin] - $reach}]
+            set x2 [$pin xMax]
+        } else {
+            set x1 [$pin xMin]
+            set x2 [expr {[$pin xMax] + $reach}]
+        }
+        $net setSpecial
+        set wire [odb::dbSWire_create $net ROUTED]
+        odb::dbSBox_create $wire $m4 $x1 [$pin yMin] $x2 [$pin yMax] NONE
+        incr stubs
+    }
+}
+puts "line buffer pin stubs: $stubs"
