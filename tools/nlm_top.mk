@@ -30,7 +30,7 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha,$(TOP_FLOW)/config.mk $(
     $(TOOLS_DIR)/nlm_top_layout.tcl \
     $(TOP_FLOW)/die_size.py $(TILE_LEF),$(LAYOUT_DONT_USE)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,$(TOP_FLOW)/scan_stitch.tcl,))
-$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,$(COMMON_FLOW)/post_cts.tcl $(TOP_FLOW)/final_pre.tcl,))
+$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,$(COMMON_FLOW)/post_cts.tcl $(TOP_FLOW)/final_pre.tcl $(TOP_FLOW)/buffer_pin_stubs.tcl,))
 
 # synthesis
 # The tile is not read as RTL: its Liberty view stands for it, after the kit's libraries and the line buffer.

@@ -222,7 +222,8 @@ tile-early: tile-place
 	signoff run signoff/$(TILE).toml --early $(TILE_DIR)/$(TILE)_placed.def --out $(TILE_DIR)/early
 
 # Timing views at the slow, typical and fast corners, one session each, from the constraints without their
-# driving cells; the abstract LEF comes from the slow session.
+# driving cells; the abstract LEF comes from the slow session. The top mirrors half of the tiles about
+# the x axis, which the LEF allows by SYMMETRY X.
 TILE_VIEWS_DIR := $(TILE_DIR)/views
 tile-views: tile-route
 	rm -rf $(TILE_VIEWS_DIR) && mkdir -p $(TILE_VIEWS_DIR)
@@ -237,6 +238,8 @@ tile-views: tile-route
 	    test -s $(TILE_VIEWS_DIR)/$(TILE)_$$corner.lib || { echo "no $(TILE)_$$corner.lib"; exit 1; }; \
 	done
 	test -s $(TILE_VIEWS_DIR)/$(TILE).lef
+	sed -i 's/^\(  SIZE .*\)$$/\1\n  SYMMETRY X ;/' $(TILE_VIEWS_DIR)/$(TILE).lef
+	grep -q '^  SYMMETRY X ;' $(TILE_VIEWS_DIR)/$(TILE).lef
 	@ls -l $(TILE_VIEWS_DIR)/$(TILE).lef $(TILE_VIEWS_DIR)/$(TILE)_*.lib
 
 # Slack, worst paths, cells and threshold mix of a saved stage at the slow corner (TILE_STAGE=3_place, 4_cts ..);
