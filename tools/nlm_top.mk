@@ -32,6 +32,9 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha,$(TOP_FLOW)/config.mk $(
 $(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,$(TOP_FLOW)/scan_stitch.tcl,))
 $(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,$(COMMON_FLOW)/post_cts.tcl $(TOP_FLOW)/final_pre.tcl $(TOP_FLOW)/buffer_pin_stubs.tcl,))
 
+# The tile's views come from its routed database; they are rewritten only when their content changes.
+$(TOP_STAMPS)/synth.sha $(TOP_STAMPS)/floorplan.sha: | tile-views
+
 # synthesis
 # The tile is not read as RTL: its Liberty view stands for it, after the kit's libraries and the line buffer.
 $(TOP_SYNTH)/$(TOP).v: $(TOP_STAMPS)/synth.sha

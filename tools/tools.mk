@@ -225,21 +225,26 @@ tile-early: tile-place
 # driving cells; the abstract LEF comes from the slow session. The top mirrors half of the tiles about
 # the x axis, which the LEF allows by SYMMETRY X.
 TILE_VIEWS_DIR := $(TILE_DIR)/views
+TILE_VIEWS_NEW := $(TILE_DIR)/views.new
 tile-views: tile-route
-	rm -rf $(TILE_VIEWS_DIR) && mkdir -p $(TILE_VIEWS_DIR)
-	grep -v '^\s*set_driving_cell' $(TILE_SDC) > $(TILE_VIEWS_DIR)/$(TILE)_views.sdc
+	rm -rf $(TILE_VIEWS_NEW) && mkdir -p $(TILE_VIEWS_NEW) $(TILE_VIEWS_DIR)
+	grep -v '^\s*set_driving_cell' $(TILE_SDC) > $(TILE_VIEWS_NEW)/$(TILE)_views.sdc
 	for corner in SS TT FF; do \
 	    case $$corner in SS) libs='$(SLOW_LIBS)';; TT) libs='$(TYPICAL_LIBS)';; FF) libs='$(FAST_LIBS)';; esac; \
 	    VIEW_CORNER=$$corner VIEW_LEF=$$([ $$corner = SS ] && echo 1 || echo 0) VIEW_LIBS="$$libs" \
 	    VIEW_DB=$(TILE_RESULTS)/6_final.odb VIEW_SPEF=$(TILE_RESULTS)/6_final.spef \
-	    VIEW_SDC=$(TILE_VIEWS_DIR)/$(TILE)_views.sdc VIEW_OUT=$(TILE_VIEWS_DIR) \
-	    $(LAYPNR) -exit -no_init $(COMMON_FLOW)/views.tcl > $(TILE_VIEWS_DIR)/$$corner.log 2>&1 \
-	        || { tail -5 $(TILE_VIEWS_DIR)/$$corner.log; exit 1; }; \
-	    test -s $(TILE_VIEWS_DIR)/$(TILE)_$$corner.lib || { echo "no $(TILE)_$$corner.lib"; exit 1; }; \
+	    VIEW_SDC=$(TILE_VIEWS_NEW)/$(TILE)_views.sdc VIEW_OUT=$(TILE_VIEWS_NEW) \
+	    $(LAYPNR) -exit -no_init $(COMMON_FLOW)/views.tcl > $(TILE_VIEWS_NEW)/$$corner.log 2>&1 \
+	        || { tail -5 $(TILE_VIEWS_NEW)/$$corner.log; exit 1; }; \
+	    test -s $(TILE_VIEWS_NEW)/$(TILE)_$$corner.lib || { echo "no $(TILE)_$$corner.lib"; exit 1; }; \
 	done
-	test -s $(TILE_VIEWS_DIR)/$(TILE).lef
-	sed -i 's/^\(  SIZE .*\)$$/\1\n  SYMMETRY X ;/' $(TILE_VIEWS_DIR)/$(TILE).lef
-	grep -q '^  SYMMETRY X ;' $(TILE_VIEWS_DIR)/$(TILE).lef
+	test -s $(TILE_VIEWS_NEW)/$(TILE).lef
+	sed -i 's/^\(  SIZE .*\)$$/\1\n  SYMMETRY X ;/' $(TILE_VIEWS_NEW)/$(TILE).lef
+	grep -q '^  SYMMETRY X ;' $(TILE_VIEWS_NEW)/$(TILE).lef
+	@# a view is replaced only when its content changed, so the top's stamps follow content
+	@for file in $(TILE_VIEWS_NEW)/*; do \
+	    cmp -s $$file $(TILE_VIEWS_DIR)/$$(basename $$file) || { cp $$file $(TILE_VIEWS_DIR)/; echo "changed: $$(basename $$file)"; }; \
+	done
 	@ls -l $(TILE_VIEWS_DIR)/$(TILE).lef $(TILE_VIEWS_DIR)/$(TILE)_*.lib
 
 # Slack, worst paths, cells and threshold mix of a saved stage at the slow corner (TILE_STAGE=3_place, 4_cts ..);
