@@ -1,10 +1,11 @@
 # M4 stubs on the line buffers' unrouted pins
 # The kit's line buffer has 24 nm square M4 pins, below M4's 44 nm minimum length. A pin that the router
-# leaves alone (the unused read bits) keeps that shape, so each gets a 72 nm stub of its own net, reaching
-# 48 nm out of the macro, before detailed routing sees it as a fixed shape.
+# leaves alone (the unused read bits) keeps that shape, so each gets a 96 nm stub of its own net, reaching
+# 72 nm out of the macro, before detailed routing sees it as a fixed shape. M4's minimum area of 0.002 um2
+# sets the length.
 set block [ord::get_db_block]
 set m4 [[ord::get_db_tech] findLayer M4]
-set reach [$block micronsToDbu 0.048]
+set reach [$block micronsToDbu 0.072]
 set stubs 0
 
 foreach inst [$block getInsts] {
