@@ -51,11 +51,12 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_post.tcl
 export SCAN_SWAP_TCL     ?= $(PROJECT_ROOT)/flow/common/scan_swap_macros.tcl
 
 # placement
-# Scan chains are stitched after the first global placement. A tile chain counts as this many flops
-# when the chains are balanced.
+# Scan chains are stitched after the first global placement. A tile chain counts as a quarter of the
+# routed tile's scan flops when the chains are balanced.
 export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
-export TILE_CHAIN_FLOPS     ?= 1000
+TILE_NETLIST ?= $(PROJECT_ROOT)/build/nlm_tile/orfs/results/asap7/nlm_tile/base/6_final.v
+export TILE_CHAIN_FLOPS     ?= $(shell awk '/^ *SDFH/ {n++} END {print int((n + 3) / 4)}' $(TILE_NETLIST))
 export SCAN_BUFFER_CELL      = $(word 1,$(MIN_BUF_CELL_AND_PORTS))
 
 # clock tree

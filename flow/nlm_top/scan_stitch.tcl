@@ -123,24 +123,41 @@ for {set chain 0} {$chain < $clk_chains} {incr chain} {
 }
 
 # stripes of equal length for the clk chains, west to east
-# A chain runs north through the west half of its stripe and back south through the east half.
-set clk_items [lsort -integer -index 0 $clk_items]
+# The tiles' chains are shared out first, two or three to a stripe in order of x, and the top's own flops
+# then fill each stripe up to its share of the total, also in order of x. A chain runs north through the
+# west half of its stripe and back south through the east half.
+set tile_items {}
+set flop_items {}
 set total 0
 foreach item $clk_items {
+    if {[lindex $item 3] eq "tile"} {
+        lappend tile_items $item
+    } else {
+        lappend flop_items $item
+    }
     incr total [lindex $item 2]
 }
+set tile_items [lsort -integer -index 0 $tile_items]
+set flop_items [lsort -integer -index 0 $flop_items]
+set target [expr {double($total) / $clk_chains}]
 set stripes {}
-set stripe {}
 set filled 0
-foreach item $clk_items {
-    lappend stripe $item
-    incr filled [lindex $item 2]
-    if {$filled * $clk_chains >= $total * ([llength $stripes] + 1) && [llength $stripes] < $clk_chains - 1} {
-        lappend stripes $stripe
-        set stripe {}
+set next_tile 0
+set next_flop 0
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+    set last_tile [expr {($chain + 1) * [llength $tile_items] / $clk_chains}]
+    set stripe [lrange $tile_items $next_tile [expr {$last_tile - 1}]]
+    set next_tile $last_tile
+    foreach item $stripe {
+        incr filled [lindex $item 2]
     }
+    while {$next_flop < [llength $flop_items] && ($chain == $clk_chains - 1 || $filled < $target * ($chain + 1))} {
+        lappend stripe [lindex $flop_items $next_flop]
+        incr next_flop
+        incr filled
+    }
+    lappend stripes [lsort -integer -index 0 $stripe]
 }
-lappend stripes $stripe
 lappend stripes [lsort -integer -index 0 $reg_items]
 if {[llength $stripes] != $chain_count} {
     error "scan: [llength $stripes] stripes for $chain_count chains"
