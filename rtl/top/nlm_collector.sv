@@ -127,19 +127,24 @@ module nlm_collector #(
   end
 
   // luma port register
+  // tuser and tlast are reset with tvalid, so no control output of the port is unknown after reset.
   always_ff @(posedge clk) begin
     if (!rst_early_n) begin
       luma_tvalid <= 1'b0;
+      luma_tuser <= 1'b0;
+      luma_tlast <= 1'b0;
     end else if (output_load) begin
       luma_tvalid <= group_count_q != 4'd0;
+      if (group_count_q != 4'd0) begin
+        luma_tuser <= !second_beat_q & head[80];
+        luma_tlast <= head[81] & beat_last;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (output_load & (group_count_q != 4'd0)) begin
       luma_tdata <= second_beat_q ? head[79:40] : head[39:0];
-      luma_tuser <= !second_beat_q & head[80];
-      luma_tlast <= head[81] & beat_last;
     end
   end
 
