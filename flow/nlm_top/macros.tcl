@@ -84,7 +84,12 @@ set mono_edge [expr {$core_right - $end_margin - 3 * $column_pitch}]
 lassign [master_size nlm_tile] tile_width tile_height
 set tile_channel $::env(TILE_CHANNEL)
 set spine_height $::env(SPINE_HEIGHT)
-set row_width [expr {4 * $tile_width + 3 * $tile_channel}]
+
+# place_macro puts a tile on the 48 nm grid of the M5 tracks, so the pitch is a whole number of tracks,
+# rounded down to keep the channels within TILE_CHANNEL.
+set track 0.048
+set tile_pitch [expr {floor(($tile_width + $tile_channel) / $track + 1e-6) * $track}]
+set row_width [expr {3 * $tile_pitch + $tile_width}]
 set row_left [expr {($core_left + $core_right - $row_width) / 2.0}]
 if {$row_left - $color_edge < $::env(BUFFER_GAP) || $mono_edge - ($row_left + $row_width) < $::env(BUFFER_GAP)} {
     error "macros.tcl: tile rows of [format %.1f $row_width] um do not fit between the line buffers"
@@ -100,11 +105,20 @@ if {[llength $tiles] != 8} {
 for {set index 0} {$index < 8} {incr index} {
     set inst [lindex $tiles $index]
     set column [expr {$index / 2}]
-    set x [expr {$row_left + $column * ($tile_width + $tile_channel)}]
+    set x [expr {$row_left + $column * $tile_pitch}]
     if {$index % 2 == 0} {
         place $inst $x [expr {$center_y + $spine_height / 2.0}] R0
     } else {
         place $inst $x [expr {$center_y - $spine_height / 2.0 - $tile_height}] MX
+    }
+}
+
+# channels between the tiles as placed
+for {set index 2} {$index < 8} {incr index} {
+    set west [[lindex $tiles [expr {$index - 2}]] getBBox]
+    set channel [expr {[um [[[lindex $tiles $index] getBBox] xMin]] - [um [$west xMax]]}]
+    if {$channel > $tile_channel + 1e-6} {
+        error "macros.tcl: a tile channel of [format %.3f $channel] um is over $tile_channel um"
     }
 }
 
