@@ -85,9 +85,10 @@ lassign [master_size nlm_tile] tile_width tile_height
 set tile_channel $::env(TILE_CHANNEL)
 set spine_height $::env(SPINE_HEIGHT)
 
-# place_macro puts a tile on the 48 nm grid of the M5 tracks, so the pitch is a whole number of tracks,
-# rounded down to keep the channels within TILE_CHANNEL.
-set track 0.048
+# place_macro puts a tile's pins on the M4 (36 nm) and M5 (48 nm) tracks at once, so tiles move in
+# steps of 144 nm. The pitch is a whole number of steps, rounded down to keep the channels within
+# TILE_CHANNEL.
+set track 0.144
 set tile_pitch [expr {floor(($tile_width + $tile_channel) / $track + 1e-6) * $track}]
 set row_width [expr {3 * $tile_pitch + $tile_width}]
 set row_left [expr {($core_left + $core_right - $row_width) / 2.0}]
