@@ -2,12 +2,15 @@
 
 include tools/tools.mk
 include tools/nlm_top.mk
+include $(sort $(wildcard tools/check_*.mk verify/*/rules.mk))
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+# --record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
 CI_DIR := $(BUILD_DIR)/ci
 
-.PHONY: all ci ci-function-tile ci-function-top ci-layout ci-early ci-early-tile ci-early-top signoff signoff-tile signoff-top views pictures
+.PHONY: all ci ci-function-tile ci-function-top ci-layout ci-early ci-early-tile ci-early-top signoff signoff-tile signoff-top checks views pictures
 
 all: views
 
@@ -36,17 +39,34 @@ ci-early-top: top-ci-synth
 # Hand-off views of both levels
 views: tile-views top-route
 
-# Whole sign-off, one level at a time, tile first
-signoff: signoff-tile signoff-top
+# Whole sign-off, one level at a time, tile first, then the project's own checks. Each part runs even when
+# an earlier one fails, and the target fails if any did.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 signoff-tile: tile-views
-	$(SIGNOFF) run signoff/nlm_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/nlm_tile
+	$(SIGNOFF) run signoff/nlm_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/nlm_tile
 
 # The feed points at the bump pads are committed beside the configuration; the built ones must equal them.
 signoff-top: top-route
 	cmp $(TOP_DIR)/final/$(TOP)_power.toml signoff/$(TOP)_power.toml || \
 	    { echo "the feed points changed: copy $(TOP_DIR)/final/$(TOP)_power.toml to signoff/ and commit it"; exit 1; }
-	$(SIGNOFF) run signoff/nlm_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/nlm_top
+	$(SIGNOFF) run signoff/nlm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/nlm_top
+
+# The project's own checks on the last build's final layouts and the top's sign-off DRC markers. Every
+# check runs; the target fails on any failure that signoff/pending does not list as checks:NAME.
+OWN_CHECKS := targets scan_shift four_state flat_timing buffer_pin_gaps
+checks:
+	@mkdir -p $(BUILD_DIR)/checks
+	@status=0; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory check-$$check > $(BUILD_DIR)/checks/$$check.log 2>&1; result=$$?; \
+	    tail -1 $(BUILD_DIR)/checks/$$check.log; \
+	    if [ $$result != 0 ] && ! grep -q "^checks:$$check " signoff/pending; then status=1; fi; \
+	done; exit $$status
 
 # Pictures of the final layouts for the run records and the README (written by flow/nlm_top/picture.tcl)
 PICTURE_LEFS = $(ASAP7_TECH_LEF) $(CELL_LEFS) $(RAM_LEF) $(TILE_LEF)

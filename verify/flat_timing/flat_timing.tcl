@@ -1,0 +1,297 @@
+# Flat timing of nlm_top with every tile from its own routed netlist and parasitics, one mode and corner a session
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
+    return $::env($name)
+}
+
+proc fact {args} { puts $::facts [join $args \t] }
+
+# Glob patterns of the timer take brackets as character classes.
+proc literal {name} { string map {[ \\[ ] \\] * \\* ? \\?} $name }
+
+# Worst path end of a search, or nothing.
+proc worst {ends} {
+    set found {}
+    foreach end $ends {
+        if {$found eq "" || [get_property $end slack] < [get_property $found slack]} { set found $end }
+    }
+    return $found
+}
+
+proc ps {value} { format %.2f $value }
+
+# slack, start and end of a path end, or three dashes when the search found none
+proc path_fields {end} {
+    if {$end eq ""} { return {- - -} }
+    list [ps [get_property $end slack]] [get_full_name [get_property $end startpoint]] \
+        [get_full_name [get_property $end endpoint]]
+}
+
+proc section {title} {
+    puts $::report ""
+    puts $::report $title
+    puts $::report [string repeat - [string length $title]]
+}
+
+proc paths {args} {
+    with_output_to_variable text [list report_checks {*}$args -format full_clock_expanded -fields {fanout capacitance slew} \
+        -digits 2 -sort_by_slack]
+    puts $::report $text
+}
+
+set status [catch {
+
+# settings
+set mode [setting FLAT_MODE]
+set corner [setting FLAT_CORNER]
+set libraries [setting FLAT_LIBS]
+set top_netlist [setting FLAT_TOP_NETLIST]
+set top_spef [setting FLAT_TOP_SPEF]
+set tile_netlist [setting FLAT_TILE_NETLIST]
+set tile_spefs [setting FLAT_TILE_SPEFS]
+set sdc_file [setting FLAT_SDC]
+set tile_rtl [setting FLAT_TILE_RTL]
+set out_dir [setting FLAT_OUT]
+set path_count [setting FLAT_PATHS]
+set_thread_count [setting FLAT_THREADS]
+
+if {[info exists ::env(FLAT_CASE)] && $::env(FLAT_CASE) ne ""} {
+    puts "case: $::env(FLAT_CASE)"
+    source $::env(FLAT_CASE)
+}
+
+set session ${mode}_$corner
+set facts [open $out_dir/$session.tsv w]
+set report [open $out_dir/$session.rpt w]
+fact session $mode $corner
+puts $report "Flat timing of nlm_top, mode $mode, corner $corner (ps)"
+
+# accumulator loops in the RTL
+# A loop register is one that the accumulate stage assigns from itself plus a row sum.
+set handle [open $tile_rtl/nlm_tile.sv]
+set text [read $handle]
+close $handle
+if {![regexp {\mnlm_tile_accumulate\s*(?:#\s*\(.*?\)\s*)?(\w+)\s*\(} $text -> accumulate]} {
+    error "no nlm_tile_accumulate instance in $tile_rtl/nlm_tile.sv"
+}
+set handle [open $tile_rtl/nlm_tile_accumulate.sv]
+set text [read $handle]
+close $handle
+set loops {}
+foreach {-> register} [regexp -all -inline {(\w+)\s*<=\s*\1\s*\+} $text] {
+    if {[dict exists $loops $register]} continue
+    if {![regexp "output\\s+logic\\s+\\\[(\\d+):0\\\]\\s+$register\\M" $text -> msb]} {
+        error "no width for the loop register $register in $tile_rtl/nlm_tile_accumulate.sv"
+    }
+    dict set loops $register [expr {$msb + 1}]
+}
+if {![dict size $loops]} { error "no loop register in $tile_rtl/nlm_tile_accumulate.sv" }
+fact loops $accumulate {*}$loops
+
+# design
+foreach library $libraries { read_liberty $library }
+read_verilog $tile_netlist
+read_verilog $top_netlist
+link_design -hier nlm_top
+
+set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == nlm_tile" *] { get_full_name $cell }]]
+if {![llength $tiles]} { error "the top netlist holds no nlm_tile" }
+foreach tile $tiles {
+    if {![llength [get_cells -quiet $tile/*]]} { error "$tile is empty: the tile netlist did not link into it" }
+}
+fact tiles {*}$tiles
+
+# parasitics
+# Every tile instance must get its own file. A tile left out would keep the wires of its netlist unloaded.
+foreach tile $tiles {
+    if {![dict exists $tile_spefs $tile]} { error "no parasitics for $tile" }
+}
+dict for {tile file} $tile_spefs {
+    if {$tile ni $tiles} { error "parasitics for $tile, which is no tile of the top" }
+    if {![file isfile $file]} { error "no parasitics file $file for $tile" }
+}
+read_spef $top_spef
+fact spef top $top_spef
+foreach tile $tiles {
+    read_spef -path $tile [dict get $tile_spefs $tile]
+    fact spef $tile [dict get $tile_spefs $tile]
+}
+
+# Drivers without parasitics pass only where their net has no load (open adder carries, unused RAM bits).
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    error "cannot read the parasitics annotation report"
+}
+set listed 0
+set loaded {}
+set reading 0
+foreach line [split $text \n] {
+    if {[regexp {^Found \d+ unannotated} $line]} { set reading 1; continue }
+    if {[regexp {^Found} $line]} { set reading 0; continue }
+    if {!$reading || [string trim $line] eq ""} continue
+    incr listed
+    set pin [get_pins -quiet [literal [string trim $line]]]
+    if {![llength $pin]} { error "unannotated driver [string trim $line] is no pin" }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend loaded [string trim $line]
+    }
+}
+if {$listed != $unannotated} { error "the annotation report lists $listed of $unannotated unannotated drivers" }
+fact annotation $unannotated [llength $loaded] $partial
+puts $report "parasitics: $unannotated drivers without parasitics, [llength $loaded] of them with loads, $partial partly annotated"
+
+# constraints
+# At sign-off the tiles are macros, and the port budgets count from the mean clock arrival at the top's
+# own registers. The register query leaves the tiles' registers out while the constraints are read, so
+# that the ports keep the same reference here.
+set ::MODE $mode
+set ::clock_tree_built 1
+set inside_tiles "^([join $tiles |])/"
+rename all_registers flat_all_registers
+proc all_registers {args} {
+    lmap object [flat_all_registers {*}$args] {
+        if {[regexp $::inside_tiles [get_full_name $object]]} continue
+        set object
+    }
+}
+set sourced [catch { source $sdc_file } message]
+rename all_registers {}
+rename flat_all_registers all_registers
+if {$sourced} { error "$sdc_file: $message" }
+foreach clock [all_clocks] { set_propagated_clock $clock }
+fact sdc $sdc_file
+
+write_sdc -no_timestamp $out_dir/$session.sdc
+set handle [open $out_dir/$session.sdc]
+set references [lsort -unique [lmap {-> pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} [read $handle]] { set pin }]]
+close $handle
+foreach reference $references { fact reference $reference }
+
+# whole design
+section "Whole design"
+foreach {side check} {max setup min hold} {
+    set wns [ps [worst_slack -$side]]
+    set tns [ps [total_negative_slack -$side]]
+    fact total $check $wns $tns
+    puts $report [format "%-6s WNS %10s  TNS %12s" $check $wns $tns]
+}
+foreach reference $references { puts $report "port budgets count from $reference" }
+foreach side {max min} {
+    puts $report ""
+    paths -path_delay $side -group_path_count $path_count -endpoint_path_count 1
+}
+
+# paths across the tile edges
+# The scan pins go apart from the others, because function times the chains' links at the full clock too.
+set inward {}
+set outward {}
+section "Paths across the tile edges"
+puts $report [format "%-8s %-9s %-6s %10s  %s" tile way check slack "start -> end"]
+foreach tile $tiles {
+    set cell [get_cells $tile]
+    set edges [dict create \
+        in [get_pins -of_objects $cell -filter "direction == input && name != clk && name !~ scan_*"] \
+        out [get_pins -of_objects $cell -filter "direction == output && name !~ scan_*"] \
+        scan_in [get_pins -of_objects $cell -filter "direction == input && name =~ scan_*"] \
+        scan_out [get_pins -of_objects $cell -filter "direction == output && name =~ scan_*"]]
+    dict for {way pins} $edges {
+        if {![llength $pins]} { error "$tile has no pins of the kind $way" }
+    }
+    lappend inward {*}[dict get $edges in] {*}[dict get $edges scan_in]
+    lappend outward {*}[dict get $edges out] {*}[dict get $edges scan_out]
+    foreach way {in out scan_in scan_out} {
+        foreach {side check} {max setup min hold} {
+            lassign [path_fields [worst [find_timing_paths -through [dict get $edges $way] -path_delay $side]]] \
+                slack start end
+            fact boundary $tile $way $check $slack $start $end
+            puts $report [format "%-8s %-9s %-6s %10s  %s -> %s" $tile $way $check $slack $start $end]
+        }
+    }
+}
+foreach {way pins} [list "into the tiles" $inward "out of the tiles" $outward] {
+    foreach side {max min} {
+        puts $report ""
+        puts $report "worst $side paths $way"
+        paths -through $pins -path_delay $side -group_path_count $path_count -endpoint_path_count 1
+    }
+}
+
+# accumulator loops
+# A loop runs from the sum's registers through the adder back to their D inputs. The scan inputs are not
+# part of it.
+section "Accumulator loops"
+puts $report [format "%-8s %-10s %5s %6s %10s %10s  %s" tile register bits looped setup hold "worst setup path"]
+foreach tile $tiles {
+    dict for {register width} $loops {
+        set cells [get_cells -quiet "[literal $tile/$accumulate.$register]\\\[*"]
+        set bits {}
+        foreach cell $cells {
+            if {![regexp "\\.$register\\\[(\\d+)\\\]" [get_full_name $cell] -> bit]} {
+                error "[get_full_name $cell] is no bit of $register"
+            }
+            lappend bits $bit
+        }
+        set expected {}
+        for {set bit 0} {$bit < $width} {incr bit} { lappend expected $bit }
+        if {![llength $bits]} { error "no register of $tile/$accumulate.$register in the netlist" }
+        if {[lsort -integer $bits] ne $expected} {
+            error "$tile/$accumulate.$register has bits [lsort -integer $bits] in the netlist, the RTL has $width"
+        }
+        set data_pins [get_pins -quiet -of_objects $cells -filter "name == D"]
+        if {[llength $data_pins] != $width} { error "$tile/$accumulate.$register: [llength $data_pins] of $width registers have a D input" }
+
+        # each bit must reach its own D input
+        set looped 0
+        foreach cell $cells {
+            set data [get_pins -of_objects $cell -filter "name == D"]
+            if {[llength [find_timing_paths -from $cell -to $data -path_delay max]]} { incr looped }
+        }
+        lassign [path_fields [worst [find_timing_paths -from $cells -to $data_pins -path_delay max]]] setup setup_start setup_end
+        lassign [path_fields [worst [find_timing_paths -from $cells -to $data_pins -path_delay min]]] hold hold_start hold_end
+        fact loop $tile $register $width $looped $setup $setup_start $setup_end $hold $hold_start $hold_end
+        puts $report [format "%-8s %-10s %5d %6d %10s %10s  %s -> %s" $tile $register $width $looped $setup $hold \
+            $setup_start $setup_end]
+    }
+}
+set loop_cells {}
+set loop_pins {}
+foreach tile $tiles {
+    dict for {register width} $loops {
+        set cells [get_cells "[literal $tile/$accumulate.$register]\\\[*"]
+        lappend loop_cells {*}$cells
+        lappend loop_pins {*}[get_pins -of_objects $cells -filter "name == D"]
+    }
+}
+foreach side {max min} {
+    puts $report ""
+    puts $report "worst $side loop paths"
+    paths -from $loop_cells -to $loop_pins -path_delay $side -group_path_count $path_count -endpoint_path_count 1
+}
+
+# inside each tile
+# Paths from and to cells of one tile, to set beside the tile's own sign-off.
+section "Inside each tile"
+puts $report [format "%-8s %-6s %10s  %s" tile check slack "start -> end"]
+foreach tile $tiles {
+    set cells [get_cells $tile/*]
+    foreach {side check} {max setup min hold} {
+        lassign [path_fields [worst [find_timing_paths -from $cells -to $cells -path_delay $side]]] slack start end
+        fact inside $tile $check $slack $start $end
+        puts $report [format "%-8s %-6s %10s  %s -> %s" $tile $check $slack $start $end]
+    }
+}
+
+fact end
+close $facts
+close $report
+} message]
+
+if {$status} {
+    set label [lmap name {FLAT_MODE FLAT_CORNER} { expr {[info exists ::env($name)] ? $::env($name) : "?"} }]
+    puts "flat_timing [join $label]: FAIL ($message)"
+    exit 1
+}
+puts "flat_timing $mode $corner: done"
