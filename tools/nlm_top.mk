@@ -172,3 +172,32 @@ top-report: top-place
 
 top-early: top-place
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/$(TOP)_placed.def --out $(TOP_DIR)/early
+
+# Hand-off views of the top: timing views at the slow, typical and fast corners, one session each, from
+# the constraints without their driving cells, the abstract LEF from the slow session, and the final
+# netlist, parasitics and constraints. The line buffer has a typical view only, which serves every corner.
+TOP_VIEWS_DIR := $(TOP_DIR)/views
+TILE_TYPICAL_LIB ?= $(TILE_VIEWS)/$(TILE)_TT.lib
+.PHONY: top-views
+top-views: top-route
+	rm -rf $(TOP_VIEWS_DIR) && mkdir -p $(TOP_VIEWS_DIR)
+	grep -v '^\s*set_driving_cell' $(TOP_SDC) > $(TOP_VIEWS_DIR)/$(TOP)_views.sdc
+	for corner in SS TT FF; do \
+	    case $$corner in \
+	        SS) libs='$(SLOW_LIBS) $(RAM_LIB) $(TILE_SLOW_LIB)';; \
+	        TT) libs='$(TYPICAL_LIBS) $(RAM_LIB) $(TILE_TYPICAL_LIB)';; \
+	        FF) libs='$(FAST_LIBS) $(RAM_LIB) $(TILE_FAST_LIB)';; \
+	    esac; \
+	    VIEW_CORNER=$$corner VIEW_LEF=$$([ $$corner = SS ] && echo 1 || echo 0) VIEW_LIBS="$$libs" \
+	    VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    VIEW_SDC=$(TOP_VIEWS_DIR)/$(TOP)_views.sdc VIEW_OUT=$(TOP_VIEWS_DIR) \
+	    $(LAYPNR) -exit -no_init $(COMMON_FLOW)/views.tcl > $(TOP_VIEWS_DIR)/$$corner.log 2>&1 \
+	        || { tail -5 $(TOP_VIEWS_DIR)/$$corner.log; exit 1; }; \
+	    test -s $(TOP_VIEWS_DIR)/$(TOP)_$$corner.lib || { echo "no $(TOP)_$$corner.lib"; exit 1; }; \
+	done
+	test -s $(TOP_VIEWS_DIR)/$(TOP).lef
+	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS_DIR)/$(TOP).v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS_DIR)/$(TOP).spef
+	cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS_DIR)/$(TILE).v
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS_DIR)/$(TILE).spef
+	@ls -l $(TOP_VIEWS_DIR)
