@@ -37,7 +37,7 @@ ci-early-top: top-ci-synth
 	$(SIGNOFF) run signoff/nlm_top.toml --early $(TOP_CI)/$(TOP).v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/nlm_top.early
 
 # Hand-off views of both levels
-views: tile-views top-route
+views: tile-views top-views
 
 # Whole sign-off, one level at a time, tile first, then the project's own checks. Each part runs even when
 # an earlier one fails, and the target fails if any did.
