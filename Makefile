@@ -39,12 +39,13 @@ ci-early-top: top-ci-synth
 # Hand-off views of both levels
 views: tile-views top-views
 
-# Whole sign-off, one level at a time, tile first, then the project's own checks. Each part runs even when
-# an earlier one fails, and the target fails if any did.
+# Whole sign-off, one level at a time, tile first, then the top's hand-off views and the project's own
+# checks. Each part runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory top-views || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
