@@ -1151,17 +1151,22 @@ module nlm_top_tb;
   endtask
 
   // A pending write lands at every cycle around the frame start that takes a
-  // waiting COMMIT. That frame runs on the old set or on the committed one,
-  // COMMIT is clear afterwards, and the next COMMIT takes the written word.
+  // waiting COMMIT, one clk cycle further in each step and at a random phase
+  // within it. That frame runs on the old set or on the committed one, COMMIT
+  // is clear afterwards, and the next COMMIT takes the written word.
+  localparam int RACE_FIRST_CYCLE = -10;
+  localparam int RACE_STEPS = 30;
+
   task automatic commit_race(int unsigned stripe);
     nlm_config settings = new();
     settings.randomize_weights();
     settings.stripe = stripe;
     load_config_idle(settings);
-    for (int step = 0; step < 13; step++) begin
+    for (int step = 0; step < RACE_STEPS; step++) begin
       nlm_frame frame = new_frame(stripe, 1, $sformatf("commit race %0d", step));
       beat_t disparity[$];
-      real offset_ns = (real'(2 * step) - 10.0 + real'($urandom_range(0, 1))) * clk_period_ns;
+      real offset_ns = (real'(RACE_FIRST_CYCLE + step) + real'($urandom_range(0, 99)) / 100.0) *
+                       clk_period_ns;
       settings = new();
       settings.randomize_weights();
       settings.stripe = stripe;
@@ -1458,6 +1463,78 @@ module nlm_top_tb;
     malformed_alone("disparity tlast misplaced", settings, 1 << STATUS_DISPARITY_LENGTH);
     malformed_alone("short color row", settings, 1 << STATUS_SHORT_ROW);
     malformed_alone("stray tuser", settings, 0);
+    two_beat_mono_row(settings);
+    runt_frames(settings);
+  endtask
+
+  task automatic malformed_recover(string name, nlm_config settings, int unsigned errors_before);
+    if (errors != errors_before) begin
+      $display("case %s failed; the block is reset before the next case", name);
+      clk_reset(reset_clk_cycles);
+      wait_clk_open();
+      load_config_idle(settings);
+    end
+  endtask
+
+  // A mono row of two beats after the last row of a frame, dropped at its end.
+  // The next frame's first mono row then pauses after its first beat, so the
+  // writer holds four pixels with its FIFO empty, and that frame must be exact.
+  task automatic two_beat_mono_row(nlm_config settings);
+    string name = "two-beat mono row";
+    int unsigned stripe = settings.stripe;
+    int unsigned errors_before = errors;
+    int unsigned frames_before = frames_checked;
+    longint unsigned limit;
+    nlm_frame frame = new_frame(stripe, 3, {"before a ", name});
+    nlm_frame good = new_frame(stripe, 2, {"after a ", name});
+    beat_t mono[$];
+
+    send_frame(frame);
+    for (int k = 0; k < 2; k++) begin
+      beat_t beat;
+      beat.data = {$urandom, $urandom};
+      beat.user = 1'b0;
+      beat.last = k == 1;
+      mono_queue.push_back(beat);
+    end
+
+    // Only the first beat of the next frame's mono stream goes in until the
+    // frame before it is out
+    image_beats(good.color, 0, good.color.size(), 1, color_queue);
+    image_beats(good.mono, 0, good.mono.size(), 1, mono);
+    disparity_beats(good.disparity, 0, good.disparity.size(), 1, disp_queue);
+    expect_frame(good);
+    mono_queue.push_back(mono.pop_front());
+    limit = clk_cycle + frame_cycles(stripe, 3) + 5000;
+    while (frames_checked == frames_before && clk_cycle < limit)
+      @(posedge clk);
+    repeat (100) @(posedge clk);
+    foreach (mono[i])
+      mono_queue.push_back(mono[i]);
+    wait_done(frame_cycles(stripe, 2) + 5000, name);
+    status_expect(1 << STATUS_DROPPED, 0, name);
+    malformed_recover(name, settings, errors_before);
+  endtask
+
+  // Frames of two input rows on both cameras, each followed by a frame of one
+  // output row. The next frame start lies two rows past the runt's base, so
+  // the runt ends at the boundary with no status bit and the frame after it is
+  // exact. Each pair moves the rings on by 13 rows, so over twelve pairs that
+  // frame start falls on every buffer.
+  task automatic runt_frames(nlm_config settings);
+    int unsigned stripe = settings.stripe;
+    int unsigned errors_before = errors;
+    longint unsigned budget = 0;
+    for (int i = 0; i < 12; i++) begin
+      nlm_frame runt = new_frame(stripe, 1, $sformatf("runt %0d", i));
+      image_beats(runt.color, 0, 2, 1, color_queue);
+      image_beats(runt.mono, 0, 2, 1, mono_queue);
+      send_frame(new_frame(stripe, 1, $sformatf("after runt %0d", i)));
+      budget += frame_cycles(stripe, 1);
+    end
+    wait_done(budget, "runt frames");
+    status_expect(0, 0, "runt frames");
+    malformed_recover("runt frames", settings, errors_before);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1543,8 +1620,11 @@ module nlm_top_tb;
   // Mono drops it while color arrives slowly, reaches the 31-row bound and
   // waits there with its ring full, so both cameras pair at the next frame.
   // One row of the stray frame is longer than a buffer.
+  localparam longint unsigned FAR_AHEAD_CYCLES = 60000;
+
   task automatic mono_far_ahead(int unsigned stripe);
     int unsigned rows = 50;
+    longint unsigned limit;
     int unsigned errors_before = errors;
     int unsigned color_gaps = color_gap_percent;
     longint unsigned rows_before = color_rows_sent;
@@ -1573,9 +1653,15 @@ module nlm_top_tb;
     expect_frame(frame);
     send_frame(good);
 
+    // Color is held only by its own gaps, so its frame must go in within the
+    // limit whatever mono does
     color_gap_percent = 95;
-    while (color_rows_sent < rows_before + frame.color.size() && clk_cycle < watchdog_cycles)
+    limit = clk_cycle + FAR_AHEAD_CYCLES;
+    while (color_rows_sent < rows_before + frame.color.size() && clk_cycle < limit)
       @(posedge clk);
+    if (color_rows_sent < rows_before + frame.color.size())
+      fail($sformatf("mono far ahead: %0d of %0d color rows accepted after %0d cycles",
+                     color_rows_sent - rows_before, frame.color.size(), FAR_AHEAD_CYCLES));
     color_gap_percent = color_gaps;
     wait_done(frame_cycles(stripe, 2) + 5000, "mono far ahead");
     status_expect(1 << STATUS_ABANDONED, (1 << STATUS_DROPPED) | (1 << STATUS_MONO_CUT),
