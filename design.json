@@ -76,7 +76,7 @@
       "+test=resets +seed=8",
       "+test=registers +seed=9",
       "+test=edges +seed=10",
-      "+test=realign +seed=11 +stripe=16 +without_split_five"
+      "+test=realign +seed=11 +stripe=16"
     ]
   },
   "spec": "doc/spec.rst",

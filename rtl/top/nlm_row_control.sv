@@ -20,12 +20,14 @@ module nlm_row_control #(
   input  logic       color_row_start,
   input  logic       color_row_flag,
   input  logic       color_row_done,
+  input  logic       color_row_split,
   input  logic [9:0] color_row_beats,
   output logic [3:0] color_write_buffer,
   output logic       color_buffer_free,
   input  logic       mono_row_start,
   input  logic       mono_row_flag,
   input  logic       mono_row_done,
+  input  logic       mono_row_split,
   input  logic [9:0] mono_row_beats,
   output logic [3:0] mono_write_buffer,
   output logic       mono_buffer_free,
@@ -53,12 +55,14 @@ module nlm_row_control #(
   logic color_complete;
   logic color_started;
   logic color_flag;
+  logic color_split;
   logic color_window_ready;
   logic color_window_broken;
   logic mono_release_all;
   logic mono_complete;
   logic mono_started;
   logic mono_flag;
+  logic mono_split;
   logic mono_window_ready;
   logic mono_window_broken;
   logic color_row_short;
@@ -90,6 +94,8 @@ module nlm_row_control #(
   logic disp_owed;
   logic disp_owed_drop;
   logic starts_apart;
+  logic color_counted;
+  logic mono_counted;
 
   nlm_row_ring #(
     .ROW_EXTRA(WINDOW_COLUMNS + 3)
@@ -100,6 +106,7 @@ module nlm_row_control #(
     .row_start    (color_row_start),
     .row_flag     (color_row_flag),
     .row_done     (color_row_done),
+    .row_split    (color_row_split),
     .row_beats    (color_row_beats),
     .window_take  (row_take),
     .release_base (color_release_all),
@@ -110,6 +117,7 @@ module nlm_row_control #(
     .base_complete(color_complete),
     .base_started (color_started),
     .base_flag    (color_flag),
+    .base_split   (color_split),
     .window_ready (color_window_ready),
     .window_broken(color_window_broken)
   );
@@ -123,6 +131,7 @@ module nlm_row_control #(
     .row_start    (mono_row_start),
     .row_flag     (mono_row_flag),
     .row_done     (mono_row_done),
+    .row_split    (mono_row_split),
     .row_beats    (mono_row_beats),
     .window_take  (row_take),
     .release_base (mono_release_all),
@@ -133,6 +142,7 @@ module nlm_row_control #(
     .base_complete(mono_complete),
     .base_started (mono_started),
     .base_flag    (mono_flag),
+    .base_split   (mono_split),
     .window_ready (mono_window_ready),
     .window_broken(mono_window_broken)
   );
@@ -196,6 +206,13 @@ module nlm_row_control #(
   assign mono_release_all = mono_release | seek_mono | stray_mono | frame_end | abandon;
   assign disp_drop = seek_disp | disp_owed_drop;
 
+  // A row split by a mid-row tuser and the flagged row after it are one input
+  // row, so only the flagged part counts in the lead. Counting the split part
+  // too would make the other camera seem one row nearer, and a stray frame of
+  // five rows would pair.
+  assign color_counted = color_release_all & !color_split;
+  assign mono_counted = mono_release_all & !mono_split;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       paired_q <= 1'b0;
@@ -214,9 +231,9 @@ module nlm_row_control #(
       end
       if (seek_done) begin
         lead_q <= '0;
-      end else if (paired_q & color_release_all & !mono_release_all) begin
+      end else if (paired_q & color_counted & !mono_counted) begin
         lead_q <= lead_q + 6'sd1;
-      end else if (paired_q & mono_release_all & !color_release_all) begin
+      end else if (paired_q & mono_counted & !color_counted) begin
         lead_q <= lead_q - 6'sd1;
       end
       if ((frame_end | abandon) & row_first_q) begin

@@ -2,9 +2,10 @@
 //
 // Complete rows sit in order from the base buffer on, and the writer fills the
 // buffer just after them. Each buffer keeps a flag telling that its row began
-// with tuser. The feeder needs rows base to base + 10 of one frame: the window
-// is ready when those 11 rows are complete with no flag past the base, and it
-// can never be ready once a flagged row, complete or in progress, lies inside.
+// with tuser, and a mark telling that a mid-row tuser ended it. The feeder
+// needs rows base to base + 10 of one frame: the window is ready when those 11
+// rows are complete with no flag past the base, and it can never be ready once
+// a flagged row, complete or in progress, lies inside.
 // A row's length is checked when it leaves the ring, if a window used it, so the
 // check sees the stripe width of the frame that the row belonged to.
 module nlm_row_ring #(
@@ -16,6 +17,7 @@ module nlm_row_ring #(
   input  logic       row_start,
   input  logic       row_flag,
   input  logic       row_done,
+  input  logic       row_split,
   input  logic [9:0] row_beats,
   input  logic       window_take,
   input  logic       release_base,
@@ -26,6 +28,7 @@ module nlm_row_ring #(
   output logic       base_complete,
   output logic       base_started,
   output logic       base_flag,
+  output logic       base_split,
   output logic       window_ready,
   output logic       window_broken
 );
@@ -34,6 +37,7 @@ module nlm_row_ring #(
   logic [3:0]  write_q;
   logic [3:0]  count_q;
   logic [11:0] flag_q;
+  logic [11:0] split_q;
   logic        writing_q;
   logic [11:0] flag_rotated;
   logic [10:1] flag_known;
@@ -68,6 +72,12 @@ module nlm_row_ring #(
       flag_q <= '0;
     end else if (row_start) begin
       flag_q[write_q] <= row_flag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_done) begin
+      split_q[write_q] <= row_split;
     end
   end
 
@@ -112,6 +122,7 @@ module nlm_row_ring #(
   assign base_complete = count_q != 4'd0;
   assign base_started = (count_q != 4'd0) | writing_q;
   assign base_flag = flag_rotated[0];
+  assign base_split = split_q[base_q];
   assign window_broken = |flag_known;
   assign window_ready = (count_q >= 4'd11) & !window_broken;
 

@@ -2,10 +2,11 @@
 //
 // Three beats make two words, so the writer keeps 0, 4 or 2 pixels between
 // beats. A row ends on tlast or on a tuser beat in the middle of a row; in the
-// second case the tuser beat stays at the head and starts the next row. A row
-// starts only when the row control has a free buffer, and words past 255 are
-// dropped with a status pulse. The row's beat count goes to the row control,
-// which checks it once the row is used, against that frame's stripe width.
+// second case the tuser beat stays at the head and starts the next row, and the
+// row is reported as split. A row starts only when the row control has a free
+// buffer, and words past 255 are dropped with a status pulse. The row's beat
+// count goes to the row control, which checks it once the row is used, against
+// that frame's stripe width.
 module nlm_row_writer (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,6 +18,7 @@ module nlm_row_writer (
   output logic        row_start,
   output logic        row_flag,
   output logic        row_done,
+  output logic        row_split,
   output logic [9:0]  row_beats,
   output logic        write_enable,
   output logic [3:0]  write_buffer,
@@ -62,6 +64,7 @@ module nlm_row_writer (
   always_comb begin
     take = 1'b0;
     end_row = 1'b0;
+    row_split = 1'b0;
     emit = 1'b0;
     emit_data = '0;
     row_start = 1'b0;
@@ -81,6 +84,7 @@ module nlm_row_writer (
       emit = held_q != HELD_NONE;
       emit_data = held_q == HELD_TWO ? {40'd0, held_pixels_q[19:0]} : {20'd0, held_pixels_q};
       end_row = 1'b1;
+      row_split = 1'b1;
     end else if (head_valid & (row_active_q | buffer_free)) begin
       take = 1'b1;
       row_start = !row_active_q;

@@ -84,6 +84,7 @@ module nlm_top #(
   logic         color_row_start;
   logic         color_row_flag;
   logic         color_row_done;
+  logic         color_row_split;
   logic [9:0]   color_row_beats;
   logic [3:0]   color_write_buffer;
   logic         color_buffer_free;
@@ -95,6 +96,7 @@ module nlm_top #(
   logic         mono_row_start;
   logic         mono_row_flag;
   logic         mono_row_done;
+  logic         mono_row_split;
   logic [9:0]   mono_row_beats;
   logic [3:0]   mono_write_buffer;
   logic         mono_buffer_free;
@@ -273,6 +275,7 @@ module nlm_top #(
     .row_start    (color_row_start),
     .row_flag     (color_row_flag),
     .row_done     (color_row_done),
+    .row_split    (color_row_split),
     .row_beats    (color_row_beats),
     .write_enable (color_write_enable),
     .write_buffer (color_write_target),
@@ -292,6 +295,7 @@ module nlm_top #(
     .row_start    (mono_row_start),
     .row_flag     (mono_row_flag),
     .row_done     (mono_row_done),
+    .row_split    (mono_row_split),
     .row_beats    (mono_row_beats),
     .write_enable (mono_write_enable),
     .write_buffer (mono_write_target),
@@ -310,12 +314,14 @@ module nlm_top #(
     .color_row_start   (color_row_start),
     .color_row_flag    (color_row_flag),
     .color_row_done    (color_row_done),
+    .color_row_split   (color_row_split),
     .color_row_beats   (color_row_beats),
     .color_write_buffer(color_write_buffer),
     .color_buffer_free (color_buffer_free),
     .mono_row_start    (mono_row_start),
     .mono_row_flag     (mono_row_flag),
     .mono_row_done     (mono_row_done),
+    .mono_row_split    (mono_row_split),
     .mono_row_beats    (mono_row_beats),
     .mono_write_buffer (mono_write_buffer),
     .mono_buffer_free  (mono_buffer_free),
