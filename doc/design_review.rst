@@ -75,12 +75,14 @@ unless they name W.
        ``tlast``, long rows, unequal row counts, short row, stray color
        ``tuser``, each followed by a good frame), passes, with the stray start
        found and dropped (Savanna-NLM specification, section Pairing frame
-       starts). Closed for these cases. Not covered: a stray ``tuser`` on mono,
-       and the two known limits of the pairing rule (a stray frame of five rows or
-       fewer is not caught, and cameras whose frames differ by more than four
-       rows lose every later frame until a reset), and
-       the 31-row bound, which no run reaches (a mutant that removes its mono
-       side survives in the sign-off run on commit cffe7d6).
+       starts). ``+test=realign`` adds stray mono ``tuser`` beats in mid-row and
+       at a row start, a stray start five rows before the frame's end on mono
+       (caught since the split row no longer counts in the lead), and mono
+       running far ahead of color up to the 31-row bound. Closed for these
+       cases. Not covered: a stray color ``tuser`` in mid-row five rows before
+       the end, and the two known limits of the pairing rule (a stray frame of
+       four rows or fewer is not caught, and frames that differ by more than
+       four rows cost the next frame).
    * - R4
      - The ``clk`` side has carried out a read and raised its acknowledge when
        ``rst_n`` falls alone. The reset clears the read data about 3 ns later,

@@ -267,7 +267,7 @@ therefore usually sets bit 4 too.
        dropped.
      - 3
      - values unspecified from the first misplaced byte
-   * - a color ``tuser`` in mid-frame that leaves a stray frame of six rows
+   * - a color ``tuser`` in mid-frame that leaves a stray frame of five rows
        or more (the split row counted)
      - A stray color frame starts there, and the old frame ends at the first
        output row whose color window reaches it. Once mono has dropped more
@@ -276,7 +276,7 @@ therefore usually sets bit 4 too.
        disparity frames.
      - 0
      - the old frame's completed rows, then the next frame exact
-   * - a mono ``tuser`` in mid-frame that leaves a stray frame of six rows or
+   * - a mono ``tuser`` in mid-frame that leaves a stray frame of five rows or
        more
      - The old frame is abandoned at the first output row whose mono window
        reaches it. The stray mono frame is dropped up to the next mono
@@ -311,12 +311,6 @@ therefore usually sets bit 4 too.
      - 0
      - the old frame's completed rows, no row of the next frame, then the
        frame after it exact
-   * - a stray frame of exactly five rows
-     - It pairs as above, and then differs from the other camera's frame by
-       five rows, as in the next case.
-     - 0
-     - the old frame's completed rows, no row of the next two frames, then
-       the streams pair again
    * - a color frame more than four rows shorter or longer than its mono
        frame (for example a mono frame five rows short)
      - The old frame ends or is abandoned as above. The next frame start of

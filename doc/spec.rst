@@ -388,6 +388,13 @@ seeking. Both cameras release together while a frame runs, so after a frame end
 the lead is the difference between the two cameras' frame lengths, and while
 seeking it tells how far one camera has dropped rows past the other.
 
+A row that a mid-row ``tuser`` ends (a split row) is not counted when it is
+released, because it and the flagged row after it come from one input row. The
+lead then equals the number of rows of a stray frame, its first, partial row
+included, wherever the stray ``tuser`` falls in its row. Each writer marks a row
+that it ends at a ``tuser`` beat, and the ring keeps the mark with the row until
+the row is released.
+
 * Two flagged base rows pair when the lead lies between -4 and +4.
 * A camera's flagged, complete base row is a stray start when the other camera
   has gone more than four rows past it without a frame start of its own. This
@@ -419,22 +426,19 @@ rows 0 to 5 of frame f and two beats of row 6, then a beat with ``tuser`` that
 opens a stray frame f' (the rest of row 6 and rows 7 to 14, nine rows), then
 frame g. Mono sends the 15 rows of f, then g. When f' starts, the color window
 breaks, so f ends without a row, and both cameras release their base row with
-the lead at 0. Color drops its six further rows of f (row 6 ends at the
-``tuser`` beat) and waits at f'. Mono drops its rows of f, and when its base is
-row 11 of f, unflagged, the lead is -4 and f' is stray. The disparity start of f
-is dropped in the same cycle, because 11 mono rows of f have been released by
-then. Color drops f' up to g, mono reaches g, the lead is +1, and g pairs with g
-and comes out exact.
+the lead at 0. Color drops five counted rows of f (rows 1 to 5) and the split
+row 6, which does not count, and waits at f'. Mono drops its rows of f, and when
+its base is row 10 of f, unflagged, the lead is -4 and f' is stray. The
+disparity start of f is dropped one row later, when the 11th mono row of f is
+released. Color drops f' up to g, mono reaches g, the lead is 0, and g pairs
+with g and comes out exact.
 
 The rule has two known limits.
 
 * A stray ``tuser`` that leaves a stray frame of four rows or fewer (the split
   row counted) is taken as a real frame start. The stray frame pairs with the
   other camera's next frame and gives no row, that next frame is lost, and the
-  frame after it pairs again, because the lead starts from 0 at the pairing. A
-  stray frame of exactly five rows is not caught either, because the split row
-  counts on both sides, and it then differs from the other camera's frame by
-  five rows, which is the second limit.
+  frame after it pairs again, because the lead starts from 0 at the pairing.
 * When the two cameras' frames differ in length by more than four rows, the next
   frame start of the camera with fewer rows is taken as stray, and then the other
   camera's start too, because the lead returns to 0 only at a pairing. To keep
@@ -770,15 +774,17 @@ accumulators and back to the normalizer and result register near the edge.
 Top
 ---
 
-The top is about 480 by 250 um (1.9:1). The layout computes the die from the
-tile's and the line buffer's views, the spine height and the channels, and the
-die of the final layout is [fill: die size and its run record].
+The top is about 480 by 250 um (1.9:1) in this plan. The layout computes the die
+from the tile's and the line buffer's views, the spine height and the channels,
+and the final layout's die is 537.624 by 282.96 um (section RTL freeze).
 
 * A feeder spine at least 45 um tall runs east to west through the middle, and
   the floorplan script stops if the tile rows leave less.
 * Four tiles sit north of it (R0, ports facing south) and four south of it (MX,
   ports facing north). A row of four tiles with 10 um channels is
-  4 x 67 + 3 x 10 = 298 um wide. Mirroring about the x axis keeps the pin order
+  4 x 67 + 3 x 10 = 298 um wide. The tiles are placed on a 144 nm grid (the
+  common step of their M4 and M5 pin tracks), so the built channels are
+  9.882 um. Mirroring about the x axis keeps the pin order
   along the edge, so one bus order serves both rows.
 * The 12 color buffers stand at the west end and the 12 mono buffers at the east
   end, each group in three columns of four, pins facing the spine. A buffer is
@@ -915,6 +921,49 @@ domain, joined with the tiles' chains into 16 top chains of balanced length. No
 chain mixes clock domains or ends on a synchronizer's first stage. Every clock
 gate takes ``scan_en`` on its SE pin. The RTL ties ``scan_out`` to 0, and the
 top ties the tiles' ``scan_in`` to 0, because the chains exist only after layout.
+
+
+RTL freeze
+==========
+
+The RTL is frozen as it stands at commit 1d57ba7. The last changes before the
+freeze came from the first full pass: the luma port resets ``tuser`` and
+``tlast`` with ``tvalid`` (the four-state simulation found both unknown after
+reset), and a row that a mid-row ``tuser`` ends no longer counts in the
+frame-start lead (the top testbench's case of a stray start five rows before
+the frame's end). From here on an RTL change needs a reason from a report, a
+review or a failing test, and names it in its commit.
+
+The streams sit on the south edge of the top in the order of the ISP
+neighbours' ports, west to east. The x positions are those of the layout built
+from the frozen RTL.
+
+==========  =======================================  ==============
+stream      ports, west to east                      x (um)
+==========  =======================================  ==============
+color       ``color_tdata[39:0]``, ``tuser``,        8.1 to 14.3
+            ``tlast``, ``tvalid``, ``tready``
+disparity   ``disp_tdata[7:0]``, ``tuser``,          264.8 to 266.4
+            ``tlast``, ``tvalid``, ``tready``
+luma        ``luma_tready``, ``tvalid``, ``tlast``,  266.6 to 272.7
+            ``tuser``, ``luma_tdata[39:0]``
+mono        ``mono_tdata[39:0]``, ``tuser``,         523.4 to 529.5
+            ``tlast``, ``tvalid``, ``tready``
+==========  =======================================  ==============
+
+The outline of each level follows from the tile's cells. Synthesis of the
+frozen tile gives 3,585.5 um2 of cells with every flop counted as its scan
+twin. At 58% utilization and 1.4:1 that is a core of 66.582 by 93.150 um
+(57.8% once snapped to whole sites and rows), and a 1.08 um margin on each side
+gives the die. The top's die is then set by the tiles, the line buffers, the
+80 um spine and the channels and margins of section Floorplan.
+
+=====  ======================  ======================  ===========
+level  die (um)                core (um)               die area
+=====  ======================  ======================  ===========
+tile   68.742 x 95.310         66.582 x 93.150         6,551.8 um2
+top    537.624 x 282.960       535.464 x 280.800       152,126 um2
+=====  ======================  ======================  ===========
 
 
 Verification
