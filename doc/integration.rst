@@ -111,8 +111,9 @@ Power
 
 The block has one supply rail pair (VDD, VSS). Its grid ends in straps on M9,
 and the SoC feeds it from bumps over those straps: one 16 um pad per rail every
-50 um, over the whole die. The pad positions used in sign-off are [fill: file or
-script that lists them], and each pad must land on M9 straps of its own rail.
+50 um, over the whole die. The pad positions used in sign-off are the feed
+points of signoff/nlm_top_power.toml, which flow/nlm_top/bumps.py writes from
+the final DEF, and each pad must land on M9 straps of its own rail.
 
 The static IR drop limit of 3% per rail is shared as 2.0% in the top and 1.0% in
 each tile. Sign-off counts each line buffer at its Liberty power plus 1.0 mW.
@@ -133,24 +134,31 @@ Hand-off views
 ==============
 
 ``make views`` builds every view from a clean checkout (``tile-views`` for the
-tile, ``top-route`` for the top), and ``make signoff`` runs sign-off on both
-levels, tile first. Each level's views are written under ``build/<level>/``.
+tile, ``top-views`` for the top), and ``make signoff`` runs sign-off on both
+levels, tile first, then writes the top's views and runs the project's own
+checks. Each level's views are written under ``build/<level>/``.
 
-=================  ==============================================  ===============================================
-view               tile                                            top
-=================  ==============================================  ===============================================
-GDS                ``build/nlm_tile/final/nlm_tile.gds``           ``build/nlm_top/final/nlm_top.gds``
-LEF                ``build/nlm_tile/views/nlm_tile.lef``           [fill: path]
-Liberty            ``build/nlm_tile/views/nlm_tile_slow.lib`` and  [fill: path]
-                   ``nlm_tile_fast.lib``
-netlist            ``build/nlm_tile/synth/nlm_tile.v``             ``build/nlm_top/synth/nlm_top.v``
-                   (synthesis), final [fill: path]                 (synthesis), final [fill: path]
-SPEF               [fill: path]                                    [fill: path]
-SDC                ``build/nlm_tile/views/nlm_tile_views.sdc``     [fill: path]
-DEF                ``build/nlm_tile/final/nlm_tile.def``           ``build/nlm_top/final/nlm_top.def``
-=================  ==============================================  ===============================================
+==========  ================================  ================================
+view        tile                              top
+==========  ================================  ================================
+GDS         ``nlm_tile/final/nlm_tile.gds``   ``nlm_top/final/nlm_top.gds``
+LEF         ``nlm_tile/views/nlm_tile.lef``   ``nlm_top/views/nlm_top.lef``
+Liberty     ``nlm_tile/views/nlm_tile_SS``,   ``nlm_top/views/nlm_top_SS``,
+            ``_TT`` and ``_FF.lib``           ``_TT`` and ``_FF.lib``
+netlist     ``nlm_tile/views/nlm_tile.v``     ``nlm_top/views/nlm_top.v``
+SPEF        ``nlm_tile/views/nlm_tile.spef``  ``nlm_top/views/nlm_top.spef``
+SDC         ``nlm_tile/views/``               ``nlm_top/views/``
+            ``nlm_tile_views.sdc``            ``nlm_top_views.sdc``
+DEF         ``nlm_tile/final/nlm_tile.def``   ``nlm_top/final/nlm_top.def``
+==========  ================================  ================================
 
-The tile has slow and fast timing views only. Each timing view is written in a session with one corner loaded, from an SDC
-without driving cells, so that the fast view carries the fast clock-to-output.
-The flat timing report across the hierarchy, with every tile's accumulator loops
-at both corners, is [fill: report and run].
+Paths are under ``build/``. The netlists and SPEF are the final ones of the
+layout flow, and the synthesized netlists are ``build/<level>/synth/<level>.v``.
+Each timing view is written in a session with one corner loaded, from the
+constraints without ``set_driving_cell``, so that the fast view carries the fast
+clock-to-output and no driver is counted twice. The tile's LEF allows the
+mirror about the x axis (``SYMMETRY X``) that the top uses for its south row.
+The top's views time the line buffers on their typical view at every corner,
+so their figures are estimates. The flat timing across the hierarchy, with
+every tile's accumulator loops at both corners, is the project's own check
+``flat_timing``, described in the own checks' README under ``verify/``.
