@@ -6,6 +6,7 @@
 set block [ord::get_db_block]
 set m4 [[ord::get_db_tech] findLayer M4]
 set reach [$block micronsToDbu 0.072]
+set pitch [$m4 getPitchY]
 set stubs 0
 
 foreach inst [$block getInsts] {
@@ -30,6 +31,19 @@ foreach inst [$block getInsts] {
         $net setSpecial
         set wire [odb::dbSWire_create $net ROUTED]
         odb::dbSBox_create $wire $m4 $x1 [$pin yMin] $x2 [$pin yMax] NONE
+
+        # The stubs sit off the router's M4 tracks, and the router once ended a wire on the next track
+        # at the corner of one (Corner Spacing at sign-off). A blockage one pitch beyond the stub's end
+        # and half a pitch above and below keeps other wires' ends clear of it.
+        if {$x1 < [$pin xMin]} {
+            set keep_x1 [expr {$x1 - $pitch}]
+            set keep_x2 [$pin xMin]
+        } else {
+            set keep_x1 [$pin xMax]
+            set keep_x2 [expr {$x2 + $pitch}]
+        }
+        odb::dbObstruction_create $block $m4 $keep_x1 [expr {[$pin yMin] - $pitch / 2}] \
+            $keep_x2 [expr {[$pin yMax] + $pitch / 2}]
         incr stubs
     }
 }
