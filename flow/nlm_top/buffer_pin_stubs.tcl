@@ -32,18 +32,20 @@ foreach inst [$block getInsts] {
         set wire [odb::dbSWire_create $net ROUTED]
         odb::dbSBox_create $wire $m4 $x1 [$pin yMin] $x2 [$pin yMax] NONE
 
-        # The stubs sit off the router's M4 tracks, and the router once ended a wire on the next track
-        # at the corner of one (Corner Spacing at sign-off). A blockage one pitch beyond the stub's end
-        # and half a pitch above and below keeps other wires' ends clear of it.
+        # The stubs sit off the router's M4 tracks, so the tracks above and below touch them, and the
+        # router once ended a wire on such a track 42 nm short of a stub's corner (Corner Spacing at
+        # sign-off), a rule that it does not hold against fixed wires. Blockages on both tracks, from
+        # one to three pitches short of the stub's end, keep those wires' ends clear. Nearer, they
+        # would break the stub's own corner spacing and end-of-line keep-out.
         if {$x1 < [$pin xMin]} {
-            set keep_x1 [expr {$x1 - $pitch}]
-            set keep_x2 [$pin xMin]
+            set keep_x1 [expr {$x1 - 3 * $pitch}]
+            set keep_x2 [expr {$x1 - $pitch}]
         } else {
-            set keep_x1 [$pin xMax]
-            set keep_x2 [expr {$x2 + $pitch}]
+            set keep_x1 [expr {$x2 + $pitch}]
+            set keep_x2 [expr {$x2 + 3 * $pitch}]
         }
-        odb::dbObstruction_create $block $m4 $keep_x1 [expr {[$pin yMin] - $pitch / 2}] \
-            $keep_x2 [expr {[$pin yMax] + $pitch / 2}]
+        odb::dbObstruction_create $block $m4 $keep_x1 [expr {[$pin yMin] - $pitch / 2}] $keep_x2 [$pin yMin]
+        odb::dbObstruction_create $block $m4 $keep_x1 [$pin yMax] $keep_x2 [expr {[$pin yMax] + $pitch / 2}]
         incr stubs
     }
 }
