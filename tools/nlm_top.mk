@@ -149,9 +149,14 @@ TOP_PICTURE_LEFS = $(ASAP7_TECH_LEF) $(CELL_LEFS) $(RAM_LEF) $(TILE_LEF)
 top-route: top-layout-inputs
 	$(TOP_ORFS_MAKE) finish
 	@mkdir -p $(TOP_FINAL)
-	DEF_DB=$(TOP_RESULTS)/6_final.odb DEF_OUT=$(TOP_FINAL)/$(TOP).def \
+	DEF_DB=$(TOP_RESULTS)/6_final.odb DEF_OUT=$(TOP_FINAL)/$(TOP).def.new \
 	    $(LAYPNR) -exit -no_init $(COMMON_FLOW)/write_def.tcl > $(TOP_FINAL)/write_def.log 2>&1
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/$(TOP).gds
+	@if cmp -s $(TOP_FINAL)/$(TOP).def.new $(TOP_FINAL)/$(TOP).def && test -s $(TOP_FINAL)/$(TOP).gds; then \
+	    rm $(TOP_FINAL)/$(TOP).def.new; echo "final layout of $(TOP) unchanged"; \
+	else \
+	    mv $(TOP_FINAL)/$(TOP).def.new $(TOP_FINAL)/$(TOP).def; \
+	    cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/$(TOP).gds; echo "final layout of $(TOP) written"; \
+	fi
 	$(PYTHON) $(TOP_FLOW)/bumps.py --def $(TOP_FINAL)/$(TOP).def > $(TOP_FINAL)/$(TOP)_power.toml
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(TOP_PICTURE_LEFS)' PICTURE_DEF=$(TOP_FINAL)/$(TOP).def \
 	    PICTURE_PNG=$(TOP_FINAL)/$(TOP).png $(OPENROAD) -gui -exit -no_splash $(TOP_FLOW)/picture.tcl \

@@ -166,12 +166,19 @@ tile-place: tile-layout-inputs
 tile-cts: tile-layout-inputs
 	$(TILE_ORFS_MAKE) cts
 
+# The flow merges the GDS again on every call, with new dates in it, so the final DEF and GDS are replaced
+# only when the DEF's content changed; a signed-off GDS then stays the one that was judged.
 tile-route: tile-layout-inputs
 	$(TILE_ORFS_MAKE) finish
 	@mkdir -p $(TILE_DIR)/final
-	DEF_DB=$(TILE_RESULTS)/6_final.odb DEF_OUT=$(TILE_DIR)/final/$(TILE).def \
+	DEF_DB=$(TILE_RESULTS)/6_final.odb DEF_OUT=$(TILE_DIR)/final/$(TILE).def.new \
 	    $(LAYPNR) -exit -no_init $(COMMON_FLOW)/write_def.tcl > $(TILE_DIR)/final/write_def.log 2>&1
-	cp $(TILE_RESULTS)/6_final.gds $(TILE_DIR)/final/$(TILE).gds
+	@if cmp -s $(TILE_DIR)/final/$(TILE).def.new $(TILE_DIR)/final/$(TILE).def && test -s $(TILE_DIR)/final/$(TILE).gds; then \
+	    rm $(TILE_DIR)/final/$(TILE).def.new; echo "final layout of $(TILE) unchanged"; \
+	else \
+	    mv $(TILE_DIR)/final/$(TILE).def.new $(TILE_DIR)/final/$(TILE).def; \
+	    cp $(TILE_RESULTS)/6_final.gds $(TILE_DIR)/final/$(TILE).gds; echo "final layout of $(TILE) written"; \
+	fi
 
 # CI: synthesis, floorplan and global placement with the chains stitched, the CI and layout checks on that
 # database, and the proof that its netlist equals the RTL. Every part runs, and any failure fails the target.
