@@ -115,9 +115,11 @@ unless they name W.
      - Each buffer's clock passes its own clock gate, enabled by its chip
        enable. The IR analysis counts each buffer at its Liberty power plus
        1.0 mW, which is at least the assumption.
-     - Open. Power and IR checks of the top's sign-off run, with per-buffer
-       power from its instance report, have not run at the top [fill: run
-       record].
+     - The top's sign-off (run record "First full pass of both levels")
+       passes power and IR with this count: 129.2 mW at TT on the workload
+       and 1.07% of drop on VDD. Closed. The per-buffer power of its instance
+       report was not read out, and the buffers' view is typical only, so the
+       figures are estimates.
    * - R7
      - The throughput claim was wrong in three places. A frame start waits for
        ten input rows of each camera (3,840 cycles at S = 1,460). At S = 8 a

@@ -10,9 +10,9 @@ stereo engine's disparity stream and the ISP stage that takes the denoised luma.
 Its ports and registers are specified in the Savanna-NLM ports and registers
 document.
 
-Sign-off status: the tile is signed off at W = 9 (SIGNOFF PASS, run record
-"First sign-off of the tile"). The top is not signed off yet [fill: verdict of
-the top's full build and its run record].
+Sign-off status: both levels are signed off at W = 9 from one clean build
+(SIGNOFF PASS for the tile and then for the top, run record "First full pass of
+both levels").
 
 
 Clocks
@@ -27,8 +27,9 @@ reg_clk    5.0 ns      10 ns        register port, asynchronous to clk
 
 Both clocks enter on the west edge. The SoC may run them from unrelated sources,
 because the block carries its only crossing (the register handshake) through
-its own synchronizers. The insertion delay from each clock pin to the block's
-port registers is [fill] ps at SS and [fill] ps at FF (run [fill]), and the
+its own synchronizers. The mean insertion delay from each clock pin to the
+block's port registers is 486 ps (``clk``) and 98 ps (``reg_clk``) at SS, and
+278 ps and 56 ps at FF (run record "First full pass of both levels"), and the
 port budgets below count from that mean arrival.
 
 
@@ -121,8 +122,8 @@ each tile. Sign-off counts each line buffer at its Liberty power plus 1.0 mW.
 ================  ==========================================
 figure            value
 ================  ==========================================
-block power       [fill] mW on the sustained workload, run [fill]
-IR drop, top      [fill]%, run [fill]
+block power       129.2 mW at TT on the sustained workload, run record "First full pass of both levels"
+IR drop, top      1.07% (VDD), 1.04% (VSS), same run
 IR drop, tile     0.28% (VDD), 0.23% (VSS), run record "First sign-off of the tile"
 ================  ==========================================
 

@@ -832,10 +832,13 @@ gated clock costs about 1.0 mW (an estimate, from a typical-only model).
 =====================  ========================================
 figure                 value
 =====================  ========================================
-block power            [fill: power] mW, measured in run [fill: run record]
+block power            129.2 mW at TT on the sustained workload, with each
+                       tile at its own 7.65 mW (run record "First full pass
+                       of both levels", an estimate)
 IR drop, tile          0.28% on VDD and 0.23% on VSS, in the tile's sign-off
                        (run record "First sign-off of the tile")
-IR drop, top           [fill: IR drop]%, measured in run [fill: run record]
+IR drop, top           1.07% on VDD and 1.04% on VSS from the bump pads, in
+                       the same run
 =====================  ========================================
 
 
@@ -847,8 +850,10 @@ Boundary budget
   a tile input register, and ``result_`` runs the other way. The top gets 60% of
   the period (565 ps) and the tile 40% (376 ps). The tile is therefore
   constrained with 565 ps of external delay on each of these ports and on its
-  reset. The split will be refined from the placed top's wires [fill: final
-  split and its run record].
+  reset. The split stands after the first full pass: in the flat timing of the
+  routed top with its tiles (run record "First full pass of both levels") the
+  paths across a tile's edge keep 144.8 ps of setup at SS and 50.3 ps of hold at
+  FF, and the worst paths lie inside the tiles.
 
 Top port budgets
   The outside takes 376 ps (color, luma), 424 ps (mono) and 471 ps (disparity)
@@ -907,7 +912,9 @@ Top size
 
 SLVT
   At most 25% of the cells at each level use SLVT, for the SoC's standby budget.
-  [fill: share at each level, measured in its layout run record]
+  The routed tile has 243 SLVT cells of 27,050 (0.90%), and the top 1 of 44,487
+  (0.75% with its eight tiles), in the run record "First full pass of both
+  levels".
 
 
 Scan
@@ -981,22 +988,37 @@ while ``hold`` was high, and the bench's assertion on results during hold still
 allows two.
 
 The top testbench (``nlm_top_tb``) checks whole frames, stalls, malformed input,
-commits and resets, and measures ``FIGURE mpixels_per_s`` on the sustained
-workload. Its seven tests run as the eleven runs that sign-off lists, and all
-eleven pass at W = 9 (15 of 15 bench items in the run record "Top bench and the
-sustained workload", whose RTL and testbench match commit cffe7d6 file for file,
-and again in a sign-off run on that commit). The cases each run covers are listed
-in the Savanna-NLM design review. The sign-off run on commit cffe7d6 also passed
-coverage and mutants, with 27 of 30 mutants and 17 of 20 control mutants caught
-[fill: run record]. One surviving control mutant holds the mono side of the
-31-row bound (section Pairing frame starts) open, so no run reaches that bound.
-Gate-level simulation of the top has not run.
-Both testbenches are written from this specification and the ports and
-registers document, independently of the RTL. Resets are applied at exactly the
-minimum lengths above.
+realignment after stray frame starts, commits and resets, and measures
+``FIGURE mpixels_per_s`` on the sustained workload. Its eight tests run as the
+twelve runs that sign-off lists. In the top's sign-off of the run record "First
+full pass of both levels" all twelve pass at W = 9 (607.3 Mpixel/s), coverage is
+98.96% of lines and 98.34% of branches, and 29 of 30 mutants and 20 of 20
+control mutants are caught. The cases each run covers are listed in the
+Savanna-NLM design review. The surviving mutant holds the feeder's
+``cfg_checked_q`` clear at 0. That flag matters only if COMMIT is set again
+between the feeder's check and the row start one cycle later, and register
+writes wait in that window, so we know of no stimulus at the ports that can
+catch it. Gate-level simulation of the bench passes on the synthesized and the
+final netlists in the same sign-off. Both testbenches are written from this
+specification and the ports and registers document, independently of the RTL.
+Resets are applied at exactly the minimum lengths above.
 
-Short scripts of the project cover what the testbenches and sign-off do not: a
-scan shift simulation through every chain, a four-state simulation in which no
-control output is unknown after reset, and flat timing across the hierarchy
-with every tile's accumulator loops at both corners [fill: script names and
-their run records].
+Short scripts of the project cover what the testbenches and sign-off do not.
+``make checks`` runs them on the final layouts, and the own checks' README under
+verify/ gives their cases and figures.
+
+============  ==============================================================
+check         what it holds
+============  ==============================================================
+scan_shift    every chain of the final netlists shifts a pattern through in
+              exactly its traced length and polarity, in four-state
+              simulation, the top with the tiles' own netlists inside
+four_state    no control output is unknown after reset, at both levels
+flat_timing   the top with all eight tiles from their own netlists and
+              parasitics has no negative setup or hold slack at SS and FF in
+              both modes, and each tile's accumulator loops are reported
+targets       SLVT share, tile utilization and aspect ratio, the top's aspect
+              ratio and channels, and the pin sides and orders of both levels
+============  ==============================================================
+
+All four pass on the build of the run record "First full pass of both levels".

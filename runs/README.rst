@@ -129,3 +129,69 @@ Each run has its record beside this file.
      - 0 router; deck not run
      - 45,702
      - 8,293
+   * - `First full pass of both levels <full_pass.rst>`_, pin stubs, sign-off drc alone
+     - top
+     - 73c052a
+     - routed, GDS; drc passed
+     - +30.9
+     - 0
+     - +10.3
+     - 107
+     - 0 router; 0 deck
+     - not read
+     - 8,293
+   * - `First full pass of both levels <full_pass.rst>`_, balanced chains, 9.882 um channels
+     - top
+     - a3d3183
+     - routed, GDS
+     - +58.4
+     - 0
+     - +10.5
+     - 17
+     - 0 router; deck not run
+     - 46,673
+     - 8,362
+   * - `First full pass of both levels <full_pass.rst>`_, split-row RTL fix
+     - top
+     - 1ba4b6a
+     - routed, GDS
+     - +79.5
+     - 0
+     - +10.5
+     - 69
+     - 0 router; deck not run
+     - not read
+     - 8,220
+   * - `First full pass of both levels <full_pass.rst>`_, make signoff, run 1
+     - top
+     - 1d57ba7
+     - SIGNOFF FAIL (routing, levels, record)
+     - +76.7
+     - 0
+     - +9.95 (FF)
+     - 69
+     - 1 (Corner Spacing); 0 deck
+     - 44,487
+     - 7,633
+   * - `First full pass of both levels <full_pass.rst>`_, make signoff, run 2
+     - tile
+     - 1a44c4a
+     - SIGNOFF PASS
+     - +33.8
+     - 0
+     - +6.1 (FF)
+     - 10
+     - 0
+     - 27,050
+     - 4,014
+   * - `First full pass of both levels <full_pass.rst>`_, make signoff, run 2
+     - top
+     - 1a44c4a
+     - SIGNOFF PASS
+     - +76.7
+     - 0
+     - +9.95 (FF)
+     - 69
+     - 0
+     - 44,487
+     - 7,633

@@ -12,3 +12,17 @@ nlm_tile,setup_slack_ns,0.033842
 nlm_tile,synth_cells,22157
 nlm_tile,timed_endpoints,14700
 nlm_tile,wire_length_um,160133
+nlm_top,bench_mpixels_per_s,607.3
+nlm_top,cell_area_um2,7633.45
+nlm_top,core_area_um2,150358
+nlm_top,die_area_um2,152126
+nlm_top,excepted_endpoints,1432
+nlm_top,exceptions,16
+nlm_top,hold_slack_ns,0.00995
+nlm_top,max_delays_ns,21.852
+nlm_top,period_ns,0.941
+nlm_top,power_mw,129.168
+nlm_top,setup_slack_ns,0.076693
+nlm_top,synth_cells,33185
+nlm_top,timed_endpoints,60360
+nlm_top,wire_length_um,1.13562e+06
