@@ -5,6 +5,11 @@ One row per run that decided something. Figures are at the slow corner (SS, 0.63
 a column says otherwise; WNS and TNS are setup slack, hold is the worst hold slack at the fast corner.
 Each run has its record beside this file.
 
+``signoff.csv`` holds the main figures of each level's last whole sign-off run. It is written by the
+sign-off command itself, with ``make signoff SIGNOFF_FLAGS=--record``, and the record check of every
+later run holds that run's figures to it within 2%. The pictures in ``images/`` are written by
+``make pictures`` (``flow/nlm_top/picture.tcl``) from the final DEFs.
+
 .. list-table::
    :header-rows: 1
 
