@@ -12,48 +12,56 @@ top level `nlm_top` with eight identical hardened tiles `nlm_tile` and 24 line b
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst)
 and the integration notes are [doc/integration.rst](doc/integration.rst). Runs are recorded in
-[runs/](runs/README.rst).
+[runs/](runs/README.rst), and the project's own checks are described in [verify/](verify/README.rst).
 
 ## Targets and results
 
-Figures of the tile come from its whole sign-off run (commit `0d5201f`, run record
-[First sign-off of the tile](runs/tile_signoff.rst)). Figures of the top come from its first routed
-layout (run record [First routed top and its first sign-off](runs/top_first_route.rst), route 3,
-whose netlist is byte for byte the synthesis of the RTL at commit `893f6af`, which is unchanged since) and from the bench run of commit `dde2861`
-([Top bench and the sustained workload](runs/top_bench_workload.rst)).
+Every figure below comes from one clean build, `make signoff` in a clean clone of commit `1a44c4a`,
+recorded in [First full pass of both levels](runs/full_pass.rst). The tile's sign-off figures equal
+those of its first sign-off at commit `0d5201f`.
 
 | target (specification) | tile `nlm_tile` | top `nlm_top` |
 |---|---|---|
-| compute clock 941 ps at SS, setup | +33.8 ps (sign-off) | +30.9 ps (layout flow); sign-off slack passed on route 1 |
-| hold at FF | +6.1 ps (sign-off) | +10.3 ps (layout flow) |
-| register clock 5.0 ns, asynchronous | | crossings check passes on route 3 |
-| modes func and shift, uncertainty 28/8 ps, 5% OCV | sdc check passes | sdc check passes |
-| SLVT at most 25% of cells | 0.9% | 0.7% at synthesis |
+| compute clock 941 ps at SS, setup | +33.8 ps | +76.7 ps |
+| hold at FF | +6.1 ps | +9.95 ps |
+| register clock 5.0 ns, asynchronous | | crossings check passes |
+| modes func and shift, uncertainty 28/8 ps, 5% OCV | both modes signed off | both modes signed off |
+| SLVT at most 25% of cells | 0.90% | 0.00% of the top's own cells, 0.74% with the tiles |
 | top I/O budgets 376/424/471/376 ps, register port 2.0 ns | | sdc check passes |
-| tile square to 1.4:1, 58% utilization, M1 to M5 | 58% at floorplan (65% routed), 68.7 x 95.3 um die, M1 to M5 | |
-| top about 2:1, channels at most 10 um, M1 to M7, M8/M9 power | | 537.6 x 283.0 um (1.90:1), 10 um channels |
-| static IR drop: tile 1.0%, top 2.0% per rail | 0.28% | 1.05% VDD, 0.92% VSS at the bumps (single check on route 3) |
+| tile square to 1.4:1, 58% utilization, M1 to M5 | 68.742 x 95.310 um (1.39:1), 58.2% of the core in synthesized cells, M1 to M5 | |
+| top about 2:1, channels at most 10 um, M1 to M7, M8/M9 power | | 537.624 x 282.960 um (1.90:1), 9.882 um tile channels, M1 to M7, M8/M9 power |
+| static IR drop: tile 1.0%, top 2.0% per rail | 0.28% | 1.07% VDD, 1.04% VSS at the bump pads |
 | tile latency at most 24 cycles | 19 cycles | |
 | throughput at least 607 Mpixel/s | | 607.3 Mpixel/s |
-| size: tile about 26,000 placed cells, top as counted at first synthesis | 27,050 placed | 33,246 synthesized, 45,702 placed |
+| size: tile about 26,000 placed cells, top as counted at first synthesis | 27,050 placed | 33,185 synthesized, 44,487 placed |
+| power (typical corner, sustained workload) | 7.65 mW | 129.2 mW (line buffers estimated) |
+| coverage at least 90% of lines and branches | 100%, 100% | 98.96%, 98.34% |
 
 ## Status
 
-The tile is signed off: its whole sign-off run gave SIGNOFF PASS at commit `0d5201f`, and its RTL
-has not changed since. The top is **not signed off**. Its one whole sign-off run (route 1) passed every
-check that finished except structure, crossings, equiv and rtl, which the changes after it mend (each
-passes on route 3 in a run of that check alone); its drc check did not finish, and the windows read
-show M4.S.2 and M4.W.5 markers at the line buffers' M4 pins. The open items, each with its figure,
-are in [signoff/pending](signoff/pending).
+RTL freeze is declared (Savanna-NLM specification, section RTL freeze): the RTL of commit `1a44c4a` is
+frozen, and a later change needs a reason from a report, a review or a failing test. The section
+records the south-edge stream order (color, disparity, luma, mono) and both outlines.
 
-Closed so far: the trial netlist (specification, reference model, full-size RTL at nine window
-columns, both benches with coverage and mutants in CI, constraints by mode, both levels placed within
-5% of the period) and the first routed pass of both levels. Open: the top's DRC, a whole sign-off
-of the top on a layout of the current RTL, one failing bench case of the frame realignment, three
-surviving mutants at the top and one at the tile (the bars pass; the top's last CI run caught 28 of 30
-and 19 of 20 in control logic), the project's own scripts (scan shift
-simulation, four-state simulation, flat timing across the hierarchy, the targets that the command
-does not measure), the RTL freeze and the hand-off views.
+Both levels are signed off: `make signoff` in a clean clone of commit `1a44c4a` gave SIGNOFF PASS
+for the tile and then for the top, in both modes at every corner, with the tile's GDS judged by the
+tile's own run, and every own check passed (scan shift, four-state, flat timing, targets).
+
+Closed: the trial netlist and the first full pass, with scan swapped and stitched by location at
+both levels (balanced top chains), clock trees, power grids fed at the bump pads, routing and GDS at
+both levels, the tile's views used by the top, the top's hand-off views, `make signoff` from a clean
+checkout, the project's own checks, coverage in CI and the RTL freeze.
+
+Open, and listed in [signoff/pending](signoff/pending) or below:
+- The locked size limits misstate the requirements: their planned cells are 52,000 for the tile and
+  34,000 for the top, twice the 26,000 and 17,000 that the requirements give, so the size check's bar
+  is twice as loose (row `limits-planned-cells`). The tile was sized to the requirements regardless.
+- One top mutant survives (the feeder's `cfg_checked_q` clear stuck at 0), and one control mutant
+  at the tile (the input stage's hold term); both bars pass, and no stimulus at the ports is known
+  that catches either.
+- The top bench has no case of a stray color `tuser` in mid-row five rows before a frame's end.
+- Power and IR drop rest on the line buffers' typical-only view, so they are estimates.
+- Not started: hand-off and release 1.0.
 
 ## Building and testing
 
@@ -65,12 +73,15 @@ It runs the sign-off's function checks at both levels (`signoff run ... --only
 lock,design,bench,coverage,mutants`), the tile's flow through global placement with the flow checks
 (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the
 layout check of floorplan and scan targets and the equivalence proof of that netlist against the RTL,
-then `signoff run --early` on both levels. From a clean clone with an empty HOME it took 12 minutes
-on this machine, with make running its steps three at a time.
+then `signoff run --early` on both levels. From a clean clone with an empty HOME it took 12 minutes on this machine, with make running
+its steps three at a time.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and runs the whole sign-off, the tile
-first. `make views` builds the hand-off views. Every result lands under `build/`, which a clean
-checkout creates.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off of the tile
+and then of the top, in both modes at every corner, writes the top's hand-off views and runs the
+project's own checks (`make checks`: scan shift simulation, four-state simulation, flat timing across
+the hierarchy and the targets that sign-off does not measure). On this machine it took 58 minutes
+with `THREADS=4 SIGNOFF_JOBS=10`. `make views` builds the hand-off views alone. Every result lands under
+`build/`, which a clean checkout creates.
 
 Required tools: the sign-off command `signoff` (1.6d), OpenROAD-flow-scripts with the ASAP7 platform
 in `$FLOW_HOME`, Verilator 5, OpenROAD, KLayout and Python 3. Synthesis, layout, simulation and
