@@ -933,8 +933,9 @@ top ties the tiles' ``scan_in`` to 0, because the chains exist only after layout
 RTL freeze
 ==========
 
-The RTL is frozen as it stands at commit 1d57ba7. The last changes before the
-freeze came from the first full pass: the luma port resets ``tuser`` and
+The RTL is frozen as it stands at commit 1a44c4a, where it last changed in
+commit 1ba4b6a. The last changes before the freeze came from the first full
+pass: the luma port resets ``tuser`` and
 ``tlast`` with ``tvalid`` (the four-state simulation found both unknown after
 reset), and a row that a mid-row ``tuser`` ends no longer counts in the
 frame-start lead (the top testbench's case of a stray start five rows before

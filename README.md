@@ -26,7 +26,7 @@ those of its first sign-off at commit `0d5201f`.
 | hold at FF | +6.1 ps | +9.95 ps |
 | register clock 5.0 ns, asynchronous | | crossings check passes |
 | modes func and shift, uncertainty 28/8 ps, 5% OCV | both modes signed off | both modes signed off |
-| SLVT at most 25% of cells | 0.90% | 0.00% of the top's own cells, 0.74% with the tiles |
+| SLVT at most 25% of cells | 0.90% | 0.002% of the top's own cells (1 cell), 0.75% with the tiles |
 | top I/O budgets 376/424/471/376 ps, register port 2.0 ns | | sdc check passes |
 | tile square to 1.4:1, 58% utilization, M1 to M5 | 68.742 x 95.310 um (1.39:1), 58.2% of the core in synthesized cells, M1 to M5 | |
 | top about 2:1, channels at most 10 um, M1 to M7, M8/M9 power | | 537.624 x 282.960 um (1.90:1), 9.882 um tile channels, M1 to M7, M8/M9 power |
@@ -39,8 +39,8 @@ those of its first sign-off at commit `0d5201f`.
 
 ## Status
 
-RTL freeze is declared (Savanna-NLM specification, section RTL freeze): the RTL of commit `1a44c4a` is
-frozen, and a later change needs a reason from a report, a review or a failing test. The section
+RTL freeze is declared (Savanna-NLM specification, section RTL freeze): the RTL as it stands at commit
+`1a44c4a` (last changed in `1ba4b6a`) is frozen, and a later change needs a reason from a report, a review or a failing test. The section
 records the south-edge stream order (color, disparity, luma, mono) and both outlines.
 
 Both levels are signed off: `make signoff` in a clean clone of commit `1a44c4a` gave SIGNOFF PASS
