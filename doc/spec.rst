@@ -935,12 +935,12 @@ RTL freeze
 
 The RTL is frozen as it stands at commit 1a44c4a, where it last changed in
 commit 1ba4b6a. The last changes before the freeze came from the first full
-pass: the luma port resets ``tuser`` and
-``tlast`` with ``tvalid`` (the four-state simulation found both unknown after
-reset), and a row that a mid-row ``tuser`` ends no longer counts in the
-frame-start lead (the top testbench's case of a stray start five rows before
-the frame's end). From here on an RTL change needs a reason from a report, a
-review or a failing test, and names it in its commit.
+pass: the luma port resets ``tuser`` and ``tlast`` with ``tvalid`` (the
+four-state simulation found both unknown after reset), and a row that a mid-row
+``tuser`` ends no longer counts in the frame-start lead (the top testbench's
+case of a stray start five rows before the frame's end). From here on an RTL
+change needs a reason from a report, a review or a failing test, and names it
+in its commit.
 
 The streams sit on the south edge of the top in the order of the ISP
 neighbours' ports, west to east. The x positions are those of the layout built
