@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 24
+
+# outline at RTL freeze: 68.742 x 95.310 um, 58% utilization at 1.39:1
+[[goal]]
+figure = "die_area_um2"
+max = 6552

@@ -94,3 +94,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_mpixels_per_s"
 min = 607.0
+
+# outline at RTL freeze: 537.624 x 282.960 um, about 1.9:1
+[[goal]]
+figure = "die_area_um2"
+max = 152127
