@@ -47,6 +47,7 @@ EDITS = {
     "rename-master": 2,
     "die-area": 2,
     "widen-rows": 1,
+    "drop-cells": 2,
 }
 
 
@@ -63,6 +64,7 @@ def write_variant(case, source, target, lefs):
     masters = {}
     pins = {}
     threshold_step = None
+    drop_step = None
     for kind, rest, number in case.edits:
         if kind in ("move-cell", "turn-cell"):
             cells.setdefault(rest[0], []).append((kind, rest, number))
@@ -77,10 +79,15 @@ def write_variant(case, source, target, lefs):
             if rest[0] != "every":
                 raise LayoutError(f"{case.path}:{number}: swap-threshold every N")
             threshold_step = (int(rest[1]), number)
+        elif kind == "drop-cells":
+            if rest[0] != "every":
+                raise LayoutError(f"{case.path}:{number}: drop-cells every N")
+            drop_step = (int(rest[1]), number)
     macros = None
-    if threshold_step:
+    if threshold_step or drop_step:
         macros, _ = read_lefs(lefs, 1000)
     logic_seen = 0
+    dropped_seen = 0
 
     with open(source) as reader, open(target, "w") as writer:
         section = None
@@ -122,6 +129,13 @@ def write_variant(case, source, target, lefs):
                     line = line.replace(f" {words[2]} ", f" {new_master} ", 1)
                     used.add(number)
                     edited = True
+                if drop_step and not edited:
+                    macro = macros.get(words[2])
+                    if macro and macro.signal_pins and not (macro.kind or "").startswith("BLOCK"):
+                        dropped_seen += 1
+                        if dropped_seen % drop_step[0] == 0:
+                            used.add(drop_step[1])
+                            continue
                 if threshold_step and not edited:
                     macro = macros.get(words[2])
                     twin = re.sub(r"_ASAP7_75t_(R|L)$", "_ASAP7_75t_SL", words[2])

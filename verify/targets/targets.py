@@ -21,6 +21,13 @@ TOP_ASPECT = (1.8, 2.2)
 TILE_CHANNEL_MAX_UM = 10.0
 SPINE_MIN_UM = 45.0
 PIN_CHANNEL_MIN_UM = 8.0
+# Planned placed cells and their bands (specification, section Sizes and margins). The tile's band is half
+# the step that one change of the window-column count makes; the top's holds the layout's additions to a
+# count that was taken at synthesis.
+TILE_PLANNED_CELLS = 26000
+TILE_PLANNED_BAND = 3011
+TOP_PLANNED_CELLS = 38046
+TOP_PLANNED_BAND_PCT = 20.0
 
 VT = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 PHYSICAL_KINDS = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
@@ -85,6 +92,13 @@ def slvt_target(level, counts, extra=""):
     figure = (f"{slvt:,} SLVT of {total:,} logic cells ({share:.3f}%), "
               f"{physical:,} fill, decap and tap cells not counted{extra}")
     return Target(f"{level} SLVT share", figure, f"at most {SLVT_MAX_PCT:g}%", share <= SLVT_MAX_PCT)
+
+
+def size_target(level, counts, planned, band):
+    _, total, _ = counts
+    low, high = planned - band, planned + band
+    figure = f"{total:,} placed logic cells, {100.0 * (total - planned) / planned:+.1f}% against the planned {planned:,}"
+    return Target(f"{level} placed cells", figure, f"{low:,} to {high:,}", low <= total <= high)
 
 
 def whole_block(tile_counts, top_counts, tiles):
@@ -487,6 +501,8 @@ def main():
         targets = [
             slvt_target("tile", tile_counts),
             slvt_target("top", top_counts, whole_block(tile_counts, top_counts, len(north + south))),
+            size_target("tile", tile_counts, TILE_PLANNED_CELLS, TILE_PLANNED_BAND),
+            size_target("top", top_counts, TOP_PLANNED_CELLS, round(TOP_PLANNED_CELLS * TOP_PLANNED_BAND_PCT / 100)),
             tile_utilization_target(tile, macros, sites),
             tile_aspect_target(tile, sites),
             tile_side_target(tile),

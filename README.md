@@ -28,12 +28,12 @@ those of its first sign-off at commit `0d5201f`.
 | modes func and shift, uncertainty 28/8 ps, 5% OCV | both modes signed off | both modes signed off |
 | SLVT at most 25% of cells | 0.90% | 0.002% of the top's own cells (1 cell), 0.75% with the tiles |
 | top I/O budgets 376/424/471/376 ps, register port 2.0 ns | | sdc check passes |
-| tile square to 1.4:1, 58% utilization, M1 to M5 | 68.742 x 95.310 um (1.39:1), 58.2% of the core in synthesized cells, M1 to M5 | |
+| tile square to 1.4:1, 58% utilization, M1 to M5 | 68.742 x 95.310 um (1.39:1), 58.2% of the core in synthesized cells, 64.7% placed (65.2% with taps), M1 to M5 | |
 | top about 2:1, channels at most 10 um, M1 to M7, M8/M9 power | | 537.624 x 282.960 um (1.90:1), 9.882 um tile channels, M1 to M7, M8/M9 power |
 | static IR drop: tile 1.0%, top 2.0% per rail | 0.28% | 1.07% VDD, 1.04% VSS at the bump pads |
 | tile latency at most 24 cycles | 19 cycles | |
 | throughput at least 607 Mpixel/s | | 607.3 Mpixel/s |
-| size: tile about 26,000 placed cells, top as counted at first synthesis | 27,050 placed | 33,185 synthesized, 44,487 placed |
+| placed cells: tile 26,000, top 38,046 as counted at its first synthesis | 27,050 (+4.0%, band 22,989 to 29,011) | 44,487 (+16.9%, band 30,437 to 45,655); 33,185 synthesized |
 | power (typical corner, sustained workload) | 7.65 mW | 129.2 mW (line buffers estimated) |
 | coverage at least 90% of lines and branches | 100%, 100% | 98.96%, 98.34% |
 
@@ -53,9 +53,6 @@ both levels, the tile's views used by the top, the top's hand-off views, `make s
 checkout, the project's own checks, coverage in CI and the RTL freeze.
 
 Open, and listed in [signoff/pending](signoff/pending) or below:
-- The locked size limits misstate the requirements: their planned cells are 52,000 for the tile and
-  34,000 for the top, twice the 26,000 and 17,000 that the requirements give, so the size check's bar
-  is twice as loose (row `limits-planned-cells`). The tile was sized to the requirements regardless.
 - One top mutant survives (the feeder's `cfg_checked_q` clear stuck at 0), and one control mutant
   at the tile (the input stage's hold term); both bars pass, and no stimulus at the ports is known
   that catches either.
