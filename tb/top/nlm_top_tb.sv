@@ -1685,31 +1685,36 @@ module nlm_top_tb;
 
     // Stray starts more than four rows before the end of a 20-row frame
     realign_case("stray mono tuser in mid-row", stripe, 1, 1, 13, 4, 0,
-                 abandoned | short_row, dropped);
-    realign_case("stray mono tuser at a row start", stripe, 1, 0, 14, 4, 0, abandoned, dropped);
-    realign_case("stray color tuser at a row start", stripe, 0, 0, 15, 5, 0, abandoned, dropped);
+                 abandoned | short_row | dropped, 0);
+    realign_case("stray mono tuser at a row start", stripe, 1, 0, 14, 4, 0, abandoned | dropped, 0);
+    realign_case("stray color tuser at a row start", stripe, 0, 0, 15, 5, 0, abandoned | dropped, 0);
     realign_case("stray color tuser in mid-row", stripe, 0, 1, 14, 5, 0,
-                 abandoned | short_row, dropped);
+                 abandoned | short_row | dropped, 0);
 
     // Four rows or fewer before the end (the split row counted): a real start
-    realign_case("color tuser four rows before the end", stripe, 0, 0, 16, 6, 1, abandoned,
-                 dropped);
-    realign_case("mono tuser four rows before the end", stripe, 1, 0, 16, 6, 1, abandoned,
-                 dropped);
+    realign_case("color tuser four rows before the end", stripe, 0, 0, 16, 6, 1,
+                 abandoned | dropped, 0);
+    realign_case("mono tuser four rows before the end", stripe, 1, 0, 16, 6, 1,
+                 abandoned | dropped, 0);
     realign_case("mono tuser in mid-row four rows before the end", stripe, 1, 1, 16, 7, 1,
-                 abandoned | short_row, dropped);
+                 abandoned | short_row | dropped, 0);
 
-    // Five rows from a mid-row split to the end is more than four, so the
-    // start is stray and the next frame must be exact. The block takes it as
-    // real and then drops every later frame, so +without_split_five leaves
-    // this case out where a run must pass on the present design.
-    if (!$test$plusargs("without_split_five"))
-      realign_case("mono tuser in mid-row five rows before the end", stripe, 1, 1, 15, 6, 0,
-                   abandoned | short_row, dropped);
+    // Five rows from a mid-row split to the end (the split row counted) is
+    // more than four, so the start is stray and the next frame must be exact
+    realign_case("mono tuser in mid-row five rows before the end", stripe, 1, 1, 15, 6, 0,
+                 abandoned | short_row | dropped, 0);
+
+    // The color frame ends at output row 6, whose window would hold the
+    // flagged row, so rows 0 to 5 come out and row 5 reads the two-beat split
+    // row (bit 5). The disparities of rows 6 to 9 are dropped, so bit 4 must
+    // be set too, and the stray start is dropped once mono has passed it by
+    // more than four rows (bit 0).
+    realign_case("color tuser in mid-row five rows before the end", stripe, 0, 1, 15, 6, 0,
+                 abandoned | short_row | dropped, 0);
 
     // Frame starts pair when at most four rows apart
     length_case("mono frame four rows longer", stripe, 4, 10, dropped, 0);
-    length_case("mono frame four rows short", stripe, -4, 6, abandoned, dropped);
+    length_case("mono frame four rows short", stripe, -4, 6, abandoned | dropped, 0);
 
     mono_far_ahead(stripe);
   endtask

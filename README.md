@@ -56,7 +56,6 @@ Open, and listed in [signoff/pending](signoff/pending) or below:
 - One top mutant survives (the feeder's `cfg_checked_q` clear stuck at 0), and one control mutant
   at the tile (the input stage's hold term); both bars pass, and no stimulus at the ports is known
   that catches either.
-- The top bench has no case of a stray color `tuser` in mid-row five rows before a frame's end.
 - Power and IR drop rest on the line buffers' typical-only view, so they are estimates.
 - Not started: hand-off and release 1.0.
 
