@@ -216,7 +216,7 @@ module nlm_tile_tb;
     if (cycle > MAX_CYCLES) begin
       $display("ERROR cycle %0d: watchdog", cycle);
       $display("BENCH FAIL");
-      $finish;
+      $fatal(1);
     end
 
     if (!rst_n) begin
@@ -816,11 +816,12 @@ module nlm_tile_tb;
     latency_check();
     if (checked == 0)
       fail("no result checked");
-    if (errors == 0)
+    if (errors == 0) begin
       $display("BENCH PASS");
-    else
-      $display("BENCH FAIL");
-    $finish;
+      $finish;
+    end
+    $display("BENCH FAIL");
+    $fatal(1);
   end
 
 endmodule

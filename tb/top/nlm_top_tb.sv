@@ -148,7 +148,7 @@ module nlm_top_tb;
     if (watchdog_cycles != 0 && clk_cycle > watchdog_cycles) begin
       $display("ERROR watchdog: test %s still running after %0d cycles", test_name, clk_cycle);
       $display("BENCH FAIL");
-      $finish;
+      $fatal(1);
     end
 
   // ---------------------------------------------------------------------------
@@ -2071,11 +2071,12 @@ module nlm_top_tb;
       fail("no frame was checked");
     if (errors > MAX_REPORTS)
       $display("%0d more errors not shown", errors - MAX_REPORTS);
-    if (errors == 0)
+    if (errors == 0) begin
       $display("BENCH PASS");
-    else
-      $display("BENCH FAIL");
-    $finish;
+      $finish;
+    end
+    $display("BENCH FAIL");
+    $fatal(1);
   end
 
 endmodule
