@@ -3,6 +3,7 @@
 include tools/tools.mk
 include tools/nlm_top.mk
 include $(sort $(wildcard tools/check_*.mk verify/*/rules.mk))
+include tools/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
@@ -39,14 +40,16 @@ ci-early-top: top-ci-synth
 # Hand-off views of both levels
 views: tile-views top-views
 
-# Whole sign-off, one level at a time, tile first, then the top's hand-off views and the project's own
-# checks. Each part runs even when an earlier one fails, and the target fails if any did.
+# Whole sign-off, one level at a time, tile first, then the top's views, the project's own checks and
+# the hand-off package with its manifest. Each part runs even when an earlier one fails, and the target
+# fails if any did.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory top-views || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 signoff-tile: tile-views
@@ -60,7 +63,7 @@ signoff-top: top-route
 
 # The project's own checks on the last build's final layouts. Every
 # check runs; the target fails on any failure that signoff/pending does not list as checks:NAME.
-OWN_CHECKS := targets scan_shift four_state flat_timing
+OWN_CHECKS := targets scan_shift four_state flat_timing views
 checks:
 	@mkdir -p $(BUILD_DIR)/checks
 	@status=0; for check in $(OWN_CHECKS); do \
