@@ -819,9 +819,10 @@ module nlm_tile_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1);
     end
-    $display("BENCH FAIL");
-    $fatal(1);
   end
 
 endmodule
