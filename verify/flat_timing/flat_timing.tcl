@@ -1,4 +1,4 @@
-# Flat timing of nlm_top with every tile from its own routed netlist and parasitics, one mode and corner a session
+# Flat timing of nlm_top with every tile from its own routed netlist and parasitics, one mode, corner and extraction a session
 
 proc setting {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
@@ -21,11 +21,67 @@ proc worst {ends} {
 
 proc ps {value} { format %.2f $value }
 
+# Clock latency at the register of a path's start or end pin, midway between early and late, or a dash
+# for a port or a latch.
+proc register_latency {pin} {
+    set cells [get_cells -quiet -of_objects $pin]
+    if {![llength $cells]} { return - }
+    foreach candidate [get_pins -of_objects $cells] {
+        if {![get_property $candidate is_register_clock]} continue
+        foreach clock [get_property $candidate clocks] {
+            set arrival [rise_arrival [get_name $clock] $candidate]
+            if {[llength $arrival]} { return [ps [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]] }
+        }
+    }
+    return -
+}
+
 # slack, start and end of a path end, or three dashes when the search found none
 proc path_fields {end} {
     if {$end eq ""} { return {- - -} }
     list [ps [get_property $end slack]] [get_full_name [get_property $end startpoint]] \
         [get_full_name [get_property $end endpoint]]
+}
+
+# A name as a regular expression that matches it alone
+proc exactly {name} { regsub -all {[][{}()\\.^$|*+?]} $name {\\&} }
+
+# early and late arrival of the clock's rising edge at a pin, or nothing
+proc rise_arrival {clock pin} {
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {[regexp "\\([exactly $clock] \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} { return [list $early $late] }
+    return {}
+}
+
+# Body of the Liberty group whose header starts at index start: the text between its braces.
+proc group_body {text start} {
+    set open [string first "\{" $text $start]
+    if {$open < 0} { return "" }
+    set depth 0
+    for {set index $open} {$index < [string length $text]} {incr index} {
+        switch -- [string index $text $index] {
+            "\{" { incr depth }
+            "\}" { if {[incr depth -1] == 0} { return [string range $text $open+1 $index-1] } }
+        }
+    }
+    return ""
+}
+
+# Value of a one-index Liberty table at x, linear between the points and beyond the ends, as the timer does.
+proc table_value {library template values x} {
+    set numbers [split [string map {" " ""} $values] ,]
+    if {[llength $numbers] == 1} { return [lindex $numbers 0] }
+    if {![regexp -indices "lu_table_template\\s*\\(\\s*[exactly $template]\\s*\\)" $library place]
+        || ![regexp {index_1\s*\(\s*"([^"]*)"} [group_body $library [lindex $place 0]] -> index]} {
+        error "no index for the table template $template"
+    }
+    set points [split [string map {" " ""} $index] ,]
+    if {[llength $points] != [llength $numbers]} { error "template $template has [llength $points] points, its table [llength $numbers]" }
+    set last [expr {[llength $points] - 2}]
+    for {set segment 0} {$segment < $last && $x > [lindex $points $segment+1]} {incr segment} {}
+    lassign [lrange $points $segment $segment+1] x0 x1
+    lassign [lrange $numbers $segment $segment+1] y0 y1
+    expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
 }
 
 proc section {title} {
@@ -50,6 +106,8 @@ set top_netlist [setting FLAT_TOP_NETLIST]
 set top_spef [setting FLAT_TOP_SPEF]
 set tile_netlist [setting FLAT_TILE_NETLIST]
 set tile_spefs [setting FLAT_TILE_SPEFS]
+set extraction [setting FLAT_EXTRACTION]
+set tile_view [setting FLAT_TILE_VIEW]
 set sdc_file [setting FLAT_SDC]
 set tile_rtl [setting FLAT_TILE_RTL]
 set out_dir [setting FLAT_OUT]
@@ -61,11 +119,15 @@ if {[info exists ::env(FLAT_CASE)] && $::env(FLAT_CASE) ne ""} {
     source $::env(FLAT_CASE)
 }
 
-set session ${mode}_$corner
+# Sign-off's own extraction names the plain sessions, and the flow's extraction gets the suffix flow.
+if {$extraction ni {signoff flow}} { error "unknown extraction $extraction" }
+set label "$mode $corner[expr {$extraction eq "signoff" ? "" : " $extraction"}]"
+set session [string map {" " _} $label]
 set facts [open $out_dir/$session.tsv w]
 set report [open $out_dir/$session.rpt w]
-fact session $mode $corner
-puts $report "Flat timing of nlm_top, mode $mode, corner $corner (ps)"
+set worst_report [open $out_dir/$session.worst.rpt w]
+fact session $mode $corner $extraction
+puts $report "Flat timing of nlm_top, mode $mode, corner $corner, $extraction extraction (ps)"
 
 # accumulator loops in the RTL
 # A loop register is one that the accumulate stage assigns from itself plus a row sum.
@@ -90,10 +152,15 @@ if {![dict size $loops]} { error "no loop register in $tile_rtl/nlm_tile_accumul
 fact loops $accumulate {*}$loops
 
 # design
+foreach file [list $top_netlist $tile_netlist $top_spef] {
+    if {![file isfile $file]} { error "no file $file" }
+}
 foreach library $libraries { read_liberty $library }
 read_verilog $tile_netlist
 read_verilog $top_netlist
 link_design -hier nlm_top
+fact netlist nlm_top $top_netlist
+fact netlist nlm_tile $tile_netlist
 
 set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == nlm_tile" *] { get_full_name $cell }]]
 if {![llength $tiles]} { error "the top netlist holds no nlm_tile" }
@@ -166,9 +233,14 @@ fact sdc $sdc_file
 
 write_sdc -no_timestamp $out_dir/$session.sdc
 set handle [open $out_dir/$session.sdc]
-set references [lsort -unique [lmap {-> pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} [read $handle]] { set pin }]]
+set written [read $handle]
 close $handle
+set references [lsort -unique [lmap {-> pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} $written] { set pin }]]
 foreach reference $references { fact reference $reference }
+if {![regexp {set_timing_derate -early ([0-9.]+)\n} $written -> early] || ![regexp {set_timing_derate -late ([0-9.]+)\n} $written -> late]} {
+    error "no derate for every cell and net in the constraints"
+}
+fact derate $early $late
 
 # whole design
 section "Whole design"
@@ -182,6 +254,25 @@ foreach reference $references { puts $report "port budgets count from $reference
 foreach side {max min} {
     puts $report ""
     paths -path_delay $side -group_path_count $path_count -endpoint_path_count 1
+}
+
+# worst path of each clock
+# A path belongs to the clock that captures it, so the crossings' bounds count with their capturing clock.
+section "Worst path of each clock"
+puts $report [format "%-8s %-6s %10s  %s" clock check slack "start -> end"]
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    foreach {side check} {max setup min hold} {
+        set end [worst [find_timing_paths -to [get_clocks $clock] -path_delay $side -group_path_count 1 -endpoint_path_count 1]]
+        lassign [path_fields $end] slack start finish
+        fact worst $clock $check $slack $start $finish
+        puts $report [format "%-8s %-6s %10s  %s -> %s" $clock $check $slack $start $finish]
+        if {$end ne ""} {
+            with_output_to_variable text [list report_checks -from [get_property $end startpoint] -to [get_property $end endpoint] \
+                -path_delay $side -format full_clock_expanded -fields {fanout capacitance slew} -digits 2]
+            puts $worst_report "worst $check path of $clock, $label"
+            puts $worst_report $text
+        }
+    }
 }
 
 # paths across the tile edges
@@ -204,10 +295,14 @@ foreach tile $tiles {
     lappend outward {*}[dict get $edges out] {*}[dict get $edges scan_out]
     foreach way {in out scan_in scan_out} {
         foreach {side check} {max setup min hold} {
-            lassign [path_fields [worst [find_timing_paths -through [dict get $edges $way] -path_delay $side]]] \
-                slack start end
-            fact boundary $tile $way $check $slack $start $end
-            puts $report [format "%-8s %-9s %-6s %10s  %s -> %s" $tile $way $check $slack $start $end]
+            set end [worst [find_timing_paths -through [dict get $edges $way] -path_delay $side]]
+            lassign [path_fields $end] slack start finish
+            set latencies {- -}
+            if {$end ne ""} {
+                set latencies [lmap point {startpoint endpoint} { register_latency [get_property $end $point] }]
+            }
+            fact boundary $tile $way $check $slack $start $finish {*}$latencies
+            puts $report [format "%-8s %-9s %-6s %10s  %s -> %s" $tile $way $check $slack $start $finish]
         }
     }
 }
@@ -284,14 +379,99 @@ foreach tile $tiles {
     }
 }
 
+# clock latency and skew
+# A register's latency is the arrival of its clock's rising edge at its clock pin, midway between the
+# early and the late analysis, as the port budgets count it. Clock gates and macros are left out.
+if {$mode eq "func"} {
+    section "Clock latency and skew"
+    puts $report "latency midway between early and late; early min and late max are the bounds under variation"
+    puts $report [format "%-8s %-8s %9s %10s %10s %10s %10s %10s" clock registers count "early min" "min" "max" "late max" skew]
+    foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+        set groups {}
+        set missing {}
+        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell is_macro]} continue
+            if {1 in [lmap out [get_pins -quiet -of_objects $cell -filter "direction == output"] { get_property $out is_clock }]} continue
+            set group [expr {[regexp $inside_tiles [get_full_name $pin] -> tile] ? $tile : "top"}]
+            set arrival [rise_arrival $clock $pin]
+            if {![llength $arrival]} {
+                dict incr missing $group
+                continue
+            }
+            dict lappend groups $group $arrival
+            dict lappend groups all $arrival
+        }
+        dict for {group count} $missing { fact clock_missing $clock $group $count }
+        foreach group [concat all top $tiles] {
+            if {![dict exists $groups $group]} continue
+            set arrivals [dict get $groups $group]
+            set middles [lmap arrival $arrivals { expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2} }]
+            set early [tcl::mathfunc::min {*}[lmap arrival $arrivals { lindex $arrival 0 }]]
+            set late [tcl::mathfunc::max {*}[lmap arrival $arrivals { lindex $arrival 1 }]]
+            set low [tcl::mathfunc::min {*}$middles]
+            set high [tcl::mathfunc::max {*}$middles]
+            set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+            fact clock $clock $group [llength $arrivals] [ps $early] [ps $low] [ps $mean] [ps $high] [ps $late] [ps [expr {$high - $low}]]
+            puts $report [format "%-8s %-8s %9d %10s %10s %10s %10s %10s" $clock $group [llength $arrivals] [ps $early] [ps $low] \
+                [ps $high] [ps $late] [ps [expr {$high - $low}]]]
+        }
+    }
+
+    # Each tile's pin, against the latency that its timing view states for the slew seen there. The slew is
+    # taken at the first cell inside the tile, because the timer gives none at a hierarchical pin.
+    if {![file isfile $tile_view]} { error "no timing view $tile_view" }
+    set handle [open $tile_view]
+    set library [read $handle]
+    close $handle
+    if {![regexp -indices {\mpin\s*\(\s*"?clk"?\s*\)\s*\{} $library place]} { error "$tile_view has no pin clk" }
+    set body [group_body $library [lindex $place 0]]
+    set view {}
+    set start 0
+    while {[regexp -indices -start $start {\mtiming\s*\(\s*\)\s*\{} $body place]} {
+        set timing [group_body $body [lindex $place 0]]
+        set start [expr {[lindex $place 1] + [string length $timing]}]
+        if {![regexp {timing_type\s*:\s*(min|max)_clock_tree_path\s*;} $timing -> side]} continue
+        if {![regexp {cell_rise\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"([^)]*)"\s*\)} $timing -> template values]} {
+            error "the ${side}_clock_tree_path of pin clk in $tile_view has no cell_rise table"
+        }
+        dict set view $side [list $template [string map {\" "" \\ "" \n ""} $values]]
+    }
+    foreach side {min max} {
+        if {![dict exists $view $side]} { error "$tile_view states no ${side}_clock_tree_path at pin clk" }
+    }
+    fact view $tile_view
+
+    puts $report ""
+    puts $report "clock latency at each tile's clk pin, and what the timing view states at the slew there"
+    puts $report [format "%-8s %10s %10s %10s %10s %10s" tile early late slew "view min" "view max"]
+    foreach tile $tiles {
+        set arrival [rise_arrival clk [get_pins $tile/clk]]
+        set loads [get_pins -quiet -of_objects [get_nets $tile/clk] -filter "direction == input"]
+        set slews [lmap load $loads { get_property $load slew_max_rise }]
+        if {![llength $arrival] || ![llength $slews]} {
+            fact pin_missing $tile
+            continue
+        }
+        set slew [tcl::mathfunc::max {*}$slews]
+        set stated [lmap side {min max} { table_value $library {*}[dict get $view $side] $slew }]
+        fact pin $tile {*}$arrival [ps $slew] {*}[lmap value $stated { ps $value }]
+        puts $report [format "%-8s %10s %10s %10s %10s %10s" $tile {*}$arrival [ps $slew] {*}[lmap value $stated { ps $value }]]
+    }
+}
+
 fact end
 close $facts
 close $report
+close $worst_report
 } message]
 
 if {$status} {
-    set label [lmap name {FLAT_MODE FLAT_CORNER} { expr {[info exists ::env($name)] ? $::env($name) : "?"} }]
-    puts "flat_timing [join $label]: FAIL ($message)"
+    if {![info exists label]} {
+        set label [join [lmap name {FLAT_MODE FLAT_CORNER} { expr {[info exists ::env($name)] ? $::env($name) : "?"} }]]
+        if {[info exists ::env(FLAT_EXTRACTION)] && $::env(FLAT_EXTRACTION) eq "flow"} { append label " flow" }
+    }
+    puts "flat_timing $label: FAIL ($message)"
     exit 1
 }
-puts "flat_timing $mode $corner: done"
+puts "flat_timing $label: done"
