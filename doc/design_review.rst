@@ -40,14 +40,14 @@ unless they name W.
      - The top is budgeted at about 29,000 cells. The cheapest structure that
        meets timing is taken, counted per unit at the first synthesis, and the
        planned size is corrected to that count.
-     - Open. At W = 9 the placed top holds 51,060 cells, taps aside (32,353
-       from synthesis, 18,611 buffers and resized cells and 96 ties from the
-       layout), in the W = 9, 70 um run of the run record "Height of the top's
-       feeder spine". That is above the plan's 29,000 and the specification's
-       limit of 34,000. The excess comes from the strip bus's repeaters (8,899
-       of the added cells sit on the nets into the tiles) and from the cache
-       loaders, which hold 3,300 registers per camera at W = 7 (Savanna-NLM
-       specification, section Sizes and margins).
+     - Closed. The first synthesis counted 38,046 cells, which is now the
+       planned size of the top, and the targets check holds the placed count
+       to it within 20% (Savanna-NLM specification, section Sizes and
+       margins). The signed-off top holds 44,487 placed logic cells (33,185
+       from synthesis, 11,785 added by the layout, 8,688 of them in the spine
+       on the nets into the tiles), 16.9% above the plan, in run 2 of the run
+       record "First full pass of both levels". Its synthesized count is
+       below the specification's cell limit of 34,000, which bounds synthesis.
    * - R2
      - An output stall froze the whole feeder. A read issued the cycle before
        the freeze came out of the SRAM while the cache did not take it, and the
@@ -76,13 +76,12 @@ unless they name W.
        ``tuser``, each followed by a good frame), passes, with the stray start
        found and dropped (Savanna-NLM specification, section Pairing frame
        starts). ``+test=realign`` adds stray mono ``tuser`` beats in mid-row and
-       at a row start, a stray start five rows before the frame's end on mono
-       (caught since the split row no longer counts in the lead), and mono
-       running far ahead of color up to the 31-row bound. Closed for these
-       cases. Not covered: a stray color ``tuser`` in mid-row five rows before
-       the end, and the two known limits of the pairing rule (a stray frame of
-       four rows or fewer is not caught, and frames that differ by more than
-       four rows cost the next frame).
+       at a row start, a stray start in mid-row five rows before the frame's
+       end on mono and on color (caught since the split row no longer counts
+       in the lead), and mono running far ahead of color up to the 31-row
+       bound. Closed for these cases. Not covered: the two known limits of the
+       pairing rule (a stray frame of four rows or fewer is not caught, and
+       frames that differ by more than four rows cost the next frame).
    * - R4
      - The ``clk`` side has carried out a read and raised its acknowledge when
        ``rst_n`` falls alone. The reset clears the read data about 3 ns later,
