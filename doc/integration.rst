@@ -11,8 +11,9 @@ Its ports and registers are specified in the Savanna-NLM ports and registers
 document.
 
 Sign-off status: both levels are signed off at W = 9 from one clean build
-(SIGNOFF PASS for the tile and then for the top, run record "First full pass of
-both levels").
+(SIGNOFF PASS for the tile and then for the top), and release 1.0 is that
+build (run record "Release 1.0"). Figures below come from it unless they name
+another run.
 
 
 Clocks
@@ -27,10 +28,51 @@ reg_clk    5.0 ns      10 ns        register port, asynchronous to clk
 
 Both clocks enter on the west edge. The SoC may run them from unrelated sources,
 because the block carries its only crossing (the register handshake) through
-its own synchronizers. The mean insertion delay from each clock pin to the
-block's port registers is 486 ps (``clk``) and 98 ps (``reg_clk``) at SS, and
-278 ps and 56 ps at FF (run record "First full pass of both levels"), and the
-port budgets below count from that mean arrival.
+its own synchronizers. ``clk`` drives one tree at the top, which ends at the
+top's own registers, the line buffers and each tile's ``clk`` pin, and each
+tile continues it with a tree of its own. ``reg_clk`` clocks the 80 registers
+of the register port alone.
+
+The table gives the insertion delay (latency from the clock pin to a
+register's clock pin, midway between the early and late analysis) and the
+skew over every register of the block in func mode, from the flat timing of
+the top with its eight tiles on sign-off's extraction. Clock gates and line
+buffers are left out of the counts.
+
+===========  ======  ==============  ======  =========================  =========
+clock        corner  registers       count   min / mean / max (ps)      skew (ps)
+===========  ======  ==============  ======  =========================  =========
+``clk``      SS      every register  38,107  463.2 / 492.6 / 517.3      54.1
+``clk``      SS      the top's own   10,627  463.2 / 485.8 / 512.9      49.7
+``clk``      SS      each tile's     3,435   479.4 to 517.3 over all 8  24.2
+``reg_clk``  SS      every register  80      96.7 / 97.6 / 98.0         1.3
+``clk``      FF      every register  38,107  267.0 / 281.8 / 301.2      34.2
+``clk``      FF      the top's own   10,627  267.2 / 277.6 / 293.3      26.1
+``clk``      FF      each tile's     3,435   267.0 to 301.2 over all 8  15.4
+``reg_clk``  FF      every register  80      54.5 / 55.6 / 56.4         1.9
+===========  ======  ==============  ======  =========================  =========
+
+Under the 5% variation the earliest and latest arrivals of ``clk`` are 425.5
+and 557.4 ps at SS, and 246.3 and 324.7 ps at FF. The tile's ``clk`` pins see
+the clock 296.8 to 312.9 ps after the block's pin at SS and 167.2 to 186.8 ps
+at FF (the mean of early and late), with a slew of 25 to 33 ps at SS. The
+tile's timing view states the latency from its pin to its registers as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, 173 to 176
+and 212 to 214 ps at SS (96 to 97 and 118 ps at FF) at those slews, without
+variation. Times 0.95 and 1.05 they come within 1.3 ps of the flat latency.
+
+The tiles' registers are clocked 9.4 ps (SS) and 5.9 ps (FF) after the top's
+own on average. That costs the paths across the tile edges little: the worst
+is a scan link out of ``u_tile7``, whose capture is 23.8 ps earlier than its
+launch at SS, with 139.3 ps of setup left, and every data path across a tile
+edge keeps 159.0 ps of setup at SS and 48.7 ps of hold at FF. If margin were
+ever needed there, it would come from the 16 ps (SS) to 20 ps (FF) spread of
+the arrivals at the eight tiles' pins: bringing ``u_tile7``'s pin to the
+earliest would take 15.7 ps off that link.
+
+The port budgets below count from the mean arrival at the top's own port
+registers, 485.8 ps (``clk``) and 97.6 ps (``reg_clk``) at SS, which sign-off
+also reports.
 
 
 Resets
@@ -99,12 +141,15 @@ south ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``,
 ``scan_out[15]`` (the chain of the ``reg_clk`` domain). Below the color buffers
 come ``clk``, ``rst_n``, ``scan_en``, ``scan_mode`` and the pairs ``scan_in[k]``,
 ``scan_out[k]`` for k = 0 to 14. The placement script flow/nlm_top/pins.tcl
-places every pin from these rules and the macro positions, and the exact
-positions are in the top's LEF.
+places every pin from these rules and the macro positions. The package's
+``nlm_top_pins.txt`` gives every pin with its edge, layer and centre, read from
+the final DEF (the streams on M5 at the south edge, 144 nm apart within a
+stream, color from x = 8.1 um), and the LEF carries the same shapes.
 
 The tile's ports all sit on its south edge in the strip bus's bit order, written
 by flow/nlm_tile/pin_order.py into flow/nlm_tile/pin_order.txt from the default
-of ``WINDOW_COLUMNS``. This matters only to the top's layout.
+of ``WINDOW_COLUMNS``, and the package holds it as ``nlm_tile_pin_order.txt``.
+This matters only to the top's layout.
 
 
 Power
@@ -131,35 +176,145 @@ The line buffers have a typical timing and power view only, so every figure that
 rests on them is an estimate.
 
 
-Hand-off views
-==============
+Scan
+====
 
-``make views`` builds every view from a clean checkout (``tile-views`` for the
-tile, ``top-views`` for the top), and ``make signoff`` runs sign-off on both
-levels, tile first, then writes the top's views and runs the project's own
-checks. Each level's views are written under ``build/<level>/``.
+Scan is full muxed-D. Layout swaps every flop for an ASAP7 SDFH scan flop,
+which has only QN, so a chain inverts at each flop, and it stitches the chains
+by location. Every clock gate takes ``scan_en`` on its SE pin, so shift passes
+every clock.
 
-==========  ================================  ================================
-view        tile                              top
-==========  ================================  ================================
-GDS         ``nlm_tile/final/nlm_tile.gds``   ``nlm_top/final/nlm_top.gds``
-LEF         ``nlm_tile/views/nlm_tile.lef``   ``nlm_top/views/nlm_top.lef``
-Liberty     ``nlm_tile/views/nlm_tile_SS``,   ``nlm_top/views/nlm_top_SS``,
-            ``_TT`` and ``_FF.lib``           ``_TT`` and ``_FF.lib``
-netlist     ``nlm_tile/views/nlm_tile.v``     ``nlm_top/views/nlm_top.v``
-SPEF        ``nlm_tile/views/nlm_tile.spef``  ``nlm_top/views/nlm_top.spef``
-SDC         ``nlm_tile/views/``               ``nlm_top/views/``
-            ``nlm_tile_views.sdc``            ``nlm_top_views.sdc``
-DEF         ``nlm_tile/final/nlm_tile.def``   ``nlm_top/final/nlm_top.def``
-==========  ================================  ================================
+==================  ==========================================================
+port                use
+==================  ==========================================================
+``scan_en``         1 to shift, 0 to capture and in operation
+``scan_mode``       1 in every test mode, where both synchronized resets
+                    follow their pins, and 0 in operation
+``scan_in[15:0]``   chain inputs, sampled on ``clk`` (chain 15 on ``reg_clk``)
+``scan_out[15:0]``  chain outputs
+==================  ==========================================================
 
-Paths are under ``build/``. The netlists and SPEF are the final ones of the
-layout flow, and the synthesized netlists are ``build/<level>/synth/<level>.v``.
-Each timing view is written in a session with one corner loaded, from the
-constraints without ``set_driving_cell``, so that the fast view carries the fast
-clock-to-output and no driver is counted twice. The tile's LEF allows the
-mirror about the x axis (``SYMMETRY X``) that the top uses for its south row.
-The top's views time the line buffers on their typical view at every corner,
-so their figures are estimates. The flat timing across the hierarchy, with
-every tile's accumulator loops at both corners, is the project's own check
-``flat_timing``, described in the own checks' README under ``verify/``.
+The top has 16 chains. Chains 0 to 14 run on ``clk`` and hold 2,499 to 2,579
+flops each, the top's own flops and the 32 chains of the eight tiles (four of
+858 or 859 flops per tile) shared out among them. Chain 15 holds the 80 flops
+of the ``reg_clk`` domain alone, so no chain mixes clocks, and none holds a
+lockup latch. Chains 1, 3, 4, 6, 8, 9, 12, 13 and 14 come out inverted, since
+every flop inverts and their count of flops is odd. A full load takes 2,579 shift cycles. Shift runs
+both clocks at 100 MHz (10 ns), with every port budgeted at 2.5 ns, and is
+signed off in mode ``shift``. The own check ``scan_shift`` shifts a pattern
+through every chain of the final netlists with the resets released and held
+low.
+
+
+Hand-off package
+================
+
+``make handoff`` gathers the package from the last build, and ``make signoff``
+ends with it. It lays nothing out again and fails, naming the file, if an
+input is missing. Everything lies under ``build/handoff/``:
+
+===================================  ========================================================
+file                                 contents
+===================================  ========================================================
+``manifest.txt``                     commit, build, both sign-off verdicts, the own checks'
+                                     results, and the size and SHA-256 of every file
+                                     (``sha256sum -c`` reads them)
+``<level>/<level>.gds``              final layout, the top's with the tile inside
+``<level>/<level>.def``              final placed and routed design
+``<level>/<level>.lef``              abstract with pins and obstructions
+``<level>/<level>_SS.lib``,          timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
+``_TT.lib``, ``_FF.lib``             and FF (0.77 V, 0 C)
+``<level>/<level>.v``                final netlist of the layout
+``<level>/<level>.spef``             parasitics of the final layout
+``<level>/<level>_func.sdc``,        constraints of each mode, written by the timer on the
+``_shift.sdc``                       final netlist, self-contained
+``nlm_tile/nlm_tile_pin_order.txt``  tile ports west to east along its south edge
+``nlm_top/nlm_top_pins.txt``         every top pin with its direction, edge, layer and centre
+``nlm_top/nlm_top_flat_timing.rpt``  flat timing across the hierarchy
+===================================  ========================================================
+
+The manifest refuses a package file that differs from what sign-off judged,
+and a build whose sources differ from the checkout. The own check ``views``
+reads each LEF and Liberty back alone and holds its pins, directions and bus
+widths to the final netlist's ports.
+
+The constraints files carry the clocks with their latency to the port
+registers as ``-reference_pin`` of the port delays, the driving cells and
+loads, the 5% variation and the line buffers' 10% derate, the mode's case
+analysis, and the bounded crossings of the register port. Times are in ps and
+capacitances in fF.
+
+
+Timing models
+=============
+
+Each model is one extracted cell per level and corner, written with one corner
+loaded in its session, from the layout's own constraints without
+``set_driving_cell`` (so that no port driver is counted twice) and with the
+flow's extraction. The models hold the boundary only:
+
+- setup and hold checks against the rising clock at every data input (698 at
+  the tile, 160 at the top);
+- clock-to-output arcs at every output (15 and 95);
+- the clock tree's minimum and maximum path from each clock pin, minimum
+  pulse width and minimum period;
+- pin capacitances, the 320 ps slew and 92.16 fF load limits, area, and the
+  VDD and VSS supply pins.
+
+They leave out power, crosstalk and paths inside the block, except as the
+minimum period (tile 916.4 ps at SS and 513.0 ps at FF, top 861.5, 630.1 and
+550.2 ps at SS, TT and FF, the top's without the tiles' insides). No path runs
+from port to port.
+
+Three things about them differ from what an integrator may expect:
+
+- The constraints' 5% variation is already inside the arcs, so variation
+  applied again at the SoC counts twice, which is pessimistic. Clock
+  uncertainty is in the minimum period only.
+- The models are written in the layout's mode, at the functional clocks with
+  ``scan_en`` free, so scan arcs are timed at 941 ps. The top's ``scan_en``
+  setup is 1,474 ps at SS, more than a period. At the SoC, ``scan_en`` must be
+  held at 0 by case analysis in function, as the ``_func.sdc`` files do, and
+  timed at the 10 ns shift clocks in shift, as the ``_shift.sdc`` files do.
+- The line buffers have a typical view only, which the top's models use at
+  every corner with the 10% derate. No port arc of the top passes a line
+  buffer (a search at SS found no path from an input to a line buffer or from
+  one to an output), so the line buffers can enter only the top's minimum
+  period, which is then an estimate.
+
+The top's models time the tiles by the tile's own models. The flat timing
+report in the package times the block flat instead.
+
+
+Flat timing across the hierarchy
+================================
+
+``nlm_top/nlm_top_flat_timing.rpt`` times the top flat with its eight tiles,
+each from the tile's final netlist and sign-off's extraction read under its
+instance path, in both modes at SS and FF. It gives each tile's accumulator
+loops (the 25-bit and 15-bit running sums), the worst paths of each clock, the
+clock latencies of the section Clocks, the paths across the tile edges, and
+the same figures on the flow's extraction for comparison.
+
+=============================  ==============  =============
+figure (func mode)             setup at SS     hold at FF
+=============================  ==============  =============
+whole block                    +28.8 ps        +9.7 ps
+25-bit loop, every tile        +42.8 ps        +33.8 ps
+15-bit loop, every tile        +132.4 ps       +43.2 ps
+data paths across tile edges   +159.0 ps       +48.7 ps
+=============================  ==============  =============
+
+The block's worst paths lie inside the tiles. On the flow's extraction the
+tiles' worst setup is 5.4 ps lower (23.4 ps), and the tile alone at its own
+sign-off has 33.8 ps, because the flat timer counts gate inputs that switch
+together, which sign-off's timer does not.
+
+
+Estimates
+=========
+
+The line buffers' view is typical-only. These figures rest on it and are
+estimates: the block's power, the static IR drop of the top, the top's timing
+of the paths into and out of the line buffers (derated by 10% at every
+corner) and the top's minimum period in its models.
