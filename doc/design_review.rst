@@ -236,6 +236,54 @@ unless they name W.
        also write partial updates while an earlier COMMIT may still wait, and
        accept either set per frame. A write that lands during the copy and tile
        load is not aimed at, so that half of the fix is only partly covered.
+   * - M1
+     - Mutant 12 of the top's mutant check survives the testbench. It clears
+       ``u_feeder.cfg_checked_q`` in every idle cycle of the configuration
+       sequence, where the RTL clears it only when a row starts
+       (``rtl/top/nlm_feeder.sv``, line 190).
+     - low
+     - None. The mutant is equivalent to the RTL, so no test can catch it. The
+       flag is set as the sequence returns to idle, and in that first idle
+       cycle the row starts and clears it in both designs. The mutant stays a
+       survivor of the mutant check, and neither the design nor the draw is
+       changed.
+     - Proved by ``make mutant-proofs`` (runs ``feeder_lemma`` and
+       ``top_checked_clear``): a k-induction on the RTL shows that no reachable
+       cycle is idle, checked and without a row start (SBY, smtbmc with Z3,
+       5 s), and a step check shows that both units' next states and outputs
+       agree in every other cycle (Yosys SAT, 417 s). The unit is the
+       registers, disparity input, row writers, row control and feeder, with
+       free inputs. Its bad input, control mutant 103, ends with a
+       counterexample. Verdicts::
+
+         [feeder_lemma] summary: successful proof by k-induction.
+         [feeder_lemma] DONE (PASS, rc=0)
+         SAT proof finished - no model found: SUCCESS!
+
+   * - M2
+     - Control mutant 107 of the tile's mutant check survives the testbench. It
+       drops ``~hold`` from ``u_input.transfer``
+       (``rtl/tile/nlm_tile_input.sv``, line 27), so the input register takes
+       a strip and its reference patch while ``hold`` is high.
+     - low
+     - None. The mutant is equivalent to the RTL under the tile protocol, so no
+       legal stimulus can catch it. A row taken under hold is never used, and
+       the driver keeps the strip on the port, so the RTL loads the same
+       reference when it transfers. A stimulus that replaces a waiting row-0
+       strip before it transfers does tell them apart, but it breaks the
+       protocol. The mutant stays a survivor, and neither the design nor the
+       draw is changed.
+     - Proved by ``make mutant-proofs`` (runs ``tile_hold_term``): the RTL
+       tile against the mutated copy from reset, every output, with only the
+       two driver rules of the tile protocol assumed (a strip under hold stays
+       on the port, and the first strip after a reset is a row 0). SBY
+       k-induction with smtbmc and Yices, in ten groups of about 10 to 50 s
+       each. Its bad input, tile mutant 5, ends with a counterexample. Verdict
+       of each group::
+
+         summary: engine_0 (smtbmc yices) returned pass for basecase
+         summary: engine_0 (smtbmc yices) returned pass for induction
+         DONE (PASS, rc=0)
 
 Not reached
 ===========

@@ -200,3 +200,47 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
      - 0
      - 44,487
      - 7,633
+   * - `Release 1.0 <release.rst>`_, drc alone, seeds 1 and 2
+     - tile
+     - 1a44c4a
+     - drc passed at both seeds
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 27,050
+     - 4,014
+   * - `Release 1.0 <release.rst>`_, drc alone, seeds 1 to 4
+     - top
+     - 1a44c4a
+     - drc passed at all four seeds
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 44,487
+     - 7,633
+   * - `Release 1.0 <release.rst>`_, make signoff
+     - tile
+     - 564af77
+     - SIGNOFF PASS, goals met
+     - +33.8
+     - 0
+     - +6.1 (FF)
+     - 10
+     - 0
+     - 27,050
+     - 4,014
+   * - `Release 1.0 <release.rst>`_, make signoff
+     - top
+     - 564af77
+     - SIGNOFF PASS, goals met
+     - +76.7
+     - 0
+     - +9.95 (FF)
+     - 69
+     - 0
+     - 44,487
+     - 7,633

@@ -16,9 +16,11 @@ and the integration notes are [doc/integration.rst](doc/integration.rst). Runs a
 
 ## Targets and results
 
-Every figure below comes from one clean build, `make signoff` in a clean clone of commit `1a44c4a`,
-recorded in [First full pass of both levels](runs/full_pass.rst). The tile's sign-off figures equal
-those of its first sign-off at commit `0d5201f`.
+This is release 1.0, commit `564af77` ([doc/release.rst](doc/release.rst)). Every figure below
+comes from its clean build, `make signoff` in a clean clone of that commit, recorded in
+[Release 1.0](runs/release.rst). Its layouts are byte for byte those of the first full pass at
+commit `1a44c4a`. The commits after `564af77` add only run records, documents and the proofs of the
+two surviving mutants, none of which the build reads.
 
 | target (specification) | tile `nlm_tile` | top `nlm_top` |
 |---|---|---|
@@ -30,34 +32,43 @@ those of its first sign-off at commit `0d5201f`.
 | top I/O budgets 376/424/471/376 ps, register port 2.0 ns | | sdc check passes |
 | tile square to 1.4:1, 58% utilization, M1 to M5 | 68.742 x 95.310 um (1.39:1), 58.2% of the core in synthesized cells, 64.7% placed (65.2% with taps), M1 to M5 | |
 | top about 2:1, channels at most 10 um, M1 to M7, M8/M9 power | | 537.624 x 282.960 um (1.90:1), 9.882 um tile channels, M1 to M7, M8/M9 power |
+| die area at most the frozen outline: tile 6,552 um2, top 152,127 um2 | 6,551.8 um2 | 152,126 um2 |
 | static IR drop: tile 1.0%, top 2.0% per rail | 0.28% | 1.07% VDD, 1.04% VSS at the bump pads |
 | tile latency at most 24 cycles | 19 cycles | |
 | throughput at least 607 Mpixel/s | | 607.3 Mpixel/s |
 | placed cells: tile 26,000, top 38,046 as counted at its first synthesis | 27,050 (+4.0%, band 22,989 to 29,011) | 44,487 (+16.9%, band 30,437 to 45,655); 33,185 synthesized |
 | power (typical corner, sustained workload) | 7.65 mW | 129.2 mW (line buffers estimated) |
 | coverage at least 90% of lines and branches | 100%, 100% | 98.96%, 98.34% |
+| mutants caught, at least 85% of 30 and 70% of 20 in control logic | 30 of 30, 19 of 20 | 29 of 30, 20 of 20 |
+| every tile's accumulator loops met at both corners (flat timing) | | setup +42.75 ps at SS, hold +33.82 ps at FF in all eight |
 
 ## Status
 
-RTL freeze is declared (Savanna-NLM specification, section RTL freeze): the RTL as it stands at commit
-`1a44c4a` (last changed in `1ba4b6a`) is frozen, and a later change needs a reason from a report, a review or a failing test. The section
-records the south-edge stream order (color, disparity, luma, mono) and both outlines.
+Release 1.0 is signed off. `make signoff` in a clean clone of commit `564af77` gave SIGNOFF PASS
+for the tile and then for the top, in both modes at every corner, with the outline goals met and the
+tile's GDS judged by the tile's own run. All five own checks passed (targets, scan shift, four-state,
+flat timing, view read-back), and the hand-off package was written with its manifest.
+`signoff run --release` passed on both levels of that build with nothing open.
 
-Both levels are signed off: `make signoff` in a clean clone of commit `1a44c4a` gave SIGNOFF PASS
-for the tile and then for the top, in both modes at every corner, with the tile's GDS judged by the
-tile's own run, and every own check passed (scan shift, four-state, flat timing, targets).
+RTL freeze stands (Savanna-NLM specification, section RTL freeze): the RTL is as it was at commit
+`1a44c4a` (last changed in `1ba4b6a`), and a change needs a reason from a report, a review or a
+failing test. The section records the south-edge stream order (color, disparity, luma, mono) and
+both outlines.
 
-Closed: the trial netlist and the first full pass, with scan swapped and stitched by location at
-both levels (balanced top chains), clock trees, power grids fed at the bump pads, routing and GDS at
-both levels, the tile's views used by the top, the top's hand-off views, `make signoff` from a clean
-checkout, the project's own checks, coverage in CI and the RTL freeze.
+Closed: the trial netlist, the first full pass, the RTL freeze, closure at the frozen outlines (die
+area goals, planned sizes, the bench case of a stray color `tuser` in mid-row, DRC on four more
+draws of windows at the top and two at the tile, the clock tree across the hierarchy), the hand-off
+package and release 1.0. [signoff/pending](signoff/pending) is empty.
 
-Open, and listed in [signoff/pending](signoff/pending) or below:
-- One top mutant survives (the feeder's `cfg_checked_q` clear stuck at 0), and one control mutant
-  at the tile (the input stage's hold term); both bars pass, and no stimulus at the ports is known
-  that catches either.
-- Power and IR drop rest on the line buffers' typical-only view, so they are estimates.
-- Not started: hand-off and release 1.0.
+Open, and listed here and in the release notes' known limits:
+- Two mutants survive the benches (the top feeder's `cfg_checked_q` clear, the tile input stage's
+  hold term). Both bars pass, and each mutant is proved equivalent to the RTL (`make mutant-proofs`,
+  review table rows M1 and M2), the tile's under its protocol's driver rules, so no legal stimulus
+  catches either. A second full run of `make mutant-proofs` on the landed commit did not finish
+  before landing, so the verdicts stand on the proofs' first runs only.
+- Power, the top's IR drop and the paths at the line buffers rest on the buffers' typical-only view,
+  so they are estimates.
+- DRC runs on drawn windows, and the windows that no draw reached are unchecked.
 
 ## Building and testing
 
@@ -73,10 +84,12 @@ then `signoff run --early` on both levels. From a clean clone with an empty HOME
 its steps three at a time.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off of the tile
-and then of the top, in both modes at every corner, writes the top's hand-off views and runs the
-project's own checks (`make checks`: scan shift simulation, four-state simulation, flat timing across
-the hierarchy and the targets that sign-off does not measure). On this machine it took 58 minutes
-with `THREADS=4 SIGNOFF_JOBS=10`. `make views` builds the hand-off views alone. Every result lands under
+and then of the top, in both modes at every corner, writes the top's views, runs the
+project's own checks (`make checks`: the targets that sign-off does not measure, scan shift
+simulation, four-state simulation, flat timing across the hierarchy and the read-back of the
+hand-off views), and gathers the hand-off package under `build/handoff/` (`make handoff`, with a
+manifest of the commit, the verdicts and a checksum of each file). On this machine it took 54
+minutes with `THREADS=4 SIGNOFF_JOBS=10`. `make views` builds the levels' views alone. Every result lands under
 `build/`, which a clean checkout creates.
 
 Required tools: the sign-off command `signoff` (1.6d), OpenROAD-flow-scripts with the ASAP7 platform
