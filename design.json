@@ -32,8 +32,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "reg_clk",
@@ -65,7 +65,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +period_ns=0.833",
       "+test=frames +seed=1",
       "+test=frames +seed=2 +stripe=20",
       "+test=frames +seed=3",

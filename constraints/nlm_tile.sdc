@@ -11,7 +11,7 @@ if {[info exists ::MODE]} {
 }
 
 # clock
-set period [expr {$mode eq "shift" ? 10000 : 941}]
+set period [expr {$mode eq "shift" ? 10000 : 833}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

@@ -16,7 +16,7 @@ if {$::MODE eq "shift"} {
     set clk_period 10000
     set reg_clk_period 10000
 } else {
-    set clk_period 941
+    set clk_period 833
     set reg_clk_period 5000
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -115,12 +115,8 @@ if {$::MODE eq "flow"} {
     # buffer its ten thousand loads for speed.
     set_max_delay 7500 -from [get_ports scan_en]
 
-    # Scan inputs of flops and tiles take data only in shift, whose clock is 10 ns, and function holds
-    # scan_en low, so their paths get the same bound. Their hold checks stay.
-    set scan_inputs [get_pins -quiet {*/SI u_tile*/scan_in*}]
-    if {[llength $scan_inputs]} {
-        set_max_delay 7500 -to $scan_inputs
-    }
+    # Scan inputs keep the functional check, since sign-off times the flops' SI pins in function too.
+    # Under a 7.5 ns bound their hold buffers grew until the paths from scan_in missed 833 ps.
 }
 
 # Clock-domain crossings
@@ -128,7 +124,7 @@ if {$::MODE eq "flow"} {
 # them and from the reset pins. Each crossing keeps a bound of one clk period and has no hold check. The
 # held request is read in clk at least two clk cycles after it was launched, and the held read data in
 # reg_clk at least two reg_clk cycles after, so the bound leaves a full period of margin both ways.
-set crossing_bound 941
+set crossing_bound $clk_period
 set request_sync [get_pins u_reg_port.u_request_sync.first_q*/D]
 set held_request [get_cells {u_reg_port.hold_write* u_reg_port.hold_addr* u_reg_port.hold_wdata*}]
 set ack_sync [get_pins u_reg_port.u_ack_sync.first_q*/D]

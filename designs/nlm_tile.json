@@ -15,8 +15,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.833,
+      "target_ns": 0.833
     }
   ],
   "reset": {

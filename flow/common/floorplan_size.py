@@ -48,6 +48,8 @@ def main():
     parser.add_argument("--site", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--scan", nargs=2, required=True, metavar=("FLOP", "TWIN"),
                         help="regular expression of a flop master and its twin's replacement")
+    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="a frozen core size, um, in place of the one that the area gives")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -69,12 +71,15 @@ def main():
 
     site_width, row_height = args.site
     core_area = area * 100.0 / args.utilization
-    # The height stays within the aspect ratio, and the core widens by sites until it holds the area.
-    width = snap(math.sqrt(core_area / args.aspect), site_width)
-    height = math.floor(args.aspect * width / row_height + 1e-9) * row_height
-    while width * height < core_area:
-        width += site_width
+    if args.core:
+        width, height = args.core
+    else:
+        # The height stays within the aspect ratio, and the core widens by sites until it holds the area.
+        width = snap(math.sqrt(core_area / args.aspect), site_width)
         height = math.floor(args.aspect * width / row_height + 1e-9) * row_height
+        while width * height < core_area:
+            width += site_width
+            height = math.floor(args.aspect * width / row_height + 1e-9) * row_height
     margin_x = snap(args.margin, site_width)
     margin_y = snap(args.margin, row_height)
 
