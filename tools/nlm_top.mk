@@ -28,7 +28,7 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_SDC) $(TOOL
 $(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha,$(TOP_FLOW)/config.mk $(TOP_FLOW)/macros.tcl \
     $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/fastroute.tcl $(TOP_FLOW)/floorplan_post.tcl $(COMMON_FLOW)/scan_swap.tcl $(COMMON_FLOW)/scan_swap_macros.tcl \
     $(TOOLS_DIR)/nlm_top_layout.tcl \
-    $(TOP_FLOW)/die_size.py $(TILE_LEF),$(LAYOUT_DONT_USE)))
+    $(TOP_FLOW)/die_size.py $(TILE_LEF),$(TOP_LAYOUT_DONT_USE)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,$(TOP_FLOW)/scan_stitch.tcl,))
 $(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,$(COMMON_FLOW)/post_cts.tcl $(TOP_FLOW)/final_pre.tcl $(TOP_FLOW)/buffer_pin_stubs.tcl,))
 
@@ -97,7 +97,7 @@ TOP_ORFS_MAKE = MAKEFLAGS= $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOM
     DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_ORFS) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
     SYNTH_NETLIST_FILES=$(TOP_SYNTH)/$(TOP).v TILE_LEF=$(TILE_LEF) TILE_SLOW_LIB=$(TILE_SLOW_LIB) \
     TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_GDS=$(TILE_GDS) TOP_SIZE_MK=$(TOP_DIR)/die_size.mk \
-    DONT_USE_CELLS='$(LAYOUT_DONT_USE)' LAYOUT_TOOL_TCL=$(TOOLS_DIR)/nlm_top_layout.tcl \
+    DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)' LAYOUT_TOOL_TCL=$(TOOLS_DIR)/nlm_top_layout.tcl \
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 $(TOP_DIR)/die_size.mk: $(TOP_FLOW)/config.mk $(TOP_FLOW)/die_size.py $(TILE_LEF) $(RAM_LEF)

@@ -31,12 +31,17 @@ CELL_LEFS := $(foreach tag,$(VT_TAGS),$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_
 
 # Cells that neither synthesis nor repair may pick. Every flop must have a scan twin, so DFFHQx4 and the
 # other flops without one are barred, as are the platform's small cells, and scan flops come in at layout.
-# Synthesis holds SLVT to its share of the cells, and layout repair takes no SLVT unless LAYOUT_SLVT = 1,
-# so the share can only fall after synthesis; the layout check measures it at each saved stage.
+# Synthesis holds SLVT to its share of the cells. A level whose layout bars SLVT (LAYOUT_SLVT = 0) loses
+# the SLVT cells that synthesis chose in the floorplan repair, which cost the tile about 90 ps at 833 ps,
+# so the tile's layout keeps them and its repair may add more; the layout check measures the share at
+# each saved stage. The top meets its clock without, and its repair takes none.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDFL* ICGx*DC*
 SYNTH_DONT_USE := $(DONT_USE) SDF*
-LAYOUT_SLVT ?= 0
-LAYOUT_DONT_USE := $(DONT_USE) $(if $(filter 1,$(LAYOUT_SLVT)),,*_ASAP7_75t_SL)
+TILE_LAYOUT_SLVT ?= 1
+TOP_LAYOUT_SLVT ?= 0
+layout_dont_use = $(DONT_USE) $(if $(filter 1,$(1)),,*_ASAP7_75t_SL)
+LAYOUT_DONT_USE := $(call layout_dont_use,$(TILE_LAYOUT_SLVT))
+TOP_LAYOUT_DONT_USE := $(call layout_dont_use,$(TOP_LAYOUT_SLVT))
 CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
 SLVT_MAX_PCT := 25
 LEAK_PRICE ?= 0.04
@@ -124,9 +129,13 @@ TILE_ORFS_MAKE = MAKEFLAGS= $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
     SYNTH_NETLIST_FILES=$(TILE_SYNTH)/$(TILE).v FLOORPLAN_SIZE_MK=$(TILE_DIR)/floorplan_size.mk \
     DONT_USE_CELLS='$(LAYOUT_DONT_USE)' -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
+# The core is frozen at the outline of the RTL freeze (66.582 x 93.150 um inside a 1.08 um margin), and the
+# script reports the utilization that the netlist gives in it.
+TILE_CORE_SIZE := 66.582 93.150
 $(TILE_DIR)/floorplan_size.mk: $(TILE_SYNTH)/$(TILE).v $(COMMON_FLOW)/floorplan_size.py
 	$(PYTHON) $(COMMON_FLOW)/floorplan_size.py --netlist $< $(addprefix --lef ,$(CELL_LEFS)) \
-	    --utilization 58 --aspect 1.4 --margin 1.08 --site 0.054 0.27 --scan '^DFFHQNx(\d)_' 'SDFHx\1_' > $@
+	    --utilization 58 --aspect 1.4 --margin 1.08 --site 0.054 0.27 --scan '^DFFHQNx(\d)_' 'SDFHx\1_' \
+	    --core $(TILE_CORE_SIZE) > $@
 	@cat $@
 
 # The netlist and constraints go into the flow only when their content changed; a stage whose scripts
