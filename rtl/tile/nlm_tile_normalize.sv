@@ -24,16 +24,18 @@ module nlm_tile_normalize (
   logic [9:0]  bypass_pixel;
   logic [3:0]  step;
   logic [14:0] difference;
+  logic        borrow;
   logic        fits;
   logic [9:0]  quotient_next;
 
   assign numerator = {weighted, 1'b0} + 26'(weights);
 
   // Halving both sides, the trial subtraction of 2*weights from {remainder, next bit} compares
-  // the remainder with weights and passes the next bit through.
-  assign difference    = remainder[14:0] - divisor;
-  assign fits          = remainder >= 16'(divisor);
-  assign quotient_next = {quotient[8:0], fits};
+  // the remainder with weights and passes the next bit through. The compare is the subtraction's
+  // borrow, so the one-cycle loop has a single carry chain.
+  assign {borrow, difference} = {1'b0, remainder[14:0]} - {1'b0, divisor};
+  assign fits                 = remainder[15] | ~borrow;
+  assign quotient_next        = {quotient[8:0], fits};
 
   // Division steps
   always_ff @(posedge clk) begin
