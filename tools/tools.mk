@@ -72,9 +72,9 @@ TILE_STAMPS := $(TILE_DIR)/stamps
 TILE_ORFS := $(TILE_DIR)/orfs
 TILE_RESULTS := $(TILE_ORFS)/results/asap7/$(TILE)/base
 TILE_LOGS := $(TILE_ORFS)/logs/asap7/$(TILE)/base
-# Synthesis times late cell delays 5% slower than the constraints do, which is about what layout took from
-# the estimate of the accumulator loop at W = 9.
-TILE_LATE_DERATE ?= 1.10
+# Synthesis times late cell delays with the constraints' own 5% derate. The 1.10 of the 941 ps grade built
+# the tile at 833 ps into 60.7% of its frozen core, against the specification's 58%.
+TILE_LATE_DERATE ?= 1.05
 TILE_SYNTH_SETTINGS := $(THREADS) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(SLVT_MAX_PCT) $(LEAK_PRICE) $(TILE_LATE_DERATE)
 
 # pin order
