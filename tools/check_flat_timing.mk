@@ -23,7 +23,7 @@ FLAT_TIMING_CORNERS := $(sort $(foreach session,$(FLAT_TIMING_SESSIONS),$(word 2
 FLAT_TIMING_INPUTS := $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.v \
     $(TILE_RESULTS)/6_final.spef $(FLAT_TIMING_SIGNOFF_TOP)/layout/final.v $(FLAT_TIMING_SIGNOFF_TILE)/layout/final.v \
     $(foreach corner,$(FLAT_TIMING_CORNERS),$(FLAT_TIMING_SIGNOFF_TOP)/parasitics/$(corner).spef \
-        $(FLAT_TIMING_SIGNOFF_TILE)/parasitics/$(corner).spef $(FLAT_TIMING_TILE_VIEWS)/$(TILE)_$(corner).lib) \
+        $(FLAT_TIMING_SIGNOFF_TILE)/parasitics/$(corner).spef $(FLAT_TIMING_TILE_VIEWS)/$(TILE)_func_$(corner).lib) \
     $(FLAT_TIMING_SDC)
 
 # The sessions read no LEF, so laypnr links both netlists from Liberty alone, for timing only, and keeps
@@ -53,7 +53,7 @@ check-flat_timing:
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_EXTRACTION=$$extraction FLAT_LIBS="$$libs" FLAT_THREADS=$(THREADS) \
 	    FLAT_TOP_NETLIST=$$top_netlist FLAT_TOP_SPEF=$$top_spef FLAT_TILE_NETLIST=$$tile_netlist \
 	    FLAT_TILE_SPEFS="$(foreach tile,$(FLAT_TIMING_TILES),$(tile) $$tile_spef)" \
-	    FLAT_TILE_VIEW=$(FLAT_TIMING_TILE_VIEWS)/$(TILE)_$$corner.lib \
+	    FLAT_TILE_VIEW=$(FLAT_TIMING_TILE_VIEWS)/$(TILE)_func_$$corner.lib \
 	    FLAT_SDC=$(abspath $(FLAT_TIMING_SDC)) FLAT_TILE_RTL=$(PROJECT_ROOT)/rtl/tile FLAT_OUT=$(FLAT_TIMING_DIR) \
 	    FLAT_PATHS=$(FLAT_TIMING_PATHS) FLAT_CASE=$(if $(FLAT_TIMING_CASE),$(abspath $(FLAT_TIMING_CASE))) \
 	    /usr/bin/time -f "$$session %e s %M kB" -a -o $(FLAT_TIMING_DIR)/runtime.txt \

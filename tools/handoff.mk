@@ -8,6 +8,7 @@ HANDOFF_THREADS ?= 2
 HANDOFF_TIMEOUT ?= 600
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_TILE := $(HANDOFF_DIR)/$(TILE)
 HANDOFF_TOP := $(HANDOFF_DIR)/$(TOP)
 VIEWS_SOURCES := $(PROJECT_ROOT)/verify/views
@@ -17,14 +18,14 @@ HANDOFF_TILE_COPIES := \
     $(TILE).gds:$(TILE_DIR)/final/$(TILE).gds \
     $(TILE).def:$(TILE_DIR)/final/$(TILE).def \
     $(TILE).lef:$(TILE_VIEWS_DIR)/$(TILE).lef \
-    $(foreach corner,$(HANDOFF_CORNERS),$(TILE)_$(corner).lib:$(TILE_VIEWS_DIR)/$(TILE)_$(corner).lib) \
+    $(foreach view,$(HANDOFF_VIEWS),$(TILE)_$(view).lib:$(TILE_VIEWS_DIR)/$(TILE)_$(view).lib) \
     $(TILE).v:$(TILE_RESULTS)/6_final.v \
     $(TILE).spef:$(TILE_RESULTS)/6_final.spef
 HANDOFF_TOP_COPIES := \
     $(TOP).gds:$(TOP_DIR)/final/$(TOP).gds \
     $(TOP).def:$(TOP_DIR)/final/$(TOP).def \
     $(TOP).lef:$(TOP_VIEWS_DIR)/$(TOP).lef \
-    $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib:$(TOP_VIEWS_DIR)/$(TOP)_$(corner).lib) \
+    $(foreach view,$(HANDOFF_VIEWS),$(TOP)_$(view).lib:$(TOP_VIEWS_DIR)/$(TOP)_$(view).lib) \
     $(TOP).v:$(TOP_RESULTS)/6_final.v \
     $(TOP).spef:$(TOP_RESULTS)/6_final.spef
 
@@ -57,15 +58,16 @@ handoff-inputs:
 	done; exit $$missing
 
 # constraints of each level and mode, resolved by the timer on the package's own netlist and parasitics
-# The top reads the line buffer's view and the tile's views from the package, the tile the kit alone.
+# The top reads the line buffer's view and the tile's model of the same mode from the package, the tile
+# the kit alone.
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
-resolve_libs = $(call asap7_libs,$(1)) $(if $(2),$(RAM_LIB) $(HANDOFF_TILE)/$(TILE)_$(1).lib)
+resolve_libs = $(call asap7_libs,$(1)) $(if $(2),$(RAM_LIB) $(HANDOFF_TILE)/$(TILE)_$(3)_$(1).lib)
 define handoff_resolve
 	@mkdir -p $(dir $@) $(HANDOFF_LOGS)
 	RESOLVE_DESIGN=$(1) RESOLVE_MODE=$(2) RESOLVE_CORNERS='$(HANDOFF_CORNERS)' RESOLVE_THREADS=$(HANDOFF_THREADS) \
 	RESOLVE_LEFS='$(ASAP7_TECH_LEF) $(CELL_LEFS) $(if $(4),$(RAM_LEF) $(HANDOFF_TILE)/$(TILE).lef)' \
-	RESOLVE_LIBS_SS='$(call resolve_libs,SS,$(4))' RESOLVE_LIBS_TT='$(call resolve_libs,TT,$(4))' \
-	RESOLVE_LIBS_FF='$(call resolve_libs,FF,$(4))' RESOLVE_NETLIST=$(dir $@)$(1).v RESOLVE_SPEF=$(dir $@)$(1).spef \
+	RESOLVE_LIBS_SS='$(call resolve_libs,SS,$(4),$(2))' RESOLVE_LIBS_TT='$(call resolve_libs,TT,$(4),$(2))' \
+	RESOLVE_LIBS_FF='$(call resolve_libs,FF,$(4),$(2))' RESOLVE_NETLIST=$(dir $@)$(1).v RESOLVE_SPEF=$(dir $@)$(1).spef \
 	RESOLVE_SDC=$(3) RESOLVE_SDC_NAME=constraints/$(notdir $(3)) RESOLVE_OUT=$@ \
 	timeout $(HANDOFF_TIMEOUT) $(LAYPNR) -exit -no_init $(VIEWS_SOURCES)/resolve_sdc.tcl > $(HANDOFF_LOGS)/$(notdir $(basename $@)).log 2>&1 \
 	    || { tail -5 $(HANDOFF_LOGS)/$(notdir $(basename $@)).log; rm -f $@; exit 1; }
@@ -75,7 +77,7 @@ $(HANDOFF_TILE)/$(TILE)_%.sdc: $(HANDOFF_TILE)/$(TILE).v $(HANDOFF_TILE)/$(TILE)
 	$(call handoff_resolve,$(TILE),$*,$(TILE_SDC),)
 
 $(HANDOFF_TOP)/$(TOP)_%.sdc: $(HANDOFF_TOP)/$(TOP).v $(HANDOFF_TOP)/$(TOP).spef $(TOP_SDC) $(VIEWS_SOURCES)/resolve_sdc.tcl \
-    $(HANDOFF_TILE)/$(TILE).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/$(TILE)_$(corner).lib)
+    $(HANDOFF_TILE)/$(TILE).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/$(TILE)_%_$(corner).lib)
 	$(call handoff_resolve,$(TOP),$*,$(TOP_SDC),macros)
 
 $(HANDOFF_PIN_LIST): $(HANDOFF_TOP)/$(TOP).def $(TOP_FLOW)/pin_list.py
@@ -122,7 +124,7 @@ VIEWS_RUN := $(VIEWS_CHECK_DIR)/$(if $(VIEWS_CASE),case_$(basename $(notdir $(VI
 VIEWS_PACKAGE := $(if $(VIEWS_CASE),$(VIEWS_RUN)/package,$(HANDOFF_DIR))
 VIEWS_READ_FILES := $(TILE)/$(TILE).v $(TILE)/$(TILE).lef $(TILE)/$(TILE)_pin_order.txt \
     $(TOP)/$(TOP).v $(TOP)/$(TOP).lef $(TOP)/$(TOP)_pins.txt $(TOP)/$(TOP).def \
-    $(foreach corner,$(HANDOFF_CORNERS),$(TILE)/$(TILE)_$(corner).lib $(TOP)/$(TOP)_$(corner).lib)
+    $(foreach view,$(HANDOFF_VIEWS),$(TILE)/$(TILE)_$(view).lib $(TOP)/$(TOP)_$(view).lib)
 
 # one session: kind, file, level, output stem
 define views_session
@@ -143,12 +145,12 @@ check-views:
 	    || { echo "views: FAIL (case $(VIEWS_CASE) could not be applied)"; exit 1; })
 	@for level in $(TILE) $(TOP); do \
 	    $(call views_session,lef,$(VIEWS_PACKAGE)/$$level/$$level.lef,$$level,$${level}_lef); \
-	    for corner in $(HANDOFF_CORNERS); do \
-	        $(call views_session,liberty,$(VIEWS_PACKAGE)/$$level/$${level}_$$corner.lib,$$level,$${level}_$$corner); \
+	    for view in $(HANDOFF_VIEWS); do \
+	        $(call views_session,liberty,$(VIEWS_PACKAGE)/$$level/$${level}_$$view.lib,$$level,$${level}_$$view); \
 	    done; \
 	done
 	@$(PYTHON) $(TOP_FLOW)/pin_list.py --def $(VIEWS_PACKAGE)/$(TOP)/$(TOP).def --source $(TOP).def \
 	    > $(VIEWS_RUN)/$(TOP)_pins.txt 2> $(VIEWS_RUN)/$(TOP)_pins.log; echo $$? > $(VIEWS_RUN)/$(TOP)_pins.status
 	@$(PYTHON) $(VIEWS_SOURCES)/compare_views.py --package $(VIEWS_PACKAGE) --run $(VIEWS_RUN) \
-	    --levels $(TILE) $(TOP) --corners $(HANDOFF_CORNERS) > $(VIEWS_RUN)/verdict.txt; \
+	    --levels $(TILE) $(TOP) --corners $(HANDOFF_VIEWS) > $(VIEWS_RUN)/verdict.txt; \
 	    status=$$?; cat $(VIEWS_RUN)/verdict.txt; exit $$status

@@ -12,12 +12,15 @@ TOP_ORFS := $(TOP_DIR)/orfs
 TOP_RESULTS := $(TOP_ORFS)/results/asap7/$(TOP)/base
 
 # macro views: the kit's line buffer and the tile's own views
+# The top's flow and sign-off read the tile's func models in both modes. With scan_en held they keep
+# every arc of the shift model (the scan flops' scan-input checks carry no condition on SE), and only
+# scan_en itself loses its checks, which both of the top's sign-off modes hold constant.
 RAM_LEF := $(ASAP7_LEF_DIR)/fakeram_256x64.lef
 RAM_LIB := $(ASAP7_LIB_DIR)/fakeram_256x64.lib
 TILE_VIEWS ?= $(TILE_DIR)/views
 TILE_LEF ?= $(TILE_VIEWS)/$(TILE).lef
-TILE_SLOW_LIB ?= $(TILE_VIEWS)/$(TILE)_SS.lib
-TILE_FAST_LIB ?= $(TILE_VIEWS)/$(TILE)_FF.lib
+TILE_SLOW_LIB ?= $(TILE_VIEWS)/$(TILE)_func_SS.lib
+TILE_FAST_LIB ?= $(TILE_VIEWS)/$(TILE)_func_FF.lib
 TILE_GDS ?= $(TILE_DIR)/final/$(TILE).gds
 TOP_MACRO_VIEWS := $(RAM_LEF) $(RAM_LIB) $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
 TOP_LATE_DERATE ?= 1.10
@@ -178,28 +181,29 @@ top-report: top-place
 top-early: top-place
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/$(TOP)_placed.def --out $(TOP_DIR)/early
 
-# Hand-off views of the top: timing views at the slow, typical and fast corners, one session each, from
-# the constraints without their driving cells, the abstract LEF from the slow session, and the final
+# Hand-off views of the top: timing models in each mode at the slow, typical and fast corners, one
+# session each, from the constraints without their driving cells and without the variation, with the
+# tile's model of the same mode and corner; the abstract LEF from the func session at SS, and the final
 # netlist, parasitics and constraints. The line buffer has a typical view only, which serves every corner.
+# top-views-only writes them from the last routed database without make's layout steps.
 TOP_VIEWS_DIR := $(TOP_DIR)/views
-TILE_TYPICAL_LIB ?= $(TILE_VIEWS)/$(TILE)_TT.lib
-.PHONY: top-views
+TOP_VIEWS_SPEF ?= $(TOP_RESULTS)/6_final.spef
+.PHONY: top-views top-views-only
 top-views: top-route
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-views-only
+top-views-only:
 	rm -rf $(TOP_VIEWS_DIR) && mkdir -p $(TOP_VIEWS_DIR)
-	grep -v '^\s*set_driving_cell' $(TOP_SDC) > $(TOP_VIEWS_DIR)/$(TOP)_views.sdc
-	for corner in SS TT FF; do \
-	    case $$corner in \
-	        SS) libs='$(SLOW_LIBS) $(RAM_LIB) $(TILE_SLOW_LIB)';; \
-	        TT) libs='$(TYPICAL_LIBS) $(RAM_LIB) $(TILE_TYPICAL_LIB)';; \
-	        FF) libs='$(FAST_LIBS) $(RAM_LIB) $(TILE_FAST_LIB)';; \
-	    esac; \
-	    VIEW_CORNER=$$corner VIEW_LEF=$$([ $$corner = SS ] && echo 1 || echo 0) VIEW_LIBS="$$libs" \
-	    VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	$(call model_constraints,$(TOP_SDC),$(TOP_VIEWS_DIR)/$(TOP)_views.sdc)
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    case $$corner in SS) libs='$(SLOW_LIBS)';; TT) libs='$(TYPICAL_LIBS)';; FF) libs='$(FAST_LIBS)';; esac; \
+	    tile_lib=$(TILE_VIEWS)/$(TILE)_$${mode}_$$corner.lib; test -s $$tile_lib || { echo "no $$tile_lib"; exit 1; }; \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_THREADS=$(THREADS) VIEW_LEF=$$([ $$mode$$corner = funcSS ] && echo 1 || echo 0) \
+	    VIEW_LIBS="$$libs $(RAM_LIB) $$tile_lib" VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_VIEWS_SPEF) \
 	    VIEW_SDC=$(TOP_VIEWS_DIR)/$(TOP)_views.sdc VIEW_OUT=$(TOP_VIEWS_DIR) \
-	    $(LAYPNR) -exit -no_init $(COMMON_FLOW)/views.tcl > $(TOP_VIEWS_DIR)/$$corner.log 2>&1 \
-	        || { tail -5 $(TOP_VIEWS_DIR)/$$corner.log; exit 1; }; \
-	    test -s $(TOP_VIEWS_DIR)/$(TOP)_$$corner.lib || { echo "no $(TOP)_$$corner.lib"; exit 1; }; \
-	done
+	    $(LAYPNR) -exit -no_init $(COMMON_FLOW)/views.tcl > $(TOP_VIEWS_DIR)/$${mode}_$$corner.log 2>&1 \
+	        || { tail -5 $(TOP_VIEWS_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	    test -s $(TOP_VIEWS_DIR)/$(TOP)_$${mode}_$$corner.lib || { echo "no $(TOP)_$${mode}_$$corner.lib"; exit 1; }; \
+	done; done
 	test -s $(TOP_VIEWS_DIR)/$(TOP).lef
 	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS_DIR)/$(TOP).v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS_DIR)/$(TOP).spef

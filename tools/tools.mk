@@ -228,30 +228,47 @@ tile-layout-check:
 tile-early: tile-place
 	signoff run signoff/$(TILE).toml --early $(TILE_DIR)/$(TILE)_placed.def --out $(TILE_DIR)/early
 
-# Timing views at the slow, typical and fast corners, one session each, from the constraints without their
-# driving cells; the abstract LEF comes from the slow session. The top mirrors half of the tiles about
-# the x axis, which the LEF allows by SYMMETRY X.
+# Timing models in each mode (func, shift) at the slow, typical and fast corners, one session each, from
+# the constraints without their driving cells and without the variation, on the flow's extraction that
+# the hand-off package delivers; the abstract LEF comes from the slow session. The top mirrors half of the
+# tiles about the x axis, which the LEF allows by SYMMETRY X. tile-views-only writes them from the last
+# routed database without make's layout steps.
 TILE_VIEWS_DIR := $(TILE_DIR)/views
 TILE_VIEWS_NEW := $(TILE_DIR)/views.new
+TILE_VIEWS_SPEF ?= $(TILE_RESULTS)/6_final.spef
+VIEW_MODES := func shift
+VIEW_CORNERS := SS TT FF
+
+# The constraints of the models: a level's own without set_driving_cell and set_timing_derate lines
+define model_constraints
+	grep -v -e '^\s*set_driving_cell' -e '^\s*set_timing_derate' $(1) > $(2)
+	! grep -q -e 'set_driving_cell' -e 'set_timing_derate' $(2)
+endef
+
+.PHONY: tile-views-only
 tile-views: tile-route
+	$(MAKE) -f $(TOOLS_DIR)/tools.mk tile-views-only
+tile-views-only:
 	rm -rf $(TILE_VIEWS_NEW) && mkdir -p $(TILE_VIEWS_NEW) $(TILE_VIEWS_DIR)
-	grep -v '^\s*set_driving_cell' $(TILE_SDC) > $(TILE_VIEWS_NEW)/$(TILE)_views.sdc
-	for corner in SS TT FF; do \
+	$(call model_constraints,$(TILE_SDC),$(TILE_VIEWS_NEW)/$(TILE)_views.sdc)
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	    case $$corner in SS) libs='$(SLOW_LIBS)';; TT) libs='$(TYPICAL_LIBS)';; FF) libs='$(FAST_LIBS)';; esac; \
-	    VIEW_CORNER=$$corner VIEW_LEF=$$([ $$corner = SS ] && echo 1 || echo 0) VIEW_LIBS="$$libs" \
-	    VIEW_DB=$(TILE_RESULTS)/6_final.odb VIEW_SPEF=$(TILE_RESULTS)/6_final.spef \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_THREADS=$(THREADS) VIEW_LEF=$$([ $$mode$$corner = funcSS ] && echo 1 || echo 0) VIEW_LIBS="$$libs" \
+	    VIEW_DB=$(TILE_RESULTS)/6_final.odb VIEW_SPEF=$(TILE_VIEWS_SPEF) \
 	    VIEW_SDC=$(TILE_VIEWS_NEW)/$(TILE)_views.sdc VIEW_OUT=$(TILE_VIEWS_NEW) \
-	    $(LAYPNR) -exit -no_init $(COMMON_FLOW)/views.tcl > $(TILE_VIEWS_NEW)/$$corner.log 2>&1 \
-	        || { tail -5 $(TILE_VIEWS_NEW)/$$corner.log; exit 1; }; \
-	    test -s $(TILE_VIEWS_NEW)/$(TILE)_$$corner.lib || { echo "no $(TILE)_$$corner.lib"; exit 1; }; \
-	done
+	    $(LAYPNR) -exit -no_init $(COMMON_FLOW)/views.tcl > $(TILE_VIEWS_NEW)/$${mode}_$$corner.log 2>&1 \
+	        || { tail -5 $(TILE_VIEWS_NEW)/$${mode}_$$corner.log; exit 1; }; \
+	    test -s $(TILE_VIEWS_NEW)/$(TILE)_$${mode}_$$corner.lib || { echo "no $(TILE)_$${mode}_$$corner.lib"; exit 1; }; \
+	done; done
 	test -s $(TILE_VIEWS_NEW)/$(TILE).lef
 	sed -i 's/^\(  SIZE .*\)$$/\1\n  SYMMETRY X ;/' $(TILE_VIEWS_NEW)/$(TILE).lef
 	grep -q '^  SYMMETRY X ;' $(TILE_VIEWS_NEW)/$(TILE).lef
-	@# a view is replaced only when its content changed, so the top's stamps follow content
+	@# a view is replaced only when its content changed, so the top's stamps follow content; views of
+	@# an earlier naming go
 	@for file in $(TILE_VIEWS_NEW)/*; do \
 	    cmp -s $$file $(TILE_VIEWS_DIR)/$$(basename $$file) || { cp $$file $(TILE_VIEWS_DIR)/; echo "changed: $$(basename $$file)"; }; \
 	done
+	rm -f $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS_DIR)/$(TILE)_$(corner).lib $(TILE_VIEWS_DIR)/$(corner).log)
 	@ls -l $(TILE_VIEWS_DIR)/$(TILE).lef $(TILE_VIEWS_DIR)/$(TILE)_*.lib
 
 # Slack, worst paths, cells and threshold mix of a saved stage at the slow corner (TILE_STAGE=3_place, 4_cts ..);
