@@ -25,7 +25,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "nlm_tile"
 lef = "build/nlm_tile/views/nlm_tile.lef"
 gds = "build/nlm_tile/final/nlm_tile.gds"
-lib = { slow = "build/nlm_tile/views/nlm_tile_SS.lib", typical = "build/nlm_tile/views/nlm_tile_TT.lib", fast = "build/nlm_tile/views/nlm_tile_FF.lib" }
+lib = { slow = "build/nlm_tile/views/nlm_tile_func_SS.lib", typical = "build/nlm_tile/views/nlm_tile_func_TT.lib", fast = "build/nlm_tile/views/nlm_tile_func_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0, "nlm_tile/scan_in*" = 0 }
