@@ -63,7 +63,7 @@ signoff-top: top-route
 
 # The project's own checks on the last build's final layouts. Every
 # check runs; the target fails on any failure that signoff/pending does not list as checks:NAME.
-OWN_CHECKS := targets scan_shift four_state flat_timing views
+OWN_CHECKS := targets scan_shift four_state flat_timing views models
 checks:
 	@mkdir -p $(BUILD_DIR)/checks
 	@status=0; for check in $(OWN_CHECKS); do \

@@ -29,12 +29,6 @@ if {$kind ni {resolve netlist model}} { error "unknown kind $kind" }
 set facts [open $out.new w]
 fact session $design $kind $mode $corner
 
-if {[info exists ::env(MODELS_CASE)] && $::env(MODELS_CASE) ne ""} {
-    puts "case: $::env(MODELS_CASE)"
-    fact case $::env(MODELS_CASE)
-    source $::env(MODELS_CASE)
-}
-
 # design
 foreach file [concat [setting MODELS_LIBS] [list $netlist $sdc_file]] {
     if {![file isfile $file]} { error "no file $file" }
