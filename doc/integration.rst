@@ -222,8 +222,10 @@ file                                 contents
 ``<level>/<level>.gds``              final layout, the top's with the tile inside
 ``<level>/<level>.def``              final placed and routed design
 ``<level>/<level>.lef``              abstract with pins and obstructions
-``<level>/<level>_SS.lib``,          timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
-``_TT.lib``, ``_FF.lib``             and FF (0.77 V, 0 C)
+``<level>/<level>_func_SS.lib``,     timing models in mode func at SS (0.63 V, 100 C),
+``_func_TT.lib``, ``_func_FF.lib``   TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+``<level>/<level>_shift_SS.lib``,    timing models in mode shift at the same corners
+``_shift_TT.lib``, ``_shift_FF.lib``
 ``<level>/<level>.v``                final netlist of the layout
 ``<level>/<level>.spef``             parasitics of the final layout
 ``<level>/<level>_func.sdc``,        constraints of each mode, written by the timer on the
@@ -245,45 +247,165 @@ analysis, and the bounded crossings of the register port. Times are in ps and
 capacitances in fF.
 
 
+Sign-off variation and uncertainty
+==================================
+
+Both levels were signed off in both modes, at SS, TT and FF, with the
+variation and uncertainty below. The timing models hold none of the variation,
+so the SoC applies its own once, over the block's models as over its own logic.
+
+==========================  =====================  ==========================================
+item                        value                  applies to
+==========================  =====================  ==========================================
+on-chip variation           0.95 early, 1.05 late  cell and net delays, both levels
+line buffers' derate        0.90 early, 1.10 late  cell delays of ``fakeram_256x64``, whose
+                                                   view is typical only
+setup uncertainty           28 ps                  ``clk`` and ``reg_clk``, both modes
+hold uncertainty            8 ps                   ``clk`` and ``reg_clk``, both modes
+==========================  =====================  ==========================================
+
+The setup uncertainty is in the models' minimum period only (28 ps of it) and
+in no arc. A SoC that derates cell delays reaches the models' clock-to-output
+and clock tree arcs, but not their setup and hold checks, which carry the paths
+from each input to its registers without variation. The block's own sign-off
+timed those paths with the 5% against the port budgets of section Port
+budgets. With the 5% inside, as in the models of release 1.0, the tile's hold
+checks were up to 22 ps larger at SS and the top's up to 43 ps (run record
+"Timing models per mode").
+
+
 Timing models
 =============
 
-Each model is one extracted cell per level and corner, written with one corner
-loaded in its session, from the layout's own constraints without
-``set_driving_cell`` (so that no port driver is counted twice) and with the
-flow's extraction. The models hold the boundary only:
+Each model is one extracted cell per level, mode and corner, six a level: func
+and shift at SS, TT and FF. Each is written in a session of its own with one
+corner loaded, from the level's own constraints in that mode without the
+``set_driving_cell`` and ``set_timing_derate`` lines, so that no port driver
+is counted twice and no variation sits inside an arc. The period is whatever
+the constraints give when the models are built. The parasitics are the flow's
+extraction of the final layout, which the package delivers as
+``<level>.spef``. The same models written from sign-off's extraction differ
+little:
 
-- setup and hold checks against the rising clock at every data input (698 at
-  the tile, 160 at the top);
+=====  ======  =========================  ========================================
+level  corner  ``clk`` minimum period      ``clk`` tree, min / max at 5 ps slew (ps)
+               (ps), flow / sign-off       flow, then sign-off
+=====  ======  =========================  ========================================
+tile   SS      869.7 / 860.2               166.1 / 204.6, 166.4 / 204.2
+tile   TT      610.9 / 606.6               119.7 / 147.6, 120.4 / 147.5
+tile   FF      482.7 / 478.7               93.6 / 114.9, 94.0 / 115.1
+top    SS      812.5 / 805.6               423.2 / 508.2, 426.1 / 509.5
+top    TT      574.7 / 570.3               314.9 / 376.0, 319.1 / 378.9
+top    FF      501.8 / 501.9               246.9 / 299.2, 251.8 / 302.2
+=====  ======  =========================  ========================================
+
+These are the func models of the release 1.0 layouts, and the minimum period
+includes the 28 ps of setup uncertainty. The top's counts only its own paths,
+with the tiles as their models. ``reg_clk``'s is 589.1 ps at SS in func on the
+flow's extraction and 570.2 ps on sign-off's.
+
+The models hold the boundary only:
+
+- setup and hold checks against the rising clock at every data input (697 at
+  the tile, 158 at the top);
 - clock-to-output arcs at every output (15 and 95);
 - the clock tree's minimum and maximum path from each clock pin, minimum
   pulse width and minimum period;
-- pin capacitances, the 320 ps slew and 92.16 fF load limits, area, and the
-  VDD and VSS supply pins.
+- pin capacitances, the slew and load limits, area, and the VDD and VSS
+  supply pins.
 
 They leave out power, crosstalk and paths inside the block, except as the
-minimum period (tile 916.4 ps at SS and 513.0 ps at FF, top 861.5, 630.1 and
-550.2 ps at SS, TT and FF, the top's without the tiles' insides). No path runs
-from port to port.
+minimum period. No path runs from port to port.
 
-Three things about them differ from what an integrator may expect:
+Both modes hold ``scan_en``, and at the top ``scan_mode``, by case analysis (0
+in func, 1 in shift), so neither model has an arc at those pins. The SoC holds
+them in the same way in each mode. Every other pin has its arcs in both modes.
+The scan flops' checks on their scan input carry no condition on the scan
+enable, so the func models keep the ``scan_in`` checks and the ``scan_out``
+arcs, and the shift models keep the checks of the functional inputs. The
+tile's func and shift models differ by at most 0.22 ps in any table. The top's
+differ at the reset pins, because ``scan_mode`` at 1 makes both resets follow
+their pins: in shift the setup check of ``rst_n`` is 221.6 ps at SS, in func
+-369.6 ps, the latter to the first stage of its synchronizer alone. In func the
+block's own constraints give each reset pin a bound of one period beyond its
+budget and no hold check, which the model can't hold: the SoC may time the
+reset pins as asynchronous in the same way.
 
-- The constraints' 5% variation is already inside the arcs, so variation
-  applied again at the SoC counts twice, which is pessimistic. Clock
-  uncertainty is in the minimum period only.
-- The models are written in the layout's mode, at the functional clocks with
-  ``scan_en`` free, so scan arcs are timed at 941 ps. The top's ``scan_en``
-  setup is 1,474 ps at SS, more than a period. At the SoC, ``scan_en`` must be
-  held at 0 by case analysis in function, as the ``_func.sdc`` files do, and
-  timed at the 10 ns shift clocks in shift, as the ``_shift.sdc`` files do.
-- The line buffers have a typical view only, which the top's models use at
-  every corner with the 10% derate. No port arc of the top passes a line
-  buffer (a search at SS found no path from an input to a line buffer or from
-  one to an output), so the line buffers can enter only the top's minimum
-  period, which is then an estimate.
+The top's layout flow and its sign-off read the tile's func models, one a
+corner. Sign-off times func and shift with one Liberty a corner, and since
+both modes hold ``scan_en``, the func model gives every arc that the top times
+in either mode, the tiles' scan ports included. The top's layout flow leaves
+``scan_en`` free and so no longer times it into the tiles, where the release
+1.0 model had a check of 1,474 ps at SS at the top. Sign-off never timed it,
+since both modes hold it.
+
+The line buffers have a typical view only, which the top's models use at every
+corner, now without the 10% derate. No port arc of the top passes a line buffer
+(a search at SS found no path from an input to a line buffer or from one to an
+output), so the line buffers enter only the top's minimum period, which is then
+an estimate.
 
 The top's models time the tiles by the tile's own models. The flat timing
 report in the package times the block flat instead.
+
+Models against their netlists
+-----------------------------
+
+The own check ``models`` (``make check-models``) times each level's model and
+its final netlist from the package on the package's SPEF, under the same
+constraints, in both modes at SS and FF. It compares the worst setup and hold
+slack of every port, and of each port group, between the two. The groups are
+``color_``, ``mono_``, ``disp_``, ``luma_``, ``reg_``, scan and reset at the top,
+and ``strip_``, ``hold``, ``cfg_``, ``result_``, scan and reset at the tile.
+
+The constraints are the level's own in that mode, with the driving cells and
+loads, read before the clock tree counts, so that the port budgets count from
+the clock edge at the block's clock pin: the model has no registers to take a
+mean arrival over. The variation is left out, as it is from the models, and so
+are the exceptions that name objects inside the block (the register port's
+crossings and the reset bounds), which the model can't hold. The slacks are
+therefore not sign-off's. An input's hold slack is negative by about the
+clock's insertion delay, since the external launch counts from the clock pin.
+
+The check fails where any port or group differs by more than 5.0 ps. That
+tolerance comes from what the model cannot hold, in three terms:
+
+- The clock tree is one latency. The model holds it as a table of the clock
+  pin's slew behind that pin's capacitance, where the netlist sees the clock
+  net's resistance, and its registers are clocked 1 to 2 ps late. Every input
+  then differs by that offset one way and every output the other way.
+- The tables are read between their points. For the outputs, the error of
+  reading an 8-point table of slew and load between its points is bounded by
+  h\ :sup:`2`/8 times the table's second difference, at the slew of the
+  ``BUFx4`` driver into a pin (10 to 15 ps) and the 5 fF load. The bound is
+  largest on the top's ``tready`` and ``luma_tvalid`` outputs.
+- Each port net is lumped into its pin's capacitance, which moves each input's
+  figure about the offset.
+
+The offset is the median difference over all inputs, and the input term the
+largest departure from it, each the larger of both extractions and both
+corners. The bound is computed at SS, where it is larger (0.3 and 0.9 ps at
+FF).
+
+=============================================  =========  ========
+term (ps)                                      tile       top
+=============================================  =========  ========
+clock tree as one latency, offset              1.4        1.8
+table interpolation, outputs                   0.9        1.9
+port nets lumped, inputs                       1.0        2.4
+an output: offset and interpolation            2.3        3.7
+an input: offset and port net                  2.4        4.2
+=============================================  =========  ========
+
+The tolerance is the largest of these, the top's 4.2 ps, rounded up to 5.0 ps.
+
+On the release 1.0 layouts the largest difference at any port is 1.6 ps at the
+tile and 3.4 ps at the top (``luma_tvalid``, setup at SS), on the flow's
+extraction. Models and netlists on sign-off's extraction give 1.9 and 3.0 ps.
+A model whose ``luma_`` tables are 5% too large fails at every ``luma_``
+output by up to 40 ps at SS and 22 ps at FF, and at ``luma_tready`` by 7 to
+17 ps (run record "Timing models per mode"). An error of one arc under 5 ps
+passes.
 
 
 Flat timing across the hierarchy

@@ -14,8 +14,8 @@ export CONSTRAINTS_SDC      = $(SDC_FILE)
 
 TILE_VIEWS    ?= $(PROJECT_ROOT)/build/nlm_tile/views
 TILE_LEF      ?= $(TILE_VIEWS)/nlm_tile.lef
-TILE_SLOW_LIB ?= $(TILE_VIEWS)/nlm_tile_SS.lib
-TILE_FAST_LIB ?= $(TILE_VIEWS)/nlm_tile_FF.lib
+TILE_SLOW_LIB ?= $(TILE_VIEWS)/nlm_tile_func_SS.lib
+TILE_FAST_LIB ?= $(TILE_VIEWS)/nlm_tile_func_FF.lib
 TILE_GDS      ?= $(PROJECT_ROOT)/build/nlm_tile/final/nlm_tile.gds
 RAM_LIB        = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
