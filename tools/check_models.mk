@@ -62,16 +62,18 @@ check-models:
 	@$(PYTHON) $(MODELS_SOURCES)/compare.py --run $(MODELS_DIR) --levels $(MODELS_LEVELS) --modes $(MODELS_MODES) \
 	    --corners $(MODELS_CORNERS) --report $(MODELS_DIR)/models.rpt
 
-# The bad model of tests/cases/models must fail the check; the target passes only when it does.
+# The bad model of tests/cases/models must fail the check; the target passes only when it does. Its log
+# stays out of build/checks/*.log, which the manifest reads as the own checks' verdicts.
 MODELS_BAD_CASE ?= $(PROJECT_ROOT)/tests/cases/models/top_luma_outputs_late.case
+MODELS_CASE_LOG := $(BUILD_DIR)/checks/models/case.log
 check-models-case:
-	@mkdir -p $(BUILD_DIR)/checks
+	@mkdir -p $(dir $(MODELS_CASE_LOG))
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-models MODELS_CASE=$(MODELS_BAD_CASE) \
-	        > $(BUILD_DIR)/checks/models_case.log 2>&1; then \
-	    tail -1 $(BUILD_DIR)/checks/models_case.log; echo "models case: FAIL ($(notdir $(MODELS_BAD_CASE)) passed the check)"; exit 1; \
+	        > $(MODELS_CASE_LOG) 2>&1; then \
+	    tail -1 $(MODELS_CASE_LOG); echo "models case: FAIL ($(notdir $(MODELS_BAD_CASE)) passed the check)"; exit 1; \
 	else \
-	    grep '^FAIL' $(BUILD_DIR)/checks/models_case.log | head -5; tail -1 $(BUILD_DIR)/checks/models_case.log; \
-	    grep -q '^FAIL ' $(BUILD_DIR)/checks/models_case.log \
+	    grep '^FAIL' $(MODELS_CASE_LOG) | head -5; tail -1 $(MODELS_CASE_LOG); \
+	    grep -q '^FAIL ' $(MODELS_CASE_LOG) \
 	        || { echo "models case: FAIL (the check stopped before comparing)"; exit 1; }; \
 	    echo "models case: pass ($(notdir $(MODELS_BAD_CASE)) fails the check)"; \
 	fi
