@@ -53,8 +53,9 @@ def signoff_verdict(level, path, package, source):
         if not found:
             continue
         copy = os.path.join(package, found.group(1), found.group(3))
+        # A view that sign-off judged and the package lacks means that the two name different views.
         if not os.path.isfile(copy):
-            continue
+            raise ManifestError(f"{name}, which sign-off of {level} judged, is not in the package")
         if sha256(copy) != digest:
             raise ManifestError(f"{found.group(1)}/{found.group(3)} differs from the {name} that sign-off of {level} judged")
         judged += 1
