@@ -86,8 +86,8 @@ its steps three at a time.
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the whole sign-off of the tile
 and then of the top, in both modes at every corner, writes the top's views, runs the
 project's own checks (`make checks`: the targets that sign-off does not measure, scan shift
-simulation, four-state simulation, flat timing across the hierarchy and the read-back of the
-hand-off views), and gathers the hand-off package under `build/handoff/` (`make handoff`, with a
+simulation, four-state simulation, flat timing across the hierarchy, the read-back of the
+hand-off views and the timing models against their netlists), and gathers the hand-off package under `build/handoff/` (`make handoff`, with a
 manifest of the commit, the verdicts and a checksum of each file). On this machine it took 54
 minutes with `THREADS=4 SIGNOFF_JOBS=10`. `make views` builds the levels' views alone. Every result lands under
 `build/`, which a clean checkout creates.
