@@ -225,7 +225,8 @@ file                                 contents
 ``<level>/<level>_func_SS.lib``,     timing models in mode func at SS (0.63 V, 100 C),
 ``_func_TT.lib``, ``_func_FF.lib``   TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
 ``<level>/<level>_shift_SS.lib``,    timing models in mode shift at the same corners
-``_shift_TT.lib``, ``_shift_FF.lib``
+``_shift_TT.lib``,
+``_shift_FF.lib``
 ``<level>/<level>.v``                final netlist of the layout
 ``<level>/<level>.spef``             parasitics of the final layout
 ``<level>/<level>_func.sdc``,        constraints of each mode, written by the timer on the
