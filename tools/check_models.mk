@@ -62,18 +62,21 @@ check-models:
 	@$(PYTHON) $(MODELS_SOURCES)/compare.py --run $(MODELS_DIR) --levels $(MODELS_LEVELS) --modes $(MODELS_MODES) \
 	    --corners $(MODELS_CORNERS) --report $(MODELS_DIR)/models.rpt
 
-# The bad model of tests/cases/models must fail the check; the target passes only when it does. Its log
-# stays out of build/checks/*.log, which the manifest reads as the own checks' verdicts.
-MODELS_BAD_CASE ?= $(PROJECT_ROOT)/tests/cases/models/top_luma_outputs_late.case
-MODELS_CASE_LOG := $(BUILD_DIR)/checks/models/case.log
+# Every bad model of tests/cases/models must fail the comparison; the target passes only when each does.
+# The logs stay out of build/checks/*.log, which the manifest reads as the own checks' verdicts.
+MODELS_BAD_CASES ?= $(sort $(wildcard $(PROJECT_ROOT)/tests/cases/models/*.case))
+MODELS_CASE_LOGS := $(BUILD_DIR)/checks/models
 check-models-case:
-	@mkdir -p $(dir $(MODELS_CASE_LOG))
-	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-models MODELS_CASE=$(MODELS_BAD_CASE) \
-	        > $(MODELS_CASE_LOG) 2>&1; then \
-	    tail -1 $(MODELS_CASE_LOG); echo "models case: FAIL ($(notdir $(MODELS_BAD_CASE)) passed the check)"; exit 1; \
-	else \
-	    grep '^FAIL' $(MODELS_CASE_LOG) | head -5; tail -1 $(MODELS_CASE_LOG); \
-	    grep -q '^FAIL ' $(MODELS_CASE_LOG) \
-	        || { echo "models case: FAIL (the check stopped before comparing)"; exit 1; }; \
-	    echo "models case: pass ($(notdir $(MODELS_BAD_CASE)) fails the check)"; \
-	fi
+	@test -n "$(MODELS_BAD_CASES)" || { echo "models cases: FAIL (no case in tests/cases/models)"; exit 1; }
+	@mkdir -p $(MODELS_CASE_LOGS)
+	@status=0; for case in $(MODELS_BAD_CASES); do \
+	    log=$(MODELS_CASE_LOGS)/case_$$(basename $$case .case).log; \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-models MODELS_CASE=$$case > $$log 2>&1; then \
+	        echo "$$(basename $$case): FAIL (passed the check)"; status=1; \
+	    elif grep -q '^FAIL ' $$log; then \
+	        echo "$$(basename $$case): fails as it should, $$(grep -c '^FAIL ' $$log) figures"; grep '^FAIL .*group' $$log | head -2; \
+	    else \
+	        tail -1 $$log; echo "$$(basename $$case): FAIL (the check stopped before comparing)"; status=1; \
+	    fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "models cases: pass"; else echo "models cases: FAIL"; fi; exit $$status
