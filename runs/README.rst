@@ -244,3 +244,14 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
      - 0
      - 44,487
      - 7,633
+   * - `Timing models per mode <timing_models.rst>`_, slack, constrained and electrical on the tile's func models
+     - top
+     - b4d21f3
+     - three timing checks passed
+     - +76.7
+     - 0
+     - +9.95 (FF)
+     - not run
+     - not run
+     - 44,487
+     - 7,633

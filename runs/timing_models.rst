@@ -67,9 +67,11 @@ nlm_top    FF      2.67 ps                      2.30 ps
 =========  ======  ===========================  ===========================
 
 The sign-off column times models written from sign-off's ``SS.spef`` against sign-off's own netlists.
-The tolerance is 5.0 ps (derivation in the integration notes). ``make check-models-case`` ran the top
-with its ``luma_`` tables 5% too large: 88 port figures failed at SS in each mode, up to 40.21 ps, and
-no other group failed.
+The tolerance is 5.0 ps (derivation in the integration notes). ``make check-models-case`` (41 s) ran
+both bad models. The top with its ``luma_`` tables 5% too large failed 88 port figures at SS in each
+mode, by up to 40.21 ps, and no other group. The tile with its ``cfg_`` checks 10% short failed all 37
+hold figures at SS, by up to 11.41 ps, but only 15 of 37 at FF, where 10% of a smaller check stays
+near the tolerance.
 
 Not checked
 -----------
