@@ -1,0 +1,261 @@
+# Timing ECO of a routed database in one mode, at the slow and the fast corner
+# The database is written only when a cell changed, so a clean layout stays byte for byte as routed.
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(ECO_FAST_LIBS) { read_liberty -corner fast $lib }
+read_db $::env(ECO_DB)
+set block [ord::get_db_block]
+set mode $::env(ECO_MODE)
+set report [open $::env(ECO_REPORT) w]
+set started [clock seconds]
+
+proc say {text} {
+    puts $text
+    puts $::report $text
+}
+
+# constraints of the mode
+set ::MODE $mode
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(ECO_DONT_USE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAYERS)
+
+# Extraction and timing, before and after each round
+proc extract {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(ECO_RULES)
+    write_spef $::env(ECO_SPEF)
+    read_spef $::env(ECO_SPEF)
+}
+
+proc count_violations {args} {
+    with_output_to_variable text { report_check_types -violators -no_line_splits {*}$args }
+    regexp -all {\(VIOLATED\)} $text
+}
+
+# {corner {setup_wns setup_count hold_wns hold_count slew_count cap_count}}, slacks in ps
+# Recovery and clock-gating setup count as setup, removal and clock-gating hold as hold.
+proc figures {} {
+    set result {}
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        dict set result $corner [list \
+            [format %.1f [expr {[sta::worst_slack_scene $scene max] * 1e12}]] \
+            [count_violations -max_delay -recovery -clock_gating_setup -format end -scenes $corner] \
+            [format %.1f [expr {[sta::worst_slack_scene $scene min] * 1e12}]] \
+            [count_violations -min_delay -removal -clock_gating_hold -format end -scenes $corner] \
+            [count_violations -max_slew -scenes $corner] \
+            [count_violations -max_capacitance -scenes $corner]]
+    }
+    return $result
+}
+
+# {setup hold limits}: failing counts over both corners
+proc violation_classes {figures} {
+    set classes {setup 0 hold 0 limits 0}
+    dict for {corner values} $figures {
+        lassign $values setup_wns setup_count hold_wns hold_count slew_count cap_count
+        dict incr classes setup $setup_count
+        dict incr classes hold $hold_count
+        dict incr classes limits [expr {$slew_count + $cap_count}]
+    }
+    return $classes
+}
+
+proc violation_total {figures} { tcl::mathop::+ {*}[dict values [violation_classes $figures]] }
+
+proc report_figures {label figures} {
+    say [format "%-8s %-6s %-6s %10s %8s %10s %8s %6s %6s" $label mode corner "setup ps" failing "hold ps" failing slew cap]
+    dict for {corner values} $figures {
+        say [format "%-8s %-6s %-6s %10s %8d %10s %8d %6d %6d" $label $::mode [dict get {slow SS fast FF} $corner] {*}$values]
+    }
+}
+
+# Routing faults after the router: its violations, antenna violations and nets left open. A report
+# that the count can't read counts as a fault.
+proc route_faults {} {
+    set file [open $::env(ECO_DRC)]
+    set text [read $file]
+    close $file
+    set violations [regexp -all -line {^\s*violation type} $text]
+    if {$violations == 0 && [string trim $text] ne ""} { set violations 1 }
+    set antennas [check_antennas]
+    set open [expr {![design_is_routed]}]
+    say "routing: $violations violations, $antennas antenna violations, [expr {$open ? "nets left open" : "every net routed"}]"
+    expr {$violations + $antennas + $open}
+}
+
+# cells: {name {master x y}}; nets: {name wire}
+proc cell_snapshot {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $cells
+}
+
+proc wire_snapshot {block} {
+    set wires {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            dict set wires [$net getName] {}
+        } else {
+            set box [$wire getBBox]
+            dict set wires [$net getName] [list [$wire getLength] [$wire length] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $wires
+}
+
+# The threshold tag is the master's suffix; the same name with another tag is a swap of threshold alone.
+proc master_stem {master} { regsub {_ASAP7_75t_(R|L|SL)$} $master {} }
+
+extract
+set before [figures]
+report_figures before $before
+set failing [violation_total $before]
+say "eco $mode: failing before: [join [lmap {class count} [violation_classes $before] {string cat $class " " $count}] {, }]"
+
+if {$failing == 0} {
+    say "eco $mode: no violations, nothing changed"
+    say "eco $mode: closing check pass"
+    close $report
+    exit 0
+}
+if {!$::env(ECO_EDITS)} {
+    say "eco $mode: $failing violations, edits turned off"
+    say "eco $mode: closing check FAIL, $failing violations"
+    close $report
+    exit 0
+}
+
+set original_cells [cell_snapshot $block]
+set original_wires [wire_snapshot $block]
+set destroyed_nets {}
+set rounds 0
+set after $before
+
+while {$failing > 0 && $rounds < $::env(ECO_ROUNDS)} {
+    incr rounds
+    set round_cells [cell_snapshot $block]
+    set statuses {}
+    foreach inst [$block getInsts] { dict set statuses [$inst getName] [$inst getPlacementStatus] }
+
+    # repair, each class only where it fails
+    # Setup repair sizes, swaps thresholds and buffers, and leaves the logic as it is. Hold repair pads
+    # only the ends that miss, so that ends that meet hold keep their cells.
+    set classes [violation_classes $after]
+    global_route -start_incremental
+    if {[dict get $classes limits]} { repair_design }
+    if {[dict get $classes setup]} {
+        repair_timing -setup -sequence {size vt_swap buffer} -setup_margin $::env(ECO_SETUP_MARGIN)
+    }
+    if {[dict get $classes hold]} {
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
+    }
+
+    # Only new and resized cells may move, so the cells around them keep their wires.
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $round_cells $name]} continue
+        if {[lindex [dict get $round_cells $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $statuses $name] && [$inst getPlacementStatus] ne [dict get $statuses $name]} {
+            $inst setPlacementStatus [dict get $statuses $name]
+        }
+    }
+    check_placement
+
+    # Wires of every net on a new, moved or resized cell are routed again.
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $round_cells $name]} {
+            set was [dict get $round_cells $name]
+            if {$was eq $now} continue
+            if {[lrange $was 1 2] eq [lrange $now 1 2] && [master_stem [lindex $was 0]] eq [master_stem [lindex $now 0]]} continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net ne "NULL"} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            dict set destroyed_nets $name 1
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(ECO_DRC) -verbose 0
+
+    set faults [route_faults]
+    extract
+    set after [figures]
+    report_figures "round $rounds" $after
+    set last $failing
+    set failing [expr {[violation_total $after] + $faults}]
+
+    # A round that changes no cell or mends no end is the last; its changes stay.
+    if {$failing >= $last || [cell_snapshot $block] eq $round_cells} break
+}
+
+# changes
+set resized 0
+set swapped 0
+set added {}
+set removed 0
+dict for {name was} $original_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { incr removed; continue }
+    set master [[$inst getMaster] getName]
+    if {$master eq [lindex $was 0]} continue
+    if {[master_stem $master] eq [master_stem [lindex $was 0]]} { incr swapped } else { incr resized }
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $original_cells [$inst getName]]} { dict incr added [[$inst getMaster] getName] }
+}
+set rerouted 0
+dict for {name wire} [wire_snapshot $block] {
+    if {![dict exists $original_wires $name] || [dict get $original_wires $name] ne $wire} { incr rerouted }
+}
+set slvt 0
+set logic 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    incr logic
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt }
+}
+
+say "eco $mode: $rounds rounds in [expr {[clock seconds] - $started}] s"
+say "cells resized: $resized"
+say "cells swapped to another threshold: $swapped"
+say "cells added: [tcl::mathop::+ 0 {*}[dict values $added]] ([join [lmap {master count} $added {string cat $count " " $master}] {, }])"
+say "cells removed: $removed"
+say "nets with wires destroyed and routed again: [dict size $destroyed_nets]"
+say "nets whose wires changed: $rerouted"
+say [format "SLVT cells: %d of %d (%.1f%%)" $slvt $logic [expr {100.0 * $slvt / $logic}]]
+report_figures after $after
+
+if {[cell_snapshot $block] ne $original_cells} {
+    write_db $::env(ECO_OUT)
+} else {
+    say "eco $mode: the repairs changed no cell, so the database is not written"
+}
+if {$failing > 0} {
+    say "eco $mode: closing check FAIL, $failing violations"
+} else {
+    say "eco $mode: closing check pass"
+}
+close $report
