@@ -142,11 +142,14 @@ top-cts: top-layout-inputs
 	$(TOP_ORFS_MAKE) cts
 
 # Routing to GDS with the tile's GDS merged, then the files that sign-off reads: the final DEF and GDS,
-# the power feed points under the bump pads, and a picture of the layout.
+# the power feed points under the bump pads, and a picture of the layout. The timing ECO (eco.mk) runs
+# between detailed routing and the fillers, on the top's own cells.
 TOP_FINAL := $(TOP_DIR)/final
 OPENROAD ?= openroad
 TOP_PICTURE_LEFS = $(ASAP7_TECH_LEF) $(CELL_LEFS) $(RAM_LEF) $(TILE_LEF)
 top-route: top-layout-inputs
+	$(TOP_ORFS_MAKE) $(TOP_RESULTS)/5_2_route.odb
+	$(call eco_stage,$(TOP_DIR),$(TOP_RESULTS)/5_2_route.odb,$(TOP_SDC),$(SLOW_LIBS) $(RAM_LIB) $(TILE_SLOW_LIB),$(FAST_LIBS) $(RAM_LIB) $(TILE_FAST_LIB),$(TOP_FLOW)/config.mk)
 	$(TOP_ORFS_MAKE) finish
 	@mkdir -p $(TOP_FINAL)
 	DEF_DB=$(TOP_RESULTS)/6_final.odb DEF_OUT=$(TOP_FINAL)/$(TOP).def.new \

@@ -168,7 +168,10 @@ tile-cts: tile-layout-inputs
 
 # The flow merges the GDS again on every call, with new dates in it, so the final DEF and GDS are replaced
 # only when the DEF's content changed; a signed-off GDS then stays the one that was judged.
+# The timing ECO (eco.mk) runs between detailed routing and the fillers.
 tile-route: tile-layout-inputs
+	$(TILE_ORFS_MAKE) $(TILE_RESULTS)/5_2_route.odb
+	$(call eco_stage,$(TILE_DIR),$(TILE_RESULTS)/5_2_route.odb,$(TILE_SDC),$(SLOW_LIBS),$(FAST_LIBS),$(TILE_FLOW)/config.mk)
 	$(TILE_ORFS_MAKE) finish
 	@mkdir -p $(TILE_DIR)/final
 	DEF_DB=$(TILE_RESULTS)/6_final.odb DEF_OUT=$(TILE_DIR)/final/$(TILE).def.new \
@@ -264,3 +267,5 @@ tile-report:
 	REPORT_SPEF=$(if $(filter 6_final,$(TILE_STAGE)),$(TILE_RESULTS)/6_final.spef,) \
 	$(LAYPNR) -exit -no_init $(COMMON_FLOW)/report_stage.tcl > $(TILE_DIR)/$(TILE_STAGE)_slow.rpt 2>&1
 	@grep -E '^(worst slack|tns|cells:|threshold|Design area)' $(TILE_DIR)/$(TILE_STAGE)_slow.rpt
+
+include $(TOOLS_DIR)/eco.mk
