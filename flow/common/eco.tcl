@@ -36,17 +36,24 @@ proc count_violations {args} {
     regexp -all {\(VIOLATED\)} $text
 }
 
+# Path ends of every group, recovery, removal and clock gating among them, under the limit in ps
+proc count_ends {delay corner limit} {
+    llength [find_timing_paths -path_delay $delay -scenes $corner -slack_max $limit \
+        -group_path_count 1000000 -endpoint_path_count 1]
+}
+
 # {corner {setup_wns setup_count hold_wns hold_count slew_count cap_count}}, slacks in ps
-# Recovery and clock-gating setup count as setup, removal and clock-gating hold as hold.
+# Hold counts as failing below the hold margin, since this timing read hold up to 0.9 ps better than
+# sign-off on the release layouts; setup read 7 to 19 ps worse.
 proc figures {} {
     set result {}
     foreach scene [sta::scenes] {
         set corner [$scene name]
         dict set result $corner [list \
             [format %.1f [expr {[sta::worst_slack_scene $scene max] * 1e12}]] \
-            [count_violations -max_delay -recovery -clock_gating_setup -format end -scenes $corner] \
+            [count_ends max $corner 0] \
             [format %.1f [expr {[sta::worst_slack_scene $scene min] * 1e12}]] \
-            [count_violations -min_delay -removal -clock_gating_hold -format end -scenes $corner] \
+            [count_ends min $corner $::env(ECO_HOLD_MARGIN)] \
             [count_violations -max_slew -scenes $corner] \
             [count_violations -max_capacitance -scenes $corner]]
     }
@@ -68,7 +75,7 @@ proc violation_classes {figures} {
 proc violation_total {figures} { tcl::mathop::+ {*}[dict values [violation_classes $figures]] }
 
 proc report_figures {label figures} {
-    say [format "%-8s %-6s %-6s %10s %8s %10s %8s %6s %6s" $label mode corner "setup ps" failing "hold ps" failing slew cap]
+    say [format "%-8s %-6s %-6s %10s %8s %10s %8s %6s %6s" $label mode corner "setup ps" failing "hold ps" "< margin" slew cap]
     dict for {corner values} $figures {
         say [format "%-8s %-6s %-6s %10s %8d %10s %8d %6d %6d" $label $::mode [dict get {slow SS fast FF} $corner] {*}$values]
     }
