@@ -142,7 +142,7 @@ if {!$::env(ECO_EDITS)} {
 
 set original_cells [cell_snapshot $block]
 set original_wires [wire_snapshot $block]
-set destroyed_nets {}
+set unwired_nets {}
 set rounds 0
 set after $before
 
@@ -199,12 +199,16 @@ while {$failing > 0 && $rounds < $::env(ECO_ROUNDS)} {
     }
     dict for {name net} $touched {
         set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            dict set destroyed_nets $name 1
-        }
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
+
+    # Nets without wires now, the repairs' own new and emptied nets among them, are routed anew.
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+        if {[$net getITermCount] + [llength [$net getBTerms]] < 2} continue
+        dict set unwired_nets [$net getName] 1
+    }
     detailed_route -output_drc $::env(ECO_DRC) -verbose 0
 
     set faults [route_faults]
@@ -250,8 +254,8 @@ say "cells resized: $resized"
 say "cells swapped to another threshold: $swapped"
 say "cells added: [tcl::mathop::+ 0 {*}[dict values $added]] ([join [lmap {master count} $added {string cat $count " " $master}] {, }])"
 say "cells removed: $removed"
-say "nets with wires destroyed and routed again: [dict size $destroyed_nets]"
-say "nets whose wires changed: $rerouted"
+say "nets routed anew: [dict size $unwired_nets]"
+say "nets whose wires differ from the router's at the end, moved neighbours among them: $rerouted"
 say [format "SLVT cells: %d of %d (%.1f%%)" $slvt $logic [expr {100.0 * $slvt / $logic}]]
 report_figures after $after
 
