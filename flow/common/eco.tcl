@@ -1,5 +1,4 @@
 # Timing ECO of a routed database in one mode, at the slow and the fast corner
-# The database is written only when a cell changed, so a clean layout stays byte for byte as routed.
 define_corners slow fast
 foreach lib $::env(ECO_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(ECO_FAST_LIBS) { read_liberty -corner fast $lib }
@@ -259,6 +258,7 @@ say "nets whose wires differ from the router's at the end, moved neighbours amon
 say [format "SLVT cells: %d of %d (%.1f%%)" $slvt $logic [expr {100.0 * $slvt / $logic}]]
 report_figures after $after
 
+# The database is written only when a cell changed, so a clean layout stays byte for byte as routed.
 if {[cell_snapshot $block] ne $original_cells} {
     write_db $::env(ECO_OUT)
 } else {
