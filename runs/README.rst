@@ -244,3 +244,25 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
      - 0
      - 44,487
      - 7,633
+   * - `Timing ECO after detailed routing <eco_stage.rst>`_, planted case after the ECO
+     - tile
+     - a9194d0
+     - ECO closing check pass, slack and electrical passed
+     - +10.3
+     - 0
+     - +6.7 (FF)
+     - not run
+     - not run
+     - 27,085
+     - not measured
+   * - `Timing ECO after detailed routing <eco_stage.rst>`_, 1.0 tile at 833 ps after the ECO
+     - tile
+     - 9a090fa (833 ps in a scratch copy)
+     - ECO closing check failed, slack failed
+     - -63.7
+     - -36,200
+     - +5.8 (FF)
+     - not run
+     - not run
+     - 27,051
+     - not measured
