@@ -6,9 +6,11 @@ Savanna-NLM is a non-local-means denoiser for the luma of the SoC's low-light
 color camera. For every output pixel it compares the 5x5 patch around the pixel
 with the patches of a 7-row window in the color image and of the same window in
 the mono image, shifted by the stereo disparity, and returns the weighted mean of
-the candidates' centre pixels. The block is hardened in ASAP7 at 1.0625 GHz
-(941 ps) as a top level ``nlm_top`` with eight identical hardened tiles
-(``nlm_tile``) and 24 line buffers (``fakeram_256x64``).
+the candidates' centre pixels. The block is hardened in ASAP7 at 1.2 GHz
+(833 ps) as a top level ``nlm_top`` with eight identical hardened tiles
+(``nlm_tile``) and 24 line buffers (``fakeram_256x64``). Release 1.0 was the
+1.0625 GHz grade (941 ps) of the same design, and section Speed grade 1.2 GHz
+gives what the faster clock changed.
 
 The window has W columns, where W is the parameter ``WINDOW_COLUMNS`` of both
 ``nlm_top`` and ``nlm_tile`` (odd, 5 to 9). W is changed only at its default,
@@ -167,7 +169,8 @@ In the cycle after row 13 is added it loads the numerator, the divisor, a flag
 for ``weights = 0`` and the reference centre pixel. Ten steps follow, each of
 which compares the remainder with ``weights`` (both sides of the trial
 subtraction halved, so the next numerator bit just passes) and shifts in one
-quotient bit. The tenth step writes the quotient, or the reference pixel when
+quotient bit. The compare is the borrow of the trial subtraction, so the
+divider's one-cycle loop holds a single carry chain. The tenth step writes the quotient, or the reference pixel when
 the weight sum is 0, straight into the output register. The divider is busy for
 11 cycles per pixel, and pixels reach it at least 14 cycles apart.
 
@@ -196,18 +199,19 @@ most one in every run.
 Throughput
 ----------
 
-At 1.0625 GHz, 8 pixels per 14 cycles is 607.1 Mpixel/s (607.3 at a 941 ps period). That rate holds within
+At 1.2 GHz, 8 pixels per 14 cycles is 685.7 Mpixel/s (686.0 at an 833 ps period, and 607.1 at the
+1.0625 GHz of release 1.0). That rate holds within
 a frame for every S that is a multiple of 8 and at least 16. Three cases differ:
 
 * S = 1,460 (4 mod 8). A row has 182 full groups and one half group, so it gives
-  1,460 pixels in 183 x 14 = 2,562 cycles, or 605.5 Mpixel/s.
+  1,460 pixels in 183 x 14 = 2,562 cycles, or 684.1 Mpixel/s at 1.2 GHz.
 * S = 8. An output row takes 14 cycles, but its mono input row (83 pixels,
   padded to 84) takes 21 beats at one beat per cycle. The input then sets the
-  rate to 8 pixels per 21 cycles, or 405 Mpixel/s. At S = 16 the mono row takes
+  rate to 8 pixels per 21 cycles, or 457 Mpixel/s at 1.2 GHz. At S = 16 the mono row takes
   23 beats against 28 cycles, and full rate returns.
 * Frame start. The last output row of a frame keeps 11 buffers of each camera,
   so only one row of the new frame can be written meanwhile. The other ten rows
-  arrive after it, 10 x 384 beats = 3,840 cycles (3.6 us) at S = 1,460, about
+  arrive after it, 10 x 384 beats = 3,840 cycles (3.2 us) at S = 1,460, about
   1.5 output rows. The ISP's vertical blanking must cover this fill, or the new
   frame starts that much later.
 
@@ -217,15 +221,17 @@ the second output row to the first beat of the last output row. Both ends fall a
 the same phase of a group, so the window holds whole 14-cycle group periods and
 leaves out the frame-start fill. (Ending the window at the frame's last beat would
 leave out most of the last group's period and read above the rate the pipeline
-allows.) At the bench's 941 ps clock the limit is 8 / (14 x 0.941 ns) = 607.3
-Mpixel/s. The bench run ``nlm_top_tb +test=workload`` measures 607.3 Mpixel/s over
-four output rows (run record "Top bench and the sustained workload").
+allows.) At the bench's 833 ps clock the limit is 8 / (14 x 0.833 ns) = 686.0
+Mpixel/s. The bench run ``nlm_top_tb +test=workload +period_ns=0.833`` measures
+686 Mpixel/s over four output rows in the top's sign-off (run record "Release
+1.1"). At 941 ps the same run measured 607.3 (run record "Top bench and the
+sustained workload").
 
 The short runs at the stripe extremes (``+test=edges``) print their rates for
-information. At S = 1,460 the run reads 605.6 Mpixel/s over one output row (605.5 at 1.0625 GHz). At S = 8
-it reads above 405 Mpixel/s, because its frame is short and rows written during the
-frame-start fill are still ahead of the feeder; the 405 Mpixel/s above holds once
-that lead is used up.
+information, at the period that sign-off gives the bench. At 941 ps the run read
+605.6 Mpixel/s at S = 1,460 over one output row. At S = 8 it reads above the input's rate, because its frame is short and rows written during the
+frame-start fill are still ahead of the feeder. The input's rate holds once that
+lead is used up.
 
 
 Units
@@ -548,7 +554,7 @@ Clocks, resets and modes
 =========  ==========  ================  ================  =======================
 clock      port        func              shift             domain
 =========  ==========  ================  ================  =======================
-clk        clk         941 ps            10 ns             everything but the
+clk        clk         833 ps            10 ns             everything but the
                                                            register port front end
 reg_clk    reg_clk     5.0 ns            10 ns             register port front end
 =========  ==========  ================  ================  =======================
@@ -621,21 +627,21 @@ and with no hold check, for the reasons below.
      - bound
      - reason
    * - request and acknowledge into their synchronizers
-     - 941 ps
+     - 833 ps
      - The first stage of a synchronizer may go metastable, so only the wire
        delay is bounded and a hold check means nothing.
    * - held request bus into ``clk``
-     - 941 ps
+     - 833 ps
      - The bus is first used at least two ``clk`` cycles after the first stage
        caught the request, so a bus one period slower than the request still
        meets setup. It is stable from request high until after the
        acknowledge falls.
    * - read data into ``reg_clk``
-     - 941 ps
+     - 833 ps
      - It is captured at least two ``reg_clk`` cycles after the acknowledge
        was caught, and it holds until the next access.
    * - reset pins into their synchronizers
-     - port budget plus one period (1,411 ps for ``rst_n``, 7.0 ns for
+     - port budget plus one period (1,303 ps for ``rst_n``, 7.0 ns for
        ``reg_rst_n``)
      - The pins are asynchronous and reach their domains only through the
        synchronizers.
@@ -728,9 +734,10 @@ both together, and power-up  both low together for at least 20 ns, with
   The front end must not start a new access until the ``clk`` side has let go of
   the old one and any acknowledge it raised has drained out of the synchronizer.
   After the first ``reg_clk`` reset edge R0, the ``clk`` side sees the request
-  low by R0 + 3T (T = 941 ps), a one-cycle acknowledge pulse ends by R0 + 4T,
-  and with the 941 ps path bound the acknowledge synchronizer input is quiet by
-  R0 + 5.6 ns, just over one ``reg_clk`` period. Its first stage is clean from
+  low by R0 + 3T (T = 833 ps), a one-cycle acknowledge pulse ends by R0 + 4T,
+  and with the 833 ps path bound the acknowledge synchronizer input is quiet by
+  R0 + 5.0 ns (R0 + 5.6 ns at the 941 ps of release 1.0, just over one
+  ``reg_clk`` period, and the count below is made for that later time). Its first stage is clean from
   R2 and its second from R3, and the first start after a reset whose last edge
   is Rk reads the second stage at Rk + 1, so k >= 2 and N = 4.
 
@@ -744,6 +751,56 @@ Both together
 In scan mode both resets follow their pins without the synchronizers, so two
 cycles of the 10 ns shift clock cover the early and main offset and the tiles'
 register.
+
+
+Speed grade 1.2 GHz
+===================
+
+Release 1.1 runs the same design at 1.2 GHz: ``clk`` is 833 ps in func mode at
+SS (0.63 V, 100 C), with hold at FF. The uncertainty (28 ps setup, 8 ps hold),
+the 5% variation, ``reg_clk`` at 5.0 ns, the 10 ns shift clocks and every other
+target of this specification are unchanged. The specification's limits still
+state 941 ps, which is the floor that a layout must meet, and the constraints,
+the design files and the testbench runs carry 833 ps.
+
+=====================================  ===============  ===============
+figure                                 release 1.0      release 1.1
+=====================================  ===============  ===============
+``clk`` period (func)                  941 ps           833 ps
+throughput, 8 pixels per 14 cycles     607.1 Mpixel/s   685.7 Mpixel/s
+bound on the register port crossings   941 ps           833 ps
+``rst_n`` into its synchronizer        1,411 ps         1,303 ps
+tile latency                           19 cycles        19 cycles
+=====================================  ===============  ===============
+
+The port budgets are absolute times (376, 424, 471 and 376 ps, and 2.0 ns at
+the register port), so only the inside of the top lost time. The tile keeps
+the 565 ps that the top takes of each boundary path, so the tile's own share
+fell from 376 to 268 ps. The tile's boundary paths end in registers at its
+edge, apart from ``hold`` and ``rst_n``, which reach the clock gates' enables,
+and 268 ps covers them.
+
+Timed at 833 ps without being laid out again, release 1.0 missed by 74.2 ps in
+the tile, in every stage and in both one-cycle loops, and by 31.3 ps at the
+top's stream inputs (run record "Release 1.0 timed at 833 ps"). Three changes
+close the grade, and none adds a pipeline stage or touches the accumulator
+loops, which stay single-cycle running sums.
+
+* Synthesis builds the tile for 833 ps with the constraints' own 5% derate.
+  The carry networks of its sums follow the clock they are given. The tile
+  synthesizes to about 22,600 cells in 58.4% of the frozen core.
+* The tile's layout keeps the SLVT cells that synthesis chose (16% of its
+  cells), where the 941 ps grade swapped them out in the floorplan repair. The
+  share stays under the 25% limit at every saved stage.
+* The divider takes its compare from the trial subtraction's borrow, so its
+  one-cycle loop holds one carry chain in place of two (RTL, section Tile
+  pipeline).
+
+The top needed no change of its own beyond the period. Its layout constraints
+now time the flops' scan inputs as sign-off does in function, since the 7.5 ns
+bound that they had let hold repair lengthen the paths from ``scan_in`` past
+833 ps. A scripted timing ECO after detailed routing at each level repairs
+what is left, and changes nothing where nothing fails.
 
 
 Floorplan
@@ -851,9 +908,10 @@ Sizes and margins
 Boundary budget
   The strip, flags, ``hold`` and ``cfg_`` leave a register in the top and end in
   a tile input register, and ``result_`` runs the other way. The top gets 60% of
-  the period (565 ps) and the tile 40% (376 ps). The tile is therefore
-  constrained with 565 ps of external delay on each of these ports and on its
-  reset. The split stands after the first full pass: in the flat timing of the
+  the period (565 ps) and the tile 40% (376 ps) at 941 ps. The tile is
+  therefore constrained with 565 ps of external delay on each of these ports and
+  on its reset, and at 833 ps that leaves the tile 268 ps (section Speed grade
+  1.2 GHz). The split stands after the first full pass: in the flat timing of the
   routed top with its tiles (run record "First full pass of both levels") the
   paths across a tile's edge keep 144.8 ps of setup at SS and 50.3 ps of hold at
   FF, and the worst paths lie inside the tiles.
@@ -863,7 +921,9 @@ Top port budgets
   of each ``clk`` period, and 2.0 ns of each ``reg_clk`` period, counted from the
   mean clock arrival at the port registers. Since every stream port is registered
   at the edge, the inside keeps the rest of the period, less setup and
-  uncertainty (941 - 471 = 470 ps at the disparity port).
+  uncertainty (833 - 471 = 362 ps at the disparity port, 470 ps at the 941 ps
+  of release 1.0). The budgets are absolute times and did not move with the
+  clock.
 
 Window columns and the tile size
   W is set at the first layout to bring the tile nearest 26,000 placed cells. The
