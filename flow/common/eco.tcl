@@ -43,14 +43,15 @@ proc count_ends {delay corner limit} {
 
 # {corner {setup_wns setup_count hold_wns hold_count slew_count cap_count}}, slacks in ps
 # Hold counts as failing below the hold margin, since this timing read hold up to 0.9 ps better than
-# sign-off on the release layouts; setup read 7 to 19 ps worse.
+# sign-off on the release layouts. Setup counts as failing below the setup margin, which a level sets
+# where another timing of it, such as the flat timing of the top with its tiles, reads a few ps worse.
 proc figures {} {
     set result {}
     foreach scene [sta::scenes] {
         set corner [$scene name]
         dict set result $corner [list \
             [format %.1f [expr {[sta::worst_slack_scene $scene max] * 1e12}]] \
-            [count_ends max $corner 0] \
+            [count_ends max $corner $::env(ECO_SETUP_MARGIN)] \
             [format %.1f [expr {[sta::worst_slack_scene $scene min] * 1e12}]] \
             [count_ends min $corner $::env(ECO_HOLD_MARGIN)] \
             [count_violations -max_slew -scenes $corner] \
