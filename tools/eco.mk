@@ -8,7 +8,10 @@ ECO_MODES := func shift
 ECO_EDITS ?= 1
 ECO_ROUNDS ?= 3
 # margins in ps
+# The tile's setup margin covers the flat timing of the top with its tiles, which read the tiles' worst
+# paths 5.4 ps below the tile's own sign-off at release 1.0.
 ECO_SETUP_MARGIN ?= 0
+TILE_ECO_SETUP_MARGIN ?= 12
 ECO_HOLD_MARGIN ?= 2
 # With 1, a build stops when violations remain after the ECO; by default it goes on to sign-off.
 ECO_MUST_CLOSE ?= 0
@@ -18,15 +21,18 @@ eco_setting = $(or $(shell sed -n 's/^export $(2) *?*= *//p' $(1)),$(3))
 
 ECO_ENV = ECO_SCRIPT=$(ECO_SCRIPT) LAYPNR=$(LAYPNR) THREADS=$(THREADS) ECO_MODES='$(ECO_MODES)' \
     ECO_EDITS=$(ECO_EDITS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DONT_USE='$(LAYOUT_DONT_USE)' PLATFORM_DIR=$(ASAP7_DIR) \
+    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) PLATFORM_DIR=$(ASAP7_DIR) \
     ECO_RULES=$(ASAP7_DIR)/rcx_patterns.rules
 
-# settings of one level: constraints, slow libraries, fast libraries, the level's config.mk
-eco_level_env = $(ECO_ENV) ECO_SDC=$(1) ECO_SLOW_LIBS='$(2)' ECO_FAST_LIBS='$(3)' \
+# settings of one level: constraints, slow libraries, fast libraries, the level's config.mk, its dont-use
+# list and, where it has its own, its setup margin
+eco_level_env = $(ECO_ENV) ECO_SDC=$(1) ECO_SLOW_LIBS='$(2)' ECO_FAST_LIBS='$(3)' ECO_DONT_USE='$(5)' \
+    $(if $(6),ECO_SETUP_MARGIN=$(6)) \
     ECO_SIGNAL_LAYERS=$(call eco_setting,$(4),MIN_ROUTING_LAYER,M2)-$(call eco_setting,$(4),MAX_ROUTING_LAYER,M7) \
     ECO_CLOCK_LAYERS=$(call eco_setting,$(4),MIN_CLK_ROUTING_LAYER,M4)-$(call eco_setting,$(4),MAX_ROUTING_LAYER,M7)
 
-# The stage: level folder, routed database, constraints, slow libraries, fast libraries, config.mk.
+# The stage: level folder, routed database, constraints, slow libraries, fast libraries, config.mk,
+# dont-use list, setup margin (empty for ECO_SETUP_MARGIN).
 # Every run starts from the router's own database, kept as eco/routed.odb, so the ECO gives the same
 # result however often it runs. The routed database takes the ECO's result only when its content
 # differs; with nothing to repair it goes back to the router's own, and the later stages stay as they are.
@@ -35,7 +41,7 @@ define eco_stage
 	@if [ ! -s $(1)/eco/routed.odb ] || ! sha256sum --check --status $(1)/eco/result.sha 2>/dev/null; then \
 	    cp -p $(2) $(1)/eco/routed.odb; \
 	fi
-	@$(call eco_level_env,$(3),$(4),$(5),$(6)) $(TOOLS_DIR)/eco_stage.sh $(1)/eco/stage $(1)/eco/routed.odb; \
+	@$(call eco_level_env,$(3),$(4),$(5),$(6),$(7),$(8)) $(TOOLS_DIR)/eco_stage.sh $(1)/eco/stage $(1)/eco/routed.odb; \
 	status=$$?; \
 	if [ $$status -gt 1 ] || { [ $$status = 1 ] && [ $(ECO_MUST_CLOSE) = 1 ]; }; then exit 1; fi; \
 	if [ -s $(1)/eco/stage/eco.odb ]; then \
@@ -57,7 +63,7 @@ ECO_CASE_PLANT ?= $(PROJECT_ROOT)/tests/cases/eco/plant.tcl
 eco-case:
 	@test -s $(ECO_CASE_DB) || { echo "eco case: FAIL (no routed database $(ECO_CASE_DB))"; exit 1; }
 	rm -rf $(ECO_CASE_DIR) && mkdir -p $(ECO_CASE_DIR)
-	$(call eco_level_env,$(TILE_SDC),$(SLOW_LIBS),$(FAST_LIBS),$(TILE_FLOW)/config.mk) \
+	$(call eco_level_env,$(TILE_SDC),$(SLOW_LIBS),$(FAST_LIBS),$(TILE_FLOW)/config.mk,$(LAYOUT_DONT_USE)) \
 	    ECO_DB=$(ECO_CASE_DB) ECO_OUT=$(ECO_CASE_DIR)/planted.odb ECO_SPEF=$(ECO_CASE_DIR)/plant.spef \
 	    ECO_DRC=$(ECO_CASE_DIR)/plant.drc /usr/bin/time -f 'plant %e s' -o $(ECO_CASE_DIR)/runtime.txt \
 	    $(LAYPNR) -threads $(THREADS) -exit -no_init $(ECO_CASE_PLANT) > $(ECO_CASE_DIR)/plant.log 2>&1 \
@@ -65,7 +71,7 @@ eco-case:
 	@rm -f $(ECO_CASE_DIR)/plant.spef
 	@grep '^plant:' $(ECO_CASE_DIR)/plant.log
 	@start=$$(date +%s); \
-	$(call eco_level_env,$(TILE_SDC),$(SLOW_LIBS),$(FAST_LIBS),$(TILE_FLOW)/config.mk) \
+	$(call eco_level_env,$(TILE_SDC),$(SLOW_LIBS),$(FAST_LIBS),$(TILE_FLOW)/config.mk,$(LAYOUT_DONT_USE)) \
 	    $(TOOLS_DIR)/eco_stage.sh $(ECO_CASE_DIR)/stage $(ECO_CASE_DIR)/planted.odb; status=$$?; \
 	echo "stage $$(( $$(date +%s) - start )) s" >> $(ECO_CASE_DIR)/runtime.txt; \
 	before=$$(grep -h '^eco func: failing before:' $(ECO_CASE_DIR)/stage/func.rpt); echo "$$before"; \
