@@ -26,7 +26,7 @@ Top ports
      - in
      - 1
      -
-     - compute clock, 941 ps
+     - compute clock, 833 ps (941 ps in release 1.0)
    * - ``rst_n``
      - in
      - 1
