@@ -277,3 +277,69 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
      - not run
      - 27,051
      - not measured
+   * - `Release 1.0 timed at 833 ps <grade_833_baseline.rst>`_
+     - tile
+     - 564af77 (833 ps in a scratch copy)
+     - slack failed, electrical and sdc passed
+     - -74.2
+     - -40,260
+     - +6.1 (FF)
+     - not run
+     - not run
+     - 27,050
+     - 4,014
+   * - `Release 1.0 timed at 833 ps <grade_833_baseline.rst>`_
+     - top
+     - 564af77 (833 ps in a scratch copy)
+     - slack failed, electrical and sdc passed
+     - -31.3
+     - -596
+     - +9.95 (FF)
+     - not run
+     - not run
+     - 44,487
+     - 7,633
+   * - `The 1.2 GHz grade <grade_833_closure.rst>`_, run 1, synthesis at 833 ps, SLVT barred
+     - tile
+     - 20dbff5
+     - routed, flow timing only
+     - -92.6 (flow)
+     - -99,332 (flow)
+     - +10.7 (flow, SS)
+     - not run
+     - not run
+     - 29,072
+     - 4,231
+   * - `The 1.2 GHz grade <grade_833_closure.rst>`_, run 2, SLVT kept in layout
+     - tile
+     - d5c5c17
+     - slack and electrical passed
+     - +7.9
+     - 0
+     - +7.1 (FF)
+     - not run
+     - not run
+     - 29,909
+     - 4,287
+   * - `The 1.2 GHz grade <grade_833_closure.rst>`_, run 4, synthesis derate 1.05
+     - tile
+     - d5c5c17 (derate set on the command line)
+     - slack failed on one endpoint
+     - -2.4
+     - -2.4
+     - +4.6 (FF)
+     - not run
+     - not run
+     - 27,287
+     - 4,049
+   * - `The 1.2 GHz grade <grade_833_closure.rst>`_, run 7, divider compare from the borrow
+     - tile
+     - 948be2a
+     - slack and electrical passed
+     - +3.8
+     - 0
+     - +9.0 (FF)
+     - 0
+     - 0
+     - 27,433
+     - 4,038
