@@ -251,7 +251,8 @@ unless they name W.
        ``top_checked_clear``): a k-induction on the RTL shows that no reachable
        cycle is idle, checked and without a row start (SBY, smtbmc with Z3,
        5 s), and a step check shows that both units' next states and outputs
-       agree in every other cycle (Yosys SAT, 417 s). The unit is the
+       agree in every other cycle (Yosys SAT, 503 s on the RTL of release
+       1.1). The unit is the
        registers, disparity input, row writers, row control and feeder, with
        free inputs. Its bad input, control mutant 103, ends with a
        counterexample. Verdicts::
@@ -261,7 +262,8 @@ unless they name W.
          SAT proof finished - no model found: SUCCESS!
 
    * - M2
-     - Control mutant 107 of the tile's mutant check survives the testbench. It
+     - Control mutant 108 of the tile's mutant check (107 at release 1.0)
+       survives the testbench. It
        drops ``~hold`` from ``u_input.transfer``
        (``rtl/tile/nlm_tile_input.sv``, line 27), so the input register takes
        a strip and its reference patch while ``hold`` is high.
@@ -277,8 +279,8 @@ unless they name W.
        tile against the mutated copy from reset, every output, with only the
        two driver rules of the tile protocol assumed (a strip under hold stays
        on the port, and the first strip after a reset is a row 0). SBY
-       k-induction with smtbmc and Yices, in ten groups of about 10 to 50 s
-       each. Its bad input, tile mutant 5, ends with a counterexample. Verdict
+       k-induction with smtbmc and Yices, in ten groups of 10 to 54 s each
+       on the RTL of release 1.1. Its bad input, tile mutant 5, ends with a counterexample. Verdict
        of each group::
 
          summary: engine_0 (smtbmc yices) returned pass for basecase
