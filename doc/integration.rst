@@ -10,10 +10,11 @@ stereo engine's disparity stream and the ISP stage that takes the denoised luma.
 Its ports and registers are specified in the Savanna-NLM ports and registers
 document.
 
-Sign-off status: both levels are signed off at W = 9 from one clean build
-(SIGNOFF PASS for the tile and then for the top), and release 1.0 is that
-build (run record "Release 1.0"). Figures below come from it unless they name
-another run.
+Sign-off status: both levels are signed off at W = 9 and ``clk`` at 833 ps
+from one clean build of commit bd12e5d (SIGNOFF PASS for the tile and then for
+the top), and release 1.1 is that build (run record "Release 1.1"). Figures
+below come from it unless they name another run. Release 1.0 (commit 564af77,
+941 ps) stays buildable.
 
 
 Clocks
@@ -22,7 +23,7 @@ Clocks
 =========  ==========  ===========  ======================================
 clock      func        shift        note
 =========  ==========  ===========  ======================================
-clk        941 ps      10 ns        streams, compute
+clk        833 ps      10 ns        streams, compute
 reg_clk    5.0 ns      10 ns        register port, asynchronous to clk
 =========  ==========  ===========  ======================================
 
@@ -42,37 +43,37 @@ buffers are left out of the counts.
 ===========  ======  ==============  ======  =========================  =========
 clock        corner  registers       count   min / mean / max (ps)      skew (ps)
 ===========  ======  ==============  ======  =========================  =========
-``clk``      SS      every register  38,107  463.2 / 492.6 / 517.3      54.1
-``clk``      SS      the top's own   10,627  463.2 / 485.8 / 512.9      49.7
-``clk``      SS      each tile's     3,435   479.4 to 517.3 over all 8  24.2
-``reg_clk``  SS      every register  80      96.7 / 97.6 / 98.0         1.3
-``clk``      FF      every register  38,107  267.0 / 281.8 / 301.2      34.2
-``clk``      FF      the top's own   10,627  267.2 / 277.6 / 293.3      26.1
-``clk``      FF      each tile's     3,435   267.0 to 301.2 over all 8  15.4
-``reg_clk``  FF      every register  80      54.5 / 55.6 / 56.4         1.9
+``clk``      SS      every register  38,107  427.6 / 456.8 / 486.5      58.8
+``clk``      SS      the top's own   10,627  427.6 / 447.9 / 482.6      54.9
+``clk``      SS      each tile's     3,435   438.1 to 486.5 over all 8  24.1
+``reg_clk``  SS      every register  80      96.8 / 97.8 / 98.5         1.7
+``clk``      FF      every register  38,107  235.1 / 271.6 / 304.3      69.2
+``clk``      FF      the top's own   10,627  235.1 / 252.9 / 284.6      49.6
+``clk``      FF      each tile's     3,435   262.9 to 304.3 over all 8  17.5
+``reg_clk``  FF      every register  80      54.3 / 54.9 / 55.4         1.1
 ===========  ======  ==============  ======  =========================  =========
 
-Under the 5% variation the earliest and latest arrivals of ``clk`` are 425.5
-and 557.4 ps at SS, and 246.3 and 324.7 ps at FF. The tile's ``clk`` pins see
-the clock 296.8 to 312.9 ps after the block's pin at SS and 167.2 to 186.8 ps
-at FF (the mean of early and late), with a slew of 25 to 33 ps at SS. The
+Under the 5% variation the earliest and latest arrivals of ``clk`` are 396.9
+and 521.9 ps at SS, and 218.8 and 325.9 ps at FF. The tile's ``clk`` pins see
+the clock 305.1 to 329.3 ps after the block's pin at SS and 177.4 to 201.2 ps
+at FF (the mean of early and late), with a slew of 26 to 41 ps at SS. The
 tile's timing view states the latency from its pin to its registers as the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, 173 to 176
-and 212 to 214 ps at SS (96 to 97 and 118 ps at FF) at those slews, without
-variation. Times 0.95 and 1.05 they come within 1.3 ps of the flat latency.
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, 129 to 132
+and 163 to 165 ps at SS (83 to 85 and 106 to 107 ps at FF) at those slews,
+without variation. Times 0.95 and 1.05 they come within 0.8 ps of the flat
+latency.
 
-The tiles' registers are clocked 9.4 ps (SS) and 5.9 ps (FF) after the top's
-own on average. That costs the paths across the tile edges little: the worst
-is a scan link out of ``u_tile7``, whose capture is 23.8 ps earlier than its
-launch at SS, with 139.3 ps of setup left, and every data path across a tile
-edge keeps 159.0 ps of setup at SS and 48.7 ps of hold at FF. If margin were
-ever needed there, it would come from the 16 ps (SS) to 20 ps (FF) spread of
-the arrivals at the eight tiles' pins: bringing ``u_tile7``'s pin to the
-earliest would take 15.7 ps off that link.
+The tiles' registers are clocked 12.3 ps (SS) and 25.9 ps (FF) after the top's
+own on average. The paths across the tile edges keep their margin: the worst
+setup is a data input of ``u_tile4`` with 77.6 ps left at SS, and the worst
+hold a scan link out of ``u_tile2`` with 33.4 ps left at FF (39.1 ps for a data
+path). The scan link out of ``u_tile7`` is captured 26.1 ps earlier than it is
+launched at SS and keeps 171.7 ps of setup. The mean arrivals at the eight
+tiles' pins spread over 24.2 ps at SS and 23.9 ps at FF.
 
 The port budgets below count from the mean arrival at the top's own port
-registers, 485.8 ps (``clk``) and 97.6 ps (``reg_clk``) at SS, which sign-off
-also reports.
+registers. The flat timing gives 447.9 ps (``clk``) and 97.8 ps (``reg_clk``)
+at SS over the top's own registers, and sign-off reports 448.0 and 97.9 ps.
 
 
 Resets
@@ -167,9 +168,9 @@ each tile. Sign-off counts each line buffer at its Liberty power plus 1.0 mW.
 ================  ==========================================
 figure            value
 ================  ==========================================
-block power       129.2 mW at TT on the sustained workload, run record "First full pass of both levels"
-IR drop, top      1.07% (VDD), 1.04% (VSS), same run
-IR drop, tile     0.28% (VDD), 0.23% (VSS), run record "First sign-off of the tile"
+block power       143.4 mW at TT on the sustained workload at 833 ps, run record "Release 1.1"
+IR drop, top      1.23% (VDD), 1.23% (VSS), same run
+IR drop, tile     0.26% (VDD), 0.27% (VSS), same run
 ================  ==========================================
 
 The line buffers have a typical timing and power view only, so every figure that
@@ -285,25 +286,27 @@ corner loaded, from the level's own constraints in that mode without the
 is counted twice and no variation sits inside an arc. The period is whatever
 the constraints give when the models are built. The parasitics are the flow's
 extraction of the final layout, which the package delivers as
-``<level>.spef``. The same models written from sign-off's extraction differ
-little:
+``<level>.spef``.
 
-=====  ======  =========================  ========================================
-level  corner  ``clk`` minimum period      ``clk`` tree, min / max at 5 ps slew (ps)
-               (ps), flow / sign-off       flow, then sign-off
-=====  ======  =========================  ========================================
-tile   SS      869.7 / 860.2               166.1 / 204.6, 166.4 / 204.2
-tile   TT      610.9 / 606.6               119.7 / 147.6, 120.4 / 147.5
-tile   FF      482.7 / 478.7               93.6 / 114.9, 94.0 / 115.1
-top    SS      812.5 / 805.6               423.2 / 508.2, 426.1 / 509.5
-top    TT      574.7 / 570.3               314.9 / 376.0, 319.1 / 378.9
-top    FF      501.8 / 501.9               246.9 / 299.2, 251.8 / 302.2
-=====  ======  =========================  ========================================
+=====  ======  ======================  ========================================
+level  corner  ``clk`` minimum period  ``clk`` tree, min / max at 5 ps slew (ps)
+               (ps)
+=====  ======  ======================  ========================================
+tile   SS      778.8                   125.2 / 158.5
+tile   TT      569.7                   97.8 / 123.1
+tile   FF      461.8                   81.4 / 104.0
+top    SS      731.6                   389.9 / 464.8
+top    TT      530.3                   281.7 / 357.0
+top    FF      477.6                   218.8 / 294.4
+=====  ======  ======================  ========================================
 
-These are the func models of the release 1.0 layouts, and the minimum period
-includes the 28 ps of setup uncertainty. The top's counts only its own paths,
-with the tiles as their models. ``reg_clk``'s is 589.1 ps at SS in func on the
-flow's extraction and 570.2 ps on sign-off's.
+These are the func models of the release 1.1 layouts on the flow's extraction,
+and the minimum period includes the 28 ps of setup uncertainty. The top's
+counts only its own paths, with the tiles as their models. ``reg_clk``'s is
+586.0 ps at SS in func. The same models were not written from sign-off's
+extraction for release 1.1. On the release 1.0 layouts they differed from the
+flow's by at most 9.5 ps in minimum period and 4.9 ps in the tree arcs (run
+record "Timing models per mode").
 
 The models hold the boundary only:
 
@@ -324,10 +327,11 @@ them in the same way in each mode. Every other pin has its arcs in both modes.
 The scan flops' checks on their scan input carry no condition on the scan
 enable, so the func models keep the ``scan_in`` checks and the ``scan_out``
 arcs, and the shift models keep the checks of the functional inputs. The
-tile's func and shift models differ by at most 0.22 ps in any table. The top's
-differ at the reset pins, because ``scan_mode`` at 1 makes both resets follow
-their pins: in shift the setup check of ``rst_n`` is 221.6 ps at SS, in func
--369.6 ps, the latter to the first stage of its synchronizer alone. In func the
+tile's func and shift models of release 1.0 differed by at most 0.22 ps in any
+table. The top's differ at the reset pins, because ``scan_mode`` at 1 makes
+both resets follow their pins: in the release 1.0 models the setup check of
+``rst_n`` was 221.6 ps at SS in shift and -369.6 ps in func, the latter to the
+first stage of its synchronizer alone. In func the
 block's own constraints give each reset pin a bound of one period beyond its
 budget and no hold check, which the model can't hold: the SoC may time the
 reset pins as asynchronous in the same way.
@@ -385,7 +389,7 @@ tolerance comes from what the model cannot hold, in three terms:
 
 The offset is the median difference over all inputs, and the input term the
 largest departure from it, each the larger of both extractions and both
-corners. The bound is computed at SS, where it is larger (0.3 and 0.9 ps at
+corners, on the release 1.0 layouts. The bound is computed at SS, where it is larger (0.3 and 0.9 ps at
 FF).
 
 =============================================  =========  ========
@@ -400,9 +404,9 @@ an input: offset and port net                  2.4        4.2
 
 The tolerance is the largest of these, the top's 4.2 ps, rounded up to 5.0 ps.
 
-On the release 1.0 layouts the largest difference at any port is 1.6 ps at the
-tile and 3.4 ps at the top (``luma_tvalid``, setup at SS), on the flow's
-extraction. Models and netlists on sign-off's extraction give 1.9 and 3.0 ps.
+On the release 1.1 layouts the largest difference at any port is 0.8 ps at the
+tile (``strip_first``, input setup at SS) and 3.2 ps at the top
+(``luma_tdata[5]``, output setup at SS), on the package's extraction.
 A model whose ``luma_`` tables are 5% too large fails at every ``luma_``
 output by up to 40 ps at SS and 22 ps at FF, and at ``luma_tready`` by 7 to
 17 ps (run record "Timing models per mode"). An error of one arc under 5 ps
@@ -422,16 +426,17 @@ the same figures on the flow's extraction for comparison.
 =============================  ==============  =============
 figure (func mode)             setup at SS     hold at FF
 =============================  ==============  =============
-whole block                    +28.8 ps        +9.7 ps
-25-bit loop, every tile        +42.8 ps        +33.8 ps
-15-bit loop, every tile        +132.4 ps       +43.2 ps
-data paths across tile edges   +159.0 ps       +48.7 ps
+whole block                    +15.5 ps        +5.7 ps
+25-bit loop, every tile        +38.2 ps        +47.7 ps
+15-bit loop, every tile        +66.7 ps        +32.7 ps
+data paths across tile edges   +77.6 ps        +39.1 ps
 =============================  ==============  =============
 
-The block's worst paths lie inside the tiles. On the flow's extraction the
-tiles' worst setup is 5.4 ps lower (23.4 ps), and the tile alone at its own
-sign-off has 33.8 ps, because the flat timer counts gate inputs that switch
-together, which sign-off's timer does not.
+The block's worst setup path lies inside a tile (``u_tile5``), and its worst
+hold path runs from ``scan_in[15]`` into the register port on ``reg_clk``. The
+worst hold inside a tile is 9.0 ps at FF. On the flow's extraction the tiles'
+worst setup is 6.3 ps lower (9.2 ps). The tile alone at its own sign-off has
+8.5 ps of setup at SS, less than the flat timing gives it.
 
 
 Estimates
