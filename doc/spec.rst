@@ -1024,6 +1024,11 @@ case of a stray start five rows before the frame's end). From here on an RTL
 change needs a reason from a report, a review or a failing test, and names it
 in its commit.
 
+Release 1.1 changed the RTL once since the freeze, for the 1.2 GHz grade: the
+tile's divider takes its compare from the trial subtraction's borrow (commit
+620f506, from the remainder loop's miss in the run record "Release 1.0 timed at
+833 ps"). The division is the same bit for bit, and the pipeline is unchanged.
+
 The streams sit on the south edge of the top in the order of the ISP
 neighbours' ports, west to east. The x positions are those of the layout built
 from the frozen RTL.
@@ -1074,7 +1079,8 @@ The top testbench (``nlm_top_tb``) checks whole frames, stalls, malformed input,
 realignment after stray frame starts, commits and resets, and measures
 ``FIGURE mpixels_per_s`` on the sustained workload. Its eight tests run as the
 twelve runs that sign-off lists. In the top's sign-off of the run record "First
-full pass of both levels" all twelve pass at W = 9 (607.3 Mpixel/s), coverage is
+full pass of both levels" all twelve pass at W = 9 (607.3 Mpixel/s at 941 ps, and
+686 Mpixel/s at 833 ps in the run record "Release 1.1"), coverage is
 98.96% of lines and 98.34% of branches, and 29 of 30 mutants and 20 of 20
 control mutants are caught. The cases each run covers are listed in the
 Savanna-NLM design review. The surviving mutant holds the feeder's
@@ -1102,6 +1108,11 @@ flat_timing   the top with all eight tiles from their own netlists and
               both modes, and each tile's accumulator loops are reported
 targets       SLVT share, tile utilization and aspect ratio, the top's aspect
               ratio and channels, and the pin sides and orders of both levels
+views         every LEF and Liberty of the hand-off package reads back with
+              the final netlist's pins, directions and bus widths
+models        each level's timing models give the boundary slacks of its
+              netlist with the delivered parasitics, within the tolerance of
+              the integration notes
 ============  ==============================================================
 
-All four pass on the build of the run record "First full pass of both levels".
+All six pass on the build of the run record "Release 1.1".

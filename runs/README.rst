@@ -343,3 +343,25 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
      - 0
      - 27,433
      - 4,038
+   * - `Release 1.1 <release_1_1.rst>`_, make signoff
+     - tile
+     - bd12e5d
+     - SIGNOFF PASS, goals met
+     - +8.5
+     - 0
+     - +9.0 (FF)
+     - 6
+     - 0
+     - 27,434
+     - 4,038
+   * - `Release 1.1 <release_1_1.rst>`_, make signoff
+     - top
+     - bd12e5d
+     - SIGNOFF PASS, goals met
+     - +32.6
+     - 0
+     - +5.96 (FF)
+     - 44
+     - 0
+     - 44,303
+     - 7,598
