@@ -96,9 +96,23 @@ sign-off, within the run-to-run spread of some 20 ps that placement shows on thi
      - run 4 with the divider's compare from the borrow
      - 0 failing
      - +3.8
-     - see below
+     - 27,433
      - 16.4% in synthesis
      - 58.4%
+   * - 8
+     - run 7 with the ECO aiming at 12 ps of setup
+     - +12.4 (ECO)
+     - +8.5
+     - 27,434
+     - 15.7%
+     - 58.6%
+
+The flat timing of release 1.0 had read the tiles' worst paths 5.4 ps below the tile's own sign-off,
+so +3.8 ps left too little. The ECO stage now counts setup under a level's margin as failing, and the
+tile's margin is 12 ps. On run 7's layout it found 18 endpoints under it, resized 16 cells, swapped 21
+to another threshold and added one buffer, and sign-off read +8.5 ps (run 8, the layout of release
+1.1). In the release build the flat timing read the tiles at +15.5 ps, so that margin was not needed
+there after all.
 
 Top
 ---
