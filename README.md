@@ -78,7 +78,10 @@ Open, and listed here and in the release notes' known limits:
   clocks check's 41.65 ps, so their clock was not moved; the chains cost no failing path at 833 ps.
 - The tile's setup margin at SS is 8.5 ps in its own sign-off and 15.5 ps in the flat timing.
 - Power, the top's IR drop and the paths at the line buffers rest on the buffers' typical-only view,
-  so they are estimates.
+  so they are estimates. The top counts each tile at the power of the tile's own bench, not of the
+  top's workload.
+- The integration notes compare the 1.1 timing models on the flow's extraction only; the comparison
+  with models written from sign-off's extraction was made on the 1.0 layouts.
 
 ## Building and testing
 
