@@ -757,7 +757,7 @@ def gating(arguments, graph, roles, units, grouped, registers):
                     flops.add(load)
                 elif kind == "macro" and pin in liberty[load_cell]["clocks"]:
                     clocked.add(load)
-                elif kind == "combinational" and is_buffer(netlist, load):
+                elif kind == "combinational" and is_repeater(netlist, load):
                     nets.extend(graph.outputs[load])
                 else:
                     other_loads += 1
@@ -865,7 +865,13 @@ def gating(arguments, graph, roles, units, grouped, registers):
     return lines
 
 
-# A buffer here is a cell with one input and one output whose name says so; inverters end the walk.
+# A clock walk passes buffers and inverters alike, since a gated clock stays gated in either phase.
+# An enable walk passes buffers only, because an inverted enable is another signal.
+def is_repeater(netlist, name):
+    cell, pins = netlist.instances[name]
+    return len(pins) == 2 and cell.startswith(("BUF", "HB", "INV", "CKINV"))
+
+
 def is_buffer(netlist, name):
     cell, pins = netlist.instances[name]
     return len(pins) == 2 and cell.startswith(("BUF", "HB"))
