@@ -1,0 +1,82 @@
+# Power by cell role and unit at both levels, from sign-off's power tables and a leakage run at SS
+# POWER_BUILD points at the build whose layouts and sign-off folders are read (for example a release's clean build).
+
+POWER_BUILD ?= $(BUILD_DIR)
+POWER_DIR ?= $(BUILD_DIR)/power
+POWER_SCRIPTS := $(PROJECT_ROOT)/verify/power
+POWER_CASES := $(PROJECT_ROOT)/tests/cases/power
+POWER_STA ?= sta
+
+power_signoff = $(POWER_BUILD)/signoff/$(1)
+power_results = $(POWER_BUILD)/$(1)/orfs/results/asap7/$(1)/base
+POWER_TILE_SS_LIB ?= $(POWER_BUILD)/$(TILE)/views/$(TILE)_func_SS.lib
+
+# Each tile counts at its own sign-off figure, as the top's sign-off counts it; give POWER_TILE_MW to override.
+POWER_TILE_MW ?=
+
+.PHONY: power-report power-cases
+
+power-report: $(POWER_DIR)/$(TILE)_breakdown.rst $(POWER_DIR)/$(TOP)_breakdown.rst
+
+# Leakage at SS
+# The run reads the final netlist and parasitics with the SS libraries and sign-off's activity, so that every
+# cell leaks in the state that the workload leaves it in. The line buffers have a typical view only.
+$(POWER_DIR)/$(TILE)_ss.tsv: $(POWER_SCRIPTS)/corner_power.tcl
+	@mkdir -p $(POWER_DIR)
+	POWER_LIBS='$(SLOW_LIBS)' POWER_DESIGN=$(TILE) \
+	    POWER_NETLIST=$(call power_results,$(TILE))/6_final.v POWER_SPEF=$(call power_results,$(TILE))/6_final.spef \
+	    POWER_ACTIVITY=$(call power_signoff,$(TILE))/activity/activity.tcl POWER_TABLE=$@ \
+	    $(POWER_STA) -no_init -no_splash -threads 1 $< > $(POWER_DIR)/$(TILE)_ss.log 2>&1 || \
+	    { tail -1 $(POWER_DIR)/$(TILE)_ss.log; exit 1; }
+	@tail -1 $(POWER_DIR)/$(TILE)_ss.log
+
+$(POWER_DIR)/$(TOP)_ss.tsv: $(POWER_SCRIPTS)/corner_power.tcl
+	@mkdir -p $(POWER_DIR)
+	POWER_LIBS='$(SLOW_LIBS) $(RAM_LIB) $(POWER_TILE_SS_LIB)' POWER_DESIGN=$(TOP) \
+	    POWER_NETLIST=$(call power_results,$(TOP))/6_final.v POWER_SPEF=$(call power_results,$(TOP))/6_final.spef \
+	    POWER_ACTIVITY=$(call power_signoff,$(TOP))/activity/activity.tcl POWER_TABLE=$@ \
+	    $(POWER_STA) -no_init -no_splash -threads 1 $< > $(POWER_DIR)/$(TOP)_ss.log 2>&1 || \
+	    { tail -1 $(POWER_DIR)/$(TOP)_ss.log; exit 1; }
+	@tail -1 $(POWER_DIR)/$(TOP)_ss.log
+
+# Breakdowns
+POWER_BREAKDOWN = $(PYTHON) $(POWER_SCRIPTS)/breakdown.py $(addprefix --liberty ,$(TYPICAL_LIBS))
+
+$(POWER_DIR)/$(TILE)_breakdown.rst: $(POWER_DIR)/$(TILE)_ss.tsv $(POWER_SCRIPTS)/breakdown.py
+	$(POWER_BREAKDOWN) --level $(TILE) --instances $(call power_signoff,$(TILE))/power/instances.tsv \
+	    --netlist $(call power_results,$(TILE))/6_final.v --activity $(call power_signoff,$(TILE))/activity/activity.tcl \
+	    --leakage-ss $< --out $@
+
+$(POWER_DIR)/$(TOP)_breakdown.rst: $(POWER_DIR)/$(TOP)_ss.tsv $(POWER_DIR)/$(TILE)_ss.tsv $(POWER_SCRIPTS)/breakdown.py
+	tile_mw=$(POWER_TILE_MW); \
+	if [ -z "$$tile_mw" ]; then \
+	    tile_mw=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	        $(call power_signoff,$(TILE))/report.json) || { echo "power-report: FAIL (no tile power figure)"; exit 1; }; \
+	fi; \
+	$(POWER_BREAKDOWN) --liberty $(RAM_LIB) --liberty $(POWER_TILE_SS_LIB) --level $(TOP) \
+	    --instances $(call power_signoff,$(TOP))/power/instances.tsv \
+	    --netlist $(call power_results,$(TOP))/6_final.v --activity $(call power_signoff,$(TOP))/activity/activity.tcl \
+	    --limits $(PROJECT_ROOT)/signoff/$(TOP).limits.toml --leakage-ss $< \
+	    --tile-mw $$tile_mw --tile-instances $(call power_signoff,$(TILE))/power/instances.tsv \
+	    --tile-leakage-ss $(POWER_DIR)/$(TILE)_ss.tsv --out $@
+
+# Bad inputs
+# Every table under tests/cases/power must make the breakdown fail, with the reason that its .reason file gives.
+power-cases:
+	@mkdir -p $(POWER_DIR)/cases
+	@status=0; \
+	for case in $(sort $(wildcard $(POWER_CASES)/*.tsv)); do \
+	    name=$$(basename $$case .tsv); \
+	    log=$(POWER_DIR)/cases/$$name.log; \
+	    reason=$$(cat $(POWER_CASES)/$$name.reason) || { status=1; continue; }; \
+	    if $(POWER_BREAKDOWN) --level $(TILE) --instances $$case --netlist $(call power_results,$(TILE))/6_final.v \
+	        --out $(POWER_DIR)/cases/$$name.rst > $$log 2>&1; then \
+	        echo "$$name: passed, and it must fail"; status=1; \
+	    elif grep -q "^power breakdown: FAIL (.*$$reason" $$log; then \
+	        echo "$$name: failed as it must: $$(cat $$log)"; \
+	    else \
+	        echo "$$name: did not fail for its reason ($$reason)"; cat $$log; status=1; \
+	    fi; \
+	done; \
+	[ -n "$(wildcard $(POWER_CASES)/*.tsv)" ] || { echo "no case in $(POWER_CASES)"; status=1; }; \
+	if [ $$status = 0 ]; then echo "power-cases: pass"; else echo "power-cases: FAIL"; fi; exit $$status
