@@ -14,28 +14,36 @@ POWER_TILE_SS_LIB ?= $(POWER_BUILD)/$(TILE)/views/$(TILE)_func_SS.lib
 # Each tile counts at its own sign-off figure, as the top's sign-off counts it; give POWER_TILE_MW to override.
 POWER_TILE_MW ?=
 
-.PHONY: power-report power-cases
+.PHONY: power-report power-cases power-source
 
 power-report: $(POWER_DIR)/$(TILE)_breakdown.rst $(POWER_DIR)/$(TOP)_breakdown.rst
+
+# The outputs depend on the build that they were made from, so pointing POWER_BUILD elsewhere remakes them.
+$(POWER_DIR)/source.txt: power-source
+	@mkdir -p $(POWER_DIR)
+	@echo "$(abspath $(POWER_BUILD)) $(POWER_TILE_MW)" | cmp -s - $@ || echo "$(abspath $(POWER_BUILD)) $(POWER_TILE_MW)" > $@
+
+power_inputs = $(POWER_DIR)/source.txt $(call power_results,$(1))/6_final.v $(call power_results,$(1))/6_final.spef \
+    $(call power_signoff,$(1))/activity/activity.tcl $(call power_signoff,$(1))/power/instances.tsv
 
 # Leakage at SS
 # The run reads the final netlist and parasitics with the SS libraries and sign-off's activity, so that every
 # cell leaks in the state that the workload leaves it in. The line buffers have a typical view only.
-$(POWER_DIR)/$(TILE)_ss.tsv: $(POWER_SCRIPTS)/corner_power.tcl
+$(POWER_DIR)/$(TILE)_ss.tsv: $(POWER_SCRIPTS)/corner_power.tcl $(call power_inputs,$(TILE))
 	@mkdir -p $(POWER_DIR)
 	POWER_LIBS='$(SLOW_LIBS)' POWER_DESIGN=$(TILE) \
 	    POWER_NETLIST=$(call power_results,$(TILE))/6_final.v POWER_SPEF=$(call power_results,$(TILE))/6_final.spef \
 	    POWER_ACTIVITY=$(call power_signoff,$(TILE))/activity/activity.tcl POWER_TABLE=$@ \
-	    $(POWER_STA) -no_init -no_splash -threads 1 $< > $(POWER_DIR)/$(TILE)_ss.log 2>&1 || \
+	    $(POWER_STA) -no_init -no_splash -threads 1 $(POWER_SCRIPTS)/corner_power.tcl > $(POWER_DIR)/$(TILE)_ss.log 2>&1 || \
 	    { tail -1 $(POWER_DIR)/$(TILE)_ss.log; exit 1; }
 	@tail -1 $(POWER_DIR)/$(TILE)_ss.log
 
-$(POWER_DIR)/$(TOP)_ss.tsv: $(POWER_SCRIPTS)/corner_power.tcl
+$(POWER_DIR)/$(TOP)_ss.tsv: $(POWER_SCRIPTS)/corner_power.tcl $(call power_inputs,$(TOP)) $(POWER_TILE_SS_LIB)
 	@mkdir -p $(POWER_DIR)
 	POWER_LIBS='$(SLOW_LIBS) $(RAM_LIB) $(POWER_TILE_SS_LIB)' POWER_DESIGN=$(TOP) \
 	    POWER_NETLIST=$(call power_results,$(TOP))/6_final.v POWER_SPEF=$(call power_results,$(TOP))/6_final.spef \
 	    POWER_ACTIVITY=$(call power_signoff,$(TOP))/activity/activity.tcl POWER_TABLE=$@ \
-	    $(POWER_STA) -no_init -no_splash -threads 1 $< > $(POWER_DIR)/$(TOP)_ss.log 2>&1 || \
+	    $(POWER_STA) -no_init -no_splash -threads 1 $(POWER_SCRIPTS)/corner_power.tcl > $(POWER_DIR)/$(TOP)_ss.log 2>&1 || \
 	    { tail -1 $(POWER_DIR)/$(TOP)_ss.log; exit 1; }
 	@tail -1 $(POWER_DIR)/$(TOP)_ss.log
 
@@ -47,7 +55,8 @@ $(POWER_DIR)/$(TILE)_breakdown.rst: $(POWER_DIR)/$(TILE)_ss.tsv $(POWER_SCRIPTS)
 	    --netlist $(call power_results,$(TILE))/6_final.v --activity $(call power_signoff,$(TILE))/activity/activity.tcl \
 	    --leakage-ss $< --out $@
 
-$(POWER_DIR)/$(TOP)_breakdown.rst: $(POWER_DIR)/$(TOP)_ss.tsv $(POWER_DIR)/$(TILE)_ss.tsv $(POWER_SCRIPTS)/breakdown.py
+$(POWER_DIR)/$(TOP)_breakdown.rst: $(POWER_DIR)/$(TOP)_ss.tsv $(POWER_DIR)/$(TILE)_ss.tsv $(POWER_SCRIPTS)/breakdown.py \
+    $(call power_inputs,$(TILE)) $(call power_signoff,$(TILE))/report.json
 	tile_mw=$(POWER_TILE_MW); \
 	if [ -z "$$tile_mw" ]; then \
 	    tile_mw=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
