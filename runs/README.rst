@@ -365,3 +365,25 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
      - 0
      - 44,303
      - 7,598
+   * - `Where the power goes in release 1.1 <power_breakdown_1_1.rst>`_, breakdown of sign-off's power table
+     - tile
+     - bd12e5d
+     - 8.987 mW at TT by role and unit, leakage 0.0632 mW at TT and 0.436 mW at SS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 27,434
+     - not run
+   * - `Where the power goes in release 1.1 <power_breakdown_1_1.rst>`_, breakdown of sign-off's power table
+     - top
+     - bd12e5d
+     - 143.4 mW at TT by role and unit, leakage 3.61 mW at TT and 6.75 mW at SS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 44,303
+     - not run
