@@ -234,4 +234,6 @@ Not measured
   TT run with the same script matched sign-off's leakage, which suggests that sign-off reads them
   the same way, but this was not checked inside sign-off.
 - A cell's role rests on its Liberty and its name prefix, so a repair buffer that layout placed on a
-  clock net counts as a repair buffer, not as clock tree.
+  clock net would count as a repair buffer, not as clock tree. A walk back from every clock pin of
+  the 1.1 layouts, made once outside the script, found only clock-tree cells on the clock nets (223
+  at the tile, 478 at the top), but the script does not check this itself.
