@@ -130,9 +130,28 @@ frame the block produces 8 pixels every 14 cycles. The feeder holds, per camera,
 a cache of the 11 input rows that a group needs, W + 11 pixels each (2,200 bits
 per camera). While the 7 color strips of a group are broadcast, the mono cache
 is reloaded for the same group, and while the 7 mono strips go out, the color
-cache is reloaded for the next group. A reload reads ceil((W + 16) / 6) words
-from each of the camera's 11 buffers in parallel (4 at W = 5 and 7, and 5 at
-W = 9), so its reads take 5 of its 7 cycles.
+cache is reloaded for the next group. A reload has ceil((W + 16) / 6) read
+slots (4 at W = 5 and 7, and 5 at W = 9), and each slot reads one word from each
+of the camera's 11 buffers in parallel, so at W = 9 the slots take 5 of its 7
+cycles. The last slot reads only when a cache column takes a pixel of its word,
+which depends on the start offset:
+
+=====  =====  ===============================  =====================
+W      slots  start offsets that read the      words read per reload
+              last word
+=====  =====  ===============================  =====================
+5      4      3, 4 and 5                       3 or 4
+7      4      1 to 5                           3 or 4
+9      5      5                                4 or 5
+=====  =====  ===============================  =====================
+
+Color offsets are 0, 2 or 4, so at W = 9 a color reload always reads 4 words,
+and a mono reload reads 5 only at offset 5. A group then takes 88 or 99 buffer
+reads, against 110 if every slot read. When the last read is left out, the
+slot's cycle still runs through the loader with the read mask low on every
+buffer and the address held, and the loader's done, busy and release come in
+the same cycles as for a full reload. A write to the twelfth buffer in that
+cycle goes ahead as usual.
 
 Tile pipeline
 -------------
@@ -286,9 +305,9 @@ Row control
   count. The writer fills buffer base + count, which is outside the 11 rows that
   the feeder reads (base to base + 10), so a buffer is never written and read at
   once. After the last group of an output row, each loader releases its base
-  row in the cycle in which its last read address is at the SRAM pins, and the
-  writer may use that buffer from the next cycle on. The frame rules that the row
-  control applies are given below in section Frames.
+  row in the cycle of its last read slot, whether or not that slot reads, and
+  the writer may use that buffer from the next cycle on. The frame rules that
+  the row control applies are given below in section Frames.
 
 Feeder
   It starts an output row at a row boundary (no row in progress, both loaders
@@ -335,7 +354,9 @@ strip      strip register, whose rows shift up by one with the bottom row loaded
 The mono start word and offset are the quotient and remainder of
 (x mod 6 + d) / 6, added to the color start. Read data
 is taken into the rotation register in the cycle after the read, whatever
-``hold`` does.
+``hold`` does. After a slot that does not read, the rotation register keeps the
+word before it, because the buffers return unknown data then, and the last chunk
+takes only pixels of that word.
 
 Frames
 ------
@@ -531,7 +552,8 @@ A row is complete in the cycle in which its last word is registered for writing.
 That word reaches the SRAM one cycle later, which is one cycle before the
 earliest read of it. A buffer passes from the feeder back to its writer only
 after the feeder's last read of it for the output row that retires it, and the
-writer's first write to it reaches the SRAM two cycles after that read. For
+writer's first write to it reaches the SRAM two cycles after the last read
+slot, which is three cycles after the read when that slot does not read. For
 output row y the feeder uses input rows y to y + 10, so once row y is done the
 buffer of input row y is free for input row y + 12.
 

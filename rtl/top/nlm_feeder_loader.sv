@@ -4,7 +4,10 @@
 // word per cycle. The words are rotated from buffer order into row order, then
 // each pair of consecutive words is cut at the start column's offset into one
 // 6-pixel chunk of the cache. Loads never stop for hold, so a word that the
-// buffers return is always taken in the cycle after the read.
+// buffers return is always taken in the cycle after the read. Where no cache
+// column takes a pixel of the last word, its read is left out, but its cycle
+// still runs through the pipeline, so done, busy and the release keep their
+// timing.
 module nlm_feeder_loader #(
   parameter int WINDOW_COLUMNS = 9,
   parameter bit ODD_OFFSETS = 1'b1
@@ -30,6 +33,11 @@ module nlm_feeder_loader #(
   localparam int WORDS = (WINDOW_COLUMNS + 21) / 6;
   localparam int CHUNKS = WORDS - 1;
 
+  // start offsets at which the last chunk reaches into the last word
+  localparam int LAST_PIXELS = COLUMNS - 6 * (CHUNKS - 1);
+  localparam logic [5:0] TAKEN_OFFSETS = ODD_OFFSETS ? 6'b111111 : 6'b010101;
+  localparam logic [5:0] LAST_WORD_OFFSETS = (6'b111111 << (7 - LAST_PIXELS)) & TAKEN_OFFSETS;
+
   logic        reading_q;
   logic [2:0]  word_index_q;
   logic [3:0]  base_q;
@@ -46,19 +54,33 @@ module nlm_feeder_loader #(
   logic [9:0]  chunk [11][6];
   logic [119:0] word_pair [11];
   logic        last_word;
+  logic        last_word_used;
+  logic        final_read;
+  logic        data_read;
 
   // read issue
   assign last_word = word_index_q == 3'(WORDS - 1);
+  assign last_word_used = |(offset_select_q & LAST_WORD_OFFSETS);
+  assign final_read = last_word | (!last_word_used & (word_index_q == 3'(WORDS - 2)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading_q <= 1'b0;
-      read_mask <= '0;
     end else if (start) begin
       reading_q <= 1'b1;
-      read_mask <= ~(12'd1 << (start_base == 4'd0 ? 4'd11 : start_base - 4'd1));
     end else if (reading_q & last_word) begin
       reading_q <= 1'b0;
+    end
+  end
+
+  // The mask falls after the final read, so no buffer is enabled for a read in
+  // a skipped slot and its clock gate stays closed unless its writer uses it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_mask <= '0;
+    end else if (start) begin
+      read_mask <= ~(12'd1 << (start_base == 4'd0 ? 4'd11 : start_base - 4'd1));
+    end else if (reading_q & final_read) begin
       read_mask <= '0;
     end
   end
@@ -66,12 +88,19 @@ module nlm_feeder_loader #(
   always_ff @(posedge clk) begin
     if (start) begin
       word_index_q <= '0;
-      read_address <= start_word;
       base_q <= start_base;
       offset_select_q <= 6'd1 << start_offset;
       release_q <= start_release;
     end else if (reading_q) begin
       word_index_q <= word_index_q + 3'd1;
+    end
+  end
+
+  // address held after the final read
+  always_ff @(posedge clk) begin
+    if (start) begin
+      read_address <= start_word;
+    end else if (reading_q & !final_read) begin
       read_address <= read_address + 8'd1;
     end
   end
@@ -107,16 +136,22 @@ module nlm_feeder_loader #(
     end
   end
 
+  // The buffers return unknown data after a skipped read, so the rotation
+  // register keeps the word before it. The last chunk then takes only the
+  // lower half of its word pair.
+  assign data_read = last_word_used | (data_index_q != 3'(WORDS - 1));
+
   always_ff @(posedge clk) begin
-    if (data_valid_q) begin
+    if (data_valid_q & data_read) begin
       for (int i = 0; i < 11; i++) begin
         rotated_q[i] <= shift_stage[4][i];
       end
     end
   end
 
+  // the last word is never a lower half
   always_ff @(posedge clk) begin
-    if (rotated_valid_q) begin
+    if (rotated_valid_q & (rotated_index_q != 3'(WORDS - 1))) begin
       for (int i = 0; i < 11; i++) begin
         previous_q[i] <= rotated_q[i];
       end
