@@ -27,11 +27,16 @@ module nlm_tile_input #(
   assign transfer = strip_valid & ~hold;
 
   // Strip and flags
+  // The strip loads only with a transfer, so the 650 port registers and the distance logic behind them
+  // hold still while the bus carries no row: the rows that the tile does not take are about two thirds
+  // of the cycles on the sustained workload.
   always_ff @(posedge clk) begin
-    row_data  <= strip_data;
-    row_first <= strip_first;
-    row_mono  <= strip_mono;
-    row_last  <= strip_last;
+    if (transfer) begin
+      row_data  <= strip_data;
+      row_first <= strip_first;
+      row_mono  <= strip_mono;
+      row_last  <= strip_last;
+    end
   end
 
   always_ff @(posedge clk) begin
