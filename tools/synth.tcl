@@ -28,7 +28,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # inferred clock gates
-set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+# With a bank width, a gate takes up to that many register bits and the tree builder buffers behind it.
+set gating_options [list -cells $::env(SYNTH_CLOCK_GATE)]
+if {[info exists ::env(SYNTH_CLOCK_GATE_MAX_BITS)] && $::env(SYNTH_CLOCK_GATE_MAX_BITS) ne ""} {
+    lappend gating_options -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS)
+}
+set_clock_gating {*}$gating_options
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 

@@ -43,6 +43,10 @@ layout_dont_use = $(DONT_USE) $(if $(filter 1,$(1)),,*_ASAP7_75t_SL)
 LAYOUT_DONT_USE := $(call layout_dont_use,$(TILE_LAYOUT_SLVT))
 TOP_LAYOUT_DONT_USE := $(call layout_dont_use,$(TOP_LAYOUT_SLVT))
 CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+# Register bits behind one clock gate at most: the most register clock pins that one leaf of the tree
+# drives at the tile's leaf slew aim (LPN-0154), so a gate feeds one leaf. Without a limit synthesis split
+# every enable into gates of four to six flops by the gate's drive (466 gates at the tile in 1.1).
+CLOCK_GATE_MAX_BITS ?= 64
 SLVT_MAX_PCT := 25
 LEAK_PRICE ?= 0.04
 
@@ -75,7 +79,7 @@ TILE_LOGS := $(TILE_ORFS)/logs/asap7/$(TILE)/base
 # Synthesis times late cell delays with the constraints' own 5% derate. The 1.10 of the 941 ps grade built
 # the tile at 833 ps into 60.7% of its frozen core, against the specification's 58%.
 TILE_LATE_DERATE ?= 1.05
-TILE_SYNTH_SETTINGS := $(THREADS) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(SLVT_MAX_PCT) $(LEAK_PRICE) $(TILE_LATE_DERATE)
+TILE_SYNTH_SETTINGS := $(THREADS) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MAX_BITS) $(SLVT_MAX_PCT) $(LEAK_PRICE) $(TILE_LATE_DERATE)
 
 # pin order
 # The committed order follows the default of WINDOW_COLUMNS in the tile's RTL; it is rewritten only when
@@ -91,15 +95,15 @@ $(eval $(call content_stamp,$(TILE_STAMPS)/floorplan.sha,$(TILE_FLOW)/config.mk 
     $(TILE_DIR)/floorplan_size.mk,$(LAYOUT_DONT_USE)))
 $(TILE_STAMPS)/floorplan.sha: $(TILE_DIR)/floorplan_size.mk $(TILE_PIN_ORDER)
 $(eval $(call content_stamp,$(TILE_STAMPS)/place.sha,$(COMMON_FLOW)/scan_stitch.tcl,))
-$(eval $(call content_stamp,$(TILE_STAMPS)/cts.sha,$(COMMON_FLOW)/post_cts.tcl,))
+$(eval $(call content_stamp,$(TILE_STAMPS)/cts.sha,$(COMMON_FLOW)/post_cts.tcl,$(TILE_CTS_ARGS)))
 
 # synthesis
 $(TILE_SYNTH)/$(TILE).v: $(TILE_STAMPS)/synth.sha
 	@mkdir -p $(TILE_SYNTH)
 	SYNTH_OUT=$(TILE_SYNTH) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TILE) SYNTH_SOURCES='$(TILE_RTL)' \
 	SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_TECH_LEF=$(ASAP7_TECH_LEF) SYNTH_CELL_LEFS='$(CELL_LEFS)' \
-	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_LEAK_PRICE=$(LEAK_PRICE) \
-	SYNTH_SLVT_MAX_PCT=$(SLVT_MAX_PCT) SYNTH_LATE_DERATE=$(TILE_LATE_DERATE) SYNTH_SDC=$(TILE_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=medium \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_CLOCK_GATE_MAX_BITS=$(CLOCK_GATE_MAX_BITS) \
+	SYNTH_LEAK_PRICE=$(LEAK_PRICE) SYNTH_SLVT_MAX_PCT=$(SLVT_MAX_PCT) SYNTH_LATE_DERATE=$(TILE_LATE_DERATE) SYNTH_SDC=$(TILE_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=medium \
 	/usr/bin/time -f 'runtime %e s' -o $(TILE_SYNTH)/runtime.txt \
 	$(GATESYN) $(TOOLS_DIR)/synth.tcl > $(TILE_SYNTH)/synth.log 2>&1 || { tail -20 $(TILE_SYNTH)/synth.log; exit 1; }
 	@cat $(TILE_SYNTH)/threshold.rpt $(TILE_SYNTH)/runtime.txt
@@ -124,10 +128,14 @@ $(TILE_DIR)/eqcheck/verdict.txt: $(TILE_SYNTH)/$(TILE).v
 	$(call tile_eqcheck,$(TILE_DIR)/eqcheck,$<,,)
 
 # layout
+# The tree builder's own options at the tile. The leaves aim at a 60 ps slew at the registers, the sign-off
+# limit at the typical corner, in place of the 33 ps that the libraries' pace gave in 1.1: the tree then
+# took 110 buffers for 223, with 7.7 ps of skew for 19.3, for 0.07 mW less.
+TILE_CTS_ARGS ?= -max_slew 60
 TILE_ORFS_MAKE = MAKEFLAGS= $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
     DESIGN_CONFIG=$(TILE_FLOW)/config.mk WORK_HOME=$(TILE_ORFS) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
     SYNTH_NETLIST_FILES=$(TILE_SYNTH)/$(TILE).v FLOORPLAN_SIZE_MK=$(TILE_DIR)/floorplan_size.mk \
-    DONT_USE_CELLS='$(LAYOUT_DONT_USE)' -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
+    DONT_USE_CELLS='$(LAYOUT_DONT_USE)' CTS_ARGS='$(TILE_CTS_ARGS)' -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
 # The core is frozen at the outline of the RTL freeze (66.582 x 93.150 um inside a 1.08 um margin), and the
 # script reports the utilization that the netlist gives in it.
