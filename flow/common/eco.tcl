@@ -121,55 +121,16 @@ proc wire_snapshot {block} {
 # The threshold tag is the master's suffix; the same name with another tag is a swap of threshold alone.
 proc master_stem {master} { regsub {_ASAP7_75t_(R|L|SL)$} $master {} }
 
-extract
-set before [figures]
-report_figures before $before
-set failing [violation_total $before]
-say "eco $mode: failing before: [join [lmap {class count} [violation_classes $before] {string cat $class " " $count}] {, }]"
-
-if {$failing == 0} {
-    say "eco $mode: no violations, nothing changed"
-    say "eco $mode: closing check pass"
-    close $report
-    exit 0
-}
-if {!$::env(ECO_EDITS)} {
-    say "eco $mode: $failing violations, edits turned off"
-    say "eco $mode: closing check FAIL, $failing violations"
-    close $report
-    exit 0
-}
-
-set original_cells [cell_snapshot $block]
-set original_wires [wire_snapshot $block]
-set unwired_nets {}
-set rounds 0
-set after $before
-
-while {$failing > 0 && $rounds < $::env(ECO_ROUNDS)} {
-    incr rounds
-    set round_cells [cell_snapshot $block]
-    set statuses {}
-    foreach inst [$block getInsts] { dict set statuses [$inst getName] [$inst getPlacementStatus] }
-
-    # repair, each class only where it fails
-    # Setup repair sizes, swaps thresholds and buffers, and leaves the logic as it is. Hold repair pads
-    # only the ends that miss, so that ends that meet hold keep their cells.
-    set classes [violation_classes $after]
-    global_route -start_incremental
-    if {[dict get $classes limits]} { repair_design }
-    if {[dict get $classes setup]} {
-        repair_timing -setup -sequence {size vt_swap buffer} -setup_margin $::env(ECO_SETUP_MARGIN)
-    }
-    if {[dict get $classes hold]} {
-        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
-    }
-
-    # Only new and resized cells may move, so the cells around them keep their wires.
+# Legalizes the cells that a step added or resized, with the others held, and routes again the wires of
+# every net on a new, moved or resized cell. round_cells and statuses are the snapshot from before the step.
+proc place_and_route {round_cells statuses} {
+    set block $::block
+    # Only new and resized cells may move, so the cells around them keep their wires; a cell of another
+    # threshold alone keeps its place.
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $round_cells $name]} continue
-        if {[lindex [dict get $round_cells $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[master_stem [lindex [dict get $round_cells $name] 0]] ne [master_stem [[$inst getMaster] getName]]} continue
         if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
     }
     detailed_placement
@@ -181,7 +142,7 @@ while {$failing > 0 && $rounds < $::env(ECO_ROUNDS)} {
     }
     check_placement
 
-    # Wires of every net on a new, moved or resized cell are routed again.
+    # A swap of threshold alone keeps the cell's outline and pins, so its wires stay.
     set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -207,19 +168,200 @@ while {$failing > 0 && $rounds < $::env(ECO_ROUNDS)} {
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
         if {[$net getITermCount] + [llength [$net getBTerms]] < 2} continue
-        dict set unwired_nets [$net getName] 1
+        dict set ::unwired_nets [$net getName] 1
     }
     detailed_route -output_drc $::env(ECO_DRC) -verbose 0
+    return [route_faults]
+}
 
-    set faults [route_faults]
+proc placement_statuses {block} {
+    set statuses {}
+    foreach inst [$block getInsts] { dict set statuses [$inst getName] [$inst getPlacementStatus] }
+    return $statuses
+}
+
+# Rounds of repair until nothing fails, a round mends nothing, or the rounds run out. Sets ::after and
+# returns the failing count, routing faults included.
+proc repair_rounds {failing} {
+    set block $::block
+    set first_round [expr {$::rounds + 1}]
+    while {$failing > 0 && $::rounds < $::env(ECO_ROUNDS) + $first_round - 1} {
+        incr ::rounds
+        set round_cells [cell_snapshot $block]
+        set statuses [placement_statuses $block]
+
+        # repair, each class only where it fails
+        # Setup repair sizes, swaps thresholds and buffers, and leaves the logic as it is. Hold repair pads
+        # only the ends that miss, so that ends that meet hold keep their cells.
+        set classes [violation_classes $::after]
+        global_route -start_incremental
+        if {[dict get $classes limits]} { repair_design }
+        if {[dict get $classes setup]} {
+            repair_timing -setup -sequence {size vt_swap buffer} -setup_margin $::env(ECO_SETUP_MARGIN)
+        }
+        if {[dict get $classes hold]} {
+            repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
+        }
+        set faults [place_and_route $round_cells $statuses]
+        extract
+        set ::after [figures]
+        report_figures "round $::rounds" $::after
+        set last $failing
+        set failing [expr {[violation_total $::after] + $faults}]
+
+        # A round that changes no cell or mends no end is the last; its changes stay.
+        if {$failing >= $last || [cell_snapshot $block] eq $round_cells} break
+    }
+    return $failing
+}
+
+# Threshold recovery by slack. The stock recovery of repair_timing changed no cell on these layouts
+# (0 of 13,000 candidates at the tile), so this step swaps cells itself. A cell off the clock network
+# on a lower threshold goes to the next higher one of the same size, in batches in order of slack; each
+# batch is extracted again, and a cell goes back where any of its pins then has less setup slack than
+# the margin. A swap keeps the outline and pins, so no wire changes, and hold at the fast corner only
+# gains. Returns {swapped taken_back}.
+proc pin_setup_slack {inst} {
+    set worst 1e30
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        if {[$iterm getNet] eq "NULL"} continue
+        set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {$slack ne "INF" && $slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc on_clock_network {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
+# Swaps of the recovery (::recovered: the timer's cell name -> {database name, master before}) that lie
+# on a path under the margin, or load a net of one, go back until no such path is left. The timer's names
+# carry no escapes, the database's do. Returns how many went back.
+proc take_back_on_failing_paths {margin} {
+    set back 0
+    while {[dict size $::recovered] > 0} {
+        set names {}
+        set path_ends {}
+        foreach scene [sta::scenes] {
+            lappend path_ends {*}[find_timing_paths -path_delay max -scenes [$scene name] -slack_max $margin \
+                -group_path_count 1000 -endpoint_path_count 1]
+        }
+        foreach path_end $path_ends {
+            foreach pin [[$path_end path] pins] {
+                dict set names [get_full_name [get_cells -quiet -of_objects $pin]] 1
+                foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+                    dict set names [get_full_name [get_cells -quiet -of_objects $load]] 1
+                }
+            }
+        }
+        set round 0
+        foreach name [dict keys $names] {
+            if {[dict exists $::recovered $name]} {
+                replace_cell {*}[dict get $::recovered $name]
+                dict unset ::recovered $name
+                incr round
+            }
+        }
+        if {$round == 0} break
+        incr back $round
+    }
+    return $back
+}
+
+# margin in ps, the constraints' unit; batches: the most batches in one pass
+proc recover_thresholds {margin batches} {
+    set ::recovered {}
+    set taken_back 0
+    foreach {from to} {SL R L R SL L} {
+        set candidates {}
+        foreach inst [$::block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![string match "*_ASAP7_75t_$from" $master] || [on_clock_network $inst]} continue
+            set target "[master_stem $master]_ASAP7_75t_$to"
+            if {[get_lib_cells -quiet */$target] eq "" || [[$inst getMaster] getType] ne "CORE"} continue
+            set slack [pin_setup_slack $inst]
+            if {$slack >= $margin} { lappend candidates [list $inst $master $target $slack] }
+        }
+        set candidates [lsort -real -decreasing -index 3 $candidates]
+        set batch [expr {max(200, ([llength $candidates] + $batches - 1) / $batches)}]
+        for {set first 0} {$first < [llength $candidates]} {incr first $batch} {
+            set group [lrange $candidates $first [expr {$first + $batch - 1}]]
+            foreach entry $group {
+                lassign $entry inst master target
+                replace_cell [$inst getName] $target
+            }
+            extract
+            set kept {}
+            foreach entry $group {
+                lassign $entry inst master target
+                if {[pin_setup_slack $inst] < $margin} {
+                    replace_cell [$inst getName] $master
+                    incr taken_back
+                } else {
+                    dict set kept [string map {\\ {}} [$inst getName]] [list [$inst getName] $master]
+                }
+            }
+            # A swap also loads its driver a little more, which can cost paths that pass beside the cell.
+            set ::recovered [dict merge $::recovered $kept]
+            incr taken_back [take_back_on_failing_paths $margin]
+        }
+        say "recovery $from to $to: [llength $candidates] cells with slack; [dict size $::recovered] swapped, $taken_back taken back so far"
+    }
+    return [list [dict size $::recovered] $taken_back]
+}
+
+extract
+set before [figures]
+report_figures before $before
+set failing [violation_total $before]
+say "eco $mode: failing before: [join [lmap {class count} [violation_classes $before] {string cat $class " " $count}] {, }]"
+
+# Power recovery runs in the mode named by ECO_RECOVER_MODE, with ECO_RECOVER at 1, once the
+# layout meets every margin; it keeps ECO_RECOVER_MARGIN of setup slack, or the setup margin if larger.
+set recover [expr {$::env(ECO_EDITS) && [info exists ::env(ECO_RECOVER)] && $::env(ECO_RECOVER)
+                   && $mode eq $::env(ECO_RECOVER_MODE)}]
+if {$failing == 0 && !$recover} {
+    say "eco $mode: no violations, nothing changed"
+    say "eco $mode: closing check pass"
+    close $report
+    exit 0
+}
+if {!$::env(ECO_EDITS)} {
+    say "eco $mode: $failing violations, edits turned off"
+    say "eco $mode: closing check FAIL, $failing violations"
+    close $report
+    exit 0
+}
+
+set original_cells [cell_snapshot $block]
+set original_wires [wire_snapshot $block]
+set unwired_nets {}
+set rounds 0
+set after $before
+set failing [repair_rounds $failing]
+
+# Power recovery: threshold swaps by slack, then the layout is extracted and timed again; repair rounds
+# follow if it misses a margin.
+if {$recover && $failing == 0} {
+    # The swaps keep every outline and pin, so the routing stays as it is, and the incremental router,
+    # which would route the swapped cells' nets again, is left out.
+    lassign [recover_thresholds [expr {max($::env(ECO_SETUP_MARGIN), $::env(ECO_RECOVER_MARGIN))}] 20] swapped_cells taken_back
+    set faults 0
     extract
     set after [figures]
-    report_figures "round $rounds" $after
-    set last $failing
+    report_figures recovery $after
+    say "eco $mode: power recovery swapped $swapped_cells cells to a higher threshold, $taken_back swaps taken back"
     set failing [expr {[violation_total $after] + $faults}]
-
-    # A round that changes no cell or mends no end is the last; its changes stay.
-    if {$failing >= $last || [cell_snapshot $block] eq $round_cells} break
+    if {$failing > 0} { set failing [repair_rounds $failing] }
+} elseif {$recover} {
+    say "eco $mode: power recovery left out, $failing violations remain"
 }
 
 # changes
