@@ -13,6 +13,16 @@ ECO_ROUNDS ?= 3
 ECO_SETUP_MARGIN ?= 0
 TILE_ECO_SETUP_MARGIN ?= 12
 ECO_HOLD_MARGIN ?= 2
+# Threshold recovery after closing, in the function mode (1 on, 0 off), and the setup slack in ps that
+# it keeps, or the setup margin if that is larger. At the tile it keeps 20 ps, since its slack after
+# extraction came out up to 7 ps below what the swaps were judged on; the repair rounds then close the
+# rest. The top leaves it out: its own cells draw a fifth of its power and each of its extractions takes
+# minutes.
+ECO_RECOVER ?= 0
+ECO_RECOVER_MODE := func
+ECO_RECOVER_MARGIN ?= 0
+TILE_ECO_RECOVER ?= 1
+TILE_ECO_RECOVER_MARGIN ?= 20
 # With 1, a build stops when violations remain after the ECO; by default it goes on to sign-off.
 ECO_MUST_CLOSE ?= 0
 
@@ -21,18 +31,20 @@ eco_setting = $(or $(shell sed -n 's/^export $(2) *?*= *//p' $(1)),$(3))
 
 ECO_ENV = ECO_SCRIPT=$(ECO_SCRIPT) LAYPNR=$(LAYPNR) THREADS=$(THREADS) ECO_MODES='$(ECO_MODES)' \
     ECO_EDITS=$(ECO_EDITS) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) PLATFORM_DIR=$(ASAP7_DIR) \
+    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RECOVER=$(ECO_RECOVER) ECO_RECOVER_MODE=$(ECO_RECOVER_MODE) \
+    ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) PLATFORM_DIR=$(ASAP7_DIR) \
     ECO_RULES=$(ASAP7_DIR)/rcx_patterns.rules
 
 # settings of one level: constraints, slow libraries, fast libraries, the level's config.mk, its dont-use
-# list and, where it has its own, its setup margin
+# list and, where it has its own, its setup margin, and its threshold recovery (on or off) and margin
 eco_level_env = $(ECO_ENV) ECO_SDC=$(1) ECO_SLOW_LIBS='$(2)' ECO_FAST_LIBS='$(3)' ECO_DONT_USE='$(5)' \
-    $(if $(6),ECO_SETUP_MARGIN=$(6)) \
+    $(if $(6),ECO_SETUP_MARGIN=$(6)) $(if $(7),ECO_RECOVER=$(7) ECO_RECOVER_MARGIN=$(8)) \
     ECO_SIGNAL_LAYERS=$(call eco_setting,$(4),MIN_ROUTING_LAYER,M2)-$(call eco_setting,$(4),MAX_ROUTING_LAYER,M7) \
     ECO_CLOCK_LAYERS=$(call eco_setting,$(4),MIN_CLK_ROUTING_LAYER,M4)-$(call eco_setting,$(4),MAX_ROUTING_LAYER,M7)
 
 # The stage: level folder, routed database, constraints, slow libraries, fast libraries, config.mk,
-# dont-use list, setup margin (empty for ECO_SETUP_MARGIN).
+# dont-use list, setup margin (empty for ECO_SETUP_MARGIN), threshold recovery and its margin (empty for
+# ECO_RECOVER and ECO_RECOVER_MARGIN).
 # Every run starts from the router's own database, kept as eco/routed.odb, so the ECO gives the same
 # result however often it runs. The routed database takes the ECO's result only when its content
 # differs; with nothing to repair it goes back to the router's own, and the later stages stay as they are.
@@ -41,7 +53,7 @@ define eco_stage
 	@if [ ! -s $(1)/eco/routed.odb ] || ! sha256sum --check --status $(1)/eco/result.sha 2>/dev/null; then \
 	    cp -p $(2) $(1)/eco/routed.odb; \
 	fi
-	@$(call eco_level_env,$(3),$(4),$(5),$(6),$(7),$(8)) $(TOOLS_DIR)/eco_stage.sh $(1)/eco/stage $(1)/eco/routed.odb; \
+	@$(call eco_level_env,$(3),$(4),$(5),$(6),$(7),$(8),$(9),$(10)) $(TOOLS_DIR)/eco_stage.sh $(1)/eco/stage $(1)/eco/routed.odb; \
 	status=$$?; \
 	if [ $$status -gt 1 ] || { [ $$status = 1 ] && [ $(ECO_MUST_CLOSE) = 1 ]; }; then exit 1; fi; \
 	if [ -s $(1)/eco/stage/eco.odb ]; then \

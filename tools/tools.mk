@@ -188,7 +188,7 @@ tile-cts: tile-layout-inputs
 # The timing ECO (eco.mk) runs between detailed routing and the fillers.
 tile-route: tile-layout-inputs
 	$(TILE_ORFS_MAKE) $(TILE_RESULTS)/5_2_route.odb
-	$(call eco_stage,$(TILE_DIR),$(TILE_RESULTS)/5_2_route.odb,$(TILE_SDC),$(SLOW_LIBS),$(FAST_LIBS),$(TILE_FLOW)/config.mk,$(LAYOUT_DONT_USE),$(TILE_ECO_SETUP_MARGIN))
+	$(call eco_stage,$(TILE_DIR),$(TILE_RESULTS)/5_2_route.odb,$(TILE_SDC),$(SLOW_LIBS),$(FAST_LIBS),$(TILE_FLOW)/config.mk,$(LAYOUT_DONT_USE),$(TILE_ECO_SETUP_MARGIN),$(TILE_ECO_RECOVER),$(TILE_ECO_RECOVER_MARGIN))
 	$(TILE_ORFS_MAKE) finish
 	@mkdir -p $(TILE_DIR)/final
 	DEF_DB=$(TILE_RESULTS)/6_final.odb DEF_OUT=$(TILE_DIR)/final/$(TILE).def.new \
