@@ -34,8 +34,9 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # boundary with the top
-# In function the top takes 565 ps of each boundary path and the tile the other 376. In shift every port
-# has the top's scan budget of 2.5 ns.
+# The top takes 565 ps of each boundary path in function, so at 833 ps the tile keeps 268 ps. The flat
+# timing of release 1.1 left 77.56 ps of setup at SS on the paths across the tile edges, so the split
+# stands. In shift every port has the top's scan budget of 2.5 ns.
 set tile_inputs [all_inputs -no_clocks]
 set budget [expr {$mode eq "shift" ? 2500 : 565}]
 set outside [at_mean_arrival clk]

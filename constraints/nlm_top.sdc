@@ -111,7 +111,7 @@ port_budget reg_rst_n $reg_clk_edge $reg_reset_budget
 
 if {$::MODE eq "flow"} {
     # In the layout flow scan_en only changes at the pace of the shift clock, so it gets what shift
-    # mode leaves it (10 ns less the 2.5 ns port budget) rather than a 941 ps check, which would
+    # mode leaves it (10 ns less the 2.5 ns port budget) rather than an 833 ps check, which would
     # buffer its ten thousand loads for speed.
     set_max_delay 7500 -from [get_ports scan_en]
 
