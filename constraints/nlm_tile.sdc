@@ -41,6 +41,16 @@ set tile_inputs [all_inputs -no_clocks]
 set budget [expr {$mode eq "shift" ? 2500 : 565}]
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max $budget $tile_inputs
-set_input_delay {*}$outside -min 0 $tile_inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# earliest input arrival
+# The flat timing of release 1.1 at FF gives the earliest arrival at a tile input as 23.3 ps after the
+# mean clock arrival at the tile's registers (strip_data[603] of u_tile5, as the difference between the
+# flat and the tile's own hold slack through that pin; scan_in 27.1, cfg_ 30.9, rst_n 56.8, hold 63.3 ps,
+# the same in shift). The minimum delay is that less 10 ps for the top's rebuild and the views, and it
+# holds in both modes because hold does not depend on the period. scan_en is constant in both modes, so
+# it keeps 0.
+set earliest_input 13
+set_input_delay {*}$outside -min $earliest_input $tile_inputs
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -23,11 +23,13 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in layout, after synthesis"
 
-# boundary budgets: the top takes 565 ps of each boundary path, the tile 376
+# boundary budgets: the top takes 565 ps of each boundary path, the tile the other 268. An input's
+# minimum delay is the earliest arrival that the flat timing gives, less 10 ps, as derived in the
+# tile's constraints.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.565]
+input_ns = [0.013, 0.565]
 output_ns = [0.0, 0.565]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
@@ -35,7 +37,7 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.5]
+input_ns = [0.013, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
