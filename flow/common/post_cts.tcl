@@ -4,6 +4,8 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
+# This is the one hold repair of the flow, on propagated clocks with the margin of HOLD_SLACK_MARGIN.
+# The repair after global routing keeps to setup (global_route_setup.tcl).
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -41,5 +41,9 @@ export SCAN_BUFFER_CELL = $(word 1,$(MIN_BUF_CELL_AND_PORTS))
 # Repair after the tree waits for the hook, which reads the constraints again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+# Hold is repaired once, after the tree on propagated clocks, with 10 ps of margin for the step from
+# placement estimates to the routed extraction and for the flat timing, where hold inside a tile reads a
+# few ps worse than in the tile alone.
 export HOLD_SLACK_MARGIN = 10
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/global_route_setup.tcl
 export SETUP_SLACK_MARGIN = 0
