@@ -1,7 +1,10 @@
-# Port budgets against the built tree, then setup and hold repair
+# Port budgets against the built tree, scan order by the tree, then setup and hold repair
 # The constraints are read again once the tree exists, so that port delays count from the mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 
 # This is the one hold repair of the flow, on propagated clocks with the margin of HOLD_SLACK_MARGIN.
