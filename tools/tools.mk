@@ -95,7 +95,7 @@ $(eval $(call content_stamp,$(TILE_STAMPS)/floorplan.sha,$(TILE_FLOW)/config.mk 
     $(TILE_DIR)/floorplan_size.mk,$(LAYOUT_DONT_USE)))
 $(TILE_STAMPS)/floorplan.sha: $(TILE_DIR)/floorplan_size.mk $(TILE_PIN_ORDER)
 $(eval $(call content_stamp,$(TILE_STAMPS)/place.sha,$(COMMON_FLOW)/scan_stitch.tcl,))
-$(eval $(call content_stamp,$(TILE_STAMPS)/cts.sha,$(COMMON_FLOW)/post_cts.tcl,$(TILE_CTS_ARGS)))
+$(eval $(call content_stamp,$(TILE_STAMPS)/cts.sha,$(COMMON_FLOW)/post_cts.tcl $(COMMON_FLOW)/scan_order.tcl $(COMMON_FLOW)/global_route_setup.tcl,$(TILE_CTS_ARGS)))
 
 # synthesis
 $(TILE_SYNTH)/$(TILE).v: $(TILE_STAMPS)/synth.sha
