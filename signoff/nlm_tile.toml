@@ -7,6 +7,12 @@ synth = "build/nlm_tile/synth/nlm_tile.v"
 def = "build/nlm_tile/final/nlm_tile.def"
 gds = "build/nlm_tile/final/nlm_tile.gds"
 
+# The specification's power target for release 1.2 (TT, the tile's workload, 833 ps): 10% below the
+# 8.99 mW of release 1.1.
+[[goal]]
+figure = "power_mw"
+max = 8.09
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nlm_tile.sdc"]

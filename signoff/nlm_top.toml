@@ -7,6 +7,12 @@ synth = "build/nlm_top/synth/nlm_top.v"
 def = "build/nlm_top/final/nlm_top.def"
 gds = "build/nlm_top/final/nlm_top.gds"
 
+# The specification's power target for release 1.2 (TT, the sustained workload, 833 ps): 8% below the
+# 143.4 mW of release 1.1, which is 11.4 mW of the 119.4 mW that is not the line buffers' fixed addition.
+[[goal]]
+figure = "power_mw"
+max = 132.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/nlm_top.sdc"]
