@@ -130,24 +130,30 @@ module tile_miter #(
          & (golden_data == mutant_data)
          & (golden_scan == mutant_scan));
 
-  // Input stage: the copies part only while hold_q is high, where the mutant has taken the strip
-  // early, and between a reset and the first strip after it
+  // Input stage: the strip registers load only with a transfer in the RTL, and with every valid strip
+  // in the mutant. The copies' rows part only between a reset and the first strip after it, and while
+  // a strip waits under hold, which the mutant has already taken; their valid bits part only while
+  // hold_q is high.
   assign holds[1] = !checking_q
-      | ((last_first_q == golden.u_input.row_first)
-         & (last_data_q == golden.u_input.row_data)
-         & (golden.u_input.row_data == mutant.u_input.row_data)
-         & (golden.u_input.row_first == mutant.u_input.row_first)
-         & (golden.u_input.row_mono == mutant.u_input.row_mono)
-         & (golden.u_input.row_last == mutant.u_input.row_last)
-         & (golden.u_input.hold_q == mutant.u_input.hold_q)
+      | ((golden.u_input.hold_q == mutant.u_input.hold_q)
          & (golden.u_input.hold_q | (golden.u_input.row_valid == mutant.u_input.row_valid))
          & (!golden.u_input.row_valid | !awaiting_q)
          & (!pending_q | golden.u_input.hold_q)
          & (!golden.u_input.row_valid | !golden.u_input.hold_q)
+         & (awaiting_q
+            | ((golden.u_input.row_data == mutant.u_input.row_data)
+               & (golden.u_input.row_first == mutant.u_input.row_first)
+               & (golden.u_input.row_mono == mutant.u_input.row_mono)
+               & (golden.u_input.row_last == mutant.u_input.row_last))
+            | (pending_q
+               & (mutant.u_input.row_data == last_data_q)
+               & (mutant.u_input.row_first == last_first_q)
+               & (mutant.u_input.row_mono == last_mono_q)
+               & (mutant.u_input.row_last == last_last_q)))
          & ((golden.u_input.reference == mutant.u_input.reference)
             | awaiting_q
-            | (pending_q & golden.u_input.row_first
-               & (mutant.u_input.reference == golden.u_input.row_data[REFERENCE_LSB +: 250]))));
+            | (pending_q & last_first_q
+               & (mutant.u_input.reference == last_data_q[REFERENCE_LSB +: 250]))));
 
   // Distance, weight and product stages hold equal contents wherever their valid bit is set
   assign holds[2] = !checking_q
