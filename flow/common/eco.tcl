@@ -232,18 +232,43 @@ proc pin_setup_slack {inst} {
     return $worst
 }
 
-proc on_clock_network {inst} {
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+# The cells of the clock network: every cell reached from a clock source through the inputs of cells
+# whose output drives on, up to the registers' clock pins. Nets behind a clock gate need not carry the
+# clock's signal type, so the walk follows the netlist.
+proc clock_network_cells {} {
+    set cells {}
+    set nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set net [get_nets -quiet -of_objects $source]
+            if {$net ne ""} { lappend nets [sta::sta_to_db_net $net] }
+        }
     }
-    return 0
+    set seen {}
+    while {[llength $nets] > 0} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] && ![string match ICG* [$master getName]]} continue
+            if {[dict exists $cells [$inst getName]]} continue
+            dict set cells [$inst getName] 1
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
+        }
+    }
+    return $cells
 }
 
 # Swaps of the recovery (::recovered: the timer's cell name -> {database name, master before}) that lie
-# on a path under the margin, or load a net of one, go back until no such path is left. The timer's names
-# carry no escapes, the database's do. Returns how many went back.
+# on a path under the margin, or on any net of a cell of one, go back until no such path is left: the
+# timer keeps the worst slew at each pin, so a slower driver of a side input slows the path too. The
+# timer's names carry no escapes, the database's do. Returns how many went back.
 proc take_back_on_failing_paths {margin} {
     set back 0
     while {[dict size $::recovered] > 0} {
@@ -255,9 +280,13 @@ proc take_back_on_failing_paths {margin} {
         }
         foreach path_end $path_ends {
             foreach pin [[$path_end path] pins] {
-                dict set names [get_full_name [get_cells -quiet -of_objects $pin]] 1
-                foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
-                    dict set names [get_full_name [get_cells -quiet -of_objects $load]] 1
+                set cell [get_cells -quiet -of_objects $pin]
+                if {$cell eq ""} continue
+                dict set names [get_full_name $cell] 1
+                foreach cell_pin [get_pins -quiet -of_objects $cell] {
+                    foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $cell_pin]] {
+                        dict set names [get_full_name [get_cells -quiet -of_objects $other]] 1
+                    }
                 }
             }
         }
@@ -277,13 +306,15 @@ proc take_back_on_failing_paths {margin} {
 
 # margin in ps, the constraints' unit; batches: the most batches in one pass
 proc recover_thresholds {margin batches} {
+    set clock_cells [clock_network_cells]
+    say "recovery: [dict size $clock_cells] cells on the clock network stay as they are"
     set ::recovered {}
     set taken_back 0
     foreach {from to} {SL R L R SL L} {
         set candidates {}
         foreach inst [$::block getInsts] {
             set master [[$inst getMaster] getName]
-            if {![string match "*_ASAP7_75t_$from" $master] || [on_clock_network $inst]} continue
+            if {![string match "*_ASAP7_75t_$from" $master] || [dict exists $clock_cells [$inst getName]]} continue
             set target "[master_stem $master]_ASAP7_75t_$to"
             if {[get_lib_cells -quiet */$target] eq "" || [[$inst getMaster] getType] ne "CORE"} continue
             set slack [pin_setup_slack $inst]
@@ -308,7 +339,8 @@ proc recover_thresholds {margin batches} {
                     dict set kept [string map {\\ {}} [$inst getName]] [list [$inst getName] $master]
                 }
             }
-            # A swap also loads its driver a little more, which can cost paths that pass beside the cell.
+            # A swap also loads its driver a little more, and slows the edges at the side inputs that it
+            # drives, which can cost paths that pass beside the cell.
             set ::recovered [dict merge $::recovered $kept]
             incr taken_back [take_back_on_failing_paths $margin]
         }
