@@ -14,15 +14,15 @@ ECO_SETUP_MARGIN ?= 0
 TILE_ECO_SETUP_MARGIN ?= 12
 ECO_HOLD_MARGIN ?= 2
 # Threshold recovery after closing, in the function mode (1 on, 0 off), and the setup slack in ps that
-# it keeps, or the setup margin if that is larger. At the tile it keeps 20 ps, since its slack after
-# extraction came out up to 7 ps below what the swaps were judged on; the repair rounds then close the
-# rest. The top leaves it out: its own cells draw a fifth of its power and each of its extractions takes
-# minutes.
+# it keeps, or the setup margin if that is larger. At the tile it keeps 16 ps, 4 ps above the setup
+# margin, for the step from the batches' timing to the last extraction (11.8 ps at one end after a
+# recovery that kept 14 ps); the repair rounds close what is left. The top leaves it out: its own cells
+# draw a fifth of its power and each of its extractions takes minutes.
 ECO_RECOVER ?= 0
 ECO_RECOVER_MODE := func
 ECO_RECOVER_MARGIN ?= 0
 TILE_ECO_RECOVER ?= 1
-TILE_ECO_RECOVER_MARGIN ?= 20
+TILE_ECO_RECOVER_MARGIN ?= 16
 # With 1, a build stops when violations remain after the ECO; by default it goes on to sign-off.
 ECO_MUST_CLOSE ?= 0
 
