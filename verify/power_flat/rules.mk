@@ -1,0 +1,91 @@
+# Flat power of the top on its sustained workload, each tile from its own routed netlist and parasitics
+
+# inputs, from this build or from the build folder that POWER_FLAT_FROM names
+POWER_FLAT_FROM ?=
+POWER_FLAT_BUILD := $(if $(POWER_FLAT_FROM),$(abspath $(POWER_FLAT_FROM)),$(BUILD_DIR))
+POWER_FLAT_TILE_RESULTS ?= $(POWER_FLAT_BUILD)/$(TILE)/orfs/results/asap7/$(TILE)/base
+POWER_FLAT_TOP_RESULTS ?= $(POWER_FLAT_BUILD)/$(TOP)/orfs/results/asap7/$(TOP)/base
+POWER_FLAT_TILE_NETLIST ?= $(POWER_FLAT_TILE_RESULTS)/6_final.v
+POWER_FLAT_TILE_SPEF ?= $(POWER_FLAT_TILE_RESULTS)/6_final.spef
+POWER_FLAT_TOP_NETLIST ?= $(POWER_FLAT_TOP_RESULTS)/6_final.v
+POWER_FLAT_TOP_SPEF ?= $(POWER_FLAT_TOP_RESULTS)/6_final.spef
+POWER_FLAT_TILE_SIGNOFF ?= $(POWER_FLAT_BUILD)/signoff/$(TILE)/report.json
+POWER_FLAT_LIBS := $(TYPICAL_LIBS) $(RAM_LIB)
+
+# workloads: the top's sustained workload as design.json lists it, and the run of the tile bench
+# that the tile's sign-off takes for its power
+POWER_FLAT_PLUSARGS := +test=workload +period_ns=0.833
+POWER_FLAT_BENCH_TOP := nlm_top_tb
+POWER_FLAT_BENCH_FILES := $(addprefix $(PROJECT_ROOT)/,model/nlm_model_pkg.sv tb/models/fakeram_256x64.sv \
+    tb/top/nlm_top_bench_pkg.sv tb/top/nlm_top_tb.sv)
+POWER_FLAT_TILE_PLUSARGS := +test=random +seed=1 +period_ns=0.833
+POWER_FLAT_TILE_BENCH_TOP := nlm_tile_tb
+POWER_FLAT_TILE_BENCH_FILES := $(addprefix $(PROJECT_ROOT)/,model/nlm_model_pkg.sv tb/tile/nlm_tile_tb.sv)
+POWER_FLAT_PROBE := $(PROJECT_ROOT)/verify/power_flat/power_flat_probe.sv
+POWER_FLAT_CLOCKS := clk 0.833 reg_clk 5.0
+POWER_FLAT_TILES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
+
+# A pin without simulated activity gets the timer's propagated estimate; above this share of a
+# level's or a tile's pins the figures are not taken.
+POWER_FLAT_UNANNOTATED_MAX_PCT ?= 0.5
+
+# POWER_FLAT_CASE names a bad input of tests/cases/power_flat, whose lines set the variables above.
+POWER_FLAT_CASE ?=
+ifneq ($(POWER_FLAT_CASE),)
+include $(POWER_FLAT_CASE)
+endif
+POWER_FLAT_DIR := $(BUILD_DIR)/power/flat$(if $(POWER_FLAT_CASE),_case_$(basename $(notdir $(POWER_FLAT_CASE))))
+POWER_FLAT_REPORT := $(if $(POWER_FLAT_CASE),$(POWER_FLAT_DIR)/flat_tiles.rst,$(BUILD_DIR)/power/flat_tiles.rst)
+POWER_FLAT_SOURCES := $(PROJECT_ROOT)/verify/power_flat
+POWER_FLAT_STA ?= sta
+
+POWER_FLAT_INPUTS = $(POWER_FLAT_TILE_NETLIST) $(POWER_FLAT_TILE_SPEF) $(POWER_FLAT_TOP_NETLIST) \
+    $(POWER_FLAT_TOP_SPEF) $(POWER_FLAT_TILE_SIGNOFF) $(POWER_FLAT_LIBS)
+
+# one power session: name, top module, top netlist, top SPEF, tile SPEF, pin activity, scope, clocks
+define power_flat_session
+	cd $(POWER_FLAT_DIR) && mkdir -p $(1) && POWER_LIBS='$(POWER_FLAT_LIBS)' POWER_TOP_MODULE=$(2) \
+	    POWER_TOP_NETLIST=$(3) POWER_TOP_SPEF=$(4) POWER_TILE_NETLIST=$(POWER_FLAT_TILE_NETLIST) \
+	    POWER_TILE_SPEF=$(5) POWER_TILE_MODULE=$(TILE) POWER_ACTIVITY=$(POWER_FLAT_DIR)/$(6) POWER_SCOPE=$(7) \
+	    POWER_CLOCKS='$(8)' POWER_OUT=$(POWER_FLAT_DIR)/$(1) \
+	    /usr/bin/time -f '%e s %M kB' -o $(1)/runtime.txt $(POWER_FLAT_STA) -no_init -threads $(THREADS) -exit \
+	    $(POWER_FLAT_SOURCES)/power_flat.tcl > $(1)/power.log 2>&1; \
+	grep '^power_flat' $(1)/power.log; cat $(1)/runtime.txt
+endef
+
+.PHONY: power-flat power-flat-inputs
+power-flat-inputs:
+	@test -z "$(POWER_FLAT_CASE)" || test -f "$(POWER_FLAT_CASE)" || { echo "power_flat: FAIL (no case $(POWER_FLAT_CASE))"; exit 1; }
+	@for file in $(POWER_FLAT_INPUTS) $(POWER_FLAT_BENCH_FILES) $(POWER_FLAT_TILE_BENCH_FILES); do \
+	    test -s $$file || { echo "power_flat: FAIL (no $$file)"; exit 1; }; \
+	done
+	@grep -qF '"$(POWER_FLAT_PLUSARGS)"' $(PROJECT_ROOT)/design.json \
+	    || { echo "power_flat: FAIL (design.json has no workload '$(POWER_FLAT_PLUSARGS)')"; exit 1; }
+	rm -rf $(POWER_FLAT_DIR) && mkdir -p $(POWER_FLAT_DIR)
+
+power-flat-simulate: power-flat-inputs
+
+power-flat: power-flat-simulate
+	@echo "== power_flat: pin activity"
+	cd $(POWER_FLAT_DIR) && $(PYTHON) -B $(POWER_FLAT_SOURCES)/pin_activity.py --saif net_activity.saif \
+	    --netlist $(TOP)=$(POWER_FLAT_TOP_NETLIST) --netlist $(TILE)=$(POWER_FLAT_TILE_NETLIST) \
+	    --scope $(POWER_FLAT_BENCH_TOP)/dut=$(TOP) \
+	    $(foreach tile,$(POWER_FLAT_TILES),--scope $(POWER_FLAT_BENCH_TOP)/dut/$(tile)=$(TILE)) \
+	    --hierarchical $(TILE) --out pin_activity.saif --tsv pin_activity.tsv
+	cd $(POWER_FLAT_DIR) && $(PYTHON) -B $(POWER_FLAT_SOURCES)/pin_activity.py --saif tile_bench_activity.saif \
+	    --netlist $(TILE)=$(POWER_FLAT_TILE_NETLIST) --scope $(POWER_FLAT_TILE_BENCH_TOP)/dut=$(TILE) \
+	    --out tile_bench_pins.saif --tsv tile_bench_pins.tsv
+	cd $(POWER_FLAT_DIR) && $(PYTHON) -B $(POWER_FLAT_SOURCES)/port_activity.py --saif net_activity.saif \
+	    $(foreach tile,$(POWER_FLAT_TILES),--instance $(tile)=$(POWER_FLAT_BENCH_TOP)/dut/$(tile)) \
+	    --period-ns $(word 2,$(POWER_FLAT_CLOCKS)) --tsv ports_workload.tsv
+	cd $(POWER_FLAT_DIR) && $(PYTHON) -B $(POWER_FLAT_SOURCES)/port_activity.py --saif tile_bench_activity.saif \
+	    --instance tile_bench=$(POWER_FLAT_TILE_BENCH_TOP)/dut --period-ns $(word 2,$(POWER_FLAT_CLOCKS)) \
+	    --tsv ports_tile_bench.tsv
+	@echo "== power_flat: power of the top with the tiles' netlists and parasitics"
+	$(call power_flat_session,flat,$(TOP),$(POWER_FLAT_TOP_NETLIST),$(POWER_FLAT_TOP_SPEF),$(POWER_FLAT_TILE_SPEF),pin_activity.saif,$(POWER_FLAT_BENCH_TOP)/dut,$(POWER_FLAT_CLOCKS))
+	@echo "== power_flat: power of the tile on its own bench"
+	$(call power_flat_session,tile_bench,$(TILE),$(POWER_FLAT_TILE_NETLIST),$(POWER_FLAT_TILE_SPEF),none,tile_bench_pins.saif,$(POWER_FLAT_TILE_BENCH_TOP)/dut,$(wordlist 1,2,$(POWER_FLAT_CLOCKS)))
+	@$(PYTHON) -B $(POWER_FLAT_SOURCES)/summary.py --dir $(POWER_FLAT_DIR) --tiles $(POWER_FLAT_TILES) \
+	    --signoff $(POWER_FLAT_TILE_SIGNOFF) --unannotated-max $(POWER_FLAT_UNANNOTATED_MAX_PCT) \
+	    --inputs $(POWER_FLAT_TOP_NETLIST) $(POWER_FLAT_TOP_SPEF) $(POWER_FLAT_TILE_NETLIST) $(POWER_FLAT_TILE_SPEF) \
+	    --report $(POWER_FLAT_REPORT)

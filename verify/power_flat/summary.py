@@ -1,0 +1,216 @@
+"""Table of the flat power run: each tile under the top's workload beside the tile bench's figure."""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+
+class Missing(Exception):
+    pass
+
+
+def read_facts(path):
+    if not path.is_file():
+        raise Missing(f"no {path}")
+    facts = [line.rstrip("\n").split("\t") for line in path.read_text().splitlines() if line.strip()]
+    if not facts or facts[-1] != ["end"]:
+        raise Missing(f"{path} is cut short (no end line)")
+    return facts
+
+
+def power_rows(facts, path):
+    rows = {}
+    for fact in facts:
+        if fact[0] == "power":
+            if len(fact) != 6:
+                raise Missing(f"cannot read the line {' '.join(fact)} of {path}")
+            rows[fact[1]] = [float(value) * 1e3 for value in fact[2:6]]
+    return rows
+
+
+def annotation_rows(facts):
+    return {fact[1]: (int(fact[2]), int(fact[3])) for fact in facts if fact[0] == "annotation"}
+
+
+def read_tsv(path):
+    if not path.is_file():
+        raise Missing(f"no {path}")
+    lines = [line.split("\t") for line in path.read_text().splitlines() if line and not line.startswith("#")]
+    header, body = lines[0], lines[1:]
+    if not body:
+        raise Missing(f"{path} has no rows")
+    return [dict(zip(header, row)) for row in body]
+
+
+def log_line(path, pattern):
+    if not path.is_file():
+        raise Missing(f"no {path}")
+    for line in path.read_text().splitlines():
+        match = re.match(pattern, line)
+        if match:
+            return match
+    raise Missing(f"no line '{pattern}' in {path}")
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def milliwatts(values):
+    return [f"{value:.3f}" for value in values]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--dir", required=True)
+    parser.add_argument("--tiles", nargs="+", required=True)
+    parser.add_argument("--signoff", required=True, help="the tile's sign-off report (JSON)")
+    parser.add_argument("--unannotated-max", type=float, required=True, help="percent of pins")
+    parser.add_argument("--inputs", nargs="+", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+    run = Path(args.dir)
+    problems = []
+
+    try:
+        flat = read_facts(run / "flat" / "power.tsv")
+        bench = read_facts(run / "tile_bench" / "power.tsv")
+        flat_power = power_rows(flat, "flat")
+        bench_power = power_rows(bench, "tile_bench")
+        for name in args.tiles + ["design"]:
+            if name not in flat_power:
+                raise Missing(f"no power of {name} in the flat run")
+        if "design" not in bench_power:
+            raise Missing("no power of the tile on its bench")
+        flat_annotation = annotation_rows(flat)
+        bench_annotation = annotation_rows(bench)
+        for name in args.tiles + ["top"]:
+            if name not in flat_annotation:
+                raise Missing(f"no activity annotation count of {name}")
+        if "top" not in bench_annotation:
+            raise Missing("no activity annotation count of the tile on its bench")
+        drivers = [int(fact[1]) for fact in flat if fact[0] == "parasitics_unannotated_drivers"]
+        bench_drivers = [int(fact[1]) for fact in bench if fact[0] == "parasitics_unannotated_drivers"]
+        if not drivers or not bench_drivers:
+            raise Missing("no parasitics annotation count")
+
+        signoff = json.loads(Path(args.signoff).read_text())["figures"]
+        signoff_power = [signoff[key] for key in ("internal_power_mw", "switching_power_mw",
+                                                  "leakage_power_mw", "power_mw")]
+
+        workload_ports = read_tsv(run / "ports_workload.tsv")
+        bench_ports = read_tsv(run / "ports_tile_bench.tsv")
+        pins_flat = read_tsv(run / "pin_activity.tsv")
+        pins_bench = read_tsv(run / "tile_bench_pins.tsv")
+        opened = log_line(run / "netlist.log", r"^POWER WINDOW open ([0-9.]+) ns$")
+        closed = log_line(run / "netlist.log", r"^POWER WINDOW close ([0-9.]+) ns, (\d+) cycles, strip valid in (\d+)$")
+        rate = log_line(run / "netlist.log", r"^FIGURE mpixels_per_s ([0-9.]+)$")
+        bench_run = log_line(run / "tile_bench.log", r"^test .*: (\d+) results checked, (\d+) cycles")
+    except (Missing, OSError, KeyError, ValueError, json.JSONDecodeError) as error:
+        print(f"power_flat: FAIL ({error})")
+        return 1
+
+    # activity annotation
+    shares = {}
+    for name, (pins, missing) in list(flat_annotation.items()) + [("tile bench", bench_annotation["top"])]:
+        shares[name] = 100.0 * missing / pins if pins else 100.0
+        if not pins or shares[name] > args.unannotated_max:
+            problems.append(f"{name}: {missing} of {pins} pins without simulated activity")
+    for row in pins_flat + pins_bench:
+        if int(row["no_net_activity"]):
+            problems.append(f"{row['scope']}: {row['no_net_activity']} pins on nets that the simulation did not write")
+
+    # power per tile
+    tiles = [flat_power[tile] for tile in args.tiles]
+    tiles_sum = [sum(values) for values in zip(*tiles)]
+    design = flat_power["design"]
+    top_own = [whole - part for whole, part in zip(design, tiles_sum)]
+    mean = [value / len(tiles) for value in tiles_sum]
+    rows = [[tile] + milliwatts(flat_power[tile]) + [f"{shares[tile]:.3f}"] for tile in args.tiles]
+    rows.append(["eight tiles"] + milliwatts(tiles_sum) + [""])
+    rows.append(["top's own cells and line buffers"] + milliwatts(top_own) + [f"{shares['top']:.3f}"])
+    rows.append(["whole block"] + milliwatts(design) + [""])
+    power_table = table(["instance", "internal mW", "switching mW", "leakage mW", "total mW", "pins w/o activity %"], rows)
+
+    comparison = table(
+        ["tile", "workload", "internal mW", "switching mW", "leakage mW", "total mW"],
+        [["sign-off of the tile", "tile bench, test=random seed=1"] + milliwatts(signoff_power),
+         ["this run, tile alone", "tile bench, test=random seed=1"] + milliwatts(bench_power["design"]),
+         ["this run, mean of eight", "top, test=workload"] + milliwatts(mean)])
+
+    # ports
+    by_port = {}
+    for row in workload_ports:
+        by_port.setdefault(row["port"], []).append(row)
+    bench_by_port = {row["port"]: row for row in bench_ports}
+    port_rows = []
+    for port, rows_of_port in by_port.items():
+        duties = [float(row["duty"]) for row in rows_of_port]
+        toggles = [float(row["toggles_per_cycle"]) for row in rows_of_port]
+        spread = lambda values: f"{min(values):.3f}" if max(values) - min(values) < 0.0005 \
+            else f"{min(values):.3f} to {max(values):.3f}"
+        port_rows.append([port, rows_of_port[0]["bits"], f"{float(bench_by_port[port]['duty']):.3f}",
+                          f"{float(bench_by_port[port]['toggles_per_cycle']):.3f}", spread(duties), spread(toggles)])
+    port_table = table(["port", "bits", "bench duty", "bench toggles/cycle", "top duty", "top toggles/cycle"], port_rows)
+
+    window_cycles = int(closed.group(2))
+    valid_cycles = int(closed.group(3))
+    text = [
+        "Tile power under the top's workload",
+        "===================================",
+        "",
+        "Written by verify/power_flat/summary.py from the flat power run in",
+        f"``{run}``.",
+        "",
+        "The top's sustained workload (``+test=workload +period_ns=0.833``) was simulated on the top's final",
+        "netlist with the eight tiles' final netlist inside, with the kit's cell models and no timing. The",
+        f"activity of every net was written from {float(opened.group(1)):.3f} ns, the first cycle in which a strip",
+        f"enters tile 0 after the reset and the configuration load, to {float(closed.group(1)):.3f} ns, when the bench",
+        f"ends: {window_cycles} cycles, with ``strip_valid`` high in {valid_cycles} of them. The bench passed and measured",
+        f"{float(rate.group(1)):.1f} Mpixel/s. The timer then read the typical libraries, both netlists, the top's SPEF and",
+        "the tile's SPEF under each of the eight instances, with the clocks propagated, and the activity",
+        "moved onto every cell pin.",
+        "",
+        power_table,
+        "",
+        f"Drivers without parasitics: {drivers[0]} in the flat run, {bench_drivers[0]} in the tile's own run.",
+        "",
+        "The tile's sign-off counts the tile bench's own workload. The same method on that run (the tile",
+        f"netlist and SPEF, {int(bench_run.group(2))} cycles, {int(bench_run.group(1))} results) stands beside it, so that the",
+        "difference between the workloads can be told from that of the methods.",
+        "",
+        comparison,
+        "",
+        "At the tile's ports the two workloads differ as follows (duty is the share of time at 1, toggles",
+        "are counted per bit and clock cycle, the top's figures over the eight tiles).",
+        "",
+        port_table,
+        "",
+        "Inputs:",
+        "",
+    ]
+    text += [f"- ``{path}``" for path in args.inputs]
+    text += [f"- ``{args.signoff}`` (the tile's sign-off figures)", ""]
+    if problems:
+        text += ["Problems:", ""] + [f"- {problem}" for problem in problems] + [""]
+
+    report = Path(args.report)
+    report.parent.mkdir(parents=True, exist_ok=True)
+    report.write_text("\n".join(text))
+    print("\n".join(text))
+    if problems:
+        print(f"power_flat: FAIL ({'; '.join(problems)})")
+        return 1
+    print("power_flat: pass")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
