@@ -72,6 +72,9 @@ power-flat: power-flat-simulate
 	    --scope $(POWER_FLAT_BENCH_TOP)/dut=$(TOP) \
 	    $(foreach tile,$(POWER_FLAT_TILES),--scope $(POWER_FLAT_BENCH_TOP)/dut/$(tile)=$(TILE)) \
 	    --hierarchical $(TILE) --out pin_activity.saif --tsv pin_activity.tsv
+	cd $(POWER_FLAT_DIR) && $(PYTHON) -B $(POWER_FLAT_SOURCES)/pin_activity.py --saif net_activity.saif \
+	    --netlist $(TILE)=$(POWER_FLAT_TILE_NETLIST) --scope $(POWER_FLAT_BENCH_TOP)/dut/$(firstword $(POWER_FLAT_TILES))=$(TILE) \
+	    --out tile_workload_pins.saif --tsv tile_workload_pins.tsv
 	cd $(POWER_FLAT_DIR) && $(PYTHON) -B $(POWER_FLAT_SOURCES)/pin_activity.py --saif tile_bench_activity.saif \
 	    --netlist $(TILE)=$(POWER_FLAT_TILE_NETLIST) --scope $(POWER_FLAT_TILE_BENCH_TOP)/dut=$(TILE) \
 	    --out tile_bench_pins.saif --tsv tile_bench_pins.tsv
@@ -85,6 +88,8 @@ power-flat: power-flat-simulate
 	$(call power_flat_session,flat,$(TOP),$(POWER_FLAT_TOP_NETLIST),$(POWER_FLAT_TOP_SPEF),$(POWER_FLAT_TILE_SPEF),pin_activity.saif,$(POWER_FLAT_BENCH_TOP)/dut,$(POWER_FLAT_CLOCKS))
 	@echo "== power_flat: power of the tile on its own bench"
 	$(call power_flat_session,tile_bench,$(TILE),$(POWER_FLAT_TILE_NETLIST),$(POWER_FLAT_TILE_SPEF),none,tile_bench_pins.saif,$(POWER_FLAT_TILE_BENCH_TOP)/dut,$(wordlist 1,2,$(POWER_FLAT_CLOCKS)))
+	@echo "== power_flat: power of $(firstword $(POWER_FLAT_TILES)) alone on its activity in the top, by group"
+	$(call power_flat_session,tile_workload,$(TILE),$(POWER_FLAT_TILE_NETLIST),$(POWER_FLAT_TILE_SPEF),none,tile_workload_pins.saif,$(POWER_FLAT_BENCH_TOP)/dut/$(firstword $(POWER_FLAT_TILES)),$(wordlist 1,2,$(POWER_FLAT_CLOCKS)))
 	@$(PYTHON) -B $(POWER_FLAT_SOURCES)/summary.py --dir $(POWER_FLAT_DIR) --tiles $(POWER_FLAT_TILES) \
 	    --signoff $(POWER_FLAT_TILE_SIGNOFF) --unannotated-max $(POWER_FLAT_UNANNOTATED_MAX_PCT) \
 	    --inputs $(POWER_FLAT_TOP_NETLIST) $(POWER_FLAT_TOP_SPEF) $(POWER_FLAT_TILE_NETLIST) $(POWER_FLAT_TILE_SPEF) \

@@ -82,20 +82,29 @@ def main():
     try:
         flat = read_facts(run / "flat" / "power.tsv")
         bench = read_facts(run / "tile_bench" / "power.tsv")
+        alone = read_facts(run / "tile_workload" / "power.tsv")
         flat_power = power_rows(flat, "flat")
         bench_power = power_rows(bench, "tile_bench")
+        alone_power = power_rows(alone, "tile_workload")
         for name in args.tiles + ["design"]:
             if name not in flat_power:
                 raise Missing(f"no power of {name} in the flat run")
-        if "design" not in bench_power:
-            raise Missing("no power of the tile on its bench")
+        if "design" not in bench_power or "design" not in alone_power:
+            raise Missing("no power of the tile alone")
         flat_annotation = annotation_rows(flat)
         bench_annotation = annotation_rows(bench)
+        alone_annotation = annotation_rows(alone)
         for name in args.tiles + ["top"]:
             if name not in flat_annotation:
                 raise Missing(f"no activity annotation count of {name}")
-        if "top" not in bench_annotation:
-            raise Missing("no activity annotation count of the tile on its bench")
+        if "top" not in bench_annotation or "top" not in alone_annotation:
+            raise Missing("no activity annotation count of the tile alone")
+        groups = {}
+        for label, facts in (("bench", bench), ("workload", alone)):
+            groups[label] = {fact[1]: float(fact[5]) * 1e3 for fact in facts if fact[0] == "group" and len(fact) == 6}
+            for group in ("Sequential", "Combinational", "Clock"):
+                if group not in groups[label]:
+                    raise Missing(f"no {group} row in the tile's {label} run")
         drivers = [int(fact[1]) for fact in flat if fact[0] == "parasitics_unannotated_drivers"]
         bench_drivers = [int(fact[1]) for fact in bench if fact[0] == "parasitics_unannotated_drivers"]
         if not drivers or not bench_drivers:
@@ -104,11 +113,13 @@ def main():
         signoff = json.loads(Path(args.signoff).read_text())["figures"]
         signoff_power = [signoff[key] for key in ("internal_power_mw", "switching_power_mw",
                                                   "leakage_power_mw", "power_mw")]
+        signoff_groups = {"Sequential": signoff["sequential_power_mw"],
+                          "Combinational": signoff["combinational_power_mw"], "Clock": signoff["clock_power_mw"]}
 
         workload_ports = read_tsv(run / "ports_workload.tsv")
         bench_ports = read_tsv(run / "ports_tile_bench.tsv")
         pins_flat = read_tsv(run / "pin_activity.tsv")
-        pins_bench = read_tsv(run / "tile_bench_pins.tsv")
+        pins_bench = read_tsv(run / "tile_bench_pins.tsv") + read_tsv(run / "tile_workload_pins.tsv")
         opened = log_line(run / "netlist.log", r"^POWER WINDOW open ([0-9.]+) ns$")
         closed = log_line(run / "netlist.log", r"^POWER WINDOW close ([0-9.]+) ns, (\d+) cycles, strip valid in (\d+)$")
         rate = log_line(run / "netlist.log", r"^FIGURE mpixels_per_s ([0-9.]+)$")
@@ -119,7 +130,8 @@ def main():
 
     # activity annotation
     shares = {}
-    for name, (pins, missing) in list(flat_annotation.items()) + [("tile bench", bench_annotation["top"])]:
+    for name, (pins, missing) in list(flat_annotation.items()) + [("tile bench", bench_annotation["top"]),
+                                                                  ("tile alone on the workload", alone_annotation["top"])]:
         shares[name] = 100.0 * missing / pins if pins else 100.0
         if not pins or shares[name] > args.unannotated_max:
             problems.append(f"{name}: {missing} of {pins} pins without simulated activity")
@@ -144,6 +156,14 @@ def main():
         [["sign-off of the tile", "tile bench, test=random seed=1"] + milliwatts(signoff_power),
          ["this run, tile alone", "tile bench, test=random seed=1"] + milliwatts(bench_power["design"]),
          ["this run, mean of eight", "top, test=workload"] + milliwatts(mean)])
+
+    first = args.tiles[0]
+    group_rows = [[group, f"{signoff_groups[group]:.3f}", f"{groups['bench'][group]:.3f}", f"{groups['workload'][group]:.3f}"]
+                  for group in ("Sequential", "Combinational", "Clock")]
+    group_rows.append(["total", f"{signoff_power[3]:.3f}", f"{bench_power['design'][3]:.3f}",
+                       f"{alone_power['design'][3]:.3f}"])
+    group_table = table(["group (timer's)", "sign-off, tile bench mW", "this run, tile bench mW",
+                         f"this run, {first} on the top's workload mW"], group_rows)
 
     # ports
     by_port = {}
@@ -187,6 +207,11 @@ def main():
         "difference between the workloads can be told from that of the methods.",
         "",
         comparison,
+        "",
+        f"By the timer's groups, with {first} timed alone on its activity in the top run (its total",
+        f"{alone_power['design'][3]:.3f} mW against {flat_power[first][3]:.3f} mW in the flat run):",
+        "",
+        group_table,
         "",
         "At the tile's ports the two workloads differ as follows (duty is the share of time at 1, toggles",
         "are counted per bit and clock cycle, the top's figures over the eight tiles).",
