@@ -146,7 +146,7 @@ def main():
     top_own = [whole - part for whole, part in zip(design, tiles_sum)]
     mean = [value / len(tiles) for value in tiles_sum]
     rows = [[tile] + milliwatts(flat_power[tile]) + [f"{shares[tile]:.3f}"] for tile in args.tiles]
-    rows.append(["eight tiles"] + milliwatts(tiles_sum) + [""])
+    rows.append([f"{len(tiles)} tiles"] + milliwatts(tiles_sum) + [""])
     rows.append(["top's own cells and line buffers"] + milliwatts(top_own) + [f"{shares['top']:.3f}"])
     rows.append(["whole block"] + milliwatts(design) + [""])
     power_table = table(["instance", "internal mW", "switching mW", "leakage mW", "total mW", "pins w/o activity %"], rows)
