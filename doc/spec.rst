@@ -201,8 +201,11 @@ run (``FIGURE latency_cycles 19`` in all eight runs of ``nlm_tile_tb``).
 Hold in the tile
 ----------------
 
-The input register captures the port in every cycle, and a strip transfers only
-in a cycle with ``strip_valid = 1`` and ``hold = 0``. The tile registers
+A strip transfers only in a cycle with ``strip_valid = 1`` and ``hold = 0``, and
+the input register loads the strip and its flags only then (from release 1.2;
+before, it captured the port in every cycle). Between transfers it holds the
+last row, which no stage takes, since every stage behind it is qualified by its
+valid bit. The tile registers
 ``hold`` once, and every stage from distance 1 through the accumulators uses the
 registered value as its freeze enable. A transferred strip is therefore always
 taken by distance 1 in the next cycle, and each cycle of hold delays every row
@@ -908,8 +911,37 @@ of each rail must lie at most 16 um apart, or a pad could miss its rail.
 Each line buffer is counted at 1.0 mW on top of the clock-edge power that its
 Liberty charges. The Liberty charges 1.345 pJ per clock edge, both edges
 counted, which would be 2.86 mW per buffer with a free-running clock, so each
-buffer's clock is gated. A buffer in use is read 5 times in 14 cycles, so its
-gated clock costs about 1.0 mW (an estimate, from a typical-only model).
+buffer's clock is gated. A buffer in use was read 5 times in 14 cycles up to
+release 1.1, so its gated clock cost about 1.0 mW (an estimate, from a
+typical-only model); from release 1.2 a reload reads 4 or 5 words, and the
+buffers take 11.29 reads per output pixel on the sustained workload against
+13.75. Sign-off's 1.0 mW per buffer comes from the locked limits and stays.
+
+Release 1.2 recovers power at the same grade, with the same function, clock,
+outlines and benches. Its targets, at TT on each level's workload at 833 ps:
+the tile at most 8.09 mW and the block at most 132.0 mW (10% and 8% below
+release 1.1's 8.99 mW and 143.4 mW), judged by sign-off as goals on
+``power_mw``; leakage at TT and at SS (100 C, the standby case) no higher than
+release 1.1's at each level; the tile's SLVT share no higher than release 1.1's
+15.7%; and at most half of release 1.1's hold buffers at each level (tile 832 of
+1,664, top 1,547 of 3,095). Every other target of the 1.2 GHz grade holds. The
+changes, each from a report of the run records "Where the power goes in release
+1.1" and "Power recovery at 833 ps":
+
+* The tile's strip registers (650 bits and the row flags) load only with a
+  transfer, so their clock is gated and the distance logic behind them holds
+  still between rows (RTL, section Hold in the tile); every stage behind them
+  is qualified by its valid bit, so the outputs are unchanged.
+* A clock gate takes a register bank of up to 64 bits, one leaf of the tile's
+  tree, where synthesis had split each enable into gates of four to six flops.
+* The tile's clock tree aims at a 60 ps slew at the registers.
+* The feeder leaves out a reload's last line-buffer read when no cache column
+  takes its word (section Pipeline and throughput).
+* The ECO stage moves cells with setup slack to higher thresholds once the
+  layout closes, at the tile.
+* Hold is repaired once, after the tree; the scan chains follow the tree's
+  leaves; and the tile's inputs carry a minimum delay from the flat timing's
+  earliest arrival, less 10 ps (the tile's constraints derive it).
 
 =====================  ========================================
 figure                 value
