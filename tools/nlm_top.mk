@@ -24,8 +24,11 @@ TILE_FAST_LIB ?= $(TILE_VIEWS)/$(TILE)_func_FF.lib
 TILE_GDS ?= $(TILE_DIR)/final/$(TILE).gds
 TOP_MACRO_VIEWS := $(RAM_LEF) $(RAM_LIB) $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
 TOP_LATE_DERATE ?= 1.10
-# The top's bank width of clock gates, the tile's unless given
-TOP_CLOCK_GATE_MAX_BITS ?= $(CLOCK_GATE_MAX_BITS)
+# The top's bank width of clock gates: none, so synthesis splits each enable by the gate's drive as in
+# release 1.1. Banks of 64 bits took the top from 1,648 gates to 231 and 2.0 to 0.2 mW of gate power, but
+# its hold repair after the tree then inserted 1,055 to 1,690 buffers against 946 without them, over half
+# of release 1.1's 3,095 in the clean build.
+TOP_CLOCK_GATE_MAX_BITS ?=
 TOP_SYNTH_SETTINGS := $(THREADS) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(TOP_CLOCK_GATE_MAX_BITS) $(SLVT_MAX_PCT) $(LEAK_PRICE) $(TOP_LATE_DERATE)
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl \
