@@ -1,10 +1,13 @@
-# Port budgets against the built tree, scan order by the tree, then setup and hold repair
+# Port budgets, scan order and stream input clocks against the built tree, then setup and hold repair
 # The constraints are read again once the tree exists, so that port delays count from the mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] scan_order.tcl]
+if {[info exists ::env(PORT_CLOCK_TCL)]} {
+    source $::env(PORT_CLOCK_TCL)
+}
 estimate_parasitics -placement
 
 # This is the one hold repair of the flow, on propagated clocks with the margin of HOLD_SLACK_MARGIN.

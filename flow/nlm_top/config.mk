@@ -67,6 +67,7 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 # placement estimates to the routed extraction.
 export HOLD_SLACK_MARGIN      = 10
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/common/global_route_setup.tcl
+export PORT_CLOCK_TCL         = $(TOP_FLOW)/port_clock.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2
