@@ -38,7 +38,7 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha,$(TOP_FLOW)/config.mk $(
     $(TOOLS_DIR)/nlm_top_layout.tcl \
     $(TOP_FLOW)/die_size.py $(TILE_LEF),$(TOP_LAYOUT_DONT_USE)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,$(TOP_FLOW)/scan_stitch.tcl,))
-$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,$(COMMON_FLOW)/post_cts.tcl $(COMMON_FLOW)/scan_order.tcl $(COMMON_FLOW)/global_route_setup.tcl $(TOP_FLOW)/final_pre.tcl $(TOP_FLOW)/buffer_pin_stubs.tcl,))
+$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,$(COMMON_FLOW)/post_cts.tcl $(COMMON_FLOW)/scan_order.tcl $(COMMON_FLOW)/global_route_setup.tcl $(TOP_FLOW)/port_clock.tcl $(TOP_FLOW)/final_pre.tcl $(TOP_FLOW)/buffer_pin_stubs.tcl,))
 
 # The tile's views come from its routed database; they are rewritten only when their content changes.
 $(TOP_STAMPS)/synth.sha $(TOP_STAMPS)/floorplan.sha: | tile-views
