@@ -77,6 +77,9 @@ def check_verdict(path):
     name = os.path.basename(path)[:-len(".log")]
     with open(path) as handle:
         lines = [line.rstrip("\n") for line in handle if line.strip()]
+    # make's own report of a failing check follows the check's verdict line in the log
+    while lines and re.match(r"make(\[\d+\])?: \*\*\* ", lines[-1]):
+        lines.pop()
     if not lines:
         raise ManifestError(f"{path} is empty")
     if not re.fullmatch(re.escape(name) + r": (pass|FAIL \(.*\))", lines[-1]):
