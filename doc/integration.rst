@@ -11,10 +11,11 @@ Its ports and registers are specified in the Savanna-NLM ports and registers
 document.
 
 Sign-off status: both levels are signed off at W = 9 and ``clk`` at 833 ps
-from one clean build of commit bd12e5d (SIGNOFF PASS for the tile and then for
-the top), and release 1.1 is that build (run record "Release 1.1"). Figures
-below come from it unless they name another run. Release 1.0 (commit 564af77,
-941 ps) stays buildable.
+from one clean build of commit b9dba90 (SIGNOFF PASS for the tile and then for
+the top, with the power goals), and release 1.2 (commit 60d4c9a) is that build
+with its hand-off package gathered at the release commit (run record "Release
+1.2"). Figures below come from it unless they name another run. Releases 1.1
+(commit bd12e5d, 833 ps) and 1.0 (commit 564af77, 941 ps) stay buildable.
 
 
 Clocks
@@ -43,37 +44,37 @@ buffers are left out of the counts.
 ===========  ======  ==============  ======  =========================  =========
 clock        corner  registers       count   min / mean / max (ps)      skew (ps)
 ===========  ======  ==============  ======  =========================  =========
-``clk``      SS      every register  38,107  427.6 / 456.8 / 486.5      58.8
-``clk``      SS      the top's own   10,627  427.6 / 447.9 / 482.6      54.9
-``clk``      SS      each tile's     3,435   438.1 to 486.5 over all 8  24.1
-``reg_clk``  SS      every register  80      96.8 / 97.8 / 98.5         1.7
-``clk``      FF      every register  38,107  235.1 / 271.6 / 304.3      69.2
-``clk``      FF      the top's own   10,627  235.1 / 252.9 / 284.6      49.6
-``clk``      FF      each tile's     3,435   262.9 to 304.3 over all 8  17.5
-``reg_clk``  FF      every register  80      54.3 / 54.9 / 55.4         1.1
+``clk``      SS      every register  38,107  441.3 / 456.8 / 484.9      43.6
+``clk``      SS      the top's own   10,627  441.4 / 457.3 / 484.9      43.6
+``clk``      SS      each tile's     3,435   441.3 to 476.1 over all 8  24.1
+``reg_clk``  SS      every register  80      100.2 / 101.1 / 101.7      1.6
+``clk``      FF      every register  38,107  251.5 / 271.7 / 291.8      40.4
+``clk``      FF      the top's own   10,627  251.5 / 262.1 / 288.9      37.4
+``clk``      FF      each tile's     3,435   260.6 to 291.8 over all 8  17.3
+``reg_clk``  FF      every register  80      55.7 / 56.4 / 56.8         1.0
 ===========  ======  ==============  ======  =========================  =========
 
-Under the 5% variation the earliest and latest arrivals of ``clk`` are 396.9
-and 521.9 ps at SS, and 218.8 and 325.9 ps at FF. The tile's ``clk`` pins see
-the clock 305.1 to 329.3 ps after the block's pin at SS and 177.4 to 201.2 ps
-at FF (the mean of early and late), with a slew of 26 to 41 ps at SS. The
-tile's timing view states the latency from its pin to its registers as the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, 129 to 132
-and 163 to 165 ps at SS (83 to 85 and 106 to 107 ps at FF) at those slews,
-without variation. Times 0.95 and 1.05 they come within 0.8 ps of the flat
-latency.
+Under the 5% variation the earliest and latest arrivals of ``clk`` are 408.0
+and 522.8 ps at SS, and 232.9 and 311.5 ps at FF. The tile's ``clk`` pins see
+the clock 274.5 to 324.0 ps after the block's pin at SS and 158.0 to 195.5 ps
+at FF (the earliest early and latest late arrival), with a slew of 26 to 30 ps
+at SS. The tile's timing view states the latency from its pin to its registers
+as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, 144
+and 176 ps at SS (89 and 110 ps at FF) at those slews, without variation. Times
+0.95 and 1.05 they come within 1.05 ps of the flat latency.
 
-The tiles' registers are clocked 12.3 ps (SS) and 25.9 ps (FF) after the top's
-own on average. The paths across the tile edges keep their margin: the worst
-setup is a data input of ``u_tile4`` with 77.6 ps left at SS, and the worst
-hold a scan link out of ``u_tile2`` with 33.4 ps left at FF (39.1 ps for a data
-path). The scan link out of ``u_tile7`` is captured 26.1 ps earlier than it is
-launched at SS and keeps 171.7 ps of setup. The mean arrivals at the eight
-tiles' pins spread over 24.2 ps at SS and 23.9 ps at FF.
+The tiles' registers are clocked 0.7 ps before the top's own on average at SS
+and 13.3 ps after them at FF. The paths across the tile edges keep their
+margin: the worst setup is a data input of ``u_tile1`` with 114.7 ps left at SS,
+and the worst hold a data input of ``u_tile4`` with 26.2 ps left at FF (35.0 ps
+for a scan link into ``u_tile2``). The tiles' inputs are constrained with a
+minimum delay of 13 ps from the mean clock arrival (their earliest arrival in
+the flat timing of release 1.1, 23.3 ps, less 10 ps), which the flat timing
+above meets.
 
 The port budgets below count from the mean arrival at the top's own port
-registers. The flat timing gives 447.9 ps (``clk``) and 97.8 ps (``reg_clk``)
-at SS over the top's own registers, and sign-off reports 448.0 and 97.9 ps.
+registers. Sign-off reports 457.4 ps (``clk``) and 101.1 ps (``reg_clk``) at SS
+over them, and the flat timing 457.3 ps over all the top's own registers.
 
 
 Resets
@@ -168,10 +169,40 @@ each tile. Sign-off counts each line buffer at its Liberty power plus 1.0 mW.
 ================  ==========================================
 figure            value
 ================  ==========================================
-block power       143.4 mW at TT on the sustained workload at 833 ps, run record "Release 1.1"
-IR drop, top      1.23% (VDD), 1.23% (VSS), same run
-IR drop, tile     0.26% (VDD), 0.27% (VSS), same run
+block power       114.45 mW at TT on the sustained workload at 833 ps (the goal is at most 132.0 mW; release 1.1: 143.4 mW)
+tile power        5.909 mW at TT on the tile's workload (goal at most 8.09 mW; 1.1: 8.99 mW)
+leakage, block    3.49 mW at TT, 5.85 mW at SS (100 C), tiles included (1.1: 3.61 and 6.75 mW)
+leakage, tile     0.048 mW at TT, 0.326 mW at SS (1.1: 0.063 and 0.436 mW)
+IR drop, top      1.27% (VDD), 1.05% (VSS)
+IR drop, tile     0.30%
 ================  ==========================================
+
+The power figures are sign-off's (TT); the leakage at SS is the project's own
+run of the final netlists at SS with sign-off's activity (``make
+power-report``). By class, at TT (mW):
+
+==========================  ========  ==============
+class                       tile      top's own cells
+==========================  ========  ==============
+flops                       2.531     6.075
+logic                       1.853     3.425
+clock tree                  0.937     5.422
+clock gates                 0.149     1.930
+repair buffers              0.207     7.253
+hold buffers                0.105     0.150
+port buffers                0.128     0.036
+level's own cells           5.909     24.291
+line buffers (Liberty)      -         18.887
+line buffers (1.0 mW each)  -         24.000
+eight tiles                 -         47.274
+==========================  ========  ==============
+
+Sign-off counts each tile at the power of the tile's own bench. Under the
+block's sustained workload a tile draws 18.85 mW at TT (the project's flat
+power run, ``make power-flat``), since the block never holds a tile and its
+strips carry about three times the bench's data activity; a SoC budget should
+take the block's power on its own workload from that run, not from the
+sign-off figure.
 
 The line buffers have a typical timing and power view only, so every figure that
 rests on them is an estimate.
@@ -288,25 +319,27 @@ the constraints give when the models are built. The parasitics are the flow's
 extraction of the final layout, which the package delivers as
 ``<level>.spef``.
 
-=====  ======  ======================  ========================================
-level  corner  ``clk`` minimum period  ``clk`` tree, min / max at 5 ps slew (ps)
-               (ps)
-=====  ======  ======================  ========================================
-tile   SS      778.8                   125.2 / 158.5
-tile   TT      569.7                   97.8 / 123.1
-tile   FF      461.8                   81.4 / 104.0
-top    SS      731.6                   389.9 / 464.8
-top    TT      530.3                   281.7 / 357.0
-top    FF      477.6                   218.8 / 294.4
-=====  ======  ======================  ========================================
+=====  ======  =====================================  =====================================
+level  corner  ``clk`` minimum period (ps), flow's /  ``clk`` tree, min / max at 5 ps slew
+               sign-off's extraction                  (ps), flow's / sign-off's extraction
+=====  ======  =====================================  =====================================
+tile   SS      779.0 / 774.5                          139.7 / 171.9; 138.8 / 171.1
+tile   TT      565.5 / 562.4                          105.8 / 131.0; 105.3 / 131.1
+tile   FF      462.8 / 460.3                          86.9 / 108.6; 86.7 / 108.9
+top    SS      734.5 / 728.1                          400.2 / 469.7; 407.0 / 474.7
+top    TT      543.9 / 539.9                          295.3 / 351.1; 300.2 / 356.3
+top    FF      489.2 / 486.8                          233.8 / 283.6; 237.0 / 288.1
+=====  ======  =====================================  =====================================
 
-These are the func models of the release 1.1 layouts on the flow's extraction,
-and the minimum period includes the 28 ps of setup uncertainty. The top's
-counts only its own paths, with the tiles as their models. ``reg_clk``'s is
-586.0 ps at SS in func. The same models were not written from sign-off's
-extraction for release 1.1. On the release 1.0 layouts they differed from the
-flow's by at most 9.5 ps in minimum period and 4.9 ps in the tree arcs (run
-record "Timing models per mode").
+These are the func models of the release 1.2 layouts, each written both from the
+flow's extraction, which the package delivers, and from sign-off's extraction of
+the same corner (``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef`` of each
+level's sign-off run, as ``TILE_VIEWS_SPEF`` and ``TOP_VIEWS_SPEF``, in a copy of
+the build). The minimum period includes the 28 ps of setup uncertainty. The
+top's counts only its own paths, with the tiles as their models. The models from
+sign-off's extraction give a minimum period 2.4 to 6.4 ps shorter and tree arcs
+within 0.9 ps (tile) and 6.8 ps (top) of the flow's; the package's models,
+from the flow's extraction, are the more pessimistic on period.
 
 The models hold the boundary only:
 
@@ -404,9 +437,9 @@ an input: offset and port net                  2.4        4.2
 
 The tolerance is the largest of these, the top's 4.2 ps, rounded up to 5.0 ps.
 
-On the release 1.1 layouts the largest difference at any port is 0.8 ps at the
-tile (``strip_first``, input setup at SS) and 3.2 ps at the top
-(``luma_tdata[5]``, output setup at SS), on the package's extraction.
+On the release 1.2 layouts the largest difference at any port is 1.0 ps at the
+tile (``scan_in[0]``, input setup at SS) and 3.3 ps at the top
+(``luma_tdata[13]``, output setup at SS), on the package's extraction.
 A model whose ``luma_`` tables are 5% too large fails at every ``luma_``
 output by up to 40 ps at SS and 22 ps at FF, and at ``luma_tready`` by 7 to
 17 ps (run record "Timing models per mode"). An error of one arc under 5 ps
@@ -426,17 +459,17 @@ the same figures on the flow's extraction for comparison.
 =============================  ==============  =============
 figure (func mode)             setup at SS     hold at FF
 =============================  ==============  =============
-whole block                    +15.5 ps        +5.7 ps
-25-bit loop, every tile        +38.2 ps        +47.7 ps
-15-bit loop, every tile        +66.7 ps        +32.7 ps
-data paths across tile edges   +77.6 ps        +39.1 ps
+whole block                    +16.9 ps        +6.7 ps
+25-bit loop, every tile        +27.2 ps        +40.4 ps
+15-bit loop, every tile        +38.9 ps        +34.6 ps
+data paths across tile edges   +114.7 ps       +26.2 ps
 =============================  ==============  =============
 
-The block's worst setup path lies inside a tile (``u_tile5``), and its worst
-hold path runs from ``scan_in[15]`` into the register port on ``reg_clk``. The
-worst hold inside a tile is 9.0 ps at FF. On the flow's extraction the tiles'
-worst setup is 6.3 ps lower (9.2 ps). The tile alone at its own sign-off has
-8.5 ps of setup at SS, less than the flat timing gives it.
+The block's worst setup path lies inside a tile. The worst hold inside a tile
+is 7.3 ps at FF. On the flow's extraction the block's worst setup is 9.2 ps
+lower (7.7 ps). The tile alone at its own sign-off has 15.2 ps of setup at SS.
+The loops keep less setup than in release 1.1 (+38.2 and +66.7 ps), since the
+threshold recovery of the tile's ECO gives slack above its 16 ps margin back.
 
 
 Estimates

@@ -946,13 +946,12 @@ changes, each from a report of the run records "Where the power goes in release
 =====================  ========================================
 figure                 value
 =====================  ========================================
-block power            129.2 mW at TT on the sustained workload, with each
-                       tile at its own 7.65 mW (run record "First full pass
-                       of both levels", an estimate)
-IR drop, tile          0.28% on VDD and 0.23% on VSS, in the tile's sign-off
-                       (run record "First sign-off of the tile")
-IR drop, top           1.07% on VDD and 1.04% on VSS from the bump pads, in
-                       the same run
+block power            114.45 mW at TT on the sustained workload at 833 ps,
+                       with each tile at its own 5.909 mW (run record
+                       "Release 1.2"; release 1.1: 143.4 mW and 8.99 mW)
+IR drop, tile          0.30%, in the tile's sign-off of the same build
+IR drop, top           1.27% on VDD and 1.05% on VSS from the bump pads, in
+                       the same build
 =====================  ========================================
 
 
