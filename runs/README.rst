@@ -387,3 +387,47 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
      - not run
      - 44,303
      - not run
+   * - `Power recovery at 833 ps <power_recovery_1_2.rst>`_, t1 (strip registers gated, 64-bit gates, 60 ps leaf slew, recovery, one hold repair)
+     - tile
+     - 5ee90b1
+     - sign-off power, slack, clocks, electrical, sdc: pass, 5.908 mW
+     - +15.2
+     - 0
+     - +7.6 (FF)
+     - not run
+     - not run
+     - 26,093
+     - not run
+   * - `Power recovery at 833 ps <power_recovery_1_2.rst>`_, t1 (64-bit gates at the top)
+     - top
+     - 5ee90b1
+     - sign-off power, slack, clocks: pass, 1,102 hold buffers
+     - +13.6
+     - 0
+     - +2.1 (FF)
+     - not run
+     - not run
+     - not counted
+     - not run
+   * - `Release 1.2 <release_1_2.rst>`_, clean build
+     - tile
+     - b9dba90
+     - SIGNOFF PASS, goals met (5.909 mW), release bars pass
+     - +15.2
+     - 0
+     - +7.3 (FF)
+     - not read
+     - 0
+     - 26,093
+     - 3,831
+   * - `Release 1.2 <release_1_2.rst>`_, clean build
+     - top
+     - b9dba90
+     - SIGNOFF PASS, goals met (114.45 mW), release bars pass
+     - +17.0
+     - 0
+     - +6.8 (FF)
+     - not read
+     - 0
+     - 41,304
+     - 7,402

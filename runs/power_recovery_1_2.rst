@@ -7,7 +7,7 @@ sign-off's ``power_mw`` (TT, 833 ps, the level's workload) from ``signoff run si
 --only power,slack`` (with ``clocks``, ``electrical`` and ``sdc`` where the table says so), each
 run with its own output folder, on layouts built with ``THREADS=4``. Slack is sign-off's: setup at
 SS and hold at FF over both modes. The tree's figures are the tree builder's own report of the tree
-stage (CTS-0018 and CTS-0901: buffers, latency, skew and the largest slew at a register, at SS).
+stage (its log's buffers, latency, skew and largest slew at a register, at SS).
 
 The tile
 --------
@@ -20,7 +20,7 @@ build  change                                       gates   tree   skew   slew  
                                                             bufs.  (ps)   (ps)    (mW)    (ps)   (ps)
 =====  ===========================================  ======  =====  =====  ======  ======  =====  ======
 1.1    -                                            466     223    19.3   33.1    8.987   +8.5   +9.0
-e1     1.1, leaves aim at 60 ps (-max_slew 60)      466     110    7.7    53.5    8.916   +16.1  +6.5
+e1     1.1, leaves aim at 60 ps                     466     110    7.7    53.5    8.916   +16.1  +6.5
 e3     1.1, gates of up to 32 bits                  91      270    8.9    33.4    7.922   +13.8  +5.0
 e4     e1, strip registers gated (RTL)              575     50     12.0   58.3    7.546   +13.5  +4.4
 e5     e4, gates of up to 32 bits                   112     95     15.8   59.5    6.303   +17.7  +7.7
@@ -48,7 +48,8 @@ What each step showed:
   by the gate's drive (466 gates, 0.87 mW, and each gate's clock pin toggles with the tree). With 32
   bits a gate, 91 gates and 1.07 mW less on the 1.1 netlist; on e4's, 32 bits gave 1.24 mW less and
   64 bits 1.39 mW less, with more buffers behind the gates but fewer and slower-toggling gate pins.
-  64 is the most register clock pins that one leaf of the tree drives at the 60 ps aim (LPN-0154).
+  64 is the most register clock pins that one leaf of the tree drives at the 60 ps aim, as
+  the tree stage's log reports.
 - The tree's leaf slew. Aimed at 60 ps in place of the libraries' 33 ps, the tree took half the
   buffers and a third of the skew, but only 0.07 mW less: its power is the load of the wires and the
   register clock pins, which the aim doesn't change. The aim stays for the smaller tree and skew.
@@ -60,8 +61,8 @@ What each step showed:
 Threshold recovery
 ------------------
 
-``repair_timing -recover_power 100 -setup_margin 12`` (with and without ``set_opt_config
--spend_slack 1``) changed no cell on e4's routed layout, so the ECO stage swaps thresholds itself
+``repair_timing -recover_power 100 -setup_margin 12`` (with and without the layout tool's setting that
+spends slack) changed no cell on e4's routed layout, so the ECO stage swaps thresholds itself
 (``flow/common/eco.tcl``, ``recover_thresholds``). On e4's routed layout with a 14 ps margin, the
 first version lost 5 to 7 ps of slack between the timing that the swaps were judged on and the last
 extraction, on paths without a swapped cell. A path report before and after showed why: a carry
@@ -147,7 +148,7 @@ the same, with the stream clock gates moved up         231      1,698         1,
 the same, hold repair margin 5 ps for 10 ps            231      1,405         1,660
 =====================================================  =======  ============  =============
 
-("after tree" is the repair's own count, RSZ-0032; the final count adds the few of the setup repair and
+("after tree" is the repair's own count in the tree stage's log; the final count adds the few of the setup repair and
 the ECO.) With the banks the stream input registers (663 buffers on their D pins in the clean build,
 against 506 in t1) and the feeder's (214 against 35) took most of the rise. The target is at most 1,547,
 so the top keeps synthesis's own split of its gates, as in 1.1, and its gate power with it; the tile
