@@ -1,37 +1,50 @@
 ===========================
-Savanna-NLM release 1.1
+Savanna-NLM release 1.2
 ===========================
 
-Release 1.1 is commit bd12e5d, the 1.2 GHz grade of Savanna-NLM: the same design
-as release 1.0, closed at 833 ps at SS. A clean clone of it builds both levels
-from the RTL to GDS, signs both off and writes the hand-off package with one
-command, ``make signoff``, and every figure of this release comes from that
-build (run record "Release 1.1").
+Release 1.2 is commit 60d4c9a, the power recovery of the 1.2 GHz grade: the
+same function, clock (833 ps), outlines and benches as release 1.1, with less
+power. A clean clone of it builds both levels from the RTL to GDS, signs both
+off with the power goals judged and writes the hand-off package with one
+command, ``make signoff``. Every figure of this release comes from the clean
+build of commit b9dba90 (run record "Release 1.2"); the release commit adds to it
+a fix of the hand-off manifest and one pending row, which no layout or sign-off
+step reads. The run records "Where the power goes in
+release 1.1" and "Power recovery at 833 ps" give the causes and the runs that
+led here.
 
 
-Changes since release 1.0
+Changes since release 1.1
 =========================
 
 =============================  ==================================================
 change                         reason and effect
 =============================  ==================================================
-``clk`` at 833 ps              the grade's period, in the constraints and design
-                               files; throughput 685.7 Mpixel/s at 1.2 GHz
-divider compare from the       one carry chain in the remainder loop in place of
-subtraction's borrow (RTL)     two; the division is unchanged bit for bit
-tile synthesis for 833 ps      constraints' own 5% late derate in place of 10%,
-                               so the tile keeps 58% of its frozen core
-tile layout keeps SLVT         the floorplan repair no longer swaps the SLVT of
-                               synthesis for slower cells; the share stays under
-                               25%
-scan inputs timed in the       the top's layout constraints time the flops' SI
-layout constraints             pins as sign-off does in function
-timing ECO after detailed      at each level, in every build; repairs what
-routing                        fails, changes nothing otherwise (``make
-                               eco-case`` shows it on planted violations)
-timing models per mode         func and shift at SS, TT and FF, without the
-                               variation in their arcs; own check ``models``
-                               compares them with the netlists
+tile strip registers load      650 port registers loaded the bus in every cycle
+only with a transfer (RTL)     (1.20 mW, 13% of the tile); now gated, and the
+                               distance logic behind them holds still between
+                               rows; outputs unchanged
+feeder skips unused reads      a reload's last line-buffer read is left out when
+(RTL)                          no cache column takes its word: 11.29 reads per
+                               output pixel against 13.75
+clock gates on banks of up     synthesis had split each enable into gates of
+to 64 bits                     four to six flops (466 at the tile, 1,648 at the
+                               top); the tile now has 64; the top
+                               keeps its 1.1 split (1,650), since banks there
+                               raised its hold buffers over the target
+tile tree aims at a 60 ps      half the tree's buffers and a third of its skew
+leaf slew                      on the 1.1 netlist
+threshold recovery in the      cells with setup slack go to a higher threshold
+tile's ECO stage               after closing: SLVT 13.9% of the tile's cells
+                               against 15.7%
+power goals in sign-off        ``power_mw`` at most 8.09 mW (tile) and 132.0 mW
+                               (block), judged in every run
+one hold repair, chains by     the tile's inputs take a minimum delay from the
+the tree, tile input minimum   flat timing's earliest arrival, hold is repaired
+delay                          once after the tree, the scan chains follow the
+                               tree's leaves, the top's late stream input
+                               clock gates move up the tree: 743 and 825 hold
+                               buffers against 1,664 and 3,095
 =============================  ==================================================
 
 
@@ -69,72 +82,90 @@ How it was built and checked
 ============================
 
 The build is ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
-in a clean clone of the release commit, with an empty ``build/``. It
-synthesizes and lays out the tile, runs the timing ECO, signs the tile off,
-builds the top with the tile's views, runs the top's ECO, signs the top off,
-writes the top's views, runs the project's own checks and gathers the hand-off
-package. Then ``signoff run --release`` ran on each level, each with its own
-output folder.
+in a clean clone of commit b9dba90, with an empty ``build/``. It synthesizes
+and lays out the tile, runs the timing ECO with the threshold recovery, signs
+the tile off, builds the top with the tile's views, runs the top's ECO, signs
+the top off, writes the top's views, runs the project's own checks and gathers
+the hand-off package. The own targets check failed on the tile's utilization,
+and the manifest then stopped on make's error line in that check's log; at the
+release commit, on the same build, ``make checks`` and ``make handoff`` ran: ``make checks`` passed, the targets check's failure being the pending row, and ``make handoff`` wrote the package of 29 files, whose manifest (commit 60d4c9a, working tree clean) reads "NOT signed off", since it counts every own check's verdict and the targets check failed.
+Then ``signoff run --release`` ran on each level, each with its own output
+folder.
 
 ==============================  ==========================================
 check                           result
 ==============================  ==========================================
-sign-off, ``nlm_tile``          SIGNOFF PASS, +8.5 ps setup at SS, +9.0 ps
-                                hold at FF
-sign-off, ``nlm_top``           SIGNOFF PASS, the tile judged by its own
-                                run, +32.6 ps setup at SS, +5.96 ps hold
-                                at FF
+sign-off, ``nlm_tile``          SIGNOFF PASS with the power goal, 5.909 mW;
+                                +15.2 ps setup at SS, +7.3 ps hold at FF
+sign-off, ``nlm_top``           SIGNOFF PASS with the power goal, 114.45
+                                mW, the tile judged by its own run; +17.0 ps
+                                setup at SS, +6.8 ps hold at FF
 release bars, both levels       pass, no open item (28 and 30 checks)
-own check ``targets``           pass
+own check ``targets``           FAIL on the tile's utilization (56.2%
+                                against 57% to 59%), pending; every other
+                                target passes
 own check ``scan_shift``        pass, 16 top chains and 4 tile chains
 own check ``four_state``        pass
 own check ``flat_timing``       pass, every tile's loops met at SS and FF
 own check ``views``             pass, every LEF and Liberty read back
 own check ``models``            pass, every model within 5.0 ps of its
                                 netlist at the ports
-hand-off manifest               signed off, checksums of 29 files
-CI (``make ci``)                pass from a clean clone with an empty HOME
-                                (commit ffe58df, 13 minutes)
+hand-off manifest               29 files with checksums; status NOT
+                                signed off, for the targets check's
+                                pending failure
+CI (``make ci``)                pass from a clean clone of b9dba90 with an
+                                empty HOME (13 minutes)
 ==============================  ==========================================
 
 The README's table gives the targets against the measured results, beside
-those of release 1.0.
+those of release 1.1, with the power of each level by class.
 
 
 Known limits
 ============
 
+- The tile's utilization is 56.2% of its frozen core in synthesized cells,
+  under the band of 57% to 59% around the specification's 58%: the power work
+  made the netlist smaller and the outline may not change. It stands in the
+  pending list as ``checks:targets``.
+- Sign-off counts each tile at its own bench's power (5.91 mW). Under the
+  block's sustained workload a tile draws 18.85 mW (the project's flat power
+  run): the block never holds a tile, and its strips carry about three times
+  the bench's data activity.
+- At the top, the strip broadcast's repair buffers (7.3 mW), its clock tree
+  and its clock gates are as in release 1.1: 64-bit gate banks there raised its
+  hold buffers over the target and were taken back. The tile's clock tree
+  drivers are still SLVT, and threshold recovery runs at the tile only.
+- The stream inputs' hold chains fell by about 40%, not by half.
+- The own targets check holds the SLVT limit of 25% and the placed cells, not
+  the release's targets of leakage, SLVT share (15.7%) and hold buffers; those
+  are measured by ``make power-report`` and counted in the run records.
 - Two mutants of the sign-off's draw survive, one in the top's feeder and one
   in the tile's input stage. The mutant bars pass, and each mutant is proved
   equivalent to the RTL (review table, rows M1 and M2), the tile's under the
-  tile protocol's driver rules.
+  tile protocol's driver rules, with the input stage's relation rewritten for
+  the gated strip registers.
 - The line buffers have a typical view only. The block's power, the top's IR
   drop, the timing of the paths into and out of the line buffers and the top
   models' minimum period rest on it and are estimates. Sign-off takes the
   buffers as black boxes at their LEF pins in DRC and LVS.
-- The DRC deck runs on drawn windows. On the 1.1 layouts the draws reached 36
+- The DRC deck runs on drawn windows. On the 1.2 layouts the draws reached 36
   of the tile's 70 windows of 10 um and 314 of the top's 1,566, and found no
   marker beyond the stock rules. Windows that no draw reached were not
   checked.
 - The flat timing across the hierarchy is the project's own check, not the
-  sign-off's, which times the top against the tile's models. The models carry
-  no variation in their setup and hold checks, so the top's sign-off counts
-  none on the tile's side of a boundary path; the flat timing does.
-- The tile meets 833 ps with 8.5 ps of setup at SS in its own sign-off (15.5
-  ps in the flat timing), after the ECO. It holds 15.7% SLVT cells, which
-  synthesis chose and layout kept.
-- The stream inputs and scan paths of the top carry chains of hold buffers
-  (657 and 1,774). No path fails for them at 833 ps.
+  sign-off's, which times the top against the tile's models.
 - Two limits of the frame-start pairing rule stand as specified: a stray frame
   of four rows or fewer is not caught, and frames whose cameras differ by more
   than four rows cost the next frame.
 
 
-Release 1.0
-===========
+Earlier releases
+================
 
-Release 1.0 is commit 564af77, the 1.0625 GHz grade (941 ps), signed off from
-its own clean build (run record "Release 1.0"). It stays buildable: a clean
-clone of that commit rebuilds it with ``make signoff``. Its timing models
-carry the 5% variation in their arcs and were written in the layout's mode with
-``scan_en`` free, which release 1.1 corrects.
+Release 1.1 is commit bd12e5d, the 1.2 GHz grade (833 ps), signed off from its
+own clean build (run record "Release 1.1"). Release 1.0 is commit 564af77, the
+1.0625 GHz grade (941 ps) (run record "Release 1.0"). Both stay buildable: a
+clean clone of either commit rebuilds it with ``make signoff``. Release 1.0's
+timing models carry the 5% variation in their arcs and were written in the
+layout's mode with ``scan_en`` free, which release 1.1 corrected.
