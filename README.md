@@ -16,72 +16,115 @@ and the integration notes are [doc/integration.rst](doc/integration.rst). Runs a
 
 ## Targets and results
 
-This is release 1.1, commit `bd12e5d` ([doc/release.rst](doc/release.rst)), the 1.2 GHz grade of the
-design. Every 1.1 figure below comes from its clean build, `make signoff` in a clean clone of that
-commit, recorded in [Release 1.1](runs/release_1_1.rst). The 1.0 figures are those of release 1.0
-(commit `564af77`, [Release 1.0](runs/release.rst)), at 941 ps. The commits after `bd12e5d` add only
-run records and documents, which the build does not read.
+This is release 1.2, commit `60d4c9a` ([doc/release.rst](doc/release.rst)), the power recovery of
+the 1.2 GHz grade: the design of release 1.1 at the same clock, outlines and benches, with less power.
+Every 1.2 figure below comes from one clean build, `make signoff` in a clean clone of commit `b9dba90`,
+recorded in [Release 1.2](runs/release_1_2.rst). The release commit adds two commits to it that no
+layout or sign-off step reads (a pending row and a fix of the hand-off manifest; see Status). The 1.1
+figures are those of release 1.1 (commit `bd12e5d`, [Release 1.1](runs/release_1_1.rst)).
 
-| target (specification) | tile `nlm_tile`, 1.1 | top `nlm_top`, 1.1 | 1.0 at 941 ps (tile, top) |
+| target (specification) | tile `nlm_tile`, 1.2 | top `nlm_top`, 1.2 | 1.1 (tile, top) |
 |---|---|---|---|
-| compute clock 833 ps at SS (941 ps in 1.0), setup | +8.5 ps | +32.6 ps | +33.8 ps, +76.7 ps |
-| hold at FF | +9.0 ps | +5.96 ps | +6.1 ps, +9.95 ps |
+| power at TT, each level's workload, 833 ps: tile at most 8.09 mW, block at most 132.0 mW (sign-off goals) | 5.909 mW | 114.45 mW | 8.99 mW, 143.4 mW |
+| leakage no higher than 1.1, at TT and at SS (100 C) | 0.0477 mW at TT, 0.326 mW at SS | 3.49 mW at TT, 5.85 mW at SS (tiles included) | 0.0632 / 0.436 mW, 3.61 / 6.75 mW |
+| hold buffers at most half of 1.1's: tile 832, top 1,547 | 743 | 825 | 1,664, 3,095 |
+| SLVT share no higher than 1.1's (tile 15.7%), at most 25% | 13.9% | none of the top's own 41,304 cells, 11.6% with the tiles | 15.7%, 1 cell |
+| clock 833 ps at SS, setup | +15.2 ps | +17.0 ps | +8.5 ps, +32.6 ps |
+| hold at FF | +7.3 ps | +6.8 ps | +9.0 ps, +5.96 ps |
 | register clock 5.0 ns, asynchronous | | crossings check passes | same |
 | modes func and shift, uncertainty 28/8 ps, 5% OCV | both modes signed off | both modes signed off | same |
-| SLVT at most 25% of cells | 15.7% | 0.002% of the top's own cells (1 cell), 13.1% with the tiles | 0.90%, 0.75% with the tiles |
 | top I/O budgets 376/424/471/376 ps, register port 2.0 ns | | sdc check passes | same |
-| tile square to 1.4:1, 58% utilization, M1 to M5 | 68.742 x 95.310 um (1.39:1), 58.6% of the core in synthesized cells, 65.1% placed (65.6% with taps), M1 to M5 | | 58.2%, 64.7% placed |
+| tile square to 1.4:1, 58% utilization, M1 to M5 | 68.742 x 95.310 um (1.39:1), 56.2% of the core in synthesized cells, under the 57% to 59% band (pending), 62.3% placed with taps, M1 to M5 | | 58.6%, 65.1% placed |
 | top about 2:1, channels at most 10 um, M1 to M7, M8/M9 power | | 537.624 x 282.960 um (1.90:1), 9.882 um tile channels, M1 to M7, M8/M9 power | same |
-| die area at most the frozen outline: tile 6,552 um2, top 152,127 um2 | 6,551.8 um2 | 152,126 um2 | same |
-| static IR drop: tile 1.0%, top 2.0% per rail | 0.27% | 1.23% VDD, 1.23% VSS at the bump pads | 0.28%, 1.07% / 1.04% |
+| die area at most the frozen outline: tile 6,552 um2, top 152,127 um2 | 6,551.8 um2 | 152,126 um2 | 6,551.8 um2, 152,126 um2 |
+| static IR drop: tile 1.0%, top 2.0% per rail | 0.30% | 1.27% VDD, 1.05% VSS at the bump pads | 0.27%, 1.23% / 1.23% |
 | tile latency at most 24 cycles | 19 cycles | | 19 cycles |
-| throughput 685.7 Mpixel/s at 1.2 GHz (607 in 1.0) | | 686 Mpixel/s at 833 ps | 607.3 Mpixel/s |
-| placed cells: tile 26,000, top 38,046 as counted at its first synthesis | 27,434 (+5.5%, band 22,989 to 29,011) | 44,303 (+16.4%, band 30,437 to 45,655); 32,652 synthesized | 27,050, 44,487 |
-| power (typical corner, sustained workload) | 8.99 mW | 143.4 mW (line buffers estimated) | 7.65 mW, 129.2 mW |
-| coverage at least 90% of lines and branches | 100%, 100% | 98.96%, 98.34% | same |
-| mutants caught, at least 85% of 30 and 70% of 20 in control logic | 30 of 30, 19 of 20 | 29 of 30, 20 of 20 | same |
-| every tile's accumulator loops met at both corners (flat timing) | | setup +38.16 ps (25-bit) and +66.72 ps (15-bit) at SS, hold +47.66 and +32.73 ps at FF in all eight | +42.75 ps, +33.82 ps |
+| throughput 685.7 Mpixel/s at 1.2 GHz | | 686 Mpixel/s at 833 ps | 686 Mpixel/s |
+| placed cells: tile 26,000, top 38,046 as counted at its first synthesis | 26,093 (+0.4%) | 41,304 (+8.6%, band 30,437 to 45,655); 32,813 synthesized | 27,434, 44,303 |
+| coverage at least 90% of lines and branches | 100%, 100% | 98.97%, 98.38% | 100%, 100%; 98.96%, 98.34% |
+| mutants caught, at least 85% of 30 and 70% of 20 in control logic | 30 of 30, 19 of 20 | 29 of 30, 20 of 20 | 30 of 30, 19 of 20; 29 of 30, 20 of 20 |
+| every tile's accumulator loops met at both corners (flat timing) | | setup +27.17 ps (25-bit) and +38.89 ps (15-bit) at SS, hold +40.44 and +34.61 ps at FF in all eight | +38.16 / +66.72 ps setup, +47.66 / +32.73 ps hold |
+
+Power by class at TT (mW), from the project's breakdown of sign-off's power table (`make
+power-report`, run records "Where the power goes in release 1.1" and "Release 1.2"):
+
+| class | tile 1.1 | tile 1.2 | top's own 1.1 | top's own 1.2 |
+|---|---|---|---|---|
+| flops | 3.271 | 2.531 | 6.399 | 6.075 |
+| logic | 2.269 | 1.853 | 2.949 | 3.425 |
+| clock tree | 1.903 | 0.937 | 5.307 | 5.422 |
+| clock gates | 0.869 | 0.149 | 1.987 | 1.930 |
+| repair buffers | 0.312 | 0.207 | 8.342 | 7.253 |
+| hold buffers | 0.236 | 0.105 | 0.331 | 0.150 |
+| port buffers | 0.127 | 0.128 | 0.032 | 0.036 |
+| total of the level's own cells | 8.987 | 5.909 | 25.347 | 24.291 |
+| line buffers, their Liberty | | | 22.204 | 18.887 |
+| line buffers, sign-off's fixed 1.0 mW each | | | 24.000 | 24.000 |
+| eight tiles, at the tile bench's figure | | | 71.894 | 47.274 |
+| block | | | 143.444 | 114.451 |
+
+Sign-off counts each tile at its own bench's power. Under the top's sustained workload, a flat power
+run of the whole block (`make power-flat`, the project's own) gives each tile 18.85 mW (1.1: 20.96
+mW): the top never holds a tile, and its strips carry about three times the bench's data activity.
 
 ## Status
 
-Release 1.1 is signed off at 833 ps. `make signoff` in a clean clone of commit `bd12e5d` gave
-SIGNOFF PASS for the tile and then for the top, in both modes at every corner, with the outline goals
-met and the tile's GDS judged by the tile's own run. All six own checks passed (targets, scan shift,
-four-state, flat timing, view read-back, models against netlists), and the hand-off package was
-written with its manifest. `signoff run --release` passed on both levels of that build with nothing open. The specification's limits, which are locked, still
-state 941 ps as the floor; the constraints and design files carry 833 ps, and sign-off's sdc check
-holds them to be no easier than the limits.
+Release 1.2 is signed off at 833 ps. `make signoff` in a clean clone of commit `b9dba90` gave SIGNOFF
+PASS for the tile and then for the top, in both modes at every corner, with the power goals (tile at
+most 8.09 mW, block at most 132.0 mW) and the outline goals met. Five of the six own checks passed;
+the targets check failed on one target, the tile's utilization (56.2% of the frozen core in
+synthesized cells, against the band of 57% to 59% around the specification's 58%), because the power
+work made the tile's netlist smaller while its outline is frozen. That failure also stopped the
+hand-off manifest, which could not read make's error line at the end of the check's log. Commit
+`e062dd9` mends the manifest, and `60d4c9a` lists the utilization in
+[signoff/pending](signoff/pending) as `checks:targets`; neither file is read by a layout or sign-off
+step. On the same build, `make checks` and `make handoff` at `60d4c9a` ran: `make checks` passed, the targets check's failure being the pending row, and `make handoff` wrote the package of 29 files, whose manifest (commit 60d4c9a, working tree clean) reads "NOT signed off", since it counts every own check's verdict and the targets check failed. `signoff run
+--release` passed on both levels of that build with nothing open (28 and 30 checks). The specification's limits, which are locked, still state 941 ps as the floor; the
+constraints and design files carry 833 ps, and sign-off's sdc check holds them to be no easier than
+the limits.
 
-What the grade changed, each from a report of the run records "Release 1.0 timed at 833 ps" and
-"The 1.2 GHz grade": the clock in the constraints and design files; the tile synthesized for 833 ps
-with the constraints' own derate; the tile's layout keeping the SLVT cells that synthesis chose;
-the divider's compare taken from its subtraction's borrow (the one RTL change, in
-`nlm_tile_normalize`, bit for bit the same division); the top's layout constraints timing the scan
-inputs as sign-off does. No pipeline stage was added and the accumulator loops are unchanged.
+What the release changed, each from a report of the run records "Where the power goes in release 1.1"
+and "Power recovery at 833 ps": the tile's strip registers load only with a transfer (RTL, 650 bits
+that had loaded in every cycle); the feeder leaves out a reload's last line-buffer read where no cache
+column takes its word (RTL); the tile's clock gates take banks of up to 64 bits (64 gates for 466);
+the tile's tree aims at a 60 ps leaf slew; the tile's ECO stage moves cells with setup slack to higher
+thresholds once the layout closes; hold is repaired once, after the tree, the scan chains follow the
+tree's leaves, the top's late stream input clock gates move one level up the tree, and the tile's
+inputs carry a 13 ps minimum delay from the flat timing's earliest arrival. No pipeline stage, loop or
+port changed, and the locked benches pass unchanged.
 
-Closed in 1.1: the 1.2 GHz grade at both levels from one clean build; the scripted timing ECO after
-detailed routing at each level, in every build, with its planted case (`make eco-case`, record
-"Timing ECO after detailed routing"); timing models per mode and corner without the variation in
-their arcs, and the own check that compares them with the netlists (record "Timing models per
-mode"); `make mutant-proofs` run to completion on the release commit (16 minutes, all five verdicts as expected); the count of the DRC windows that the
-draws reached (records "Mutant proofs and the reach of the DRC draws" and "Release 1.1").
-[signoff/pending](signoff/pending) is empty.
+Closed in 1.2: both power goals, leakage at TT and SS, the tile's SLVT share and both hold-buffer
+targets, each against its 1.1 figure in the table above; the project's power breakdown by role and
+unit with the clock-gating figures (`make power-report`, records "Where the power goes in release 1.1"
+and "Release 1.2"); each tile's power under the top's workload (`make power-flat`); the review
+findings of 1.1 (the tile's boundary share at 833 ps in its constraints, the top's `scan_en` comment,
+the models from sign-off's extraction in the integration notes). [signoff/pending](signoff/pending)
+holds one row, the tile's utilization in the own targets check (above).
 
 Open, and listed here and in the release notes' known limits:
+- The tile's utilization is 56.2% of its frozen core in synthesized cells, under the band of 57% to
+  59% around the specification's 58% (pending row `checks:targets`).
+- The top's sign-off counts each tile at its own bench's power (5.91 mW). Under the top's sustained
+  workload a tile draws 18.85 mW (flat power run), since the top never holds a tile and its strips
+  toggle about three times as often; the block's power under its own workload is therefore well above
+  sign-off's figure.
+- At the top, the strip broadcast's repair buffers (7.3 mW of the top's own power in 1.1's layout
+  style), its clock tree and its clock gates were not changed: 64-bit gate banks there raised its hold
+  buffers over the target and were taken back, and no buffering plan of the spine was tried. The
+  tile's tree drivers are still SLVT. Threshold recovery runs at the tile only.
+- The stream inputs' hold chains fell by about 40%, not by half, since their registers sit near the
+  mean clock arrival and still need about 30 ps of hold delay at FF.
 - Two mutants survive the benches (the top feeder's `cfg_checked_q` clear, the tile input stage's
   hold term). Both bars pass, and each mutant is proved equivalent to the RTL (`make mutant-proofs`,
-  review table rows M1 and M2), the tile's under its protocol's driver rules.
-- DRC runs on drawn windows. On the 1.1 layouts the draws reached 36 of the tile's 70 windows and
-  314 of the top's 1,566; the rest are unchecked.
-- The stream inputs and the scan paths still carry chains of hold buffers (657 and 1,774 of the top's
-  3,095). The stream port registers already sit 25 to 30 ps from the mean clock arrival, against the
-  clocks check's 41.65 ps, so their clock was not moved; the chains cost no failing path at 833 ps.
-- The tile's setup margin at SS is 8.5 ps in its own sign-off and 15.5 ps in the flat timing.
+  review table rows M1 and M2), the tile's under its protocol's driver rules, with the input stage's
+  relation rewritten for the gated strip registers.
+- DRC runs on drawn windows. On the 1.2 layouts the draws reached 36 of the tile's 70 windows and
+  314 of the top's 1,566, and found nothing beyond the stock rules; the rest are unchecked.
+- The own `targets` check does not hold the release 1.2 targets of leakage, SLVT share and hold
+  buffers; they are measured by `make power-report` and the counts in the run records, and stated in
+  the table above.
 - Power, the top's IR drop and the paths at the line buffers rest on the buffers' typical-only view,
-  so they are estimates. The top counts each tile at the power of the tile's own bench, not of the
-  top's workload.
-- The integration notes compare the 1.1 timing models on the flow's extraction only; the comparison
-  with models written from sign-off's extraction was made on the 1.0 layouts.
+  so they are estimates.
 
 ## Building and testing
 
@@ -93,23 +136,29 @@ It runs the sign-off's function checks at both levels (`signoff run ... --only
 lock,design,bench,coverage,mutants`), the tile's flow through global placement with the flow checks
 (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the
 layout check of floorplan and scan targets and the equivalence proof of that netlist against the RTL,
-then `signoff run --early` on both levels. From a clean clone with an empty HOME it took 13 minutes
-on this machine, with make running its steps three at a time.
+then `signoff run --early` on both levels. From a clean clone of the release commit with an empty
+HOME it passed in 13 minutes on this machine, with make running its steps three at a time.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with the timing ECO after detailed
-routing at each level, runs the whole sign-off of the tile and then of the top, in both modes at
-every corner, writes the top's views, runs the project's own checks (`make checks`: the targets that
-sign-off does not measure, scan shift simulation, four-state simulation, flat timing across the
-hierarchy, the read-back of the hand-off views and the timing models against their netlists), and
-gathers the hand-off package under `build/handoff/` (`make handoff`, with a manifest of the commit,
-the verdicts and a checksum of each file). On this machine it took 81 minutes with `THREADS=4 SIGNOFF_JOBS=8`. `make views` builds the levels' views alone,
-`make eco-case` runs the ECO's planted case, and `make mutant-proofs` the proofs of the surviving
-mutants. Every result lands under `build/`, which a clean checkout creates.
+routing at each level (and the tile's threshold recovery in it), runs the whole sign-off of the tile
+and then of the top, in both modes at every corner and with the power goals, writes the top's views,
+runs the project's own checks (`make checks`: the targets that sign-off does not measure, scan shift
+simulation, four-state simulation, flat timing across the hierarchy, the read-back of the hand-off
+views and the timing models against their netlists), and gathers the hand-off package under
+`build/handoff/` (`make handoff`, with a manifest of the commit, the verdicts and a checksum of each
+file). On this machine it took 76 minutes with `THREADS=4 SIGNOFF_JOBS=8`. `make views` builds
+the levels' views alone, `make eco-case` runs the ECO's planted case, and `make mutant-proofs` the
+proofs of the surviving mutants. Two measurements stand beside the build: `make power-report` splits
+sign-off's power tables by cell role and unit and runs the leakage at SS (`POWER_BUILD` names the
+build it reads), and `make power-flat` runs the whole block's workload on the final netlists and
+times each tile's power under it. Every result lands under `build/`, which a clean checkout creates.
 
-Release 1.0 stays buildable: `git checkout 564af77` and `make signoff` in a clean clone rebuild it at
-941 ps with the same tools, and its layouts and figures are those of its record.
+Earlier releases stay buildable: a clean clone at commit `bd12e5d` (release 1.1, 833 ps) or `564af77`
+(release 1.0, 941 ps), then `make signoff`, rebuilds that release with the same tools, and its layouts
+and figures are those of its record.
 
 Required tools: the sign-off command `signoff` (1.6d), OpenROAD-flow-scripts with the ASAP7 platform
-in `$FLOW_HOME`, Verilator 5, OpenROAD, KLayout and Python 3. Synthesis, layout, simulation and
-equivalence run on the team's own tools; [tools/README.rst](tools/README.rst) names them, their
-versions and which one runs each step. Only the `signoff` verdict SIGNOFF PASS counts as signed off.
+in `$FLOW_HOME`, Verilator 5, OpenROAD and OpenSTA, KLayout and Python 3. Synthesis, layout,
+simulation and equivalence run on the team's own tools; [tools/README.rst](tools/README.rst) names
+them, their versions and which one runs each step. Only the `signoff` verdict SIGNOFF PASS counts as
+signed off.
