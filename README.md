@@ -20,7 +20,8 @@ This is release 1.2, commit `60d4c9a` ([doc/release.rst](doc/release.rst)), the 
 the 1.2 GHz grade: the design of release 1.1 at the same clock, outlines and benches, with less power.
 Every 1.2 figure below comes from one clean build, `make signoff` in a clean clone of commit `b9dba90`,
 recorded in [Release 1.2](runs/release_1_2.rst). The release commit adds two commits to it that no
-layout or sign-off step reads (a pending row and a fix of the hand-off manifest; see Status). The 1.1
+layout or sign-off step reads (a pending row and a fix of the hand-off manifest; see Status), and the
+commits after it add only run records and documents. The 1.1
 figures are those of release 1.1 (commit `bd12e5d`, [Release 1.1](runs/release_1_1.rst)).
 
 | target (specification) | tile `nlm_tile`, 1.2 | top `nlm_top`, 1.2 | 1.1 (tile, top) |
