@@ -837,12 +837,15 @@ Tile
 The tile is sized at 58% utilization and at most 1.4:1, with routing on M1 to
 M5 only. At W = 9 the first placement had a core of 67.0 by 94.0 um with
 3,870 um2 of cells (run record "Tile size and the window-column count"). The
-signed-off layout has a die of 68.742 by 95.31 um (core 66.582 by 93.15 um).
-The 21,959 cells that remain from synthesis take 3,611.4 um2, 58.2% of the core,
-which is the utilization that the floorplan sets. The routed tile's placed utilization
-is 64.7% (4,013.6 um2 of cells over the 6,202.1 um2 core, with the 5,091 cells
-that layout added), and 65.2% with the tap cells, as the sign-off reports it
-(run 2 of the run record "First full pass of both levels").
+signed-off layout of release 1.0 had a die of 68.742 by 95.31 um (core 66.582 by
+93.15 um). Its 21,959 cells that remain from synthesis took 3,611.4 um2, 58.2% of
+the core, which is the utilization that the floorplan sets. That routed tile's
+placed utilization was 64.7% (4,013.6 um2 of cells over the 6,202.1 um2 core,
+with the 5,091 cells that layout added), and 65.2% with the tap cells, as the
+sign-off reported it (run 2 of the run record "First full pass of both levels").
+From release 1.2 the die keeps that outline and the core is sized from the
+netlist at 58% inside it (section RTL freeze; run record "Tile core sized inside
+the frozen die").
 
 Every port sits on the south edge, in the strip bus's bit order, on M3 and M5 at
 every other track. Along 67 um that gives 67 / 0.072 = 930 places on M3 and
@@ -1106,10 +1109,19 @@ twin. At 58% utilization and 1.4:1 that is a core of 66.582 by 93.150 um
 gives the die. The top's die is then set by the tiles, the line buffers, the
 80 um spine and the channels and margins of section Floorplan.
 
+From release 1.2 the die stays at this outline, and the core inside it is sized
+from each netlist again at 58%: it keeps the width of 66.582 um inside the
+1.08 um margins, so that every port keeps its place on the south edge, and
+takes the fewest whole rows that hold the cells, from the south margin up. The
+height that is left widens the north margin. The power work of release 1.2 made
+the tile's netlist smaller (3,489.4 um2 with scan twins, from 3,624.7 in release
+1.1), and the frozen core of 66.582 by 93.150 um would then be only 56.3% full;
+335 rows (90.45 um) hold it at 57.9%.
+
 =====  ======================  ======================  ===========
 level  die (um)                core (um)               die area
 =====  ======================  ======================  ===========
-tile   68.742 x 95.310         66.582 x 93.150         6,551.8 um2
+tile   68.742 x 95.310         66.582 x 90.450         6,551.8 um2
 top    537.624 x 282.960       535.464 x 280.800       152,126 um2
 =====  ======================  ======================  ===========
 

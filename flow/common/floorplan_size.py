@@ -48,8 +48,9 @@ def main():
     parser.add_argument("--site", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--scan", nargs=2, required=True, metavar=("FLOP", "TWIN"),
                         help="regular expression of a flop master and its twin's replacement")
-    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
-                        help="a frozen core size, um, in place of the one that the area gives")
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="a frozen die size, um: the core takes its width less the margins, and the rows that "
+                             "the area needs from the south margin up")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -71,8 +72,19 @@ def main():
 
     site_width, row_height = args.site
     core_area = area * 100.0 / args.utilization
-    if args.core:
-        width, height = args.core
+    margin_x = snap(args.margin, site_width)
+    margin_y = snap(args.margin, row_height)
+    if args.die:
+        # The outline is frozen. The core keeps the width inside the margins, so that the ports on the south
+        # edge keep their places, and takes the fewest whole rows that hold the area, from the south margin up.
+        die_width, die_height = args.die
+        width = die_width - 2 * margin_x
+        rows = math.ceil(core_area / (width * row_height) - 1e-9)
+        height = rows * row_height
+        if width <= 0 or margin_y + height > die_height - margin_y + 1e-9:
+            sys.exit(f"floorplan_size: {area:.1f} um2 at {args.utilization:g}% needs a core of {width:.3f} x "
+                     f"{height:.3f} um, which the frozen die of {die_width:.3f} x {die_height:.3f} um with "
+                     f"{args.margin:g} um margins does not hold")
     else:
         # The height stays within the aspect ratio, and the core widens by sites until it holds the area.
         width = snap(math.sqrt(core_area / args.aspect), site_width)
@@ -80,14 +92,13 @@ def main():
         while width * height < core_area:
             width += site_width
             height = math.floor(args.aspect * width / row_height + 1e-9) * row_height
-    margin_x = snap(args.margin, site_width)
-    margin_y = snap(args.margin, row_height)
+        die_width, die_height = 2 * margin_x + width, 2 * margin_y + height
 
     print(f"# Written by flow/common/floorplan_size.py from {args.netlist}")
     print(f"# cells {area:.1f} um2 with {flops} scan flops, core {width:.3f} x {height:.3f} um,"
           f" {100.0 * area / (width * height):.1f}% utilization")
     print(f"export CORE_AREA = {margin_x:.3f} {margin_y:.3f} {margin_x + width:.3f} {margin_y + height:.3f}")
-    print(f"export DIE_AREA = 0 0 {2 * margin_x + width:.3f} {2 * margin_y + height:.3f}")
+    print(f"export DIE_AREA = 0 0 {die_width:.3f} {die_height:.3f}")
 
 
 if __name__ == "__main__":

@@ -20,7 +20,8 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 }
 
 # shape
-# The specification allows square to 1.4 high to 1 wide, and the floorplan aims at 1.4.
+# The specification allows square to 1.4 high to 1 wide. The die keeps the outline of the RTL freeze, planned
+# at 1.4 and 1.386 once snapped, and the core inside it takes the rows that the utilization gives.
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set width [ord::dbu_to_microns [$core dx]]
@@ -29,8 +30,9 @@ foreach {name box} [list core $core die $die] {
     set aspect [expr {double([$box dy]) / [$box dx]}]
     if {$aspect < 1.0 || $aspect > 1.4} { lappend failures [format "%s is %.3f high to 1 wide, outside 1 to 1.4" $name $aspect] }
 }
+set die_aspect [expr {double([$die dy]) / [$die dx]}]
+if {$die_aspect < 1.386} { lappend failures [format "die is %.3f high to 1 wide, short of the planned 1.4" $die_aspect] }
 set aspect [expr {$height / $width}]
-if {$aspect < 1.386} { lappend failures [format "core is %.3f high to 1 wide, short of the planned 1.4" $aspect] }
 
 # utilization
 set cell_area 0.0
