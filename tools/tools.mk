@@ -137,13 +137,14 @@ TILE_ORFS_MAKE = MAKEFLAGS= $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
     SYNTH_NETLIST_FILES=$(TILE_SYNTH)/$(TILE).v FLOORPLAN_SIZE_MK=$(TILE_DIR)/floorplan_size.mk \
     DONT_USE_CELLS='$(LAYOUT_DONT_USE)' CTS_ARGS='$(TILE_CTS_ARGS)' -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
-# The core is frozen at the outline of the RTL freeze (66.582 x 93.150 um inside a 1.08 um margin), and the
-# script reports the utilization that the netlist gives in it.
-TILE_CORE_SIZE := 66.582 93.150
+# The die is frozen at the outline of the RTL freeze (68.742 x 95.310 um). The core keeps the width inside the
+# 1.08 um margins, which holds the ports' places, and takes the rows that 58% of the netlist's area needs
+# from the south margin up; the rest of the die's height widens the north margin.
+TILE_DIE_SIZE := 68.742 95.310
 $(TILE_DIR)/floorplan_size.mk: $(TILE_SYNTH)/$(TILE).v $(COMMON_FLOW)/floorplan_size.py
 	$(PYTHON) $(COMMON_FLOW)/floorplan_size.py --netlist $< $(addprefix --lef ,$(CELL_LEFS)) \
 	    --utilization 58 --aspect 1.4 --margin 1.08 --site 0.054 0.27 --scan '^DFFHQNx(\d)_' 'SDFHx\1_' \
-	    --core $(TILE_CORE_SIZE) > $@
+	    --die $(TILE_DIE_SIZE) > $@
 	@cat $@
 
 # The netlist and constraints go into the flow only when their content changed; a stage whose scripts
