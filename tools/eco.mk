@@ -48,9 +48,11 @@ eco_level_env = $(ECO_ENV) ECO_SDC=$(1) ECO_SLOW_LIBS='$(2)' ECO_FAST_LIBS='$(3)
 # Every run starts from the router's own database, kept as eco/routed.odb, so the ECO gives the same
 # result however often it runs. The routed database takes the ECO's result only when its content
 # differs; with nothing to repair it goes back to the router's own, and the later stages stay as they are.
+# result.sha holds the checksum of the routed database's content alone, with no path, so that a build
+# folder that was copied or moved compares its own database, not the one at the old path.
 define eco_stage
 	@mkdir -p $(1)/eco
-	@if [ ! -s $(1)/eco/routed.odb ] || ! sha256sum --check --status $(1)/eco/result.sha 2>/dev/null; then \
+	@if [ ! -s $(1)/eco/routed.odb ] || ! sha256sum < $(2) | cmp -s - $(1)/eco/result.sha; then \
 	    cp -p $(2) $(1)/eco/routed.odb; \
 	fi
 	@$(call eco_level_env,$(3),$(4),$(5),$(6),$(7),$(8),$(9),$(10)) $(TOOLS_DIR)/eco_stage.sh $(1)/eco/stage $(1)/eco/routed.odb; \
@@ -58,7 +60,7 @@ define eco_stage
 	if [ $$status -gt 1 ] || { [ $$status = 1 ] && [ $(ECO_MUST_CLOSE) = 1 ]; }; then exit 1; fi; \
 	if [ -s $(1)/eco/stage/eco.odb ]; then \
 	    cmp -s $(1)/eco/stage/eco.odb $(2) || cp $(1)/eco/stage/eco.odb $(2); \
-	    sha256sum $(2) > $(1)/eco/result.sha; \
+	    sha256sum < $(2) > $(1)/eco/result.sha; \
 	else \
 	    cmp -s $(1)/eco/routed.odb $(2) || cp $(1)/eco/routed.odb $(2); \
 	    rm -f $(1)/eco/result.sha; \
