@@ -2,16 +2,18 @@
 Savanna-NLM release 1.2
 ===========================
 
-Release 1.2 is commit 60d4c9a, the power recovery of the 1.2 GHz grade: the
-same function, clock (833 ps), outlines and benches as release 1.1, with less
-power. A clean clone of it builds both levels from the RTL to GDS, signs both
+Release 1.2 is the power recovery of the 1.2 GHz grade: the same function,
+clock (833 ps), outlines and benches as release 1.1, with less power. A clean
+clone of its release commit builds both levels from the RTL to GDS, signs both
 off with the power goals judged and writes the hand-off package with one
-command, ``make signoff``. Every figure of this release comes from the clean
-build of commit b9dba90 (run record "Release 1.2"); the release commit adds to it
-a fix of the hand-off manifest and one pending row, which no layout or sign-off
-step reads. The run records "Where the power goes in
-release 1.1" and "Power recovery at 833 ps" give the causes and the runs that
-led here.
+command, ``make signoff``. Commit 60d4c9a was first named release 1.2, on the
+clean build of commit b9dba90 (run record "Release 1.2"), where the own targets
+check failed on the tile's utilization; the release commit that replaces it
+sizes the tile's core again at 58% inside the frozen die (run record "Tile core
+sized inside the frozen die"). Until that commit's clean build is recorded, the
+figures here are those of the build of b9dba90. The run records "Where the power
+goes in release 1.1" and "Power recovery at 833 ps" give the causes and the runs
+that led here.
 
 
 Changes since release 1.1
@@ -124,10 +126,6 @@ those of release 1.1, with the power of each level by class.
 Known limits
 ============
 
-- The tile's utilization is 56.2% of its frozen core in synthesized cells,
-  under the band of 57% to 59% around the specification's 58%: the power work
-  made the netlist smaller and the outline may not change. It stands in the
-  pending list as ``checks:targets``.
 - Sign-off counts each tile at its own bench's power (5.91 mW). Under the
   block's sustained workload a tile draws 18.85 mW (the project's flat power
   run): the block never holds a tile, and its strips carry about three times

@@ -431,3 +431,25 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
      - 0
      - 41,304
      - 7,402
+   * - `Tile core sized inside the frozen die <tile_core_1_2.rst>`_, u1
+     - tile
+     - 0759aeb
+     - sign-off: every check passes but record (core area 2.9% smaller); 5.886 mW
+     - +14.1
+     - 0
+     - +8.2 (FF)
+     - 0 (3 gcell edges over the adjusted capacity, with free tracks)
+     - 0
+     - 25,135
+     - 3,777
+   * - `Tile core sized inside the frozen die <tile_core_1_2.rst>`_, u1
+     - top
+     - 0759aeb
+     - sign-off slack, electrical, corners, power, ir, grid, lvs: pass; 114.49 mW
+     - +30.8
+     - 0
+     - +5.1 (FF)
+     - not read
+     - not run
+     - not counted
+     - 7,369

@@ -16,13 +16,16 @@ and the integration notes are [doc/integration.rst](doc/integration.rst). Runs a
 
 ## Targets and results
 
-This is release 1.2, commit `60d4c9a` ([doc/release.rst](doc/release.rst)), the power recovery of
-the 1.2 GHz grade: the design of release 1.1 at the same clock, outlines and benches, with less power.
-Every 1.2 figure below comes from one clean build, `make signoff` in a clean clone of commit `b9dba90`,
-recorded in [Release 1.2](runs/release_1_2.rst). The release commit adds two commits to it that no
-layout or sign-off step reads (a pending row and a fix of the hand-off manifest; see Status), and the
-commits after it add only run records and documents. The 1.1
-figures are those of release 1.1 (commit `bd12e5d`, [Release 1.1](runs/release_1_1.rst)).
+This is release 1.2 ([doc/release.rst](doc/release.rst)), the power recovery of the 1.2 GHz grade:
+the design of release 1.1 at the same clock, outlines and benches, with less power. Commit `60d4c9a`
+was first named release 1.2; its own targets check failed on the tile's utilization, which it listed
+as pending. This commit replaces it: the tile's core is sized again at the specification's 58% of its
+netlist, inside the frozen die (run record
+[Tile core sized inside the frozen die](runs/tile_core_1_2.rst)), and signoff/pending is empty. Until
+the clean build of this commit is recorded, the 1.2 figures below come from the clean build of commit
+`b9dba90` ([Release 1.2](runs/release_1_2.rst)), except the tile's floorplan row, which comes from
+build u1 of commit `0759aeb` in that record. The 1.1 figures are those of release 1.1 (commit
+`bd12e5d`, [Release 1.1](runs/release_1_1.rst)).
 
 | target (specification) | tile `nlm_tile`, 1.2 | top `nlm_top`, 1.2 | 1.1 (tile, top) |
 |---|---|---|---|
@@ -35,7 +38,7 @@ figures are those of release 1.1 (commit `bd12e5d`, [Release 1.1](runs/release_1
 | register clock 5.0 ns, asynchronous | | crossings check passes | same |
 | modes func and shift, uncertainty 28/8 ps, 5% OCV | both modes signed off | both modes signed off | same |
 | top I/O budgets 376/424/471/376 ps, register port 2.0 ns | | sdc check passes | same |
-| tile square to 1.4:1, 58% utilization, M1 to M5 | 68.742 x 95.310 um (1.39:1), 56.2% of the core in synthesized cells, under the 57% to 59% band (pending), 62.3% placed with taps, M1 to M5 | | 58.6%, 65.1% placed |
+| tile square to 1.4:1, 58% utilization, M1 to M5 | die 68.742 x 95.310 um (1.39:1), core 66.582 x 90.450 um; 58.1% of the core in synthesized cells, 63.2% placed with taps (u1), M1 to M5 | | 58.6%, 65.1% placed |
 | top about 2:1, channels at most 10 um, M1 to M7, M8/M9 power | | 537.624 x 282.960 um (1.90:1), 9.882 um tile channels, M1 to M7, M8/M9 power | same |
 | die area at most the frozen outline: tile 6,552 um2, top 152,127 um2 | 6,551.8 um2 | 152,126 um2 | 6,551.8 um2, 152,126 um2 |
 | static IR drop: tile 1.0%, top 2.0% per rail | 0.30% | 1.27% VDD, 1.05% VSS at the bump pads | 0.27%, 1.23% / 1.23% |
@@ -70,19 +73,17 @@ mW): the top never holds a tile, and its strips carry about three times the benc
 
 ## Status
 
-Release 1.2 is signed off at 833 ps. `make signoff` in a clean clone of commit `b9dba90` gave SIGNOFF
-PASS for the tile and then for the top, in both modes at every corner, with the power goals (tile at
-most 8.09 mW, block at most 132.0 mW) and the outline goals met. Five of the six own checks passed;
-the targets check failed on one target, the tile's utilization (56.2% of the frozen core in
-synthesized cells, against the band of 57% to 59% around the specification's 58%), because the power
-work made the tile's netlist smaller while its outline is frozen. That failure also stopped the
-hand-off manifest, which could not read make's error line at the end of the check's log. Commit
-`e062dd9` mends the manifest, and `60d4c9a` lists the utilization in
-[signoff/pending](signoff/pending) as `checks:targets`; neither file is read by a layout or sign-off
-step. On the same build, `make checks` and `make handoff` at `60d4c9a` ran: `make checks` passed, the targets check's failure being the pending row, and `make handoff` wrote the package of 29 files, whose manifest (commit 60d4c9a, working tree clean) reads "NOT signed off", since it counts every own check's verdict and the targets check failed. `signoff run
---release` passed on both levels of that build with nothing open (28 and 30 checks). The specification's limits, which are locked, still state 941 ps as the floor; the
-constraints and design files carry 833 ps, and sign-off's sdc check holds them to be no easier than
-the limits.
+Release 1.2 is being built again at this commit. Its first release commit, `60d4c9a`, rested on the
+clean build of commit `b9dba90`: SIGNOFF PASS for the tile and then for the top, in both modes at every
+corner, with the power goals (tile at most 8.09 mW, block at most 132.0 mW) and the outline goals met,
+and `signoff run --release` passing on both levels; but the own targets check failed on the tile's
+utilization (56.2% of the frozen core in synthesized cells, against the band of 57% to 59% around the
+specification's 58%), because the power work made the tile's netlist smaller while its core was
+frozen with its die. The die stays frozen; the core now takes the rows that 58% of the netlist needs
+(58.1% in build u1, where the tile's sign-off passed every check but the record check, whose core
+area moved by design). The specification's limits, which are locked, still state 941 ps as the
+floor; the constraints and design files carry 833 ps, and sign-off's sdc check holds them to be no
+easier than the limits.
 
 What the release changed, each from a report of the run records "Where the power goes in release 1.1"
 and "Power recovery at 833 ps": the tile's strip registers load only with a transfer (RTL, 650 bits
@@ -91,7 +92,8 @@ column takes its word (RTL); the tile's clock gates take banks of up to 64 bits 
 the tile's tree aims at a 60 ps leaf slew; the tile's ECO stage moves cells with setup slack to higher
 thresholds once the layout closes; hold is repaired once, after the tree, the scan chains follow the
 tree's leaves, the top's late stream input clock gates move one level up the tree, and the tile's
-inputs carry a 13 ps minimum delay from the flat timing's earliest arrival. No pipeline stage, loop or
+inputs carry a 13 ps minimum delay from the flat timing's earliest arrival. The tile's core is sized at 58% of the
+smaller netlist inside the frozen die (335 rows for 345). No pipeline stage, loop or
 port changed, and the locked benches pass unchanged.
 
 Closed in 1.2: both power goals, leakage at TT and SS, the tile's SLVT share and both hold-buffer
@@ -99,12 +101,11 @@ targets, each against its 1.1 figure in the table above; the project's power bre
 unit with the clock-gating figures (`make power-report`, records "Where the power goes in release 1.1"
 and "Release 1.2"); each tile's power under the top's workload (`make power-flat`); the review
 findings of 1.1 (the tile's boundary share at 833 ps in its constraints, the top's `scan_en` comment,
-the models from sign-off's extraction in the integration notes). [signoff/pending](signoff/pending)
-holds one row, the tile's utilization in the own targets check (above).
+the models from sign-off's extraction in the integration notes). The tile's utilization
+(above), and the whole `make mutant-proofs` target, which passed alone at commit `0759aeb`.
+[signoff/pending](signoff/pending) is empty.
 
 Open, and listed here and in the release notes' known limits:
-- The tile's utilization is 56.2% of its frozen core in synthesized cells, under the band of 57% to
-  59% around the specification's 58% (pending row `checks:targets`).
 - The top's sign-off counts each tile at its own bench's power (5.91 mW). Under the top's sustained
   workload a tile draws 18.85 mW (flat power run), since the top never holds a tile and its strips
   toggle about three times as often; the block's power under its own workload is therefore well above
