@@ -72,8 +72,12 @@ def read_table(path):
                 figures = [float(field) for field in fields[2:]]
             except ValueError:
                 raise BreakdownError(f"{path}:{number}: unparsed line")
-            if any(math.isnan(figure) or figure < 0 for figure in figures):
-                raise BreakdownError(f"{path}:{number}: power is not a number at or above zero")
+            if any(math.isnan(figure) or math.isinf(figure) for figure in figures):
+                raise BreakdownError(f"{path}:{number}: power is not a finite number")
+            # Liberty's internal power tables may hold values below zero, so a cell's internal power (and
+            # with it, rarely, its total) can be slightly negative; switching and leakage power cannot.
+            if figures[1] < 0 or figures[2] < 0:
+                raise BreakdownError(f"{path}:{number}: switching or leakage power below zero")
             if abs(sum(figures[:3]) - figures[3]) > 1e-9 + 1e-6 * figures[3]:
                 raise BreakdownError(f"{path}:{number}: total is not the sum of its parts")
             if fields[0] in rows:
