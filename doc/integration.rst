@@ -44,37 +44,37 @@ buffers are left out of the counts.
 ===========  ======  ==============  ======  =========================  =========
 clock        corner  registers       count   min / mean / max (ps)      skew (ps)
 ===========  ======  ==============  ======  =========================  =========
-``clk``      SS      every register  38,107  441.3 / 456.8 / 484.9      43.6
-``clk``      SS      the top's own   10,627  441.4 / 457.3 / 484.9      43.6
-``clk``      SS      each tile's     3,435   441.3 to 476.1 over all 8  24.1
-``reg_clk``  SS      every register  80      100.2 / 101.1 / 101.7      1.6
-``clk``      FF      every register  38,107  251.5 / 271.7 / 291.8      40.4
-``clk``      FF      the top's own   10,627  251.5 / 262.1 / 288.9      37.4
-``clk``      FF      each tile's     3,435   260.6 to 291.8 over all 8  17.3
-``reg_clk``  FF      every register  80      55.7 / 56.4 / 56.8         1.0
+``clk``      SS      every register  38,107  438.0 / 472.3 / 491.3      53.3
+``clk``      SS      the top's own   10,627  438.0 / 460.2 / 491.3      53.3
+``clk``      SS      each tile's     3,435   454.5 to 491.3 over all 8  26.6
+``reg_clk``  SS      every register  80      90.7 / 91.6 / 92.3         1.6
+``clk``      FF      every register  38,107  245.8 / 281.4 / 303.9      58.1
+``clk``      FF      the top's own   10,627  245.8 / 260.0 / 293.5      47.7
+``clk``      FF      each tile's     3,435   274.1 to 303.9 over all 8  21.4
+``reg_clk``  FF      every register  80      49.5 / 50.6 / 51.4         1.9
 ===========  ======  ==============  ======  =========================  =========
 
-Under the 5% variation the earliest and latest arrivals of ``clk`` are 408.0
-and 522.8 ps at SS, and 232.9 and 311.5 ps at FF. The tile's ``clk`` pins see
-the clock 274.5 to 324.0 ps after the block's pin at SS and 158.0 to 195.5 ps
-at FF (the earliest early and latest late arrival), with a slew of 26 to 30 ps
+Under the 5% variation the earliest and latest arrivals of ``clk`` are 402.9
+and 531.2 ps at SS, and 226.4 and 327.1 ps at FF. The tile's ``clk`` pins see
+the clock 294.9 to 353.2 ps after the block's pin at SS and 175.0 to 213.3 ps
+at FF (the earliest early and latest late arrival), with a slew of 33 to 35 ps
 at SS. The tile's timing view states the latency from its pin to its registers
-as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, 144
-and 176 ps at SS (89 and 110 ps at FF) at those slews, without variation. Times
-0.95 and 1.05 they come within 1.05 ps of the flat latency.
+as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, 132
+and 169 ps at SS (82 and 108 ps at FF) at those slews, without variation. Times
+0.95 and 1.05 they come within 0.90 ps of the flat latency.
 
-The tiles' registers are clocked 0.7 ps before the top's own on average at SS
-and 13.3 ps after them at FF. The paths across the tile edges keep their
-margin: the worst setup is a data input of ``u_tile1`` with 114.7 ps left at SS,
-and the worst hold a data input of ``u_tile4`` with 26.2 ps left at FF (35.0 ps
-for a scan link into ``u_tile2``). The tiles' inputs are constrained with a
+The tiles' registers are clocked 16.8 ps after the top's own on average at SS
+and 29.7 ps after them at FF. The paths across the tile edges keep their
+margin: the worst setup is a data input of ``u_tile7`` with 110.9 ps left at SS,
+and the worst hold a data input of ``u_tile3`` with 11.1 ps left at FF (18.4 ps
+for a scan link into ``u_tile3``). The tiles' inputs are constrained with a
 minimum delay of 13 ps from the mean clock arrival (their earliest arrival in
 the flat timing of release 1.1, 23.3 ps, less 10 ps), which the flat timing
 above meets.
 
 The port budgets below count from the mean arrival at the top's own port
-registers. Sign-off reports 457.4 ps (``clk``) and 101.1 ps (``reg_clk``) at SS
-over them, and the flat timing 457.3 ps over all the top's own registers.
+registers. Sign-off reports 460.1 ps (``clk``) and 91.6 ps (``reg_clk``) at SS
+over them, and the flat timing 460.2 ps over all the top's own registers.
 
 
 Resets
@@ -169,11 +169,11 @@ each tile. Sign-off counts each line buffer at its Liberty power plus 1.0 mW.
 ================  ==========================================
 figure            value
 ================  ==========================================
-block power       114.45 mW at TT on the sustained workload at 833 ps (the goal is at most 132.0 mW; release 1.1: 143.4 mW)
-tile power        5.909 mW at TT on the tile's workload (goal at most 8.09 mW; 1.1: 8.99 mW)
-leakage, block    3.49 mW at TT, 5.85 mW at SS (100 C), tiles included (1.1: 3.61 and 6.75 mW)
-leakage, tile     0.048 mW at TT, 0.326 mW at SS (1.1: 0.063 and 0.436 mW)
-IR drop, top      1.27% (VDD), 1.05% (VSS)
+block power       114.49 mW at TT on the sustained workload at 833 ps (the goal is at most 132.0 mW; release 1.1: 143.4 mW)
+tile power        5.886 mW at TT on the tile's workload (goal at most 8.09 mW; 1.1: 8.99 mW)
+leakage, block    3.51 mW at TT, 6.02 mW at SS (100 C), tiles included (1.1: 3.61 and 6.75 mW)
+leakage, tile     0.050 mW at TT, 0.345 mW at SS (1.1: 0.063 and 0.436 mW)
+IR drop, top      1.14% (VDD), 1.06% (VSS)
 IR drop, tile     0.30%
 ================  ==========================================
 
@@ -184,21 +184,21 @@ power-report``). By class, at TT (mW):
 ==========================  ========  ==============
 class                       tile      top's own cells
 ==========================  ========  ==============
-flops                       2.531     6.075
-logic                       1.853     3.425
-clock tree                  0.937     5.422
-clock gates                 0.149     1.930
-repair buffers              0.207     7.253
-hold buffers                0.105     0.150
-port buffers                0.128     0.036
-level's own cells           5.909     24.291
-line buffers (Liberty)      -         18.887
+flops                       2.576     6.071
+logic                       1.862     3.291
+clock tree                  0.899     5.738
+clock gates                 0.144     1.920
+repair buffers              0.177     7.277
+hold buffers                0.104     0.168
+port buffers                0.123     0.041
+level's own cells           5.886     24.506
+line buffers (Liberty)      -         18.897
 line buffers (1.0 mW each)  -         24.000
-eight tiles                 -         47.274
+eight tiles                 -         47.085
 ==========================  ========  ==============
 
 Sign-off counts each tile at the power of the tile's own bench. Under the
-block's sustained workload a tile draws 18.85 mW at TT (the project's flat
+block's sustained workload a tile draws 18.83 mW at TT (the project's flat
 power run, ``make power-flat``), since the block never holds a tile and its
 strips carry about three times the bench's data activity; a SoC budget should
 take the block's power on its own workload from that run, not from the
@@ -323,12 +323,12 @@ extraction of the final layout, which the package delivers as
 level  corner  ``clk`` minimum period (ps), flow's /  ``clk`` tree, min / max at 5 ps slew
                sign-off's extraction                  (ps), flow's / sign-off's extraction
 =====  ======  =====================================  =====================================
-tile   SS      779.0 / 774.5                          139.7 / 171.9; 138.8 / 171.1
-tile   TT      565.5 / 562.4                          105.8 / 131.0; 105.3 / 131.1
-tile   FF      462.8 / 460.3                          86.9 / 108.6; 86.7 / 108.9
-top    SS      734.5 / 728.1                          400.2 / 469.7; 407.0 / 474.7
-top    TT      543.9 / 539.9                          295.3 / 351.1; 300.2 / 356.3
-top    FF      489.2 / 486.8                          233.8 / 283.6; 237.0 / 288.1
+tile   SS      778.5 / 772.8                          126.8 / 163.5; 126.4 / 163.4
+tile   TT      567.1 / 564.5                          96.9 / 125.2; 96.8 / 125.4
+tile   FF      458.7 / 456.9                          80.2 / 106.0; 80.3 / 106.5
+top    SS      736.2 / 731.3                          392.1 / 476.0; 401.3 / 482.3
+top    TT      545.1 / 549.3                          294.2 / 361.9; 297.2 / 367.5
+top    FF      475.5 / 480.4                          228.4 / 297.5; 229.9 / 302.6
 =====  ======  =====================================  =====================================
 
 These are the func models of the release 1.2 layouts, each written both from the
@@ -336,10 +336,13 @@ flow's extraction, which the package delivers, and from sign-off's extraction of
 the same corner (``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef`` of each
 level's sign-off run, as ``TILE_VIEWS_SPEF`` and ``TOP_VIEWS_SPEF``, in a copy of
 the build). The minimum period includes the 28 ps of setup uncertainty. The
-top's counts only its own paths, with the tiles as their models. The models from
-sign-off's extraction give a minimum period 2.4 to 6.4 ps shorter and tree arcs
-within 0.9 ps (tile) and 6.8 ps (top) of the flow's; the package's models,
-from the flow's extraction, are the more pessimistic on period.
+top's counts only its own paths, with the tiles as the package's models. At the
+tile the models from sign-off's extraction give a minimum period 1.8 to 5.7 ps
+shorter and tree arcs within 0.5 ps of the flow's. At the top sign-off's
+extraction gives a period 4.9 ps shorter at SS but 4.2 ps longer at TT and
+4.9 ps longer at FF, and tree arcs 1.5 to 9.2 ps later; the package's models,
+from the flow's extraction, are therefore the more pessimistic on the top's
+period only at SS.
 
 The models hold the boundary only:
 
@@ -437,9 +440,9 @@ an input: offset and port net                  2.4        4.2
 
 The tolerance is the largest of these, the top's 4.2 ps, rounded up to 5.0 ps.
 
-On the release 1.2 layouts the largest difference at any port is 1.0 ps at the
-tile (``scan_in[0]``, input setup at SS) and 3.3 ps at the top
-(``luma_tdata[13]``, output setup at SS), on the package's extraction.
+On the release 1.2 layouts the largest difference at any port is 0.52 ps at
+the tile (``scan_in[3]``, input setup) and 2.87 ps at the top (``luma_tuser``,
+output setup), on the package's extraction.
 A model whose ``luma_`` tables are 5% too large fails at every ``luma_``
 output by up to 40 ps at SS and 22 ps at FF, and at ``luma_tready`` by 7 to
 17 ps (run record "Timing models per mode"). An error of one arc under 5 ps
@@ -459,17 +462,19 @@ the same figures on the flow's extraction for comparison.
 =============================  ==============  =============
 figure (func mode)             setup at SS     hold at FF
 =============================  ==============  =============
-whole block                    +16.9 ps        +6.7 ps
-25-bit loop, every tile        +27.2 ps        +40.4 ps
-15-bit loop, every tile        +38.9 ps        +34.6 ps
-data paths across tile edges   +114.7 ps       +26.2 ps
+whole block                    +14.3 ps        +4.5 ps
+25-bit loop, every tile        +23.8 ps        +42.1 ps
+15-bit loop, every tile        +51.4 ps        +32.9 ps
+data paths across tile edges   +110.9 ps       +11.1 ps
 =============================  ==============  =============
 
-The block's worst setup path lies inside a tile. The worst hold inside a tile
-is 7.3 ps at FF. On the flow's extraction the block's worst setup is 9.2 ps
-lower (7.7 ps). The tile alone at its own sign-off has 15.2 ps of setup at SS.
-The loops keep less setup than in release 1.1 (+38.2 and +66.7 ps), since the
-threshold recovery of the tile's ECO gives slack above its 16 ps margin back.
+The block's worst setup path lies inside a tile, and its worst hold is a
+disparity stream input's port register at the top. The worst hold inside a
+tile is 9.2 ps at FF. On the flow's extraction the block's worst setup is 6.9
+ps lower (7.4 ps). The tile alone at its own sign-off has 14.1 ps of setup at
+SS. The 25-bit loop keeps less setup than in release 1.1 (+38.2 ps) and the
+15-bit loop less (+66.7 ps), since the threshold recovery of the tile's ECO
+gives slack above its margin back.
 
 
 Estimates

@@ -2,18 +2,19 @@
 Savanna-NLM release 1.2
 ===========================
 
-Release 1.2 is the power recovery of the 1.2 GHz grade: the same function,
-clock (833 ps), outlines and benches as release 1.1, with less power. A clean
-clone of its release commit builds both levels from the RTL to GDS, signs both
+Release 1.2 is commit 1ee7f6a, the power recovery of the 1.2 GHz grade: the
+same function, clock (833 ps), outlines and benches as release 1.1, with less
+power. A clean clone of it builds both levels from the RTL to GDS, signs both
 off with the power goals judged and writes the hand-off package with one
-command, ``make signoff``. Commit 60d4c9a was first named release 1.2, on the
-clean build of commit b9dba90 (run record "Release 1.2"), where the own targets
-check failed on the tile's utilization; the release commit that replaces it
-sizes the tile's core again at 58% inside the frozen die (run record "Tile core
-sized inside the frozen die"). Until that commit's clean build is recorded, the
-figures here are those of the build of b9dba90. The run records "Where the power
-goes in release 1.1" and "Power recovery at 833 ps" give the causes and the runs
-that led here.
+command, ``make signoff``. Every figure of this release comes from the clean
+build of that commit (run record "Release 1.2"). The run records "Where the
+power goes in release 1.1", "Power recovery at 833 ps" and "Tile core sized
+inside the frozen die" give the causes and the runs that led here.
+
+Commit 60d4c9a was first named release 1.2, on a clean build of commit b9dba90
+whose own targets check failed on the tile's utilization (56.2%); this release
+replaces it. 60d4c9a stays buildable, and its figures are kept in the run
+record.
 
 
 Changes since release 1.1
@@ -37,7 +38,7 @@ to 64 bits                     four to six flops (466 at the tile, 1,648 at the
 tile tree aims at a 60 ps      half the tree's buffers and a third of its skew
 leaf slew                      on the 1.1 netlist
 threshold recovery in the      cells with setup slack go to a higher threshold
-tile's ECO stage               after closing: SLVT 13.9% of the tile's cells
+tile's ECO stage               after closing: SLVT 13.2% of the tile's cells
                                against 15.7%
 power goals in sign-off        ``power_mw`` at most 8.09 mW (tile) and 132.0 mW
                                (block), judged in every run
@@ -45,8 +46,14 @@ one hold repair, chains by     the tile's inputs take a minimum delay from the
 the tree, tile input minimum   flat timing's earliest arrival, hold is repaired
 delay                          once after the tree, the scan chains follow the
                                tree's leaves, the top's late stream input
-                               clock gates move up the tree: 743 and 825 hold
+                               clock gates move up the tree: 758 and 1,055 hold
                                buffers against 1,664 and 3,095
+tile core sized inside the     the smaller netlist filled 56.2% of the frozen
+frozen die                     core; the die stays, and the core takes the 335
+                               rows that 58% gives (58.1%)
+power breakdown takes a        one cell of the top's table has -0.7 pW of
+negative internal power        internal power, which Liberty allows; the script
+                               had stopped on it
 =============================  ==================================================
 
 
@@ -84,38 +91,33 @@ How it was built and checked
 ============================
 
 The build is ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
-in a clean clone of commit b9dba90, with an empty ``build/``. It synthesizes
+in a clean clone of commit 1ee7f6a, with an empty ``build/``. It synthesizes
 and lays out the tile, runs the timing ECO with the threshold recovery, signs
 the tile off, builds the top with the tile's views, runs the top's ECO, signs
 the top off, writes the top's views, runs the project's own checks and gathers
-the hand-off package. The own targets check failed on the tile's utilization,
-and the manifest then stopped on make's error line in that check's log; at the
-release commit, on the same build, ``make checks`` and ``make handoff`` ran: ``make checks`` passed, the targets check's failure being the pending row, and ``make handoff`` wrote the package of 29 files, whose manifest (commit 60d4c9a, working tree clean) reads "NOT signed off", since it counts every own check's verdict and the targets check failed.
-Then ``signoff run --release`` ran on each level, each with its own output
-folder.
+the hand-off package; it exited 0. Then ``signoff run --release`` ran on each
+level, each with its own output folder.
 
 ==============================  ==========================================
 check                           result
 ==============================  ==========================================
-sign-off, ``nlm_tile``          SIGNOFF PASS with the power goal, 5.909 mW;
-                                +15.2 ps setup at SS, +7.3 ps hold at FF
-sign-off, ``nlm_top``           SIGNOFF PASS with the power goal, 114.45
-                                mW, the tile judged by its own run; +17.0 ps
-                                setup at SS, +6.8 ps hold at FF
-release bars, both levels       pass, no open item (28 and 30 checks)
-own check ``targets``           FAIL on the tile's utilization (56.2%
-                                against 57% to 59%), pending; every other
-                                target passes
+sign-off, ``nlm_tile``          SIGNOFF PASS with the power goal, 5.886 mW;
+                                +14.1 ps setup at SS, +8.2 ps hold at FF
+sign-off, ``nlm_top``           SIGNOFF PASS with the power goal, 114.49
+                                mW, the tile judged by its own run; +30.8 ps
+                                setup at SS, +5.1 ps hold at FF
+release bars                    tile: pass, no open item (28 checks);
+                                top: in the run record
+own check ``targets``           pass; the tile's utilization 58.1% (57% to
+                                59%)
 own check ``scan_shift``        pass, 16 top chains and 4 tile chains
 own check ``four_state``        pass
 own check ``flat_timing``       pass, every tile's loops met at SS and FF
 own check ``views``             pass, every LEF and Liberty read back
 own check ``models``            pass, every model within 5.0 ps of its
                                 netlist at the ports
-hand-off manifest               29 files with checksums; status NOT
-                                signed off, for the targets check's
-                                pending failure
-CI (``make ci``)                pass from a clean clone of b9dba90 with an
+hand-off manifest               29 files with checksums; status signed off
+CI (``make ci``)                pass from a clean clone of 1ee7f6a with an
                                 empty HOME (13 minutes)
 ==============================  ==========================================
 
@@ -126,15 +128,18 @@ those of release 1.1, with the power of each level by class.
 Known limits
 ============
 
-- Sign-off counts each tile at its own bench's power (5.91 mW). Under the
-  block's sustained workload a tile draws 18.85 mW (the project's flat power
+- Sign-off counts each tile at its own bench's power (5.89 mW). Under the
+  block's sustained workload a tile draws 18.83 mW (the project's flat power
   run): the block never holds a tile, and its strips carry about three times
   the bench's data activity.
 - At the top, the strip broadcast's repair buffers (7.3 mW), its clock tree
   and its clock gates are as in release 1.1: 64-bit gate banks there raised its
   hold buffers over the target and were taken back. The tile's clock tree
   drivers are still SLVT, and threshold recovery runs at the tile only.
-- The stream inputs' hold chains fell by about 40%, not by half.
+- The stream inputs' hold chains fell by a quarter (682 to 515 buffers), not
+  by half; the top's hold buffers (1,055) rose from the first 1.2 build's 825
+  with the tile's new models, under the target of 1,547, and that rise was not
+  traced further.
 - The own targets check holds the SLVT limit of 25% and the placed cells, not
   the release's targets of leakage, SLVT share (15.7%) and hold buffers; those
   are measured by ``make power-report`` and counted in the run records.

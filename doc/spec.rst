@@ -945,15 +945,17 @@ changes, each from a report of the run records "Where the power goes in release
 * Hold is repaired once, after the tree; the scan chains follow the tree's
   leaves; and the tile's inputs carry a minimum delay from the flat timing's
   earliest arrival, less 10 ps (the tile's constraints derive it).
+* The tile's core is sized at 58% of the smaller netlist inside the frozen die
+  (section RTL freeze).
 
 =====================  ========================================
 figure                 value
 =====================  ========================================
-block power            114.45 mW at TT on the sustained workload at 833 ps,
-                       with each tile at its own 5.909 mW (run record
+block power            114.49 mW at TT on the sustained workload at 833 ps,
+                       with each tile at its own 5.886 mW (run record
                        "Release 1.2"; release 1.1: 143.4 mW and 8.99 mW)
 IR drop, tile          0.30%, in the tile's sign-off of the same build
-IR drop, top           1.27% on VDD and 1.05% on VSS from the bump pads, in
+IR drop, top           1.14% on VDD and 1.06% on VSS from the bump pads, in
                        the same build
 =====================  ========================================
 

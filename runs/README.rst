@@ -409,7 +409,7 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
      - not run
      - not counted
      - not run
-   * - `Release 1.2 <release_1_2.rst>`_, clean build
+   * - `Release 1.2 <release_1_2.rst>`_, first clean build (first release commit 60d4c9a)
      - tile
      - b9dba90
      - SIGNOFF PASS, goals met (5.909 mW), release bars pass
@@ -420,7 +420,7 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
      - 0
      - 26,093
      - 3,831
-   * - `Release 1.2 <release_1_2.rst>`_, clean build
+   * - `Release 1.2 <release_1_2.rst>`_, first clean build (first release commit 60d4c9a)
      - top
      - b9dba90
      - SIGNOFF PASS, goals met (114.45 mW), release bars pass
@@ -452,4 +452,26 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
      - not read
      - not run
      - not counted
+     - 7,369
+   * - `Release 1.2 <release_1_2.rst>`_, clean build of the release commit
+     - tile
+     - 1ee7f6a
+     - SIGNOFF PASS, goals met (5.886 mW), release bars pass
+     - +14.1
+     - 0
+     - +8.2 (FF)
+     - 0 (3 gcell edges over the adjusted capacity, with free tracks)
+     - 0
+     - 25,135
+     - 3,777
+   * - `Release 1.2 <release_1_2.rst>`_, clean build of the release commit
+     - top
+     - 1ee7f6a
+     - SIGNOFF PASS, goals met (114.49 mW), release bars: see the record
+     - +30.8
+     - 0
+     - +5.1 (FF)
+     - not read
+     - 0
+     - 41,642
      - 7,369

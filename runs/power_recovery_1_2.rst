@@ -31,10 +31,12 @@ t1     e7, one hold repair and chains by the tree,  64      153    11.1   60.2  
 =====  ===========================================  ======  =====  =====  ======  ======  =====  ======
 
 Sign-off's clocks check passed on e4, e5 and t1, and its electrical and sdc checks on t1; they were
-not run on the others. The release build (record "Release 1.2") differs from t1 in the recovery, which
+not run on the others. The first release build (of b9dba90, record "Release 1.2") differs from t1 in the recovery, which
 keeps 16 ps and takes back the swaps beside a failing path too: its tile draws 5.909 mW with +15.2 ps
 of setup and +7.3 ps of hold in its whole sign-off, 64 gates, 162 tree cells, 743 hold buffers and
-13.9% SLVT. The builds e1 to e7 ran on a working tree with the settings given on make's command line
+13.9% SLVT. The release build of 1ee7f6a sizes the tile's core at 58% inside the frozen die (record
+"Tile core sized inside the frozen die"): 5.886 mW, +14.1 and +8.2 ps, 151 tree cells, 758 hold
+buffers and 13.2% SLVT. The builds e1 to e7 ran on a working tree with the settings given on make's command line
 (``CTS_ARGS``, ``CLOCK_GATE_MAX_BITS``) before they were committed.
 
 What each step showed:

@@ -1,28 +1,28 @@
 name,figure,value
 nlm_tile,bench_latency_cycles,19
-nlm_tile,cell_area_um2,3830.59
-nlm_tile,core_area_um2,6202.11
+nlm_tile,cell_area_um2,3777.2
+nlm_tile,core_area_um2,6022.34
 nlm_tile,die_area_um2,6551.8
 nlm_tile,excepted_endpoints,0
 nlm_tile,exceptions,2
-nlm_tile,hold_slack_ns,0.007254
+nlm_tile,hold_slack_ns,0.008211
 nlm_tile,period_ns,0.833
-nlm_tile,power_mw,5.9093
-nlm_tile,setup_slack_ns,0.015217
+nlm_tile,power_mw,5.88561
+nlm_tile,setup_slack_ns,0.014068
 nlm_tile,synth_cells,21865
 nlm_tile,timed_endpoints,13896
-nlm_tile,wire_length_um,155485
+nlm_tile,wire_length_um,156797
 nlm_top,bench_mpixels_per_s,686
-nlm_top,cell_area_um2,7402.06
+nlm_top,cell_area_um2,7369.29
 nlm_top,core_area_um2,150358
 nlm_top,die_area_um2,152126
 nlm_top,excepted_endpoints,1432
 nlm_top,exceptions,16
-nlm_top,hold_slack_ns,0.006797
+nlm_top,hold_slack_ns,0.005142
 nlm_top,max_delays_ns,31.636
 nlm_top,period_ns,0.833
-nlm_top,power_mw,114.451
-nlm_top,setup_slack_ns,0.016999
-nlm_top,synth_cells,32813
+nlm_top,power_mw,114.487
+nlm_top,setup_slack_ns,0.030828
+nlm_top,synth_cells,32612
 nlm_top,timed_endpoints,60734
-nlm_top,wire_length_um,1.12562e+06
+nlm_top,wire_length_um,1.12805e+06

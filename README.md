@@ -16,74 +16,76 @@ and the integration notes are [doc/integration.rst](doc/integration.rst). Runs a
 
 ## Targets and results
 
-This is release 1.2 ([doc/release.rst](doc/release.rst)), the power recovery of the 1.2 GHz grade:
-the design of release 1.1 at the same clock, outlines and benches, with less power. Commit `60d4c9a`
-was first named release 1.2; its own targets check failed on the tile's utilization, which it listed
-as pending. This commit replaces it: the tile's core is sized again at the specification's 58% of its
-netlist, inside the frozen die (run record
-[Tile core sized inside the frozen die](runs/tile_core_1_2.rst)), and signoff/pending is empty. Until
-the clean build of this commit is recorded, the 1.2 figures below come from the clean build of commit
-`b9dba90` ([Release 1.2](runs/release_1_2.rst)), except the tile's floorplan row, which comes from
-build u1 of commit `0759aeb` in that record. The 1.1 figures are those of release 1.1 (commit
-`bd12e5d`, [Release 1.1](runs/release_1_1.rst)).
+This is release 1.2, commit `1ee7f6a` ([doc/release.rst](doc/release.rst)), the power recovery of
+the 1.2 GHz grade: the design of release 1.1 at the same clock, outlines and benches, with less power.
+Every 1.2 figure below comes from one clean build, `make signoff` in a clean clone of commit
+`1ee7f6a`, recorded in [Release 1.2](runs/release_1_2.rst); the measurements beside it (power by
+class, flat power, the models from sign-off's extraction) ran on the clean build of commit
+`a0ac71d`, whose layouts and sign-off figures equal it. The commits after the release commit add only
+run records and documents. Commit `60d4c9a` was first named release 1.2; its own targets check failed
+on the tile's utilization, and this release replaces it (see Status). The 1.1 figures are those of
+release 1.1 (commit `bd12e5d`, [Release 1.1](runs/release_1_1.rst)).
 
 | target (specification) | tile `nlm_tile`, 1.2 | top `nlm_top`, 1.2 | 1.1 (tile, top) |
 |---|---|---|---|
-| power at TT, each level's workload, 833 ps: tile at most 8.09 mW, block at most 132.0 mW (sign-off goals) | 5.909 mW | 114.45 mW | 8.99 mW, 143.4 mW |
-| leakage no higher than 1.1, at TT and at SS (100 C) | 0.0477 mW at TT, 0.326 mW at SS | 3.49 mW at TT, 5.85 mW at SS (tiles included) | 0.0632 / 0.436 mW, 3.61 / 6.75 mW |
-| hold buffers at most half of 1.1's: tile 832, top 1,547 | 743 | 825 | 1,664, 3,095 |
-| SLVT share no higher than 1.1's (tile 15.7%), at most 25% | 13.9% | none of the top's own 41,304 cells, 11.6% with the tiles | 15.7%, 1 cell |
-| clock 833 ps at SS, setup | +15.2 ps | +17.0 ps | +8.5 ps, +32.6 ps |
-| hold at FF | +7.3 ps | +6.8 ps | +9.0 ps, +5.96 ps |
+| power at TT, each level's workload, 833 ps: tile at most 8.09 mW, block at most 132.0 mW (sign-off goals) | 5.886 mW | 114.49 mW | 8.99 mW, 143.4 mW |
+| leakage no higher than 1.1, at TT and at SS (100 C) | 0.0502 mW at TT, 0.345 mW at SS | 3.51 mW at TT, 6.02 mW at SS (tiles included) | 0.0632 / 0.436 mW, 3.61 / 6.75 mW |
+| hold buffers at most half of 1.1's: tile 832, top 1,547 | 758 | 1,055 | 1,664, 3,095 |
+| SLVT share no higher than 1.1's (tile 15.7%), at most 25% | 13.2% | none of the top's own 41,642 cells, 10.9% with the tiles | 15.7%, 1 cell |
+| clock 833 ps at SS, setup | +14.1 ps | +30.8 ps | +8.5 ps, +32.6 ps |
+| hold at FF | +8.2 ps | +5.1 ps | +9.0 ps, +5.96 ps |
 | register clock 5.0 ns, asynchronous | | crossings check passes | same |
 | modes func and shift, uncertainty 28/8 ps, 5% OCV | both modes signed off | both modes signed off | same |
 | top I/O budgets 376/424/471/376 ps, register port 2.0 ns | | sdc check passes | same |
-| tile square to 1.4:1, 58% utilization, M1 to M5 | die 68.742 x 95.310 um (1.39:1), core 66.582 x 90.450 um; 58.1% of the core in synthesized cells, 63.2% placed with taps (u1), M1 to M5 | | 58.6%, 65.1% placed |
+| tile square to 1.4:1, 58% utilization, M1 to M5 | die 68.742 x 95.310 um (1.39:1), core 66.582 x 90.450 um (1.36:1); 58.1% of the core in synthesized cells, 63.2% placed with taps, M1 to M5 | | 58.6%, 65.1% placed |
 | top about 2:1, channels at most 10 um, M1 to M7, M8/M9 power | | 537.624 x 282.960 um (1.90:1), 9.882 um tile channels, M1 to M7, M8/M9 power | same |
 | die area at most the frozen outline: tile 6,552 um2, top 152,127 um2 | 6,551.8 um2 | 152,126 um2 | 6,551.8 um2, 152,126 um2 |
-| static IR drop: tile 1.0%, top 2.0% per rail | 0.30% | 1.27% VDD, 1.05% VSS at the bump pads | 0.27%, 1.23% / 1.23% |
+| static IR drop: tile 1.0%, top 2.0% per rail | 0.30% | 1.14% VDD, 1.06% VSS at the bump pads | 0.27%, 1.23% / 1.23% |
 | tile latency at most 24 cycles | 19 cycles | | 19 cycles |
 | throughput 685.7 Mpixel/s at 1.2 GHz | | 686 Mpixel/s at 833 ps | 686 Mpixel/s |
-| placed cells: tile 26,000, top 38,046 as counted at its first synthesis | 26,093 (+0.4%) | 41,304 (+8.6%, band 30,437 to 45,655); 32,813 synthesized | 27,434, 44,303 |
+| placed cells: tile 26,000, top 38,046 as counted at its first synthesis | 25,135 (-3.3%) | 41,642 (+9.5%, band 30,437 to 45,655); 32,612 synthesized | 27,434, 44,303 |
 | coverage at least 90% of lines and branches | 100%, 100% | 98.97%, 98.38% | 100%, 100%; 98.96%, 98.34% |
 | mutants caught, at least 85% of 30 and 70% of 20 in control logic | 30 of 30, 19 of 20 | 29 of 30, 20 of 20 | 30 of 30, 19 of 20; 29 of 30, 20 of 20 |
-| every tile's accumulator loops met at both corners (flat timing) | | setup +27.17 ps (25-bit) and +38.89 ps (15-bit) at SS, hold +40.44 and +34.61 ps at FF in all eight | +38.16 / +66.72 ps setup, +47.66 / +32.73 ps hold |
+| every tile's accumulator loops met at both corners (flat timing) | | setup +23.76 ps (25-bit) and +51.42 ps (15-bit) at SS, hold +42.08 and +32.93 ps at FF in all eight | +38.16 / +66.72 ps setup, +47.66 / +32.73 ps hold |
 
 Power by class at TT (mW), from the project's breakdown of sign-off's power table (`make
 power-report`, run records "Where the power goes in release 1.1" and "Release 1.2"):
 
 | class | tile 1.1 | tile 1.2 | top's own 1.1 | top's own 1.2 |
 |---|---|---|---|---|
-| flops | 3.271 | 2.531 | 6.399 | 6.075 |
-| logic | 2.269 | 1.853 | 2.949 | 3.425 |
-| clock tree | 1.903 | 0.937 | 5.307 | 5.422 |
-| clock gates | 0.869 | 0.149 | 1.987 | 1.930 |
-| repair buffers | 0.312 | 0.207 | 8.342 | 7.253 |
-| hold buffers | 0.236 | 0.105 | 0.331 | 0.150 |
-| port buffers | 0.127 | 0.128 | 0.032 | 0.036 |
-| total of the level's own cells | 8.987 | 5.909 | 25.347 | 24.291 |
-| line buffers, their Liberty | | | 22.204 | 18.887 |
+| flops | 3.271 | 2.576 | 6.399 | 6.071 |
+| logic | 2.269 | 1.862 | 2.949 | 3.291 |
+| clock tree | 1.903 | 0.899 | 5.307 | 5.738 |
+| clock gates | 0.869 | 0.144 | 1.987 | 1.920 |
+| repair buffers | 0.312 | 0.177 | 8.342 | 7.277 |
+| hold buffers | 0.236 | 0.104 | 0.331 | 0.168 |
+| port buffers | 0.127 | 0.123 | 0.032 | 0.041 |
+| total of the level's own cells | 8.987 | 5.886 | 25.347 | 24.506 |
+| line buffers, their Liberty | | | 22.204 | 18.897 |
 | line buffers, sign-off's fixed 1.0 mW each | | | 24.000 | 24.000 |
-| eight tiles, at the tile bench's figure | | | 71.894 | 47.274 |
-| block | | | 143.444 | 114.451 |
+| eight tiles, at the tile bench's figure | | | 71.894 | 47.085 |
+| block | | | 143.444 | 114.487 |
 
 Sign-off counts each tile at its own bench's power. Under the top's sustained workload, a flat power
-run of the whole block (`make power-flat`, the project's own) gives each tile 18.85 mW (1.1: 20.96
+run of the whole block (`make power-flat`, the project's own) gives each tile 18.83 mW (1.1: 20.96
 mW): the top never holds a tile, and its strips carry about three times the bench's data activity.
 
 ## Status
 
-Release 1.2 is being built again at this commit. Its first release commit, `60d4c9a`, rested on the
-clean build of commit `b9dba90`: SIGNOFF PASS for the tile and then for the top, in both modes at every
-corner, with the power goals (tile at most 8.09 mW, block at most 132.0 mW) and the outline goals met,
-and `signoff run --release` passing on both levels; but the own targets check failed on the tile's
-utilization (56.2% of the frozen core in synthesized cells, against the band of 57% to 59% around the
-specification's 58%), because the power work made the tile's netlist smaller while its core was
-frozen with its die. The die stays frozen; the core now takes the rows that 58% of the netlist needs
-(58.1% in build u1, where the tile's sign-off passed every check but the record check, whose core
-area moved by design). The specification's limits, which are locked, still state 941 ps as the
-floor; the constraints and design files carry 833 ps, and sign-off's sdc check holds them to be no
-easier than the limits.
+Release 1.2 is signed off at 833 ps. `make signoff` in a clean clone of commit `1ee7f6a` gave SIGNOFF
+PASS for the tile and then for the top, in both modes at every corner, with the power goals (tile at
+most 8.09 mW, block at most 132.0 mW) and the outline goals met; all six own checks passed, and the
+hand-off package's manifest reads "signed off". `signoff run --release` passed on the tile of that build
+with nothing open (28 checks); the top's release run is recorded in the run record once it ends. [signoff/pending](signoff/pending) is empty.
+
+The first release commit of 1.2, `60d4c9a`, rested on a clean build of commit `b9dba90` that passed
+sign-off at both levels but failed the own targets check on the tile's utilization (56.2% of the
+frozen core in synthesized cells, against the band of 57% to 59% around the specification's 58%):
+the power work had made the tile's netlist smaller while its core was frozen with its die. The die
+stays frozen; the core now takes the rows that 58% of the netlist needs (335 rows for 345, 58.1%; run
+record [Tile core sized inside the frozen die](runs/tile_core_1_2.rst)). The specification's limits,
+which are locked, still state 941 ps as the floor; the constraints and design files carry 833 ps,
+and sign-off's sdc check holds them to be no easier than the limits.
 
 What the release changed, each from a report of the run records "Where the power goes in release 1.1"
 and "Power recovery at 833 ps": the tile's strip registers load only with a transfer (RTL, 650 bits
@@ -93,7 +95,8 @@ the tile's tree aims at a 60 ps leaf slew; the tile's ECO stage moves cells with
 thresholds once the layout closes; hold is repaired once, after the tree, the scan chains follow the
 tree's leaves, the top's late stream input clock gates move one level up the tree, and the tile's
 inputs carry a 13 ps minimum delay from the flat timing's earliest arrival. The tile's core is sized at 58% of the
-smaller netlist inside the frozen die (335 rows for 345). No pipeline stage, loop or
+smaller netlist inside the frozen die (335 rows for 345). The power breakdown takes a cell's negative
+internal power, which Liberty allows. No pipeline stage, loop or
 port changed, and the locked benches pass unchanged.
 
 Closed in 1.2: both power goals, leakage at TT and SS, the tile's SLVT share and both hold-buffer
@@ -101,21 +104,23 @@ targets, each against its 1.1 figure in the table above; the project's power bre
 unit with the clock-gating figures (`make power-report`, records "Where the power goes in release 1.1"
 and "Release 1.2"); each tile's power under the top's workload (`make power-flat`); the review
 findings of 1.1 (the tile's boundary share at 833 ps in its constraints, the top's `scan_en` comment,
-the models from sign-off's extraction in the integration notes). The tile's utilization
-(above), and the whole `make mutant-proofs` target, which passed alone at commit `0759aeb`.
-[signoff/pending](signoff/pending) is empty.
+the models from sign-off's extraction in the integration notes); the tile's utilization (above); and
+the whole `make mutant-proofs` target, which passed alone at commit `0759aeb`, whose RTL, miter and
+patches equal the release's.
 
 Open, and listed here and in the release notes' known limits:
-- The top's sign-off counts each tile at its own bench's power (5.91 mW). Under the top's sustained
-  workload a tile draws 18.85 mW (flat power run), since the top never holds a tile and its strips
+- The top's sign-off counts each tile at its own bench's power (5.89 mW). Under the top's sustained
+  workload a tile draws 18.83 mW (flat power run), since the top never holds a tile and its strips
   toggle about three times as often; the block's power under its own workload is therefore well above
   sign-off's figure.
 - At the top, the strip broadcast's repair buffers (7.3 mW of the top's own power in 1.1's layout
   style), its clock tree and its clock gates were not changed: 64-bit gate banks there raised its hold
   buffers over the target and were taken back, and no buffering plan of the spine was tried. The
   tile's tree drivers are still SLVT. Threshold recovery runs at the tile only.
-- The stream inputs' hold chains fell by about 40%, not by half, since their registers sit near the
-  mean clock arrival and still need about 30 ps of hold delay at FF.
+- The stream inputs' hold chains fell by a quarter (682 to 515 buffers, counted by chain driver in
+  the final netlist), not by half, since their registers sit near the mean clock arrival and still
+  need about 30 ps of hold delay at FF. The top's hold buffers (1,055) are under the target of 1,547
+  but above the first 1.2 build's 825, with the tile's new models; that rise was not traced further.
 - Two mutants survive the benches (the top feeder's `cfg_checked_q` clear, the tile input stage's
   hold term). Both bars pass, and each mutant is proved equivalent to the RTL (`make mutant-proofs`,
   review table rows M1 and M2), the tile's under its protocol's driver rules, with the input stage's
@@ -139,7 +144,7 @@ lock,design,bench,coverage,mutants`), the tile's flow through global placement w
 (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the
 layout check of floorplan and scan targets and the equivalence proof of that netlist against the RTL,
 then `signoff run --early` on both levels. From a clean clone of the release commit with an empty
-HOME it passed in 13 minutes on this machine, with make running its steps three at a time.
+HOME it passed in 13 minutes (772 s) on this machine, with make running its steps three at a time.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with the timing ECO after detailed
 routing at each level (and the tile's threshold recovery in it), runs the whole sign-off of the tile
@@ -148,7 +153,7 @@ runs the project's own checks (`make checks`: the targets that sign-off does not
 simulation, four-state simulation, flat timing across the hierarchy, the read-back of the hand-off
 views and the timing models against their netlists), and gathers the hand-off package under
 `build/handoff/` (`make handoff`, with a manifest of the commit, the verdicts and a checksum of each
-file). On this machine it took 76 minutes with `THREADS=4 SIGNOFF_JOBS=8`. `make views` builds
+file). On this machine it took 71 minutes with `THREADS=4 SIGNOFF_JOBS=8`. `make views` builds
 the levels' views alone, `make eco-case` runs the ECO's planted case, and `make mutant-proofs` the
 proofs of the surviving mutants. Two measurements stand beside the build: `make power-report` splits
 sign-off's power tables by cell role and unit and runs the leakage at SS (`POWER_BUILD` names the
@@ -157,7 +162,8 @@ times each tile's power under it. Every result lands under `build/`, which a cle
 
 Earlier releases stay buildable: a clean clone at commit `bd12e5d` (release 1.1, 833 ps) or `564af77`
 (release 1.0, 941 ps), then `make signoff`, rebuilds that release with the same tools, and its layouts
-and figures are those of its record.
+and figures are those of its record. So does commit `60d4c9a`, first named release 1.2, whose own
+targets check fails on the tile's utilization (record "Release 1.2").
 
 Required tools: the sign-off command `signoff` (1.6d), OpenROAD-flow-scripts with the ASAP7 platform
 in `$FLOW_HOME`, Verilator 5, OpenROAD and OpenSTA, KLayout and Python 3. Synthesis, layout,
