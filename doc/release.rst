@@ -106,8 +106,7 @@ sign-off, ``nlm_tile``          SIGNOFF PASS with the power goal, 5.886 mW;
 sign-off, ``nlm_top``           SIGNOFF PASS with the power goal, 114.49
                                 mW, the tile judged by its own run; +30.8 ps
                                 setup at SS, +5.1 ps hold at FF
-release bars                    tile: pass, no open item (28 checks);
-                                top: in the run record
+release bars, both levels       pass, no open item (28 and 30 checks)
 own check ``targets``           pass; the tile's utilization 58.1% (57% to
                                 59%)
 own check ``scan_shift``        pass, 16 top chains and 4 tile chains

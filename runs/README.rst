@@ -467,7 +467,7 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
    * - `Release 1.2 <release_1_2.rst>`_, clean build of the release commit
      - top
      - 1ee7f6a
-     - SIGNOFF PASS, goals met (114.49 mW), release bars: see the record
+     - SIGNOFF PASS, goals met (114.49 mW), release bars pass
      - +30.8
      - 0
      - +5.1 (FF)

@@ -7,7 +7,7 @@ THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` in a clean clone of that commi
 ``build/``. It took 71 minutes (4,249 s), gave SIGNOFF PASS for the tile and then for the top with the power
 goals and the outline goals judged, passed all six own checks and wrote the hand-off package, whose
 manifest reads "signed off"; ``make signoff`` exited 0. ``signoff run --release`` then ran on each
-level of that build, each with its own output folder (below).
+level of that build, each with its own output folder, and passed.
 
 The same command in a clean clone of commit a0ac71d, which differs from the release commit only in
 the power breakdown script and its bad cases, ran before it (4,396 s, exit 0, every check passing). Its final DEFs
@@ -237,10 +237,14 @@ tile first and then the top, each alone as a whole sign-off::
 
     PASS  record       15 of 15 items passed, 0 s
     SIGNOFF PASS nlm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 2514 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS nlm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The tile's run took 377 s at 4.2 GB, while the build laid out the top; its equivalence check proved
-every compare point. The top's release run was still running when this record was first committed;
-its result is added below once it ends.
+Both reports say ``"release": true`` and give the whole run's slacks and power (tile +14.1 and +8.2 ps,
+5.886 mW; top +30.8 and +5.1 ps, 114.49 mW). The tile's run took 377 s at 4.2 GB, while the build laid
+out the top, and its equivalence check proved every compare point; the top's took 2,535 s at 24.5 GB,
+alone, after the build had ended, most of it the DRC.
 
 Mutant proofs
 -------------

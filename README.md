@@ -75,8 +75,8 @@ mW): the top never holds a tile, and its strips carry about three times the benc
 Release 1.2 is signed off at 833 ps. `make signoff` in a clean clone of commit `1ee7f6a` gave SIGNOFF
 PASS for the tile and then for the top, in both modes at every corner, with the power goals (tile at
 most 8.09 mW, block at most 132.0 mW) and the outline goals met; all six own checks passed, and the
-hand-off package's manifest reads "signed off". `signoff run --release` passed on the tile of that build
-with nothing open (28 checks); the top's release run is recorded in the run record once it ends. [signoff/pending](signoff/pending) is empty.
+hand-off package's manifest reads "signed off". `signoff run --release` passed on both levels of that
+build with nothing open (28 and 30 checks). [signoff/pending](signoff/pending) is empty.
 
 The first release commit of 1.2, `60d4c9a`, rested on a clean build of commit `b9dba90` that passed
 sign-off at both levels but failed the own targets check on the tile's utilization (56.2% of the
