@@ -157,8 +157,15 @@ set reg_reset_sync [get_pins u_reg_port.u_reg_reset_sync.first_q*/D]
 set reset_bound [expr {$reset_budget + $clk_period}]
 set reg_reset_bound [expr {$reg_reset_budget + $reg_clk_period}]
 
-# rst_n reaches the clk domain only through its synchronizer.
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n] -to $reset_sync
+# rst_n reaches the clk domain only through its synchronizer. The sign-off modes bound that wire by a
+# period beyond the port budget. The layout flow and synthesis time it as a plain input path in one
+# period instead, which is stricter: synthesis leaves a register's enable as a multiplexer, with no clock
+# gate, where a bound in place of the setup check starts at a pin that reaches the enable, and rst_n
+# reaches every enable behind a synchronous reset through the scan-mode bypass, which case analysis
+# holds off.
+if {$::MODE ne "flow"} {
+    set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n] -to $reset_sync
+}
 # rst_n is asynchronous, so its synchronizer input has no hold check.
 set_false_path -hold -from [get_ports rst_n] -to $reset_sync
 
