@@ -24,11 +24,12 @@ TILE_FAST_LIB ?= $(TILE_VIEWS)/$(TILE)_func_FF.lib
 TILE_GDS ?= $(TILE_DIR)/final/$(TILE).gds
 TOP_MACRO_VIEWS := $(RAM_LEF) $(RAM_LIB) $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB)
 TOP_LATE_DERATE ?= 1.10
-# The top's bank width of clock gates: none, so synthesis splits each enable by the gate's drive as in
-# release 1.1. Banks of 64 bits took the top from 1,648 gates to 231 and 2.0 to 0.2 mW of gate power, but
-# its hold repair after the tree then inserted 1,055 to 1,690 buffers against 946 without them, over half
-# of release 1.1's 3,095 in the clean build.
-TOP_CLOCK_GATE_MAX_BITS ?=
+# The top's bank width of clock gates: 32 register bits at most behind one gate. Without a width synthesis
+# split each enable into gates of about six flops by the gate's drive (1,706 gates). With the tree's 60 ps
+# leaf aim below, banks of 16 gave 683 gates and 946 hold buffers after the tree, and banks of 32 gave 383
+# gates and 853, against 1,052 without banks (run record "Power recovery at the top"). Banks of 64 with the
+# libraries' leaf aim had raised them to 1,690 in an earlier build.
+TOP_CLOCK_GATE_MAX_BITS ?= 32
 TOP_SYNTH_SETTINGS := $(THREADS) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(TOP_CLOCK_GATE_MAX_BITS) $(SLVT_MAX_PCT) $(LEAK_PRICE) $(TOP_LATE_DERATE)
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl \
@@ -38,7 +39,11 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha,$(TOP_FLOW)/config.mk $(
     $(TOOLS_DIR)/nlm_top_layout.tcl \
     $(TOP_FLOW)/die_size.py $(TILE_LEF),$(TOP_LAYOUT_DONT_USE)))
 $(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,$(TOP_FLOW)/scan_stitch.tcl,))
-$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,$(COMMON_FLOW)/post_cts.tcl $(COMMON_FLOW)/scan_order.tcl $(COMMON_FLOW)/global_route_setup.tcl $(TOP_FLOW)/port_clock.tcl $(TOP_FLOW)/final_pre.tcl $(TOP_FLOW)/buffer_pin_stubs.tcl,))
+# The tree builder's own options at the top: the leaves aim at the tile's 60 ps slew at the registers, the
+# sign-off limit at the typical corner, in place of the 37.5 ps of the libraries' pace. Alone that took the
+# tree from 517 buffers to 270 (run record "Power recovery at the top").
+TOP_CTS_ARGS ?= -max_slew 60
+$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,$(COMMON_FLOW)/post_cts.tcl $(COMMON_FLOW)/scan_order.tcl $(COMMON_FLOW)/global_route_setup.tcl $(TOP_FLOW)/port_clock.tcl $(TOP_FLOW)/final_pre.tcl $(TOP_FLOW)/buffer_pin_stubs.tcl,$(TOP_CTS_ARGS)))
 
 # The tile's views come from its routed database; they are rewritten only when their content changes.
 $(TOP_STAMPS)/synth.sha $(TOP_STAMPS)/floorplan.sha: | tile-views
@@ -105,7 +110,7 @@ TOP_ORFS_MAKE = MAKEFLAGS= $(MAKE) -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOM
     DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_ORFS) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
     SYNTH_NETLIST_FILES=$(TOP_SYNTH)/$(TOP).v TILE_LEF=$(TILE_LEF) TILE_SLOW_LIB=$(TILE_SLOW_LIB) \
     TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_GDS=$(TILE_GDS) TOP_SIZE_MK=$(TOP_DIR)/die_size.mk \
-    DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)' LAYOUT_TOOL_TCL=$(TOOLS_DIR)/nlm_top_layout.tcl \
+    DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)' CTS_ARGS='$(TOP_CTS_ARGS)' LAYOUT_TOOL_TCL=$(TOOLS_DIR)/nlm_top_layout.tcl \
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 $(TOP_DIR)/die_size.mk: $(TOP_FLOW)/config.mk $(TOP_FLOW)/die_size.py $(TILE_LEF) $(RAM_LEF)
