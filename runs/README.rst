@@ -453,7 +453,7 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
      - not run
      - not counted
      - 7,369
-   * - `Release 1.2 <release_1_2.rst>`_, clean build of the release commit
+   * - `Release 1.2 <release_1_2.rst>`_, clean build of 1ee7f6a (named release 1.2 before 1151803)
      - tile
      - 1ee7f6a
      - SIGNOFF PASS, goals met (5.886 mW), release bars pass
@@ -464,7 +464,7 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
      - 0
      - 25,135
      - 3,777
-   * - `Release 1.2 <release_1_2.rst>`_, clean build of the release commit
+   * - `Release 1.2 <release_1_2.rst>`_, clean build of 1ee7f6a (named release 1.2 before 1151803)
      - top
      - 1ee7f6a
      - SIGNOFF PASS, goals met (114.49 mW), release bars pass
@@ -475,3 +475,80 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
      - 0
      - 41,642
      - 7,369
+   * - `Power recovery at the top <top_power_1_2.rst>`_, run A (reset bound, 60 ps leaf aim)
+     - top
+     - 009d998 with the run's changes
+     - partial sign-off (parasitics, slack, clocks, electrical, power): pass; 112.84 mW
+     - +33.3
+     - 0
+     - +2.7 (FF)
+     - not read
+     - not run
+     - not counted
+     - not read
+   * - `Power recovery at the top <top_power_1_2.rst>`_, run B (A and 16-bit gates)
+     - top
+     - 009d998 with the run's changes
+     - partial sign-off (parasitics, slack, clocks, electrical, power): pass; 110.42 mW
+     - +29.9
+     - 0
+     - +1.5 (FF)
+     - not read
+     - not run
+     - not counted
+     - not read
+   * - `Power recovery at the top <top_power_1_2.rst>`_, run C (B and spend slack)
+     - top
+     - 009d998 with the run's changes
+     - partial sign-off (parasitics, slack, clocks, electrical, power): pass; 110.31 mW
+     - +29.5
+     - 0
+     - +8.7 (FF)
+     - not read
+     - not run
+     - not counted
+     - not read
+   * - `Power recovery at the top <top_power_1_2.rst>`_, run D (B and power price)
+     - top
+     - 009d998 with the run's changes
+     - partial sign-off (parasitics, slack, clocks, electrical, power): pass; 110.43 mW
+     - +22.9
+     - 0
+     - +3.4 (FF)
+     - not read
+     - not run
+     - not counted
+     - not read
+   * - `Power recovery at the top <top_power_1_2.rst>`_, run E (A and 32-bit gates), taken
+     - top
+     - 009d998 with the run's changes
+     - partial sign-off (parasitics, slack, clocks, electrical, power): pass; 110.13 mW
+     - +24.6
+     - 0
+     - +7.2 (FF)
+     - not read
+     - not run
+     - not counted
+     - not read
+   * - `Release 1.2 <release_1_2.rst>`_, clean build of the release commit
+     - tile
+     - 1151803
+     - SIGNOFF PASS, goals met (5.886 mW), release bars pass
+     - +14.1
+     - 0
+     - +8.2 (FF)
+     - 0 (3 gcell edges over the adjusted capacity, with free tracks)
+     - 0
+     - 25,135
+     - 3,777
+   * - `Release 1.2 <release_1_2.rst>`_, clean build of the release commit
+     - top
+     - 1151803
+     - SIGNOFF PASS, goals met (110.13 mW), release bars pass
+     - +24.6
+     - 0
+     - +7.2 (FF)
+     - not read
+     - 0
+     - 39,928
+     - 7,000
