@@ -44,30 +44,30 @@ buffers are left out of the counts.
 ===========  ======  ==============  ======  =========================  =========
 clock        corner  registers       count   min / mean / max (ps)      skew (ps)
 ===========  ======  ==============  ======  =========================  =========
-``clk``      SS      every register  38,107  438.0 / 472.3 / 491.3      53.3
-``clk``      SS      the top's own   10,627  438.0 / 460.2 / 491.3      53.3
-``clk``      SS      each tile's     3,435   454.5 to 491.3 over all 8  26.6
-``reg_clk``  SS      every register  80      90.7 / 91.6 / 92.3         1.6
-``clk``      FF      every register  38,107  245.8 / 281.4 / 303.9      58.1
-``clk``      FF      the top's own   10,627  245.8 / 260.0 / 293.5      47.7
-``clk``      FF      each tile's     3,435   274.1 to 303.9 over all 8  21.4
-``reg_clk``  FF      every register  80      49.5 / 50.6 / 51.4         1.9
+``clk``      SS      every register  38,107  448.3 / 471.5 / 484.7      36.4
+``clk``      SS      the top's own   10,627  448.3 / 472.0 / 482.9      34.6
+``clk``      SS      each tile's     3,435   451.1 to 484.7 over all 8  26.6
+``reg_clk``  SS      every register  80      88.3 / 90.3 / 91.6         3.4
+``clk``      FF      every register  38,107  258.6 / 281.6 / 298.5      39.9
+``clk``      FF      the top's own   10,627  258.6 / 271.7 / 287.7      29.1
+``clk``      FF      each tile's     3,435   270.1 to 298.5 over all 8  21.4
+``reg_clk``  FF      every register  80      49.2 / 50.5 / 51.9         2.7
 ===========  ======  ==============  ======  =========================  =========
 
-Under the 5% variation the earliest and latest arrivals of ``clk`` are 402.9
-and 531.2 ps at SS, and 226.4 and 327.1 ps at FF. The tile's ``clk`` pins see
-the clock 294.9 to 353.2 ps after the block's pin at SS and 175.0 to 213.3 ps
-at FF (the earliest early and latest late arrival), with a slew of 33 to 35 ps
+Under the 5% variation the earliest and latest arrivals of ``clk`` are 416.7
+and 520.3 ps at SS, and 239.6 and 318.8 ps at FF. The tile's ``clk`` pins see
+the clock 294.5 to 342.9 ps after the block's pin at SS and 173.7 to 204.8 ps
+at FF (the earliest early and latest late arrival), with a slew of 32 to 37 ps
 at SS. The tile's timing view states the latency from its pin to its registers
 as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, 132
 and 169 ps at SS (82 and 108 ps at FF) at those slews, without variation. Times
-0.95 and 1.05 they come within 0.90 ps of the flat latency.
+0.95 and 1.05 they come within 0.91 ps of the flat latency.
 
-The tiles' registers are clocked 16.8 ps after the top's own on average at SS
-and 29.7 ps after them at FF. The paths across the tile edges keep their
-margin: the worst setup is a data input of ``u_tile7`` with 110.9 ps left at SS,
-and the worst hold a data input of ``u_tile3`` with 11.1 ps left at FF (18.4 ps
-for a scan link into ``u_tile3``). The tiles' inputs are constrained with a
+The tiles' registers are clocked 0.6 ps before the top's own on average at SS
+and 13.7 ps after them at FF. The paths across the tile edges keep their
+margin: the worst setup is a data input of ``u_tile0`` with 97.6 ps left at SS,
+and the worst hold a data input of ``u_tile4`` with 37.8 ps left at FF (31.6 ps
+for a scan link into ``u_tile7``). The tiles' inputs are constrained with a
 minimum delay of 13 ps from the mean clock arrival (their earliest arrival in
 the flat timing of release 1.1, 23.3 ps, less 10 ps), which the flat timing
 above meets.
@@ -169,11 +169,11 @@ each tile. Sign-off counts each line buffer at its Liberty power plus 1.0 mW.
 ================  ==========================================
 figure            value
 ================  ==========================================
-block power       114.49 mW at TT on the sustained workload at 833 ps (the goal is at most 132.0 mW; release 1.1: 143.4 mW)
+block power       110.13 mW at TT on the sustained workload at 833 ps (the goal is at most 132.0 mW; release 1.1: 143.4 mW)
 tile power        5.886 mW at TT on the tile's workload (goal at most 8.09 mW; 1.1: 8.99 mW)
-leakage, block    3.51 mW at TT, 6.02 mW at SS (100 C), tiles included (1.1: 3.61 and 6.75 mW)
+leakage, block    3.51 mW at TT, 5.99 mW at SS (100 C), tiles included (1.1: 3.61 and 6.75 mW)
 leakage, tile     0.050 mW at TT, 0.345 mW at SS (1.1: 0.063 and 0.436 mW)
-IR drop, top      1.14% (VDD), 1.06% (VSS)
+IR drop, top      1.09% (VDD), 0.98% (VSS)
 IR drop, tile     0.30%
 ================  ==========================================
 
@@ -184,15 +184,15 @@ power-report``). By class, at TT (mW):
 ==========================  ========  ==============
 class                       tile      top's own cells
 ==========================  ========  ==============
-flops                       2.576     6.071
-logic                       1.862     3.291
-clock tree                  0.899     5.738
-clock gates                 0.144     1.920
-repair buffers              0.177     7.277
-hold buffers                0.104     0.168
-port buffers                0.123     0.041
-level's own cells           5.886     24.506
-line buffers (Liberty)      -         18.897
+flops                       2.576     5.551
+logic                       1.862     3.041
+clock tree                  0.899     3.462
+clock gates                 0.144     0.448
+repair buffers              0.177     7.459
+hold buffers                0.104     0.143
+port buffers                0.123     0.035
+level's own cells           5.886     20.139
+line buffers (Liberty)      -         18.903
 line buffers (1.0 mW each)  -         24.000
 eight tiles                 -         47.085
 ==========================  ========  ==============
@@ -326,23 +326,24 @@ level  corner  ``clk`` minimum period (ps), flow's /  ``clk`` tree, min / max at
 tile   SS      778.5 / 772.8                          126.8 / 163.5; 126.4 / 163.4
 tile   TT      567.1 / 564.5                          96.9 / 125.2; 96.8 / 125.4
 tile   FF      458.7 / 456.9                          80.2 / 106.0; 80.3 / 106.5
-top    SS      736.2 / 731.3                          392.1 / 476.0; 401.3 / 482.3
-top    TT      545.1 / 549.3                          294.2 / 361.9; 297.2 / 367.5
-top    FF      475.5 / 480.4                          228.4 / 297.5; 229.9 / 302.6
+top    SS      728.4 / 723.1                          407.3 / 467.4; 415.6 / 471.9
+top    TT      544.6 / 530.5                          307.2 / 352.8; 310.0 / 356.8
+top    FF      477.0 / 472.6                          241.4 / 289.0; 244.0 / 294.8
 =====  ======  =====================================  =====================================
 
 These are the func models of the release 1.2 layouts, each written both from the
 flow's extraction, which the package delivers, and from sign-off's extraction of
 the same corner (``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef`` of each
 level's sign-off run, as ``TILE_VIEWS_SPEF`` and ``TOP_VIEWS_SPEF``, in a copy of
-the build). The minimum period includes the 28 ps of setup uncertainty. The
-top's counts only its own paths, with the tiles as the package's models. At the
-tile the models from sign-off's extraction give a minimum period 1.8 to 5.7 ps
+the build; the top's from the layout of run E of the record "Power recovery at
+the top", whose final DEF and flow models equal the release build's byte for
+byte). The minimum period includes the 28 ps of setup uncertainty. The top's
+counts only its own paths, with the tiles as the package's models. At the tile
+the models from sign-off's extraction give a minimum period 1.8 to 5.7 ps
 shorter and tree arcs within 0.5 ps of the flow's. At the top sign-off's
-extraction gives a period 4.9 ps shorter at SS but 4.2 ps longer at TT and
-4.9 ps longer at FF, and tree arcs 1.5 to 9.2 ps later; the package's models,
-from the flow's extraction, are therefore the more pessimistic on the top's
-period only at SS.
+extraction gives a period 5.3, 14.1 and 4.4 ps shorter at SS, TT and FF, and
+tree arcs 2.6 to 8.3 ps later; the package's models, from the flow's
+extraction, are the more pessimistic on the top's period at every corner.
 
 The models hold the boundary only:
 
@@ -441,8 +442,8 @@ an input: offset and port net                  2.4        4.2
 The tolerance is the largest of these, the top's 4.2 ps, rounded up to 5.0 ps.
 
 On the release 1.2 layouts the largest difference at any port is 0.52 ps at
-the tile (``scan_in[3]``, input setup) and 2.87 ps at the top (``luma_tuser``,
-output setup), on the package's extraction.
+the tile (``scan_in[3]``, input setup) and 3.31 ps at the top
+(``luma_tdata[25]``, output setup), on the package's extraction.
 A model whose ``luma_`` tables are 5% too large fails at every ``luma_``
 output by up to 40 ps at SS and 22 ps at FF, and at ``luma_tready`` by 7 to
 17 ps (run record "Timing models per mode"). An error of one arc under 5 ps

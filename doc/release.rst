@@ -2,19 +2,24 @@
 Savanna-NLM release 1.2
 ===========================
 
-Release 1.2 is commit 1ee7f6a, the power recovery of the 1.2 GHz grade: the
+Release 1.2 is commit 1151803, the power recovery of the 1.2 GHz grade: the
 same function, clock (833 ps), outlines and benches as release 1.1, with less
 power. A clean clone of it builds both levels from the RTL to GDS, signs both
 off with the power goals judged and writes the hand-off package with one
 command, ``make signoff``. Every figure of this release comes from the clean
 build of that commit (run record "Release 1.2"). The run records "Where the
-power goes in release 1.1", "Power recovery at 833 ps" and "Tile core sized
-inside the frozen die" give the causes and the runs that led here.
+power goes in release 1.1", "Power recovery at 833 ps", "Tile core sized
+inside the frozen die" and "Power recovery at the top" give the causes and the
+runs that led here.
 
-Commit 60d4c9a was first named release 1.2, on a clean build of commit b9dba90
-whose own targets check failed on the tile's utilization (56.2%); this release
-replaces it. 60d4c9a stays buildable, and its figures are kept in the run
-record.
+Two commits were named release 1.2 before this one. Commit 1ee7f6a was signed
+off from its own clean build with the block at 114.49 mW, the top's strip
+broadcast, clock tree and clock gates as in release 1.1; this release adds the
+top's power recovery to it. Its tile and its hand-off views of the tile are
+the same as this release's, byte for byte; the top's layout, netlist and views
+differ. Commit 60d4c9a, on a clean build of commit b9dba90, failed its own
+targets check on the tile's utilization (56.2%). Both stay buildable, and their
+figures are kept in the run record.
 
 
 Changes since release 1.1
@@ -31,12 +36,17 @@ feeder skips unused reads      a reload's last line-buffer read is left out when
 (RTL)                          no cache column takes its word: 11.29 reads per
                                output pixel against 13.75
 clock gates on banks of up     synthesis had split each enable into gates of
-to 64 bits                     four to six flops (466 at the tile, 1,648 at the
-                               top); the tile now has 64; the top
-                               keeps its 1.1 split (1,650), since banks there
-                               raised its hold buffers over the target
-tile tree aims at a 60 ps      half the tree's buffers and a third of its skew
-leaf slew                      on the 1.1 netlist
+to 64 bits at the tile and     four to six flops (466 at the tile, 1,648 at the
+32 at the top                  top); now 64 and 383, and the top's gate power
+                               fell from 1.92 to 0.45 mW
+both trees aim at a 60 ps      at the tile half the tree's buffers on the 1.1
+leaf slew                      netlist; at the top 270 buffers for 517 before
+                               the banks, and the clock skew over the block's
+                               registers 36.4 ps at SS against 53.3 ps
+reset bound left to the        synthesis left the enables that the reset pin
+sign-off modes at the top      reaches through the scan-mode bypass as
+                               multiplexers; 428 more bits get a gate, among
+                               them the register block's active set
 threshold recovery in the      cells with setup slack go to a higher threshold
 tile's ECO stage               after closing: SLVT 13.2% of the tile's cells
                                against 15.7%
@@ -46,7 +56,7 @@ one hold repair, chains by     the tile's inputs take a minimum delay from the
 the tree, tile input minimum   flat timing's earliest arrival, hold is repaired
 delay                          once after the tree, the scan chains follow the
                                tree's leaves, the top's late stream input
-                               clock gates move up the tree: 758 and 1,055 hold
+                               clock gates move up the tree: 758 and 865 hold
                                buffers against 1,664 and 3,095
 tile core sized inside the     the smaller netlist filled 56.2% of the frozen
 frozen die                     core; the die stays, and the core takes the 335
@@ -91,7 +101,7 @@ How it was built and checked
 ============================
 
 The build is ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
-in a clean clone of commit 1ee7f6a, with an empty ``build/``. It synthesizes
+in a clean clone of commit 1151803, with an empty ``build/``. It synthesizes
 and lays out the tile, runs the timing ECO with the threshold recovery, signs
 the tile off, builds the top with the tile's views, runs the top's ECO, signs
 the top off, writes the top's views, runs the project's own checks and gathers
@@ -103,9 +113,9 @@ check                           result
 ==============================  ==========================================
 sign-off, ``nlm_tile``          SIGNOFF PASS with the power goal, 5.886 mW;
                                 +14.1 ps setup at SS, +8.2 ps hold at FF
-sign-off, ``nlm_top``           SIGNOFF PASS with the power goal, 114.49
-                                mW, the tile judged by its own run; +30.8 ps
-                                setup at SS, +5.1 ps hold at FF
+sign-off, ``nlm_top``           SIGNOFF PASS with the power goal, 110.13
+                                mW, the tile judged by its own run; +24.6 ps
+                                setup at SS, +7.2 ps hold at FF
 release bars, both levels       pass, no open item (28 and 30 checks)
 own check ``targets``           pass; the tile's utilization 58.1% (57% to
                                 59%)
@@ -116,7 +126,7 @@ own check ``views``             pass, every LEF and Liberty read back
 own check ``models``            pass, every model within 5.0 ps of its
                                 netlist at the ports
 hand-off manifest               29 files with checksums; status signed off
-CI (``make ci``)                pass from a clean clone of 1ee7f6a with an
+CI (``make ci``)                pass from a clean clone of 1151803 with an
                                 empty HOME (13 minutes)
 ==============================  ==========================================
 
@@ -131,14 +141,20 @@ Known limits
   block's sustained workload a tile draws 18.83 mW (the project's flat power
   run): the block never holds a tile, and its strips carry about three times
   the bench's data activity.
-- At the top, the strip broadcast's repair buffers (7.3 mW), its clock tree
-  and its clock gates are as in release 1.1: 64-bit gate banks there raised its
-  hold buffers over the target and were taken back. The tile's clock tree
-  drivers are still SLVT, and threshold recovery runs at the tile only.
-- The stream inputs' hold chains fell by a quarter (682 to 515 buffers), not
-  by half; the top's hold buffers (1,055) rose from the first 1.2 build's 825
-  with the tile's new models, under the target of 1,547, and that rise was not
-  traced further.
+- The block's power under its own workload is 202.57 mW in the flat power
+  run (without sign-off's 1.0 mW per line buffer), well above sign-off's figure.
+- At the top, the strip broadcast's repair buffers (7.46 mW) were not
+  replanned: their power is mostly that of the broadcast's wires and the tiles'
+  pins, and a layer plan could take an estimated 0.5 mW off the wire; no
+  buffering plan was run. The tile's clock tree drivers are still SLVT (0.0023
+  mW of leakage at TT), and threshold recovery runs at the tile only.
+- The register block's pending set (281 bits) and the register port's 116
+  registers hold their values without a clock gate, since the register port's
+  crossing bounds touch their enables or outputs; one 4-flop gate is open in
+  every cycle of the workload.
+- The stream inputs' hold chains fell by 36% (682 to 437 buffers), not by
+  half, and the chains' first hops from the ``scan_in`` ports take 108 hold
+  buffers.
 - The own targets check holds the SLVT limit of 25% and the placed cells, not
   the release's targets of leakage, SLVT share (15.7%) and hold buffers; those
   are measured by ``make power-report`` and counted in the run records.

@@ -947,15 +947,20 @@ changes, each from a report of the run records "Where the power goes in release
   earliest arrival, less 10 ps (the tile's constraints derive it).
 * The tile's core is sized at 58% of the smaller netlist inside the frozen die
   (section RTL freeze).
+* At the top, a clock gate takes a register bank of up to 32 bits and the tree
+  aims at the tile's 60 ps leaf slew; the flow's constraints time the reset
+  pin's path to its synchronizer in one period, so that synthesis gates the
+  enables behind the synchronous reset too (run record "Power recovery at the
+  top"). The top's own cells went from 24.51 to 20.14 mW.
 
 =====================  ========================================
 figure                 value
 =====================  ========================================
-block power            114.49 mW at TT on the sustained workload at 833 ps,
+block power            110.13 mW at TT on the sustained workload at 833 ps,
                        with each tile at its own 5.886 mW (run record
                        "Release 1.2"; release 1.1: 143.4 mW and 8.99 mW)
 IR drop, tile          0.30%, in the tile's sign-off of the same build
-IR drop, top           1.14% on VDD and 1.06% on VSS from the bump pads, in
+IR drop, top           1.09% on VDD and 0.98% on VSS from the bump pads, in
                        the same build
 =====================  ========================================
 
