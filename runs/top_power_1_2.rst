@@ -128,6 +128,18 @@ for 0.45 mW more than at 16. Banks also cut the hold buffers after the tree (946
 run D spent its setup; neither was kept. Run E gave the least power and the fewest hold buffers, with
 +24.6 ps of setup and +7.2 ps of hold at sign-off, and was taken.
 
+Run E's partial sign-off::
+
+    PASS  electrical   13 of 13 items passed, 457 s
+    PASS  parasitics   3 of 3 items passed, 459 s
+    PASS  slack        36 of 36 items passed, 459 s
+    PASS  power        4 of 4 items passed, 518 s
+    PASS  clocks       16 of 16 items passed, 754 s
+    figures: power_mw=110.13 period_ns=0.833 setup_slack_ns=0.024643 hold_slack_ns=0.007176
+
+It ends "SIGNOFF PARTIAL nlm_top (not signed off)", since the other checks were not run; the clean
+build of the release commit then gave the same figures in its whole sign-off (record "Release 1.2").
+
 Hold buffers of run E by chain driver, counted in its final netlist by a scratch script: 307 inside
 the top, 211 on the color stream inputs, 196 on mono, 30 on disparity, 121 on scan inputs (108 of them
 on the chains' first hop from the ``scan_in`` ports). The stream inputs carry 437 (515 in the release
