@@ -148,10 +148,10 @@ Known limits
   pins, and a layer plan could take an estimated 0.5 mW off the wire; no
   buffering plan was run. The tile's clock tree drivers are still SLVT (0.0023
   mW of leakage at TT), and threshold recovery runs at the tile only.
-- The register block's pending set (281 bits) and the register port's 116
-  registers hold their values without a clock gate, since the register port's
-  crossing bounds touch their enables or outputs; one 4-flop gate is open in
-  every cycle of the workload.
+- The register block's pending set (281 bits) and the register port's held
+  request and read data hold their values without a clock gate, since the
+  register port's crossing bounds touch their enables or outputs; one 4-flop
+  gate is open in every cycle of the workload.
 - The stream inputs' hold chains fell by 36% (682 to 437 buffers), not by
   half, and the chains' first hops from the ``scan_in`` ports take 108 hold
   buffers.
