@@ -165,8 +165,9 @@ bars ran on the clean build of the release commit (record "Release 1.2").
 Not done
 --------
 
-- The register block's pending set (281 bits) and the register port's 116 registers stay without a
-  gate: their enables or outputs are on the crossing bounds. A gate instantiated in the RTL would
+- The register block's pending set (281 bits) and the register port's held request and read data stay
+  without a gate: their enables or outputs are on the crossing bounds. The rest of the register
+  port's 116 ungated registers (synchronizers and handshake flags) load in every cycle. A gate instantiated in the RTL would
   serve; it was not made, since the mutant proofs read the register block without a model of the
   kit's gate cell.
 - No buffering plan of the strip broadcast was run (above).
