@@ -166,8 +166,9 @@ Not done
 --------
 
 - The register block's pending set (281 bits) and the register port's held request and read data stay
-  without a gate: their enables or outputs are on the crossing bounds. The rest of the register
-  port's 116 ungated registers (synchronizers and handshake flags) load in every cycle. A gate instantiated in the RTL would
+  without a gate: their enables or outputs are on the crossing bounds. Of the rest of the register
+  port's 116 ungated registers, its synchronizers load in every cycle; why its handshake flags and
+  the read data returned on ``reg_clk`` got no gate was not examined. A gate instantiated in the RTL would
   serve; it was not made, since the mutant proofs read the register block without a model of the
   kit's gate cell.
 - No buffering plan of the strip broadcast was run (above).
