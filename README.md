@@ -130,9 +130,9 @@ Open, and listed here and in the release notes' known limits:
   internal power is 0.68 mW (estimates in the record); no buffering plan was run, and the
   broadcast's structure is the tiles' frozen interface.
 - Registers that hold their value stay without a gate where the register port's crossing bounds
-  touch their enables or outputs: the register block's pending set (281 bits) and those of the
-  register port's 116 registers that hold a request or its read data. A gate instantiated in the RTL
-  would serve; the mutant proofs read the register
+  touch their enables or outputs: the register block's pending set (281 bits) and the register
+  port's held request and read data. The port's handshake flags and the read data that it returns on
+  `reg_clk` have no gate either, for a reason not examined. A gate instantiated in the RTL would serve; the mutant proofs read the register
   block without a model of the kit's gate cell, and it was not made. One 4-flop gate (the strip
   sequencer's flags) is open in every cycle of the workload.
 - The stream inputs' hold chains fell by 36% (682 in 1.1 to 437 buffers, counted by chain driver
