@@ -151,8 +151,9 @@ Known limits
 - The register block's pending set (281 bits) and the register port's held
   request and read data hold their values without a clock gate, since the
   register port's crossing bounds touch their enables or outputs; nor do the
-  port's handshake flags and the read data returned on ``reg_clk``, for a reason
-  not examined. One 4-flop gate is open in every cycle of the workload.
+  port's four one-bit handshake flags (too small a set) and the read data
+  returned on ``reg_clk``, for a reason not found. One 4-flop gate is open in
+  every cycle of the workload.
 - The stream inputs' hold chains fell by 36% (682 to 437 buffers), not by
   half, and the chains' first hops from the ``scan_in`` ports take 108 hold
   buffers.

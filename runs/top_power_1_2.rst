@@ -166,9 +166,13 @@ Not done
 --------
 
 - The register block's pending set (281 bits) and the register port's held request and read data stay
-  without a gate: their enables or outputs are on the crossing bounds. Of the rest of the register
-  port's 116 ungated registers, its synchronizers load in every cycle; why its handshake flags and
-  the read data returned on ``reg_clk`` got no gate was not examined. A gate instantiated in the RTL would
+  without a gate: their enables or outputs are on the crossing bounds (synthesis of the top alone
+  gated the held request's 41 bits once its bound was left out, and the read data's 32 once theirs
+  was). Of the rest of the register port's 116 ungated registers, the six synchronizer flops load in
+  every cycle, and the four one-bit handshake flags (``request``, ``reg_ack``, ``in_flight``,
+  ``ack``) fall among the small sets that synthesis leaves without a gate; the 32 bits of
+  ``reg_rdata`` got no gate even with every bound of the register port and its reset left out, and
+  why was not found. A gate instantiated in the RTL would
   serve; it was not made, since the mutant proofs read the register block without a model of the
   kit's gate cell.
 - No buffering plan of the strip broadcast was run (above).

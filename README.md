@@ -131,8 +131,9 @@ Open, and listed here and in the release notes' known limits:
   broadcast's structure is the tiles' frozen interface.
 - Registers that hold their value stay without a gate where the register port's crossing bounds
   touch their enables or outputs: the register block's pending set (281 bits) and the register
-  port's held request and read data. The port's handshake flags and the read data that it returns on
-  `reg_clk` have no gate either, for a reason not examined. A gate instantiated in the RTL would serve; the mutant proofs read the register
+  port's held request and read data. The port's four one-bit handshake flags are too small a set for
+  a gate, and the read data that it returns on `reg_clk` (32 bits) got none for a reason not found
+  (record "Power recovery at the top"). A gate instantiated in the RTL would serve; the mutant proofs read the register
   block without a model of the kit's gate cell, and it was not made. One 4-flop gate (the strip
   sequencer's flags) is open in every cycle of the workload.
 - The stream inputs' hold chains fell by 36% (682 in 1.1 to 437 buffers, counted by chain driver
