@@ -122,8 +122,8 @@ if {$::MODE eq "flow"} {
 # Clock-domain crossings
 # clk and reg_clk are asynchronous, and the register port and the two resets are the only paths between
 # them and from the reset pins. Each crossing keeps a bound of one clk period and has no hold check. The
-# held request is read in clk at least two clk cycles after it was launched, and the held read data in
-# reg_clk at least two reg_clk cycles after, so the bound leaves a full period of margin both ways.
+# held request is copied into clk at least two clk cycles after it was launched, and the held read data
+# read in reg_clk at least two reg_clk cycles after, so the bound leaves a full period of margin both ways.
 set crossing_bound $clk_period
 set request_sync [get_pins u_reg_port.u_request_sync.first_q*/D]
 set held_request [get_cells {u_reg_port.hold_write* u_reg_port.hold_addr* u_reg_port.hold_wdata*}]
@@ -135,9 +135,10 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -
 # The synchronizer's first stage may go metastable, so its hold check means nothing.
 set_false_path -hold -from [get_clocks reg_clk] -to $request_sync
 
-# Address, write data and direction stay in reg_clk from request high until the returned ack falls.
+# Address, write data and direction stay in reg_clk from request high until the returned ack falls, and
+# only their copy in clk reads them, in the first cycle in which the synchronized request is high.
 set_max_delay $crossing_bound -ignore_clock_latency -from $held_request -to [get_clocks clk]
-# The held request cannot change while clk reads it, so it has no hold check.
+# The held request cannot change while clk copies it, so it has no hold check.
 set_false_path -hold -from $held_request -to [get_clocks clk]
 
 # The acknowledge enters reg_clk through a two-flop synchronizer, so only a bound on its wire applies.

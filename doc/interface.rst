@@ -462,8 +462,10 @@ The port is a four-phase handshake in ``reg_clk``:
    cycle after it sees ``reg_ack`` low.
 
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` must be stable from ``reg_req``
-rising until ``reg_ack`` falls, because the ``clk`` side samples them under the
-synchronized request. ``reg_rdata`` is loaded only by reads, and after a write
+rising until ``reg_ack`` falls. The block holds them from the edge that starts
+the access, and the ``clk`` side copies them in the first cycle of the
+synchronized request and carries out the access from the copy in the next
+cycle. ``reg_rdata`` is loaded only by reads, and after a write
 it keeps the value of the last read.
 
 ``reg_ack`` rises at the 5th ``reg_clk`` edge, counting the first edge that
@@ -512,8 +514,8 @@ An access passes four phases:
 #. ``reg_req`` is low, and ``reg_ack`` is still high.
 
 The ``clk`` side's acknowledge has no reset and follows the synchronized
-request, and its read-data register has no reset, so a ``clk`` reset never makes
-an access run twice.
+request, and its copy of the request and its read-data register have no reset,
+so a ``clk`` reset never makes an access run twice.
 
 .. list-table::
    :header-rows: 1

@@ -627,10 +627,10 @@ multicycle or false.
      - two-flop synchronizer
      -
    * - ``u_reg_port.hold_write``, ``hold_addr``, ``hold_wdata`` (reg_clk)
-     - pending set, COMMIT, STATUS and access control in ``u_registers``, and
-       ``u_reg_port.read_data`` through the read select (clk)
+     - their copy ``u_reg_port.copy_write``, ``copy_addr``, ``copy_wdata``
+       (clk)
      - held bus
-     - synchronized request
+     - first cycle of the synchronized request
    * - ``u_reg_port.read_data`` (clk)
      - ``u_reg_port.reg_rdata`` (reg_clk)
      - held bus
@@ -638,8 +638,13 @@ multicycle or false.
 
 The held request bus loads only when the handshake is idle, which needs the
 returned acknowledge low, which in turn needs the synchronized request to have
-fallen, so no ``clk`` register reads the bus while it changes. The read data
-changes only at the next access, after ``reg_rdata`` has taken it.
+fallen, so no ``clk`` register reads the bus while it changes. Only its copy in
+``clk`` reads it, in the first cycle in which the synchronized request is high,
+and the access runs from the copy in the next cycle. The register block's
+enables and the read select so start from ``clk`` registers alone, and synthesis
+gates the pending set's clock, which it does not do where an enable starts on a
+bounded crossing. The read data changes only at the next access, after
+``reg_rdata`` has taken it.
 
 Each crossing is constrained with a maximum delay that ignores clock latency,
 and with no hold check, for the reasons below.
@@ -655,9 +660,9 @@ and with no hold check, for the reasons below.
      - 833 ps
      - The first stage of a synchronizer may go metastable, so only the wire
        delay is bounded and a hold check means nothing.
-   * - held request bus into ``clk``
+   * - held request bus into its ``clk`` copy
      - 833 ps
-     - The bus is first used at least two ``clk`` cycles after the first stage
+     - The copy loads at least two ``clk`` cycles after the first stage
        caught the request, so a bus one period slower than the request still
        meets setup. It is stable from request high until after the
        acknowledge falls.

@@ -2,9 +2,10 @@
 //
 // The reg_clk side takes a request from the pins, holds its address, data and
 // direction in registers and raises request, which a two-flop synchronizer
-// carries into clk. The clk side issues one access to the register block, and
-// when it is done raises ack, which returns through a second synchronizer
-// together with the held read data. Request falls once ack is seen, ack follows
+// carries into clk. The clk side copies the held address, data and direction
+// into its own registers in the cycle after request arrives, issues one access
+// to the register block from that copy, and when it is done raises ack, which
+// returns through a second synchronizer together with the held read data. Request falls once ack is seen, ack follows
 // it down, and reg_ack falls when both the master's reg_req and the returned
 // ack are low, so the next access always starts from an idle handshake.
 module nlm_reg_port (
@@ -38,6 +39,12 @@ module nlm_reg_port (
   logic        idle;
   logic        start;
   logic        request_synced;
+  logic        request_seen;
+  logic        request_live;
+  logic        capture;
+  logic        copy_write;
+  logic [7:0]  copy_addr;
+  logic [31:0] copy_wdata;
   logic        in_flight;
   logic        ack;
   logic [31:0] read_data;
@@ -100,13 +107,34 @@ module nlm_reg_port (
     .q(request_synced)
   );
 
-  assign access_valid = request_synced & !ack & !in_flight & rst_n;
+  // request_seen has no reset, as ack has none: a clk reset while a request
+  // is high neither copies the request again nor withdraws it, so an access
+  // done before the reset is not run twice.
+  always_ff @(posedge clk) begin
+    request_seen <= request_synced;
+  end
+
+  // The access reads the clk copy of the held request, so the register
+  // block's write enables come from clk registers alone and only the copy
+  // reads the crossing. The copy loads once, in the first cycle of request.
+  assign capture = request_synced & !request_seen;
+  assign request_live = request_synced & request_seen;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      copy_write <= hold_write;
+      copy_addr <= hold_addr;
+      copy_wdata <= hold_wdata;
+    end
+  end
+
+  assign access_valid = request_live & !ack & !in_flight & rst_n;
 
   // A request withdrawn by a reg_clk reset turns a write that still waits into
   // a read, so it ends at once and never lands with the next access's data.
-  assign access_write = hold_write & request_synced;
-  assign access_addr = hold_addr;
-  assign access_wdata = hold_wdata;
+  assign access_write = copy_write & request_live;
+  assign access_addr = copy_addr;
+  assign access_wdata = copy_wdata;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,7 +150,7 @@ module nlm_reg_port (
   // completes with its data, and ack only falls after the request does, so a
   // clk reset never makes an access run twice.
   always_ff @(posedge clk) begin
-    if (!request_synced) begin
+    if (!request_live) begin
       ack <= 1'b0;
     end else if (access_done) begin
       ack <= 1'b1;
