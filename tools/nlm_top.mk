@@ -30,7 +30,10 @@ TOP_LATE_DERATE ?= 1.10
 # gates and 853, against 1,052 without banks (run record "Power recovery at the top"). Banks of 64 with the
 # libraries' leaf aim had raised them to 1,690 in an earlier build.
 TOP_CLOCK_GATE_MAX_BITS ?= 32
-TOP_SYNTH_SETTINGS := $(THREADS) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(TOP_CLOCK_GATE_MAX_BITS) $(SLVT_MAX_PCT) $(LEAK_PRICE) $(TOP_LATE_DERATE)
+# The top's layout bars SLVT, and so does its synthesis: the floorplan repair swaps the SLVT cells that
+# synthesis picks, but left three of them untouched in one build (the top's own cells held one in release 1.1).
+TOP_SYNTH_DONT_USE := $(SYNTH_DONT_USE) $(if $(filter 1,$(TOP_LAYOUT_SLVT)),,*_ASAP7_75t_SL)
+TOP_SYNTH_SETTINGS := $(THREADS) $(TOP_SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(TOP_CLOCK_GATE_MAX_BITS) $(SLVT_MAX_PCT) $(LEAK_PRICE) $(TOP_LATE_DERATE)
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/synth.sha,$(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl \
     $(TOP_MACRO_VIEWS),$(TOP_SYNTH_SETTINGS)))
@@ -54,7 +57,7 @@ $(TOP_SYNTH)/$(TOP).v: $(TOP_STAMPS)/synth.sha
 	@mkdir -p $(TOP_SYNTH)
 	SYNTH_OUT=$(TOP_SYNTH) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) SYNTH_SOURCES='$(TOP_RTL)' \
 	SYNTH_LIBS='$(SLOW_LIBS) $(RAM_LIB) $(TILE_SLOW_LIB)' SYNTH_TECH_LEF=$(ASAP7_TECH_LEF) \
-	SYNTH_CELL_LEFS='$(CELL_LEFS) $(RAM_LEF) $(TILE_LEF)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_CELL_LEFS='$(CELL_LEFS) $(RAM_LEF) $(TILE_LEF)' SYNTH_DONT_USE='$(TOP_SYNTH_DONT_USE)' \
 	SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_CLOCK_GATE_MAX_BITS=$(TOP_CLOCK_GATE_MAX_BITS) SYNTH_LEAK_PRICE=$(LEAK_PRICE) SYNTH_SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
 	SYNTH_LATE_DERATE=$(TOP_LATE_DERATE) SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=medium \
 	/usr/bin/time -f 'runtime %e s' -o $(TOP_SYNTH)/runtime.txt \
@@ -71,7 +74,7 @@ $(TOP_CI)/$(TOP).v: $(TOP_CI)/synth.sha
 	@mkdir -p $(TOP_CI)
 	SYNTH_OUT=$(TOP_CI) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TOP) SYNTH_SOURCES='$(TOP_RTL) $(TILE_RTL)' \
 	SYNTH_BLACKBOX=$(TILE) SYNTH_LIBS='$(SLOW_LIBS) $(RAM_LIB)' SYNTH_TECH_LEF=$(ASAP7_TECH_LEF) \
-	SYNTH_CELL_LEFS='$(CELL_LEFS) $(RAM_LEF)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_CELL_LEFS='$(CELL_LEFS) $(RAM_LEF)' SYNTH_DONT_USE='$(TOP_SYNTH_DONT_USE)' \
 	SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_CLOCK_GATE_MAX_BITS=$(TOP_CLOCK_GATE_MAX_BITS) SYNTH_LEAK_PRICE=$(LEAK_PRICE) SYNTH_SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
 	SYNTH_LATE_DERATE=$(TOP_LATE_DERATE) SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=medium \
 	/usr/bin/time -f 'runtime %e s' -o $(TOP_CI)/runtime.txt \

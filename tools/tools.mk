@@ -34,7 +34,7 @@ CELL_LEFS := $(foreach tag,$(VT_TAGS),$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_
 # Synthesis holds SLVT to its share of the cells. A level whose layout bars SLVT (LAYOUT_SLVT = 0) loses
 # the SLVT cells that synthesis chose in the floorplan repair, which cost the tile about 90 ps at 833 ps,
 # so the tile's layout keeps them and its repair may add more; the layout check measures the share at
-# each saved stage. The top meets its clock without, and its repair takes none.
+# each saved stage. The top meets its clock without, and neither its synthesis nor its repair takes any.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDFL* ICGx*DC*
 SYNTH_DONT_USE := $(DONT_USE) SDF*
 TILE_LAYOUT_SLVT ?= 1
