@@ -237,7 +237,8 @@ unless they name W.
        accept either set per frame. A write that lands during the copy and tile
        load is not aimed at, so that half of the fix is only partly covered.
    * - M1
-     - Mutant 12 of the top's mutant check survives the testbench. It clears
+     - Mutant 14 of the top's mutant check (12 and 13 in earlier draws)
+       survives the testbench. It clears
        ``u_feeder.cfg_checked_q`` in every idle cycle of the configuration
        sequence, where the RTL clears it only when a row starts
        (``rtl/top/nlm_feeder.sv``, line 190).
