@@ -10,6 +10,7 @@ in several units, the unit holding most of them wins, and a tie goes to the name
 import argparse
 import gzip
 import math
+import os
 import re
 import statistics
 import sys
@@ -504,20 +505,32 @@ def main():
     parser.add_argument("--tile-instances", help="the tile's own instances.tsv, for its parts")
     parser.add_argument("--tile-leakage-ss", help="the tile's own instances.tsv at SS")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--figures", help="also write the level's leakage and cells per role to this file (TSV)")
     arguments = parser.parse_args()
 
+    # A failed run leaves no figures behind, so that nothing reads those of an earlier run as this one's.
+    if arguments.figures and os.path.exists(arguments.figures):
+        os.remove(arguments.figures)
     try:
-        report = breakdown(arguments)
+        report, figures = breakdown(arguments)
     except BreakdownError as error:
         print(f"power breakdown: FAIL ({error})")
         return 1
     with open(arguments.out, "w") as out:
         out.write("\n".join(report).rstrip() + "\n")
     print(f"power breakdown: {arguments.level} written to {arguments.out}")
+    if arguments.figures:
+        with open(arguments.figures + ".new", "w") as out:
+            out.write("figure\tvalue\n")
+            out.writelines(f"{key}\t{value}\n" for key, value in figures)
+        os.replace(arguments.figures + ".new", arguments.figures)
+        print(f"power breakdown: {arguments.level} figures written to {arguments.figures}")
     return 0
 
 
 def breakdown(arguments):
+    if arguments.figures and not arguments.leakage_ss:
+        raise BreakdownError("the figures file needs the table at SS (--leakage-ss)")
     table = read_table(arguments.instances)
     liberty = read_liberty(arguments.liberty)
     macro_addition = {}
@@ -728,7 +741,30 @@ def breakdown(arguments):
 
     lines += gating(arguments, graph, roles, units, grouped, registers)
     lines += notes(arguments, tiles, macro_addition, roles, with_ss)
-    return lines
+    return lines, level_figures(arguments, by_role, total, tiles)
+
+
+# figures for the targets check
+# The level's own cells are all but the tiles, so the top's include its line buffers. Leakage is in mW at
+# full precision, from the sums of the tables above.
+NOT_LOGIC = ("macros", "macro addition", "tiles", "fill, tap and decap")
+
+
+def level_figures(arguments, by_role, total, tiles):
+    own = Sums()
+    for role, sums in by_role.items():
+        if role != "tiles":
+            own.add(sums.parts, sums.leakage_ss, sums.count)
+    logic = sum(sums.count for role, sums in by_role.items() if role not in NOT_LOGIC)
+    figures = [("level", arguments.level), ("logic_cells", logic), ("tiles", len(tiles)),
+               ("leakage_tt_mw", f"{own.parts[2] * 1e3:.9g}"),
+               ("leakage_ss_mw", f"{own.leakage_ss * 1e3:.9g}"),
+               ("leakage_tt_with_tiles_mw", f"{total.parts[2] * 1e3:.9g}"),
+               ("leakage_ss_with_tiles_mw", f"{total.leakage_ss * 1e3:.9g}")]
+    for role in ROLE_ORDER:
+        count = by_role[role].count if role in by_role else 0
+        figures.append(("cells_" + re.sub(r"\W+", "_", role), count))
+    return figures
 
 
 def gating(arguments, graph, roles, units, grouped, registers):

@@ -16,7 +16,8 @@ POWER_TILE_MW ?=
 
 .PHONY: power-report power-cases power-source
 
-power-report: $(POWER_DIR)/$(TILE)_breakdown.rst $(POWER_DIR)/$(TOP)_breakdown.rst
+power-report: $(POWER_DIR)/$(TILE)_breakdown.rst $(POWER_DIR)/$(TOP)_breakdown.rst \
+    $(POWER_DIR)/$(TILE)_figures.tsv $(POWER_DIR)/$(TOP)_figures.tsv
 
 # The outputs depend on the build that they were made from, so pointing POWER_BUILD elsewhere remakes them.
 $(POWER_DIR)/source.txt: power-source
@@ -48,14 +49,15 @@ $(POWER_DIR)/$(TOP)_ss.tsv: $(POWER_SCRIPTS)/corner_power.tcl $(call power_input
 	@tail -1 $(POWER_DIR)/$(TOP)_ss.log
 
 # Breakdowns
+# Each run also writes the level's figures for the targets check (verify/targets) beside its breakdown.
 POWER_BREAKDOWN = $(PYTHON) $(POWER_SCRIPTS)/breakdown.py $(addprefix --liberty ,$(TYPICAL_LIBS))
 
-$(POWER_DIR)/$(TILE)_breakdown.rst: $(POWER_DIR)/$(TILE)_ss.tsv $(POWER_SCRIPTS)/breakdown.py
+$(POWER_DIR)/$(TILE)_breakdown.rst $(POWER_DIR)/$(TILE)_figures.tsv &: $(POWER_DIR)/$(TILE)_ss.tsv $(POWER_SCRIPTS)/breakdown.py
 	$(POWER_BREAKDOWN) --level $(TILE) --instances $(call power_signoff,$(TILE))/power/instances.tsv \
 	    --netlist $(call power_results,$(TILE))/6_final.v --activity $(call power_signoff,$(TILE))/activity/activity.tcl \
-	    --leakage-ss $< --out $@
+	    --leakage-ss $< --out $(POWER_DIR)/$(TILE)_breakdown.rst --figures $(POWER_DIR)/$(TILE)_figures.tsv
 
-$(POWER_DIR)/$(TOP)_breakdown.rst: $(POWER_DIR)/$(TOP)_ss.tsv $(POWER_DIR)/$(TILE)_ss.tsv $(POWER_SCRIPTS)/breakdown.py \
+$(POWER_DIR)/$(TOP)_breakdown.rst $(POWER_DIR)/$(TOP)_figures.tsv &: $(POWER_DIR)/$(TOP)_ss.tsv $(POWER_DIR)/$(TILE)_ss.tsv $(POWER_SCRIPTS)/breakdown.py \
     $(call power_inputs,$(TILE)) $(call power_signoff,$(TILE))/report.json
 	tile_mw=$(POWER_TILE_MW); \
 	if [ -z "$$tile_mw" ]; then \
@@ -67,7 +69,8 @@ $(POWER_DIR)/$(TOP)_breakdown.rst: $(POWER_DIR)/$(TOP)_ss.tsv $(POWER_DIR)/$(TIL
 	    --netlist $(call power_results,$(TOP))/6_final.v --activity $(call power_signoff,$(TOP))/activity/activity.tcl \
 	    --limits $(PROJECT_ROOT)/signoff/$(TOP).limits.toml --leakage-ss $< \
 	    --tile-mw $$tile_mw --tile-instances $(call power_signoff,$(TILE))/power/instances.tsv \
-	    --tile-leakage-ss $(POWER_DIR)/$(TILE)_ss.tsv --out $@
+	    --tile-leakage-ss $(POWER_DIR)/$(TILE)_ss.tsv --out $(POWER_DIR)/$(TOP)_breakdown.rst \
+	    --figures $(POWER_DIR)/$(TOP)_figures.tsv
 
 # Bad inputs
 # Every table under tests/cases/power must make the breakdown fail, with the reason that its .reason file gives.
