@@ -29,6 +29,15 @@ TILE_PLANNED_BAND = 3011
 TOP_PLANNED_CELLS = 38046
 TOP_PLANNED_BAND_PCT = 20.0
 
+# Release 1.2 holds the SLVT share at release 1.1's. The counts are those of the record "Release 1.1": the
+# tile's from the ECO's log, and the top's one SLVT cell of 44,303 placed logic cells from its table of
+# figures.
+TILE_SLVT_1_1 = (4307, 27433)
+TOP_SLVT_1_1 = (1, 44303)
+# No 1.1 record gives the share over the whole block, so it is computed from the counts above with eight
+# tiles: 34,457 of 263,767 logic cells, 13.063%.
+BLOCK_TILES = 8
+
 VT = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 PHYSICAL_KINDS = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 
@@ -105,6 +114,27 @@ def whole_block(tile_counts, top_counts, tiles):
     slvt = top_counts[0] + tiles * tile_counts[0]
     total = top_counts[1] + tiles * tile_counts[1]
     return f"; {100.0 * slvt / total:.3f}% over the whole block with its {tiles} tiles"
+
+
+def release_slvt_targets(tile_counts, top_counts, tiles):
+    tile_share = 100.0 * tile_counts[0] / tile_counts[1]
+    tile_limit = 100.0 * TILE_SLVT_1_1[0] / TILE_SLVT_1_1[1]
+    slvt = top_counts[0] + tiles * tile_counts[0]
+    total = top_counts[1] + tiles * tile_counts[1]
+    block_share = 100.0 * slvt / total
+    old_slvt = TOP_SLVT_1_1[0] + BLOCK_TILES * TILE_SLVT_1_1[0]
+    old_total = TOP_SLVT_1_1[1] + BLOCK_TILES * TILE_SLVT_1_1[1]
+    block_limit = 100.0 * old_slvt / old_total
+    return [
+        Target("tile SLVT share against release 1.1",
+               f"{tile_counts[0]:,} SLVT of {tile_counts[1]:,} logic cells ({tile_share:.3f}%)",
+               f"at most {tile_limit:.3f}%, release 1.1's {TILE_SLVT_1_1[0]:,} of {TILE_SLVT_1_1[1]:,}",
+               tile_share <= tile_limit),
+        Target("block SLVT share against release 1.1",
+               f"{slvt:,} SLVT of {total:,} logic cells ({block_share:.3f}%), the top with its {tiles} tiles",
+               f"at most {block_limit:.3f}%, release 1.1's {old_slvt:,} of {old_total:,}",
+               block_share <= block_limit),
+    ]
 
 
 # tile shape and utilization
@@ -501,6 +531,7 @@ def main():
         targets = [
             slvt_target("tile", tile_counts),
             slvt_target("top", top_counts, whole_block(tile_counts, top_counts, len(north + south))),
+            *release_slvt_targets(tile_counts, top_counts, len(north + south)),
             size_target("tile", tile_counts, TILE_PLANNED_CELLS, TILE_PLANNED_BAND),
             size_target("top", top_counts, TOP_PLANNED_CELLS, round(TOP_PLANNED_CELLS * TOP_PLANNED_BAND_PCT / 100)),
             tile_utilization_target(tile, macros, sites),
