@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Floorplan, pin and threshold targets of the final tile and top layouts."""
+"""Floorplan, pin, threshold and power targets of the final tile and top layouts."""
 import argparse
+import math
 import re
 import sys
 import traceback
@@ -29,9 +30,13 @@ TILE_PLANNED_BAND = 3011
 TOP_PLANNED_CELLS = 38046
 TOP_PLANNED_BAND_PCT = 20.0
 
-# Release 1.2 holds the SLVT share at release 1.1's. The counts are those of the record "Release 1.1": the
-# tile's from the ECO's log, and the top's one SLVT cell of 44,303 placed logic cells from its table of
-# figures.
+# Release 1.2 holds these at release 1.1's figures. Leakage (mW) and hold buffers are those of the run
+# record "Where the power goes in release 1.1", from its tables by cell role and its Leakage table. The SLVT
+# counts are those of the record "Release 1.1": the tile's from the ECO's log, and the top's one SLVT cell
+# of 44,303 placed logic cells from its table of figures.
+TILE_LEAKAGE_1_1 = {"TT": 0.0632, "SS": 0.4363}
+BLOCK_LEAKAGE_1_1 = {"TT": 3.6137, "SS": 6.7479}
+HOLD_BUFFERS_1_1 = {"tile": 1664, "top": 3095}
 TILE_SLVT_1_1 = (4307, 27433)
 TOP_SLVT_1_1 = (1, 44303)
 # No 1.1 record gives the share over the whole block, so it is computed from the counts above with eight
@@ -135,6 +140,113 @@ def release_slvt_targets(tile_counts, top_counts, tiles):
                f"at most {block_limit:.3f}%, release 1.1's {old_slvt:,} of {old_total:,}",
                block_share <= block_limit),
     ]
+
+
+# power figures of each level, from the power report
+
+class FiguresError(Exception):
+    pass
+
+
+class Figures:
+    """One level's figures file, held to the layout that the other targets read.
+
+    A file that can't be read or parsed, or whose level, tile count or logic-cell count differs from the
+    layout's, keeps its fault, and every figure asked of it fails with that fault.
+    """
+
+    def __init__(self, path, level, logic_cells, tiles):
+        self.path = path
+        self.values = {}
+        self.fault = None
+        try:
+            self.read(level)
+            found = self.number("logic_cells", int)
+            if found != logic_cells:
+                raise FiguresError(f"{path} counts {found:,} logic cells and the layout {logic_cells:,}, "
+                                   "so the figures are of another build")
+            found = self.number("tiles", int)
+            if found != tiles:
+                raise FiguresError(f"{path} counts {found} tiles and the layout {tiles}")
+        except FiguresError as error:
+            self.fault = str(error)
+
+    def read(self, level):
+        try:
+            lines = open(self.path).read().splitlines()
+        except OSError as error:
+            raise FiguresError(f"cannot read {self.path} ({error.strerror})")
+        if not lines:
+            raise FiguresError(f"{self.path} is empty")
+        if lines[0].split("\t") != ["figure", "value"]:
+            raise FiguresError(f"{self.path}:1: not the header of a figures file")
+        for number, line in enumerate(lines[1:], 2):
+            fields = line.split("\t")
+            if len(fields) != 2 or not fields[0] or not fields[1].strip():
+                raise FiguresError(f"{self.path}:{number}: unparsed line")
+            if fields[0] in self.values:
+                raise FiguresError(f"{self.path}:{number}: {fields[0]} given twice")
+            self.values[fields[0]] = fields[1].strip()
+        if self.values.get("level") != level:
+            raise FiguresError(f"{self.path} holds figures of {self.values.get('level', 'no level')}, not {level}")
+
+    def number(self, key, kind=float):
+        if self.fault:
+            raise FiguresError(self.fault)
+        if key not in self.values:
+            raise FiguresError(f"{self.path} gives no {key}")
+        try:
+            value = kind(self.values[key])
+        except ValueError:
+            raise FiguresError(f"{self.path}: {key} is not a {'count' if kind is int else 'number'} ({self.values[key]})")
+        if not math.isfinite(value) or value < 0:
+            raise FiguresError(f"{self.path}: {key} is out of range ({self.values[key]})")
+        return value
+
+
+def unmeasured(name, limit, error):
+    return Target(name, "not measured", limit, False, [str(error)])
+
+
+def leakage_target(name, figures, key, corner, limit, what):
+    limit_text = f"at most {limit} mW, release 1.1's"
+    try:
+        value = figures.number(key)
+    except FiguresError as error:
+        return unmeasured(name, limit_text, error)
+    condition = " at 0.63 V and 100 C" if corner == "SS" else ""
+    return Target(name, f"{value:.5f} mW, {what}{condition}", limit_text, value <= limit)
+
+
+def hold_target(level, figures):
+    old = HOLD_BUFFERS_1_1[level]
+    limit = old // 2
+    limit_text = f"at most {limit:,}, half of release 1.1's {old:,}"
+    try:
+        count = figures.number("cells_hold_buffers", int)
+    except FiguresError as error:
+        return unmeasured(f"{level} hold buffers", limit_text, error)
+    owner = "the tile's" if level == "tile" else "the top's own"
+    return Target(f"{level} hold buffers", f"{count:,} among {owner} cells, as the power report counts them",
+                  limit_text, count <= limit)
+
+
+def power_targets(tile_figures, top_figures):
+    targets = []
+    if tile_figures is not None:
+        for corner in ("TT", "SS"):
+            targets.append(leakage_target(f"tile leakage at {corner}", tile_figures, f"leakage_{corner.lower()}_mw",
+                                          corner, TILE_LEAKAGE_1_1[corner], "the tile's own cells"))
+    if top_figures is not None:
+        for corner in ("TT", "SS"):
+            targets.append(leakage_target(f"block leakage at {corner}", top_figures,
+                                          f"leakage_{corner.lower()}_with_tiles_mw", corner, BLOCK_LEAKAGE_1_1[corner],
+                                          "the top with its line buffers and tiles"))
+    if tile_figures is not None:
+        targets.append(hold_target("tile", tile_figures))
+    if top_figures is not None:
+        targets.append(hold_target("top", top_figures))
+    return targets
 
 
 # tile shape and utilization
@@ -514,6 +626,8 @@ def main():
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lef", action="append", required=True, help="kit, line-buffer and tile LEFs")
     parser.add_argument("--pin-order", required=True, help="the tile's pin-order file")
+    parser.add_argument("--tile-figures", help="the tile's figures from the power report")
+    parser.add_argument("--top-figures", help="the top's figures from the power report")
     parser.add_argument("--report", help="also write the lines to this file")
     args = parser.parse_args()
 
@@ -528,6 +642,11 @@ def main():
         macros, sites = read_lefs(args.lef, tile.units)
         north, south, color, mono = top_macros(top, macros)
         tile_counts, top_counts = slvt_counts(tile, macros), slvt_counts(top, macros)
+        tile_figures = top_figures = None
+        if args.tile_figures is not None:
+            tile_figures = Figures(args.tile_figures, "nlm_tile", tile_counts[1], 0)
+        if args.top_figures is not None:
+            top_figures = Figures(args.top_figures, "nlm_top", top_counts[1], len(north + south))
         targets = [
             slvt_target("tile", tile_counts),
             slvt_target("top", top_counts, whole_block(tile_counts, top_counts, len(north + south))),
@@ -545,6 +664,7 @@ def main():
             macro_side_target(top, north, south, color, mono),
             top_side_target(top),
             top_order_target(top, color, mono, south),
+            *power_targets(tile_figures, top_figures),
         ]
     except LayoutError as error:
         lines.append(f"targets: FAIL (could not run: {error})")
