@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Variants of the final layouts for the target check, written from the edit files under tests/cases/targets."""
+"""Variants of the final layouts and power figures for the target check, from the edit files under tests/cases/targets."""
 import argparse
 import pathlib
 import re
@@ -19,6 +19,7 @@ class Case:
         self.fails = []
         self.passes = []
         self.edits = []
+        self.figure_edits = []
         for number, line in enumerate(self.path.read_text().splitlines(), 1):
             words = line.split("#", 1)[0].split()
             if not words:
@@ -30,9 +31,11 @@ class Case:
                 (self.fails if head == "fails" else self.passes).append(" ".join(rest))
             elif head in EDITS and len(rest) == EDITS[head]:
                 self.edits.append((head, rest, number))
+            elif head in FIGURE_EDITS and len(rest) == FIGURE_EDITS[head]:
+                self.figure_edits.append((head, rest, number))
             else:
                 raise LayoutError(f"{self.path}:{number}: cannot read '{line.strip()}'")
-        if self.level is None or not self.edits or not (self.fails or self.passes):
+        if self.level is None or not (self.edits or self.figure_edits) or not (self.fails or self.passes):
             raise LayoutError(f"{self.path}: a case needs a level, an edit and what fails or passes")
 
 
@@ -48,6 +51,12 @@ EDITS = {
     "die-area": 2,
     "widen-rows": 1,
     "drop-cells": 2,
+}
+
+# edits of the level's figures file from the power report
+FIGURE_EDITS = {
+    "set-figure": 2,
+    "drop-figure": 1,
 }
 
 
@@ -153,6 +162,34 @@ def write_variant(case, source, target, lefs):
         raise LayoutError(f"{case.path}: the edits on lines {unused} found nothing in {source}")
 
 
+def write_figures_variant(case, source, target):
+    """Copies the figures file with the case's edits; every edit must find the figure that it names."""
+    try:
+        lines = open(source).read().splitlines()
+    except OSError as error:
+        raise LayoutError(f"cannot read figures {source}: {error.strerror}")
+    used = set()
+    written = []
+    for line in lines:
+        key = line.split("\t", 1)[0]
+        dropped = False
+        for kind, rest, number in case.figure_edits:
+            if rest[0] != key:
+                continue
+            used.add(number)
+            if kind == "drop-figure":
+                dropped = True
+            else:
+                line = f"{key}\t{rest[1]}"
+        if not dropped:
+            written.append(line)
+    unused = [number for _, _, number in case.figure_edits if number not in used]
+    if unused:
+        raise LayoutError(f"{case.path}: the edits on lines {unused} found nothing in {source}")
+    with open(target, "w") as writer:
+        writer.write("\n".join(written) + "\n")
+
+
 def edit_cell(line, kind, rest, units):
     match = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", line)
     if not match:
@@ -215,11 +252,14 @@ def edit_pins(block, pins, die, units, used):
     return block
 
 
-def run_check(arguments, tile_def, top_def, report):
-    command = [sys.executable, str(CHECK), "--tile-def", tile_def, "--top-def", top_def,
+def run_check(arguments, defs, figures, report):
+    command = [sys.executable, str(CHECK), "--tile-def", defs["tile"], "--top-def", defs["top"],
                "--pin-order", arguments.pin_order, "--report", report]
     for lef in arguments.lef:
         command += ["--lef", lef]
+    for level in ("tile", "top"):
+        if figures[level] is not None:
+            command += [f"--{level}-figures", figures[level]]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -239,6 +279,8 @@ def main():
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--pin-order", required=True)
+    parser.add_argument("--tile-figures", help="the tile's figures from the power report")
+    parser.add_argument("--top-figures", help="the top's figures from the power report")
     parser.add_argument("--work", required=True, help="folder for the variants and reports")
     parser.add_argument("--judge", action="store_true",
                         help="hold each case to what it says fails and passes, instead of passing on the check's verdict")
@@ -252,15 +294,23 @@ def main():
             folder = pathlib.Path(arguments.work) / case.name
             folder.mkdir(parents=True, exist_ok=True)
             sources = {"tile": arguments.tile_def, "top": arguments.top_def}
-            variant = folder / f"{case.level}.def"
-            write_variant(case, sources[case.level], variant, arguments.lef)
-            sources[case.level] = str(variant)
+            figures = {"tile": arguments.tile_figures, "top": arguments.top_figures}
+            if case.edits:
+                variant = folder / f"{case.level}.def"
+                write_variant(case, sources[case.level], variant, arguments.lef)
+                sources[case.level] = str(variant)
+            if case.figure_edits:
+                if figures[case.level] is None:
+                    raise LayoutError(f"the case edits the {case.level}'s figures, and none were given")
+                variant = folder / f"{case.level}_figures.tsv"
+                write_figures_variant(case, figures[case.level], variant)
+                figures[case.level] = str(variant)
         except (LayoutError, OSError, ValueError) as error:
             print(f"case {path}: FAIL (could not make the variant: {error})")
             missed.append(path)
             status = 1
             continue
-        result = run_check(arguments, sources["tile"], sources["top"], str(folder / "targets.txt"))
+        result = run_check(arguments, sources, figures, str(folder / "targets.txt"))
         if not arguments.judge:
             print(f"case: {path}")
             sys.stdout.write(result.stdout + result.stderr)
