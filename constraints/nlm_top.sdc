@@ -121,17 +121,26 @@ if {$::MODE eq "flow"} {
 
 # Clock-domain crossings
 # clk and reg_clk are asynchronous, and the register port and the two resets are the only paths between
-# them and from the reset pins. Each crossing keeps a bound of one clk period and has no hold check. The
+# them and from the reset pins. Each crossing keeps a bound of one clk period at most and no hold check. The
 # held request is copied into clk at least two clk cycles after it was launched, and the held read data
 # read in reg_clk at least two reg_clk cycles after, so the bound leaves a full period of margin both ways.
 set crossing_bound $clk_period
+# The request's and the acknowledge's wires into their synchronizers are bounded more tightly. The clk side
+# raises ack four clk cycles after the cycle that catches the request, so ack reaches reg_clk in time for
+# the third reg_clk edge after the one that raised the request (reg_ack then rises at the access's 5th
+# reg_clk edge) only while both wires together take less than one reg_clk period less five clk periods,
+# 835 ps in func. Each gets 350 ps, which leaves 135 ps of that.
+set sync_bound 350
+if {$::MODE eq "shift"} {
+    set sync_bound $crossing_bound
+}
 set request_sync [get_pins u_reg_port.u_request_sync.first_q*/D]
 set held_request [get_cells {u_reg_port.hold_write* u_reg_port.hold_addr* u_reg_port.hold_wdata*}]
 set ack_sync [get_pins u_reg_port.u_ack_sync.first_q*/D]
 set held_read_data [get_cells u_reg_port.read_data*]
 
 # The request enters clk through a two-flop synchronizer, so only a bound on its wire applies.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to $request_sync
+set_max_delay $sync_bound -ignore_clock_latency -from [get_clocks reg_clk] -to $request_sync
 # The synchronizer's first stage may go metastable, so its hold check means nothing.
 set_false_path -hold -from [get_clocks reg_clk] -to $request_sync
 
@@ -142,7 +151,7 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $held_request -to [get
 set_false_path -hold -from $held_request -to [get_clocks clk]
 
 # The acknowledge enters reg_clk through a two-flop synchronizer, so only a bound on its wire applies.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $ack_sync
+set_max_delay $sync_bound -ignore_clock_latency -from [get_clocks clk] -to $ack_sync
 # The synchronizer's first stage may go metastable, so its hold check means nothing.
 set_false_path -hold -from [get_clocks clk] -to $ack_sync
 

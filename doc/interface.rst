@@ -513,9 +513,11 @@ An access passes four phases:
 #. ``reg_ack`` is high, and ``reg_req`` is still high.
 #. ``reg_req`` is low, and ``reg_ack`` is still high.
 
-The ``clk`` side's acknowledge has no reset and follows the synchronized
-request, and its copy of the request and its read-data register have no reset,
-so a ``clk`` reset never makes an access run twice.
+The ``clk`` side's acknowledge and the register that marks its synchronized
+request as seen have no reset, and follow the synchronized request, so a
+``clk`` reset never makes an access run twice. Its copy of the request and its
+read-data register have no reset either, so an access that waits through a
+``clk`` reset runs on its own address and data, and a read returns its value.
 
 .. list-table::
    :header-rows: 1

@@ -641,9 +641,9 @@ returned acknowledge low, which in turn needs the synchronized request to have
 fallen, so no ``clk`` register reads the bus while it changes. Only its copy in
 ``clk`` reads it, in the first cycle in which the synchronized request is high,
 and the access runs from the copy in the next cycle. The register block's
-enables and the read select so start from ``clk`` registers alone, and synthesis
-gates the pending set's clock, which it does not do where an enable starts on a
-bounded crossing. The read data changes only at the next access, after
+enables and its read select then start from ``clk`` registers alone, so that
+synthesis gates the pending set's clock, which it does not do where an enable
+starts on a bounded crossing. The read data changes only at the next access, after
 ``reg_rdata`` has taken it.
 
 Each crossing is constrained with a maximum delay that ignores clock latency,
@@ -657,9 +657,13 @@ and with no hold check, for the reasons below.
      - bound
      - reason
    * - request and acknowledge into their synchronizers
-     - 833 ps
+     - 350 ps
      - The first stage of a synchronizer may go metastable, so only the wire
-       delay is bounded and a hold check means nothing.
+       delay is bounded and a hold check means nothing. The clk side raises
+       the acknowledge four ``clk`` cycles after the cycle that catches the
+       request, so ``reg_ack`` rises at the access's 5th ``reg_clk`` edge
+       only while both wires together take less than 5.0 ns less five
+       ``clk`` periods (835 ps); 350 ps each leaves 135 ps of it.
    * - held request bus into its ``clk`` copy
      - 833 ps
      - The copy loads at least two ``clk`` cycles after the first stage
@@ -718,8 +722,11 @@ A reset of one domain alone does the following.
        reset ends. Buffer contents are kept but never used again.
      - The register port keeps running. A new access waits until the ``clk``
        domain has left reset. An access already carried out completes with its
-       acknowledge, a read with the value it read, because the acknowledge and
-       the read-data register have no reset.
+       acknowledge, a read with the value it read, because the acknowledge,
+       the register that marks the synchronized request as seen and the
+       read-data register have no reset. An access that waits runs after the
+       reset on its own address and data, since their ``clk`` copy has no
+       reset either.
    * - ``reg_rst_n``
      - The front end's request, its copy of ``reg_req``, ``reg_ack`` and
        ``reg_rdata`` return to 0. An access in progress has been carried out
@@ -765,15 +772,17 @@ both together, and power-up  both low together for at least 20 ns, with
   the old one and any acknowledge it raised has drained out of the synchronizer.
   After the first ``reg_clk`` reset edge R0, the ``clk`` side sees the request
   low by R0 + 3T (T = 833 ps), a one-cycle acknowledge pulse ends by R0 + 4T,
-  and with the 833 ps path bound the acknowledge synchronizer input is quiet by
-  R0 + 5.0 ns (R0 + 5.6 ns at the 941 ps of release 1.0, just over one
-  ``reg_clk`` period, and the count below is made for that later time). Its first stage is clean from
+  and with the 350 ps bound on the acknowledge's wire the synchronizer input is
+  quiet by R0 + 3.7 ns (R0 + 5.6 ns at the 941 ps of release 1.0, whose bound
+  was one period, just over one ``reg_clk`` period, and the count below is
+  made for that later time). Its first stage is clean from
   R2 and its second from R3, and the first start after a reset whose last edge
   is Rk reads the second stage at Rk + 1, so k >= 2 and N = 4.
 
 Both together
   At power-up both resets are required. The acknowledge register has no reset and
-  becomes known only once the synchronized request is known, which needs the
+  becomes known only once the synchronized request is known (as does the
+  register that marks it as seen, in the same cycle), which needs the
   ``reg_clk`` reset, and the ``clk`` domain must not leave reset before that.
   With both pins falling at 0 ns, the acknowledge is known by 18.8 ns, while the
   main ``clk`` reset can release no earlier than 20 ns + 3T.

@@ -62,7 +62,7 @@ reason = "four-phase request and acknowledge of the register port, each through 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.hold_write"]
-reason = "address, write data and direction are held from the request's rise until after the acknowledge falls; the clk side uses them only while its synchronized request is high"
+reason = "address, write data and direction are held from the request's rise until after the acknowledge falls; the clk side copies them only in the first cycle of its synchronized request"
 
 [[crossing]]
 scheme = "qualified"

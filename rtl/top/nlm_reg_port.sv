@@ -3,11 +3,13 @@
 // The reg_clk side takes a request from the pins, holds its address, data and
 // direction in registers and raises request, which a two-flop synchronizer
 // carries into clk. The clk side copies the held address, data and direction
-// into its own registers in the cycle after request arrives, issues one access
-// to the register block from that copy, and when it is done raises ack, which
-// returns through a second synchronizer together with the held read data. Request falls once ack is seen, ack follows
-// it down, and reg_ack falls when both the master's reg_req and the returned
-// ack are low, so the next access always starts from an idle handshake.
+// into its own registers in the first cycle of the synchronized request,
+// issues one access to the register block from that copy in the next cycle,
+// and when it is done raises ack, which returns through a second synchronizer
+// together with the held read data. Request falls once ack is seen, ack
+// follows it down, and reg_ack falls when both the master's reg_req and the
+// returned ack are low, so the next access always starts from an idle
+// handshake.
 module nlm_reg_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
