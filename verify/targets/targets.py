@@ -130,11 +130,17 @@ def release_slvt_targets(tile_counts, top_counts, tiles):
     old_slvt = TOP_SLVT_1_1[0] + BLOCK_TILES * TILE_SLVT_1_1[0]
     old_total = TOP_SLVT_1_1[1] + BLOCK_TILES * TILE_SLVT_1_1[1]
     block_limit = 100.0 * old_slvt / old_total
+    top_share = 100.0 * top_counts[0] / top_counts[1]
+    top_limit = 100.0 * TOP_SLVT_1_1[0] / TOP_SLVT_1_1[1]
     return [
         Target("tile SLVT share against release 1.1",
                f"{tile_counts[0]:,} SLVT of {tile_counts[1]:,} logic cells ({tile_share:.3f}%)",
                f"at most {tile_limit:.3f}%, release 1.1's {TILE_SLVT_1_1[0]:,} of {TILE_SLVT_1_1[1]:,}",
                tile_share <= tile_limit),
+        Target("top SLVT share against release 1.1",
+               f"{top_counts[0]:,} SLVT of {top_counts[1]:,} logic cells ({top_share:.4f}%), the top's own",
+               f"at most {top_limit:.4f}%, release 1.1's {TOP_SLVT_1_1[0]:,} of {TOP_SLVT_1_1[1]:,}",
+               top_share <= top_limit),
         Target("block SLVT share against release 1.1",
                f"{slvt:,} SLVT of {total:,} logic cells ({block_share:.3f}%), the top with its {tiles} tiles",
                f"at most {block_limit:.3f}%, release 1.1's {old_slvt:,} of {old_total:,}",
