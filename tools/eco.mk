@@ -13,6 +13,10 @@ ECO_ROUNDS ?= 3
 ECO_SETUP_MARGIN ?= 0
 TILE_ECO_SETUP_MARGIN ?= 12
 ECO_HOLD_MARGIN ?= 2
+# The top's hold margin covers the step from the ECO's extraction to sign-off's, which read the top's
+# worst hold paths (stream inputs at FF) 2.5 ps worse than the ECO did after the register-port change
+# (+0.66 against +3.2 ps, run record "Release 1.2.1"), and 0.3 ps better in release 1.2.
+TOP_ECO_HOLD_MARGIN ?= 6
 # Threshold recovery after closing, in the function mode (1 on, 0 off), and the setup slack in ps that
 # it keeps, or the setup margin if that is larger. At the tile it keeps 16 ps, 4 ps above the setup
 # margin, for the step from the batches' timing to the last extraction (11.8 ps at one end after a
@@ -36,15 +40,16 @@ ECO_ENV = ECO_SCRIPT=$(ECO_SCRIPT) LAYPNR=$(LAYPNR) THREADS=$(THREADS) ECO_MODES
     ECO_RULES=$(ASAP7_DIR)/rcx_patterns.rules
 
 # settings of one level: constraints, slow libraries, fast libraries, the level's config.mk, its dont-use
-# list and, where it has its own, its setup margin, and its threshold recovery (on or off) and margin
+# list and, where it has its own, its setup margin, its threshold recovery (on or off) and margin, and its
+# hold margin
 eco_level_env = $(ECO_ENV) ECO_SDC=$(1) ECO_SLOW_LIBS='$(2)' ECO_FAST_LIBS='$(3)' ECO_DONT_USE='$(5)' \
-    $(if $(6),ECO_SETUP_MARGIN=$(6)) $(if $(7),ECO_RECOVER=$(7) ECO_RECOVER_MARGIN=$(8)) \
+    $(if $(6),ECO_SETUP_MARGIN=$(6)) $(if $(7),ECO_RECOVER=$(7) ECO_RECOVER_MARGIN=$(8)) $(if $(9),ECO_HOLD_MARGIN=$(9)) \
     ECO_SIGNAL_LAYERS=$(call eco_setting,$(4),MIN_ROUTING_LAYER,M2)-$(call eco_setting,$(4),MAX_ROUTING_LAYER,M7) \
     ECO_CLOCK_LAYERS=$(call eco_setting,$(4),MIN_CLK_ROUTING_LAYER,M4)-$(call eco_setting,$(4),MAX_ROUTING_LAYER,M7)
 
 # The stage: level folder, routed database, constraints, slow libraries, fast libraries, config.mk,
 # dont-use list, setup margin (empty for ECO_SETUP_MARGIN), threshold recovery and its margin (empty for
-# ECO_RECOVER and ECO_RECOVER_MARGIN).
+# ECO_RECOVER and ECO_RECOVER_MARGIN), and hold margin (empty for ECO_HOLD_MARGIN).
 # Every run starts from the router's own database, kept as eco/routed.odb, so the ECO gives the same
 # result however often it runs. The routed database takes the ECO's result only when its content
 # differs; with nothing to repair it goes back to the router's own, and the later stages stay as they are.
@@ -55,7 +60,7 @@ define eco_stage
 	@if [ ! -s $(1)/eco/routed.odb ] || ! sha256sum < $(2) | cmp -s - $(1)/eco/result.sha; then \
 	    cp -p $(2) $(1)/eco/routed.odb; \
 	fi
-	@$(call eco_level_env,$(3),$(4),$(5),$(6),$(7),$(8),$(9),$(10)) $(TOOLS_DIR)/eco_stage.sh $(1)/eco/stage $(1)/eco/routed.odb; \
+	@$(call eco_level_env,$(3),$(4),$(5),$(6),$(7),$(8),$(9),$(10),$(11)) $(TOOLS_DIR)/eco_stage.sh $(1)/eco/stage $(1)/eco/routed.odb; \
 	status=$$?; \
 	if [ $$status -gt 1 ] || { [ $$status = 1 ] && [ $(ECO_MUST_CLOSE) = 1 ]; }; then exit 1; fi; \
 	if [ -s $(1)/eco/stage/eco.odb ]; then \

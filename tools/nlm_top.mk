@@ -165,7 +165,7 @@ OPENROAD ?= openroad
 TOP_PICTURE_LEFS = $(ASAP7_TECH_LEF) $(CELL_LEFS) $(RAM_LEF) $(TILE_LEF)
 top-route: top-layout-inputs
 	$(TOP_ORFS_MAKE) $(TOP_RESULTS)/5_2_route.odb
-	$(call eco_stage,$(TOP_DIR),$(TOP_RESULTS)/5_2_route.odb,$(TOP_SDC),$(SLOW_LIBS) $(RAM_LIB) $(TILE_SLOW_LIB),$(FAST_LIBS) $(RAM_LIB) $(TILE_FAST_LIB),$(TOP_FLOW)/config.mk,$(TOP_LAYOUT_DONT_USE))
+	$(call eco_stage,$(TOP_DIR),$(TOP_RESULTS)/5_2_route.odb,$(TOP_SDC),$(SLOW_LIBS) $(RAM_LIB) $(TILE_SLOW_LIB),$(FAST_LIBS) $(RAM_LIB) $(TILE_FAST_LIB),$(TOP_FLOW)/config.mk,$(TOP_LAYOUT_DONT_USE),,,,$(TOP_ECO_HOLD_MARGIN))
 	$(TOP_ORFS_MAKE) finish
 	@mkdir -p $(TOP_FINAL)
 	DEF_DB=$(TOP_RESULTS)/6_final.odb DEF_OUT=$(TOP_FINAL)/$(TOP).def.new \
