@@ -287,6 +287,37 @@ unless they name W.
          summary: engine_0 (smtbmc yices) returned pass for basecase
          summary: engine_0 (smtbmc yices) returned pass for induction
          DONE (PASS, rc=0)
+   * - C1
+     - Change of release 1.2.1 to the register port's crossing. The register
+       block's pending set (281 flops) held its value with no clock gate,
+       0.407 mW in release 1.2's sign-off power table, because its write enables
+       started on the held request, a bounded crossing, which synthesis leaves
+       as multiplexers. The ``clk`` side now copies the held request in the
+       first cycle of the synchronized request and runs the access from the
+       copy one cycle later. Worked through the ports and registers document
+       case by case, the change held every row of the reset-during-access
+       table, the first access after each reset, the withdrawal of a waiting
+       write and the reset lengths, but not the 5th ``reg_clk`` edge of
+       ``reg_ack``: with the extra cycle, the request's and acknowledge's wires
+       may take 835 ps together, and the 833 ps bound on each allowed more (a
+       simulation with 420 ps on each took the 6th edge in 6 of 400 accesses,
+       and 833 ps on each in all). The documents also credited the
+       acknowledge and the read data alone with keeping a ``clk`` reset from
+       running an access twice.
+     - low
+     - Each synchronizer wire is bounded at 350 ps in func, which leaves 135
+       ps of the 835. The specification and the ports and registers document
+       name the flag that marks the synchronized request as seen, which has
+       no reset and keeps an access from running twice, and the copy, whose
+       lack of reset lets a waiting access run on its own address after a
+       ``clk`` reset.
+     - ``nlm_top_tb`` runs ``+test=registers`` and ``+test=resets`` pass in
+       the sign-off bench run of the RTL (16 of 16 items), with the top's
+       coverage and mutant bars; the timing of the 5th edge rests on the
+       bounds, which sign-off's slack check holds, and on the simulation
+       above, which is not part of the repository. Sign-off's crossings check
+       finds the 41 copied bits qualified and nothing unlisted. Closed in the
+       clean build of release 1.2.1 (run record "Release 1.2.1").
 
 Not reached
 ===========

@@ -1105,6 +1105,12 @@ Release 1.1 changed the RTL once since the freeze, for the 1.2 GHz grade: the
 tile's divider takes its compare from the trial subtraction's borrow (commit
 620f506, from the remainder loop's miss in the run record "Release 1.0 timed at
 833 ps"). The division is the same bit for bit, and the pipeline is unchanged.
+Release 1.2 changed the tile's input stage and the feeder for power (section
+Speed grade 1.2 GHz). Release 1.2.1 changed the register port: the ``clk``
+side copies the held request and runs the access from the copy (section
+Crossings), since in release 1.2's sign-off power table the register block's
+pending set, which held its value without a clock gate, drew 0.407 mW (run
+record "Release 1.2.1"). Streams, tiles and the pipeline are unchanged.
 
 The streams sit on the south edge of the top in the order of the ISP
 neighbours' ports, west to east. The x positions are those of the layout built
