@@ -35,7 +35,7 @@ The rest is held back capacity. The platform reserves 25% of every layer, while 
 no cell pins in the spine and over the tiles. With 15% on those layers (25% stays on M2 to M4)
 the last overflow fell to a few hundred tracks, all within the layers' raw capacity.
 
-The cfg_ broadcast to ``u_tile7`` (-60 ps at placement in the earlier 70 um layout) is no longer among the
+The ``cfg_`` broadcast to ``u_tile7`` (-60 ps at placement in the earlier 70 um layout) is no longer among the
 worst placed paths. The worst placed paths now run through the mono row ring's count logic
 (``u_row_control.u_mono_ring.base_q[1]`` to ``count_q[2]``, 20 cells, -159 ps before the tree),
 which repair after the tree closes. A denser or sparser placement did not help.
