@@ -552,3 +552,58 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
      - 0
      - 39,928
      - 7,000
+   * - `Release 1.2.1 <release_1_2_1.rst>`_, run A (register-port copy)
+     - top
+     - f4b0d06
+     - partial sign-off (parasitics, slack, clocks, electrical, power): pass; 109.99 mW
+     - +21.7
+     - 0
+     - +8.6 (FF)
+     - not read
+     - not run
+     - not counted
+     - not read
+   * - `Release 1.2.1 <release_1_2_1.rst>`_, run C (A, no SLVT in synthesis, 350 ps synchronizer bounds)
+     - top
+     - 3837350
+     - partial sign-off (as A, with crossings, constrained, exceptions, sdc): pass; 109.74 mW
+     - +54.1
+     - 0
+     - +0.66 (FF)
+     - not read
+     - not run
+     - not counted
+     - not read
+   * - `Release 1.2.1 <release_1_2_1.rst>`_, run D (C and a 6 ps hold margin in the top's ECO), taken
+     - top
+     - 3bb4c95
+     - partial sign-off (parasitics, slack, clocks, electrical, power): pass; 109.74 mW
+     - +54.1
+     - 0
+     - +7.2 (FF)
+     - not read
+     - not run
+     - 39,386
+     - not read
+   * - `Release 1.2.1 <release_1_2_1.rst>`_, clean build of the release commit
+     - tile
+     - e6a9a2f
+     - SIGNOFF PASS, goals met (5.886 mW), release bars pass
+     - +14.1
+     - 0
+     - +8.2 (FF)
+     - 0 (3 gcell edges over the adjusted capacity, with free tracks)
+     - 0
+     - 25,135
+     - 3,777
+   * - `Release 1.2.1 <release_1_2_1.rst>`_, clean build of the release commit
+     - top
+     - e6a9a2f
+     - SIGNOFF PASS, goals met (109.74 mW), release bars pass
+     - +54.1
+     - 0
+     - +7.2 (FF)
+     - not read
+     - 0
+     - 39,386
+     - 6,990

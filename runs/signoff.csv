@@ -13,16 +13,16 @@ nlm_tile,synth_cells,21865
 nlm_tile,timed_endpoints,13896
 nlm_tile,wire_length_um,156797
 nlm_top,bench_mpixels_per_s,686
-nlm_top,cell_area_um2,7000.24
+nlm_top,cell_area_um2,6990.37
 nlm_top,core_area_um2,150358
 nlm_top,die_area_um2,152126
-nlm_top,excepted_endpoints,1432
+nlm_top,excepted_endpoints,308
 nlm_top,exceptions,16
-nlm_top,hold_slack_ns,0.007176
-nlm_top,max_delays_ns,31.636
+nlm_top,hold_slack_ns,0.007232
+nlm_top,max_delays_ns,31.986
 nlm_top,period_ns,0.833
-nlm_top,power_mw,110.128
-nlm_top,setup_slack_ns,0.024643
-nlm_top,synth_cells,30953
-nlm_top,timed_endpoints,58248
-nlm_top,wire_length_um,1.11991e+06
+nlm_top,power_mw,109.744
+nlm_top,setup_slack_ns,0.054111
+nlm_top,synth_cells,30534
+nlm_top,timed_endpoints,58440
+nlm_top,wire_length_um,1.12733e+06
