@@ -11,11 +11,11 @@ Its ports and registers are specified in the Savanna-NLM ports and registers
 document.
 
 Sign-off status: both levels are signed off at W = 9 and ``clk`` at 833 ps
-from one clean build of commit b9dba90 (SIGNOFF PASS for the tile and then for
-the top, with the power goals), and release 1.2 (commit 60d4c9a) is that build
-with its hand-off package gathered at the release commit (run record "Release
-1.2"). Figures below come from it unless they name another run. Releases 1.1
-(commit bd12e5d, 833 ps) and 1.0 (commit 564af77, 941 ps) stay buildable.
+from one clean build of commit e6a9a2f, release 1.2.1 (SIGNOFF PASS for the
+tile and then for the top, with the power goals; run record "Release 1.2.1").
+Figures below come from it unless they name another run. Releases 1.2 (commit
+1151803), 1.1 (commit bd12e5d, 833 ps) and 1.0 (commit 564af77, 941 ps) stay
+buildable.
 
 
 Clocks
@@ -44,37 +44,37 @@ buffers are left out of the counts.
 ===========  ======  ==============  ======  =========================  =========
 clock        corner  registers       count   min / mean / max (ps)      skew (ps)
 ===========  ======  ==============  ======  =========================  =========
-``clk``      SS      every register  38,107  448.3 / 471.5 / 484.7      36.4
-``clk``      SS      the top's own   10,627  448.3 / 472.0 / 482.9      34.6
-``clk``      SS      each tile's     3,435   451.1 to 484.7 over all 8  26.6
-``reg_clk``  SS      every register  80      88.3 / 90.3 / 91.6         3.4
-``clk``      FF      every register  38,107  258.6 / 281.6 / 298.5      39.9
-``clk``      FF      the top's own   10,627  258.6 / 271.7 / 287.7      29.1
-``clk``      FF      each tile's     3,435   270.1 to 298.5 over all 8  21.4
-``reg_clk``  FF      every register  80      49.2 / 50.5 / 51.9         2.7
+``clk``      SS      every register  38,149  429.1 / 461.1 / 482.7      53.6
+``clk``      SS      the top's own   10,669  429.1 / 458.4 / 480.8      51.7
+``clk``      SS      each tile's     3,435   435.1 to 482.7 over all 8  26.6
+``reg_clk``  SS      every register  80      81.2 / 81.9 / 82.5         1.3
+``clk``      FF      every register  38,149  248.0 / 273.1 / 294.5      46.5
+``clk``      FF      the top's own   10,669  248.0 / 260.8 / 273.4      25.4
+``clk``      FF      each tile's     3,435   257.6 to 294.5 over all 8  21.4
+``reg_clk``  FF      every register  80      44.6 / 45.4 / 45.9         1.3
 ===========  ======  ==============  ======  =========================  =========
 
-Under the 5% variation the earliest and latest arrivals of ``clk`` are 416.7
-and 520.3 ps at SS, and 239.6 and 318.8 ps at FF. The tile's ``clk`` pins see
-the clock 294.5 to 342.9 ps after the block's pin at SS and 173.7 to 204.8 ps
-at FF (the earliest early and latest late arrival), with a slew of 32 to 37 ps
+Under the 5% variation the earliest and latest arrivals of ``clk`` are 398.3
+and 517.4 ps at SS, and 230.1 and 314.8 ps at FF. The tile's ``clk`` pins see
+the clock 279.9 to 337.4 ps after the block's pin at SS and 161.6 to 198.9 ps
+at FF (the earliest early and latest late arrival), with a slew of 36 to 60 ps
 at SS. The tile's timing view states the latency from its pin to its registers
 as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, 132
 and 169 ps at SS (82 and 108 ps at FF) at those slews, without variation. Times
 0.95 and 1.05 they come within 0.91 ps of the flat latency.
 
-The tiles' registers are clocked 0.6 ps before the top's own on average at SS
-and 13.7 ps after them at FF. The paths across the tile edges keep their
-margin: the worst setup is a data input of ``u_tile0`` with 97.6 ps left at SS,
-and the worst hold a data input of ``u_tile4`` with 37.8 ps left at FF (31.6 ps
-for a scan link into ``u_tile7``). The tiles' inputs are constrained with a
+The tiles' registers are clocked 3.7 ps after the top's own on average at SS
+and 17.1 ps after them at FF. The paths across the tile edges keep their
+margin: the worst setup is a data input of ``u_tile7`` with 84.2 ps left at SS,
+and the worst hold a data input of ``u_tile3`` with 28.0 ps left at FF (27.0 ps
+for a scan link out of ``u_tile4``). The tiles' inputs are constrained with a
 minimum delay of 13 ps from the mean clock arrival (their earliest arrival in
 the flat timing of release 1.1, 23.3 ps, less 10 ps), which the flat timing
 above meets.
 
 The port budgets below count from the mean arrival at the top's own port
-registers. Sign-off reports 460.1 ps (``clk``) and 91.6 ps (``reg_clk``) at SS
-over them, and the flat timing 460.2 ps over all the top's own registers.
+registers. Sign-off reports 458.4 ps (``clk``) and 81.9 ps (``reg_clk``) at SS
+over them, and the flat timing 458.4 ps over all the top's own registers.
 
 
 Resets
@@ -169,11 +169,11 @@ each tile. Sign-off counts each line buffer at its Liberty power plus 1.0 mW.
 ================  ==========================================
 figure            value
 ================  ==========================================
-block power       110.13 mW at TT on the sustained workload at 833 ps (the goal is at most 132.0 mW; release 1.1: 143.4 mW)
+block power       109.74 mW at TT on the sustained workload at 833 ps (the goal is at most 132.0 mW; release 1.2: 110.13 mW; release 1.1: 143.4 mW)
 tile power        5.886 mW at TT on the tile's workload (goal at most 8.09 mW; 1.1: 8.99 mW)
-leakage, block    3.51 mW at TT, 5.99 mW at SS (100 C), tiles included (1.1: 3.61 and 6.75 mW)
+leakage, block    3.51 mW at TT, 5.98 mW at SS (100 C), tiles included (1.1: 3.61 and 6.75 mW)
 leakage, tile     0.050 mW at TT, 0.345 mW at SS (1.1: 0.063 and 0.436 mW)
-IR drop, top      1.09% (VDD), 0.98% (VSS)
+IR drop, top      1.38% (VDD), 1.20% (VSS)
 IR drop, tile     0.30%
 ================  ==========================================
 
@@ -184,15 +184,15 @@ power-report``). By class, at TT (mW):
 ==========================  ========  ==============
 class                       tile      top's own cells
 ==========================  ========  ==============
-flops                       2.576     5.551
-logic                       1.862     3.041
-clock tree                  0.899     3.462
-clock gates                 0.144     0.448
-repair buffers              0.177     7.459
-hold buffers                0.104     0.143
-port buffers                0.123     0.035
-level's own cells           5.886     20.139
-line buffers (Liberty)      -         18.903
+flops                       2.576     5.105
+logic                       1.862     2.905
+clock tree                  0.899     3.176
+clock gates                 0.144     0.505
+repair buffers              0.177     7.854
+hold buffers                0.104     0.157
+port buffers                0.123     0.038
+level's own cells           5.886     19.740
+line buffers (Liberty)      -         18.918
 line buffers (1.0 mW each)  -         24.000
 eight tiles                 -         47.085
 ==========================  ========  ==============
@@ -226,11 +226,11 @@ port                use
 ``scan_out[15:0]``  chain outputs
 ==================  ==========================================================
 
-The top has 16 chains. Chains 0 to 14 run on ``clk`` and hold 2,499 to 2,579
+The top has 16 chains. Chains 0 to 14 run on ``clk`` and hold 2,504 to 2,579
 flops each, the top's own flops and the 32 chains of the eight tiles (four of
 858 or 859 flops per tile) shared out among them. Chain 15 holds the 80 flops
 of the ``reg_clk`` domain alone, so no chain mixes clocks, and none holds a
-lockup latch. Chains 1, 3, 4, 6, 8, 9, 12, 13 and 14 come out inverted, since
+lockup latch. Chains 0, 5, 10, 11, 12, 13 and 14 come out inverted, since
 every flop inverts and their count of flops is odd. A full load takes 2,579 shift cycles. Shift runs
 both clocks at 100 MHz (10 ns), with every port budgeted at 2.5 ns, and is
 signed off in mode ``shift``. The own check ``scan_shift`` shifts a pattern
@@ -326,24 +326,25 @@ level  corner  ``clk`` minimum period (ps), flow's /  ``clk`` tree, min / max at
 tile   SS      778.5 / 772.8                          126.8 / 163.5; 126.4 / 163.4
 tile   TT      567.1 / 564.5                          96.9 / 125.2; 96.8 / 125.4
 tile   FF      458.7 / 456.9                          80.2 / 106.0; 80.3 / 106.5
-top    SS      728.4 / 723.1                          407.3 / 467.4; 415.6 / 471.9
-top    TT      544.6 / 530.5                          307.2 / 352.8; 310.0 / 356.8
-top    FF      477.0 / 472.6                          241.4 / 289.0; 244.0 / 294.8
+top    SS      732.9 / 725.5                          389.5 / 466.7; 395.2 / 468.1
+top    TT      546.0 / 542.5                          295.3 / 351.3; 300.6 / 354.0
+top    FF      475.2 / 477.1                          231.3 / 287.8; 233.9 / 290.7
 =====  ======  =====================================  =====================================
 
-These are the func models of the release 1.2 layouts, each written both from the
+These are the func models of the release 1.2.1 layouts (the tile's equal release
+1.2's), each written both from the
 flow's extraction, which the package delivers, and from sign-off's extraction of
 the same corner (``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef`` of each
 level's sign-off run, as ``TILE_VIEWS_SPEF`` and ``TOP_VIEWS_SPEF``, in a copy of
-the build; the top's from the layout of run E of the record "Power recovery at
-the top", whose final DEF and flow models equal the release build's byte for
-byte). The minimum period includes the 28 ps of setup uncertainty. The top's
+the build; the top's from the layout of run D of the record "Release 1.2.1",
+whose final DEF equals the release build's byte for byte). The minimum period includes the 28 ps of setup uncertainty. The top's
 counts only its own paths, with the tiles as the package's models. At the tile
 the models from sign-off's extraction give a minimum period 1.8 to 5.7 ps
 shorter and tree arcs within 0.5 ps of the flow's. At the top sign-off's
-extraction gives a period 5.3, 14.1 and 4.4 ps shorter at SS, TT and FF, and
-tree arcs 2.6 to 8.3 ps later; the package's models, from the flow's
-extraction, are the more pessimistic on the top's period at every corner.
+extraction gives a period 7.4 and 3.5 ps shorter at SS and TT but 1.9 ps
+longer at FF, and tree arcs 1.4 to 5.7 ps later; the package's models, from
+the flow's extraction, are the more pessimistic on the top's period at SS and
+TT, and 1.9 ps optimistic at FF, where the period has 356 ps to spare.
 
 The models hold the boundary only:
 
@@ -441,9 +442,9 @@ an input: offset and port net                  2.4        4.2
 
 The tolerance is the largest of these, the top's 4.2 ps, rounded up to 5.0 ps.
 
-On the release 1.2 layouts the largest difference at any port is 0.52 ps at
-the tile (``scan_in[3]``, input setup) and 3.31 ps at the top
-(``luma_tdata[25]``, output setup), on the package's extraction.
+On the release 1.2.1 layouts the largest difference at any port is 0.52 ps at
+the tile (``scan_in[3]``, input setup) and 4.11 ps at the top
+(``luma_tdata[21]``, output setup at SS), on the package's extraction.
 A model whose ``luma_`` tables are 5% too large fails at every ``luma_``
 output by up to 40 ps at SS and 22 ps at FF, and at ``luma_tready`` by 7 to
 17 ps (run record "Timing models per mode"). An error of one arc under 5 ps
@@ -463,16 +464,15 @@ the same figures on the flow's extraction for comparison.
 =============================  ==============  =============
 figure (func mode)             setup at SS     hold at FF
 =============================  ==============  =============
-whole block                    +14.3 ps        +4.5 ps
+whole block                    +14.3 ps        +7.3 ps
 25-bit loop, every tile        +23.8 ps        +42.1 ps
 15-bit loop, every tile        +51.4 ps        +32.9 ps
-data paths across tile edges   +110.9 ps       +11.1 ps
+data paths across tile edges   +84.2 ps        +28.0 ps
 =============================  ==============  =============
 
 The block's worst setup path lies inside a tile, and its worst hold is a
-disparity stream input's port register at the top. The worst hold inside a
-tile is 9.2 ps at FF. On the flow's extraction the block's worst setup is 6.9
-ps lower (7.4 ps). The tile alone at its own sign-off has 14.1 ps of setup at
+disparity stream input's port register at the top (``disp_tvalid``). On the
+flow's extraction the block's worst setup is 6.9 ps lower (7.4 ps). The tile alone at its own sign-off has 14.1 ps of setup at
 SS. The 25-bit loop keeps less setup than in release 1.1 (+38.2 ps) and the
 15-bit loop less (+66.7 ps), since the threshold recovery of the tile's ECO
 gives slack above its margin back.

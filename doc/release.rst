@@ -1,6 +1,168 @@
 ===========================
-Savanna-NLM release 1.2
+Savanna-NLM release 1.2.1
 ===========================
+
+Release 1.2.1 is commit e6a9a2f, a change of release 1.2 at the same grade
+(833 ps), with the same function, outlines and benches. The register port
+copies its held request into ``clk``, so that the register block's pending
+set takes a clock gate; the top's synthesis takes no SLVT cell; the top's ECO
+repairs hold to a 6 ps margin; and the project's own targets check holds the
+release 1.2 targets of leakage, SLVT share and hold buffers. A clean clone of
+the commit builds both levels from the RTL to GDS, signs both off with the
+power goals judged and writes the hand-off package with one command, ``make
+signoff``. Every figure of this release comes from the clean build of that
+commit (run record "Release 1.2.1"), whose tile equals release 1.2's byte for
+byte.
+
+
+Changes since release 1.2
+=========================
+
+=============================  ==================================================
+change                         reason and effect
+=============================  ==================================================
+the register port copies its   the pending set's 281 flops held their value with
+held request into ``clk``      no clock gate (0.407 mW in release 1.2's power
+(RTL)                          table), since their enables started on a bounded
+                               crossing; now gated, and the access starts one
+                               ``clk`` cycle later
+350 ps bounds on the           with that cycle, ``reg_ack`` keeps its 5th
+synchronizer wires             ``reg_clk`` edge only while both wires together
+                               take under 835 ps; the bounds hold it
+the top's synthesis bars       the floorplan repair had left three synthesized
+SLVT                           SLVT cells in the top; now none
+the top's ECO repairs hold     sign-off read the stream inputs' hold 2.5 ps
+to 6 ps                        worse than the ECO's extraction did (+0.66 ps);
+                               now +7.2 ps at FF
+targets check holds the 1.2    leakage at TT and SS, the SLVT share at each
+targets                        level and over the block, and the hold buffers,
+                               against release 1.1's figures, from the power
+                               report's figures, with five new bad inputs
+=============================  ==================================================
+
+
+Contents
+========
+
+=====================  ========================================================
+part                   where
+=====================  ========================================================
+RTL                    ``rtl/tile`` (``nlm_tile``, nine window columns),
+                       ``rtl/top`` (``nlm_top``), ``rtl/lib`` (wrappers for the
+                       line buffer, clock gate and synchronizers)
+reference model        ``model/nlm_model_pkg.sv``
+testbenches            ``tb/tile``, ``tb/top``, with the line buffer's model
+constraints            ``constraints/nlm_tile.sdc``, ``constraints/nlm_top.sdc``,
+                       modes func and shift
+synthesis and layout   ``tools/`` (make include and synthesis script),
+                       ``flow/`` (floorplan, pins, power grid, scan, clock
+                       tree, repair, routing and ECO scripts of each level)
+sign-off               ``signoff/`` (configuration and the specification's
+                       limits of each level, the top's feed points)
+own checks             ``verify/`` with bad inputs in ``tests/cases``
+documents              specification, ports and registers, review table,
+                       integration notes, this page
+run records            ``runs/``
+hand-off package       ``build/handoff/`` after ``make signoff``: GDS, DEF,
+                       LEF, timing models of each mode at SS, TT and FF,
+                       netlist, SPEF, SDC of each mode and the pin orders of
+                       both levels, the flat timing report and a manifest with
+                       checksums
+=====================  ========================================================
+
+
+How it was built and checked
+============================
+
+The build is ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
+in a clean clone of commit e6a9a2f, with an empty ``build/``. It synthesizes
+and lays out the tile, runs the timing ECO with the threshold recovery, signs
+the tile off, builds the top with the tile's views, runs the top's ECO, signs
+the top off, writes the top's views, runs the project's own checks (the
+targets check after the power report) and gathers the hand-off package; it
+exited 0 after 79 minutes. Then ``signoff run --release`` ran on each level,
+each with its own output folder.
+
+==============================  ==========================================
+check                           result
+==============================  ==========================================
+sign-off, ``nlm_tile``          SIGNOFF PASS with the power goal, 5.886 mW;
+                                +14.1 ps setup at SS, +8.2 ps hold at FF
+                                (the tile of release 1.2, byte for byte)
+sign-off, ``nlm_top``           SIGNOFF PASS with the power goal, 109.74
+                                mW, the tile judged by its own run; +54.1 ps
+                                setup at SS, +7.2 ps hold at FF
+release bars, both levels       pass, no open item (28 and 30 checks)
+own check ``targets``           pass, with leakage at TT and SS, the SLVT
+                                share and the hold buffers against release
+                                1.1's figures
+own check ``scan_shift``        pass, 16 top chains and 4 tile chains
+own check ``four_state``        pass
+own check ``flat_timing``       pass, every tile's loops met at SS and FF
+own check ``views``             pass, every LEF and Liberty read back
+own check ``models``            pass, every model within 5.0 ps of its
+                                netlist at the ports
+hand-off manifest               29 files with checksums; status signed off
+CI (``make ci``)                pass from a clean clone of e6a9a2f with an
+                                empty HOME (744 s)
+mutant proofs                   ``make mutant-proofs`` passed at e6a9a2f
+==============================  ==========================================
+
+The README's table gives the targets against the measured results, beside
+those of releases 1.2 and 1.1, with the power of each level by class.
+
+
+Known limits
+============
+
+- Sign-off counts each tile at its own bench's power (5.89 mW). Under the
+  block's sustained workload a tile draws 18.83 mW (the project's flat power
+  run): the block never holds a tile, and its strips carry about three times
+  the bench's data activity.
+- The block's power under its own workload is 202.24 mW in the flat power
+  run (without sign-off's 1.0 mW per line buffer), well above sign-off's figure.
+- At the top, the strip broadcast's repair buffers (7.85 mW) were not
+  replanned: their power is mostly that of the broadcast's wires and the tiles'
+  pins, and a layer plan could take an estimated 0.5 mW off the wire; no
+  buffering plan was run. The tile's clock tree drivers are still SLVT (0.0023
+  mW of leakage at TT), and threshold recovery runs at the tile only.
+- The register port's held request (41 bits, ``reg_clk``) and its ``clk``
+  read data (32 bits) hold their values without a clock gate, since their
+  outputs start the port's bounded crossings, and synthesis gates no such
+  register; nor do the port's four one-bit handshake flags (too small a set)
+  and the read data returned on ``reg_clk`` (32 bits), for a reason not found.
+  One 4-flop gate is open in every cycle of the workload.
+- The stream inputs' hold chains hold 396 buffers (682 in release 1.1), not
+  half, and the chains' first hops from the ``scan_in`` ports take 91 hold
+  buffers.
+- The top's IR drop (1.38% on VDD) and the skew over its own registers (51.7
+  ps at SS) rose with this release's layout (1.09% and 34.6 ps in release
+  1.2), within their limits; the causes were not traced.
+- ``reg_ack``'s 5th ``reg_clk`` edge rests on the 350 ps crossing bounds and
+  on a simulation outside the repository; no bench case measures it against
+  wire delays.
+- Two mutants of the sign-off's draw survive, one in the top's feeder and one
+  in the tile's input stage. The mutant bars pass, and each mutant is proved
+  equivalent to the RTL (review table, rows M1 and M2), the tile's under the
+  tile protocol's driver rules, with the input stage's relation rewritten for
+  the gated strip registers.
+- The line buffers have a typical view only. The block's power, the top's IR
+  drop, the timing of the paths into and out of the line buffers and the top
+  models' minimum period rest on it and are estimates. Sign-off takes the
+  buffers as black boxes at their LEF pins in DRC and LVS.
+- The DRC deck runs on drawn windows. On the 1.2.1 layouts the draws reached 36
+  of the tile's 70 windows of 10 um and 314 of the top's 1,566, and found no
+  marker beyond the stock rules. Windows that no draw reached were not
+  checked.
+- The flat timing across the hierarchy is the project's own check, not the
+  sign-off's, which times the top against the tile's models.
+- Two limits of the frame-start pairing rule stand as specified: a stray frame
+  of four rows or fewer is not caught, and frames whose cameras differ by more
+  than four rows cost the next frame.
+
+
+Release 1.2
+===========
 
 Release 1.2 is commit 1151803, the power recovery of the 1.2 GHz grade: the
 same function, clock (833 ps), outlines and benches as release 1.1, with less
@@ -19,11 +181,13 @@ top's power recovery to it. Its tile and its hand-off views of the tile are
 the same as this release's, byte for byte; the top's layout, netlist and views
 differ. Commit 60d4c9a, on a clean build of commit b9dba90, failed its own
 targets check on the tile's utilization (56.2%). Both stay buildable, and their
-figures are kept in the run record.
+figures are kept in the run record. Release 1.2 itself was signed off from its
+own clean build, with the block at 110.13 mW and the top at +24.6 ps of setup
+and +7.2 ps of hold, and stays buildable from a clean clone.
 
 
 Changes since release 1.1
-=========================
+-------------------------
 
 =============================  ==================================================
 change                         reason and effect
@@ -65,119 +229,6 @@ power breakdown takes a        one cell of the top's table has -0.7 pW of
 negative internal power        internal power, which Liberty allows; the script
                                had stopped on it
 =============================  ==================================================
-
-
-Contents
-========
-
-=====================  ========================================================
-part                   where
-=====================  ========================================================
-RTL                    ``rtl/tile`` (``nlm_tile``, nine window columns),
-                       ``rtl/top`` (``nlm_top``), ``rtl/lib`` (wrappers for the
-                       line buffer, clock gate and synchronizers)
-reference model        ``model/nlm_model_pkg.sv``
-testbenches            ``tb/tile``, ``tb/top``, with the line buffer's model
-constraints            ``constraints/nlm_tile.sdc``, ``constraints/nlm_top.sdc``,
-                       modes func and shift
-synthesis and layout   ``tools/`` (make include and synthesis script),
-                       ``flow/`` (floorplan, pins, power grid, scan, clock
-                       tree, repair, routing and ECO scripts of each level)
-sign-off               ``signoff/`` (configuration and the specification's
-                       limits of each level, the top's feed points)
-own checks             ``verify/`` with bad inputs in ``tests/cases``
-documents              specification, ports and registers, review table,
-                       integration notes, this page
-run records            ``runs/``
-hand-off package       ``build/handoff/`` after ``make signoff``: GDS, DEF,
-                       LEF, timing models of each mode at SS, TT and FF,
-                       netlist, SPEF, SDC of each mode and the pin orders of
-                       both levels, the flat timing report and a manifest with
-                       checksums
-=====================  ========================================================
-
-
-How it was built and checked
-============================
-
-The build is ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
-in a clean clone of commit 1151803, with an empty ``build/``. It synthesizes
-and lays out the tile, runs the timing ECO with the threshold recovery, signs
-the tile off, builds the top with the tile's views, runs the top's ECO, signs
-the top off, writes the top's views, runs the project's own checks and gathers
-the hand-off package; it exited 0. Then ``signoff run --release`` ran on each
-level, each with its own output folder.
-
-==============================  ==========================================
-check                           result
-==============================  ==========================================
-sign-off, ``nlm_tile``          SIGNOFF PASS with the power goal, 5.886 mW;
-                                +14.1 ps setup at SS, +8.2 ps hold at FF
-sign-off, ``nlm_top``           SIGNOFF PASS with the power goal, 110.13
-                                mW, the tile judged by its own run; +24.6 ps
-                                setup at SS, +7.2 ps hold at FF
-release bars, both levels       pass, no open item (28 and 30 checks)
-own check ``targets``           pass; the tile's utilization 58.1% (57% to
-                                59%)
-own check ``scan_shift``        pass, 16 top chains and 4 tile chains
-own check ``four_state``        pass
-own check ``flat_timing``       pass, every tile's loops met at SS and FF
-own check ``views``             pass, every LEF and Liberty read back
-own check ``models``            pass, every model within 5.0 ps of its
-                                netlist at the ports
-hand-off manifest               29 files with checksums; status signed off
-CI (``make ci``)                pass from a clean clone of 1151803 with an
-                                empty HOME (13 minutes)
-==============================  ==========================================
-
-The README's table gives the targets against the measured results, beside
-those of release 1.1, with the power of each level by class.
-
-
-Known limits
-============
-
-- Sign-off counts each tile at its own bench's power (5.89 mW). Under the
-  block's sustained workload a tile draws 18.83 mW (the project's flat power
-  run): the block never holds a tile, and its strips carry about three times
-  the bench's data activity.
-- The block's power under its own workload is 202.57 mW in the flat power
-  run (without sign-off's 1.0 mW per line buffer), well above sign-off's figure.
-- At the top, the strip broadcast's repair buffers (7.46 mW) were not
-  replanned: their power is mostly that of the broadcast's wires and the tiles'
-  pins, and a layer plan could take an estimated 0.5 mW off the wire; no
-  buffering plan was run. The tile's clock tree drivers are still SLVT (0.0023
-  mW of leakage at TT), and threshold recovery runs at the tile only.
-- The register block's pending set (281 bits) and the register port's held
-  request and read data hold their values without a clock gate, since the
-  register port's crossing bounds touch their enables or outputs; nor do the
-  port's four one-bit handshake flags (too small a set) and the read data
-  returned on ``reg_clk``, for a reason not found. One 4-flop gate is open in
-  every cycle of the workload.
-- The stream inputs' hold chains fell by 36% (682 to 437 buffers), not by
-  half, and the chains' first hops from the ``scan_in`` ports take 108 hold
-  buffers.
-- The own targets check holds the SLVT limit of 25% and the placed cells, not
-  the release's targets of leakage, SLVT share (15.7%) and hold buffers; those
-  are measured by ``make power-report`` and counted in the run records.
-- Two mutants of the sign-off's draw survive, one in the top's feeder and one
-  in the tile's input stage. The mutant bars pass, and each mutant is proved
-  equivalent to the RTL (review table, rows M1 and M2), the tile's under the
-  tile protocol's driver rules, with the input stage's relation rewritten for
-  the gated strip registers.
-- The line buffers have a typical view only. The block's power, the top's IR
-  drop, the timing of the paths into and out of the line buffers and the top
-  models' minimum period rest on it and are estimates. Sign-off takes the
-  buffers as black boxes at their LEF pins in DRC and LVS.
-- The DRC deck runs on drawn windows. On the 1.2 layouts the draws reached 36
-  of the tile's 70 windows of 10 um and 314 of the top's 1,566, and found no
-  marker beyond the stock rules. Windows that no draw reached were not
-  checked.
-- The flat timing across the hierarchy is the project's own check, not the
-  sign-off's, which times the top against the tile's models.
-- Two limits of the frame-start pairing rule stand as specified: a stray frame
-  of four rows or fewer is not caught, and frames whose cameras differ by more
-  than four rows cost the next frame.
 
 
 Earlier releases

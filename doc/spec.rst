@@ -966,16 +966,22 @@ changes, each from a report of the run records "Where the power goes in release
   pin's path to its synchronizer in one period, so that synthesis gates the
   enables behind the synchronous reset too (run record "Power recovery at the
   top"). The top's own cells went from 24.51 to 20.14 mW.
+* Release 1.2.1: the register port copies its held request into ``clk`` so
+  that the register block's pending set takes a clock gate (section
+  Crossings), the top's synthesis takes no SLVT cell, and the top's ECO
+  repairs hold to 6 ps. The top's own cells draw 19.74 mW (run record
+  "Release 1.2.1").
 
 =====================  ========================================
 figure                 value
 =====================  ========================================
-block power            110.13 mW at TT on the sustained workload at 833 ps,
+block power            109.74 mW at TT on the sustained workload at 833 ps,
                        with each tile at its own 5.886 mW (run record
-                       "Release 1.2"; release 1.1: 143.4 mW and 8.99 mW)
+                       "Release 1.2.1"; release 1.2: 110.13 mW; release 1.1:
+                       143.4 mW and 8.99 mW)
 IR drop, tile          0.30%, in the tile's sign-off of the same build
-IR drop, top           1.09% on VDD and 0.98% on VSS from the bump pads, in
-                       the same build
+IR drop, top           1.38% on VDD and 1.20% on VSS from the bump pads, in
+                       the same build (release 1.2: 1.09% and 0.98%)
 =====================  ========================================
 
 
