@@ -25,12 +25,9 @@ a pin with a bounded crossing, and the pending set's write enables started on th
 ``u_reg_port.hold_*`` of the ``reg_clk`` domain. The ``clk`` side now copies the held request in the
 first cycle of the synchronized request (``copy_write``, ``copy_addr``, ``copy_wdata``) and starts the
 access from the copy one cycle later, so the register block's enables start from ``clk`` registers
-alone. Synthesis of the top alone (outside the flow) then counted::
-
-    before: [SEQ-011] module nlm_top: 1706 clock gates for 10096 bits, of which 0 keep a multiplexer; no gate for 90 bits in small sets and 0 with a late or untimed enable
-    after:  [SEQ-011] module nlm_top: 1766 clock gates for 10418 bits, of which 0 keep a multiplexer; no gate for 91 bits in small sets and 0 with a late or untimed enable
-
-(those two runs had no bank width; the flow's 32-bit banks give fewer gates for the same bits). In the
+alone. Synthesis of the top alone (outside the flow, without a bank width) then counted 10,418 gated
+bits in 1,766 gates, against 10,096 in 1,706 before the change; the flow's 32-bit banks put the same
+10,418 bits behind 395 gates (the synthesis lines are in the tools' document "Log excerpts"). In the
 second run's netlist every flop of the pending set and of the copy is clocked by a gate's output, and
 the 41 bits of the held request, the 32 of the ``clk`` side's read data and the 32 of ``reg_rdata`` are
 not (a scratch script read each flop's clock net).

@@ -19,9 +19,8 @@ Causes
 
 Registers without a gate. The breakdown of the release build counts 1,015 of the top's 10,683 flops
 behind no gate, 571 of them in ``u_registers``, which hold their values between register writes. The
-synthesis log showed no reason::
-
-    Note: [SEQ-011] module nlm_top: 1626 clock gates for 9668 bits, of which 0 keep a multiplexer; no gate for 1 bits in small sets and 0 with a late or untimed enable
+synthesis log showed no reason: it counted 9,668 bits in 1,626 gates, 1 bit in small sets and none
+with a late or untimed enable (the line is in the tools' document "Log excerpts").
 
 Synthesis of the top alone (about five seconds a run, outside the flow) with one part of the
 constraints left out at a time found the cause: without the bound on ``rst_n``'s path to its
@@ -34,9 +33,10 @@ analysis holds off in the flow mode. Commit 7e11d8f keeps that bound in the sign
 flow mode, which synthesis and the layout read, times the wire as a plain one-period input path,
 which is stricter. The tools' README says which synthesis behaviour is behind it.
 
-The clock tree. The release build's tree step aimed its leaves at the libraries' pace::
+The clock tree. The release build's tree step aimed its leaves at the libraries' pace, a slew of
+37.5 ps at the registers, with 64 pins at most on a leaf (the tree step's line is in the tools'
+document "Log excerpts")::
 
-    [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 37.5 ps at the registers (the libraries' pace and -load_ratio; -max_slew sets another) and drive 64 pin(s) at most (the most that a leaf drives).
     [INFO CTS-0018]     Created 517 clock buffers.
     [INFO CTS-0901]  Latency 361.6 - 534.0 ps, skew 172.4 ps, largest slew at a register 45.5 ps, wire 26917 um
 
