@@ -61,9 +61,9 @@ signoff-top: top-route
 	    { echo "the feed points changed: copy $(TOP_DIR)/final/$(TOP)_power.toml to signoff/ and commit it"; exit 1; }
 	$(SIGNOFF) run signoff/nlm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/nlm_top
 
-# The project's own checks on the last build's final layouts. Every
-# check runs; the target fails on any failure that signoff/pending does not list as checks:NAME.
-OWN_CHECKS := targets scan_shift four_state flat_timing views models
+# The project's own checks on the last build's final layouts, and the register port's timing on the RTL.
+# Every check runs; the target fails on any failure that signoff/pending does not list as checks:NAME.
+OWN_CHECKS := targets scan_shift four_state flat_timing views models reg_port_timing
 checks:
 	@mkdir -p $(BUILD_DIR)/checks
 	@status=0; for check in $(OWN_CHECKS); do \
