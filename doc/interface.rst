@@ -471,9 +471,11 @@ it keeps the value of the last read.
 ``reg_ack`` rises at the 5th ``reg_clk`` edge, counting the first edge that
 samples ``reg_req`` high as the 1st (the 6th when a synchronizer sample is
 marginal), plus any wait for the tile load or a ``clk`` reset. It falls at the
-2nd edge after the first edge that samples ``reg_req`` low. With a master that
-answers in one cycle, an access takes about 8 to 9 ``reg_clk`` cycles (40 to
-45 ns), so an update of ten writes takes about 0.45 us.
+2nd edge after the first edge that samples ``reg_req`` low. The own check
+"Register port timing" (``make check-reg_port_timing``) holds both edges at
+every phase of the two clocks, with the synchronizer wires at their bound. With
+a master that answers in one cycle, an access takes about 8 to 9 ``reg_clk``
+cycles (40 to 45 ns), so an update of ten writes takes about 0.45 us.
 
 
 Resets

@@ -1191,26 +1191,32 @@ specification and the ports and registers document, independently of the RTL.
 Resets are applied at exactly the minimum lengths above.
 
 Short scripts of the project cover what the testbenches and sign-off do not.
-``make checks`` runs them on the final layouts, and the own checks' README under
-verify/ gives their cases and figures.
+``make checks`` runs them, on the final layouts except reg_port_timing, which
+runs on the RTL, and the own checks' README under verify/ gives their cases and
+figures.
 
-============  ==============================================================
-check         what it holds
-============  ==============================================================
-scan_shift    every chain of the final netlists shifts a pattern through in
-              exactly its traced length and polarity, in four-state
-              simulation, the top with the tiles' own netlists inside
-four_state    no control output is unknown after reset, at both levels
-flat_timing   the top with all eight tiles from their own netlists and
-              parasitics has no negative setup or hold slack at SS and FF in
-              both modes, and each tile's accumulator loops are reported
-targets       SLVT share, tile utilization and aspect ratio, the top's aspect
-              ratio and channels, and the pin sides and orders of both levels
-views         every LEF and Liberty of the hand-off package reads back with
-              the final netlist's pins, directions and bus widths
-models        each level's timing models give the boundary slacks of its
-              netlist with the delivered parasitics, within the tolerance of
-              the integration notes
-============  ==============================================================
+===============  ==============================================================
+check            what it holds
+===============  ==============================================================
+scan_shift       every chain of the final netlists shifts a pattern through in
+                 exactly its traced length and polarity, in four-state
+                 simulation, the top with the tiles' own netlists inside
+four_state       no control output is unknown after reset, at both levels
+flat_timing      the top with all eight tiles from their own netlists and
+                 parasitics has no negative setup or hold slack at SS and FF in
+                 both modes, and each tile's accumulator loops are reported
+targets          SLVT share, tile utilization and aspect ratio, the top's aspect
+                 ratio and channels, and the pin sides and orders of both levels
+views            every LEF and Liberty of the hand-off package reads back with
+                 the final netlist's pins, directions and bus widths
+models           each level's timing models give the boundary slacks of its
+                 netlist with the delivered parasitics, within the tolerance of
+                 the integration notes
+reg_port_timing  on the register port's RTL with each synchronizer wire at its
+                 bound, ``reg_ack`` rises and falls at the promised edges at
+                 every phase of the two clocks
+===============  ==============================================================
 
-All six pass on the build of the run record "Release 1.1".
+The first six pass on the build of the run record "Release 1.1".
+reg_port_timing passes on the RTL of release 1.2.1, and fails with 420 ps on
+each wire (the own checks' document "Register port timing").
