@@ -41,7 +41,8 @@
       "+test=hold +seed=5",
       "+test=config +seed=6",
       "+test=reset +seed=7",
-      "+test=latency +seed=8"
+      "+test=latency +seed=8",
+      "+test=workload +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

@@ -742,6 +742,139 @@ module nlm_tile_tb;
     end
   endtask
 
+  // Sustained workload. The tile gets what one tile of the top gets in the
+  // top's workload test: the configuration words that the feeder loaded, and
+  // one frame of the same surface, whose parameters were read off that frame
+  // (offset 197, slopes 5 and 2, noise 21, mono shift 7), with the same
+  // stripe, rows, disparities and strip order. Strips go back to back.
+  localparam int WORKLOAD_STRIPE = 1456;
+  localparam int WORKLOAD_ROWS = 4;
+  localparam int WORKLOAD_OFFSET = 197;
+  localparam int WORKLOAD_SLOPE_X = 5;
+  localparam int WORKLOAD_SLOPE_Y = 2;
+  localparam int WORKLOAD_NOISE = 21;
+  localparam int WORKLOAD_SHIFT = 7;
+  localparam logic [31:0] WORKLOAD_CONFIG [9] = '{
+    32'hD69D_C174, 32'h1F3C_6559, 32'h8011_1EA9, 32'h6D7B_216A, 32'h5300_A3D8,
+    32'h512D_DD57, 32'hF6D6_E556, 32'h7699_7C2B, 32'h0000_0015
+  };
+
+  nlm_image_t workload_color;
+  nlm_image_t workload_mono;
+  int unsigned workload_disparity[$];
+  bit workload_armed = 1'b0;
+
+  // The top's window opens at this edge too
+  always @(posedge clk)
+    if (workload_armed && rst_n && strip_valid && !hold) begin
+      workload_armed = 1'b0;
+      $display("FIGURE workload_start_ns %0.3f", $realtime);
+    end
+
+  // One configuration word, left on the bus as the feeder leaves it
+  task automatic cfg_write_held(logic [3:0] address, logic [31:0] data);
+    cfg_valid <= 1'b1;
+    cfg_addr <= address;
+    cfg_data <= data;
+    @(negedge clk);
+    if (sampled_rst_n)
+      config_apply(address, data);
+    cfg_valid <= 1'b0;
+  endtask
+
+  // Noisy slope folded into 0 to 1023
+  function automatic bit [9:0] workload_surface(int row, int column);
+    int value = WORKLOAD_OFFSET + row * WORKLOAD_SLOPE_Y + column * WORKLOAD_SLOPE_X +
+                ((row * 7 + column * 13) % 17) * 9 + int'(random_below(WORKLOAD_NOISE + 1)) -
+                WORKLOAD_NOISE / 2;
+    value = value % 2048;
+    if (value < 0)
+      value = -value;
+    if (value > 1023)
+      value = 2047 - value;
+    return 10'(value);
+  endfunction
+
+  task automatic workload_frame();
+    int unsigned rows = WORKLOAD_ROWS + 10;
+    int unsigned color_columns = 4 * ((WORKLOAD_STRIPE + W + 3 + 3) / 4);
+    int unsigned mono_columns = 4 * ((WORKLOAD_STRIPE + W + 66 + 3) / 4);
+    int unsigned groups = (WORKLOAD_STRIPE + 7) / 8;
+
+    workload_color.delete();
+    workload_mono.delete();
+    for (int unsigned row = 0; row < rows; row++) begin
+      nlm_row_t color_row;
+      nlm_row_t mono_row;
+      for (int unsigned column = 0; column < color_columns; column++)
+        color_row.push_back(workload_surface(int'(row), int'(column)));
+      for (int unsigned column = 0; column < mono_columns; column++)
+        mono_row.push_back(workload_surface(int'(row), int'(column) - WORKLOAD_SHIFT));
+      workload_color.push_back(color_row);
+      workload_mono.push_back(mono_row);
+    end
+
+    workload_disparity.delete();
+    for (int unsigned group = 0; group < WORKLOAD_ROWS * groups; group++)
+      case (random_below(8))
+        0: workload_disparity.push_back(64 + random_below(192));
+        1: workload_disparity.push_back(8);
+        default: workload_disparity.push_back((WORKLOAD_SHIFT + random_below(3) + 62) % 64);
+      endcase
+  endtask
+
+  task automatic test_workload();
+    int unsigned groups = (WORKLOAD_STRIPE + 7) / 8;
+    int unsigned tile = random_below(8);
+
+    workload_frame();
+    wait_idle();
+    for (int unsigned address = 0; address < config_words; address++)
+      cfg_write_held(4'(address), WORKLOAD_CONFIG[address]);
+    repeat (8)
+      @(negedge clk);
+
+    workload_armed = 1'b1;
+    for (int unsigned y = 0; y < WORKLOAD_ROWS; y++)
+      for (int unsigned group = 0; group < groups; group++) begin
+        int unsigned x0 = 8 * group;
+        int unsigned disparity = workload_disparity[y * groups + group];
+        nlm_group_t strips;
+        nlm_slices_t slices;
+        int unsigned value;
+        int unsigned by_image;
+
+        nlm_group_strips(workload_color, workload_mono, x0, y, disparity, W, strips);
+        for (int unsigned row = 0; row < strip_rows; row++)
+          slices[row] = nlm_tile_slice(strips[row], tile, W);
+        value = nlm_strip_pixel(slices, W, table_entries, shift_color, shift_mono, self_weight);
+        by_image = nlm_pixel(workload_color, workload_mono, x0 + tile, y, disparity, W,
+                             table_entries, shift_color, shift_mono, self_weight);
+        if (by_image != value)
+          fail($sformatf("model: image level %0d, strip level %0d", by_image, value));
+
+        for (int unsigned row = 0; row < strip_rows; row++) begin
+          strip_send(slices[row], row);
+          if (row == 13)
+            expected.push_back('{value: value, transfer_cycle: cycle, early_holds: 0, holds: 0});
+        end
+      end
+
+    // The feeder keeps its last strip and shows the next group's flags
+    strip_valid <= 1'b0;
+    strip_first <= 1'b1;
+    strip_mono <= 1'b0;
+    strip_last <= 1'b0;
+  endtask
+
+  // Every pixel of a run without hold takes the same latency
+  task automatic latency_steady();
+    foreach (latencies[i])
+      if (latencies[i].holds != 0 || latencies[i].latency != latencies[0].latency)
+        fail($sformatf("latency %0d with %0d hold cycles, %0d before", latencies[i].latency,
+                       latencies[i].holds, latencies[0].latency));
+  endtask
+
   // Without hold every pixel takes the same latency, and each cycle of hold
   // delays a pixel by at most one cycle.
   task automatic latency_check();
@@ -803,6 +936,7 @@ module nlm_tile_tb;
       "config":     test_config();
       "reset":      test_reset();
       "latency":    test_latency();
+      "workload":   test_workload();
       default:      fail({"unknown test ", test});
     endcase
 
@@ -813,7 +947,11 @@ module nlm_tile_tb;
 
     $display("test %s seed %0d: %0d results checked, %0d cycles, at most %0d results in a hold",
              test, seed, checked, cycle, most_results_in_hold);
-    latency_check();
+    // The workload run leaves the bench's figures to the other runs
+    if (test == "workload")
+      latency_steady();
+    else
+      latency_check();
     if (checked == 0)
       fail("no result checked");
     if (errors == 0) begin
