@@ -196,7 +196,7 @@ the weight sum is 0, straight into the output register. The divider is busy for
 The tile's latency, from the cycle in which the row-13 strip transfers at the
 port to the cycle in which ``result_valid`` is high, is exactly 19 cycles
 without ``hold``, against the 24 allowed. The tile testbench measures it in every
-run (``FIGURE latency_cycles 19`` in all eight runs of ``nlm_tile_tb``).
+run but the workload run (``FIGURE latency_cycles 19`` in each of them).
 
 Hold in the tile
 ----------------
@@ -1172,6 +1172,13 @@ caught (run record "First sign-off of the tile"). The surviving mutant holds the
 input stage's ``hold`` at 0 in its transfer term. The tile saw at most one result
 while ``hold`` was high, and the bench's assertion on results during hold still
 allows two.
+
+A ninth run (``+test=workload +seed=9``) gives the tile the traffic of one tile
+under the top's sustained workload. It loads the configuration words that the
+feeder loads there and sends one frame of the same surface, stripe, rows and
+disparities, with strips back to back and ``hold`` low. Every result is checked
+against the model. The run prints ``FIGURE workload_start_ns`` at the edge of
+its first strip, where a power window can open, and no latency figure.
 
 The top testbench (``nlm_top_tb``) checks whole frames, stalls, malformed input,
 realignment after stray frame starts, commits and resets, and measures
