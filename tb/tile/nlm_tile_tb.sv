@@ -795,12 +795,19 @@ module nlm_tile_tb;
     return 10'(value);
   endfunction
 
-  task automatic workload_frame();
+  // The frame is drawn from a state of its own, so that every simulator builds
+  // the same frame whatever order the other processes draw in at this edge.
+  task automatic workload_frame(int unsigned seed, output int unsigned tile);
+    longint unsigned saved_state = random_state;
     int unsigned rows = WORKLOAD_ROWS + 10;
     int unsigned color_columns = 4 * ((WORKLOAD_STRIPE + W + 3 + 3) / 4);
     int unsigned mono_columns = 4 * ((WORKLOAD_STRIPE + W + 66 + 3) / 4);
     int unsigned groups = (WORKLOAD_STRIPE + 7) / 8;
 
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+    repeat (4)
+      void'(random32());
+    tile = random_below(8);
     workload_color.delete();
     workload_mono.delete();
     for (int unsigned row = 0; row < rows; row++) begin
@@ -821,13 +828,14 @@ module nlm_tile_tb;
         1: workload_disparity.push_back(8);
         default: workload_disparity.push_back((WORKLOAD_SHIFT + random_below(3) + 62) % 64);
       endcase
+    random_state = saved_state;
   endtask
 
-  task automatic test_workload();
+  task automatic test_workload(int unsigned seed);
     int unsigned groups = (WORKLOAD_STRIPE + 7) / 8;
-    int unsigned tile = random_below(8);
+    int unsigned tile;
 
-    workload_frame();
+    workload_frame(seed, tile);
     wait_idle();
     for (int unsigned address = 0; address < config_words; address++)
       cfg_write_held(4'(address), WORKLOAD_CONFIG[address]);
@@ -936,7 +944,7 @@ module nlm_tile_tb;
       "config":     test_config();
       "reset":      test_reset();
       "latency":    test_latency();
-      "workload":   test_workload();
+      "workload":   test_workload(seed);
       default:      fail({"unknown test ", test});
     endcase
 
