@@ -13,12 +13,13 @@ POWER_FLAT_TILE_SIGNOFF ?= $(POWER_FLAT_BUILD)/signoff/$(TILE)/report.json
 POWER_FLAT_LIBS := $(TYPICAL_LIBS) $(RAM_LIB)
 
 # workloads: the top's sustained workload as design.json lists it, and the run of the tile bench
-# that the tile's sign-off takes for its power
+# that carries one tile's traffic under it, timed from the FIGURE that POWER_FLAT_TILE_WINDOW names
 POWER_FLAT_PLUSARGS := +test=workload +period_ns=0.833
 POWER_FLAT_BENCH_TOP := nlm_top_tb
 POWER_FLAT_BENCH_FILES := $(addprefix $(PROJECT_ROOT)/,model/nlm_model_pkg.sv tb/models/fakeram_256x64.sv \
     tb/top/nlm_top_bench_pkg.sv tb/top/nlm_top_tb.sv)
-POWER_FLAT_TILE_PLUSARGS := +test=random +seed=1 +period_ns=0.833
+POWER_FLAT_TILE_PLUSARGS := +test=workload +seed=9 +period_ns=0.833
+POWER_FLAT_TILE_WINDOW := workload_start_ns
 POWER_FLAT_TILE_BENCH_TOP := nlm_tile_tb
 POWER_FLAT_TILE_BENCH_FILES := $(addprefix $(PROJECT_ROOT)/,model/nlm_model_pkg.sv tb/tile/nlm_tile_tb.sv)
 POWER_FLAT_PROBE := $(PROJECT_ROOT)/verify/power_flat/power_flat_probe.sv
@@ -28,6 +29,14 @@ POWER_FLAT_TILES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_ti
 # A pin without simulated activity gets the timer's propagated estimate; above this share of a
 # level's or a tile's pins the figures are not taken.
 POWER_FLAT_UNANNOTATED_MAX_PCT ?= 0.5
+
+# The tile bench's run must match the top's workload: at each port, duty and toggle rate within this
+# share of the top's figure, or within the absolute margin where the top's figure is below the floor,
+# and the tile's total power within this share of the mean of the eight tiles.
+POWER_FLAT_PORT_SHARE := 0.10
+POWER_FLAT_PORT_MARGIN := 0.02
+POWER_FLAT_PORT_FLOOR := 0.2
+POWER_FLAT_POWER_SHARE := 0.05
 
 # POWER_FLAT_CASE names a bad input of tests/cases/power_flat, whose lines set the variables above.
 POWER_FLAT_CASE ?=
@@ -92,5 +101,8 @@ power-flat: power-flat-simulate
 	$(call power_flat_session,tile_workload,$(TILE),$(POWER_FLAT_TILE_NETLIST),$(POWER_FLAT_TILE_SPEF),none,tile_workload_pins.saif,$(POWER_FLAT_BENCH_TOP)/dut/$(firstword $(POWER_FLAT_TILES)),$(wordlist 1,2,$(POWER_FLAT_CLOCKS)))
 	@$(PYTHON) -B $(POWER_FLAT_SOURCES)/summary.py --dir $(POWER_FLAT_DIR) --tiles $(POWER_FLAT_TILES) \
 	    --signoff $(POWER_FLAT_TILE_SIGNOFF) --unannotated-max $(POWER_FLAT_UNANNOTATED_MAX_PCT) \
+	    --tile-run '$(POWER_FLAT_TILE_PLUSARGS)' --port-share $(POWER_FLAT_PORT_SHARE) \
+	    --port-margin $(POWER_FLAT_PORT_MARGIN) --port-floor $(POWER_FLAT_PORT_FLOOR) \
+	    --power-share $(POWER_FLAT_POWER_SHARE) \
 	    --inputs $(POWER_FLAT_TOP_NETLIST) $(POWER_FLAT_TOP_SPEF) $(POWER_FLAT_TILE_NETLIST) $(POWER_FLAT_TILE_SPEF) \
 	    --report $(POWER_FLAT_REPORT)

@@ -1,4 +1,7 @@
-"""Table of the flat power run: each tile under the top's workload beside the tile bench's figure."""
+"""Table of the flat power run: each tile under the top's workload beside the tile bench's figure.
+
+It also judges the tile bench's run against the top's workload, at the tile's ports and in total power.
+"""
 
 import argparse
 import json
@@ -73,11 +76,17 @@ def main():
     parser.add_argument("--tiles", nargs="+", required=True)
     parser.add_argument("--signoff", required=True, help="the tile's sign-off report (JSON)")
     parser.add_argument("--unannotated-max", type=float, required=True, help="percent of pins")
+    parser.add_argument("--tile-run", required=True, help="the tile bench's plusargs")
+    parser.add_argument("--port-share", type=float, required=True)
+    parser.add_argument("--port-margin", type=float, required=True)
+    parser.add_argument("--port-floor", type=float, required=True)
+    parser.add_argument("--power-share", type=float, required=True)
     parser.add_argument("--inputs", nargs="+", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
     run = Path(args.dir)
     problems = []
+    tile_run = " ".join(word.lstrip("+") for word in args.tile_run.split() if not word.startswith("+period_ns="))
 
     try:
         flat = read_facts(run / "flat" / "power.tsv")
@@ -124,6 +133,7 @@ def main():
         closed = log_line(run / "netlist.log", r"^POWER WINDOW close ([0-9.]+) ns, (\d+) cycles, strip valid in (\d+)$")
         rate = log_line(run / "netlist.log", r"^FIGURE mpixels_per_s ([0-9.]+)$")
         bench_run = log_line(run / "tile_bench.log", r"^test .*: (\d+) results checked, (\d+) cycles")
+        bench_window = log_line(run / "tile_window_ns.txt", r"^([0-9.]+)$")
     except (Missing, OSError, KeyError, ValueError, json.JSONDecodeError) as error:
         print(f"power_flat: FAIL ({error})")
         return 1
@@ -153,8 +163,8 @@ def main():
 
     comparison = table(
         ["tile", "workload", "internal mW", "switching mW", "leakage mW", "total mW"],
-        [["sign-off of the tile", "tile bench, test=random seed=1"] + milliwatts(signoff_power),
-         ["this run, tile alone", "tile bench, test=random seed=1"] + milliwatts(bench_power["design"]),
+        [["sign-off of the tile", "its own power run"] + milliwatts(signoff_power),
+         ["this run, tile alone", f"tile bench, {tile_run}"] + milliwatts(bench_power["design"]),
          ["this run, mean of eight", "top, test=workload"] + milliwatts(mean)])
 
     first = args.tiles[0]
@@ -162,7 +172,7 @@ def main():
                   for group in ("Sequential", "Combinational", "Clock")]
     group_rows.append(["total", f"{signoff_power[3]:.3f}", f"{bench_power['design'][3]:.3f}",
                        f"{alone_power['design'][3]:.3f}"])
-    group_table = table(["group (timer's)", "sign-off, tile bench mW", "this run, tile bench mW",
+    group_table = table(["group (timer's)", "sign-off mW", f"this run, {tile_run} mW",
                          f"this run, {first} on the top's workload mW"], group_rows)
 
     # ports
@@ -172,13 +182,34 @@ def main():
     bench_by_port = {row["port"]: row for row in bench_ports}
     port_rows = []
     for port, rows_of_port in by_port.items():
-        duties = [float(row["duty"]) for row in rows_of_port]
-        toggles = [float(row["toggles_per_cycle"]) for row in rows_of_port]
+        if port not in bench_by_port:
+            print(f"power_flat: FAIL (no port {port} in the tile bench's activity)")
+            return 1
         spread = lambda values: f"{min(values):.3f}" if max(values) - min(values) < 0.0005 \
             else f"{min(values):.3f} to {max(values):.3f}"
-        port_rows.append([port, rows_of_port[0]["bits"], f"{float(bench_by_port[port]['duty']):.3f}",
-                          f"{float(bench_by_port[port]['toggles_per_cycle']):.3f}", spread(duties), spread(toggles)])
-    port_table = table(["port", "bits", "bench duty", "bench toggles/cycle", "top duty", "top toggles/cycle"], port_rows)
+        cells = [port, rows_of_port[0]["bits"]]
+        misses = []
+        for figure, column in (("duty", "duty"), ("toggle rate", "toggles_per_cycle")):
+            values = [float(row[column]) for row in rows_of_port]
+            top = sum(values) / len(values)
+            bench_value = float(bench_by_port[port][column])
+            allowed = args.port_margin if top < args.port_floor else args.port_share * top
+            cells += [spread(values), f"{bench_value:.3f}"]
+            if abs(bench_value - top) > allowed + 5e-5:
+                misses.append(figure)
+                problems.append(f"{port} {figure} {bench_value:.3f} on the tile bench against {top:.3f} in the top "
+                                f"(at most {allowed:.3f} apart)")
+        port_rows.append(cells + ["miss: " + ", ".join(misses) if misses else "pass"])
+    port_table = table(["port", "bits", "top duty", "bench duty", "top toggles/cycle", "bench toggles/cycle",
+                        "verdict"], port_rows)
+
+    # total power of the tile alone on the bench's run
+    bench_total = bench_power["design"][3]
+    power_gap = (bench_total - mean[3]) / mean[3] if mean[3] else float("inf")
+    if abs(power_gap) > args.power_share:
+        problems.append(f"the tile alone on {tile_run} draws {bench_total:.3f} mW against {mean[3]:.3f} mW, "
+                        f"the mean of the eight in the top ({100 * power_gap:+.1f}%, at most "
+                        f"{100 * args.power_share:.0f}%)")
 
     window_cycles = int(closed.group(2))
     valid_cycles = int(closed.group(3))
@@ -202,19 +233,24 @@ def main():
         "",
         f"Drivers without parasitics: {drivers[0]} in the flat run, {bench_drivers[0]} in the tile's own run.",
         "",
-        "The tile's sign-off counts the tile bench's own workload. The same method on that run (the tile",
-        f"netlist and SPEF, {int(bench_run.group(2))} cycles, {int(bench_run.group(1))} results) stands beside it, so that the",
-        "difference between the workloads can be told from that of the methods.",
+        f"The same method ran on the tile alone, on the tile bench's run ``{tile_run}`` (the tile netlist and",
+        f"SPEF, activity from {float(bench_window.group(1)):.3f} ns to the bench's end; the bench passed with",
+        f"{int(bench_run.group(1))} results in {int(bench_run.group(2))} cycles). Sign-off's figure of the tile stands beside it.",
         "",
         comparison,
+        "",
+        f"The tile alone on ``{tile_run}`` draws {bench_total:.3f} mW, {100 * power_gap:+.1f}% from the mean of the",
+        f"eight tiles in the top ({mean[3]:.3f} mW), where at most {100 * args.power_share:.0f}% is allowed.",
         "",
         f"By the timer's groups, with {first} timed alone on its activity in the top run (its total",
         f"{alone_power['design'][3]:.3f} mW against {flat_power[first][3]:.3f} mW in the flat run):",
         "",
         group_table,
         "",
-        "At the tile's ports the two workloads differ as follows (duty is the share of time at 1, toggles",
-        "are counted per bit and clock cycle, the top's figures over the eight tiles).",
+        "At the tile's ports the two workloads compare as follows (duty is the share of time at 1, toggles",
+        "are counted per bit and clock cycle, the top's figures over the eight tiles). The bench's figure must",
+        f"lie within {100 * args.port_share:.0f}% of the mean of the eight, or within {args.port_margin:.2f} where that mean is below",
+        f"{args.port_floor:.1f}.",
         "",
         port_table,
         "",
