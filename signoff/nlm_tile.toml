@@ -7,11 +7,15 @@ synth = "build/nlm_tile/synth/nlm_tile.v"
 def = "build/nlm_tile/final/nlm_tile.def"
 gds = "build/nlm_tile/final/nlm_tile.gds"
 
-# The specification's power target for release 1.2 (TT, the tile's workload, 833 ps): 10% below the
-# 8.99 mW of release 1.1.
+# The specification's power target for release 1.3 (TT, 833 ps, the bench's workload run from its
+# first strip): 90% of the 20.735 mW that release 1.1's tile draws on that run.
 [[goal]]
 figure = "power_mw"
-max = 8.09
+max = 18.66
+
+[power]
+workload = "test=workload,seed=9"
+from_ns = "workload_start_ns"
 
 [[mode]]
 name = "func"
