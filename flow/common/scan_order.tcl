@@ -1,9 +1,9 @@
 # Scan chains in the order of the clock tree's leaves, once the tree is built
 # The chains were stitched by location before the tree, so a hop between neighbours often runs from a
 # flop clocked early to one clocked late, and hold repair pads it against that skew. Each chain keeps its
-# flops, its first and its last item, and its middle is put in the order in which a walk down the tree
-# meets the leaf nets. The walk takes the branches that the clock reaches last first, so that a hop
-# mostly runs from a later clock to an earlier one or stays on one leaf net.
+# last item, its first item is the flop clocked earliest near its scan_in port, and its middle is put in
+# the order in which a walk down the tree meets the leaf nets. The walk takes the branches that the clock
+# reaches last first, so that a hop mostly runs from a later clock to an earlier one or stays on one leaf net.
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -35,6 +35,21 @@ proc scan_order_driver {net} {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
     return NULL
+}
+
+# The net that a leaf net comes from, up through the clock cells
+proc scan_order_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [scan_order_driver $net]
+        if {$driver eq "NULL" || ![scan_order_clock_cell $driver]} break
+        set input NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set input [$iterm getNet] }
+        }
+        if {$input eq "NULL"} break
+        set net $input
+    }
+    return $net
 }
 
 proc scan_order_center {inst} {
@@ -198,29 +213,71 @@ dict for {index items} $chains {
         }
         set ::scan_order_leaf_sum($id) [expr {$::scan_order_leaf_sum($id) + [lindex $item 5]}]
         incr ::scan_order_leaf_count($id)
-        for {set depth 0} {$depth < 64} {incr depth} {
-            set driver [scan_order_driver $net]
-            if {$driver eq "NULL" || ![scan_order_clock_cell $driver]} break
-            set input NULL
-            foreach iterm [$driver getITerms] {
-                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set input [$iterm getNet] }
-            }
-            if {$input eq "NULL"} break
-            set net $input
-        }
+        set net [scan_order_root $net]
         dict set roots [$net getId] $net
     }
 }
 foreach net [dict values $roots] { scan_order_subtree $net }
 foreach net [dict values $roots] { scan_order_walk $net }
 
+# first items
+# The scan_in ports' data count from the mean clock arrival, and the timer gives a port's path no credit for
+# the clock path that it shares with the flop, so the hold check of the first hop sets the port's early
+# arrival against the first flop's late one. Each chain therefore starts at the flop with the earliest clock
+# within 100 um of its port, taken from any chain of the same clock, and that chain takes the old first item
+# in its place. The last items stay, and so do synchronizers' first stages, tiles and chains of fewer than
+# four items.
+set radius [expr {100.0 * $micron}]
+set original $chains
+set first_before {}
+set first_after {}
+dict for {index items} $chains {
+    if {[llength $items] < 4} continue
+    set port [lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0]
+    set box [$port getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set root [[scan_order_root [lindex $items 0 2]] getId]
+    set best {}
+    dict for {other others} $chains {
+        if {[llength $others] < 4} continue
+        for {set position 0} {$position < [llength $others] - 1} {incr position} {
+            if {$position == 0 && $other != $index} continue
+            set item [lindex $others $position]
+            set inst [[lindex $item 0] getInst]
+            if {[[$inst getMaster] isBlock] || [string match *sync*first_q* [$inst getName]]} continue
+            set distance [expr {abs([lindex $item 3] - $port_x) + abs([lindex $item 4] - $port_y)}]
+            if {$distance > $radius || [[scan_order_root [lindex $item 2]] getId] != $root} continue
+            set key [list [lindex $item 5] $distance]
+            if {![llength $best] || [lindex $key 0] < [lindex $best 0 0] ||
+                ([lindex $key 0] == [lindex $best 0 0] && [lindex $key 1] < [lindex $best 0 1])} {
+                set best [list $key $other $position]
+            }
+        }
+    }
+    lappend first_before [lindex $items 0 5]
+    if {![llength $best]} {
+        lappend first_after [lindex $items 0 5]
+        continue
+    }
+    lassign $best key other position
+    set head [lindex $items 0]
+    set chosen [lindex [dict get $chains $other] $position]
+    dict set chains $index [lreplace [dict get $chains $index] 0 0 $chosen]
+    dict set chains $other [lreplace [dict get $chains $other] $position $position $head]
+    lappend first_after [lindex $chosen 5]
+}
+
 # new order and stitching
+set port_nets [dict map {index items} $original { [lindex $items 0 0] getNet }]
 set before {0 0 0}
 set after {0 0 0}
 set hops 0
 set vacated {}
 dict for {index items} $chains {
     if {[llength $items] < 4} continue
+    # The first item takes the scan input that the chain's old first item had from its port.
+    set port_net [dict get $port_nets $index]
     set groups {}
     foreach item [lrange $items 1 end-1] {
         dict lappend groups $::scan_order_rank([[lindex $item 2] getId]) $item
@@ -231,14 +288,14 @@ dict for {index items} $chains {
     }
     lappend order [lindex $items end]
     incr hops [expr {[llength $items] - 1}]
-    set before [lmap total $before value [scan_order_measure $items] { expr {$total + $value} }]
+    set before [lmap total $before value [scan_order_measure [dict get $original $index]] { expr {$total + $value} }]
     set after [lmap total $after value [scan_order_measure $order] { expr {$total + $value} }]
 
-    # The first item keeps its scan input and the last its scan output; every other scan input moves to
-    # the output of the item now ahead of it.
-    for {set position 1} {$position < [llength $order]} {incr position} {
+    # The last item keeps its scan output; every scan input moves to the output of the item now ahead of
+    # it, and the first one to the port's net.
+    for {set position 0} {$position < [llength $order]} {incr position} {
         set sink [lindex $order $position 0]
-        set source [lindex $order $position-1 1]
+        set source [expr {$position ? [lindex $order $position-1 1] : $port_net}]
         set old [$sink getNet]
         if {$old eq $source} continue
         lappend vacated [$old getName]
@@ -266,3 +323,8 @@ foreach name [lsort -unique $vacated] {
 puts [format "scan order: %d chains, %d hops; on one leaf net %d before and %d after; into a later clock %d before and %d after; length %.0f um before and %.0f after; %d buffers without loads removed" \
     [dict size $chains] $hops [lindex $before 1] [lindex $after 1] [lindex $before 2] [lindex $after 2] \
     [expr {[lindex $before 0] / $micron}] [expr {[lindex $after 0] / $micron}] $pruned]
+if {[llength $first_before]} {
+    puts [format "scan order: first items clocked at %.1f to %.1f ps before, %.1f to %.1f ps after" \
+        [tcl::mathfunc::min {*}$first_before] [tcl::mathfunc::max {*}$first_before] \
+        [tcl::mathfunc::min {*}$first_after] [tcl::mathfunc::max {*}$first_after]]
+}
