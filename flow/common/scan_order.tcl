@@ -226,13 +226,15 @@ foreach net [dict values $roots] { scan_order_walk $net }
 # arrival against the first flop's late one. Each chain therefore starts at the flop with the earliest clock
 # within 100 um of its port, taken from any chain of the same clock, and that chain takes the old first item
 # in its place. The last items stay, and so do synchronizers' first stages, tiles and chains of fewer than
-# four items.
+# four items. Only a level that sets SCAN_FIRST_NEAR_PORT does this: the tile keeps the chains of its
+# release 1.2.1 layout.
 set radius [expr {100.0 * $micron}]
 set original $chains
 set first_before {}
 set first_after {}
+set first_near_port [expr {[info exists ::env(SCAN_FIRST_NEAR_PORT)] && $::env(SCAN_FIRST_NEAR_PORT)}]
 dict for {index items} $chains {
-    if {[llength $items] < 4} continue
+    if {!$first_near_port || [llength $items] < 4} continue
     set port [lindex [[$block findBTerm "scan_in\[$index\]"] getBPins] 0]
     set box [$port getBBox]
     set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
