@@ -24,9 +24,11 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # tiles, joined to their M5 straps through M6 and M7
+# A tile draws its whole current through the vias where its M5 straps cross these straps, so they
+# run at half the core grid's pitch: at 5.4 um they held most of the block's static drop.
 define_pdn_grid -name tile -macro -cells nlm_tile -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
-add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid tile -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid tile -layer M7 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid tile -layers {M5 M6}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid tile -layers {M7 M8} -cut_pitch {0.078 0.078}
