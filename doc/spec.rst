@@ -919,7 +919,10 @@ inside a tile and 2.0% at the top (7 mV and 14 mV at the typical corner's
 0.70 V). Their drops add, because a tile is fed only through its own M5 straps.
 
 The tile's grid ends in M5 straps, which serve as its power pins. The top joins
-them through M6 and M7 and carries its own mesh on M8 and M9 over the whole die.
+them through M6 and M7 straps at 2.7 um over each tile and carries its own mesh
+on M8 and M9 over the whole die. A tile's whole current enters the top's grid
+through the vias where its M5 straps cross those M6 straps, so their pitch sets
+most of the top's drop (release 1.3, below).
 The SoC feeds the block from bumps over the M9 straps, one 16 um pad per rail
 every 50 um, which is about 9 x 5 = 45 pads per rail over the die. Sign-off takes
 each pad's footprint on the M9 straps below it as feed points, so the M9 straps
@@ -972,17 +975,30 @@ changes, each from a report of the run records "Where the power goes in release
   repairs hold to 6 ps. The top's own cells draw 19.74 mW (run record
   "Release 1.2.1").
 
-=====================  ========================================
-figure                 value
-=====================  ========================================
-block power            109.74 mW at TT on the sustained workload at 833 ps,
-                       with each tile at its own 5.886 mW (run record
-                       "Release 1.2.1"; release 1.2: 110.13 mW; release 1.1:
-                       143.4 mW and 8.99 mW)
-IR drop, tile          0.30%, in the tile's sign-off of the same build
-IR drop, top           1.38% on VDD and 1.20% on VSS from the bump pads, in
-                       the same build (release 1.2: 1.09% and 0.98%)
-=====================  ========================================
+Release 1.3 measures the block at its own workload. Up to release 1.2.1 the
+tile's power came from its testbench's first run, which holds the tile in 62% of
+its cycles, while the top never holds a tile and sends a strip in 99% of the
+cycles, with about three times the data activity. From release 1.3 the tile's
+sign-off power comes from the testbench's workload run (``+test=workload
++seed=9``, section Verification), from the edge of its first strip to its end,
+and the top's power check counts each tile at that figure. The run's duty and
+toggle rate at every port of the tile lie within a tenth of those of a tile
+inside the top (within 0.02 where the top's figure is below 0.2), and the flat
+power run gives the tile on it within 5% of each tile inside the top.
+
+On that run release 1.1's tile (its final netlist and extraction) draws 20.735
+mW, and release 1.1's block 237.43 mW: its top's 143.444 mW with each tile's
+8.987 mW replaced by 20.735 mW, which is the sum that the top's power check
+makes. The power goals of release 1.2 restated on this workload are the tile at
+most 90% and the block at most 92% of these, 18.66 mW and 218.4 mW, judged by
+sign-off. The static drop at this power must stay within 1.0% in the tile and
+2.0% at the top. Every other target of releases 1.1 and 1.2 holds. Release
+1.2.1 draws 18.629 mW per tile and 211.69 mW in all on this workload, inside
+both goals, and its tile drops 0.35%; but its top dropped 2.10% on VDD and
+2.54% on VSS, worst at the tiles' centres. The top's straps over the tiles on
+M6 and M7 therefore run at 2.7 um in place of 5.4 um (run record "Release
+1.3"). The tile, the RTL and the benches' old runs are unchanged.
+
 
 
 Sizes and margins
@@ -1094,6 +1110,13 @@ chain mixes clock domains or ends on a synchronizer's first stage. Every clock
 gate takes ``scan_en`` on its SE pin. The RTL ties ``scan_out`` to 0, and the
 top ties the tiles' ``scan_in`` to 0, because the chains exist only after layout.
 
+Once the clock tree is built, each chain is put in the order of the tree's
+leaves, so that a hop mostly runs from a later clock to an earlier one. From
+release 1.3 each top chain also starts at the flop with the earliest clock
+within 100 um of its ``scan_in`` port, since the hold check of the first hop
+sets the port's early arrival against that flop's late clock. The tile keeps
+its chains as they were.
+
 
 RTL freeze
 ==========
@@ -1117,6 +1140,7 @@ side copies the held request and runs the access from the copy (section
 Crossings), since in release 1.2's sign-off power table the register block's
 pending set, which held its value without a clock gate, drew 0.407 mW (run
 record "Release 1.2.1"). Streams, tiles and the pipeline are unchanged.
+Release 1.3 changes no RTL.
 
 The streams sit on the south edge of the top in the order of the ISP
 neighbours' ports, west to east. The x positions are those of the layout built
