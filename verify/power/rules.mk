@@ -92,3 +92,32 @@ power-cases:
 	done; \
 	[ -n "$(wildcard $(POWER_CASES)/*.tsv)" ] || { echo "no case in $(POWER_CASES)"; status=1; }; \
 	if [ $$status = 0 ]; then echo "power-cases: pass"; else echo "power-cases: FAIL"; fi; exit $$status
+
+# Worst static drop of each level and the power around it, from its sign-off folder
+IR_SPOTS_CASES := $(PROJECT_ROOT)/tests/cases/ir_spots
+
+.PHONY: ir-spots ir-spots-cases
+ir-spots:
+	@mkdir -p $(POWER_DIR)
+	@status=0; \
+	for level in $(TILE) $(TOP); do \
+	    $(PYTHON) $(POWER_SCRIPTS)/ir_spots.py --signoff $(call power_signoff,$$level) > $(POWER_DIR)/$${level}_ir_spots.txt || status=1; \
+	    echo "== $$level"; cat $(POWER_DIR)/$${level}_ir_spots.txt; \
+	done; exit $$status
+
+# Every folder under tests/cases/ir_spots must make the script fail, with the reason that its .reason file gives.
+ir-spots-cases:
+	@status=0; \
+	for case in $(sort $(wildcard $(IR_SPOTS_CASES)/*.reason)); do \
+	    name=$$(basename $$case .reason); \
+	    reason=$$(cat $$case); \
+	    if output=$$($(PYTHON) $(POWER_SCRIPTS)/ir_spots.py --signoff $(IR_SPOTS_CASES)/$$name 2>&1); then \
+	        echo "$$name: passed, and it must fail"; status=1; \
+	    elif echo "$$output" | grep -q "^ir_spots: FAIL (.*$$reason"; then \
+	        echo "$$name: failed as it must: $$(echo "$$output" | tail -1)"; \
+	    else \
+	        echo "$$name: did not fail for its reason ($$reason)"; echo "$$output"; status=1; \
+	    fi; \
+	done; \
+	[ -n "$(wildcard $(IR_SPOTS_CASES)/*.reason)" ] || { echo "no case in $(IR_SPOTS_CASES)"; status=1; }; \
+	if [ $$status = 0 ]; then echo "ir-spots-cases: pass"; else echo "ir-spots-cases: FAIL"; fi; exit $$status
