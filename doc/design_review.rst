@@ -313,17 +313,22 @@ unless they name W.
        ``clk`` reset.
      - ``nlm_top_tb`` runs ``+test=registers`` and ``+test=resets`` pass in
        the sign-off bench run of the RTL (16 of 16 items), with the top's
-       coverage and mutant bars; the timing of the 5th edge rests on the
-       bounds, which sign-off's slack check holds, and on the simulation
-       above, which is not part of the repository. Sign-off's crossings check
-       finds the 41 copied bits qualified and nothing unlisted. Closed in the
-       clean build of release 1.2.1 (run record "Release 1.2.1").
+       coverage and mutant bars; the bounds are held by sign-off's slack
+       check. Sign-off's crossings check finds the 41 copied bits qualified
+       and nothing unlisted. Closed in the clean build of release 1.2.1 (run
+       record "Release 1.2.1"). From release 1.3 the own check "Register port
+       timing" (``make check-reg_port_timing``) puts the delays on both wires
+       in simulation and takes every phase of ``clk`` against ``reg_clk`` in
+       1,666 accesses: at the 350 ps bounds every ``reg_ack`` rises at the 5th
+       edge, and at 420 ps, its bad input, 12 rise at the 6th and the check
+       fails.
 
 Not reached
 ===========
 
 These questions were not worked through and stay open: hold across the tile
 boundary at the fast corner, the joins between tile and top chains in shift
-mode, and IR drop over the tiles with real power figures. Disparity rows whose
+mode, and IR drop over the tiles with real power figures (release 1.3 judges
+it with each tile at its power under the top's workload). Disparity rows whose
 byte count does not match the row were reached only as far as R11 and the
 STATUS bit for a misplaced ``disp_tlast``.
