@@ -86,16 +86,20 @@ def main():
                   f"at {worst[1]} ({worst[2]:.3f}, {worst[3]:.3f})")
             for drop, name, x, y in spots[:args.worst]:
                 print(f"  {drop * 1e3:.2f} mV  {name}  ({x:.3f}, {y:.3f})")
-            others = [spot for spot in spots if not spot[1].startswith("u_tile")]
-            if others and others[0] is not worst:
-                spot = others[0]
-                print(f"  worst cell of the level's own: {spot[0] * 1e3:.2f} mV at {spot[1]} ({spot[2]:.3f}, {spot[3]:.3f})")
+            # A tile is one instance at the top, so the windows centre on the level's own worst cell.
+            own = [spot for spot in spots if not spot[1].startswith("u_tile")]
+            if not own:
+                raise SpotError(f"{net} has no cell of the level's own")
+            centre = own[0]
+            if centre is not worst:
+                print(f"  worst cell of the level's own: {centre[0] * 1e3:.2f} mV at {centre[1]} "
+                      f"({centre[2]:.3f}, {centre[3]:.3f})")
             for half in windows:
                 total = 0.0
                 count = 0
                 kinds = {}
                 for drop, name, x, y in spots:
-                    if abs(x - worst[2]) <= half and abs(y - worst[3]) <= half:
+                    if abs(x - centre[2]) <= half and abs(y - centre[3]) <= half:
                         power = powers.get(name, 0.0)
                         total += power
                         count += 1
