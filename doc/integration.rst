@@ -11,11 +11,11 @@ Its ports and registers are specified in the Savanna-NLM ports and registers
 document.
 
 Sign-off status: both levels are signed off at W = 9 and ``clk`` at 833 ps
-from one clean build of commit e6a9a2f, release 1.2.1 (SIGNOFF PASS for the
-tile and then for the top, with the power goals; run record "Release 1.2.1").
-Figures below come from it unless they name another run. Releases 1.2 (commit
-1151803), 1.1 (commit bd12e5d, 833 ps) and 1.0 (commit 564af77, 941 ps) stay
-buildable.
+from one clean build of commit a77ff56, release 1.3 (SIGNOFF PASS for the
+tile and then for the top, with the power goals on the block's own workload;
+run record "Release 1.3"). Figures below come from it unless they name another
+run. Releases 1.2.1 (commit e6a9a2f), 1.2 (commit 1151803), 1.1 (commit
+bd12e5d, 833 ps) and 1.0 (commit 564af77, 941 ps) stay buildable.
 
 
 Clocks
@@ -44,37 +44,40 @@ buffers are left out of the counts.
 ===========  ======  ==============  ======  =========================  =========
 clock        corner  registers       count   min / mean / max (ps)      skew (ps)
 ===========  ======  ==============  ======  =========================  =========
-``clk``      SS      every register  38,149  429.1 / 461.1 / 482.7      53.6
-``clk``      SS      the top's own   10,669  429.1 / 458.4 / 480.8      51.7
-``clk``      SS      each tile's     3,435   435.1 to 482.7 over all 8  26.6
-``reg_clk``  SS      every register  80      81.2 / 81.9 / 82.5         1.3
-``clk``      FF      every register  38,149  248.0 / 273.1 / 294.5      46.5
-``clk``      FF      the top's own   10,669  248.0 / 260.8 / 273.4      25.4
-``clk``      FF      each tile's     3,435   257.6 to 294.5 over all 8  21.4
-``reg_clk``  FF      every register  80      44.6 / 45.4 / 45.9         1.3
+``clk``      SS      every register  38,149  407.0 / 443.4 / 465.2      58.2
+``clk``      SS      the top's own   10,669  407.0 / 439.5 / 465.2      58.2
+``clk``      SS      each tile's     3,435   413.8 to 464.0 over all 8  26.6
+``reg_clk``  SS      every register  80      66.9 / 67.8 / 68.9         2.0
+``clk``      FF      every register  38,149  238.4 / 265.8 / 288.9      50.4
+``clk``      FF      the top's own   10,669  238.4 / 253.4 / 273.1      34.7
+``clk``      FF      each tile's     3,435   247.8 to 288.9 over all 8  21.4
+``reg_clk``  FF      every register  80      35.7 / 37.0 / 37.7         2.0
 ===========  ======  ==============  ======  =========================  =========
 
-Under the 5% variation the earliest and latest arrivals of ``clk`` are 398.3
-and 517.4 ps at SS, and 230.1 and 314.8 ps at FF. The tile's ``clk`` pins see
-the clock 279.9 to 337.4 ps after the block's pin at SS and 161.6 to 198.9 ps
-at FF (the earliest early and latest late arrival), with a slew of 36 to 60 ps
+Under the 5% variation the earliest and latest arrivals of ``clk`` are 377.4
+and 498.8 ps at SS, and 220.3 and 309.2 ps at FF. The tile's ``clk`` pins see
+the clock 258.7 to 320.4 ps after the block's pin at SS and 152.5 to 195.0 ps
+at FF (the earliest early and latest late arrival), with a slew of 43 to 65 ps
 at SS. The tile's timing view states the latency from its pin to its registers
-as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, 132
-and 169 ps at SS (82 and 108 ps at FF) at those slews, without variation. Times
-0.95 and 1.05 they come within 0.91 ps of the flat latency.
+as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, 133
+and 172 ps at SS (83 and 110 ps at FF) at those slews, without variation. Times
+0.95 and 1.05 they come within 0.84 ps of the flat latency.
 
-The tiles' registers are clocked 3.7 ps after the top's own on average at SS
-and 17.1 ps after them at FF. The paths across the tile edges keep their
-margin: the worst setup is a data input of ``u_tile7`` with 84.2 ps left at SS,
-and the worst hold a data input of ``u_tile3`` with 28.0 ps left at FF (27.0 ps
-for a scan link out of ``u_tile4``). The tiles' inputs are constrained with a
-minimum delay of 13 ps from the mean clock arrival (their earliest arrival in
-the flat timing of release 1.1, 23.3 ps, less 10 ps), which the flat timing
-above meets.
+The top's own registers span 58.2 ps at SS. Their earliest are the 42 stream
+input registers behind two of ``u_color_input``'s clock gates, which the flow
+moves one level up the tree so that they need less hold delay, and their latest
+is a line buffer's gated clock (run record "Release 1.3"). The tiles' registers
+are clocked 5.4 ps after the top's own on average at SS and 17.1 ps after them
+at FF. The paths across the tile edges keep their margin: the worst setup is a
+data input of ``u_tile0`` with 121.3 ps left at SS, and the worst hold a data
+input of ``u_tile3`` with 19.4 ps left at FF (25.0 ps for a scan link out of
+``u_tile5``). The tiles' inputs are constrained with a minimum delay of 13 ps
+from the mean clock arrival (their earliest arrival in the flat timing of
+release 1.1, 23.3 ps, less 10 ps), which the flat timing above meets.
 
 The port budgets below count from the mean arrival at the top's own port
-registers. Sign-off reports 458.4 ps (``clk``) and 81.9 ps (``reg_clk``) at SS
-over them, and the flat timing 458.4 ps over all the top's own registers.
+registers. Sign-off reports 439.5 ps (``clk``) and 67.9 ps (``reg_clk``) at SS
+over them, and the flat timing 439.5 ps over all the top's own registers.
 
 
 Resets
@@ -166,43 +169,57 @@ the final DEF, and each pad must land on M9 straps of its own rail.
 The static IR drop limit of 3% per rail is shared as 2.0% in the top and 1.0% in
 each tile. Sign-off counts each line buffer at its Liberty power plus 1.0 mW.
 
+For the SoC's power budget, take the block at its own workload: 211.44 mW at TT
+and 833 ps. That workload is the top testbench's sustained one
+(``+test=workload``): a frame of 1,456 by 4 output rows of a smooth image
+surface with noise (offset 197, slopes 5 and 2, noise amplitude 21), color,
+mono and disparity streams with no stall, so that a strip enters each tile in
+99% of the cycles and the tiles are never held. The strip data toggle 0.43
+times per bit and cycle, and the block delivers 686 Mpixel/s. Sign-off counts
+each tile at its power on the tile testbench's run that carries this traffic,
+which lies within a tenth of a tile's port activity in the top and within 5%
+of its flat power there (run record "Release 1.3").
+
 ================  ==========================================
 figure            value
 ================  ==========================================
-block power       109.74 mW at TT on the sustained workload at 833 ps (the goal is at most 132.0 mW; release 1.2: 110.13 mW; release 1.1: 143.4 mW)
-tile power        5.886 mW at TT on the tile's workload (goal at most 8.09 mW; 1.1: 8.99 mW)
-leakage, block    3.51 mW at TT, 5.98 mW at SS (100 C), tiles included (1.1: 3.61 and 6.75 mW)
-leakage, tile     0.050 mW at TT, 0.345 mW at SS (1.1: 0.063 and 0.436 mW)
-IR drop, top      1.38% (VDD), 1.20% (VSS)
-IR drop, tile     0.30%
+block power       211.44 mW at TT on the sustained workload at 833 ps (goal at most 218.4 mW; release 1.2.1 on the same workload: 211.69 mW; release 1.1: 237.43 mW)
+tile power        18.629 mW at TT on the tile testbench's workload run (goal at most 18.66 mW; release 1.1: 20.735 mW)
+leakage, block    3.49 mW at TT, 5.88 mW at SS (100 C), tiles included (1.1: 3.61 and 6.75 mW)
+leakage, tile     0.048 mW at TT, 0.332 mW at SS (1.1: 0.063 and 0.436 mW)
+IR drop, top      1.43% (VDD), 1.40% (VSS) at that power, worst at the tiles' centres
+IR drop, tile     0.35% at that power
 ================  ==========================================
 
-The power figures are sign-off's (TT); the leakage at SS is the project's own
-run of the final netlists at SS with sign-off's activity (``make
-power-report``). By class, at TT (mW):
+The power figures are sign-off's (TT), with glitch power left out, since the
+workload runs without cell delays; the leakage at SS is the project's own run
+of the final netlists at SS with sign-off's activity (``make power-report``). By
+class, at TT (mW):
 
 ==========================  ========  ==============
 class                       tile      top's own cells
 ==========================  ========  ==============
-flops                       2.576     5.105
-logic                       1.862     2.905
-clock tree                  0.899     3.176
-clock gates                 0.144     0.505
-repair buffers              0.177     7.854
-hold buffers                0.104     0.157
-port buffers                0.123     0.038
-level's own cells           5.886     19.740
-line buffers (Liberty)      -         18.918
+flops                       7.402     5.115
+logic                       7.805     2.904
+clock tree                  1.856     3.088
+clock gates                 0.255     0.450
+repair buffers              0.601     7.760
+hold buffers                0.322     0.132
+port buffers                0.387     0.036
+level's own cells           18.629    19.485
+line buffers (Liberty)      -         18.923
 line buffers (1.0 mW each)  -         24.000
-eight tiles                 -         47.085
+eight tiles                 -         149.034
 ==========================  ========  ==============
 
-Sign-off counts each tile at the power of the tile's own bench. Under the
-block's sustained workload a tile draws 18.83 mW at TT (the project's flat
-power run, ``make power-flat``), since the block never holds a tile and its
-strips carry about three times the bench's data activity; a SoC budget should
-take the block's power on its own workload from that run, not from the
-sign-off figure.
+Real frames can differ from this workload in two ways. Almost all of the
+tiles' power follows the strips' data activity and the share of cycles with a
+strip: a noisier or sharper image toggles more bits than 0.43 per cycle and
+draws more, a flat one less, and frames with stalls, blanking or held tiles
+draw less per second. The tile testbench's first run, which holds a tile in
+62% of its cycles and toggles its strip bits 0.13 times per cycle, draws 5.886
+mW per tile and 109.74 mW for the block (release 1.2.1's sign-off), which
+shows how much idle-heavy traffic saves. No frame of a real camera was run.
 
 The line buffers have a typical timing and power view only, so every figure that
 rests on them is an estimate.
@@ -332,7 +349,7 @@ top    FF      475.2 / 477.1                          231.3 / 287.8; 233.9 / 290
 =====  ======  =====================================  =====================================
 
 These are the func models of the release 1.2.1 layouts (the tile's equal release
-1.2's), each written both from the
+1.2's and release 1.3's), each written both from the
 flow's extraction, which the package delivers, and from sign-off's extraction of
 the same corner (``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef`` of each
 level's sign-off run, as ``TILE_VIEWS_SPEF`` and ``TOP_VIEWS_SPEF``, in a copy of
@@ -345,6 +362,9 @@ extraction gives a period 7.4 and 3.5 ps shorter at SS and TT but 1.9 ps
 longer at FF, and tree arcs 1.4 to 5.7 ps later; the package's models, from
 the flow's extraction, are the more pessimistic on the top's period at SS and
 TT, and 1.9 ps optimistic at FF, where the period has 356 ps to spare.
+Release 1.3's top has a new layout, and its models were written again by the
+release build and held to their netlist by the own check ``models`` (next
+section); their period and tree arcs were not read out for this table.
 
 The models hold the boundary only:
 
@@ -442,9 +462,10 @@ an input: offset and port net                  2.4        4.2
 
 The tolerance is the largest of these, the top's 4.2 ps, rounded up to 5.0 ps.
 
-On the release 1.2.1 layouts the largest difference at any port is 0.52 ps at
-the tile (``scan_in[3]``, input setup) and 4.11 ps at the top
-(``luma_tdata[21]``, output setup at SS), on the package's extraction.
+On the release 1.3 layouts the largest difference at any port is 0.52 ps at
+the tile (``scan_in[3]``, input setup) and 3.34 ps at the top
+(``luma_tdata[32]``, output setup at SS), on the package's extraction
+(release 1.2.1: 0.52 and 4.11 ps).
 A model whose ``luma_`` tables are 5% too large fails at every ``luma_``
 output by up to 40 ps at SS and 22 ps at FF, and at ``luma_tready`` by 7 to
 17 ps (run record "Timing models per mode"). An error of one arc under 5 ps
@@ -464,15 +485,16 @@ the same figures on the flow's extraction for comparison.
 =============================  ==============  =============
 figure (func mode)             setup at SS     hold at FF
 =============================  ==============  =============
-whole block                    +14.3 ps        +7.3 ps
+whole block                    +14.3 ps        +6.4 ps
 25-bit loop, every tile        +23.8 ps        +42.1 ps
 15-bit loop, every tile        +51.4 ps        +32.9 ps
-data paths across tile edges   +84.2 ps        +28.0 ps
+data paths across tile edges   +121.3 ps       +19.4 ps
 =============================  ==============  =============
 
-The block's worst setup path lies inside a tile, and its worst hold is a
-disparity stream input's port register at the top (``disp_tvalid``). On the
-flow's extraction the block's worst setup is 6.9 ps lower (7.4 ps). The tile alone at its own sign-off has 14.1 ps of setup at
+The block's worst setup path lies inside a tile, and its worst hold is the
+first hop of a top scan chain (``scan_in[14]`` into ``u_color_writer``), which
+in func mode is a data path of the flop's scan input. On the flow's extraction
+the block's worst setup is 6.9 ps lower (7.4 ps). The tile alone at its own sign-off has 14.1 ps of setup at
 SS. The 25-bit loop keeps less setup than in release 1.1 (+38.2 ps) and the
 15-bit loop less (+66.7 ps), since the threshold recovery of the tile's ECO
 gives slack above its margin back.

@@ -999,6 +999,21 @@ both goals, and its tile drops 0.35%; but its top dropped 2.10% on VDD and
 M6 and M7 therefore run at 2.7 um in place of 5.4 um (run record "Release
 1.3"). The tile, the RTL and the benches' old runs are unchanged.
 
+=====================  ========================================
+figure                 value
+=====================  ========================================
+block power            211.44 mW at TT on the sustained workload at 833 ps,
+                       with each tile at 18.629 mW (run record "Release
+                       1.3"; release 1.2.1: 211.69 mW; release 1.1: 237.43
+                       mW)
+tile power             18.629 mW on the tile testbench's workload run
+                       (release 1.1's tile: 20.735 mW)
+IR drop, tile          0.35% at that power
+IR drop, top           1.43% on VDD and 1.40% on VSS from the bump pads, at
+                       that power, worst at the tiles' centres (release 1.2.1
+                       at that power: 2.10% and 2.54%)
+=====================  ========================================
+
 
 
 Sizes and margins
@@ -1202,7 +1217,9 @@ under the top's sustained workload. It loads the configuration words that the
 feeder loads there and sends one frame of the same surface, stripe, rows and
 disparities, with strips back to back and ``hold`` low. Every result is checked
 against the model. The run prints ``FIGURE workload_start_ns`` at the edge of
-its first strip, where a power window can open, and no latency figure.
+its first strip, where a power window can open, and no latency figure. The
+tile's sign-off power comes from this run, from that edge on (section Power).
+With it the nine runs reach 100% of the tile's lines and branches.
 
 The top testbench (``nlm_top_tb``) checks whole frames, stalls, malformed input,
 realignment after stray frame starts, commits and resets, and measures
@@ -1248,6 +1265,6 @@ reg_port_timing  on the register port's RTL with each synchronizer wire at its
                  every phase of the two clocks
 ===============  ==============================================================
 
-The first six pass on the build of the run record "Release 1.1".
-reg_port_timing passes on the RTL of release 1.2.1, and fails with 420 ps on
-each wire (the own checks' document "Register port timing").
+All seven pass on the build of the run record "Release 1.3", and
+reg_port_timing fails with 420 ps on each wire (the own checks' document
+"Register port timing").
