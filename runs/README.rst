@@ -607,3 +607,47 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
      - 0
      - 39,386
      - 6,990
+   * - `Release 1.3 <release_1_3.rst>`_, release 1.1's tile on the tile bench's workload run
+     - tile
+     - bd12e5d (its clean build, with the workload run)
+     - power check: 20.735 mW
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 27,434
+     - not read
+   * - `Release 1.3 <release_1_3.rst>`_, release 1.2.1 on the block's workload
+     - both
+     - e6a9a2f (its clean build)
+     - power and IR checks: tile 18.629 mW, 0.35%; top with the tiles at it 211.69 mW, IR FAIL (2.10% VDD, 2.54% VSS)
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 25,135; 39,386
+     - not read
+   * - `Release 1.3 <release_1_3.rst>`_, clean build of the release commit
+     - tile
+     - a77ff56
+     - SIGNOFF PASS, goals met (18.629 mW on the workload run), release bars pass
+     - +14.1
+     - 0
+     - +8.2 (FF)
+     - not read
+     - 0
+     - 25,135
+     - 3,777
+   * - `Release 1.3 <release_1_3.rst>`_, clean build of the release commit, top straps over the tiles at 2.7 um
+     - top
+     - a77ff56
+     - SIGNOFF PASS, goals met (211.44 mW, IR 1.43% VDD, 1.40% VSS), release bars pass
+     - +46.1
+     - 0
+     - +5.9 (FF)
+     - 30 (the global router's congestion count)
+     - 0
+     - 39,112
+     - 6,975
