@@ -1,43 +1,47 @@
-===========================
-Savanna-NLM release 1.2.1
-===========================
-
-Release 1.2.1 is commit e6a9a2f, a change of release 1.2 at the same grade
-(833 ps), with the same function, outlines and benches. The register port
-copies its held request into ``clk``, so that the register block's pending
-set takes a clock gate; the top's synthesis takes no SLVT cell; the top's ECO
-repairs hold to a 6 ps margin; and the project's own targets check holds the
-release 1.2 targets of leakage, SLVT share and hold buffers. A clean clone of
-the commit builds both levels from the RTL to GDS, signs both off with the
-power goals judged and writes the hand-off package with one command, ``make
-signoff``. Every figure of this release comes from the clean build of that
-commit (run record "Release 1.2.1"), whose tile equals release 1.2's byte for
-byte.
-
-
-Changes since release 1.2
 =========================
+Savanna-NLM release 1.3
+=========================
+
+Release 1.3 is commit a77ff56. It measures the block at its own workload, with
+the same RTL, function, clock (833 ps), outlines and tile layout as release
+1.2.1. The tile's sign-off power comes from a run of the tile testbench that
+carries one tile's traffic under the top's sustained workload, the top's power
+check counts each tile at that figure, and the power goals are restated on it
+against release 1.1 measured the same way. A clean clone of the commit builds
+both levels from the RTL to GDS, signs both off with the power goals judged and
+writes the hand-off package with one command, ``make signoff``. Every figure of
+this release comes from the clean build of that commit (run record "Release
+1.3").
+
+
+Changes since release 1.2.1
+===========================
 
 =============================  ==================================================
 change                         reason and effect
 =============================  ==================================================
-the register port copies its   the pending set's 281 flops held their value with
-held request into ``clk``      no clock gate (0.407 mW in release 1.2's power
-(RTL)                          table), since their enables started on a bounded
-                               crossing; now gated, and the access starts one
-                               ``clk`` cycle later
-350 ps bounds on the           with that cycle, ``reg_ack`` keeps its 5th
-synchronizer wires             ``reg_clk`` edge only while both wires together
-                               take under 835 ps; the bounds hold it
-the top's synthesis bars       the floorplan repair had left three synthesized
-SLVT                           SLVT cells in the top; now none
-the top's ECO repairs hold     sign-off read the stream inputs' hold 2.5 ps
-to 6 ps                        worse than the ECO's extraction did (+0.66 ps);
-                               now +7.2 ps at FF
-targets check holds the 1.2    leakage at TT and SS, the SLVT share at each
-targets                        level and over the block, and the hold buffers,
-                               against release 1.1's figures, from the power
-                               report's figures, with five new bad inputs
+the tile testbench's workload  the first run, which sign-off took for the tile's
+run (``+test=workload          power, holds the tile in 62% of its cycles; the
++seed=9``) gives the tile's    new run carries a tile's traffic in the top, within
+power                          a tenth of its port activity: 18.629 mW against
+                               5.886 mW, and the block 211.44 mW against 109.74
+power goals on that workload   tile at most 18.66 mW and block at most 218.4 mW,
+                               90% and 92% of release 1.1 on the same workload
+                               (20.735 and 237.43 mW)
+the top's straps over the      with the tiles at their new power the top dropped
+tiles at 2.7 um                2.10% (VDD) and 2.54% (VSS) at the tiles'
+                               centres; now 1.43% and 1.40%
+top scan chains start near     48 hold buffers on the first hops from the
+their ports                    ``scan_in`` ports, against 91
+register port timing check     ``reg_ack``'s 5th edge is simulated with the
+                               synchronizer wires at their bounds, and fails at
+                               420 ps
+flat power run holds the new   the tile alone on the workload run is held to
+run to the top                 the top's port activity and within 5% of each
+                               tile inside the top
+clock tree report and drop     register arrivals by leaf and gate, hold buffers
+spots                          by chain, and the power around the worst drop,
+                               from committed scripts
 =============================  ==================================================
 
 
@@ -75,23 +79,24 @@ How it was built and checked
 ============================
 
 The build is ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
-in a clean clone of commit e6a9a2f, with an empty ``build/``. It synthesizes
+in a clean clone of commit a77ff56, with an empty ``build/``. It synthesizes
 and lays out the tile, runs the timing ECO with the threshold recovery, signs
 the tile off, builds the top with the tile's views, runs the top's ECO, signs
 the top off, writes the top's views, runs the project's own checks (the
 targets check after the power report) and gathers the hand-off package; it
-exited 0 after 79 minutes. Then ``signoff run --release`` ran on each level,
-each with its own output folder.
+exited 0 after 61 minutes. Then ``signoff run --release`` ran on each level,
+one after the other, each with its own output folder.
 
 ==============================  ==========================================
 check                           result
 ==============================  ==========================================
-sign-off, ``nlm_tile``          SIGNOFF PASS with the power goal, 5.886 mW;
-                                +14.1 ps setup at SS, +8.2 ps hold at FF
-                                (the tile of release 1.2, byte for byte)
-sign-off, ``nlm_top``           SIGNOFF PASS with the power goal, 109.74
-                                mW, the tile judged by its own run; +54.1 ps
-                                setup at SS, +7.2 ps hold at FF
+sign-off, ``nlm_tile``          SIGNOFF PASS with the power goal, 18.629 mW
+                                on the workload run; +14.1 ps setup at SS,
+                                +8.2 ps hold at FF; drop 0.35% (the tile
+                                of release 1.2.1, byte for byte)
+sign-off, ``nlm_top``           SIGNOFF PASS with the power goal, 211.44
+                                mW; +46.1 ps setup at SS, +5.9 ps hold at
+                                FF; drop 1.43% (VDD) and 1.40% (VSS)
 release bars, both levels       pass, no open item (28 and 30 checks)
 own check ``targets``           pass, with leakage at TT and SS, the SLVT
                                 share and the hold buffers against release
@@ -102,63 +107,100 @@ own check ``flat_timing``       pass, every tile's loops met at SS and FF
 own check ``views``             pass, every LEF and Liberty read back
 own check ``models``            pass, every model within 5.0 ps of its
                                 netlist at the ports
+own check ``reg_port_timing``   pass, 1,666 accesses at the 350 ps bounds
 hand-off manifest               29 files with checksums; status signed off
-CI (``make ci``)                pass from a clean clone of e6a9a2f with an
-                                empty HOME (744 s)
-mutant proofs                   ``make mutant-proofs`` passed at e6a9a2f
+CI (``make ci``)                pass from a clean clone of a77ff56 with an
+                                empty HOME (786 s)
 ==============================  ==========================================
 
 The README's table gives the targets against the measured results, beside
-those of releases 1.2 and 1.1, with the power of each level by class.
+those of releases 1.2.1 and 1.1 on the same workload, with the power of each
+level by class.
 
 
 Known limits
 ============
 
-- Sign-off counts each tile at its own bench's power (5.89 mW). Under the
-  block's sustained workload a tile draws 18.83 mW (the project's flat power
-  run): the block never holds a tile, and its strips carry about three times
-  the bench's data activity.
-- The block's power under its own workload is 202.24 mW in the flat power
-  run (without sign-off's 1.0 mW per line buffer), well above sign-off's figure.
-- At the top, the strip broadcast's repair buffers (7.85 mW) were not
-  replanned: their power is mostly that of the broadcast's wires and the tiles'
-  pins, and a layer plan could take an estimated 0.5 mW off the wire; no
-  buffering plan was run. The tile's clock tree drivers are still SLVT (0.0023
-  mW of leakage at TT), and threshold recovery runs at the tile only.
+- The tile meets its power goal by 0.03 mW. Its power work of release 1.2
+  aimed at the bench's first run; on the block's workload its flops and logic
+  are 82% of it and its clock gates are open in every cycle.
+- The skew over the top's own registers is 58.3 ps at SS (51.6 ps in 1.2.1,
+  34.6 ps in 1.2): the stream input gates that the flow moves up the tree
+  lead after routing by more than the move allowed, within sign-off's clock
+  checks.
+- At the top, the strip broadcast's repair buffers (7.76 mW) were not
+  replanned, and a cluster of them is the top's worst spot among its own cells.
+  The tile's clock tree drivers are still SLVT, and threshold recovery runs at
+  the tile only.
 - The register port's held request (41 bits, ``reg_clk``) and its ``clk``
   read data (32 bits) hold their values without a clock gate, since their
   outputs start the port's bounded crossings, and synthesis gates no such
   register; nor do the port's four one-bit handshake flags (too small a set)
   and the read data returned on ``reg_clk`` (32 bits), for a reason not found.
-  One 4-flop gate is open in every cycle of the workload.
-- The stream inputs' hold chains hold 396 buffers (682 in release 1.1), not
-  half, and the chains' first hops from the ``scan_in`` ports take 91 hold
-  buffers.
-- The top's IR drop (1.38% on VDD) and the skew over its own registers (51.7
-  ps at SS) rose with this release's layout (1.09% and 34.6 ps in release
-  1.2), within their limits; the causes were not traced.
-- ``reg_ack``'s 5th ``reg_clk`` edge rests on the 350 ps crossing bounds and
-  on a simulation outside the repository; no bench case measures it against
-  wire delays.
+- The chains' first hops from the ``scan_in`` ports take 48 hold buffers, and
+  the stream inputs' hold chains are not half of release 1.1's.
 - Two mutants of the sign-off's draw survive, one in the top's feeder and one
   in the tile's input stage. The mutant bars pass, and each mutant is proved
-  equivalent to the RTL (review table, rows M1 and M2), the tile's under the
-  tile protocol's driver rules, with the input stage's relation rewritten for
-  the gated strip registers.
+  equivalent to the RTL (review table, rows M1 and M2); the proofs ran at
+  release 1.2.1, whose RTL this release keeps, and not again.
 - The line buffers have a typical view only. The block's power, the top's IR
   drop, the timing of the paths into and out of the line buffers and the top
   models' minimum period rest on it and are estimates. Sign-off takes the
   buffers as black boxes at their LEF pins in DRC and LVS.
-- The DRC deck runs on drawn windows. On the 1.2.1 layouts the draws reached 36
-  of the tile's 70 windows of 10 um and 314 of the top's 1,566, and found no
-  marker beyond the stock rules. Windows that no draw reached were not
-  checked.
+- The DRC deck runs on drawn windows; windows that no draw reached were not
+  checked (run record "Release 1.3").
 - The flat timing across the hierarchy is the project's own check, not the
   sign-off's, which times the top against the tile's models.
+- The tile testbench's workload run takes its configuration and image from the
+  top testbench's workload as the simulator drew it; a change of that workload
+  would show in the flat power run's port check.
 - Two limits of the frame-start pairing rule stand as specified: a stray frame
   of four rows or fewer is not caught, and frames whose cameras differ by more
   than four rows cost the next frame.
+
+
+Release 1.2.1
+=============
+
+Release 1.2.1 is commit e6a9a2f, a change of release 1.2 at the same grade
+(833 ps), with the same function, outlines and benches. The register port
+copies its held request into ``clk``, so that the register block's pending
+set takes a clock gate; the top's synthesis takes no SLVT cell; the top's ECO
+repairs hold to a 6 ps margin; and the project's own targets check holds the
+release 1.2 targets of leakage, SLVT share and hold buffers. A clean clone of
+the commit builds both levels from the RTL to GDS, signs both off with the
+power goals judged and writes the hand-off package with one command, ``make
+signoff``. Every figure of this release comes from the clean build of that
+commit (run record "Release 1.2.1"), whose tile equals release 1.2's byte for
+byte. It stays buildable from a clean clone, and its power figures there are on
+the tile testbench's first run (tile 5.886 mW, block 109.74 mW).
+
+
+Changes since release 1.2
+-------------------------
+
+=============================  ==================================================
+change                         reason and effect
+=============================  ==================================================
+the register port copies its   the pending set's 281 flops held their value with
+held request into ``clk``      no clock gate (0.407 mW in release 1.2's power
+(RTL)                          table), since their enables started on a bounded
+                               crossing; now gated, and the access starts one
+                               ``clk`` cycle later
+350 ps bounds on the           with that cycle, ``reg_ack`` keeps its 5th
+synchronizer wires             ``reg_clk`` edge only while both wires together
+                               take under 835 ps; the bounds hold it
+the top's synthesis bars       the floorplan repair had left three synthesized
+SLVT                           SLVT cells in the top; now none
+the top's ECO repairs hold     sign-off read the stream inputs' hold 2.5 ps
+to 6 ps                        worse than the ECO's extraction did (+0.66 ps);
+                               now +7.2 ps at FF
+targets check holds the 1.2    leakage at TT and SS, the SLVT share at each
+targets                        level and over the block, and the hold buffers,
+                               against release 1.1's figures, from the power
+                               report's figures, with five new bad inputs
+=============================  ==================================================
+
 
 
 Release 1.2
