@@ -288,7 +288,9 @@ CI and the bad inputs
 ---------------------
 
 ``.ci/run`` passed in a clean clone of a77ff56 with an empty HOME in 786 s (``ci 786.32 s``,
-``exit 0``), with the tile bench's nine runs in its function checks, beside the second DRC draw.
+``exit 0``), with the tile bench's nine runs in its function checks, beside the second DRC draw. It
+passed again, alone, in a clean clone of d1b118d, the commit that adds this record's documents (657
+s).
 
 The own checks' bad inputs that this release added ran once each when they were added: the flat power run's ``tile_random_run``
 case failed on 15 port figures and on power, the register port timing's ``wires_420ps`` failed with
