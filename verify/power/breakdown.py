@@ -42,6 +42,7 @@ ROLE_ORDER = ["flops", "clock gates", "clock tree", "hold buffers", "repair buff
               "macros", "macro addition", "tiles", "fill, tap and decap"]
 HISTOGRAM_BINS = [(1, 1), (2, 2), (3, 4), (5, 8), (9, 16), (17, 32), (33, 64), (65, None)]
 OPEN_DUTY = 0.9
+SIGNOFF_TABLE = "sign-off's power table at TT"
 
 
 class BreakdownError(Exception):
@@ -504,6 +505,8 @@ def main():
     parser.add_argument("--tile-mw", type=float, help="each tile's power as sign-off counts it")
     parser.add_argument("--tile-instances", help="the tile's own instances.tsv, for its parts")
     parser.add_argument("--tile-leakage-ss", help="the tile's own instances.tsv at SS")
+    parser.add_argument("--table", default=SIGNOFF_TABLE, help="what the instances table is")
+    parser.add_argument("--netlist-name", default="the final netlist", help="what the netlist is")
     parser.add_argument("--out", required=True)
     parser.add_argument("--figures", help="also write the level's leakage and cells per role to this file (TSV)")
     arguments = parser.parse_args()
@@ -674,8 +677,8 @@ def breakdown(arguments):
     # report
     lines = [f"Power of {arguments.level}", "=" * len(f"Power of {arguments.level}"), "",
              "Written by verify/power/breakdown.py from:", "",
-             f"- sign-off's power table at TT: ``{arguments.instances}``",
-             f"- the final netlist: ``{arguments.netlist}``"]
+             f"- {arguments.table}: ``{arguments.instances}``",
+             f"- {arguments.netlist_name}: ``{arguments.netlist}``"]
     if arguments.leakage_ss:
         lines.append(f"- the table at SS: ``{arguments.leakage_ss}``")
     if arguments.activity:
@@ -936,7 +939,8 @@ def gate_enable_source(graph, gate):
 
 def notes(arguments, tiles, macro_addition, roles, with_ss):
     lines = ["Notes", "~~~~~", ""]
-    lines.append("Power is sign-off's, at TT on the workload's activity, in the columns of its table. Fill, "
+    source = "sign-off's" if arguments.table == SIGNOFF_TABLE else f"that of {arguments.table}"
+    lines.append(f"Power is {source}, at TT on the workload's activity, in the columns of its table. Fill, "
                  "tap and decap cells carry none. Share is of the level's total.")
     if any(role == "macros" for role, _ in roles.values()):
         lines.append("")

@@ -76,14 +76,21 @@ puts $text
 
 # clocks
 # Internal power is read from Liberty at each pin's slew, so the clocks are propagated through the
-# tree, whose slews ideal clocks would take as zero. Periods are given in ns, while the libraries'
-# own time unit is ps.
+# tree, whose slews ideal clocks would take as zero. Before the tree is built a propagated clock would
+# reach the registers through unbuffered nets at several hundred ps, so there the clocks stay ideal
+# with the tree's slew at every clock pin (POWER_CLOCK_TRANSITION, ns). Periods are given in ns, while
+# the libraries' own time unit is ps.
 set_cmd_units -time ns
 foreach {name period} $clocks {
     create_clock -name $name -period $period [get_ports $name]
     fact clock $name $period
 }
-set_propagated_clock [all_clocks]
+if {[info exists ::env(POWER_CLOCK_TRANSITION)] && $::env(POWER_CLOCK_TRANSITION) ne ""} {
+    set_clock_transition $::env(POWER_CLOCK_TRANSITION) [all_clocks]
+    fact clock_transition $::env(POWER_CLOCK_TRANSITION)
+} else {
+    set_propagated_clock [all_clocks]
+}
 
 # activity
 read_saif -scope $scope $activity
@@ -152,6 +159,20 @@ foreach group {Sequential Combinational Clock Macro Pad} {
     fact group $group $internal $switching $leakage $total
 }
 step power
+
+# power of each cell, for the breakdown by unit
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+    if {[llength $tiles]} { error "the table of each cell is written for the tile alone" }
+    set table [open $::env(POWER_INSTANCES) w]
+    puts $table [join {instance cell internal_w switching_w leakage_w total_w} \t]
+    set scene [sta::cmd_scene]
+    foreach cell [get_cells *] {
+        puts $table [join [list [get_full_name $cell] [get_property $cell ref_name] {*}[sta::instance_power $cell $scene]] \t]
+    }
+    close $table
+    fact instances $::env(POWER_INSTANCES)
+    step instances
+}
 
 fact end
 close $facts

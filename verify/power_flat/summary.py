@@ -70,6 +70,26 @@ def milliwatts(values):
     return [f"{value:.3f}" for value in values]
 
 
+def run_name(plusargs):
+    """The bench's run as its plusargs name it, without the period."""
+    return " ".join(word.lstrip("+") for word in plusargs.split() if not word.startswith("+period_ns="))
+
+
+def finish(text, problems, report, run, verdict):
+    """Writes and prints the report with its problems, then the run's last line; returns the exit code."""
+    if problems:
+        text += ["Problems:", ""] + [f"- {problem}" for problem in problems] + [""]
+    path = Path(report)
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(text))
+    print("\n".join(text))
+    if problems:
+        print(f"{run}: FAIL ({'; '.join(problems)})")
+        return 1
+    print(f"{run}: {verdict}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True)
@@ -86,7 +106,7 @@ def main():
     args = parser.parse_args()
     run = Path(args.dir)
     problems = []
-    tile_run = " ".join(word.lstrip("+") for word in args.tile_run.split() if not word.startswith("+period_ns="))
+    tile_run = run_name(args.tile_run)
 
     try:
         flat = read_facts(run / "flat" / "power.tsv")
@@ -259,18 +279,7 @@ def main():
     ]
     text += [f"- ``{path}``" for path in args.inputs]
     text += [f"- ``{args.signoff}`` (the tile's sign-off figures)", ""]
-    if problems:
-        text += ["Problems:", ""] + [f"- {problem}" for problem in problems] + [""]
-
-    report = Path(args.report)
-    report.parent.mkdir(parents=True, exist_ok=True)
-    report.write_text("\n".join(text))
-    print("\n".join(text))
-    if problems:
-        print(f"power_flat: FAIL ({'; '.join(problems)})")
-        return 1
-    print("power_flat: pass")
-    return 0
+    return finish(text, problems, args.report, "power_flat", "pass")
 
 
 if __name__ == "__main__":
