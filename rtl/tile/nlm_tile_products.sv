@@ -76,10 +76,11 @@ module nlm_tile_products #(
     .IN_ROWS     (PARTIAL_ROWS),
     .OUT_ROWS    (MIDDLE_ROWS)
   ) u_first (
-    .clk    (clk),
-    .enable (advance),
-    .rows   (partial),
-    .sums   (middle_rows)
+    .clk      (clk),
+    .enable   (advance),
+    .rows     (partial),
+    .carry_in (1'b0),
+    .sums     (middle_rows)
   );
 
   always_comb begin
