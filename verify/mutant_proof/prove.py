@@ -12,7 +12,7 @@ import time
 import mutant_copy
 
 HERE = pathlib.Path(__file__).resolve().parent
-TILE_GROUPS = 10
+TILE_GROUPS = 9
 TOP_FILES = ["rtl/top/nlm_registers.sv", "rtl/top/nlm_stream_slave.sv", "rtl/top/nlm_row_writer.sv",
              "rtl/top/nlm_disparity_input.sv", "rtl/top/nlm_row_ring.sv", "rtl/top/nlm_row_control.sv",
              "rtl/top/nlm_feeder_loader.sv", "rtl/top/nlm_feeder_strip.sv", "rtl/top/nlm_feeder.sv"]

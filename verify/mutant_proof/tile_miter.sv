@@ -119,7 +119,7 @@ module tile_miter #(
     end
   end
 
-  localparam int GROUPS = 10;
+  localparam int GROUPS = 9;
 
   logic [GROUPS-1:0] holds;
   logic [GROUPS-1:0] held_q = '1;
@@ -163,6 +163,7 @@ module tile_miter #(
                & (golden.u_distance.stage_mono[0] == mutant.u_distance.stage_mono[0])
                & (golden.u_distance.stage_last[0] == mutant.u_distance.stage_last[0])
                & (golden.u_distance.difference_rows == mutant.u_distance.difference_rows)
+               & (golden.u_distance.difference_ones == mutant.u_distance.difference_ones)
                & (golden.u_distance.difference_centre == mutant.u_distance.difference_centre))));
 
   assign holds[3] = !checking_q
@@ -170,18 +171,10 @@ module tile_miter #(
             | ((golden.u_distance.stage_first[1] == mutant.u_distance.stage_first[1])
                & (golden.u_distance.stage_mono[1] == mutant.u_distance.stage_mono[1])
                & (golden.u_distance.stage_last[1] == mutant.u_distance.stage_last[1])
-               & (golden.u_distance.partial_rows == mutant.u_distance.partial_rows)
-               & (golden.u_distance.partial_centre == mutant.u_distance.partial_centre))));
-
-  assign holds[4] = !checking_q
-      | ((!golden.u_distance.stage_valid[2]
-            | ((golden.u_distance.stage_first[2] == mutant.u_distance.stage_first[2])
-               & (golden.u_distance.stage_mono[2] == mutant.u_distance.stage_mono[2])
-               & (golden.u_distance.stage_last[2] == mutant.u_distance.stage_last[2])
                & (golden.u_distance.distance == mutant.u_distance.distance)
                & (golden.u_distance.centre == mutant.u_distance.centre))));
 
-  assign holds[5] = !checking_q
+  assign holds[4] = !checking_q
       | ((golden.u_weight.weight_valid == mutant.u_weight.weight_valid)
          & (!golden.u_weight.weight_valid
             | ((golden.u_weight.weight == mutant.u_weight.weight)
@@ -189,7 +182,7 @@ module tile_miter #(
                & (golden.u_weight.weight_first == mutant.u_weight.weight_first)
                & (golden.u_weight.weight_last == mutant.u_weight.weight_last))));
 
-  assign holds[6] = !checking_q
+  assign holds[5] = !checking_q
       | ((golden.u_products.middle_valid == mutant.u_products.middle_valid)
          & (!golden.u_products.middle_valid
             | ((golden.u_products.middle_rows == mutant.u_products.middle_rows)
@@ -198,7 +191,7 @@ module tile_miter #(
                & (golden.u_products.middle_first == mutant.u_products.middle_first)
                & (golden.u_products.middle_last == mutant.u_products.middle_last))));
 
-  assign holds[7] = !checking_q
+  assign holds[6] = !checking_q
       | ((golden.u_products.sum_valid == mutant.u_products.sum_valid)
          & (!golden.u_products.sum_valid
             | ((golden.u_products.product_sum == mutant.u_products.product_sum)
@@ -209,7 +202,7 @@ module tile_miter #(
 
   // The sums have no reset, so they agree once a row 0 has reached them after the proof's reset.
   // Until then the oldest valid row in the pipeline is a row 0, or none is there yet
-  assign holds[8] = !checking_q
+  assign holds[7] = !checking_q
       | ((golden.u_accumulate.pixel_done == mutant.u_accumulate.pixel_done)
          & (!golden.u_accumulate.pixel_done | loaded_q)
          & (loaded_q ? ((golden.u_accumulate.weighted == mutant.u_accumulate.weighted)
@@ -218,14 +211,13 @@ module tile_miter #(
             : golden.u_products.sum_valid ? golden.u_products.sum_first
             : golden.u_products.middle_valid ? golden.u_products.middle_first
             : golden.u_weight.weight_valid ? golden.u_weight.weight_first
-            : golden.u_distance.stage_valid[2] ? golden.u_distance.stage_first[2]
             : golden.u_distance.stage_valid[1] ? golden.u_distance.stage_first[1]
             : golden.u_distance.stage_valid[0] ? golden.u_distance.stage_first[0]
             : golden.u_input.row_valid ? golden.u_input.row_first
             : awaiting_q));
 
   // Divider and configuration
-  assign holds[9] = !checking_q
+  assign holds[8] = !checking_q
       | ((golden.u_normalize.step == mutant.u_normalize.step)
          & ((golden.u_normalize.step == 4'd0)
             | (loaded_q
