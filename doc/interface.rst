@@ -655,7 +655,8 @@ Results
   ``result_valid`` is high for exactly one cycle per pixel, with
   ``result_data``, which keeps its value until the next result. Results leave in
   the order of their pixels. Without ``hold``, ``result_valid`` is high exactly
-  19 cycles after the cycle in which the pixel's row-13 strip transfers.
+  18 cycles after the cycle in which the pixel's row-13 strip transfers (19
+  cycles up to release 1.3).
 
 Hold
   While ``hold`` is high, no strip transfers and the stages up to the

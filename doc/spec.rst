@@ -165,18 +165,34 @@ cycle       stage             work
 ==========  ================  ==================================================
 t+1         input             strip and flags as received, reference patch (row 0
                               only, loaded at the port edge), registered ``hold``
-t+2         distance 1        absolute differences, two 3:2 levels (12 rows per
+t+2         distance 1        absolute differences in ones' complement, three
+                              3:2 levels (8 rows and 6 missing ones per
                               candidate)
-t+3         distance 2        five more 3:2 levels (2 rows per candidate)
-t+4         distance 3        carry-propagate add, 15-bit distances
-t+5         weight            shift, clamp to 31, table look-up, self weight
-t+6         products 1        partial products of all W candidates in one tree
+t+3         distance 2        four more 3:2 levels and the carry-propagate add,
+                              15-bit distances
+t+4         weight            shift, clamp to 31, table look-up, self weight
+t+5         products 1        partial products of all W candidates in one tree
                               (5 rows at W = 9), weight row sum
-t+7         products 2        product row sum and weight row sum
-t+8         accumulate        the two running sums include the row
-t+9..t+18   normalize         restoring division, one quotient bit per cycle
-t+19        output            ``result_valid`` and ``result_data`` at the port
+t+6         products 2        product row sum and weight row sum
+t+7         accumulate        the two running sums include the row
+t+8..t+17   normalize         restoring division, one quotient bit per cycle
+t+18        output            ``result_valid`` and ``result_data`` at the port
 ==========  ================  ==================================================
+
+Each absolute difference takes one 10-bit addition. For a candidate pixel a and
+a reference pixel b, a + ~b equals a - b - 1 with a carry out where a > b, and
+1,023 - (b - a) without one. The term passed on is the sum where the carry is
+set and its complement where it is not, so the term is exactly |a - b| except
+that a positive difference lacks a 1, which is the carry itself. For example,
+a = 5 and b = 3 give 1 + the carry 1, and a = 3 and b = 5 give 2 with no carry.
+The 25 terms and their 25 missing ones are summed as 26 rows (one row carries a
+single missing 1) through seven 3:2 levels to two rows. Every carry row of a
+3:2 level has a bit 0 that would otherwise be 0, and the 24 carry rows of the
+seven levels take the other 24 missing ones there, so the ones cost no level.
+Distance 1 registers the 8 rows left after three levels and the 6 missing ones
+that the last four levels take. Until release 1.3 each difference took a
+comparator and two subtractors, and a third distance stage held the
+carry-propagate add.
 
 The accumulate stage is the critical loop of the design. It holds one 25-bit and
 one 15-bit adder, each alone in a one-cycle loop with its load and hold choice.
@@ -194,9 +210,10 @@ the weight sum is 0, straight into the output register. The divider is busy for
 11 cycles per pixel, and pixels reach it at least 14 cycles apart.
 
 The tile's latency, from the cycle in which the row-13 strip transfers at the
-port to the cycle in which ``result_valid`` is high, is exactly 19 cycles
-without ``hold``, against the 24 allowed. The tile testbench measures it in every
-run but the workload run (``FIGURE latency_cycles 19`` in each of them).
+port to the cycle in which ``result_valid`` is high, is exactly 18 cycles
+without ``hold``, against the 24 allowed (19 cycles up to release 1.3). The tile
+testbench measures it in every run but the workload run (``FIGURE
+latency_cycles 18`` in each of them).
 
 Hold in the tile
 ----------------
@@ -1205,9 +1222,10 @@ The tile testbench (``nlm_tile_tb``) checks random and structured strips against
 the model, with ``hold`` at every phase and configuration loads between pixels,
 and prints ``FIGURE latency_cycles``. Its eight runs (random, structured,
 weights, hold, config, reset and latency) all pass at W = 9 in the tile's
-sign-off, which reports a latency of 19 cycles, 100% line and branch coverage
+sign-off, which reported a latency of 19 cycles, 100% line and branch coverage
 (154 lines, 69 branches), 30 of 30 mutants caught and 19 of 20 control mutants
-caught (run record "First sign-off of the tile"). The surviving mutant holds the
+caught (run record "First sign-off of the tile"). From release 1.4, with the
+two-stage distance unit, they report 18 cycles (run record "Release 1.4"). The surviving mutant holds the
 input stage's ``hold`` at 0 in its transfer term. The tile saw at most one result
 while ``hold`` was high, and the bench's assertion on results during hold still
 allows two.
