@@ -9,24 +9,26 @@ ECO_EDITS ?= 1
 ECO_ROUNDS ?= 3
 # margins in ps
 # The tile's setup margin covers the flat timing of the top with its tiles, which read the tiles' worst
-# paths 5.4 ps below the tile's own sign-off at release 1.0.
+# paths 5.4 ps below the tile's own sign-off at release 1.0. Release 1.4 takes it from 12 to 8 ps, so that
+# the threshold recovery takes back more SLVT from the two full distance stages (run record "Release 1.4").
 ECO_SETUP_MARGIN ?= 0
-TILE_ECO_SETUP_MARGIN ?= 12
+TILE_ECO_SETUP_MARGIN ?= 8
 ECO_HOLD_MARGIN ?= 2
 # The top's hold margin covers the step from the ECO's extraction to sign-off's, which read the top's
 # worst hold paths (stream inputs at FF) 2.5 ps worse than the ECO did after the register-port change
 # (+0.66 against +3.2 ps, run record "Release 1.2.1"), and 0.3 ps better in release 1.2.
 TOP_ECO_HOLD_MARGIN ?= 6
 # Threshold recovery after closing, in the function mode (1 on, 0 off), and the setup slack in ps that
-# it keeps, or the setup margin if that is larger. At the tile it keeps 16 ps, 4 ps above the setup
-# margin, for the step from the batches' timing to the last extraction (11.8 ps at one end after a
-# recovery that kept 14 ps); the repair rounds close what is left. The top leaves it out: its own cells
+# it keeps, or the setup margin if that is larger. Up to release 1.3 the tile kept 16 ps, 4 ps above the
+# setup margin, for the step from the batches' timing to the last extraction (11.8 ps at one end after a
+# recovery that kept 14 ps); the repair rounds close what is left. From release 1.4 it keeps the 8 ps of
+# the setup margin. The top leaves it out: its own cells
 # draw a fifth of its power and each of its extractions takes minutes.
 ECO_RECOVER ?= 0
 ECO_RECOVER_MODE := func
 ECO_RECOVER_MARGIN ?= 0
 TILE_ECO_RECOVER ?= 1
-TILE_ECO_RECOVER_MARGIN ?= 16
+TILE_ECO_RECOVER_MARGIN ?= 8
 # With 1, a build stops when violations remain after the ECO; by default it goes on to sign-off.
 ECO_MUST_CLOSE ?= 0
 

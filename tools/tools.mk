@@ -49,6 +49,9 @@ CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
 CLOCK_GATE_MAX_BITS ?= 64
 SLVT_MAX_PCT := 25
 LEAK_PRICE ?= 0.04
+# The tile's two distance stages are each full at 833 ps. At the common price synthesis meets them with
+# SLVT over the share of release 1.1, and at 0.25 with LVT (run record "Release 1.4").
+TILE_LEAK_PRICE ?= 0.25
 
 # content stamps
 # A stamp is rewritten only when the listed files or settings change, so a stage reruns on content, not dates.
@@ -79,7 +82,7 @@ TILE_LOGS := $(TILE_ORFS)/logs/asap7/$(TILE)/base
 # Synthesis times late cell delays with the constraints' own 5% derate. The 1.10 of the 941 ps grade built
 # the tile at 833 ps into 60.7% of its frozen core, against the specification's 58%.
 TILE_LATE_DERATE ?= 1.05
-TILE_SYNTH_SETTINGS := $(THREADS) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MAX_BITS) $(SLVT_MAX_PCT) $(LEAK_PRICE) $(TILE_LATE_DERATE)
+TILE_SYNTH_SETTINGS := $(THREADS) $(SYNTH_DONT_USE) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MAX_BITS) $(SLVT_MAX_PCT) $(TILE_LEAK_PRICE) $(TILE_LATE_DERATE)
 
 # pin order
 # The committed order follows the default of WINDOW_COLUMNS in the tile's RTL; it is rewritten only when
@@ -103,7 +106,7 @@ $(TILE_SYNTH)/$(TILE).v: $(TILE_STAMPS)/synth.sha
 	SYNTH_OUT=$(TILE_SYNTH) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(TILE) SYNTH_SOURCES='$(TILE_RTL)' \
 	SYNTH_LIBS='$(SLOW_LIBS)' SYNTH_TECH_LEF=$(ASAP7_TECH_LEF) SYNTH_CELL_LEFS='$(CELL_LEFS)' \
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_CLOCK_GATE_MAX_BITS=$(CLOCK_GATE_MAX_BITS) \
-	SYNTH_LEAK_PRICE=$(LEAK_PRICE) SYNTH_SLVT_MAX_PCT=$(SLVT_MAX_PCT) SYNTH_LATE_DERATE=$(TILE_LATE_DERATE) SYNTH_SDC=$(TILE_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=medium \
+	SYNTH_LEAK_PRICE=$(TILE_LEAK_PRICE) SYNTH_SLVT_MAX_PCT=$(SLVT_MAX_PCT) SYNTH_LATE_DERATE=$(TILE_LATE_DERATE) SYNTH_SDC=$(TILE_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_EFFORT=medium \
 	/usr/bin/time -f 'runtime %e s' -o $(TILE_SYNTH)/runtime.txt \
 	$(GATESYN) $(TOOLS_DIR)/synth.tcl > $(TILE_SYNTH)/synth.log 2>&1 || { tail -20 $(TILE_SYNTH)/synth.log; exit 1; }
 	@cat $(TILE_SYNTH)/threshold.rpt $(TILE_SYNTH)/runtime.txt
