@@ -34,8 +34,10 @@ TOP_PLANNED_BAND_PCT = 20.0
 # record "Where the power goes in release 1.1", from its tables by cell role and its Leakage table. The SLVT
 # counts are those of the record "Release 1.1": the tile's from the ECO's log, and the top's one SLVT cell
 # of 44,303 placed logic cells from its table of figures.
-TILE_LEAKAGE_1_1 = {"TT": 0.0632, "SS": 0.4363}
-BLOCK_LEAKAGE_1_1 = {"TT": 3.6137, "SS": 6.7479}
+# Release 1.4 holds leakage to release 1.3's instead, from the breakdowns of its release build (run record
+# "Release 1.3"), to the digits that they give.
+TILE_LEAKAGE_1_3 = {"TT": 0.04795, "SS": 0.33180}
+BLOCK_LEAKAGE_1_3 = {"TT": 3.48796, "SS": 5.87622}
 HOLD_BUFFERS_1_1 = {"tile": 1664, "top": 3095}
 TILE_SLVT_1_1 = (4307, 27433)
 TOP_SLVT_1_1 = (1, 44303)
@@ -215,7 +217,7 @@ def unmeasured(name, limit, error):
 
 
 def leakage_target(name, figures, key, corner, limit, what):
-    limit_text = f"at most {limit} mW, release 1.1's"
+    limit_text = f"at most {limit} mW, release 1.3's"
     try:
         value = figures.number(key)
     except FiguresError as error:
@@ -242,11 +244,11 @@ def power_targets(tile_figures, top_figures):
     if tile_figures is not None:
         for corner in ("TT", "SS"):
             targets.append(leakage_target(f"tile leakage at {corner}", tile_figures, f"leakage_{corner.lower()}_mw",
-                                          corner, TILE_LEAKAGE_1_1[corner], "the tile's own cells"))
+                                          corner, TILE_LEAKAGE_1_3[corner], "the tile's own cells"))
     if top_figures is not None:
         for corner in ("TT", "SS"):
             targets.append(leakage_target(f"block leakage at {corner}", top_figures,
-                                          f"leakage_{corner.lower()}_with_tiles_mw", corner, BLOCK_LEAKAGE_1_1[corner],
+                                          f"leakage_{corner.lower()}_with_tiles_mw", corner, BLOCK_LEAKAGE_1_3[corner],
                                           "the top with its line buffers and tiles"))
     if tile_figures is not None:
         targets.append(hold_target("tile", tile_figures))
