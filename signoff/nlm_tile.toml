@@ -7,11 +7,11 @@ synth = "build/nlm_tile/synth/nlm_tile.v"
 def = "build/nlm_tile/final/nlm_tile.def"
 gds = "build/nlm_tile/final/nlm_tile.gds"
 
-# The specification's power target for release 1.3 (TT, 833 ps, the bench's workload run from its
-# first strip): 90% of the 20.735 mW that release 1.1's tile draws on that run.
+# The specification's power target for release 1.4 (TT, 833 ps, the bench's workload run from its
+# first strip): 85% of the 20.735 mW that release 1.1's tile draws on that run.
 [[goal]]
 figure = "power_mw"
-max = 18.66
+max = 17.62
 
 [power]
 workload = "test=workload,seed=9"

@@ -7,13 +7,13 @@ synth = "build/nlm_top/synth/nlm_top.v"
 def = "build/nlm_top/final/nlm_top.def"
 gds = "build/nlm_top/final/nlm_top.gds"
 
-# The specification's power target for release 1.3 (TT, 833 ps, the sustained workload, each tile at
-# its own sign-off figure): 92% of release 1.1's block on that workload, which is its top's 143.444 mW
+# The specification's power target for release 1.4 (TT, 833 ps, the sustained workload, each tile at
+# its own sign-off figure): 88% of release 1.1's block on that workload, which is its top's 143.444 mW
 # with each tile's 8.987 mW replaced by the 20.735 mW of release 1.1's tile on the tile bench's
 # workload run (237.43 mW).
 [[goal]]
 figure = "power_mw"
-max = 218.4
+max = 208.9
 
 [[mode]]
 name = "func"
