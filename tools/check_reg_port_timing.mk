@@ -7,7 +7,10 @@ REG_PORT_TIMING_SEED ?= 1
 REG_PORT_TIMING_PASSES ?= 1
 REG_PORT_TIMING_TIMEOUT ?= 300
 REG_PORT_TIMING_SOURCES := $(PROJECT_ROOT)/verify/reg_port_timing
-REG_PORT_TIMING_FILES := $(addprefix $(PROJECT_ROOT)/rtl/,lib/nlm_sync2.sv top/nlm_reg_port.sv top/nlm_registers.sv) \
+# The port's clock gates run on the kit's own model of the gate cell.
+REG_PORT_TIMING_CELL_MODELS := $(firstword $(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v))
+REG_PORT_TIMING_FILES := $(REG_PORT_TIMING_CELL_MODELS) \
+    $(addprefix $(PROJECT_ROOT)/rtl/,lib/nlm_sync2.sv lib/nlm_clock_gate.sv top/nlm_reg_port.sv top/nlm_registers.sv) \
     $(REG_PORT_TIMING_SOURCES)/reg_port_timing_tb.sv
 
 # Both wires take the func bound of the top's constraints unless a case or the command line sets them.
@@ -28,6 +31,8 @@ check-reg_port_timing:
 	    || { echo "reg_port_timing: FAIL (no case $(REG_PORT_TIMING_CASE))"; exit 1; }
 	@test -n "$(REG_PORT_TIMING_REQUEST_PS)" && test -n "$(REG_PORT_TIMING_ACK_PS)" \
 	    || { echo "reg_port_timing: FAIL (no sync_bound in $(TOP_SDC))"; exit 1; }
+	@test -n "$(REG_PORT_TIMING_CELL_MODELS)" \
+	    || { echo "reg_port_timing: FAIL (no cell models in $(ASAP7_DIR)/verilog/stdcell)"; exit 1; }
 	@for file in $(REG_PORT_TIMING_FILES); do test -s $$file || { echo "reg_port_timing: FAIL (no $$file)"; exit 1; }; done
 	@rm -rf $(REG_PORT_TIMING_DIR) && mkdir -p $(REG_PORT_TIMING_DIR)
 	@echo "== reg_port_timing: request wire $(REG_PORT_TIMING_REQUEST_PS) ps, acknowledge wire $(REG_PORT_TIMING_ACK_PS) ps"
