@@ -22,6 +22,7 @@ module nlm_reg_port (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_mode,
+  input  logic        scan_en,
   output logic        access_valid,
   output logic        access_write,
   output logic [7:0]  access_addr,
@@ -37,6 +38,7 @@ module nlm_reg_port (
   logic        hold_write;
   logic [7:0]  hold_addr;
   logic [31:0] hold_wdata;
+  logic        hold_clk;
   logic        ack_synced;
   logic        idle;
   logic        start;
@@ -50,6 +52,9 @@ module nlm_reg_port (
   logic        in_flight;
   logic        ack;
   logic [31:0] read_data;
+  logic        read_data_clk;
+  logic        reg_rdata_load;
+  logic        reg_rdata_clk;
 
   // reg_clk reset
   nlm_sync2 u_reg_reset_sync (
@@ -75,7 +80,6 @@ module nlm_reg_port (
       request_in <= 1'b0;
       request <= 1'b0;
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
     end else begin
       request_in <= reg_req;
       if (start) begin
@@ -83,23 +87,45 @@ module nlm_reg_port (
       end else if (request & ack_synced) begin
         request <= 1'b0;
         reg_ack <= 1'b1;
-        if (!hold_write) begin
-          reg_rdata <= read_data;
-        end
       end else if (reg_ack & !request_in & !ack_synced) begin
         reg_ack <= 1'b0;
       end
     end
   end
 
+  // returned read data
+  // reg_rdata resets synchronously, so its gate also opens while the reset
+  // is asserted.
+  assign reg_rdata_load = !reg_reset_n | (request & ack_synced & !hold_write);
+
+  nlm_clock_gate u_reg_rdata_gate (
+    .clk(reg_clk),
+    .enable(reg_rdata_load),
+    .scan_en(scan_en),
+    .gclk(reg_rdata_clk)
+  );
+
+  always_ff @(posedge reg_rdata_clk) begin
+    if (!reg_reset_n) begin
+      reg_rdata <= '0;
+    end else begin
+      reg_rdata <= read_data;
+    end
+  end
+
   // Address, data and direction stay put from request high until the
   // returned ack falls, which covers every cycle in which clk reads them.
-  always_ff @(posedge reg_clk) begin
-    if (start) begin
-      hold_write <= reg_write;
-      hold_addr <= reg_addr;
-      hold_wdata <= reg_wdata;
-    end
+  nlm_clock_gate u_hold_gate (
+    .clk(reg_clk),
+    .enable(start),
+    .scan_en(scan_en),
+    .gclk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_write <= reg_write;
+    hold_addr <= reg_addr;
+    hold_wdata <= reg_wdata;
   end
 
   // clk side
@@ -159,10 +185,15 @@ module nlm_reg_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_done) begin
-      read_data <= access_rdata;
-    end
+  nlm_clock_gate u_read_data_gate (
+    .clk(clk),
+    .enable(access_done),
+    .scan_en(scan_en),
+    .gclk(read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    read_data <= access_rdata;
   end
 
 endmodule

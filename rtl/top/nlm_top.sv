@@ -181,6 +181,7 @@ module nlm_top #(
     .clk         (clk),
     .rst_n       (rst_main_n),
     .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
     .access_valid(access_valid),
     .access_write(access_write),
     .access_addr (access_addr),

@@ -52,6 +52,7 @@ module reg_port_timing_tb;
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_mode   (1'b0),
+    .scan_en     (1'b0),
     .access_valid(access_valid),
     .access_write(access_write),
     .access_addr (access_addr),
