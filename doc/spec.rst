@@ -686,21 +686,35 @@ Register port clock gates
 Synthesis leaves the register port's held request, its read data and
 ``reg_rdata`` without clock gates, with their enables as multiplexers, since
 the crossings' bounds begin or end at these registers (105 bits in release
-1.3). From release 1.4 they take their clocks from gates that
-``nlm_reg_port`` instantiates itself, each an ``nlm_clock_gate`` with
-``scan_en`` on its test enable like every other gate. The ``clk`` copy of the
-held request has the gates that synthesis infers.
+1.3, run record "Register port clock gates"). From release 1.4 they take their
+clocks from gates that ``nlm_reg_port`` instantiates itself, each an
+``nlm_clock_gate`` with ``scan_en`` on its test enable like every other gate.
+The ``clk`` copy of the held request has the gates that synthesis infers.
 
-=========================  ====  =========  ====================  =====================================
-registers                  bits  clock      gate                  enable
-=========================  ====  =========  ====================  =====================================
-``hold_write``,            41    reg_clk    ``u_hold_gate``       ``start``: the handshake is idle and
-``hold_addr``,                                                    the registered ``reg_req`` is high
-``hold_wdata``
-``read_data``              32    clk        ``u_read_data_gate``  ``access_done``
-``reg_rdata``              32    reg_clk    ``u_reg_rdata_gate``  the ``reg_clk`` reset, or the returned
-                                                                  acknowledge of a read
-=========================  ====  =========  ====================  =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 12 20 30
+
+   * - registers
+     - bits
+     - clock
+     - gate
+     - enable
+   * - ``hold_write``, ``hold_addr``, ``hold_wdata``
+     - 41
+     - reg_clk
+     - ``u_hold_gate``
+     - ``start``: the handshake is idle and the registered ``reg_req`` is high
+   * - ``read_data``
+     - 32
+     - clk
+     - ``u_read_data_gate``
+     - ``access_done``
+   * - ``reg_rdata``
+     - 32
+     - reg_clk
+     - ``u_reg_rdata_gate``
+     - the ``reg_clk`` reset, or the returned acknowledge of a read
 
 ``reg_rdata`` resets synchronously, so its gate also opens while the
 ``reg_clk`` reset is asserted (the synchronized reset, or ``reg_rst_n`` itself
@@ -711,16 +725,17 @@ constraints and the crossing list of sign-off name them as before. The bounds
 ignore clock latency, so the gate's delay does not enter them. The gate of
 ``reg_rdata`` takes its enable from the acknowledge's synchronizer, as the
 multiplexer did before, and the crossings check counts a gated clock as its
-master clock.
+master clock. Sign-off's crossings check passes on the layout with the gates,
+with all 73 bits of the two held buses qualified (same run record).
 
 The four one-bit handshake flags with an enable (``request`` and ``reg_ack``
 on ``reg_clk``, ``ack`` and ``in_flight`` on ``clk``) stay on the free clocks,
 because for a single bit a gate costs more than it saves. Its clock pin loads
 the tree with 2.06 fF in every cycle, against the flop's 0.45 fF that it would
 stop, and it takes twice the area of the AND-OR cell that serves as the
-multiplexer (0.262 against 0.131 um2 in the kit's Liberty). The port's other
-registers (``request_in``, ``request_seen`` and the synchronizers) load in
-every cycle and have no enable to gate.
+multiplexer (0.262 against 0.131 um2, all figures from the kit's RVT Liberty
+at SS). The port's other registers (``request_in``, ``request_seen`` and the
+synchronizers) load in every cycle and have no enable to gate.
 
 Resets
 ------
