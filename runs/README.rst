@@ -654,7 +654,7 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
    * - `Register port clock gates <reg_port_gates_1_4.rst>`_, three gates for the port's 105 held bits
      - top
      - 4fcb4ae
-     - routed; bench, coverage, mutants, crossings, sdc and clocks pass, other checks not run
+     - routed; bench, coverage, mutants, crossings, sdc, clocks, equiv and rtl pass, other checks not run
      - +32.4 (the flow's finish report)
      - 0
      - +8.0 (the flow's finish report)

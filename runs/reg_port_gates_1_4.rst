@@ -1,14 +1,14 @@
 Register port clock gates
 =========================
 
-Release 1.4 asks for clock gates on the register port's last registers that synthesis leaves with
-multiplexers: the held request (``hold_write``, ``hold_addr``, ``hold_wdata``, 41 bits on ``reg_clk``),
+Clock gating throughout is a target, and synthesis leaves the register port's last holding registers
+with multiplexers: the held request (``hold_write``, ``hold_addr``, ``hold_wdata``, 41 bits on ``reg_clk``),
 the ``clk`` side's read data (``read_data``, 32 bits) and ``reg_rdata`` (32 bits on ``reg_clk``).
 Commit 4fcb4ae gives them three gates of their own in ``nlm_reg_port`` (specification, section
 Register port clock gates), and commit 5e34c12 lets the register port timing check read the gate
 wrapper and the kit's model of the gate cell. The registers keep their names, so the constraints and
-sign-off's crossing list are unchanged. Every run below is on 4fcb4ae, or on 5e34c12's RTL where it
-says release 1.3, in one build folder with THREADS=4.
+sign-off's crossing list are unchanged. Every run below is on the RTL of 4fcb4ae, or on release
+1.3's RTL (5e34c12) where it says so, in one build folder with THREADS=4.
 
 Clock gates
 -----------
@@ -79,19 +79,36 @@ gated ``reg_rdata`` (``qualified/u_reg_port.read_data``, 32 crossings), and foun
 in func mode. The 75 port registers on ``reg_clk`` (76 in shift) spread by at most 1.7 ps at any
 corner in either mode.
 
-Equivalence
------------
+Equivalence, scan and reset
+---------------------------
+
+``signoff run signoff/nlm_top.toml --only equiv,rtl -j 4 --out build/signoff/nlm_top_equiv`` proved
+the final netlist equal to the synthesized one and to the RTL, with ``scan_en``, ``scan_mode`` and
+the tiles' ``scan_in`` at 0 and the scan outputs left out::
+
+    PASS  equiv        6 of 6 items passed, 30 s
+    PASS  rtl          6 of 6 items passed, 325 s
+
+Each check proved 79 of 79 outputs, 10,749 of 10,749 registers' next states, 10,725 of 10,725
+registers' clocks and edges and their resets, and 7,392 of 7,392 macro inputs.
 
 ``make top-eqcheck`` ended without an answer (exit 2, "no relation between the registers was found")
 after 192 s. The same job on release 1.3's RTL and its synthesis, and the job with ``scan_en`` held at
 0, ended the same way, with the same diagnosis in the collector's output registers, so the top's
-equivalence job gives no answer on this machine whatever the port does, and it proves nothing here.
+synthesis equivalence job gives no answer on this machine whatever the port does. It is not mended
+here, and the proofs above stand in for it.
+
+``make check-scan_shift`` shifted every chain of the final netlists (``scan_shift: pass``), the
+``reg_clk`` chain of 80 flops through the three gates included (2,643 bits checked, 0 wrong, 0
+unknown, with the resets low and released). ``make check-four_state`` passed, and ``reg_ack`` and
+``reg_rdata`` were unknown in 0 ``reg_clk`` cycles after reset, so the reset reaches ``reg_rdata``
+through its gate in the netlist.
 
 Not checked
 -----------
 
-- Sign-off's timing, power, IR, gate-level simulation, structure, DRC and LVS were not run on this
-  layout, nor the own checks other than the register port's timing.
+- Sign-off's slack, electrical, power, IR, gate-level simulation, structure, DRC and LVS were not run
+  on this layout, nor the own checks targets, flat_timing, views and models.
 - The power that the gates save was not measured.
 - The lock check had nothing to compare, since the working tree has no ``../shared/lock``.
 - The final netlist of release 1.3 was not built here, so its gate count comes from synthesis only.
