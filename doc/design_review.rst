@@ -322,6 +322,58 @@ unless they name W.
        1,666 accesses: at the 350 ps bounds every ``reg_ack`` rises at the 5th
        edge, and at 420 ps, its bad input, 12 rise at the 6th and the check
        fails.
+   * - D1
+     - Change of release 1.4 to the tile's distance unit (ones' complement
+       differences, three 3:2 levels in distance 1, the add in distance 2).
+       The synthesis setting that the change rests on was not part of it. At
+       the common leakage price of 0.04, synthesis of the new unit takes
+       21.7% SLVT and the layout 23.4%, over release 1.1's 15.7%, and the
+       flow's own check only stops synthesis above 25%.
+     - high
+     - The tile is synthesized at a leakage price of its own, 0.25 (8.5% SLVT
+       from synthesis), committed with the change; the top keeps 0.04.
+     - The SLVT share of the clean build of release 1.4 in the own targets
+       check (run record "Release 1.4").
+   * - D2
+     - Same change. Leakage rose above release 1.3's at TT and SS (0.0538
+       against 0.0479 mW at TT in sign-off's table, about 13% at SS), and the
+       tile held more SLVT cells than in 1.3 (3,623 against 3,306), because
+       both distance stages now fill the period.
+     - medium
+     - The ECO's setup margin and threshold recovery keep 8 ps in place of 12
+       and 16. Three further attempts did not reach 1.3's figure: a leakage
+       price of 0.5 (18.26 mW), a clock tree of LVT buffers, built so or
+       swapped after routing, and useful skew from the tree builder. The miss
+       stays listed with its figure.
+     - Open. The own targets check holds the tile and the block to release
+       1.3's leakage, and signoff/pending lists the miss with the figures of
+       the clean build (run record "Release 1.4").
+   * - D3
+     - Same change. The tile's mutant proof read ``partial_centre`` and a
+       third distance stage, which no longer exist, so ``make
+       mutant-proofs`` could not compile its miter.
+     - medium
+     - The miter follows the two stages, in nine groups.
+     - ``tile_hold_term`` proved all nine groups on the new RTL, and the bad
+       input ``tile_valid_inverted`` gave its counterexample in group 1
+       (mutant proofs document, Results).
+   * - D4
+     - Same change. The specification, the ports and registers document and
+       the README still gave a latency of 19 cycles, while the testbench
+       prints 18.
+     - low
+     - Every statement of the latency gives 18 cycles from release 1.4.
+     - Tile testbench runs, ``FIGURE latency_cycles 18`` in the tile's
+       sign-off bench run (run record "Release 1.4").
+   * - D5
+     - Same change. An unnamed generate block renamed the compressor's
+       registers, a lint run with every warning on reported four warnings
+       (the unnamed block and three inputs that some instances leave unused),
+       and a header comment still named a third stage.
+     - low
+     - The block is named, the unused inputs are marked in the RTL, and the
+       comment is corrected.
+     - A lint run with every warning on is clean on the tile.
 
 Not reached
 ===========

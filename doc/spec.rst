@@ -182,7 +182,7 @@ t+18        output            ``result_valid`` and ``result_data`` at the port
 Each absolute difference takes one 10-bit addition. For a candidate pixel a and
 a reference pixel b, a + ~b equals a - b - 1 with a carry out where a > b, and
 1,023 - (b - a) without one. The term passed on is the sum where the carry is
-set and its complement where it is not, so the term is exactly |a - b| except
+set and its complement where it is not, so the term is exactly the absolute difference except
 that a positive difference lacks a 1, which is the carry itself. For example,
 a = 5 and b = 3 give 1 + the carry 1, and a = 3 and b = 5 give 2 with no carry.
 The 25 terms and their 25 missing ones are summed as 26 rows (one row carries a
@@ -1233,6 +1233,11 @@ Release 1.3 changes no RTL. Release 1.4 gives the register port's held request,
 its read data and ``reg_rdata`` clock gates of their own (section Register port
 clock gates), because clock gating throughout is a target and synthesis had
 left these 105 bits with multiplexers. What the ports show does not change.
+Release 1.4 also changes the tile's distance unit for power (section Tile
+pipeline), from the breakdown of release 1.3 on the block's workload, in which
+the first distance stage's logic, registers and their clock drew 9.56 of the tile's 18.63 mW
+(run record "Release 1.4"). The distances are the same bit for bit, and the
+tile's latency falls from 19 to 18 cycles.
 
 The streams sit on the south edge of the top in the order of the ISP
 neighbours' ports, west to east. The x positions are those of the layout built
