@@ -62,14 +62,15 @@ signoff-top: top-route
 	$(SIGNOFF) run signoff/nlm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/nlm_top
 
 # The project's own checks on the last build's final layouts, and the register port's timing on the RTL.
-# Every check runs; the target fails on any failure that signoff/pending does not list as checks:NAME.
+# Every check runs; the target fails on any failure that signoff/pending does not list under the check's own name
+# (a key without a colon, such as "targets").
 OWN_CHECKS := targets scan_shift four_state flat_timing views models reg_port_timing
 checks:
 	@mkdir -p $(BUILD_DIR)/checks
 	@status=0; for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory check-$$check > $(BUILD_DIR)/checks/$$check.log 2>&1; result=$$?; \
 	    tail -1 $(BUILD_DIR)/checks/$$check.log; \
-	    if [ $$result != 0 ] && ! grep -q "^checks:$$check " signoff/pending; then status=1; fi; \
+	    if [ $$result != 0 ] && ! grep -q "^$$check " signoff/pending; then status=1; fi; \
 	done; exit $$status
 
 # Pictures of the final layouts for the run records and the README (written by flow/nlm_top/picture.tcl)
