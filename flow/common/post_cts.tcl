@@ -8,6 +8,9 @@ source [file join [file dirname [info script]] scan_order.tcl]
 if {[info exists ::env(PORT_CLOCK_TCL)]} {
     source $::env(PORT_CLOCK_TCL)
 }
+if {[info exists ::env(CLOCK_BALANCE_TCL)]} {
+    source $::env(CLOCK_BALANCE_TCL)
+}
 estimate_parasitics -placement
 
 # This is the one hold repair of the flow, on propagated clocks with the margin of HOLD_SLACK_MARGIN.

@@ -67,14 +67,15 @@ estimate_parasitics -placement
 
 # The clocks check holds port registers within 41.65 ps (5%) of the mean, so a gate that the move takes
 # more than 30 ps ahead of it goes back to its leaf net.
-set moved 0
+set ::port_clock_moved {}
 foreach {name clock leaf} $moves {
     if {[get_property [get_pins $name/GCLK] arrival_max_rise] < $mean - 30} {
         $clock disconnect
         $clock connect $leaf
     } else {
-        incr moved
+        lappend ::port_clock_moved $name
     }
 }
+set moved [llength $::port_clock_moved]
 puts [format "port clock: %d clock gates of stream input registers, %d clocked after the mean arrival (%.1f ps), %d of them moved up one level" \
     [dict size $gates] [expr {[llength $moves] / 3}] $mean $moved]
