@@ -595,6 +595,26 @@ func    0          0            normal operation
 shift   1          1            scan shift, both clocks at 100 MHz
 ======  =========  ===========  =============================================
 
+Clock tree at the top
+---------------------
+
+From release 1.4 the clock reaches the top's own registers (flops and line
+buffers, without the clock gates and the tiles) within 35 ps of each other at
+SS in func mode. An arrival is taken midway between the early and the late
+analysis on sign-off's extraction, as ``make clock-tree-report`` gives it.
+Release 1.2 reached 34.6 ps and release 1.3 58.3 ps.
+
+The stream input registers lead on purpose and are not counted in that figure.
+Their data come from ports whose delays count from the mean clock arrival, so a
+stream input register clocked after the mean needs hold buffers on every input
+bit. The flow therefore takes the clock of such a register's gate from one level
+higher in the tree. A stream input register may lead the mean arrival of the
+top's own registers by at most 40 ps, which stays inside the 41.65 ps (5% of the
+period) that sign-off allows a register on a port path. The report counts the
+registers behind a stream input gate as leading when they arrive before the mean
+on average, lists each such gate with its lead, and fails when a register leads
+by more than 40 ps.
+
 Crossings
 ---------
 
