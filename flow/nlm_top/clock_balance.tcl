@@ -53,15 +53,21 @@ proc clock_balance_mean {pins} {
     expr {$sum / [llength $pins]}
 }
 
+proc clock_balance_slew {pins} {
+    tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]
+}
+
 # The size of a cell that brings a leaf's registers nearest the target; the cell keeps its old size
-# unless another is nearer.
+# unless another is nearer. No size may take the slew at the registers over the tree's aim, or over
+# what it was where the tree left it higher.
 proc clock_balance_size {cell pins target} {
     set best_ref [get_lib_cells -of_objects $cell]
     set best [expr {abs([clock_balance_mean $pins] - $target)}]
+    set slew_limit [expr {max($::env(CLOCK_BALANCE_MAX_SLEW), [clock_balance_slew $pins])}]
     foreach lib_cell [clock_balance_sizes $cell] {
         replace_cell $cell $lib_cell
         set offset [expr {abs([clock_balance_mean $pins] - $target)}]
-        if {$offset < $best - 0.5} {
+        if {$offset < $best - 0.5 && [clock_balance_slew $pins] <= $slew_limit} {
             set best $offset
             set best_ref $lib_cell
         }

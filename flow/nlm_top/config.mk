@@ -68,9 +68,10 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/common/global_route_setup.tcl
 export PORT_CLOCK_TCL         = $(TOP_FLOW)/port_clock.tcl
-# Leaves more than 6 ps off the mean arrival on placement's estimates are sized back towards it.
+# Leaves more than 4 ps off the mean arrival on placement's estimates are sized back towards it.
 export CLOCK_BALANCE_TCL      = $(TOP_FLOW)/clock_balance.tcl
-export CLOCK_BALANCE_TOLERANCE = 6
+export CLOCK_BALANCE_TOLERANCE = 4
+export CLOCK_BALANCE_MAX_SLEW  = 60
 # Each scan chain starts at the earliest-clocked flop near its scan_in port, to save hold buffers on
 # the first hop.
 export SCAN_FIRST_NEAR_PORT   = 1
