@@ -270,6 +270,7 @@ dict for {name entry} $::registers {
     dict lappend leaf_units "$clock $leaf" [unit_of $name]
     dict lappend gate_units "$clock $gate" [unit_of $name]
     dict set paths $name $path
+    dict set register_gate $name $gate
     set stages [llength [lsearch -all -not -index 1 $path port]]
     puts $table [join [list $name [unit_of $name] $clock {*}[lmap value $at { ps $value }] $leaf $leaf_cell $gate $stages $below_gate] \t]
 }
@@ -312,6 +313,56 @@ if {$::macro ne ""} {
             line internal_latency $early $late
         }
     }
+}
+
+# stream input registers clocked early on purpose
+# The registers that take a stream input's data through buffers, and every register behind their gates,
+# count as stream input registers. Those behind a gate clocked before the mean on average lead on
+# purpose, lie outside the balanced figure, and must lead by no more than CLOCK_TREE_LEAD_BOUND.
+set lead_bound [setting CLOCK_TREE_LEAD_BOUND]
+set stream_gates {}
+set nets [lmap port [get_ports -quiet -filter "direction == input" {color_t* mono_t* disp_t*}] { get_nets -quiet [get_full_name $port] }]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [cell_of $pin]
+        set name [get_full_name $cell]
+        if {[is_buffer $cell]} {
+            lappend nets [get_nets -quiet -of_objects [output_pin $cell]]
+        } elseif {[dict exists $::registers $name] && [pin_name $pin] ne "SI"} {
+            set gate [dict get $register_gate $name]
+            if {$gate ne "-" && $gate ni $stream_gates} { lappend stream_gates $gate }
+        }
+    }
+}
+foreach clock [lsort [dict keys $summary]] {
+    lassign [dict get $summary $clock] sorted mean
+    set early [dict create]
+    foreach gate [lsort $stream_gates] {
+        set offsets {}
+        set names {}
+        foreach item $sorted {
+            lassign $item name at
+            if {[dict get $register_gate $name] eq $gate} {
+                lappend offsets [expr {[lindex $at 2] - $mean}]
+                lappend names $name
+            }
+        }
+        if {![llength $offsets]} continue
+        lassign [spread $offsets] low average high
+        if {$average >= 0} continue
+        line lead $clock $gate [llength $offsets] [ps $low] [ps $high] [ps $lead_bound] [units [lmap name $names { unit_of $name }]]
+        foreach name $names { dict set early $name 1 }
+        if {$low < -$lead_bound} {
+            error [format "stream input registers behind %s lead the mean by %.2f ps, over the %.2f ps bound" $gate [expr {-$low}] $lead_bound]
+        }
+    }
+    set rest [lmap item $sorted { if {[dict exists $early [lindex $item 0]]} continue; set item }]
+    if {![llength $rest]} continue
+    lassign [spread [lmap item $rest { lindex $item 1 2 }]] low average high skew
+    line arrival $clock balanced [llength $rest] [ps $low] [ps $average] [ps $high] [ps $skew] [lindex $rest 0 0] [lindex $rest end 0]
+    puts [format "clock tree: %s, %d own registers less %d stream input registers clocked early, midway arrival %.2f to %.2f ps, skew %.2f ps" \
+        $clock [llength $rest] [dict size $early] $low $high $skew]
 }
 
 # leaves and gates, earliest first

@@ -7,6 +7,8 @@ CLOCK_TREE_CORNER ?= SS
 # signoff: sign-off's exported netlist and its extraction of the corner; flow: the flow's final netlist and SPEF
 CLOCK_TREE_EXTRACTION ?= signoff
 CLOCK_TREE_STA ?= sta
+# The specification's bound on the lead of the stream input registers, in ps
+CLOCK_TREE_LEAD_BOUND ?= 40
 
 clock_tree_results = $(CLOCK_TREE_BUILD)/$(CLOCK_TREE_LEVEL)/orfs/results/asap7/$(CLOCK_TREE_LEVEL)/base
 clock_tree_signoff = $(CLOCK_TREE_BUILD)/signoff/$(CLOCK_TREE_LEVEL)
@@ -38,7 +40,7 @@ clock-tree-report:
 	    sed '$(CLOCK_TREE_SPEF_SED)' $$spef > $(CLOCK_TREE_DIR)/edited.spef || exit 1; spef=$(CLOCK_TREE_DIR)/edited.spef; \
 	fi; \
 	CLOCK_TREE_LIBS='$(CLOCK_TREE_LIBS)' CLOCK_TREE_NETLIST=$(CLOCK_TREE_NETLIST) CLOCK_TREE_SPEF=$$spef \
-	    CLOCK_TREE_SDC=$(CLOCK_TREE_SDC) CLOCK_TREE_DESIGN=$(CLOCK_TREE_LEVEL) CLOCK_TREE_MACRO=$(CLOCK_TREE_MACRO) \
+	    CLOCK_TREE_SDC=$(CLOCK_TREE_SDC) CLOCK_TREE_DESIGN=$(CLOCK_TREE_LEVEL) CLOCK_TREE_LEAD_BOUND=$(CLOCK_TREE_LEAD_BOUND) CLOCK_TREE_MACRO=$(CLOCK_TREE_MACRO) \
 	    CLOCK_TREE_REPORT=$(CLOCK_TREE_DIR)/clock_tree.rpt \
 	    $(CLOCK_TREE_STA) -no_init -no_splash -threads $(THREADS) -exit $(PROJECT_ROOT)/verify/clock_tree/clock_tree.tcl \
 	    > $(CLOCK_TREE_DIR)/clock_tree.log 2>&1; \
