@@ -651,3 +651,14 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
      - 0
      - 39,112
      - 6,975
+   * - `Top clock skew for release 1.4 <top_clock_skew_1_4.rst>`_, leaves sized towards the mean after the tree
+     - top
+     - 60ca1e2
+     - routed; sign-off slack, clocks and electrical pass
+     - +45.4
+     - 0
+     - +6.0 (FF)
+     - not read
+     - not run
+     - not counted
+     - not read
