@@ -30,6 +30,7 @@ LAYOUT_PREFIXES = [
     ("clkbuf", "clock tree"),
     ("clkload", "clock tree"),
     ("clkinv", "clock tree"),
+    ("clock_balance", "clock tree"),
     ("output", "port buffers"),
     ("remap", "logic"),
     ("input", "port buffers"),
