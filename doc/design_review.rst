@@ -287,6 +287,20 @@ unless they name W.
          summary: engine_0 (smtbmc yices) returned pass for basecase
          summary: engine_0 (smtbmc yices) returned pass for induction
          DONE (PASS, rc=0)
+   * - M3
+     - Surviving mutant of release 1.4's draw at the top, control mutant 101:
+       one register of a tile's first distance stage (``u_tile0``, candidate
+       7, row 2 of ``u_first``) loads under ``hold`` too. While a tile is
+       held its strip and reference registers keep their values, so the
+       register reloads what it holds, and the top's benches cannot tell.
+     - low
+     - None needed: the mutant is equivalent to the RTL. The benches are
+       locked for this release, and neither the design nor the draw is
+       changed.
+     - Proved by ``make mutant-proofs`` (runs ``tile_stage_enable``): the
+       tile miter of row M2 on the mutated copy, all nine groups in 56 s on
+       the release 1.4 RTL; its bad input, tile mutant 5, still ends with a
+       counterexample (mutant proofs document, Results).
    * - C1
      - Change of release 1.2.1 to the register port's crossing. The register
        block's pending set (281 flops) held its value with no clock gate,

@@ -34,8 +34,9 @@ def copy(root, patch, out, files, prefix="mutant_"):
             changed += 1
         renamed = re.sub(r"\bnlm_", prefix + "nlm_", patched)
         (out / (prefix + pathlib.Path(name).name)).write_text(renamed)
-    if changed != 1:
-        sys.exit(f"mutant_copy: {patch} changed {changed} files, expected 1")
+    # A mutant drawn in one instance of a shared module needs a second file to pick that instance.
+    if changed not in (1, 2):
+        sys.exit(f"mutant_copy: {patch} changed {changed} files, expected 1 or 2")
 
 
 def main():

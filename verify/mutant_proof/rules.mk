@@ -15,6 +15,8 @@ mutant-proofs:
 	@status=0; \
 	$(MUTANT_PROOF) tile --name tile_hold_term --patch $(MUTANT_PROOF_SOURCES)/tile_hold_term.patch \
 	    --expect proved --timeout 1200 --work $(MUTANT_PROOF_DIR)/tile_hold_term || status=1; \
+	$(MUTANT_PROOF) tile --name tile_stage_enable --patch $(MUTANT_PROOF_SOURCES)/tile_stage_enable.patch \
+	    --expect proved --timeout 1200 --work $(MUTANT_PROOF_DIR)/tile_stage_enable || status=1; \
 	$(MUTANT_PROOF) tile --name tile_valid_inverted --patch $(MUTANT_PROOF_CASES)/tile_valid_inverted.patch \
 	    --expect counterexample --timeout 1200 --work $(MUTANT_PROOF_DIR)/tile_valid_inverted || status=1; \
 	$(MUTANT_PROOF) lemma --name feeder_lemma --expect proved --timeout 600 \
