@@ -44,40 +44,45 @@ buffers are left out of the counts.
 ===========  ======  ==============  ======  =========================  =========
 clock        corner  registers       count   min / mean / max (ps)      skew (ps)
 ===========  ======  ==============  ======  =========================  =========
-``clk``      SS      every register  38,149  407.0 / 443.4 / 465.2      58.2
-``clk``      SS      the top's own   10,669  407.0 / 439.5 / 465.2      58.2
-``clk``      SS      each tile's     3,435   413.8 to 464.0 over all 8  26.6
-``reg_clk``  SS      every register  80      66.9 / 67.8 / 68.9         2.0
-``clk``      FF      every register  38,149  238.4 / 265.8 / 288.9      50.4
-``clk``      FF      the top's own   10,669  238.4 / 253.4 / 273.1      34.7
-``clk``      FF      each tile's     3,435   247.8 to 288.9 over all 8  21.4
-``reg_clk``  FF      every register  80      35.7 / 37.0 / 37.7         2.0
+``clk``      SS      every register  33,725  409.5 / 444.6 / 464.2      54.6
+``clk``      SS      the top's own   10,669  409.5 / 441.8 / 452.6      43.1
+``clk``      SS      each tile's     2,882   427.3 to 464.2 over all 8  14.1
+``reg_clk``  SS      every register  80      68.3 / 74.5 / 75.5         7.2
+``clk``      FF      every register  33,725  245.0 / 265.2 / 285.5      40.5
+``clk``      FF      the top's own   10,669  245.0 / 257.5 / 274.4      29.4
+``clk``      FF      each tile's     2,882   251.3 to 285.5 over all 8  12.0
+``reg_clk``  FF      every register  80      36.2 / 40.9 / 42.3         6.2
 ===========  ======  ==============  ======  =========================  =========
 
-Under the 5% variation the earliest and latest arrivals of ``clk`` are 377.4
-and 498.8 ps at SS, and 220.3 and 309.2 ps at FF. The tile's ``clk`` pins see
-the clock 258.7 to 320.4 ps after the block's pin at SS and 152.5 to 195.0 ps
-at FF (the earliest early and latest late arrival), with a slew of 43 to 65 ps
+Under the 5% variation the earliest and latest arrivals of ``clk`` are 378.2
+and 498.0 ps at SS, and 226.9 and 305.5 ps at FF. The tile's ``clk`` pins see
+the clock 264.4 to 324.5 ps after the block's pin at SS and 152.3 to 195.6 ps
+at FF (the earliest early and latest late arrival), with a slew of 41 to 47 ps
 at SS. The tile's timing view states the latency from its pin to its registers
-as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, 133
-and 172 ps at SS (83 and 110 ps at FF) at those slews, without variation. Times
-0.95 and 1.05 they come within 0.84 ps of the flat latency.
+as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, 140
+and 165 ps at SS (87 and 104 ps at FF) at those slews, without variation. Times
+0.95 and 1.05 they come within 0.77 ps of the flat latency.
 
-The top's own registers span 58.2 ps at SS. Their earliest are the 42 stream
+The top's own registers span 43.1 ps at SS. Their earliest are the 42 stream
 input registers behind two of ``u_color_input``'s clock gates, which the flow
-moves one level up the tree so that they need less hold delay, and their latest
-is a line buffer's gated clock (run record "Release 1.3"). The tiles' registers
-are clocked 5.4 ps after the top's own on average at SS and 17.1 ps after them
-at FF. The paths across the tile edges keep their margin: the worst setup is a
-data input of ``u_tile0`` with 121.3 ps left at SS, and the worst hold a data
-input of ``u_tile3`` with 19.4 ps left at FF (25.0 ps for a scan link out of
-``u_tile5``). The tiles' inputs are constrained with a minimum delay of 13 ps
+clocks one level up the tree so that they need less hold delay; the
+specification allows them a lead of at most 40 ps, and they lead the mean by
+32.5 ps. Without the stream input registers the top's own span 24.2 ps
+(``make clock-tree-report`` on sign-off's extraction, run record "Release
+1.4"). ``reg_clk``'s 80 registers span 7.2 ps, since the register port's three
+gates on ``reg_clk`` sit ahead of its tree. The tiles' registers are clocked 4.0
+ps after the top's own on average at SS and 11.3 ps after them at FF. The paths
+across the tile edges keep their margin: the worst setup is a data input of
+``u_tile1`` with 86.4 ps left at SS, and the worst hold a data input of
+``u_tile3`` with 36.1 ps left at FF (36.3 ps for a scan link out of
+``u_tile6``). The tiles' inputs are constrained with a minimum delay of 13 ps
 from the mean clock arrival (their earliest arrival in the flat timing of
 release 1.1, 23.3 ps, less 10 ps), which the flat timing above meets.
 
 The port budgets below count from the mean arrival at the top's own port
-registers. Sign-off reports 439.5 ps (``clk``) and 67.9 ps (``reg_clk``) at SS
-over them, and the flat timing 439.5 ps over all the top's own registers.
+registers. The flat timing gives 441.8 ps (``clk``) and 74.5 ps (``reg_clk``)
+at SS over all the top's own registers. These figures come from the flat
+timing of the release build of release 1.4 (own check ``flat_timing``).
 
 
 Resets
@@ -169,7 +174,7 @@ the final DEF, and each pad must land on M9 straps of its own rail.
 The static IR drop limit of 3% per rail is shared as 2.0% in the top and 1.0% in
 each tile. Sign-off counts each line buffer at its Liberty power plus 1.0 mW.
 
-For the SoC's power budget, take the block at its own workload: 211.44 mW at TT
+For the SoC's power budget, take the block at its own workload: 200.66 mW at TT
 and 833 ps. That workload is the top testbench's sustained one
 (``+test=workload``): a frame of 1,456 by 4 output rows of a smooth image
 surface with noise (offset 197, slopes 5 and 2, noise amplitude 21), color,
@@ -178,38 +183,41 @@ mono and disparity streams with no stall, so that a strip enters each tile in
 times per bit and cycle, and the block delivers 686 Mpixel/s. Sign-off counts
 each tile at its power on the tile testbench's run that carries this traffic,
 which lies within a tenth of a tile's port activity in the top and within 5%
-of its flat power there (run record "Release 1.3").
+of its flat power there (run record "Release 1.4").
 
 ================  ==========================================
 figure            value
 ================  ==========================================
-block power       211.44 mW at TT on the sustained workload at 833 ps (goal at most 218.4 mW; release 1.2.1 on the same workload: 211.69 mW; release 1.1: 237.43 mW)
-tile power        18.629 mW at TT on the tile testbench's workload run (goal at most 18.66 mW; release 1.1: 20.735 mW)
-leakage, block    3.49 mW at TT, 5.88 mW at SS (100 C), tiles included (1.1: 3.61 and 6.75 mW)
-leakage, tile     0.048 mW at TT, 0.332 mW at SS (1.1: 0.063 and 0.436 mW)
-IR drop, top      1.43% (VDD), 1.40% (VSS) at that power, worst at the tiles' centres
-IR drop, tile     0.35% at that power
+block power       200.66 mW at TT on the sustained workload at 833 ps (goal at most 208.9 mW; release 1.3: 211.44 mW; release 1.1: 237.43 mW)
+tile power        17.234 mW at TT on the tile testbench's workload run (goal at most 17.62 mW; release 1.3: 18.629 mW; release 1.1: 20.735 mW)
+leakage, block    3.497 mW at TT, 5.911 mW at SS (100 C), tiles included (1.3: 3.488 and 5.876 mW)
+leakage, tile     0.0491 mW at TT, 0.3359 mW at SS (1.3: 0.0479 and 0.3318 mW)
+IR drop, top      1.28% (VDD), 1.46% (VSS) at that power, worst at the tiles
+IR drop, tile     0.33% at that power
 ================  ==========================================
 
 The power figures are sign-off's (TT), with glitch power left out, since the
 workload runs without cell delays; the leakage at SS is the project's own run
-of the final netlists at SS with sign-off's activity (``make power-report``). By
+of the final netlists at SS with sign-off's activity (``make power-report``).
+Glitch power matters more from release 1.4, whose tile adds more 3:2 levels and
+the carry-propagate add behind one register, so real silicon will draw more in
+the distance logic than these figures say; by how much was not estimated. By
 class, at TT (mW):
 
 ==========================  ========  ==============
 class                       tile      top's own cells
 ==========================  ========  ==============
-flops                       7.402     5.115
-logic                       7.805     2.904
-clock tree                  1.856     3.088
-clock gates                 0.255     0.450
-repair buffers              0.601     7.760
-hold buffers                0.322     0.132
-port buffers                0.387     0.036
-level's own cells           18.629    19.485
-line buffers (Liberty)      -         18.923
+flops                       6.232     4.978
+logic                       7.959     3.035
+clock tree                  1.601     3.544
+clock gates                 0.252     0.451
+repair buffers              0.534     7.723
+hold buffers                0.266     0.146
+port buffers                0.390     0.031
+level's own cells           17.234    19.908
+line buffers (Liberty)      -         18.882
 line buffers (1.0 mW each)  -         24.000
-eight tiles                 -         149.034
+eight tiles                 -         137.872
 ==========================  ========  ==============
 
 Real frames can differ from this workload in two ways. Almost all of the
@@ -336,35 +344,28 @@ the constraints give when the models are built. The parasitics are the flow's
 extraction of the final layout, which the package delivers as
 ``<level>.spef``.
 
-=====  ======  =====================================  =====================================
-level  corner  ``clk`` minimum period (ps), flow's /  ``clk`` tree, min / max at 5 ps slew
-               sign-off's extraction                  (ps), flow's / sign-off's extraction
-=====  ======  =====================================  =====================================
-tile   SS      778.5 / 772.8                          126.8 / 163.5; 126.4 / 163.4
-tile   TT      567.1 / 564.5                          96.9 / 125.2; 96.8 / 125.4
-tile   FF      458.7 / 456.9                          80.2 / 106.0; 80.3 / 106.5
-top    SS      732.9 / 725.5                          389.5 / 466.7; 395.2 / 468.1
-top    TT      546.0 / 542.5                          295.3 / 351.3; 300.6 / 354.0
-top    FF      475.2 / 477.1                          231.3 / 287.8; 233.9 / 290.7
-=====  ======  =====================================  =====================================
+=====  ======  ============================  ====================================
+level  corner  ``clk`` minimum period (ps)   ``clk`` tree, min / max at 5 ps slew
+                                             (ps)
+=====  ======  ============================  ====================================
+tile   SS      786.1 (release 1.3: 778.5)    133.6 / 158.4 (126.8 / 163.5)
+tile   TT      570.8 (567.1)                 102.3 / 119.7 (96.9 / 125.2)
+tile   FF      460.2 (458.7)                 84.2 / 100.9 (80.2 / 106.0)
+top    SS      751.2 (734.5)                 365.0 / 442.5 (371.8 / 448.1)
+top    TT      527.4 (531.4)                 275.2 / 335.5 (279.9 / 341.9)
+top    FF      455.4 (465.1)                 223.1 / 276.7 (223.1 / 282.6)
+=====  ======  ============================  ====================================
 
-These are the func models of the release 1.2.1 layouts (the tile's equal release
-1.2's and release 1.3's), each written both from the
-flow's extraction, which the package delivers, and from sign-off's extraction of
-the same corner (``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef`` of each
-level's sign-off run, as ``TILE_VIEWS_SPEF`` and ``TOP_VIEWS_SPEF``, in a copy of
-the build; the top's from the layout of run D of the record "Release 1.2.1",
-whose final DEF equals the release build's byte for byte). The minimum period includes the 28 ps of setup uncertainty. The top's
-counts only its own paths, with the tiles as the package's models. At the tile
-the models from sign-off's extraction give a minimum period 1.8 to 5.7 ps
-shorter and tree arcs within 0.5 ps of the flow's. At the top sign-off's
-extraction gives a period 7.4 and 3.5 ps shorter at SS and TT but 1.9 ps
-longer at FF, and tree arcs 1.4 to 5.7 ps later; the package's models, from
-the flow's extraction, are the more pessimistic on the top's period at SS and
-TT, and 1.9 ps optimistic at FF, where the period has 356 ps to spare.
-Release 1.3's top has a new layout, and its models were written again by the
-release build and held to their netlist by the own check ``models`` (next
-section); their period and tree arcs were not read out for this table.
+These are the func models of the hand-off package of release 1.4's release
+build, from the flow's extraction, read from the Liberty files with a short
+script outside the repository; release 1.3's figures in parentheses are read
+the same way from its release build's package. The minimum period includes the
+28 ps of setup uncertainty. The top's counts only its own paths, with the
+tiles as the package's models. Release 1.4's models were not written again
+from sign-off's extraction. In release 1.2.1 those gave the tile a period 1.8
+to 5.7 ps shorter than the flow's, with tree arcs within 0.5 ps, and the top a
+period 7.4 and 3.5 ps shorter at SS and TT and 1.9 ps longer at FF, with tree
+arcs 1.4 to 5.7 ps later.
 
 The models hold the boundary only:
 

@@ -1109,6 +1109,42 @@ IR drop, top           1.43% on VDD and 1.40% on VSS from the bump pads, at
 =====================  ========================================
 
 
+Release 1.4 recovers power at the block's workload. Its targets, judged by
+sign-off as goals on ``power_mw``: the tile at most 85% of release 1.1's
+20.735 mW on the tile testbench's workload run (17.62 mW), and the block at most
+88% of release 1.1's 237.43 mW (208.9 mW). Leakage at TT and at SS must not
+exceed release 1.3's (tile 0.04795 and 0.33180 mW, block 3.48796 and 5.87622
+mW), and every other target of releases 1.1 to 1.3 holds. The changes:
+
+* The tile's distance unit takes each absolute difference in ones' complement,
+  with one addition in place of a comparator and two subtractions, and adds
+  the carry-propagate sum in its second stage, so a third distance stage, one
+  centre stage and one flag stage go (section Tile pipeline). The tile's
+  latency falls from 19 to 18 cycles.
+* The tile is synthesized at a leakage price of 0.25 in place of 0.04, and its
+  ECO keeps 8 ps of setup in place of 12 and 16, so that the two full distance
+  stages are met with LVT rather than SLVT cells.
+* The register port's held request, its read data and ``reg_rdata`` sit behind
+  clock gates (section Register port clock gates).
+* The top's clock leaves are sized towards the mean arrival after the tree
+  (section Clock tree at the top).
+
+=====================  ========================================
+figure                 value
+=====================  ========================================
+block power            200.66 mW at TT on the sustained workload at
+                       833 ps, with each tile at 17.234 mW (run record
+                       "Release 1.4"; release 1.3: 211.44 mW)
+tile power             17.234 mW on the tile testbench's workload run
+                       (release 1.3: 18.629 mW)
+tile leakage           0.0491 mW at TT and 0.3359 mW at SS,
+                       over release 1.3's (the one open target of release
+                       1.4)
+IR drop, tile          0.33% at that power
+IR drop, top           1.28% on VDD and 1.46% on VSS from the bump pads,
+                       at that power, worst at the tiles
+=====================  ========================================
+
 
 Sizes and margins
 =================
@@ -1336,7 +1372,11 @@ Savanna-NLM design review. The surviving mutant holds the feeder's
 ``cfg_checked_q`` clear at 0. That flag matters only if COMMIT is set again
 between the feeder's check and the row start one cycle later, and register
 writes wait in that window, so we know of no stimulus at the ports that can
-catch it. Gate-level simulation of the bench passes on the synthesized and the
+catch it. In release 1.4's draw the top's benches catch 29 of 30 mutants and 19
+of 20 control mutants (98.98% of lines, 98.37% of branches): the second
+survivor is a register of a tile's first distance stage that loads under
+``hold`` too, which is equivalent to the RTL because the strip registers hold
+still under ``hold`` (review table row M3). Gate-level simulation of the bench passes on the synthesized and the
 final netlists in the same sign-off. Both testbenches are written from this
 specification and the ports and registers document, independently of the RTL.
 Resets are applied at exactly the minimum lengths above.
