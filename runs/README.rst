@@ -673,3 +673,69 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
      - not run
      - not counted
      - not read
+   * - `Release 1.4 <release_1_4.rst>`_, step A: ones' complement differences, two levels in distance 1
+     - tile
+     - working tree of ae56870
+     - routed; sign-off power and slack only, 18.424 mW
+     - +12.9
+     - 0
+     - +6.1 (FF)
+     - not read
+     - not run
+     - 20,573 (the ECO's count)
+     - not read
+   * - `Release 1.4 <release_1_4.rst>`_, step B: three levels in distance 1
+     - tile
+     - working tree of ae56870
+     - routed; sign-off power and slack only, 17.788 mW, 18.1% SLVT
+     - +13.7
+     - 0
+     - +7.1 (FF)
+     - not read
+     - not run
+     - 22,714 (the ECO's count)
+     - not read
+   * - `Release 1.4 <release_1_4.rst>`_, step C04: two distance stages, leakage price 0.04
+     - tile
+     - working tree of ae56870
+     - routed; sign-off power and slack only, 17.141 mW, 23.4% SLVT
+     - +15.4
+     - 0
+     - +9.0 (FF)
+     - not read
+     - not run
+     - 21,424 (the ECO's count)
+     - not read
+   * - `Release 1.4 <release_1_4.rst>`_, step C25: leakage price 0.25, ECO margins 12 and 16
+     - tile
+     - working tree of ae56870
+     - routed; sign-off power and slack only, 17.283 mW, 15.4% SLVT
+     - +15.7
+     - 0
+     - +8.2 (FF)
+     - not read
+     - not run
+     - 23,593 (the ECO's count)
+     - not read
+   * - `Release 1.4 <release_1_4.rst>`_, clean build of the release commit
+     - tile
+     - c189177
+     - SIGNOFF PASS, goal met (17.234 mW, IR 0.33%), release bars pass; leakage over 1.3's (pending)
+     - +11.1
+     - 0
+     - +8.6 (FF)
+     - 32 (the global router's congestion count)
+     - 0
+     - 23,594
+     - 3,551
+   * - `Release 1.4 <release_1_4.rst>`_, clean build of the release commit
+     - top
+     - c189177
+     - SIGNOFF PASS, goal met (200.66 mW, IR 1.28% VDD, 1.46% VSS), skew 24.2 ps, release bars not finished
+     - +44.4
+     - 0
+     - +6.5 (FF)
+     - 45 (the global router's congestion count, 30 in 1.3)
+     - 0
+     - 39,433
+     - 7,010
