@@ -1,53 +1,54 @@
 =========================
-Savanna-NLM release 1.3
+Savanna-NLM release 1.4
 =========================
 
-Release 1.3 is commit a77ff56. It measures the block at its own workload, with
-the same RTL, function, clock (833 ps), outlines and tile layout as release
-1.2.1. The tile's sign-off power comes from a run of the tile testbench that
-carries one tile's traffic under the top's sustained workload, the top's power
-check counts each tile at that figure, and the power goals are restated on it
-against release 1.1 measured the same way. A clean clone of the commit builds
-both levels from the RTL to GDS, signs both off with the power goals judged and
-writes the hand-off package with one command, ``make signoff``. Every figure of
-this release comes from the clean build of that commit (run record "Release
-1.3").
+Release 1.4 is commit c189177. It recovers the tile's power at the block's own
+workload at its cause, the distance unit, gives the register port's last
+holding registers clock gates and brings the skew over the top's own registers
+back within 35 ps, at the same function, clock (833 ps), outlines and benches.
+The tile's latency falls from 19 to 18 cycles. A clean clone of the commit
+builds both levels from the RTL to GDS, signs both off with the power goals
+judged and writes the hand-off package with one command, ``make signoff``.
+Every figure of this release comes from the clean build of that commit (run
+record "Release 1.4"). The tile's leakage stays over release 1.3's, which is
+this release's one open target, listed in ``signoff/pending``.
 
 
-Changes since release 1.2.1
-===========================
+Changes since release 1.3
+=========================
 
 =============================  ==================================================
 change                         reason and effect
 =============================  ==================================================
-the tile testbench's workload  the first run, which sign-off took for the tile's
-run (``+test=workload          power, holds the tile in 62% of its cycles; the
-+seed=9``) gives the tile's    new run carries a tile's traffic in the top, within
-power                          a tenth of its port activity: 18.629 mW against
-                               5.886 mW, and the block 211.44 mW against 109.74
-power goals on that workload   tile at most 18.66 mW and block at most 218.4 mW,
-                               90% and 92% of release 1.1 on the same workload
-                               (20.735 and 237.43 mW)
-the top's straps over the      with the tiles at their new power the top dropped
-tiles at 2.7 um                2.10% (VDD) and 2.54% (VSS) at the tiles'
-                               centres; now 1.43% and 1.40%
-top scan chains start near     48 hold buffers on the first hops from the
-their ports                    ``scan_in`` ports, against 91
-register port timing check     ``reg_ack``'s 5th edge is simulated with the
-                               synchronizer wires at their bounds, and fails at
-                               420 ps
-flat power run holds the new   the tile alone on the workload run is held to
-run to the top                 the top's port activity and within 5% of each
-                               tile inside the top
-clock tree report and drop     register arrivals by leaf and gate, hold buffers
-spots                          by chain, and the power around the worst drop,
-                               from committed scripts
+the tile's absolute            the first distance stage drew 9.56 of the tile's
+differences in ones'           18.63 mW; one addition replaces a comparator and
+complement (RTL)               two subtractors, and the missing ones ride in free
+                               carry positions of the tree
+three 3:2 levels in distance   8 rows a candidate in the register in place of 12
+1, the add in distance 2       and one stage, one centre stage and one flag stage
+(RTL)                          fewer: latency 18 cycles
+the tile's synthesis at a      both distance stages now fill the period; at 0.04
+leakage price of 0.25, its     synthesis met them with 23% SLVT
+ECO margins at 8 ps
+tile power                     17.234 mW against 18.629 (goal at most
+                               17.62 mW, 85% of release 1.1's)
+block power                    200.66 mW against 211.44 (goal at most
+                               208.9 mW, 88% of release 1.1's)
+clock gates for the register   the held request (41 bits), the read data (32) and
+port's holding registers       ``reg_rdata`` (32) sit behind three gates
+(RTL)
+the top's clock leaves sized   skew over the top's own registers 24.2 ps
+towards the mean after the     (release 1.3: 48.3 ps, 58.3 ps with the stream
+tree                           inputs), the stream inputs' lead within 40 ps
+leakage targets at release     the own targets check holds leakage to release
+1.3's figures                  1.3's at TT and SS
+placement power                ``make power-place`` measures the tile on its
+                               bench's workload run at a saved stage
 =============================  ==================================================
 
 
 Contents
 ========
-
 =====================  ========================================================
 part                   where
 =====================  ========================================================
@@ -77,6 +78,134 @@ hand-off package       ``build/handoff/`` after ``make signoff``: GDS, DEF,
 
 How it was built and checked
 ============================
+
+The build is ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
+in a clean clone of commit c189177, with an empty ``build/``. It synthesizes
+and lays out the tile, runs the timing ECO with the threshold recovery, signs
+the tile off, builds the top with the tile's views, runs the top's ECO, signs
+the top off, writes the top's views, runs the project's own checks (the
+targets check after the power report) and gathers the hand-off package.
+It exited 0 after 66 minutes. Then ``signoff run --release`` ran on each level, one after
+the other, each with its own output folder.
+
+==============================  ==========================================
+check                           result
+==============================  ==========================================
+sign-off, ``nlm_tile``          SIGNOFF PASS with the power goal, 17.234 mW
+                                on the workload run; +11.1 ps setup at SS,
+                                +8.6 ps hold at FF; drop 0.33%
+sign-off, ``nlm_top``           SIGNOFF PASS with the power goal, 200.66
+                                mW; +44.4 ps setup at SS, +6.5 ps hold at
+                                FF; drop 1.28% (VDD) and 1.46% (VSS)
+release bars                    tile: pass, nothing open (28 checks);
+                                top: run not finished when the release
+                                landed, unchecked
+own check ``targets``           fails on the tile's and the block's
+                                leakage against release 1.3's, listed in
+                                ``signoff/pending``; every other target
+                                passes
+own check ``scan_shift``        pass
+own check ``four_state``        pass
+own check ``flat_timing``       pass, every tile's loops met at SS and FF
+own check ``views``             pass
+own check ``models``            pass
+own check ``reg_port_timing``   pass, 1,666 accesses at the 350 ps bounds
+hand-off manifest               29 files with checksums; status NOT
+                                signed off, for the targets check
+CI (``make ci``)                pass from a clean clone of c189177 with
+                                an empty HOME (718 s)
+==============================  ==========================================
+
+The README's table gives the targets against the measured results, beside
+those of release 1.3, with the power of each level by class.
+
+
+Known limits
+============
+
+- The tile's leakage is 0.0491 mW at TT and 0.3359 mW at SS, 2.4% and 1.2%
+  over release 1.3's, and the block's 3.497 and 5.911 mW over its 3.488 and
+  5.876 mW. Both distance stages fill the period; four attempts did not reach
+  the figure (run record "Release 1.4"). It stands in ``signoff/pending``, so
+  the own targets check's failure does not stop ``make checks``.
+- Glitch power is in no figure, since the workload runs without cell delays,
+  and the new distance unit puts more logic behind each register.
+- The tile keeps 11.1 ps of setup at SS (14.1 ps in 1.3) after its ECO's
+  margins went to 8 ps.
+- The top's clock balance sizes clock cells towards the mean on placement's
+  estimates; its 35 ps holds with 10.8 ps to spare after routing, and the
+  cells it sized are fixed for the later repairs. The stream inputs' lead is
+  8.8 ps inside sign-off's bound for port registers. The banks that the tree
+  builder splits under their gate stay split.
+- At the top, the strip broadcast's repair buffers (7.72 mW) were not
+  replanned. The tile's tree drivers are still SLVT.
+- Three mutants of the sign-off's draws survive, one in the top's feeder and
+  two in a tile (one of them drawn at the top). The mutant bars pass, and each
+  is proved equivalent to the RTL (review table, rows M1 to M3); M1 was not
+  run again.
+- The line buffers have a typical view only. The block's power, the top's IR
+  drop, the timing of the paths into and out of the line buffers and the top
+  models' minimum period rest on it and are estimates. Sign-off takes the
+  buffers as black boxes at their LEF pins in DRC and LVS.
+- The DRC deck runs on drawn windows; windows that no draw reached were not
+  checked.
+- The flat timing across the hierarchy is the project's own check, not the
+  sign-off's, which times the top against the tile's models.
+- ``make top-eqcheck`` gives no answer on the top's synthesis (on release
+  1.3's RTL too); sign-off's equivalence check proves the routed top.
+- Two limits of the frame-start pairing rule stand as specified: a stray frame
+  of four rows or fewer is not caught, and frames whose cameras differ by more
+  than four rows cost the next frame.
+
+
+Release 1.3
+===========
+
+Release 1.3 is commit a77ff56. It measures the block at its own workload, with
+the same RTL, function, clock (833 ps), outlines and tile layout as release
+1.2.1. The tile's sign-off power comes from a run of the tile testbench that
+carries one tile's traffic under the top's sustained workload, the top's power
+check counts each tile at that figure, and the power goals are restated on it
+against release 1.1 measured the same way. A clean clone of the commit builds
+both levels from the RTL to GDS, signs both off with the power goals judged and
+writes the hand-off package with one command, ``make signoff``. Every figure of
+this release comes from the clean build of that commit (run record "Release
+1.3").
+
+
+Changes since release 1.2.1
+---------------------------
+
+=============================  ==================================================
+change                         reason and effect
+=============================  ==================================================
+the tile testbench's workload  the first run, which sign-off took for the tile's
+run (``+test=workload          power, holds the tile in 62% of its cycles; the
++seed=9``) gives the tile's    new run carries a tile's traffic in the top, within
+power                          a tenth of its port activity: 18.629 mW against
+                               5.886 mW, and the block 211.44 mW against 109.74
+power goals on that workload   tile at most 18.66 mW and block at most 218.4 mW,
+                               90% and 92% of release 1.1 on the same workload
+                               (20.735 and 237.43 mW)
+the top's straps over the      with the tiles at their new power the top dropped
+tiles at 2.7 um                2.10% (VDD) and 2.54% (VSS) at the tiles'
+                               centres; now 1.43% and 1.40%
+top scan chains start near     48 hold buffers on the first hops from the
+their ports                    ``scan_in`` ports, against 91
+register port timing check     ``reg_ack``'s 5th edge is simulated with the
+                               synchronizer wires at their bounds, and fails at
+                               420 ps
+flat power run holds the new   the tile alone on the workload run is held to
+run to the top                 the top's port activity and within 5% of each
+                               tile inside the top
+clock tree report and drop     register arrivals by leaf and gate, hold buffers
+spots                          by chain, and the power around the worst drop,
+                               from committed scripts
+=============================  ==================================================
+
+
+How it was built and checked
+----------------------------
 
 The build is ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
 in a clean clone of commit a77ff56, with an empty ``build/``. It synthesizes
@@ -116,47 +245,6 @@ CI (``make ci``)                pass from a clean clone of a77ff56 with an
 The README's table gives the targets against the measured results, beside
 those of releases 1.2.1 and 1.1 on the same workload, with the power of each
 level by class.
-
-
-Known limits
-============
-
-- The tile meets its power goal by 0.03 mW. Its power work of release 1.2
-  aimed at the bench's first run; on the block's workload its flops and logic
-  are 82% of it and its clock gates are open in every cycle.
-- The skew over the top's own registers is 58.3 ps at SS (51.6 ps in 1.2.1,
-  34.6 ps in 1.2): the stream input gates that the flow moves up the tree
-  lead after routing by more than the move allowed, within sign-off's clock
-  checks.
-- At the top, the strip broadcast's repair buffers (7.76 mW) were not
-  replanned, and a cluster of them is the top's worst spot among its own cells.
-  The tile's clock tree drivers are still SLVT, and threshold recovery runs at
-  the tile only.
-- The register port's held request (41 bits, ``reg_clk``) and its ``clk``
-  read data (32 bits) hold their values without a clock gate, since their
-  outputs start the port's bounded crossings, and synthesis gates no such
-  register; nor do the port's four one-bit handshake flags (too small a set)
-  and the read data returned on ``reg_clk`` (32 bits), for a reason not found.
-- The chains' first hops from the ``scan_in`` ports take 48 hold buffers, and
-  the stream inputs' hold chains are not half of release 1.1's.
-- Two mutants of the sign-off's draw survive, one in the top's feeder and one
-  in the tile's input stage. The mutant bars pass, and each mutant is proved
-  equivalent to the RTL (review table, rows M1 and M2); the proofs ran at
-  release 1.2.1, whose RTL this release keeps, and not again.
-- The line buffers have a typical view only. The block's power, the top's IR
-  drop, the timing of the paths into and out of the line buffers and the top
-  models' minimum period rest on it and are estimates. Sign-off takes the
-  buffers as black boxes at their LEF pins in DRC and LVS.
-- The DRC deck runs on drawn windows; windows that no draw reached were not
-  checked (run record "Release 1.3").
-- The flat timing across the hierarchy is the project's own check, not the
-  sign-off's, which times the top against the tile's models.
-- The tile testbench's workload run takes its configuration and image from the
-  top testbench's workload as the simulator drew it; a change of that workload
-  would show in the flat power run's port check.
-- Two limits of the frame-start pairing rule stand as specified: a stray frame
-  of four rows or fewer is not caught, and frames whose cameras differ by more
-  than four rows cost the next frame.
 
 
 Release 1.2.1
