@@ -39,9 +39,9 @@ Function and the register port's timing
 ---------------------------------------
 
 ``signoff run signoff/nlm_top.toml --only lock,design,bench,coverage,mutants -j 4 --out
-build/ci/nlm_top.function``::
+build/ci/nlm_top.function`` (its lock check was not applicable, with no locked copy beside that working
+tree)::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 5 s
     PASS  bench        16 of 16 items passed, 192 s
     PASS  coverage     3 of 3 items passed, 199 s
@@ -110,5 +110,5 @@ Not checked
 - Sign-off's slack, electrical, power, IR, gate-level simulation, structure, DRC and LVS were not run
   on this layout, nor the own checks targets, flat_timing, views and models.
 - The power that the gates save was not measured.
-- The lock check had nothing to compare, since the working tree has no ``../shared/lock``.
+- The lock check had nothing to compare, since that working tree had no locked copy beside it.
 - The final netlist of release 1.3 was not built here, so its gate count comes from synthesis only.
