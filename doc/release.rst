@@ -97,9 +97,7 @@ sign-off, ``nlm_tile``          SIGNOFF PASS with the power goal, 17.234 mW
 sign-off, ``nlm_top``           SIGNOFF PASS with the power goal, 200.66
                                 mW; +44.4 ps setup at SS, +6.5 ps hold at
                                 FF; drop 1.28% (VDD) and 1.46% (VSS)
-release bars                    tile: pass, nothing open (28 checks);
-                                top: run not finished when the release
-                                landed, unchecked
+release bars, both levels       pass, nothing open (28 and 30 checks)
 own check ``targets``           fails on the tile's and the block's
                                 leakage against release 1.3's, listed in
                                 ``signoff/pending``; every other target

@@ -731,7 +731,7 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
    * - `Release 1.4 <release_1_4.rst>`_, clean build of the release commit
      - top
      - c189177
-     - SIGNOFF PASS, goal met (200.66 mW, IR 1.28% VDD, 1.46% VSS), skew 24.2 ps, release bars not finished
+     - SIGNOFF PASS, goal met (200.66 mW, IR 1.28% VDD, 1.46% VSS), skew 24.2 ps, release bars pass
      - +44.4
      - 0
      - +6.5 (FF)

@@ -295,10 +295,14 @@ the tile first::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS nlm_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The tile's run took 6 minutes. The top's run started after the build and had not finished when the
-release landed (its checks up to the power, coverage and RTL checks had passed); its release bars
-are unchecked. The leakage item is the project's own row in ``signoff/pending``, so the sign-off's
-release bars do not see it.
+The top's, alone after the build::
+
+    PASS  drc          3 of 3 items passed, 2558 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS nlm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's run took 6 minutes and the top's 43. The leakage item is the project's own row in
+``signoff/pending``, so the sign-off's release bars do not see it.
 
 What ran side by side
 ---------------------

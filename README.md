@@ -78,8 +78,7 @@ commit `c189177` gave SIGNOFF PASS for the tile and then for the top, in both mo
 with the power goals of release 1.4 (tile at most 17.62 mW, block at most 208.9 mW), the IR limits
 and the outline goals met. Of the seven own checks, six passed; the targets check fails on leakage
 only, which [signoff/pending](signoff/pending) lists, so `make checks` passes and the hand-off
-manifest reads "NOT signed off", with that check's verdict in it. `signoff run --release` passed on the tile of that build with nothing open (28 checks); the top's
-release run was not finished when this release landed, so its release bars are unchecked.
+manifest reads "NOT signed off", with that check's verdict in it. `signoff run --release` passed on both levels of that build with nothing open (28 and 30 checks).
 
 Closed in 1.4: the tile's power at the cause on the block's workload (the distance unit's absolute
 differences in ones' complement, three 3:2 levels in its first stage, the carry-propagate add in its
