@@ -62,15 +62,17 @@ signoff-top: top-route
 	$(SIGNOFF) run signoff/nlm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/nlm_top
 
 # The project's own checks on the last build's final layouts, and the register port's timing on the RTL.
-# Every check runs; the target fails on any failure that signoff/pending does not list under the check's own name
-# (a key without a colon, such as "targets").
+# Every check runs, and the target fails on any failure that signoff/pending does not waive. A row keyed
+# "targets" waives the one target whose name begins its reason ("targets  tile leakage at TT: ..."), and
+# a check that could not run is never waived (verify/pending/waiver.py).
+# The other checks name no items, so a row waives one only if its name is the whole FAIL text: in practice never.
 OWN_CHECKS := targets scan_shift four_state flat_timing views models reg_port_timing
 checks:
 	@mkdir -p $(BUILD_DIR)/checks
 	@status=0; for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory check-$$check > $(BUILD_DIR)/checks/$$check.log 2>&1; result=$$?; \
-	    tail -1 $(BUILD_DIR)/checks/$$check.log; \
-	    if [ $$result != 0 ] && ! grep -q "^$$check " signoff/pending; then status=1; fi; \
+	    $(PYTHON) $(PROJECT_ROOT)/verify/pending/waiver.py $$check $(BUILD_DIR)/checks/$$check.log \
+	        $(PROJECT_ROOT)/signoff/pending --status $$result || status=1; \
 	done; exit $$status
 
 # Pictures of the final layouts for the run records and the README (written by flow/nlm_top/picture.tcl)

@@ -50,12 +50,13 @@ PHYSICAL_KINDS = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 
 
 class Target:
-    def __init__(self, name, figure, limit, passed, notes=()):
+    def __init__(self, name, figure, limit, passed, notes=(), measured=True):
         self.name = name
         self.figure = figure
         self.limit = limit
         self.passed = passed
         self.notes = list(notes)
+        self.measured = measured
 
 
 def um(value, units):
@@ -213,7 +214,7 @@ class Figures:
 
 
 def unmeasured(name, limit, error):
-    return Target(name, "not measured", limit, False, [str(error)])
+    return Target(name, "not measured", limit, False, [str(error)], measured=False)
 
 
 def leakage_target(name, figures, key, corner, limit, what):
@@ -691,10 +692,22 @@ def main():
         lines.extend(f"    {note}" for note in target.notes[:8])
         if len(target.notes) > 8:
             lines.append(f"    and {len(target.notes) - 8} more")
-    failed = [target.name for target in targets if not target.passed]
-    lines.append(f"targets: FAIL ({', '.join(failed)})" if failed else "targets: pass")
+    lines.append(verdict(targets))
     emit(lines, args.report)
-    return 1 if failed else 0
+    return 0 if all(target.passed for target in targets) else 1
+
+
+# signoff/pending waives failed targets by the names that this line gives, so a target that could not be
+# measured turns the whole verdict into a could-not-run, which no row waives.
+def verdict(targets):
+    missing = [target.name for target in targets if not target.measured]
+    failed = [target.name for target in targets if target.measured and not target.passed]
+    if missing:
+        also = f"; {', '.join(failed)} failed" if failed else ""
+        return f"targets: FAIL (could not run: {', '.join(missing)} not measured{also})"
+    if failed:
+        return f"targets: FAIL ({', '.join(failed)})"
+    return "targets: pass"
 
 
 def emit(lines, report):
