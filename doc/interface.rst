@@ -178,10 +178,14 @@ Rates
   and throughput.
 
 After a reset of the ``clk`` domain each input stream is taken to be outside a
-frame. Its beats are accepted and dropped up to the first beat with ``tuser``,
-and the first frame start of each camera pair with each other, however far apart
-they lie. Disparity bytes dropped there set STATUS bit 4, and so do more than ten
-mono rows. Color rows dropped there set no bit.
+frame. Its beats are accepted and dropped up to the first beat with ``tuser``.
+The block counts rows from the reset as from a pairing, so the frame starts
+after it pair by position. This needs color and mono to stand within four rows
+of each other in their streams as the reset falls. A frame whose start fell in
+the reset on one camera is then a stray start on the other and is dropped, and
+the next frame is the first to come out. Disparity bytes dropped there set
+STATUS bit 4, and so do more than ten mono rows. A stray start sets bit 0, and
+color rows dropped there set no bit.
 
 Frames and malformed input
 --------------------------
@@ -209,10 +213,11 @@ by position. From each pairing it counts the color rows released minus the mono
 rows released, and two frame starts pair when that count lies between -4 and +4.
 A camera's frame start that the other camera has passed by more than four rows
 without a ``tuser`` of its own is a stray start, and its frame is dropped up to
-that camera's next ``tuser`` (STATUS bit 0). The rule and its limits are given in
-the Savanna-NLM specification, section Pairing frame starts. While frames are
-being dropped, a camera that gets 31 rows ahead of the other holds its ``tready``
-low until the other catches up.
+that camera's next ``tuser`` (STATUS bit 0). A frame whose starts are stray on
+both cameras loses its disparities too. The rule and its limits are given in the
+Savanna-NLM specification, section Pairing frame starts. While frames are being
+dropped, a camera that gets 31 rows ahead of the other holds its ``tready`` low
+until the other catches up, unless two stray frames have already been dropped.
 
 Malformed input never stops the streams. After every case below but the last
 three, the next well-formed frame (all three streams start with ``tuser``, H +
@@ -315,8 +320,9 @@ therefore usually sets bit 4 too.
        frame (for example a mono frame five rows short)
      - The old frame ends or is abandoned as above. The next frame start of
        the camera with fewer rows is then taken as stray, and then the other
-       camera's. A seek drops at most two stray frames, so the starts after
-       them pair whatever the row count.
+       camera's, and that frame's disparities are dropped with it. A seek
+       drops at most two stray frames, so the starts after them pair whatever
+       the row count.
      - 0
      - the old frame's completed rows, no row of the next frame, then the
        streams pair again

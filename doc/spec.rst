@@ -407,7 +407,8 @@ when both base rows are complete and flagged and pair (section Pairing frame
 starts below), and the disparity byte at the head carries a ``tuser`` that no
 dropped frame owns. The next row offered is then row 0 of a frame. The block
 leaves reset seeking, so a stream that starts in mid-frame is dropped up to its
-first ``tuser``. Rows of an old frame that are still arriving while the control
+first ``tuser``, and the lead counts from the reset (section Pairing frame
+starts below). Rows of an old frame that are still arriving while the control
 seeks are written and released as they complete, so the writers do not stop
 (with one exception, the 31-row bound below). A well-formed frame leaves exactly
 ten mono rows at its end (the rows of the last window past its base), so STATUS
@@ -429,11 +430,11 @@ Pairing frame starts
 
 Frames carry no number, so the row control pairs the frame starts of the two
 cameras by their position in rows. From each pairing (the cycle in which a seek
-ends) it counts the lead, which is the color rows released minus the mono rows
-released, in a 6-bit signed register that counts while running and while
-seeking. Both cameras release together while a frame runs, so after a frame end
-the lead is the difference between the two cameras' frame lengths, and while
-seeking it tells how far one camera has dropped rows past the other.
+ends) and from reset it counts the lead, which is the color rows released minus
+the mono rows released, in a 6-bit signed register that counts while running
+and while seeking. Both cameras release together while a frame runs, so after a
+frame end the lead is the difference between the two cameras' frame lengths,
+and while seeking it tells how far one camera has dropped rows past the other.
 
 A row that a mid-row ``tuser`` ends (a split row) is not counted when it is
 released, because it and the flagged row after it come from one input row. The
@@ -451,13 +452,18 @@ the row is released.
   flagged one. The stray row is
   released, the seek drops the rest of its frame up to the camera's next flagged
   row, and STATUS bit 0 is set. Both cameras can never be stray at once.
-* Before the first pairing after a reset there is no count, so neither rule
-  applies and the first flagged row of each camera pairs.
+* A reset starts the count as a pairing does. When color and mono stand within
+  four rows of each other in their streams as the reset falls, the first frame
+  starts after it pair by position, and a frame whose start fell in the reset on
+  one camera is a stray start on the other. The next frame is then the first to
+  come out.
 * A camera that is 31 rows ahead (lead +31 or -31) stops releasing rows while
   seeking until the other catches up, so the count stays exact in 6 bits. Its
   ring then fills and its ``tready`` stays low. Streams that arrive in step never
   come near this bound. It is reached only when one camera drops a long stray
-  frame much faster than the other drops its old one.
+  frame much faster than the other drops its old one. After a seek's second
+  stray drop the next starts pair whatever the lead, so the count stops there
+  and neither camera is held.
 
 The disparity byte with ``tuser`` that a pairing found stays at the head until
 row 0 of the frame pops it. A frame that ends or is abandoned before its row 0
@@ -467,6 +473,11 @@ rest of them (STATUS bit 4) before the next pairing. An abandon before row 0
 always has 11 color rows, and for a frame end the mono rows released at that end,
 base row included, decide. With fewer rows on both cameras the frame had no
 disparity, and the byte belongs to the next frame and stays.
+
+A frame whose starts are dropped as stray on both cameras in one seek owns the
+next disparity frame, which is dropped the same way (after the one above when
+both apply). A frame that is stray on one camera only owns none, because the
+other camera and the disparities went on in the old frame.
 
 As an example, take the stray case of the top testbench at S = 16. Color sends
 rows 0 to 5 of frame f and two beats of row 6, then a beat with ``tuser`` that
@@ -480,7 +491,7 @@ disparity start of f is dropped one row later, when the 11th mono row of f is
 released. Color drops f' up to g, mono reaches g, the lead is 0, and g pairs
 with g and comes out exact.
 
-The rule has two known limits.
+The rule has three known limits.
 
 * A stray ``tuser`` that leaves a stray frame of four rows or fewer (the split
   row counted) is taken as a real frame start. The stray frame pairs with the
@@ -491,11 +502,20 @@ The rule has two known limits.
   camera's start too, because the lead returns to 0 only at a pairing. To keep
   this from going on for ever, a seek drops at most two stray frames; after the
   second, the next frame starts of the two cameras pair whatever the lead. So the
-  frame after the faulty one is lost and the streams pair again at the one after
-  it. A simulation of the top with a behavioural tile and a mono frame five rows
-  longer than its color frame showed the two drops and the pairing that follows
-  (the pixels of the frames after it were not judged there). The top testbench
-  has no such case yet.
+  frame after the faulty one is lost with its disparities and the streams pair
+  again at the one after it.
+* A ``clk`` reset pairs the cameras by position, which needs color and mono to
+  stand within four rows of each other in their streams as it falls. With a
+  larger lag a frame can be lost, and the cameras can pair one frame apart
+  until the next reset. The disparity stream is placed by its first ``tuser``
+  after the reset only. A reset that falls after color's first beat of a frame
+  and before the disparity stream's first byte of that frame leaves the
+  disparity stream one frame behind until a reset that falls elsewhere. The
+  window is about one row time in each frame, from color's frame start to the
+  end of the old frame's last output row. Where a disparity row has 6 bytes or
+  fewer, the disparity stream can also run a whole frame ahead of mono, and the
+  same bytes then follow a reset after which they belong to the next frame, so
+  the block cannot tell the two apart.
 
 The outcome for each kind of malformed input is given in the Savanna-NLM ports
 and registers document, section Frames and malformed input.

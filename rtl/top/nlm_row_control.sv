@@ -7,10 +7,10 @@
 // group of the row ran without its disparity), the frame is abandoned. Either
 // way both base rows are released and the control seeks: it releases complete
 // rows without a frame flag and drops disparities without tuser until all three
-// streams stand at a frame start. While seeking, the control counts how far the
-// color rows run ahead of the mono rows since the two last started a frame
-// together, and a frame start that the other camera has passed by more than a
-// few rows is taken as stray and dropped with its frame.
+// streams stand at a frame start. The control counts how far the color rows run
+// ahead of the mono rows since the two last started a frame together or since
+// reset, and a frame start that the other camera has passed by more than a few
+// rows is taken as stray and dropped with its frame.
 module nlm_row_control #(
   parameter int WINDOW_COLUMNS = 9
 ) (
@@ -72,8 +72,10 @@ module nlm_row_control #(
   logic       row_first_q;
   logic       missing_q;
   logic [3:0] mono_dropped_q;
-  logic       paired_q;
   logic [1:0] strays_q;
+  logic       color_strayed_q;
+  logic       mono_strayed_q;
+  logic       stray_owed_q;
   logic       strays_left;
   logic signed [5:0] lead_q;
   logic       start_unused_q;
@@ -93,6 +95,7 @@ module nlm_row_control #(
   logic stray_mono;
   logic disp_owed;
   logic disp_owed_drop;
+  logic stray_owed_drop;
   logic starts_apart;
   logic color_counted;
   logic mono_counted;
@@ -177,34 +180,38 @@ module nlm_row_control #(
   assign seek_disp = seeking_q & disp_head_valid & !disp_head_tuser;
 
   // Frame starts of the two cameras pair when they lie at most START_SLACK rows
-  // apart, counted from the rows released since the last pairing. A camera that
-  // has gone further past the other's frame start without one of its own shows
-  // that start to be stray, and that frame is dropped up to its next flagged
-  // row. A camera that runs LEAD_LIMIT rows ahead stops dropping rows so that
-  // the count stays exact.
-  assign color_ahead = paired_q & (lead_q >= LEAD_LIMIT);
-  assign mono_ahead = paired_q & (lead_q <= -LEAD_LIMIT);
+  // apart, counted from the rows released since the last pairing or reset. A
+  // camera that has gone further past the other's frame start without one of
+  // its own shows that start to be stray, and that frame is dropped up to its
+  // next flagged row. A camera that runs LEAD_LIMIT rows ahead stops dropping
+  // rows so that the count stays exact.
   assign color_passed = color_started & (color_flag ? (lead_q > START_SLACK) : (lead_q >= START_SLACK));
   assign mono_passed = mono_started & (mono_flag ? (lead_q < -START_SLACK) : (lead_q <= -START_SLACK));
-  // After two stray drops in one seek the next frame starts pair whatever their distance. Frames whose
-  // lengths differ by more than START_SLACK rows keep the count apart, and would else be dropped for ever.
+  // After two stray drops in one seek the next frame starts pair whatever their distance, so the count
+  // stops and neither camera is held. Frames whose lengths differ by more than START_SLACK rows keep the
+  // count apart, and would else be dropped for ever.
   assign strays_left = strays_q != 2'd2;
-  assign stray_color = seeking_q & paired_q & strays_left & color_complete & color_flag & mono_passed;
-  assign stray_mono = seeking_q & paired_q & strays_left & mono_complete & mono_flag & color_passed;
-  assign starts_apart = paired_q & strays_left & ((lead_q > START_SLACK) | (lead_q < -START_SLACK));
+  assign color_ahead = strays_left & (lead_q >= LEAD_LIMIT);
+  assign mono_ahead = strays_left & (lead_q <= -LEAD_LIMIT);
+  assign stray_color = seeking_q & strays_left & color_complete & color_flag & mono_passed;
+  assign stray_mono = seeking_q & strays_left & mono_complete & mono_flag & color_passed;
+  assign starts_apart = strays_left & ((lead_q > START_SLACK) | (lead_q < -START_SLACK));
 
   // A frame that ends before its first row leaves its disparity start at the
   // head. With 11 rows or more on either camera the frame had disparities of its
   // own, so that byte goes with the rest of them.
+  // A frame whose starts are stray on both cameras owns the next disparity
+  // frame, which goes after that byte.
   assign disp_owed = start_unused_q & (start_long_q | (mono_dropped_q >= 4'd11));
   assign disp_owed_drop = seeking_q & disp_owed & disp_head_valid & disp_head_tuser;
+  assign stray_owed_drop = seeking_q & !disp_owed & stray_owed_q & disp_head_valid & disp_head_tuser;
 
   assign seek_done = seeking_q & color_complete & color_flag & mono_complete & mono_flag
-                     & disp_head_valid & disp_head_tuser & !disp_owed & !starts_apart;
+                     & disp_head_valid & disp_head_tuser & !disp_owed & !stray_owed_q & !starts_apart;
 
   assign color_release_all = color_release | seek_color | stray_color | frame_end | abandon;
   assign mono_release_all = mono_release | seek_mono | stray_mono | frame_end | abandon;
-  assign disp_drop = seek_disp | disp_owed_drop;
+  assign disp_drop = seek_disp | disp_owed_drop | stray_owed_drop;
 
   // A row split by a mid-row tuser and the flagged row after it are one input
   // row, so only the flagged part counts in the lead. Counting the split part
@@ -215,25 +222,37 @@ module nlm_row_control #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      paired_q <= 1'b0;
       strays_q <= 2'd0;
+      color_strayed_q <= 1'b0;
+      mono_strayed_q <= 1'b0;
+      stray_owed_q <= 1'b0;
       lead_q <= '0;
       start_unused_q <= 1'b0;
       start_long_q <= 1'b0;
     end else begin
-      if (seek_done) begin
-        paired_q <= 1'b1;
-      end
       if (seek_done) begin
         strays_q <= 2'd0;
       end else if (stray_color | stray_mono) begin
         strays_q <= strays_q + 2'd1;
       end
       if (seek_done) begin
+        color_strayed_q <= 1'b0;
+        mono_strayed_q <= 1'b0;
+      end else begin
+        color_strayed_q <= color_strayed_q | stray_color;
+        mono_strayed_q <= mono_strayed_q | stray_mono;
+      end
+      if ((stray_color & mono_strayed_q) | (stray_mono & color_strayed_q)) begin
+        stray_owed_q <= 1'b1;
+      end else if (stray_owed_drop) begin
+        stray_owed_q <= 1'b0;
+      end
+
+      if (seek_done) begin
         lead_q <= '0;
-      end else if (paired_q & color_counted & !mono_counted) begin
+      end else if (strays_left & color_counted & !mono_counted) begin
         lead_q <= lead_q + 6'sd1;
-      end else if (paired_q & mono_counted & !color_counted) begin
+      end else if (strays_left & mono_counted & !color_counted) begin
         lead_q <= lead_q - 6'sd1;
       end
       if ((frame_end | abandon) & row_first_q) begin

@@ -215,6 +215,15 @@ module nlm_top_tb;
   bit sources_in_reset;
   bit sources_flush;
 
+  // Sources that hold keep a waiting beat and offer no new one
+  bit sources_hold;
+
+  // Pacing of mono and disparity: four beats in five follow 1 to 6 idle cycles
+  bit mono_paced;
+  bit disp_paced;
+  int unsigned mono_idle_left;
+  int unsigned disp_idle_left;
+
   longint unsigned color_rows_sent;
 
   always @(posedge clk) begin
@@ -229,7 +238,7 @@ module nlm_top_tb;
       color_tuser <= 1'($urandom);
       color_tlast <= 1'($urandom);
     end else if (!(color_tvalid === 1'b1 && color_tready !== 1'b1)) begin
-      if (color_queue.size() > 0 && $urandom_range(0, 99) >= color_gap_percent) begin
+      if (color_queue.size() > 0 && !sources_hold && $urandom_range(0, 99) >= color_gap_percent) begin
         color_tvalid <= 1'b1;
         color_tdata <= color_queue[0].data;
         color_tuser <= color_queue[0].user;
@@ -254,13 +263,18 @@ module nlm_top_tb;
       mono_tuser <= 1'($urandom);
       mono_tlast <= 1'($urandom);
     end else if (!(mono_tvalid === 1'b1 && mono_tready !== 1'b1)) begin
-      if (mono_queue.size() > 0 && $urandom_range(0, 99) >= mono_gap_percent) begin
+      if (mono_queue.size() > 0 && !sources_hold && (mono_idle_left == 0 || !mono_paced) &&
+          $urandom_range(0, 99) >= mono_gap_percent) begin
         mono_tvalid <= 1'b1;
         mono_tdata <= mono_queue[0].data;
         mono_tuser <= mono_queue[0].user;
         mono_tlast <= mono_queue[0].last;
         void'(mono_queue.pop_front());
+        if (mono_paced && $urandom_range(0, 4) != 0)
+          mono_idle_left <= $urandom_range(1, 6);
       end else begin
+        if (mono_idle_left > 0 && !sources_hold)
+          mono_idle_left <= mono_idle_left - 1;
         mono_tvalid <= 1'b0;
         mono_tdata <= {$urandom, $urandom};
         mono_tuser <= 1'($urandom);
@@ -279,19 +293,38 @@ module nlm_top_tb;
       disp_tuser <= 1'($urandom);
       disp_tlast <= 1'($urandom);
     end else if (!(disp_tvalid === 1'b1 && disp_tready !== 1'b1)) begin
-      if (disp_queue.size() > 0 && $urandom_range(0, 99) >= disp_gap_percent) begin
+      if (disp_queue.size() > 0 && !sources_hold && (disp_idle_left == 0 || !disp_paced) &&
+          $urandom_range(0, 99) >= disp_gap_percent) begin
         disp_tvalid <= 1'b1;
         disp_tdata <= disp_queue[0].data[7:0];
         disp_tuser <= disp_queue[0].user;
         disp_tlast <= disp_queue[0].last;
         void'(disp_queue.pop_front());
+        if (disp_paced && $urandom_range(0, 4) != 0)
+          disp_idle_left <= $urandom_range(1, 6);
       end else begin
+        if (disp_idle_left > 0 && !sources_hold)
+          disp_idle_left <= disp_idle_left - 1;
         disp_tvalid <= 1'b0;
         disp_tdata <= 8'($urandom);
         disp_tuser <= 1'($urandom);
         disp_tlast <= 1'($urandom);
       end
     end
+  end
+
+  // Frame starts taken at each input port
+  longint unsigned color_starts_taken;
+  longint unsigned mono_starts_taken;
+  longint unsigned disp_starts_taken;
+
+  always @(posedge clk) begin
+    if (color_tvalid === 1'b1 && color_tready === 1'b1 && color_tuser === 1'b1)
+      color_starts_taken <= color_starts_taken + 1;
+    if (mono_tvalid === 1'b1 && mono_tready === 1'b1 && mono_tuser === 1'b1)
+      mono_starts_taken <= mono_starts_taken + 1;
+    if (disp_tvalid === 1'b1 && disp_tready === 1'b1 && disp_tuser === 1'b1)
+      disp_starts_taken <= disp_starts_taken + 1;
   end
 
   function automatic bit sources_empty();
@@ -561,6 +594,90 @@ module nlm_top_tb;
     end
   end
 
+  // Luma rows kept while capture_luma is set, to tell which inputs a wrong row
+  // was computed from
+  bit capture_luma;
+  pixel_row_t captured_rows[$];
+  bit captured_starts[$];
+  pixel_row_t capture_row;
+
+  always @(posedge clk)
+    if (capture_luma && luma_tvalid === 1'b1 && luma_tready === 1'b1) begin
+      if (capture_row.size() == 0)
+        captured_starts.push_back(luma_tuser);
+      for (int p = 0; p < 4; p++)
+        capture_row.push_back(int'(luma_tdata[10 * p +: 10]));
+      if (luma_tlast === 1'b1) begin
+        captured_rows.push_back(capture_row);
+        capture_row.delete();
+      end
+    end
+
+  function automatic void capture_start();
+    captured_rows.delete();
+    captured_starts.delete();
+    capture_row.delete();
+    capture_luma = 1;
+  endfunction
+
+  // Whether a luma row is output row y of the color of one frame, the mono of
+  // another and the disparities of a third
+  function automatic bit row_from(nlm_frame color_frame, nlm_frame mono_frame,
+                                  nlm_frame disparity_frame, nlm_config settings, int y,
+                                  pixel_row_t pixels);
+    nlm_image_t color = color_frame.color;
+    nlm_image_t mono = mono_frame.mono;
+    if (y >= disparity_frame.disparity.size() || pixels.size() != int'(color_frame.stripe) ||
+        disparity_frame.disparity[y].size() != groups_of(color_frame.stripe))
+      return 0;
+    foreach (pixels[x])
+      if (pixels[x] != nlm_pixel(color, mono, x, y, disparity_frame.disparity[y][x / 8],
+                                 WINDOW_COLUMNS, settings.table_entries, settings.shift_color,
+                                 settings.shift_mono, settings.self_weight))
+        return 0;
+    return 1;
+  endfunction
+
+  // Prints which frames' color, mono and disparity give each run of captured
+  // rows. Output rows are counted from the last luma_tuser.
+  function automatic void report_sources(nlm_frame frames[$], nlm_config settings);
+    int output_rows[$];
+    string labels[$];
+    int found[3] = '{-1, -1, -1};
+    int y = 0;
+    int k = 0;
+
+    foreach (captured_rows[r]) begin
+      y = captured_starts[r] ? 0 : y + 1;
+      if (found[0] < 0 || !row_from(frames[found[0]], frames[found[1]], frames[found[2]],
+                                    settings, y, captured_rows[r])) begin
+        found = '{-1, -1, -1};
+        foreach (frames[c])
+          foreach (frames[m])
+            foreach (frames[d])
+              if (found[0] < 0 && row_from(frames[c], frames[m], frames[d], settings, y,
+                                           captured_rows[r]))
+                found = '{c, m, d};
+      end
+      output_rows.push_back(y);
+      labels.push_back(found[0] < 0 ? "no mix of the frames sent" :
+                       $sformatf("color of %s, mono of %s, disparity of %s", frames[found[0]].name,
+                                 frames[found[1]].name, frames[found[2]].name));
+    end
+
+    while (k < output_rows.size()) begin
+      int first = k;
+      while (k + 1 < output_rows.size() && output_rows[k + 1] == output_rows[k] + 1 &&
+             labels[k + 1] == labels[first])
+        k++;
+      $display("luma rows %0d to %0d, output rows %0d to %0d: %s", first, k, output_rows[first],
+               output_rows[k], labels[first]);
+      k++;
+    end
+    if (output_rows.size() == 0)
+      $display("no luma row came out");
+  endfunction
+
   // Output stalls of 1 to 40 cycles; the phase is counted from the first beat
   int unsigned stall_left;
   int unsigned run_left;
@@ -825,6 +942,27 @@ module nlm_top_tb;
     int unsigned style = $urandom_range(0, 9);
     frame.fill(style, max_disparity);
     return frame;
+  endfunction
+
+  // Images that are neither flat nor periodic, so that the rows of each camera
+  // and every disparity change the result
+  function automatic nlm_frame textured_frame(int unsigned stripe, int unsigned rows, string name);
+    nlm_frame frame = new(stripe, rows, name);
+    frame.fill(2 * $urandom_range(0, 2), 63);
+    return frame;
+  endfunction
+
+  // Every candidate weighs 38 or more, so that input rows or disparities taken
+  // from another frame show in every pixel
+  function automatic nlm_config every_candidate_counts(int unsigned stripe);
+    nlm_config settings = new();
+    foreach (settings.table_entries[i])
+      settings.table_entries[i] = byte'(255 - 7 * i);
+    settings.shift_color = 4;
+    settings.shift_mono = 4;
+    settings.self_weight = 100;
+    settings.stripe = stripe;
+    return settings;
   endfunction
 
   // Cycles of one output row at full rate, and of a frame with its fill
@@ -1540,6 +1678,8 @@ module nlm_top_tb;
   // ---------------------------------------------------------------------------
   // Realignment after stray frame starts
 
+  nlm_config realign_settings;
+
   // A frame of 20 input rows with a tuser at row split of one camera, at the
   // row's first beat or in mid-row. The old frame gives produced rows; when
   // the start is taken as real, the next frame gives none and the one after
@@ -1669,7 +1809,46 @@ module nlm_top_tb;
     realign_recover("mono far ahead", errors_before);
   endtask
 
-  nlm_config realign_settings;
+  // Frames whose streams carry the given numbers of rows, each frame with the
+  // rows that must come out exact (0 for a lost frame). Images hold the rows of
+  // the longer camera, so output row y of a frame uses the same input whatever
+  // is cut from the streams.
+  typedef struct {
+    int unsigned color_rows;
+    int unsigned mono_rows;
+    int unsigned disparity_rows;
+    int unsigned produced;
+  } stream_rows_t;
+
+  task automatic uneven_frames(string name, int unsigned stripe, stream_rows_t rows[$],
+                               bit [31:0] required, bit [31:0] allowed);
+    string letters = "fghijklm";
+    int unsigned errors_before = errors;
+    longint unsigned budget = 5000;
+    nlm_frame frames[$];
+
+    foreach (rows[i]) begin
+      int unsigned longer = (rows[i].color_rows > rows[i].mono_rows) ? rows[i].color_rows :
+                            rows[i].mono_rows;
+      nlm_frame frame = textured_frame(stripe, longer - 10,
+                                       $sformatf("%s, frame %s", name, letters.substr(i, i)));
+      image_beats(frame.color, 0, rows[i].color_rows, 1, color_queue);
+      image_beats(frame.mono, 0, rows[i].mono_rows, 1, mono_queue);
+      disparity_beats(frame.disparity, 0, rows[i].disparity_rows, 1, disp_queue);
+      frame.rows_expected = rows[i].produced;
+      expect_frame(frame);
+      frames.push_back(frame);
+      budget += frame_cycles(stripe, longer - 10);
+    end
+
+    capture_start();
+    wait_done(budget, name);
+    capture_luma = 0;
+    if (errors != errors_before)
+      report_sources(frames, realign_settings);
+    status_expect(required, allowed, name);
+    realign_recover(name, errors_before);
+  endtask
 
   task automatic test_realign();
     int unsigned stripe = 16;
@@ -1717,6 +1896,32 @@ module nlm_top_tb;
     length_case("mono frame four rows short", stripe, -4, 6, abandoned | dropped, 0);
 
     mono_far_ahead(stripe);
+
+    // Cameras more than four rows apart: the frame after the faulty one is
+    // lost with its disparities, and the frames after that are exact
+    realign_settings = every_candidate_counts(stripe);
+    load_config_idle(realign_settings);
+    uneven_frames("mono frame five rows short", stripe,
+                  '{'{16, 11, 6, 1}, '{13, 13, 3, 0}, '{13, 13, 3, 3}, '{13, 13, 3, 3},
+                    '{13, 13, 3, 3}}, abandoned, dropped);
+    uneven_frames("color frame five rows short", stripe,
+                  '{'{11, 16, 6, 1}, '{13, 13, 3, 0}, '{13, 13, 3, 3}, '{13, 13, 3, 3},
+                    '{13, 13, 3, 3}}, abandoned, dropped);
+    uneven_frames("color frame five rows long", stripe,
+                  '{'{21, 16, 6, 6}, '{13, 13, 3, 0}, '{13, 13, 3, 3}, '{13, 13, 3, 3},
+                    '{13, 13, 3, 3}}, abandoned, dropped);
+    uneven_frames("mono frame five rows long", stripe,
+                  '{'{16, 21, 6, 6}, '{13, 13, 3, 0}, '{13, 13, 3, 3}, '{13, 13, 3, 3},
+                    '{13, 13, 3, 3}}, abandoned, dropped);
+
+    // Two stray drops that take the lead past the 31-row bound. The next
+    // starts pair whatever the lead, so no camera may be held there.
+    uneven_frames("mono frame 35 rows short", stripe,
+                  '{'{60, 25, 50, 15}, '{50, 50, 40, 0}, '{50, 50, 40, 40}, '{50, 50, 40, 40}},
+                  abandoned, dropped);
+    uneven_frames("mono five rows short, then 47", stripe,
+                  '{'{16, 11, 6, 1}, '{60, 13, 3, 0}, '{12, 12, 2, 2}, '{12, 12, 2, 2},
+                    '{12, 12, 2, 2}}, abandoned, dropped);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1967,6 +2172,89 @@ module nlm_top_tb;
     // In test mode the resets follow the pin without the synchronizer delay
     scan_mode_reset();
     after_clk_reset(stripe, "after a reset in scan_mode");
+
+    // rst_n between the frame starts of the streams
+    reset_between_starts(16);
+  endtask
+
+  localparam int unsigned RESET_PAIRING_FRAMES = 7;
+
+  // rst_n falls once color and disparity have taken the first beat of frame 2
+  // and mono sends the last two rows of frame 1. Frame 2 gives no row, frames 3
+  // to 6, whose starts all come after the reset, must be exact, and STATUS may
+  // show a stray start and dropped data. Mono and disparity lag through idle
+  // cycles until the reset; the sources then hold their beats until the block
+  // is configured again and go on at full rate. Color's start of frame 2 goes
+  // in while mono is still near the start of frame 1, because color fills its
+  // ring first, so the reset also waits for mono to reach its last two rows.
+  task automatic reset_between_starts(int unsigned stripe);
+    string name = "rst_n between the frame starts";
+    nlm_config settings = every_candidate_counts(stripe);
+    nlm_frame frames[$];
+    longint unsigned color_before = color_starts_taken;
+    longint unsigned mono_before = mono_starts_taken;
+    longint unsigned disp_before = disp_starts_taken;
+    int unsigned frames_before = frames_checked;
+    int unsigned errors_before = errors;
+    int row_beats = int'(beats_of(mono_pixels(stripe)));
+    int later_beats = 0;
+    int mono_left;
+    longint unsigned limit;
+
+    load_config_idle(settings);
+    mono_paced = 1;
+    disp_paced = 1;
+    for (int f = 0; f < int'(RESET_PAIRING_FRAMES); f++) begin
+      frames.push_back(textured_frame(stripe, 2, $sformatf("reset pairing %0d", f)));
+      send_frame(frames[f]);
+    end
+    // Rows of frame 1 up to the reset may be anything
+    frames[1].exact = 0;
+    for (int f = 2; f < int'(RESET_PAIRING_FRAMES); f++)
+      later_beats += frames[f].mono.size() * row_beats;
+
+    // Mono beats of frame 1 not yet taken are those queued or waiting ahead of frame 2
+    limit = clk_cycle + 4 * frame_cycles(stripe, 2);
+    do begin
+      @(posedge clk);
+      mono_left = mono_queue.size() + (mono_tvalid === 1'b1 ? 1 : 0) - later_beats;
+    end while ((color_starts_taken < color_before + 3 || disp_starts_taken < disp_before + 3 ||
+                mono_left > 2 * row_beats) && clk_cycle < limit);
+    if (color_starts_taken < color_before + 3 || disp_starts_taken < disp_before + 3)
+      fail($sformatf("%s: color and disparity took %0d and %0d frame starts in %0d cycles, not 3",
+                     name, color_starts_taken - color_before, disp_starts_taken - disp_before,
+                     4 * frame_cycles(stripe, 2)));
+    if (mono_starts_taken != mono_before + 2)
+      fail($sformatf("%s: mono took %0d frame starts before the reset, not 2", name,
+                     mono_starts_taken - mono_before));
+    if (frames_checked == frames_before)
+      fail($sformatf("%s: frame 0 was not out before the reset", name));
+    $display("%s: rst_n falls with %0d mono beats of frame 1 not yet taken", name, mono_left);
+
+    wait_fraction(clk_period_ns);
+    rst_n = 1'b0;
+    sources_hold = 1;
+    luma_ignore = 1;
+    scoreboard_flush();
+    configs_reset();
+    #(clk_period_ns * real'(reset_clk_cycles));
+    rst_n = 1'b1;
+    luma_ignore = 0;
+    wait_clk_open();
+
+    load_config_idle(settings);
+    frames[2].rows_expected = 0;
+    for (int f = 2; f < int'(RESET_PAIRING_FRAMES); f++)
+      expect_frame(frames[f]);
+    capture_start();
+    mono_paced = 0;
+    disp_paced = 0;
+    sources_hold = 0;
+    wait_done(RESET_PAIRING_FRAMES * frame_cycles(stripe, 2), name);
+    capture_luma = 0;
+    if (errors != errors_before)
+      report_sources(frames, settings);
+    status_expect(0, (1 << STATUS_ABANDONED) | (1 << STATUS_DROPPED), name);
   endtask
 
   // rst_n is released after scan_mode has fallen again, so that the usual
@@ -2017,6 +2305,15 @@ module nlm_top_tb;
     mono_gap_percent = 0;
     disp_gap_percent = 0;
     color_rows_sent = 0;
+    sources_hold = 0;
+    mono_paced = 0;
+    disp_paced = 0;
+    mono_idle_left = 0;
+    disp_idle_left = 0;
+    color_starts_taken = 0;
+    mono_starts_taken = 0;
+    disp_starts_taken = 0;
+    capture_luma = 0;
     clk_pin_samples = '1;
     reg_pin_samples = '1;
     clk_closed = 0;
