@@ -165,8 +165,9 @@ Output
   An output row is S/4 beats with ``luma_tlast`` on its last beat.
   ``luma_tuser`` is on the first beat of output row 0 of every frame. Beat 0 of
   a group carries pixels x to x + 3, and beat 1 pixels x + 4 to x + 7. When S is
-  4 mod 8 the last group gives one beat instead of two. ``luma_tvalid`` is low
-  between groups, so at full rate the port carries 2 beats in every 14 cycles.
+  4 mod 8 the last group gives one beat instead of two. At full rate
+  ``luma_tvalid`` is low between groups, so the port carries 2 beats in every 14
+  cycles. Groups that wait in the FIFO leave back to back.
 
 Rates
   Each input port can take one beat per cycle. Behind each port is a FIFO of
@@ -279,7 +280,7 @@ therefore usually sets bit 4 too.
        than four rows past the stray start, the stray frame is dropped up to
        the next color ``tuser``, and that frame pairs with the next mono and
        disparity frames.
-     - 0
+     - 0, and 5 if an output row used the row that the ``tuser`` ends
      - the old frame's completed rows, then the next frame exact
    * - a mono ``tuser`` in mid-frame that leaves a stray frame of five rows or
        more
@@ -287,7 +288,7 @@ therefore usually sets bit 4 too.
        reaches it. The stray mono frame is dropped up to the next mono
        ``tuser``, and that frame pairs with the next color and disparity
        frames.
-     - 0
+     - 0, and 5 if an output row used the row that the ``tuser`` ends
      - the old frame's completed rows, then the next frame exact
    * - a color row without ``tlast``
      - It is written together with the next row as one, so the frame has one
@@ -313,7 +314,7 @@ therefore usually sets bit 4 too.
        four rows or fewer
      - It is taken as a real frame start. The stray frame pairs with the other
        camera's next frame and gives no row, and that next frame is then lost.
-     - 0
+     - 0, and 5 if an output row used the row that the ``tuser`` ends
      - the old frame's completed rows, no row of the next frame, then the
        frame after it exact
    * - a color frame more than four rows shorter or longer than its mono
@@ -322,10 +323,20 @@ therefore usually sets bit 4 too.
        the camera with fewer rows is then taken as stray, and then the other
        camera's, and that frame's disparities are dropped with it. A seek
        drops at most two stray frames, so the starts after them pair whatever
-       the row count.
+       the row count. When the next frame of the camera with fewer rows has
+       within four rows of the difference, only its start is stray, the other
+       camera's next start pairs with the frame after it, and the cameras stay
+       one frame apart until a reset.
      - 0
      - the old frame's completed rows, no row of the next frame, then the
-       streams pair again
+       streams pair again, or in that case rows of unspecified values until a
+       reset
+   * - a ``disp_tuser`` on a byte that is not the first of a frame
+     - The frame is abandoned at the row that meets it, and the byte is taken
+       as the next frame's first, so the disparity stream can stay one frame
+       behind until a reset.
+     - 0
+     - the rows before it exact, then unspecified values until a reset
 
 The length checks behind bits 3 and 5 use the stripe width of the frame that the
 data belongs to, because they are made where the data is used. Bit 3 is checked
@@ -472,16 +483,18 @@ rising until ``reg_ack`` falls. The block holds them from the edge that starts
 the access, and the ``clk`` side copies them in the first cycle of the
 synchronized request and carries out the access from the copy in the next
 cycle. ``reg_rdata`` is loaded only by reads, and after a write
-it keeps the value of the last read.
+it keeps the value of the last read. ``reg_clk`` may stop while the port is
+idle (``reg_req`` and ``reg_ack`` low) and no reset is asserted.
 
-``reg_ack`` rises at the 5th ``reg_clk`` edge, counting the first edge that
-samples ``reg_req`` high as the 1st (the 6th when a synchronizer sample is
-marginal), plus any wait for the tile load or a ``clk`` reset. It falls at the
-2nd edge after the first edge that samples ``reg_req`` low. The own check
-"Register port timing" (``make check-reg_port_timing``) holds both edges at
-every phase of the two clocks, with the synchronizer wires at their bound. With
-a master that answers in one cycle, an access takes about 8 to 9 ``reg_clk``
-cycles (40 to 45 ns), so an update of ten writes takes about 0.45 us.
+At the func clocks (``clk`` 833 ps, ``reg_clk`` 5.0 ns), ``reg_ack`` rises at
+the 5th ``reg_clk`` edge, counting the first edge that samples ``reg_req`` high
+as the 1st (the 6th when a synchronizer sample is marginal), plus any wait for
+the tile load or a ``clk`` reset. It falls at the 2nd edge, counting the first
+edge that samples ``reg_req`` low as the 1st. The own check "Register port
+timing" (``make check-reg_port_timing``) holds both edges at every phase of the
+two clocks, with the synchronizer wires at their bound. With a master that
+answers in one cycle, an access takes about 8 to 9 ``reg_clk`` cycles (40 to
+45 ns), so an update of ten writes takes about 0.45 us.
 
 
 Resets

@@ -153,7 +153,10 @@ Known limits
   1.3's RTL too); sign-off's equivalence check proves the routed top.
 - Two limits of the frame-start pairing rule stand as specified: a stray frame
   of four rows or fewer is not caught, and frames whose cameras differ by more
-  than four rows cost the next frame.
+  than four rows cost the next frame. When the next frame of the camera with
+  fewer rows has within four rows of the difference, only its start is stray,
+  the other camera's next start pairs with the frame after it, and the cameras
+  stay one frame apart until a reset.
 
 
 Release 1.3

@@ -342,10 +342,10 @@ Collector
   strip leaves and are matched with its results, which all eight tiles return in
   the same cycle. Results pass a one-cycle register into a FIFO of 5 groups and
   leave as two luma beats (tile 0 in bits 9:0 of the first beat, tile 4 in bits
-  9:0 of the second), or one beat with ``tlast`` for a half group. ``luma_tvalid``
-  is low between groups, so at full rate the port carries 2 beats in every 14
-  cycles. ``luma_tready`` drives only the output register's enable and the
-  FIFO's read pointer.
+  9:0 of the second), or one beat with ``tlast`` for a half group. At full rate
+  ``luma_tvalid`` is low between groups, so the port carries 2 beats in every 14
+  cycles. Groups that wait in the FIFO leave back to back. ``luma_tready``
+  drives only the output register's enable and the FIFO's read pointer.
 
 Tile
   The stages of the tile pipeline above, and its active configuration registers
@@ -503,7 +503,10 @@ The rule has three known limits.
   this from going on for ever, a seek drops at most two stray frames; after the
   second, the next frame starts of the two cameras pair whatever the lead. So the
   frame after the faulty one is lost with its disparities and the streams pair
-  again at the one after it.
+  again at the one after it. When the next frame of the camera with fewer rows
+  has within four rows of the difference, only its start is stray, the other
+  camera's next start pairs with the frame after it, and the cameras stay one
+  frame apart until a reset.
 * A ``clk`` reset pairs the cameras by position, which needs color and mono to
   stand within four rows of each other in their streams as it falls. With a
   larger lag a frame can be lost, and the cameras can pair one frame apart
@@ -572,8 +575,9 @@ frame, where rows arrive a whole row ahead of their use.
   the writer's FIFO empty, a last beat that transfers in cycle t completes the
   row in t + 2 (t + 3 when the row ends in a 2-pixel word), the row starts in
   t + 3, the cache is ready at the end of t + 10 (t + 9 at W = 5 and 7), and the
-  first strip is at the tile ports in t + 11. A mono row that arrives last is
-  first used by the mono dy = -3 strip 7 cycles later, in t + 18.
+  first strip is at the tile ports in t + 12 (t + 11 at W = 5 and 7). A mono row
+  that arrives last is first used by the mono dy = -3 strip 7 cycles later, in
+  t + 19 (t + 18 at W = 5 and 7).
 * Results to luma. The tiles return a group's results in cycle r. Beat 0 (pixels
   x to x + 3) is at the luma port in r + 3, and beat 1 in r + 4 with
   ``luma_tready`` high.
