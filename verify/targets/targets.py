@@ -687,8 +687,8 @@ def main():
         return 1
 
     for target in targets:
-        verdict = "pass" if target.passed else "FAIL"
-        lines.append(f"{target.name}: {target.figure}; limit {target.limit}: {verdict}")
+        result = "pass" if target.passed else "FAIL"
+        lines.append(f"{target.name}: {target.figure}; limit {target.limit}: {result}")
         lines.extend(f"    {note}" for note in target.notes[:8])
         if len(target.notes) > 8:
             lines.append(f"    and {len(target.notes) - 8} more")
