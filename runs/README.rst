@@ -739,3 +739,25 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
      - 0
      - 39,433
      - 7,010
+   * - `Release 1.5 <release_1_5.rst>`_, clean build of the release commit
+     - tile
+     - a5b19a1
+     - SIGNOFF PASS, goal met (17.234 mW, IR 0.33%), the layout of release 1.4; leakage over 1.3's (pending)
+     - +11.1
+     - 0
+     - +8.6 (FF)
+     - 32 (the global router's congestion count)
+     - 0
+     - 23,594
+     - 3,551
+   * - `Release 1.5 <release_1_5.rst>`_, clean build of the release commit
+     - top
+     - a5b19a1
+     - SIGNOFF PASS, goal met (200.57 mW, IR 1.28% VDD, 1.46% VSS), skew 24.9 ps, frame pairing mended
+     - +23.9
+     - 0
+     - +8.5 (FF)
+     - 78 (the global router's congestion count)
+     - 0
+     - 39,793
+     - 7,011
