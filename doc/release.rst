@@ -1,49 +1,46 @@
 =========================
-Savanna-NLM release 1.4
+Savanna-NLM release 1.5
 =========================
 
-Release 1.4 is commit c189177. It recovers the tile's power at the block's own
-workload at its cause, the distance unit, gives the register port's last
-holding registers clock gates and brings the skew over the top's own registers
-back within 35 ps, at the same function, clock (833 ps), outlines and benches.
-The tile's latency falls from 19 to 18 cycles. A clean clone of the commit
-builds both levels from the RTL to GDS, signs both off with the power goals
-judged and writes the hand-off package with one command, ``make signoff``.
-Every figure of this release comes from the clean build of that commit (run
-record "Release 1.4"). The tile's leakage stays over release 1.3's, which is
-this release's one open target, listed in ``signoff/pending``.
+Release 1.5 is commit a5b19a1. It mends three faults of the frame pairing in
+the row control and narrows the waiver of the project's own checks, at the same
+clock (833 ps), outlines and tile inputs as release 1.4. The top is laid out
+again from the mended RTL in a new run of the whole flow, without a functional
+ECO. A clean clone of the commit builds both levels from the RTL to GDS, signs
+both off with the power goals judged and writes the hand-off package with one
+command, ``make signoff``. Every figure of this release comes from the clean
+build of that commit (run record "Release 1.5"). The leakage of the tile and
+the block stays over release 1.3's, which is the one open target, listed in
+``signoff/pending`` by its four targets.
 
 
-Changes since release 1.3
+Changes since release 1.4
 =========================
 
 =============================  ==================================================
 change                         reason and effect
 =============================  ==================================================
-the tile's absolute            the first distance stage drew 9.56 of the tile's
-differences in ones'           18.63 mW; one addition replaces a comparator and
-complement (RTL)               two subtractors, and the missing ones ride in free
-                               carry positions of the tree
-three 3:2 levels in distance   8 rows a candidate in the register in place of 12
-1, the add in distance 2       and one stage, one centre stage and one flag stage
-(RTL)                          fewer: latency 18 cycles
-the tile's synthesis at a      both distance stages now fill the period; at 0.04
-leakage price of 0.25, its     synthesis met them with 23% SLVT
-ECO margins at 8 ps
-tile power                     17.234 mW against 18.629 (goal at most
-                               17.62 mW, 85% of release 1.1's)
-block power                    200.66 mW against 211.44 (goal at most
-                               208.9 mW, 88% of release 1.1's)
-clock gates for the register   the held request (41 bits), the read data (32) and
-port's holding registers       ``reg_rdata`` (32) sit behind three gates
-(RTL)
-the top's clock leaves sized   skew over the top's own registers 24.2 ps
-towards the mean after the     (release 1.3: 48.3 ps, 58.3 ps with the stream
-tree                           inputs), the stream inputs' lead within 40 ps
-leakage targets at release     the own targets check holds leakage to release
-1.3's figures                  1.3's at TT and SS
-placement power                ``make power-place`` measures the tile on its
-                               bench's workload run at a saved stage
+the row control counts the     after a reset the first flagged rows of the
+lead from reset (RTL)          cameras paired however far apart, so a frame
+                               whose color start fell in the reset left every
+                               later frame on the previous frame's mono rows
+a frame stray on both cameras  after a length mismatch of more than four rows
+owes its disparity frame       every later frame ran on the previous frame's
+(RTL)                          disparities
+no 31-row stop after a seek's  once both stray drops were made, the bound held
+second stray drop (RTL)        one camera while the other waited at a start
+                               that could only pair, and every stream stopped
+six new cases in the top       each fails on release 1.4's RTL and passes now
+testbench (resets, realign)
+pending rows name their        a row keyed ``targets`` waived every failure of
+targets                        that check, a missing layout included; now only
+                               the named targets, and never a check that could
+                               not run
+documents                      two more limits of the pairing rule, the first
+                               strip's latency at W = 9, the register port's
+                               edge counts at the func clocks and an idle
+                               ``reg_clk``, groups leaving the output FIFO back
+                               to back, STATUS bit 5 beside a stray start
 =============================  ==================================================
 
 
@@ -80,6 +77,147 @@ How it was built and checked
 ============================
 
 The build is ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
+in a clean clone of commit a5b19a1, with an empty ``build/``. It synthesizes
+and lays out the tile, runs the timing ECO with the threshold recovery, signs
+the tile off, builds the top with the tile's views, runs the top's ECO, signs
+the top off, writes the top's views, runs the project's own checks (the
+targets check after the power report) and gathers the hand-off package.
+It exited 0 after 75 minutes. Then ``signoff run --release`` ran on each
+level, one after the other, each with its own output folder.
+
+==============================  ==========================================
+check                           result
+==============================  ==========================================
+sign-off, ``nlm_tile``          SIGNOFF PASS with the power goal, 17.234 mW
+                                on the workload run; +11.1 ps setup at SS,
+                                +8.6 ps hold at FF; drop 0.33% (release
+                                1.4's figures)
+sign-off, ``nlm_top``           SIGNOFF PASS with the power goal, 200.57
+                                mW; +23.9 ps setup at SS, +8.5 ps hold at
+                                FF; drop 1.28% (VDD) and 1.46% (VSS)
+release bars, both levels       pass, nothing open (28 and 30 checks)
+own check ``targets``           fails on the tile's and the block's
+                                leakage against release 1.3's, four
+                                targets named in ``signoff/pending``;
+                                every other target passes
+own check ``scan_shift``        pass
+own check ``four_state``        pass
+own check ``flat_timing``       pass, every tile's loops met at SS and FF
+own check ``views``             pass
+own check ``models``            pass
+own check ``reg_port_timing``   pass
+hand-off manifest               29 files with checksums; status NOT
+                                signed off, for the targets check
+CI (``make ci``)                pass from a clean clone of a5b19a1 with
+                                an empty HOME (679 s)
+==============================  ==========================================
+
+The README's table gives the targets against the measured results, beside
+those of release 1.4, with the power of each level by class.
+
+
+Known limits
+============
+
+- The tile's leakage is 0.0491 mW at TT and 0.3359 mW at SS, 2.4% and 1.2%
+  over release 1.3's, and the block's 3.499 and 5.925 mW over its 3.488 and
+  5.876 mW. Both distance stages fill the period; four attempts did not reach
+  the figure (run record "Release 1.4"). The four targets stand in
+  ``signoff/pending`` by name, so only they are waived in ``make checks``.
+- Glitch power is in no figure, since the workload runs without cell delays,
+  and the new distance unit puts more logic behind each register.
+- The tile keeps 11.1 ps of setup at SS after its ECO's margins went to 8 ps.
+  The top's worst setup, +23.9 ps, is the ``mono_tvalid`` input path, since
+  in this run the stream input registers arrive 5.8 to 12.0 ps after the mean
+  (release 1.4: up to 32.5 ps before it). The top's hold buffers rose from 816
+  to 1,035.
+- The top's clock balance sizes clock cells towards the mean on placement's
+  estimates, and the cells it sized are fixed for the later repairs; the skew
+  over the top's own registers is 24.9 ps. The banks that the tree builder
+  splits under their gate stay split.
+- At the top, the strip broadcast's repair buffers (7.93 mW) were not
+  replanned. The tile's tree drivers are still SLVT.
+- Three mutants of the sign-off's draws survive, one in the top's feeder and
+  two in a tile (one of them drawn at the top). The mutant bars pass, and each
+  is proved equivalent to the RTL (review table, rows M1 to M3); M1 was not
+  run again.
+- The line buffers have a typical view only. The block's power, the top's IR
+  drop, the timing of the paths into and out of the line buffers and the top
+  models' minimum period rest on it and are estimates. Sign-off takes the
+  buffers as black boxes at their LEF pins in DRC and LVS.
+- The DRC deck runs on drawn windows; windows that no draw reached were not
+  checked.
+- The flat timing across the hierarchy is the project's own check, not the
+  sign-off's, which times the top against the tile's models.
+- ``make top-eqcheck`` gives no answer on the top's synthesis (on release
+  1.3's RTL too); sign-off's equivalence check proves the routed top.
+- Limits of the frame-start pairing rule stand as specified: a stray frame of
+  four rows or fewer is not caught, and frames whose cameras differ by more
+  than four rows cost the next frame. When the next frame of the camera with
+  fewer rows has within four rows of the difference, only its start is stray,
+  the other camera's next start pairs with the frame after it, and the cameras
+  stay one frame apart until a reset. A ``disp_tuser`` on a byte that is not a
+  frame's first can leave the disparity stream one frame behind until a reset.
+- Pairing after a ``clk`` reset needs color and mono within four rows of each
+  other in their streams as the reset falls; with a larger lag a frame can be
+  lost and the cameras can pair one frame apart until the next reset. The
+  disparity stream is placed by its first ``tuser`` after the reset, so a reset
+  that falls between color's and disparity's starts of a frame leaves it one
+  frame behind until a reset that falls elsewhere.
+
+
+Release 1.4
+===========
+
+Release 1.4 is commit c189177. It recovers the tile's power at the block's own
+workload at its cause, the distance unit, gives the register port's last
+holding registers clock gates and brings the skew over the top's own registers
+back within 35 ps, at the same function, clock (833 ps), outlines and benches.
+The tile's latency falls from 19 to 18 cycles. A clean clone of the commit
+builds both levels from the RTL to GDS, signs both off with the power goals
+judged and writes the hand-off package with one command, ``make signoff``.
+Every figure of this release comes from the clean build of that commit (run
+record "Release 1.4"). The tile's leakage stays over release 1.3's, which is
+this release's one open target, listed in ``signoff/pending``.
+
+
+Changes since release 1.3
+-------------------------
+
+=============================  ==================================================
+change                         reason and effect
+=============================  ==================================================
+the tile's absolute            the first distance stage drew 9.56 of the tile's
+differences in ones'           18.63 mW; one addition replaces a comparator and
+complement (RTL)               two subtractors, and the missing ones ride in free
+                               carry positions of the tree
+three 3:2 levels in distance   8 rows a candidate in the register in place of 12
+1, the add in distance 2       and one stage, one centre stage and one flag stage
+(RTL)                          fewer: latency 18 cycles
+the tile's synthesis at a      both distance stages now fill the period; at 0.04
+leakage price of 0.25, its     synthesis met them with 23% SLVT
+ECO margins at 8 ps
+tile power                     17.234 mW against 18.629 (goal at most
+                               17.62 mW, 85% of release 1.1's)
+block power                    200.66 mW against 211.44 (goal at most
+                               208.9 mW, 88% of release 1.1's)
+clock gates for the register   the held request (41 bits), the read data (32) and
+port's holding registers       ``reg_rdata`` (32) sit behind three gates
+(RTL)
+the top's clock leaves sized   skew over the top's own registers 24.2 ps
+towards the mean after the     (release 1.3: 48.3 ps, 58.3 ps with the stream
+tree                           inputs), the stream inputs' lead within 40 ps
+leakage targets at release     the own targets check holds leakage to release
+1.3's figures                  1.3's at TT and SS
+placement power                ``make power-place`` measures the tile on its
+                               bench's workload run at a saved stage
+=============================  ==================================================
+
+
+How it was built and checked
+----------------------------
+
+The build is ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
 in a clean clone of commit c189177, with an empty ``build/``. It synthesizes
 and lays out the tile, runs the timing ECO with the threshold recovery, signs
 the tile off, builds the top with the tile's views, runs the top's ECO, signs
@@ -114,49 +252,6 @@ CI (``make ci``)                pass from a clean clone of c189177 with
                                 an empty HOME (718 s)
 ==============================  ==========================================
 
-The README's table gives the targets against the measured results, beside
-those of release 1.3, with the power of each level by class.
-
-
-Known limits
-============
-
-- The tile's leakage is 0.0491 mW at TT and 0.3359 mW at SS, 2.4% and 1.2%
-  over release 1.3's, and the block's 3.497 and 5.911 mW over its 3.488 and
-  5.876 mW. Both distance stages fill the period; four attempts did not reach
-  the figure (run record "Release 1.4"). It stands in ``signoff/pending``, so
-  the own targets check's failure does not stop ``make checks``.
-- Glitch power is in no figure, since the workload runs without cell delays,
-  and the new distance unit puts more logic behind each register.
-- The tile keeps 11.1 ps of setup at SS (14.1 ps in 1.3) after its ECO's
-  margins went to 8 ps.
-- The top's clock balance sizes clock cells towards the mean on placement's
-  estimates; its 35 ps holds with 10.8 ps to spare after routing, and the
-  cells it sized are fixed for the later repairs. The stream inputs' lead is
-  8.8 ps inside sign-off's bound for port registers. The banks that the tree
-  builder splits under their gate stay split.
-- At the top, the strip broadcast's repair buffers (7.72 mW) were not
-  replanned. The tile's tree drivers are still SLVT.
-- Three mutants of the sign-off's draws survive, one in the top's feeder and
-  two in a tile (one of them drawn at the top). The mutant bars pass, and each
-  is proved equivalent to the RTL (review table, rows M1 to M3); M1 was not
-  run again.
-- The line buffers have a typical view only. The block's power, the top's IR
-  drop, the timing of the paths into and out of the line buffers and the top
-  models' minimum period rest on it and are estimates. Sign-off takes the
-  buffers as black boxes at their LEF pins in DRC and LVS.
-- The DRC deck runs on drawn windows; windows that no draw reached were not
-  checked.
-- The flat timing across the hierarchy is the project's own check, not the
-  sign-off's, which times the top against the tile's models.
-- ``make top-eqcheck`` gives no answer on the top's synthesis (on release
-  1.3's RTL too); sign-off's equivalence check proves the routed top.
-- Two limits of the frame-start pairing rule stand as specified: a stray frame
-  of four rows or fewer is not caught, and frames whose cameras differ by more
-  than four rows cost the next frame. When the next frame of the camera with
-  fewer rows has within four rows of the difference, only its start is stray,
-  the other camera's next start pairs with the frame after it, and the cameras
-  stay one frame apart until a reset.
 
 
 Release 1.3

@@ -16,90 +16,98 @@ and the integration notes are [doc/integration.rst](doc/integration.rst). Runs a
 
 ## Targets and results
 
-This is release 1.4, commit `c189177` ([doc/release.rst](doc/release.rst)). It recovers the tile's
-power at the block's own workload at its cause, the distance unit: each absolute difference takes one
-addition in ones' complement in place of a comparator and two subtractors, and the carry-propagate
-add moves into the second distance stage, so one pipeline stage goes and the tile's latency falls
-from 19 to 18 cycles. The register port's held request and read data get clock gates, and the top's
-clock leaves are sized towards the mean arrival after the tree. Every 1.4 figure below comes from one
-clean build, `make signoff` in a clean clone of commit `c189177`, recorded in
-[Release 1.4](runs/release_1_4.rst); the commits after the release commit add only run records, documents and
-the proof of one surviving mutant. The 1.3 column gives release 1.3 (commit `a77ff56`) from its own record.
+This is release 1.5, commit `a5b19a1` ([doc/release.rst](doc/release.rst)). It mends three faults of
+the frame pairing in the row control: the frames after a `clk` reset now pair by position, a frame
+dropped as stray on both cameras takes its disparities with it, and the 31-row bound no longer stops
+every stream once a seek has made its two stray drops. The project's own checks waive only the
+targets that `signoff/pending` names. The top is laid out again from the mended RTL in a new run of
+the whole flow; the tile's inputs are unchanged and its sign-off figures equal release 1.4's. Every 1.5 figure below
+comes from one clean build, `make signoff` in a clean clone of commit `a5b19a1`, recorded in
+[Release 1.5](runs/release_1_5.rst); the commits after the release commit add only run records and
+documents. The 1.4 column gives release 1.4 (commit `c189177`) from its own record.
 
-| target (specification) | tile `nlm_tile`, 1.4 | top `nlm_top`, 1.4 | 1.3 (tile, top) |
+| target (specification) | tile `nlm_tile`, 1.5 | top `nlm_top`, 1.5 | 1.4 (tile, top) |
 |---|---|---|---|
-| power at TT on the block's workload (the tile on its bench's workload run), 833 ps: tile at most 17.62 mW, block at most 208.9 mW (sign-off goals; 1.3: 18.66 and 218.4 mW) | 17.234 mW | 200.66 mW | 18.629 mW, 211.44 mW |
-| static IR drop at that power: tile 1.0%, top 2.0% per rail | 0.32% VDD, 0.33% VSS | 1.28% VDD, 1.46% VSS at the bump pads | 0.35%, 1.43% / 1.40% |
-| leakage no higher than 1.3's, at TT and at SS (100 C) (own targets check) | 0.0491 mW at TT, 0.3359 mW at SS (**over 1.3's, open**) | 3.497 mW at TT, 5.911 mW at SS (**over 1.3's, open**) (tiles included) | 0.0479 / 0.332 mW, 3.49 / 5.88 mW |
-| hold buffers at most half of 1.1's: tile 832, top 1,547 (own targets check) | 736 | 816 | 758, 692 |
-| SLVT share no higher than 1.1's (tile 15.7%), at most 25% (own targets check) | 14.0% (3,308 of 23,594) | none of the top's own 39,433 cells, 11.6% with the tiles | 13.2%, none |
-| skew over the top's own registers at most 35 ps at SS, func (the stream input registers' designed lead of at most 40 ps apart) | | 24.2 ps (43.3 ps with the stream inputs, which lead by at most 32.5 ps) | 48.3 ps (58.3 ps with the stream inputs) |
-| clock gating throughout: the register port's 105 holding bits gated | | three gates, all 105 bits | ungated |
-| clock 833 ps at SS, setup | +11.1 ps | +44.4 ps | +14.1 ps, +46.1 ps |
-| hold at FF | +8.6 ps | +6.5 ps | +8.2 ps, +5.9 ps |
+| power at TT on the block's workload (the tile on its bench's workload run), 833 ps: tile at most 17.62 mW, block at most 208.9 mW (sign-off goals) | 17.234 mW | 200.57 mW | 17.234 mW, 200.66 mW |
+| static IR drop at that power: tile 1.0%, top 2.0% per rail | 0.32% VDD, 0.33% VSS | 1.28% VDD, 1.46% VSS at the bump pads | 0.32% / 0.33%, 1.28% / 1.46% |
+| leakage no higher than 1.3's, at TT and at SS (100 C) (own targets check) | 0.0491 mW at TT, 0.3359 mW at SS (**over 1.3's, open**) | 3.499 mW at TT, 5.925 mW at SS (**over 1.3's, open**) (tiles included) | 0.0491 / 0.3359 mW, 3.497 / 5.911 mW |
+| hold buffers at most half of 1.1's: tile 832, top 1,547 (own targets check) | 736 | 1,035 | 736, 816 |
+| SLVT share no higher than 1.1's (tile 15.7%), at most 25% (own targets check) | 14.0% (3,308 of 23,594) | none of the top's own 39,793 cells, 11.6% with the tiles | 14.0%, none |
+| skew over the top's own registers at most 35 ps at SS, func (the stream input registers' designed lead of at most 40 ps apart) | | 24.9 ps, the stream inputs included (they arrive 5.8 to 12.0 ps after the mean) | 24.2 ps (43.3 ps with the stream inputs) |
+| clock gating throughout: the register port's 105 holding bits gated | | three gates, all 105 bits | same |
+| clock 833 ps at SS, setup | +11.1 ps | +23.9 ps (`mono_tvalid` at its input register) | +11.1 ps, +44.4 ps |
+| hold at FF | +8.6 ps | +8.5 ps | +8.6 ps, +6.5 ps |
 | register clock 5.0 ns, asynchronous; `reg_ack` at the 5th edge | | crossings check passes; register port timing check passes at the 350 ps bounds | same |
 | modes func and shift, uncertainty 28/8 ps, 5% OCV | both modes signed off | both modes signed off | same |
 | top I/O budgets 376/424/471/376 ps, register port 2.0 ns | | sdc check passes | same |
-| tile square to 1.4:1, 58% utilization, M1 to M5 | die 68.742 x 95.310 um (1.39:1), core 66.582 x 83.970 um (1.26:1); 58.1% of the core in synthesized cells, 64.0% placed with taps, M1 to M5 | | core 66.582 x 90.450 um, 58.1% |
+| tile square to 1.4:1, 58% utilization, M1 to M5 | die 68.742 x 95.310 um (1.39:1), core 66.582 x 83.970 um (1.26:1); 58.1% of the core in synthesized cells, 64.0% placed with taps, M1 to M5 | | same |
 | top about 2:1, channels at most 10 um, M1 to M7, M8/M9 power | | 537.624 x 282.960 um (1.90:1), 9.882 um tile channels, M1 to M7, M8/M9 power | same |
 | die area at most the frozen outline: tile 6,552 um2, top 152,127 um2 | 6,551.8 um2 | 152,126 um2 | same |
-| tile latency at most 24 cycles | 18 cycles | | 19 cycles |
+| tile latency at most 24 cycles | 18 cycles | | 18 cycles |
 | throughput 685.7 Mpixel/s at 1.2 GHz | | 686 Mpixel/s at 833 ps | same |
-| placed cells: tile 26,000 (band 22,989 to 29,011), top 38,046 (band 30,437 to 45,655) | 23,594 (-9.3%); 19,743 synthesized | 39,433 (+3.6%); 30,388 synthesized | 25,135, 39,112 |
-| coverage at least 90% of lines and branches | 100%, 100% (nine runs) | 98.98%, 98.37% | 100%, 100%; 98.98%, 98.39% |
-| mutants caught, at least 85% of 30 and 70% of 20 in control logic | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | 30 of 30, 19 of 20; 29 of 30, 20 of 20 |
-| every tile's accumulator loops met at both corners (flat timing) | | setup +19.78 ps (25-bit) and +42.90 ps (15-bit) at SS, hold +40.15 and +46.31 ps at FF in all eight | +23.76 / +51.42 ps setup, +42.08 / +32.93 ps hold |
+| placed cells: tile 26,000 (band 22,989 to 29,011), top 38,046 (band 30,437 to 45,655) | 23,594 (-9.3%); 19,743 synthesized | 39,793 (+4.6%); 30,417 synthesized | 23,594, 39,433 |
+| coverage at least 90% of lines and branches | 100%, 100% (nine runs) | 99.00%, 98.38% | 100%, 100%; 98.98%, 98.37% |
+| mutants caught, at least 85% of 30 and 70% of 20 in control logic | 30 of 30, 19 of 20 | 29 of 30, 19 of 20 | same |
+| every tile's accumulator loops met at both corners (flat timing) | | setup +19.78 ps (25-bit) and +42.90 ps (15-bit) at SS, hold +40.15 and +46.31 ps at FF in all eight | same |
 
 Power by class at TT on the block's workload (mW), from the project's breakdown of sign-off's power
-tables (`make power-report` on the release build, run record "Release 1.4"):
+tables (`make power-report` on the release build, run record "Release 1.5"):
 
-| class | tile, 1.4 | tile, 1.3 | top's own cells, 1.4 | top's own cells, 1.3 |
-|---|---|---|---|---|
-| flops | 6.232 | 7.402 | 4.978 | 5.115 |
-| logic | 7.959 | 7.805 | 3.035 | 2.904 |
-| clock tree | 1.601 | 1.856 | 3.544 | 3.088 |
-| clock gates | 0.252 | 0.255 | 0.451 | 0.450 |
-| repair buffers | 0.534 | 0.601 | 7.723 | 7.760 |
-| hold buffers | 0.266 | 0.322 | 0.146 | 0.132 |
-| port buffers | 0.390 | 0.387 | 0.031 | 0.036 |
-| total of the level's own cells | 17.234 | 18.629 | 19.908 | 19.485 |
-| line buffers, their Liberty | | | 18.882 | 18.923 |
-| line buffers, sign-off's fixed 1.0 mW each | | | 24.000 | 24.000 |
-| eight tiles at the tile's figure | | | 137.872 | 149.034 |
-| block | | | 200.661 | 211.442 |
+| class | tile, 1.5 and 1.4 | top's own cells, 1.5 | top's own cells, 1.4 |
+|---|---|---|---|
+| flops | 6.232 | 5.091 | 4.978 |
+| logic | 7.959 | 2.877 | 3.035 |
+| clock tree | 1.601 | 3.283 | 3.544 |
+| clock gates | 0.252 | 0.467 | 0.451 |
+| repair buffers | 0.534 | 7.928 | 7.723 |
+| hold buffers | 0.266 | 0.188 | 0.146 |
+| port buffers | 0.390 | 0.031 | 0.031 |
+| total of the level's own cells | 17.234 | 19.865 | 19.908 |
+| line buffers, their Liberty | | 18.836 | 18.882 |
+| line buffers, sign-off's fixed 1.0 mW each | | 24.000 | 24.000 |
+| eight tiles at the tile's figure | | 137.872 | 137.872 |
+| block | | 200.574 | 200.661 |
 
-Inside the tile the distance unit draws 10.94 mW (12.34 mW in 1.3) and the input stage 3.36 mW. The
-top's clock tree draws 0.46 mW more than in 1.3 for the sized leaves that bring its skew back.
+Inside the tile the distance unit draws 10.94 mW and the input stage 3.36 mW.
 
 ## Status
 
-Release 1.4 is signed off at 833 ps, with one own target open. `make signoff` in a clean clone of
-commit `c189177` gave SIGNOFF PASS for the tile and then for the top, in both modes at every corner,
-with the power goals of release 1.4 (tile at most 17.62 mW, block at most 208.9 mW), the IR limits
-and the outline goals met. Of the seven own checks, six passed; the targets check fails on leakage
-only, which [signoff/pending](signoff/pending) lists, so `make checks` passes and the hand-off
+Release 1.5 is signed off at 833 ps, with one own target open. `make signoff` in a clean clone of
+commit `a5b19a1` gave SIGNOFF PASS for the tile and then for the top, in both modes at every corner,
+with the power goals (tile at most 17.62 mW, block at most 208.9 mW), the IR limits and the outline
+goals met. Of the seven own checks, six passed; the targets check fails on the four leakage targets
+only, which [signoff/pending](signoff/pending) lists by name, so `make checks` passes and the hand-off
 manifest reads "NOT signed off", with that check's verdict in it. `signoff run --release` passed on both levels of that build with nothing open (28 and 30 checks).
 
-Closed in 1.4: the tile's power at the cause on the block's workload (the distance unit's absolute
-differences in ones' complement, three 3:2 levels in its first stage, the carry-propagate add in its
-second, a higher leakage price in the tile's synthesis and 8 ps ECO margins), reviewed as an
-architecture change (review table rows D1 to D5); the register port's held request, read data and
-`reg_rdata` behind clock gates; the top's skew over its own registers within 35 ps, with the stream
-inputs' lead stated and bounded; the placement power measurement `make power-place`; the top's timing
-model periods in the integration notes; the mutant proofs run again on the new RTL, and the new
-survivor proved.
+Closed in 1.5: after a `clk` reset the lead counts from the reset, so the frames after it pair by
+position; a frame whose starts are stray on both cameras owes its disparity frame, which the seek
+drops; after a seek's two stray drops neither camera is held at the 31-row bound; each fault has a
+case in the top testbench that fails on release 1.4's RTL. A row of `signoff/pending` waives only the
+target that it names, and a check that could not run is never waived (`make check-pending-cases`).
+The documents state two more limits of the pairing rule, the first strip's latency at W = 9, the
+register port's edge counts at the func clocks, that `reg_clk` may stop while the port is idle, and
+that groups waiting in the output FIFO leave back to back.
 
 Open, and listed here and in the release notes' known limits:
+- Pairing after a `clk` reset needs color and mono within four rows of each other in their streams as
+  the reset falls; with a larger lag a frame can be lost and the cameras can pair one frame apart until
+  the next reset. The disparity stream is placed by its first `tuser` after the reset, so a reset
+  between color's and disparity's starts of a frame leaves it one frame behind (specification,
+  section Pairing frame starts; run record "Release 1.5").
+- When a length mismatch is followed by a frame whose length is within four rows of the difference,
+  the cameras stay one frame apart until a reset; a `disp_tuser` on a byte that is not a frame's first
+  can leave the disparity stream one frame behind (ports and registers document, Frames and malformed
+  input).
 - The tile's leakage is 0.0491 mW at TT and 0.3359 mW at SS, 2.4% and 1.2% over release 1.3's, and
-  so is the block's (3.497 and 5.911 mW against 3.488 and 5.876 mW). Both distance stages now fill
-  the period, and four attempts at the cause did not reach the figure (run record "Release 1.4").
-- Glitch power is in no figure: the activity comes from runs without cell delays, and the new
-  distance unit puts more logic behind each register.
-- The tile's setup margin at SS is 11.1 ps (14.1 ps in 1.3), since its ECO keeps 8 ps.
+  so is the block's (3.499 and 5.925 mW against 3.488 and 5.876 mW). Both distance stages fill the
+  period, and four attempts at the cause did not reach the figure (run record "Release 1.4").
+- Glitch power is in no figure: the activity comes from runs without cell delays.
+- The tile's setup margin at SS is 11.1 ps, since its ECO keeps 8 ps. The top's worst setup, +23.9 ps,
+  is the `mono_tvalid` input path: in this run the stream input registers arrive 5.8 to 12.0 ps after
+  the mean, where release 1.4's led by up to 32.5 ps. The top's hold buffers rose from 816 to 1,035.
 - The top's clock balance sizes clock cells on placement's estimates and fixes them; the banks that
-  the tree builder splits under their gate stay split, and the stream inputs' lead (32.5 ps) is 9 ps
-  inside sign-off's bound for port registers. `reg_clk`'s spread rose to 7.2 ps with the port's gates.
-- The strip broadcast's repair buffers (7.72 mW of the top's own power) were not replanned; the
+  the tree builder splits under their gate stay split.
+- The strip broadcast's repair buffers (7.93 mW of the top's own power) were not replanned; the
   tile's tree drivers are still SLVT.
 - Three mutants survive the benches (the top feeder's `cfg_checked_q` clear, the tile input stage's
   hold term, and a tile's first-stage register that loads under hold, drawn at the top). The bars
@@ -120,7 +128,7 @@ It runs the sign-off's function checks at both levels (`signoff run ... --only
 lock,design,bench,coverage,mutants`), the tile's flow through global placement with the flow checks
 (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), the
 layout check of floorplan and scan targets and the equivalence proof of that netlist against the RTL,
-then `signoff run --early` on both levels. From a clean clone of the release commit with an empty HOME it passed in 12 minutes (718 s) on
+then `signoff run --early` on both levels. From a clean clone of the release commit with an empty HOME it passed in 11 minutes (679 s) on
 this machine, with make running its steps three at a time.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with the timing ECO after detailed
@@ -131,10 +139,10 @@ simulation, four-state simulation, flat timing across the hierarchy, the read-ba
 views, the timing models against their netlists and the register port's timing with delays on its
 synchronizer wires; the targets check runs `make power-report` first), and gathers the hand-off
 package under `build/handoff/` (`make handoff`, with a manifest of the commit, the verdicts and a
-checksum of each file). On this machine it took 66 minutes with
+checksum of each file). On this machine it took 75 minutes with
 `THREADS=4 SIGNOFF_JOBS=8`; layouts repeat exactly at a fixed thread count. `make views` builds
 the levels' views alone, `make eco-case` runs the ECO's planted case, and `make mutant-proofs` the
-proofs of the surviving mutants. Two measurements stand beside the build: `make power-report` splits
+proofs of the surviving mutants, and `make check-pending-cases` judges the waivers of `signoff/pending` on bad inputs. Two measurements stand beside the build: `make power-report` splits
 sign-off's power tables by cell role and unit and runs the leakage at SS (`POWER_BUILD` names the
 build it reads), `make power-place` gives the tile's power on its bench's workload run at a saved
 stage of its flow (the placed one by default), `make power-flat` runs the whole block's workload on the final netlists, times each
@@ -144,7 +152,7 @@ each hold buffer's chain, and `make ir-spots` the
 worst static drop of each level with the power drawn around it. Every result lands under `build/`,
 which a clean checkout creates.
 
-Earlier releases stay buildable: a clean clone at commit `a77ff56` (release 1.3), `e6a9a2f` (release 1.2.1), `1151803`
+Earlier releases stay buildable: a clean clone at commit `c189177` (release 1.4), `a77ff56` (release 1.3), `e6a9a2f` (release 1.2.1), `1151803`
 (release 1.2), `bd12e5d` (release 1.1, 833 ps) or `564af77` (release 1.0, 941 ps), then `make
 signoff`, rebuilds that release with the same tools, and its layouts and figures are those of its
 record; up to release 1.2.1 the tile's power is that of its bench's first run. So do the two commits first named release 1.2: `1ee7f6a`,
