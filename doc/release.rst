@@ -30,7 +30,7 @@ owes its disparity frame       every later frame ran on the previous frame's
 no 31-row stop after a seek's  once both stray drops were made, the bound held
 second stray drop (RTL)        one camera while the other waited at a start
                                that could only pair, and every stream stopped
-six new cases in the top       each fails on release 1.4's RTL and passes now
+seven new cases in the top     each fails on release 1.4's RTL and passes now
 testbench (resets, realign)
 pending rows name their        a row keyed ``targets`` waived every failure of
 targets                        that check, a missing layout included; now only
