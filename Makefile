@@ -4,6 +4,8 @@ include tools/tools.mk
 include tools/nlm_top.mk
 include $(sort $(wildcard tools/check_*.mk verify/*/rules.mk))
 include tools/handoff.mk
+include tools/bench_widths.mk
+include tools/reset_sweep.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4

@@ -327,6 +327,20 @@ module nlm_top_tb;
       disp_starts_taken <= disp_starts_taken + 1;
   end
 
+  // Complete rows and bytes taken at each input port since its last frame start
+  int unsigned color_frame_rows;
+  int unsigned mono_frame_rows;
+  int unsigned disp_frame_bytes;
+
+  always @(posedge clk) begin
+    if (color_tvalid === 1'b1 && color_tready === 1'b1)
+      color_frame_rows <= (color_tuser === 1'b1 ? 0 : color_frame_rows) + 32'(color_tlast === 1'b1);
+    if (mono_tvalid === 1'b1 && mono_tready === 1'b1)
+      mono_frame_rows <= (mono_tuser === 1'b1 ? 0 : mono_frame_rows) + 32'(mono_tlast === 1'b1);
+    if (disp_tvalid === 1'b1 && disp_tready === 1'b1)
+      disp_frame_bytes <= (disp_tuser === 1'b1 ? 0 : disp_frame_bytes) + 1;
+  end
+
   function automatic bit sources_empty();
     return color_queue.size() == 0 && mono_queue.size() == 0 && disp_queue.size() == 0 &&
            color_tvalid !== 1'b1 && mono_tvalid !== 1'b1 && disp_tvalid !== 1'b1;
@@ -1291,18 +1305,35 @@ module nlm_top_tb;
   // A pending write lands at every cycle around the frame start that takes a
   // waiting COMMIT, one clk cycle further in each step and at a random phase
   // within it. That frame runs on the old set or on the committed one, COMMIT
-  // is clear afterwards, and the next COMMIT takes the written word.
-  localparam int RACE_FIRST_CYCLE = -10;
+  // is clear afterwards, and the next COMMIT takes the written word. The block
+  // takes no whole frame of one camera ahead of the other streams, so the last
+  // mono row is held back and sent at the step's offset once the rest of the
+  // frame has been taken. The frame start then follows the row's last beat by
+  // 4 cycles, 27 cycles after the push at S = 16, and the steps move it from
+  // about 18 cycles before the write takes effect to 12 cycles after it.
+  localparam int RACE_FIRST_CYCLE = -33;
   localparam int RACE_STEPS = 30;
 
   task automatic commit_race(int unsigned stripe);
     nlm_config settings = new();
+    int unsigned write_wait = 2 + int'($ceil(real'(-RACE_FIRST_CYCLE) * clk_period_ns /
+                                             reg_period_ns));
+    int unsigned on_committed = 0;
+    int unsigned on_old = 0;
+
+    // Start from a known active set
     settings.randomize_weights();
     settings.stripe = stripe;
     load_config_idle(settings);
+    send_frame(new_frame(stripe, 1, "before commit race"));
+    wait_done(frame_cycles(stripe, 1), "before commit race");
+
     for (int step = 0; step < RACE_STEPS; step++) begin
-      nlm_frame frame = new_frame(stripe, 1, $sformatf("commit race %0d", step));
-      beat_t disparity[$];
+      nlm_frame frame = textured_frame(stripe, 1, $sformatf("commit race %0d", step));
+      beat_t last_row[$];
+      bit matched[2];
+      longint unsigned disp_before = disp_starts_taken;
+      longint unsigned limit = clk_cycle + frame_cycles(stripe, 1);
       real offset_ns = (real'(RACE_FIRST_CYCLE + step) + real'($urandom_range(0, 99)) / 100.0) *
                        clk_period_ns;
       settings = new();
@@ -1310,35 +1341,56 @@ module nlm_top_tb;
       settings.stripe = stripe;
       load_config(settings);
 
-      // Color and mono go in first; the disparity byte decides the frame start
+      // Everything but the last mono row
       image_beats(frame.color, 0, frame.color.size(), 1, color_queue);
-      image_beats(frame.mono, 0, frame.mono.size(), 1, mono_queue);
-      disparity_beats(frame.disparity, 0, frame.disparity.size(), 1, disparity);
+      image_beats(frame.mono, 0, frame.mono.size() - 1, 1, mono_queue);
+      image_beats(frame.mono, frame.mono.size() - 1, 1, 0, last_row);
+      disparity_beats(frame.disparity, 0, frame.disparity.size(), 1, disp_queue);
       expect_frame(frame);
-      while (!sources_empty())
+      while ((color_queue.size() > 0 || mono_queue.size() > 0 || color_tvalid === 1'b1 ||
+              mono_tvalid === 1'b1 || disp_starts_taken == disp_before) && clk_cycle < limit)
         @(posedge clk);
+      if (clk_cycle >= limit)
+        fail($sformatf("%s: inputs before the last mono row not taken (color %0d, mono %0d left)",
+                       frame.name, color_queue.size(), mono_queue.size()));
       repeat (60) @(posedge clk);
+
+      // The write waits long enough for the earliest push to fall after the fork
       fork
         begin
-          repeat (2) @(negedge reg_clk);
+          repeat (write_wait) @(negedge reg_clk);
           reg_write_word(8'(ADDR_TABLE + $urandom_range(0, 7)), $urandom);
         end
         begin
           @(negedge reg_clk);
-          #(2.0 * reg_period_ns + offset_ns);
+          #(real'(write_wait) * reg_period_ns + offset_ns);
           @(posedge clk);
-          foreach (disparity[i])
-            disp_queue.push_back(disparity[i]);
+          foreach (last_row[i])
+            mono_queue.push_back(last_row[i]);
         end
       join
       wait_done(frame_cycles(stripe, 1), frame.name);
       reg_expect(ADDR_CONTROL, 0, {frame.name, ": COMMIT"});
+
+      // The scoreboard keeps the frame's candidate sets until the next frame opens
+      foreach (candidate_index[i])
+        if (candidate_alive[i])
+          matched[candidate_index[i] == configs.size() - 1] = 1;
+      if (matched[1] && !matched[0])
+        on_committed++;
+      if (matched[0] && !matched[1])
+        on_old++;
 
       reg_write_word(ADDR_CONTROL, 1);
       config_used = configs.size() - 1;
       send_frame(new_frame(stripe, 1, $sformatf("after commit race %0d", step)));
       wait_done(frame_cycles(stripe, 1), "after a commit race");
     end
+
+    $display("commit race: %0d frames on the committed set, %0d on the old one, %0d on either",
+             on_committed, on_old, RACE_STEPS - on_committed - on_old);
+    if (on_committed == 0 || on_old == 0)
+      fail("commit race: the frame starts did not fall on both sides of the write");
   endtask
 
   task automatic test_registers();
@@ -1757,9 +1809,8 @@ module nlm_top_tb;
   endtask
 
   // A stray mono frame far longer than what color still has of its old frame.
-  // Mono drops it while color arrives slowly, reaches the 31-row bound and
-  // waits there with its ring full, so both cameras pair at the next frame.
-  // One row of the stray frame is longer than a buffer.
+  // Mono drops it while color arrives slowly, so both cameras pair at the next
+  // frame. One row of the stray frame is longer than a buffer.
   localparam longint unsigned FAR_AHEAD_CYCLES = 60000;
 
   task automatic mono_far_ahead(int unsigned stripe);
@@ -1914,8 +1965,8 @@ module nlm_top_tb;
                   '{'{16, 21, 6, 6}, '{13, 13, 3, 0}, '{13, 13, 3, 3}, '{13, 13, 3, 3},
                     '{13, 13, 3, 3}}, abandoned, dropped);
 
-    // Two stray drops that take the lead past the 31-row bound. The next
-    // starts pair whatever the lead, so no camera may be held there.
+    // Two stray drops in one seek. The next starts pair whatever the lead, so
+    // no camera may be held there.
     uneven_frames("mono frame 35 rows short", stripe,
                   '{'{60, 25, 50, 15}, '{50, 50, 40, 0}, '{50, 50, 40, 40}, '{50, 50, 40, 40}},
                   abandoned, dropped);
@@ -2175,6 +2226,16 @@ module nlm_top_tb;
 
     // rst_n between the frame starts of the streams
     reset_between_starts(16);
+
+    // rst_n in plain traffic, with the streams as far apart as the block lets them run
+    reset_after_color_start();
+    reset_in_frame_start_fill();
+    reset_with_short_frames();
+
+    // rst_n after the disparity stream's frame start, and at random points of random traffic
+    reset_after_disparity_start();
+    reset_after_mono_start();
+    reset_draws();
   endtask
 
   localparam int unsigned RESET_PAIRING_FRAMES = 7;
@@ -2257,6 +2318,633 @@ module nlm_top_tb;
     status_expect(0, (1 << STATUS_ABANDONED) | (1 << STATUS_DROPPED), name);
   endtask
 
+  // Frames of one size back to back, with rst_n in mid-traffic. rst_n falls
+  // once color has taken its first beat of frame reset_frame, or with on_mono
+  // once mono has taken that frame's start and mono_rows complete rows of it,
+  // and the first out_before frames must be out by then. The sources hold
+  // their beats through the reset and the configuration that follows, and then
+  // all go on at full rate. Frame reset_frame began before the reset, so it
+  // gives no row, and every later frame, whose starts all come after the
+  // reset, must be exact. STATUS may show a stray start and dropped data.
+  task automatic reset_in_traffic(string name, int unsigned stripe, int unsigned height,
+                                  int unsigned count, bit paced, bit on_mono,
+                                  int unsigned reset_frame, int unsigned mono_rows,
+                                  int unsigned out_before);
+    nlm_config settings = every_candidate_counts(stripe);
+    nlm_frame frames[$];
+    longint unsigned color_before = color_starts_taken;
+    longint unsigned mono_before = mono_starts_taken;
+    longint unsigned disp_before = disp_starts_taken;
+    int color_frame;
+    int mono_frame;
+    int disp_frame;
+    int unsigned frames_before = frames_checked;
+    int unsigned errors_before = errors;
+    longint unsigned budget = 0;
+    longint unsigned limit;
+    bit reached;
+
+    load_config_idle(settings);
+    mono_paced = paced;
+    disp_paced = paced;
+    for (int f = 0; f < int'(count); f++) begin
+      frames.push_back(textured_frame(stripe, height, $sformatf("%s, frame %0d", name, f)));
+      send_frame(frames[f]);
+      budget += frame_cycles(stripe, height);
+    end
+    watchdog_cycles = clk_cycle + 3 * budget;
+
+    // Frame indices below count from this case's first frame
+    limit = clk_cycle + budget;
+    do begin
+      @(posedge clk);
+      color_frame = int'(color_starts_taken - color_before) - 1;
+      mono_frame = int'(mono_starts_taken - mono_before) - 1;
+      if (on_mono)
+        reached = mono_frame > int'(reset_frame) ||
+                  (mono_frame == int'(reset_frame) && mono_frame_rows >= mono_rows);
+      else
+        reached = color_frame >= int'(reset_frame);
+    end while (!reached && clk_cycle < limit);
+    if (!reached)
+      fail($sformatf("%s: the point of the reset was not reached in %0d cycles", name, budget));
+    if (frames_checked - frames_before < out_before)
+      fail($sformatf("%s: %0d frames out before the reset, not %0d", name,
+                     frames_checked - frames_before, out_before));
+
+    wait_fraction(clk_period_ns);
+    color_frame = int'(color_starts_taken - color_before) - 1;
+    mono_frame = int'(mono_starts_taken - mono_before) - 1;
+    disp_frame = int'(disp_starts_taken - disp_before) - 1;
+    $display("%s", {$sformatf("%s: rst_n falls with color in frame %0d after %0d of %0d rows, ",
+                              name, color_frame, color_frame_rows, height + 10),
+                    $sformatf("mono in frame %0d after %0d rows, ", mono_frame, mono_frame_rows),
+                    $sformatf("disparity in frame %0d after %0d of %0d bytes, %0d frames out",
+                              disp_frame, disp_frame_bytes, height * groups_of(stripe),
+                              frames_checked - frames_before)});
+    rst_n = 1'b0;
+    sources_hold = 1;
+    luma_ignore = 1;
+    scoreboard_flush();
+    configs_reset();
+    #(clk_period_ns * real'(reset_clk_cycles));
+    rst_n = 1'b1;
+
+    // The ports are shut from three edges after rst_n fell until after it
+    // rises, so a beat taken by now went in before the reset
+    if (color_starts_taken - color_before > reset_frame + 1 ||
+        mono_starts_taken - mono_before > reset_frame + 1 ||
+        disp_starts_taken - disp_before > reset_frame + 1)
+      fail($sformatf("%s: frame %0d began before the reset (color %0d, mono %0d, disparity %0d starts)",
+                     name, reset_frame + 1, color_starts_taken - color_before,
+                     mono_starts_taken - mono_before, disp_starts_taken - disp_before));
+    luma_ignore = 0;
+    wait_clk_open();
+
+    load_config_idle(settings);
+    for (int f = int'(reset_frame) + 1; f < int'(count); f++)
+      expect_frame(frames[f]);
+    capture_start();
+    mono_paced = 0;
+    disp_paced = 0;
+    sources_hold = 0;
+    wait_done(longint'(count - reset_frame) * frame_cycles(stripe, height) + 5000, name);
+    capture_luma = 0;
+    if (errors != errors_before)
+      report_sources(frames, settings);
+    status_expect(0, (1 << STATUS_ABANDONED) | (1 << STATUS_DROPPED), name);
+    if (errors != errors_before) begin
+      $display("case %s failed; the block is reset before the next case", name);
+      clk_reset(reset_clk_cycles);
+      wait_clk_open();
+    end
+  endtask
+
+  // All three streams at full rate. Color's first row of a frame goes into its
+  // ring beside the old frame's last output row, so rst_n falls after color's
+  // frame start and near the end of the disparities of the frame before. The
+  // second draw resets at frame 1 to keep the run short.
+  task automatic reset_after_color_start();
+    int unsigned stripe = 8 * $urandom_range(36, 46);
+    int unsigned height = $urandom_range(6, 9);
+    reset_in_traffic("rst_n after color's frame start at S=368, H=9", 368, 9, 8, 0, 0, 3, 0, 2);
+    reset_in_traffic($sformatf("rst_n after color's frame start at S=%0d, H=%0d", stripe, height),
+                     stripe, height, 4, 0, 0, 1, 0, 0);
+  endtask
+
+  // Mono and disparity paced, color at full rate. At a frame start color fills
+  // its ring while the output waits for mono's first eleven rows, and rst_n
+  // falls three mono rows into frame 2.
+  task automatic reset_in_frame_start_fill();
+    reset_in_traffic("rst_n in the frame start fill at S=120, H=33", 120, 33, 6, 1, 1, 2, 3, 1);
+  endtask
+
+  // Short frames of 12 or 13 input rows, about one ring of buffers. Mono and
+  // disparity paced, color at full rate, and rst_n falls once color has taken
+  // its first beat of frame 2.
+  task automatic reset_with_short_frames();
+    int unsigned stripe = 8 * $urandom_range(2, 5);
+    int unsigned height = $urandom_range(2, 3);
+    reset_in_traffic("rst_n with short frames at S=16, H=2", 16, 2, 7, 1, 0, 2, 0, 1);
+    reset_in_traffic($sformatf("rst_n with short frames at S=%0d, H=%0d", stripe, height),
+                     stripe, height, 7, 1, 0, 2, 0, 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // rst_n at a chosen point of traffic in which each stream keeps its own pace
+
+  // Each stream has a feeder that queues its frames one at a time, up to the
+  // stream's released count. A stream with pauses waits at each frame end until
+  // its last beat has been taken, and then up to its pause, so that any stream
+  // can lead at a frame start.
+  localparam int DRAW_COLOR = 0;
+  localparam int DRAW_MONO = 1;
+  localparam int DRAW_DISPARITY = 2;
+  localparam int unsigned DRAW_PAUSE_MIN = 50;
+
+  bit draw_feeding;
+  bit draw_pausing;
+  int draw_released[3];
+  int draw_queued[3];
+  int unsigned draw_pause_max[3];
+  int draw_feeders;
+
+  int unsigned draws_judged;
+  int unsigned draws_judged_failed;
+  int unsigned draws_outside;
+  int unsigned draws_outside_failed;
+
+  function automatic bit stream_drained(int stream);
+    case (stream)
+      DRAW_COLOR: return color_queue.size() == 0 && color_tvalid !== 1'b1;
+      DRAW_MONO: return mono_queue.size() == 0 && mono_tvalid !== 1'b1;
+      default: return disp_queue.size() == 0 && disp_tvalid !== 1'b1;
+    endcase
+  endfunction
+
+  task automatic draw_feed(int stream, nlm_frame frames[$]);
+    foreach (frames[f]) begin
+      int unsigned pause;
+      while (draw_feeding && f >= draw_released[stream])
+        @(posedge clk);
+      if (!draw_feeding)
+        break;
+      case (stream)
+        DRAW_COLOR: image_beats(frames[f].color, 0, frames[f].color.size(), 1, color_queue);
+        DRAW_MONO: image_beats(frames[f].mono, 0, frames[f].mono.size(), 1, mono_queue);
+        default: disparity_beats(frames[f].disparity, 0, frames[f].disparity.size(), 1, disp_queue);
+      endcase
+      draw_queued[stream]++;
+      if (draw_pause_max[stream] == 0)
+        continue;
+      pause = $urandom_range(DRAW_PAUSE_MIN, draw_pause_max[stream]);
+      while (draw_feeding && draw_pausing && !stream_drained(stream))
+        @(posedge clk);
+      while (draw_feeding && draw_pausing && pause > 0) begin
+        @(posedge clk);
+        pause--;
+      end
+    end
+    draw_feeders--;
+  endtask
+
+  // Rough cycles of one frame, its fill included, for the draw's slowest pace
+  function automatic longint unsigned draw_frame_cycles(int unsigned stripe, int unsigned height,
+                                                        bit paced, int unsigned pause);
+    longint unsigned input_row = longint'(beats_of(mono_pixels(stripe))) * (paced ? 4 : 1);
+    longint unsigned output_row = longint'(groups_of(stripe)) * 14;
+    longint unsigned row = input_row > output_row ? input_row : output_row;
+    return 10 * input_row + longint'(height) * row + longint'(pause);
+  endfunction
+
+  function automatic void add_note(ref string notes, input string note);
+    notes = notes == "" ? note : {notes, "; ", note};
+  endfunction
+
+  // Judges the luma rows captured after a reset. Every frame from must_first
+  // on comes out whole and exact, in order. A frame from loose_first to
+  // must_first - 1 began before the reset on some stream, so it may be absent,
+  // and gives only its own exact rows (no row at all unless loose_allowed).
+  // Returns the number of faults and describes them in notes; out lists the
+  // frames that came out.
+  function automatic int judge_after_reset(nlm_frame frames[$], nlm_config settings,
+                                           int loose_first, int must_first, bit loose_allowed,
+                                           output string notes, output string out);
+    int faults = 0;
+    int next = loose_first;
+    int must = must_first;
+    int r = 0;
+    notes = "";
+    out = "";
+    while (r < captured_rows.size()) begin
+      int last = r;
+      int found = -1;
+      int wrong = 0;
+      int rows;
+      while (last + 1 < captured_rows.size() && !captured_starts[last + 1])
+        last++;
+      rows = last - r + 1;
+      for (int f = next; f < frames.size() && found < 0; f++)
+        if (captured_starts[r] && row_from(frames[f], frames[f], frames[f], settings, 0,
+                                           captured_rows[r]))
+          found = f;
+      if (found < 0) begin
+        faults++;
+        add_note(notes, $sformatf("luma rows %0d to %0d are not frame %0d or a later one", r,
+                                  last, next));
+        out = {out, " ?"};
+        r = last + 1;
+        continue;
+      end
+
+      for (int y = 0; y < rows; y++)
+        if (!row_from(frames[found], frames[found], frames[found], settings, y,
+                      captured_rows[r + y]))
+          wrong++;
+      if (wrong > 0) begin
+        faults++;
+        add_note(notes, $sformatf("%0d of the %0d rows of frame %0d are wrong", wrong, rows, found));
+      end
+      if (found > must) begin
+        faults++;
+        add_note(notes, $sformatf("frames %0d to %0d gave no row", must, found - 1));
+      end
+      if (found < must_first && !loose_allowed) begin
+        faults++;
+        add_note(notes, $sformatf("frame %0d began before the reset and gave %0d rows", found,
+                                  rows));
+      end else if (found >= must_first && rows != int'(frames[found].output_rows)) begin
+        faults++;
+        add_note(notes, $sformatf("frame %0d gave %0d of %0d rows", found, rows,
+                                  frames[found].output_rows));
+      end
+      out = rows == int'(frames[found].output_rows) ? {out, $sformatf(" %0d", found)} :
+                                                    {out, $sformatf(" %0d (%0d rows)", found, rows)};
+      frames_checked++;
+      rows_checked += rows;
+      next = found + 1;
+      if (found >= must)
+        must = found + 1;
+      r = last + 1;
+    end
+    if (must < frames.size()) begin
+      faults++;
+      add_note(notes, $sformatf("frames %0d to %0d gave no row", must, frames.size() - 1));
+    end
+    if (out == "")
+      out = " none";
+    return faults;
+  endfunction
+
+  // Frames of one size with rst_n at a chosen point, after a clean reset.
+  // Before the reset each stream runs at full rate or paced, may pause at its
+  // frame ends, and is fed up to released_before frames. rst_n falls delay
+  // cycles after frame 0 has paired, or, when trigger_stream is not negative,
+  // delay cycles after that stream has taken the start of trigger_frame, or
+  // once the streams have taken every frame released. The sources then
+  // hold through the reset and the new configuration, and every stream goes
+  // on at full rate. Frames out whole before the reset are judged by the
+  // scoreboard, the rows after it by judge_after_reset. A case outside the
+  // conditions of the reset rule (frames of one output row, or a disparity
+  // stream that had begun a frame before color with fewer than
+  // floor(8/R) + 3 output rows) is run and reported but not judged.
+  task automatic reset_at_point(string name, int unsigned stripe, int unsigned height,
+                                int unsigned count, int released_before[3], bit paced[3],
+                                int unsigned pauses[3], longint unsigned delay,
+                                int trigger_stream, int trigger_frame, bit loose_allowed,
+                                output bit judged, output bit passed);
+    nlm_config settings = every_candidate_counts(stripe);
+    nlm_frame frames[$];
+    longint unsigned starts[3];
+    longint unsigned color_before;
+    longint unsigned mono_before;
+    longint unsigned disp_before;
+    int unsigned frames_before;
+    int unsigned errors_before;
+    int color_frame;
+    int mono_frame;
+    int disp_frame;
+    int color_rows;
+    int mono_rows;
+    int disp_bytes;
+    int must_first;
+    int out_before;
+    int faults = 0;
+    int beat = 0;
+    int beats_per_row = int'(stripe) / 4;
+    int unsigned settle = 0;
+    int unsigned settle_cycles = 10 * beats_of(mono_pixels(stripe)) + 28 * groups_of(stripe) + 500;
+    int unsigned longest_pause = 0;
+    longint unsigned estimate;
+    longint unsigned limit;
+    longint unsigned origin;
+    longint unsigned reset_cycle;
+    bit [31:0] status;
+    string notes = "";
+    string out;
+    string pacing = "";
+    string outside = "";
+    string leaders = "";
+    string names[3] = '{"color", "mono", "disparity"};
+    string point = "into the traffic";
+
+    foreach (pauses[s])
+      if (pauses[s] > longest_pause)
+        longest_pause = pauses[s];
+    foreach (names[s]) begin
+      pacing = {pacing, s == 0 ? "" : ", ", names[s], " ",
+                pauses[s] > 0 ? $sformatf("pauses to %0d", pauses[s]) : paced[s] ? "paced" : "full"};
+      if (released_before[s] < released_before[0] || released_before[s] < released_before[1] ||
+          released_before[s] < released_before[2])
+        pacing = {pacing, $sformatf(" held after frame %0d", released_before[s] - 1)};
+    end
+    estimate = draw_frame_cycles(stripe, height, paced[0] | paced[1] | paced[2], longest_pause);
+
+    // Clean start
+    clk_reset(reset_clk_cycles);
+    wait_clk_open();
+    load_config_idle(settings);
+    color_before = color_starts_taken;
+    mono_before = mono_starts_taken;
+    disp_before = disp_starts_taken;
+    frames_before = frames_checked;
+    errors_before = errors;
+    for (int f = 0; f < int'(count); f++) begin
+      frames.push_back(textured_frame(stripe, height, $sformatf("%s, frame %0d", name, f)));
+      if (f < released_before[DRAW_COLOR] && f < released_before[DRAW_MONO] &&
+          f < released_before[DRAW_DISPARITY])
+        expect_frame(frames[f]);
+    end
+    watchdog_cycles = clk_cycle + 4 * longint'(count) * (estimate + frame_cycles(stripe, height)) +
+                      50000;
+
+    // Traffic; color has no paced mode of its own, so it is paced by gaps
+    color_gap_percent = paced[DRAW_COLOR] ? 75 : 0;
+    mono_paced = paced[DRAW_MONO];
+    disp_paced = paced[DRAW_DISPARITY];
+    draw_pause_max = pauses;
+    draw_released = released_before;
+    draw_queued = '{0, 0, 0};
+    draw_pausing = 1;
+    draw_feeding = 1;
+    draw_feeders = 3;
+    origin = clk_cycle;
+    fork
+      draw_feed(DRAW_COLOR, frames);
+      draw_feed(DRAW_MONO, frames);
+      draw_feed(DRAW_DISPARITY, frames);
+    join_none
+
+    // Point of the reset
+    limit = clk_cycle + 4 * longint'(count) * estimate + 10000;
+    if (trigger_stream >= 0) begin
+      do begin
+        @(posedge clk);
+        starts = '{color_starts_taken - color_before, mono_starts_taken - mono_before,
+                   disp_starts_taken - disp_before};
+      end while (starts[trigger_stream] <= trigger_frame && clk_cycle < limit &&
+                 !(draw_queued == draw_released && sources_empty()));
+      if (starts[trigger_stream] <= trigger_frame && released_before[trigger_stream] > trigger_frame)
+        fail($sformatf("%s: the %s stream did not take the start of frame %0d", name,
+                       names[trigger_stream], trigger_frame));
+      else if (starts[trigger_stream] > trigger_frame) begin
+        origin = clk_cycle;
+        point = $sformatf("after %s took the start of frame %0d", names[trigger_stream], trigger_frame);
+      end
+    end else begin
+      // Frame 0 has paired once both cameras have a whole row of it
+      while (!(color_starts_taken > color_before && mono_starts_taken > mono_before &&
+               disp_starts_taken > disp_before &&
+               (color_frame_rows > 0 || color_starts_taken > color_before + 1) &&
+               (mono_frame_rows > 0 || mono_starts_taken > mono_before + 1)) && clk_cycle < limit)
+        @(posedge clk);
+      repeat (50) @(posedge clk);
+    end
+    reset_cycle = clk_cycle + delay;
+    while (clk_cycle < reset_cycle && clk_cycle < limit &&
+           !(draw_queued == draw_released && sources_empty()))
+      @(posedge clk);
+
+    // rst_n, with the sources holding
+    wait_fraction(clk_period_ns);
+    rst_n = 1'b0;
+    sources_hold = 1;
+    draw_pausing = 0;
+    luma_ignore = 1;
+    out_before = int'(frames_checked - frames_before);
+    scoreboard_flush();
+    configs_reset();
+    reset_cycle = clk_cycle;
+    #(clk_period_ns * real'(reset_clk_cycles));
+    rst_n = 1'b1;
+
+    // The ports are shut from three edges after rst_n fell, so these are the
+    // positions at the reset
+    color_frame = int'(color_starts_taken - color_before) - 1;
+    mono_frame = int'(mono_starts_taken - mono_before) - 1;
+    disp_frame = int'(disp_starts_taken - disp_before) - 1;
+    color_rows = int'(color_frame_rows);
+    mono_rows = int'(mono_frame_rows);
+    disp_bytes = int'(disp_frame_bytes);
+    must_first = color_frame;
+    if (mono_frame > must_first)
+      must_first = mono_frame;
+    if (disp_frame > must_first)
+      must_first = disp_frame;
+    begin
+      string began[$];
+      if (color_frame == must_first)
+        began.push_back("color");
+      if (mono_frame == must_first)
+        began.push_back("mono");
+      if (disp_frame == must_first)
+        began.push_back("disparity");
+      foreach (began[i])
+        leaders = {leaders, i == 0 ? "" : i + 1 == began.size() ? " and " : ", ", began[i]};
+    end
+    must_first++;
+    if (height < 2)
+      outside = "frames of one output row";
+    else if (disp_frame > color_frame && height < 8 / groups_of(stripe) + 3)
+      outside = $sformatf("the disparity stream had begun frame %0d before color, H below %0d",
+                          disp_frame, 8 / groups_of(stripe) + 3);
+    judged = outside == "";
+
+    // Configuration again, then every stream at full rate
+    wait_clk_open();
+    load_config_idle(settings);
+    draw_released = '{count, count, count};
+    capture_start();
+    color_gap_percent = 0;
+    mono_paced = 0;
+    disp_paced = 0;
+    sources_hold = 0;
+
+    // Rows after the reset, with tuser and tlast checked beat by beat. The
+    // wait ends once the inputs are in, the rows due are out, and no beat has
+    // come for longer than a frame start takes.
+    limit = clk_cycle + longint'(int'(count) - must_first + 1) * frame_cycles(stripe, height) + 5000;
+    while (clk_cycle < limit && settle < settle_cycles) begin
+      @(posedge clk);
+      settle++;
+      if (luma_tvalid === 1'b1 && luma_tready === 1'b1) begin
+        if (luma_tuser === 1'b1 && beat != 0)
+          faults++;
+        if ((luma_tlast === 1'b1) != (beat == beats_per_row - 1))
+          faults++;
+        beat = luma_tlast === 1'b1 ? 0 : beat + 1;
+        settle = 0;
+      end
+      if (draw_feeders > 0 || !sources_empty() ||
+          captured_rows.size() < (int'(count) - must_first) * int'(height))
+        settle = 0;
+    end
+    capture_luma = 0;
+    if (faults > 0)
+      add_note(notes, $sformatf("%0d luma beats with tuser or tlast out of place", faults));
+    if (!sources_empty()) begin
+      faults++;
+      add_note(notes, $sformatf("inputs not taken (color %0d, mono %0d, disparity %0d beats left)",
+                                color_queue.size(), mono_queue.size(), disp_queue.size()));
+    end
+    begin
+      string frame_notes;
+      int frame_faults = judge_after_reset(frames, settings, out_before, must_first, loose_allowed,
+                                           frame_notes, out);
+      faults += frame_faults;
+      if (frame_faults > 0)
+        add_note(notes, frame_notes);
+    end
+
+    // STATUS may show a stray start or a dropped frame and dropped data
+    reg_read_word(ADDR_STATUS, status);
+    if ((status & ~((1 << STATUS_ABANDONED) | (1 << STATUS_DROPPED))) != 0) begin
+      faults++;
+      add_note(notes, $sformatf("STATUS 0x%02h", status));
+    end
+    if (status != 0)
+      reg_write_word(ADDR_STATUS, status);
+
+    passed = faults == 0 && errors == errors_before;
+    $display("%s", {$sformatf("%s: S=%0d H=%0d, %s; rst_n falls %0d cycles %s ", name, stripe,
+                              height, pacing, reset_cycle - origin, point),
+                    $sformatf("with color in frame %0d after %0d rows, mono in frame %0d after %0d rows, ",
+                              color_frame, color_rows, mono_frame, mono_rows),
+                    $sformatf("disparity in frame %0d after %0d bytes, %0d frames out, ", disp_frame,
+                              disp_bytes, out_before),
+                    $sformatf("frame %0d begun by %s; ", must_first - 1, leaders),
+                    $sformatf("frames %0d to %0d must be exact, out after the reset:%s, STATUS 0x%02h; ",
+                              must_first, count - 1, out, status),
+                    judged ? (passed ? "pass" : "FAIL") :
+                    $sformatf("outside the rule's conditions (%s), not judged, %s", outside,
+                              passed ? "would pass" : "would fail")});
+    if (faults > 0) begin
+      $display("%s: %s", name, notes);
+      report_sources(frames, settings);
+      if (judged)
+        fail($sformatf("%s: %s", name, notes));
+    end
+
+    draw_feeding = 0;
+    while (draw_feeders > 0)
+      @(posedge clk);
+  endtask
+
+  // The disparity stream begins frame 2 while color and mono wait at the end
+  // of frame 1, and rst_n falls just after that start. Frame 2 gives no row and
+  // frames 3 to 5 must be exact.
+  task automatic reset_after_disparity_start();
+    bit judged;
+    bit passed;
+    reset_at_point("rst_n after the disparity's frame start at S=128, H=4", 128, 4, 6, '{2, 2, 6},
+                   '{0, 0, 0}, '{0, 0, 0}, 0, DRAW_DISPARITY, 2, 0, judged, passed);
+    if (!judged)
+      fail("rst_n after the disparity's frame start: the case fell outside the rule's conditions");
+  endtask
+
+  // Mono begins frame 2 while color waits at the end of frame 1, and rst_n
+  // falls just after that start. Color's first start after the reset is stray,
+  // frame 2 gives no row and frames 3 to 5 must be exact.
+  task automatic reset_after_mono_start();
+    bit judged;
+    bit passed;
+    reset_at_point("rst_n after mono's frame start at S=148, H=6", 148, 6, 6, '{2, 6, 6},
+                   '{0, 0, 0}, '{0, 0, 0}, 0, DRAW_MONO, 2, 0, judged, passed);
+    if (!judged)
+      fail("rst_n after mono's frame start: the case fell outside the rule's conditions");
+  endtask
+
+  // Draws of rst_n at a random cycle of random traffic, +reset_draws of them
+  localparam int unsigned RESET_DRAWS = 1;
+
+  task automatic reset_draws();
+    int unsigned draws = RESET_DRAWS;
+    void'($value$plusargs("reset_draws=%d", draws));
+    draws_judged = 0;
+    draws_judged_failed = 0;
+    draws_outside = 0;
+    draws_outside_failed = 0;
+    for (int draw = 0; draw < int'(draws); draw++) begin
+      int unsigned stripe = $urandom_range(0, 9) == 0 ? 8 : 4 * $urandom_range(4, 100);
+      int unsigned height;
+      bit paced[3];
+      int unsigned pauses[3] = '{0, 0, 0};
+      int unsigned pause = 200 + 28 * groups_of(stripe);
+      longint unsigned delay;
+      int trigger_stream;
+      bit judged;
+      bit passed;
+
+      case ($urandom_range(0, 15))
+        0: height = 1;
+        1, 2: height = $urandom_range(13, 24);
+        default: height = $urandom_range(2, 12);
+      endcase
+      foreach (paced[s])
+        paced[s] = $urandom_range(0, 1);
+      case ($urandom_range(0, 4))
+        1: pauses[DRAW_COLOR] = pause;
+        2: pauses[DRAW_MONO] = pause;
+        3: pauses[DRAW_DISPARITY] = pause;
+        4: pauses = '{pause, pause, 0};
+        default: ;
+      endcase
+      foreach (pauses[s])
+        if (pauses[s] > 0)
+          paced[s] = 0;
+
+      // Three frames before the reset and two more after it. In every other
+      // draw rst_n falls shortly after one stream's start of frame 1 or 2,
+      // because that is where the streams stand in a different order.
+      if ($urandom_range(0, 1) == 0) begin
+        trigger_stream = -1;
+        delay = 5 * draw_frame_cycles(stripe, height, paced[0] | paced[1] | paced[2],
+                                      pauses[0] + pauses[1] + pauses[2] > 0 ? pause : 0) / 2;
+      end else begin
+        trigger_stream = $urandom_range(0, 2);
+        delay = pause + 2 * beats_of(mono_pixels(stripe));
+      end
+      reset_at_point($sformatf("reset draw %0d", draw), stripe, height, 5, '{3, 3, 3}, paced, pauses,
+                     $urandom_range(0, int'(delay)), trigger_stream, $urandom_range(1, 2), 1, judged,
+                     passed);
+      if (judged) begin
+        draws_judged++;
+        draws_judged_failed += !passed;
+      end else begin
+        draws_outside++;
+        draws_outside_failed += !passed;
+      end
+    end
+    $display("%s", {$sformatf("reset draws: %0d judged, %0d of them failed; ", draws_judged,
+                              draws_judged_failed),
+                    $sformatf("%0d outside the rule's conditions, %0d of them would fail", draws_outside,
+                              draws_outside_failed)});
+
+    // Clean state for whatever follows
+    clk_reset(reset_clk_cycles);
+    wait_clk_open();
+  endtask
+
   // rst_n is released after scan_mode has fallen again, so that the usual
   // synchronizer delay applies to the release.
   task automatic scan_mode_reset();
@@ -2313,6 +3001,9 @@ module nlm_top_tb;
     color_starts_taken = 0;
     mono_starts_taken = 0;
     disp_starts_taken = 0;
+    color_frame_rows = 0;
+    mono_frame_rows = 0;
+    disp_frame_bytes = 0;
     capture_luma = 0;
     clk_pin_samples = '1;
     reg_pin_samples = '1;
