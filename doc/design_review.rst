@@ -78,8 +78,8 @@ unless they name W.
        starts). ``+test=realign`` adds stray mono ``tuser`` beats in mid-row and
        at a row start, a stray start in mid-row five rows before the frame's
        end on mono and on color (caught since the split row no longer counts
-       in the lead), and mono running far ahead of color up to the 31-row
-       bound. Closed for these cases. Not covered: the two known limits of the
+       in the lead), and a long stray mono frame while color arrives slowly.
+       Closed for these cases. Not covered: the two known limits of the
        pairing rule (a stray frame of four rows or fewer is not caught, and
        frames that differ by more than four rows cost the next frame).
    * - R4

@@ -172,21 +172,34 @@ Output
 Rates
   Each input port can take one beat per cycle. Behind each port is a FIFO of
   4 beats (color, mono) or 8 bytes (disparity), and ``tready`` falls when fewer
-  than two of its places will be free. A color or mono FIFO fills when its
-  writer has no free buffer, and the disparity FIFO when the feeder has not yet
-  reached the groups that its bytes are for. The output rate and the
-  frame-start fill are given in the Savanna-NLM specification, section Pipeline
-  and throughput.
+  than two of its places will be free. The disparity FIFO fills when the feeder
+  has not yet reached the groups that its bytes are for. ``tready`` also falls
+  in these cases, which keep the streams close to each other and cost no
+  throughput at full rate:
+
+  * A camera takes no beat that opens a row while its 12 buffers are taken,
+    rows still in its FIFO included.
+  * A camera that has begun one row more than the other begins no further row
+    until the other does, unless the other's buffers are all taken.
+  * At a frame start a camera begins only its first row until the disparity
+    stream's first byte of a frame has arrived.
+  * The disparity stream takes nothing after a byte with ``tuser`` until the
+    frame's first output row uses that byte.
+
+  The output rate and the frame-start fill are given in the Savanna-NLM
+  specification, section Pipeline and throughput.
 
 After a reset of the ``clk`` domain each input stream is taken to be outside a
 frame. Its beats are accepted and dropped up to the first beat with ``tuser``.
-The block counts rows from the reset as from a pairing, so the frame starts
-after it pair by position. This needs color and mono to stand within four rows
-of each other in their streams as the reset falls. A frame whose start fell in
-the reset on one camera is then a stray start on the other and is dropped, and
-the next frame is the first to come out. Disparity bytes dropped there set
-STATUS bit 4, and so do more than ten mono rows. A stray start sets bit 0, and
-color rows dropped there set no bit.
+A frame that had begun on any stream before the reset may be lost. Every frame
+whose first beats on all three streams transfer after the reset comes out
+exact, for frames of at least two output rows, when software writes the
+configuration and COMMIT before the streams go on. The rules behind this, and
+the frame heights that a disparity stream running ahead of color needs, are
+given in the Savanna-NLM specification, section Pairing frame starts. Disparity
+bytes dropped after the reset set STATUS bit 4, and so do more than ten mono
+rows. A stray start, or a camera frame dropped because the disparity stream had
+begun the next one, sets bit 0. Color rows dropped there set no bit.
 
 Frames and malformed input
 --------------------------
@@ -216,9 +229,7 @@ A camera's frame start that the other camera has passed by more than four rows
 without a ``tuser`` of its own is a stray start, and its frame is dropped up to
 that camera's next ``tuser`` (STATUS bit 0). A frame whose starts are stray on
 both cameras loses its disparities too. The rule and its limits are given in the
-Savanna-NLM specification, section Pairing frame starts. While frames are being
-dropped, a camera that gets 31 rows ahead of the other holds its ``tready`` low
-until the other catches up, unless two stray frames have already been dropped.
+Savanna-NLM specification, section Pairing frame starts.
 
 Malformed input never stops the streams. After every case below but the last
 three, the next well-formed frame (all three streams start with ``tuser``, H +

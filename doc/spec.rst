@@ -300,7 +300,13 @@ Stream slaves
   Each input port has a registered ``tready``, an input register and a FIFO
   (4 beats for color and mono, 8 bytes for disparity). Because ``tready`` is a
   register, a beat can still arrive in the cycle after it falls, so ``tready``
-  stays high only while at least two FIFO places will be free.
+  stays high only while at least two FIFO places will be free. Two more rules
+  keep the streams where the frame rules can place them after a reset (section
+  Pairing frame starts). A camera port takes no beat that opens a row while 12
+  rows are held in its ring or queued in its FIFO, so a camera never sends a beat
+  of a row that has no buffer. The disparity port takes nothing after a byte with
+  ``tuser`` until that byte has left its FIFO. Both rules look at the beat that
+  transfers in the same cycle, so no further beat follows it.
 
 Writers
   A writer packs three beats into two words (pixel 6k + i of a row in word k,
@@ -409,8 +415,16 @@ dropped frame owns. The next row offered is then row 0 of a frame. The block
 leaves reset seeking, so a stream that starts in mid-frame is dropped up to its
 first ``tuser``, and the lead counts from the reset (section Pairing frame
 starts below). Rows of an old frame that are still arriving while the control
-seeks are written and released as they complete, so the writers do not stop
-(with one exception, the 31-row bound below). A well-formed frame leaves exactly
+seeks are written and released as they complete, so the writers do not stop.
+Rows of the new frame wait
+instead. While seeking, a camera whose ring holds a flagged row starts no
+further row until a disparity byte with ``tuser`` that no dropped frame owns is
+queued. At all times, a camera that has started one row more than the other
+since the last pairing or reset starts no further row until the other starts
+one, unless the other's ring is full. At full rate the disparity start is
+queued before the old frame's last output row ends, and the slower camera sets
+the fill anyway, so neither rule delays the frame start (section Throughput).
+A well-formed frame leaves exactly
 ten mono rows at its end (the rows of the last window past its base), so STATUS
 bit 4 is set when more than ten mono rows are released at one frame end, or when
 any disparity byte is dropped.
@@ -452,18 +466,59 @@ the row is released.
   flagged one. The stray row is
   released, the seek drops the rest of its frame up to the camera's next flagged
   row, and STATUS bit 0 is set. Both cameras can never be stray at once.
-* A reset starts the count as a pairing does. When color and mono stand within
-  four rows of each other in their streams as the reset falls, the first frame
-  starts after it pair by position, and a frame whose start fell in the reset on
-  one camera is a stray start on the other. The next frame is then the first to
-  come out.
-* A camera that is 31 rows ahead (lead +31 or -31) stops releasing rows while
-  seeking until the other catches up, so the count stays exact in 6 bits. Its
-  ring then fills and its ``tready`` stays low. Streams that arrive in step never
-  come near this bound. It is reached only when one camera drops a long stray
-  frame much faster than the other drops its old one. After a seek's second
-  stray drop the next starts pair whatever the lead, so the count stops there
-  and neither camera is held.
+* A reset starts the count as a pairing does. Because neither writer gets more
+  than one started row ahead of the other, color and mono stand within three
+  rows of each other in their streams whenever a reset falls (one row apart,
+  plus a row in progress at each port and, at S = 8, a whole row in a FIFO). The
+  first frame starts after the reset therefore pair by position, and a frame
+  whose start fell before the reset on one camera is a stray start on the other.
+* The lead is the difference of the rows that each camera started since the
+  pairing less the difference of the rows that their rings hold. A camera
+  starts more than one row ahead of the other only while the other's ring is
+  full, which while seeking means that the other holds a flagged base row, and
+  that start becomes stray once the lead passes four rows. The lead therefore
+  stays within the 12 rows of a ring and a few rows more, and the 6-bit count
+  never wraps. After a seek's second stray drop the next starts pair whatever
+  the lead, so the count stops there.
+
+After a reset the disparity stream is placed as well. The row control counts
+the color rows released before the color start that pairs first (c, up to 15),
+and the disparity bytes dropped before the first ``tuser`` at the head of the
+disparity FIFO (d). A color start that is dropped as stray counts with its
+rows, which happens when mono had begun the next frame before the reset. At
+the first pairing after the reset, with R = ceil(S/8) disparity bytes per row
+for the stripe width that the next frame takes, the row control decides one
+cycle later:
+
+* If c is at least 10 and d is less than R, the reset fell after color's start
+  of a frame and before the disparity stream's start of it. The disparity start
+  belongs to the frame that the reset cut, so that disparity frame is dropped
+  (STATUS bit 4) and the next disparity start pairs.
+* If c is at most 8 and d is at least (c + 2) x R, the disparity stream had
+  already begun the frame after color's first start. Both cameras drop that
+  frame (STATUS bit 0) and pair their next starts with the disparity start.
+* Otherwise the starts pair as they are.
+
+The rule rests on how far the block lets the streams drift. Within a frame the
+disparity stream trails color by the window, so color's remaining rows c and the
+disparity's remaining rows d/R differ by about one. A camera can begin a new
+frame before the disparity stream has sent the old one's last byte only while
+the last output row runs, because a camera port opens no row without a buffer
+and a seeking camera waits at its first row for the disparity start. When the
+reset falls then, c is a whole frame of at least 11 rows (with color's rest of
+the old frame added when mono began the new one first) while d is less than a
+row. The disparity stream can begin a frame before color only with the one byte
+that it sends before holding, so d is then almost a whole disparity frame while
+c is near zero.
+
+As an example, take S = 368 and H = 9 (19 rows per camera, 46 bytes per
+disparity row) with every stream at full rate. Color and mono write row 0 of
+frame 3 while frame 2's last output row runs, and in the top testbench's case
+the reset falls just after their first beats of frame 3, with 39 bytes of frame
+2 still to come on the disparity stream. After the reset both cameras drop the
+rest of frame 3 (c = 19), and the disparity stream drops 39 bytes (d = 39, less
+than 46) before the start of frame 3. That disparity frame is dropped, and
+frame 4 pairs on all three streams.
 
 The disparity byte with ``tuser`` that a pairing found stays at the head until
 row 0 of the frame pops it. A frame that ends or is abandoned before its row 0
@@ -507,18 +562,16 @@ The rule has three known limits.
   has within four rows of the difference, only its start is stray, the other
   camera's next start pairs with the frame after it, and the cameras stay one
   frame apart until a reset.
-* A ``clk`` reset pairs the cameras by position, which needs color and mono to
-  stand within four rows of each other in their streams as it falls. With a
-  larger lag a frame can be lost, and the cameras can pair one frame apart
-  until the next reset. The disparity stream is placed by its first ``tuser``
-  after the reset only. A reset that falls after color's first beat of a frame
-  and before the disparity stream's first byte of that frame leaves the
-  disparity stream one frame behind until a reset that falls elsewhere. The
-  window is about one row time in each frame, from color's frame start to the
-  end of the old frame's last output row. Where a disparity row has 6 bytes or
-  fewer, the disparity stream can also run a whole frame ahead of mono, and the
-  same bytes then follow a reset after which they belong to the next frame, so
-  the block cannot tell the two apart.
+* The disparity rule after a ``clk`` reset needs frames of at least two output
+  rows. It finds a disparity stream that had begun the next frame first only
+  when the frame has at least floor(8/R) + 3 output rows (three from S = 68 on),
+  because a shorter frame's remaining disparity bytes and the next ``tuser`` fit
+  in the disparity FIFO, and the same bytes then follow a reset after which the
+  streams are in step. The rule takes R from the width that is committed when
+  the first starts pair, so software must write the configuration and COMMIT
+  before the streams go on, and the frames around the reset must have one
+  width. A second ``clk`` reset before the first pairing after a reset is not
+  covered.
 
 The outcome for each kind of malformed input is given in the Savanna-NLM ports
 and registers document, section Frames and malformed input.

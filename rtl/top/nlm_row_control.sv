@@ -10,13 +10,19 @@
 // streams stand at a frame start. The control counts how far the color rows run
 // ahead of the mono rows since the two last started a frame together or since
 // reset, and a frame start that the other camera has passed by more than a few
-// rows is taken as stray and dropped with its frame.
+// rows is taken as stray and dropped with its frame. The writers are held so
+// that neither camera starts more than one row ahead of the other, and while
+// seeking no camera starts a row past its frame start before the disparity
+// stream has one queued. After a reset, the first disparity frame start is
+// placed by comparing the bytes that the disparity stream dropped before it
+// with the rows that color dropped before the start that pairs.
 module nlm_row_control #(
   parameter int WINDOW_COLUMNS = 9
 ) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic [10:0] stripe,
+  input  logic [10:0] next_stripe,
   input  logic       color_row_start,
   input  logic       color_row_flag,
   input  logic       color_row_done,
@@ -24,6 +30,7 @@ module nlm_row_control #(
   input  logic [9:0] color_row_beats,
   output logic [3:0] color_write_buffer,
   output logic       color_buffer_free,
+  output logic [3:0] color_rows_held,
   input  logic       mono_row_start,
   input  logic       mono_row_flag,
   input  logic       mono_row_done,
@@ -31,8 +38,10 @@ module nlm_row_control #(
   input  logic [9:0] mono_row_beats,
   output logic [3:0] mono_write_buffer,
   output logic       mono_buffer_free,
+  output logic [3:0] mono_rows_held,
   input  logic       disp_head_valid,
   input  logic       disp_head_tuser,
+  input  logic       disp_tuser_queued,
   output logic       disp_drop,
   input  logic       boundary,
   input  logic       color_release,
@@ -49,7 +58,9 @@ module nlm_row_control #(
 );
 
   localparam logic signed [5:0] START_SLACK = 6'sd4;
-  localparam logic signed [5:0] LEAD_LIMIT = 6'sd31;
+  localparam logic signed [5:0] WRITE_LEAD_LIMIT = 6'sd1;
+  localparam logic [3:0] RESET_START_ROWS = 4'd10;
+  localparam logic [3:0] RESET_LATE_ROWS = 4'd8;
 
   logic color_release_all;
   logic color_complete;
@@ -67,6 +78,10 @@ module nlm_row_control #(
   logic mono_window_broken;
   logic color_row_short;
   logic mono_row_short;
+  logic color_ring_free;
+  logic mono_ring_free;
+  logic color_flag_held;
+  logic mono_flag_held;
 
   logic       seeking_q;
   logic       row_first_q;
@@ -80,6 +95,15 @@ module nlm_row_control #(
   logic signed [5:0] lead_q;
   logic       start_unused_q;
   logic       start_long_q;
+  logic signed [5:0] write_lead_q;
+  logic signed [5:0] write_lead_synced;
+  logic       reset_check_q;
+  logic       disp_first_q;
+  logic       check_ready_q;
+  logic [3:0] color_rows_before_q;
+  logic [10:0] disp_bytes_before_q;
+  logic       disp_behind_q;
+  logic       disp_ahead_q;
 
   logic frame_end;
   logic abandon;
@@ -87,8 +111,6 @@ module nlm_row_control #(
   logic seek_mono;
   logic seek_disp;
   logic seek_done;
-  logic color_ahead;
-  logic mono_ahead;
   logic color_passed;
   logic mono_passed;
   logic stray_color;
@@ -99,6 +121,15 @@ module nlm_row_control #(
   logic starts_apart;
   logic color_counted;
   logic mono_counted;
+  logic starts_pair;
+  logic reset_disp_drop;
+  logic reset_camera_drop;
+  logic color_write_held;
+  logic mono_write_held;
+  logic disp_start_open;
+  logic [7:0] row_bytes;
+  logic [7:0] row_bytes_q;
+  logic [11:0] late_bytes;
 
   nlm_row_ring #(
     .ROW_EXTRA(WINDOW_COLUMNS + 3)
@@ -116,13 +147,15 @@ module nlm_row_control #(
     .row_short    (color_row_short),
     .base         (color_base),
     .write_buffer (color_write_buffer),
-    .buffer_free  (color_buffer_free),
+    .buffer_free  (color_ring_free),
     .base_complete(color_complete),
     .base_started (color_started),
     .base_flag    (color_flag),
     .base_split   (color_split),
     .window_ready (color_window_ready),
-    .window_broken(color_window_broken)
+    .window_broken(color_window_broken),
+    .rows_held    (color_rows_held),
+    .flag_held    (color_flag_held)
   );
 
   nlm_row_ring #(
@@ -141,13 +174,15 @@ module nlm_row_control #(
     .row_short    (mono_row_short),
     .base         (mono_base),
     .write_buffer (mono_write_buffer),
-    .buffer_free  (mono_buffer_free),
+    .buffer_free  (mono_ring_free),
     .base_complete(mono_complete),
     .base_started (mono_started),
     .base_flag    (mono_flag),
     .base_split   (mono_split),
     .window_ready (mono_window_ready),
-    .window_broken(mono_window_broken)
+    .window_broken(mono_window_broken),
+    .rows_held    (mono_rows_held),
+    .flag_held    (mono_flag_held)
   );
 
   // row boundary decisions
@@ -175,24 +210,22 @@ module nlm_row_control #(
   end
 
   // seeking the next frame start
-  assign seek_color = seeking_q & color_complete & !color_flag & !color_ahead;
-  assign seek_mono = seeking_q & mono_complete & !mono_flag & !mono_ahead;
+  assign seek_color = seeking_q & color_complete & !color_flag;
+  assign seek_mono = seeking_q & mono_complete & !mono_flag;
   assign seek_disp = seeking_q & disp_head_valid & !disp_head_tuser;
 
   // Frame starts of the two cameras pair when they lie at most START_SLACK rows
   // apart, counted from the rows released since the last pairing or reset. A
   // camera that has gone further past the other's frame start without one of
   // its own shows that start to be stray, and that frame is dropped up to its
-  // next flagged row. A camera that runs LEAD_LIMIT rows ahead stops dropping
-  // rows so that the count stays exact.
+  // next flagged row. The writer holds keep the count within the rows that
+  // both rings hold and the slack of a stray start, so 6 bits are enough.
   assign color_passed = color_started & (color_flag ? (lead_q > START_SLACK) : (lead_q >= START_SLACK));
   assign mono_passed = mono_started & (mono_flag ? (lead_q < -START_SLACK) : (lead_q <= -START_SLACK));
   // After two stray drops in one seek the next frame starts pair whatever their distance, so the count
-  // stops and neither camera is held. Frames whose lengths differ by more than START_SLACK rows keep the
-  // count apart, and would else be dropped for ever.
+  // stops. Frames whose lengths differ by more than START_SLACK rows keep the count apart, and would else
+  // be dropped for ever.
   assign strays_left = strays_q != 2'd2;
-  assign color_ahead = strays_left & (lead_q >= LEAD_LIMIT);
-  assign mono_ahead = strays_left & (lead_q <= -LEAD_LIMIT);
   assign stray_color = seeking_q & strays_left & color_complete & color_flag & mono_passed;
   assign stray_mono = seeking_q & strays_left & mono_complete & mono_flag & color_passed;
   assign starts_apart = strays_left & ((lead_q > START_SLACK) | (lead_q < -START_SLACK));
@@ -206,11 +239,24 @@ module nlm_row_control #(
   assign disp_owed_drop = seeking_q & disp_owed & disp_head_valid & disp_head_tuser;
   assign stray_owed_drop = seeking_q & !disp_owed & stray_owed_q & disp_head_valid & disp_head_tuser;
 
-  assign seek_done = seeking_q & color_complete & color_flag & mono_complete & mono_flag
-                     & disp_head_valid & disp_head_tuser & !disp_owed & !stray_owed_q & !starts_apart;
+  assign starts_pair = seeking_q & color_complete & color_flag & mono_complete & mono_flag
+                       & disp_head_valid & disp_head_tuser & !disp_owed & !stray_owed_q & !starts_apart;
 
-  assign color_release_all = color_release | seek_color | stray_color | frame_end | abandon;
-  assign mono_release_all = mono_release | seek_mono | stray_mono | frame_end | abandon;
+  // The first starts after a reset pair only once the rows and bytes dropped before them are known, one
+  // cycle after they first could. A disparity start less than a row after the reset, while color drops
+  // RESET_START_ROWS rows or more before the start that pairs, belongs to the frame whose color start
+  // fell before the reset, and that disparity frame is dropped. A disparity start at least (rows + 2)
+  // disparity rows after the reset, while color drops at most RESET_LATE_ROWS rows, belongs to the
+  // frame after color's, and both cameras drop that frame.
+  assign seek_done = starts_pair & (!reset_check_q | (check_ready_q & !disp_behind_q & !disp_ahead_q));
+  assign reset_disp_drop = starts_pair & reset_check_q & check_ready_q & disp_behind_q;
+  assign reset_camera_drop = starts_pair & reset_check_q & check_ready_q & disp_ahead_q;
+
+  assign row_bytes = 8'((12'(next_stripe) + 12'd7) >> 3);
+  assign late_bytes = 12'(color_rows_before_q + 4'd2) * 12'(row_bytes_q);
+
+  assign color_release_all = color_release | seek_color | stray_color | frame_end | abandon | reset_camera_drop;
+  assign mono_release_all = mono_release | seek_mono | stray_mono | frame_end | abandon | reset_camera_drop;
   assign disp_drop = seek_disp | disp_owed_drop | stray_owed_drop;
 
   // A row split by a mid-row tuser and the flagged row after it are one input
@@ -242,7 +288,7 @@ module nlm_row_control #(
         color_strayed_q <= color_strayed_q | stray_color;
         mono_strayed_q <= mono_strayed_q | stray_mono;
       end
-      if ((stray_color & mono_strayed_q) | (stray_mono & color_strayed_q)) begin
+      if ((stray_color & mono_strayed_q) | (stray_mono & color_strayed_q) | reset_disp_drop) begin
         stray_owed_q <= 1'b1;
       end else if (stray_owed_drop) begin
         stray_owed_q <= 1'b0;
@@ -293,8 +339,65 @@ module nlm_row_control #(
       end else if (seek_mono & (mono_dropped_q != 4'd15)) begin
         mono_dropped_q <= mono_dropped_q + 4'd1;
       end
-      frame_abandoned <= abandon | stray_color | stray_mono;
+      frame_abandoned <= abandon | stray_color | stray_mono | reset_camera_drop;
       data_dropped <= disp_drop | (seek_mono & (mono_dropped_q == 4'd10));
+    end
+  end
+
+  // writer holds
+  // A camera that has started one row more than the other waits for it, unless the other's ring is
+  // full, which happens only while the other holds a frame start that this camera has yet to reach.
+  // While seeking, a camera stops at its frame start until a disparity frame start that no dropped
+  // frame owns is queued.
+  assign disp_start_open = disp_tuser_queued & !disp_owed & !stray_owed_q;
+  assign color_write_held = ((write_lead_q >= WRITE_LEAD_LIMIT) & mono_ring_free)
+                            | (seeking_q & color_flag_held & !disp_start_open);
+  assign mono_write_held = ((write_lead_q <= -WRITE_LEAD_LIMIT) & color_ring_free)
+                           | (seeking_q & mono_flag_held & !disp_start_open);
+  assign color_buffer_free = color_ring_free & !color_write_held;
+  assign mono_buffer_free = mono_ring_free & !mono_write_held;
+
+  // At a pairing the lead restarts from the rows that each ring holds of the new frame.
+  assign write_lead_synced = 6'(color_rows_held) + 6'(color_row_start) - 6'(mono_rows_held) - 6'(mono_row_start);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_lead_q <= '0;
+    end else if (seek_done) begin
+      write_lead_q <= write_lead_synced;
+    end else if (color_row_start & !mono_row_start & (write_lead_q != 6'sd31)) begin
+      write_lead_q <= write_lead_q + 6'sd1;
+    end else if (mono_row_start & !color_row_start & (write_lead_q != -6'sd31)) begin
+      write_lead_q <= write_lead_q - 6'sd1;
+    end
+  end
+
+  // starts after a reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_check_q <= 1'b1;
+      disp_first_q <= 1'b0;
+      check_ready_q <= 1'b0;
+      color_rows_before_q <= '0;
+      disp_bytes_before_q <= '0;
+      row_bytes_q <= '0;
+      disp_behind_q <= 1'b0;
+      disp_ahead_q <= 1'b0;
+    end else begin
+      if (seek_done | reset_disp_drop | reset_camera_drop) begin
+        reset_check_q <= 1'b0;
+      end
+      disp_first_q <= disp_first_q | (disp_head_valid & disp_head_tuser);
+      check_ready_q <= starts_pair;
+      if (reset_check_q & color_counted & (color_rows_before_q != 4'd15)) begin
+        color_rows_before_q <= color_rows_before_q + 4'd1;
+      end
+      if (!disp_first_q & seek_disp & (disp_bytes_before_q != 11'd2047)) begin
+        disp_bytes_before_q <= disp_bytes_before_q + 11'd1;
+      end
+      row_bytes_q <= row_bytes;
+      disp_behind_q <= (color_rows_before_q >= RESET_START_ROWS) & (disp_bytes_before_q < 11'(row_bytes_q));
+      disp_ahead_q <= (color_rows_before_q <= RESET_LATE_ROWS) & (12'(disp_bytes_before_q) >= late_bytes);
     end
   end
 

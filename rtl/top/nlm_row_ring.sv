@@ -30,7 +30,9 @@ module nlm_row_ring #(
   output logic       base_flag,
   output logic       base_split,
   output logic       window_ready,
-  output logic       window_broken
+  output logic       window_broken,
+  output logic [3:0] rows_held,
+  output logic       flag_held
 );
 
   logic [3:0]  base_q;
@@ -41,6 +43,7 @@ module nlm_row_ring #(
   logic        writing_q;
   logic [11:0] flag_rotated;
   logic [10:1] flag_known;
+  logic [10:0] flag_present;
   logic [9:0]  beats_q [12];
   logic [11:0] used_q;
   logic [9:0]  expected_beats_q;
@@ -111,9 +114,10 @@ module nlm_row_ring #(
     for (int k = 0; k < 12; k++) begin
       flag_rotated[k] = flag_q[(32'(base_q) + k) % 12];
     end
-    for (int k = 1; k < 11; k++) begin
-      flag_known[k] = flag_rotated[k] & ((4'(k) < count_q) | ((4'(k) == count_q) & writing_q));
+    for (int k = 0; k < 11; k++) begin
+      flag_present[k] = flag_rotated[k] & ((4'(k) < count_q) | ((4'(k) == count_q) & writing_q));
     end
+    flag_known = flag_present[10:1];
   end
 
   assign base = base_q;
@@ -125,5 +129,8 @@ module nlm_row_ring #(
   assign base_split = split_q[base_q];
   assign window_broken = |flag_known;
   assign window_ready = (count_q >= 4'd11) & !window_broken;
+  // A flagged row in the twelfth place leaves no buffer free, so flag_held need not see it.
+  assign rows_held = count_q + 4'(writing_q);
+  assign flag_held = |flag_present;
 
 endmodule

@@ -2,10 +2,19 @@
 //
 // The input register takes the port every cycle that tready is high. Because
 // tready is a register, a beat can still arrive in the cycle after it falls, so
-// tready is only kept high while the FIFO has two free entries.
+// tready is only kept high while the FIFO has two free entries. Two options
+// hold tready low beyond that, and both look at the beat that transfers in the
+// same cycle, so that nothing follows it. With ROW_LIMIT set, a beat that would
+// open a row is not taken while ROW_LIMIT rows are open already, counting the
+// rows that the ring holds (rows_held) and the rows queued here. With
+// HOLD_FIRST set, no beat is taken while a beat with the first bit is queued.
 module nlm_stream_slave #(
   parameter int WIDTH = 42,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter int FIRST_BIT = 40,
+  parameter int LAST_BIT = 41,
+  parameter int ROW_LIMIT = 0,
+  parameter bit HOLD_FIRST = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_early_n,
@@ -17,7 +26,10 @@ module nlm_stream_slave #(
   output logic [WIDTH-1:0] beat_data,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
-  input  logic             head_pop
+  input  logic             head_pop,
+  input  logic [3:0]       rows_held,
+  input  logic             row_started,
+  output logic             first_queued
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -31,6 +43,13 @@ module nlm_stream_slave #(
   logic [POINTER_BITS:0]   count_q;
   logic [POINTER_BITS:0]   count_next;
   logic                    pop;
+  logic                    transfer;
+  logic                    room_next;
+  logic                    row_hold_next;
+  logic                    first_hold_next;
+
+  assign transfer = port_valid & ready_q;
+  assign room_next = count_next <= (POINTER_BITS + 1)'(DEPTH - 2);
 
   // port registers
   // tready falls on the early reset, one cycle before the rest of the domain, so the last beat that
@@ -39,7 +58,7 @@ module nlm_stream_slave #(
     if (!rst_early_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= count_next <= (POINTER_BITS + 1)'(DEPTH - 2);
+      ready_q <= room_next & !row_hold_next & !first_hold_next;
     end
   end
 
@@ -47,12 +66,12 @@ module nlm_stream_slave #(
     if (!rst_main_n) begin
       input_valid_q <= 1'b0;
     end else begin
-      input_valid_q <= port_valid & ready_q;
+      input_valid_q <= transfer;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (port_valid & ready_q) begin
+    if (transfer) begin
       input_data_q <= port_data;
     end
   end
@@ -89,5 +108,64 @@ module nlm_stream_slave #(
 
   assign head_valid = count_q != '0;
   assign head_data = entry_q[read_pointer_q];
+
+  // open rows
+  // A row opens with the beat after tlast, or with a first beat inside a row, which the writer splits
+  // off as a row of its own. The port's bits reach only the last gates before ready_q: the counts
+  // are compared beforehand for both outcomes. The rows held by the ring are taken as they stand
+  // before this cycle's release, so the limit may act one cycle late, never early.
+  if (ROW_LIMIT > 0) begin : g_row_limit
+    logic       between_q;
+    logic [2:0] queued_rows_q;
+    logic       opens;
+    logic [4:0] open_rows;
+    logic       full_now;
+    logic       full_if_opened;
+
+    assign opens = transfer & (between_q | port_data[FIRST_BIT]);
+    assign open_rows = 5'(rows_held) + 5'(queued_rows_q);
+    assign full_now = open_rows >= 5'(ROW_LIMIT);
+    assign full_if_opened = open_rows >= 5'(ROW_LIMIT - 1);
+    assign row_hold_next = transfer ? port_data[LAST_BIT] & (opens ? full_if_opened : full_now)
+                                    : between_q & full_now;
+
+    always_ff @(posedge clk) begin
+      if (!rst_main_n) begin
+        between_q <= 1'b1;
+        queued_rows_q <= '0;
+      end else begin
+        if (transfer) begin
+          between_q <= port_data[LAST_BIT];
+        end
+        queued_rows_q <= queued_rows_q + 3'(opens) - 3'(row_started);
+      end
+    end
+  end else begin : g_no_row_limit
+    assign row_hold_next = 1'b0;
+  end
+
+  // queued first beats
+  // The count covers the FIFO, and the input register's beat is looked at directly, so the port's bits
+  // reach only the gates before ready_q. The hold ends one cycle after the first beat leaves.
+  if (HOLD_FIRST) begin : g_hold_first
+    logic [POINTER_BITS:0] first_count_q;
+    logic                  first_in_register;
+
+    assign first_in_register = input_valid_q & input_data_q[FIRST_BIT];
+    assign first_queued = (first_count_q != '0) | first_in_register;
+    assign first_hold_next = (transfer & port_data[FIRST_BIT]) | first_queued;
+
+    always_ff @(posedge clk) begin
+      if (!rst_main_n) begin
+        first_count_q <= '0;
+      end else begin
+        first_count_q <= first_count_q + (POINTER_BITS + 1)'(first_in_register)
+                         - (POINTER_BITS + 1)'(pop & head_data[FIRST_BIT]);
+      end
+    end
+  end else begin : g_no_hold_first
+    assign first_hold_next = 1'b0;
+    assign first_queued = 1'b0;
+  end
 
 endmodule

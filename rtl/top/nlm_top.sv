@@ -59,6 +59,7 @@ module nlm_top #(
   logic [5:0]   status_set;
   logic         commit_pending;
   logic [10:0]  stripe;
+  logic [10:0]  next_stripe;
   logic [3:0]   shift_color;
   logic [3:0]   shift_mono;
   logic [7:0]   self_weight;
@@ -74,6 +75,7 @@ module nlm_top #(
   logic         disp_head_valid;
   logic         disp_head_tuser;
   logic         disp_head_tlast;
+  logic         disp_tuser_queued;
   logic [5:0]   disp_head_value;
   logic         disp_pop;
   logic         disp_drop;
@@ -88,6 +90,7 @@ module nlm_top #(
   logic [9:0]   color_row_beats;
   logic [3:0]   color_write_buffer;
   logic         color_buffer_free;
+  logic [3:0]   color_rows_held;
   logic         color_write_enable;
   logic [3:0]   color_write_target;
   logic [7:0]   color_write_address;
@@ -100,6 +103,7 @@ module nlm_top #(
   logic [9:0]   mono_row_beats;
   logic [3:0]   mono_write_buffer;
   logic         mono_buffer_free;
+  logic [3:0]   mono_rows_held;
   logic         mono_write_enable;
   logic [3:0]   mono_write_target;
   logic [7:0]   mono_write_address;
@@ -204,6 +208,7 @@ module nlm_top #(
     .status_set        (status_set),
     .commit_pending    (commit_pending),
     .active_stripe     (stripe),
+    .next_stripe       (next_stripe),
     .active_shift_color(shift_color),
     .active_shift_mono (shift_mono),
     .active_self_weight(self_weight),
@@ -214,38 +219,48 @@ module nlm_top #(
                        mono_row_cut, color_row_cut, frame_abandoned};
 
   // input streams
+  // A camera takes no beat of a row that its ring has no buffer for, so that its stream never runs
+  // into a frame that the block cannot yet place.
   nlm_stream_slave #(
-    .WIDTH(42),
-    .DEPTH(4)
+    .WIDTH    (42),
+    .DEPTH    (4),
+    .ROW_LIMIT(12)
   ) u_color_input (
-    .clk        (clk),
-    .rst_early_n(rst_early_n),
-    .rst_main_n (rst_main_n),
-    .port_data  ({color_tlast, color_tuser, color_tdata}),
-    .port_valid (color_tvalid),
-    .port_ready (color_tready),
-    .beat_valid (),
-    .beat_data  (),
-    .head_valid (color_head_valid),
-    .head_data  (color_head_data),
-    .head_pop   (color_head_pop)
+    .clk         (clk),
+    .rst_early_n (rst_early_n),
+    .rst_main_n  (rst_main_n),
+    .port_data   ({color_tlast, color_tuser, color_tdata}),
+    .port_valid  (color_tvalid),
+    .port_ready  (color_tready),
+    .beat_valid  (),
+    .beat_data   (),
+    .head_valid  (color_head_valid),
+    .head_data   (color_head_data),
+    .head_pop    (color_head_pop),
+    .rows_held   (color_rows_held),
+    .row_started (color_row_start),
+    .first_queued()
   );
 
   nlm_stream_slave #(
-    .WIDTH(42),
-    .DEPTH(4)
+    .WIDTH    (42),
+    .DEPTH    (4),
+    .ROW_LIMIT(12)
   ) u_mono_input (
-    .clk        (clk),
-    .rst_early_n(rst_early_n),
-    .rst_main_n (rst_main_n),
-    .port_data  ({mono_tlast, mono_tuser, mono_tdata}),
-    .port_valid (mono_tvalid),
-    .port_ready (mono_tready),
-    .beat_valid (),
-    .beat_data  (),
-    .head_valid (mono_head_valid),
-    .head_data  (mono_head_data),
-    .head_pop   (mono_head_pop)
+    .clk         (clk),
+    .rst_early_n (rst_early_n),
+    .rst_main_n  (rst_main_n),
+    .port_data   ({mono_tlast, mono_tuser, mono_tdata}),
+    .port_valid  (mono_tvalid),
+    .port_ready  (mono_tready),
+    .beat_valid  (),
+    .beat_data   (),
+    .head_valid  (mono_head_valid),
+    .head_data   (mono_head_data),
+    .head_pop    (mono_head_pop),
+    .rows_held   (mono_rows_held),
+    .row_started (mono_row_start),
+    .first_queued()
   );
 
   nlm_disparity_input u_disparity_input (
@@ -261,7 +276,8 @@ module nlm_top #(
     .head_tuser  (disp_head_tuser),
     .head_tlast  (disp_head_tlast),
     .head_value  (disp_head_value),
-    .head_pop    (disp_pop | disp_drop)
+    .head_pop    (disp_pop | disp_drop),
+    .tuser_queued(disp_tuser_queued)
   );
 
   // writers
@@ -312,6 +328,7 @@ module nlm_top #(
     .clk               (clk),
     .rst_n             (rst_main_n),
     .stripe            (stripe),
+    .next_stripe       (next_stripe),
     .color_row_start   (color_row_start),
     .color_row_flag    (color_row_flag),
     .color_row_done    (color_row_done),
@@ -319,6 +336,7 @@ module nlm_top #(
     .color_row_beats   (color_row_beats),
     .color_write_buffer(color_write_buffer),
     .color_buffer_free (color_buffer_free),
+    .color_rows_held   (color_rows_held),
     .mono_row_start    (mono_row_start),
     .mono_row_flag     (mono_row_flag),
     .mono_row_done     (mono_row_done),
@@ -326,8 +344,10 @@ module nlm_top #(
     .mono_row_beats    (mono_row_beats),
     .mono_write_buffer (mono_write_buffer),
     .mono_buffer_free  (mono_buffer_free),
+    .mono_rows_held    (mono_rows_held),
     .disp_head_valid   (disp_head_valid),
     .disp_head_tuser   (disp_head_tuser),
+    .disp_tuser_queued (disp_tuser_queued),
     .disp_drop         (disp_drop),
     .boundary          (boundary),
     .color_release     (color_release),
