@@ -512,13 +512,14 @@ that it sends before holding, so d is then almost a whole disparity frame while
 c is near zero.
 
 As an example, take S = 368 and H = 9 (19 rows per camera, 46 bytes per
-disparity row) with every stream at full rate. Color and mono write row 0 of
-frame 3 while frame 2's last output row runs, and in the top testbench's case
-the reset falls just after their first beats of frame 3, with 39 bytes of frame
-2 still to come on the disparity stream. After the reset both cameras drop the
-rest of frame 3 (c = 19), and the disparity stream drops 39 bytes (d = 39, less
-than 46) before the start of frame 3. That disparity frame is dropped, and
-frame 4 pairs on all three streams.
+disparity row) with every stream at full rate. Color writes row 0 of frame 3
+while frame 2's last output row runs. In the top testbench's case the reset
+falls just after color's first beat of frame 3, when mono has sent all of frame
+2 and the disparity stream still has 39 bytes of frame 2 to send. After the
+reset color drops the rest of frame 3 (c = 19), mono drops frame 3, whose start
+the lead shows to be stray, and the disparity stream drops 39 bytes (d = 39,
+less than 46) before the start of frame 3. That disparity frame is dropped,
+and frame 4 pairs on all three streams.
 
 The disparity byte with ``tuser`` that a pairing found stays at the head until
 row 0 of the frame pops it. A frame that ends or is abandoned before its row 0
