@@ -255,10 +255,12 @@ module nlm_top_four_state_tb #(
     phase = "traffic";
     reg_access(1'b1, STRIPE_ADDRESS, STRIPE_VALUE, ignored);
     reg_read_expect(STRIPE_ADDRESS, STRIPE_VALUE);
+    // The disparity port takes nothing after a byte with tuser until the frame's first output row
+    // uses it, so one byte is sent.
     fork
       send_pixels(1'b0, 4);
       send_pixels(1'b1, 4);
-      send_disparity(2);
+      send_disparity(1);
     join
     phase = "after_traffic";
     repeat (AFTER_CYCLES) @(posedge clk);
