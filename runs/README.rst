@@ -761,3 +761,25 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
      - 0
      - 39,793
      - 7,011
+   * - `Release 1.6 <release_1_6.rst>`_, clean build of d784042 (release 5fc06c6)
+     - tile
+     - d784042
+     - SIGNOFF PASS, goal met (17.234 mW, IR 0.33%), the layout of release 1.5; leakage over 1.3's (pending)
+     - +11.1
+     - 0
+     - +8.6 (FF)
+     - 32 (the global router's congestion count)
+     - 0
+     - 23,594
+     - 3,551
+   * - `Release 1.6 <release_1_6.rst>`_, clean build of d784042 (release 5fc06c6)
+     - top
+     - d784042
+     - SIGNOFF PASS, goal met (200.89 mW, IR 1.28% VDD, 1.46% VSS), pairing after a clk reset mended
+     - +27.0
+     - 0
+     - +7.7 (FF)
+     - 44 (the global router's congestion count)
+     - 0
+     - 39,473
+     - 7,084
