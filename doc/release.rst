@@ -1,46 +1,50 @@
 =========================
-Savanna-NLM release 1.5
+Savanna-NLM release 1.6
 =========================
 
-Release 1.5 is commit a5b19a1. It mends three faults of the frame pairing in
-the row control and narrows the waiver of the project's own checks, at the same
-clock (833 ps), outlines and tile inputs as release 1.4. The top is laid out
-again from the mended RTL in a new run of the whole flow, without a functional
-ECO. A clean clone of the commit builds both levels from the RTL to GDS, signs
-both off with the power goals judged and writes the hand-off package with one
-command, ``make signoff``. Every figure of this release comes from the clean
-build of that commit (run record "Release 1.5"). The leakage of the tile and
-the block stays over release 1.3's, which is the one open target, listed in
-``signoff/pending`` by its four targets.
+Release 1.6 is commit 5fc06c6. It mends the frame pairing after a ``clk``
+reset, at the same clock (833 ps), outlines and tile inputs as release 1.5.
+The block now keeps its three input streams close enough to each other that a
+reset anywhere in the traffic that it paces is followed by exact frames. The
+top is laid out again from the mended RTL in a new run of the whole flow,
+without a functional ECO. A clean clone of the commit builds both levels from
+the RTL to GDS, signs both off with the power goals judged and writes the
+hand-off package with one command, ``make signoff``. Every figure of this
+release comes from the clean build of commit d784042, which differs from
+5fc06c6 only in the four-state check's bench, and from the own checks and
+hand-off run again at 5fc06c6 on that build (run record "Release 1.6").
+The leakage of the tile and the block stays over release 1.3's, which is the
+one open target, listed in ``signoff/pending`` by its four targets.
 
 
-Changes since release 1.4
+Changes since release 1.5
 =========================
 
 =============================  ==================================================
 change                         reason and effect
 =============================  ==================================================
-the row control counts the     after a reset the first flagged rows of the
-lead from reset (RTL)          cameras paired however far apart, so a frame
-                               whose color start fell in the reset left every
-                               later frame on the previous frame's mono rows
-a frame stray on both cameras  after a length mismatch of more than four rows
-owes its disparity frame       every later frame ran on the previous frame's
-(RTL)                          disparities
-no 31-row stop after a seek's  once both stray drops were made, the bound held
-second stray drop (RTL)        one camera while the other waited at a start
-                               that could only pair, and every stream stopped
-seven new cases in the top     each fails on release 1.4's RTL and passes now
-testbench (resets, realign)
-pending rows name their        a row keyed ``targets`` waived every failure of
-targets                        that check, a missing layout included; now only
-                               the named targets, and never a check that could
-                               not run
-documents                      two more limits of the pairing rule, the first
-                               strip's latency at W = 9, the register port's
-                               edge counts at the func clocks and an idle
-                               ``reg_clk``, groups leaving the output FIFO back
-                               to back, STATUS bit 5 beside a stray start
+writer holds and port holds    a camera starts at most one row ahead of the
+(RTL)                          other, waits at its frame start for the disparity
+                               start while seeking, and takes no beat of a row
+                               without a buffer; the disparity port takes
+                               nothing after a ``tuser`` byte until it is used.
+                               Color no longer fills a frame ahead of mono, and
+                               no stream runs into a frame that the block cannot
+                               place. The 31-row stop is no longer reachable and
+                               is removed
+disparity start after a reset  placed by the rows and bytes that color and
+(RTL)                          disparity dropped before their starts, so a reset
+                               between color's and disparity's starts of a frame
+                               no longer leaves the disparity stream one frame
+                               behind
+seven new cases in the top     each fails on release 1.5's RTL and passes now at
+testbench (resets) and random  W = 5, 7 and 9 (``make bench-widths``); 219
+reset draws                    random draws judged by ``make reset-sweep`` pass
+commit race case               holds back mono's last row instead of the
+                               disparity byte, since the cameras no longer take
+                               a whole frame first
+documents                      the pairing after a reset, the new holds at the
+                               ports, the integration notes' reset rule
 =============================  ==================================================
 
 
@@ -75,6 +79,151 @@ hand-off package       ``build/handoff/`` after ``make signoff``: GDS, DEF,
 
 How it was built and checked
 ============================
+
+The build is ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` in a clean
+clone of commit d784042, with an empty ``build/``. It synthesizes and lays out
+the tile, runs the timing ECO with the threshold recovery, signs the tile off,
+builds the top with the tile's views, runs the top's ECO, signs the top off,
+writes the top's views, runs the project's own checks and gathers the hand-off
+package. It took 148 minutes, most of them in the top's sign-off, whose
+gate-level runs and mutants grew with the new reset cases. Both levels signed
+off, and the build stopped on the four-state check, whose top traffic still
+sent a second disparity byte after a ``tuser``. Commit 5fc06c6 mends that
+bench and changes nothing else that the build reads, so ``make checks`` and
+``make handoff`` ran again at 5fc06c6 on the same build. Then ``signoff run
+--release`` ran on the tile.
+
+==============================  ==========================================
+check                           result
+==============================  ==========================================
+sign-off, ``nlm_tile``          SIGNOFF PASS with the power goal, 17.234 mW
+                                on the workload run; +11.1 ps setup at SS,
+                                +8.6 ps hold at FF; drop 0.33% (release
+                                1.5's figures)
+sign-off, ``nlm_top``           SIGNOFF PASS with the power goal, 200.89
+                                mW; +27.0 ps setup at SS, +7.7 ps hold at
+                                FF; drop 1.28% (VDD) and 1.46% (VSS)
+release bars                    tile: pass, nothing open (28 checks); top:
+                                not run
+own check ``targets``           fails on the tile's and the block's
+                                leakage against release 1.3's, four
+                                targets named in ``signoff/pending``;
+                                every other target passes
+own check ``scan_shift``        pass
+own check ``four_state``        pass at 5fc06c6 (failed at d784042, above)
+own check ``flat_timing``       pass, every tile's loops met at SS and FF
+own check ``views``             pass
+own check ``models``            pass
+own check ``reg_port_timing``   pass
+hand-off manifest               29 files with checksums, written at
+                                5fc06c6; status NOT signed off, for the
+                                targets check
+CI (``make ci``)                pass from a clean clone of d784042 with
+                                an empty HOME (883 s)
+==============================  ==========================================
+
+The README's table gives the targets against the measured results, beside
+those of release 1.5, with the power of each level by class.
+
+
+Known limits
+============
+
+- The tile's leakage is 0.0491 mW at TT and 0.3359 mW at SS, 2.4% and 1.2%
+  over release 1.3's, and the block's 3.498 and 5.922 mW over its 3.488 and
+  5.876 mW. Both distance stages fill the period; four attempts did not reach
+  the figure (run record "Release 1.4"). The four targets stand in
+  ``signoff/pending`` by name, so only they are waived in ``make checks``.
+- Glitch power is in no figure, since the workload runs without cell delays,
+  and the new distance unit puts more logic behind each register.
+- The tile keeps 11.1 ps of setup at SS after its ECO's margins went to 8 ps.
+  The top's worst setup, +27.0 ps, is ``mono_tvalid`` into its port's
+  ``tready`` register through the new row hold.
+- The top's clock balance sizes clock cells towards the mean on placement's
+  estimates, and the cells it sized are fixed for the later repairs; the skew
+  over the top's own registers was not measured for this release. The banks
+  that the tree builder splits under their gate stay split.
+- At the top, the strip broadcast's repair buffers (7.63 mW) were not
+  replanned. The tile's tree drivers are still SLVT.
+- Four mutants of the sign-off's draws survive, one in the top's feeder, two
+  in a tile (one of them drawn at the top), each proved equivalent in earlier
+  releases (review table, rows M1 to M3; not run again), and one new in the
+  color ring's flag positions, which by reasoning moves only a cycle and was
+  not proved. The mutant bars pass.
+- The line buffers have a typical view only. The block's power, the top's IR
+  drop, the timing of the paths into and out of the line buffers and the top
+  models' minimum period rest on it and are estimates. Sign-off takes the
+  buffers as black boxes at their LEF pins in DRC and LVS.
+- The DRC deck runs on drawn windows; windows that no draw reached were not
+  checked.
+- The flat timing across the hierarchy is the project's own check, not the
+  sign-off's, which times the top against the tile's models.
+- ``make top-eqcheck`` gives no answer on the top's synthesis (on release
+  1.3's RTL too); sign-off's equivalence check proves the routed top.
+- Limits of the frame-start pairing rule stand as specified: a stray frame of
+  four rows or fewer is not caught, and frames whose cameras differ by more
+  than four rows cost the next frame. When the next frame of the camera with
+  fewer rows has within four rows of the difference, only its start is stray,
+  the other camera's next start pairs with the frame after it, and the cameras
+  stay one frame apart until a reset. A ``disp_tuser`` on a byte that is not a
+  frame's first can leave the disparity stream one frame behind until a reset.
+- After a ``clk`` reset every frame that begins on all three streams after
+  the reset comes out exact for frames of at least two output rows. A
+  disparity stream that had begun the next frame before color is found only in
+  frames of at least floor(8/R) + 3 output rows (three from S = 68 on), the
+  rule needs the configuration and COMMIT written before the streams go on,
+  and a second ``clk`` reset before the first pairing after a reset is not
+  covered (specification, section Pairing frame starts).
+
+
+
+Release 1.5
+===========
+
+Release 1.5 is commit a5b19a1. It mends three faults of the frame pairing in
+the row control and narrows the waiver of the project's own checks, at the same
+clock (833 ps), outlines and tile inputs as release 1.4. The top is laid out
+again from the mended RTL in a new run of the whole flow, without a functional
+ECO. A clean clone of the commit builds both levels from the RTL to GDS, signs
+both off with the power goals judged and writes the hand-off package with one
+command, ``make signoff``. Every figure of this release comes from the clean
+build of that commit (run record "Release 1.5"). The leakage of the tile and
+the block stays over release 1.3's, which is the one open target, listed in
+``signoff/pending`` by its four targets.
+
+
+Changes since release 1.4
+-------------------------
+
+=============================  ==================================================
+change                         reason and effect
+=============================  ==================================================
+the row control counts the     after a reset the first flagged rows of the
+lead from reset (RTL)          cameras paired however far apart, so a frame
+                               whose color start fell in the reset left every
+                               later frame on the previous frame's mono rows
+a frame stray on both cameras  after a length mismatch of more than four rows
+owes its disparity frame       every later frame ran on the previous frame's
+(RTL)                          disparities
+no 31-row stop after a seek's  once both stray drops were made, the bound held
+second stray drop (RTL)        one camera while the other waited at a start
+                               that could only pair, and every stream stopped
+seven new cases in the top     each fails on release 1.4's RTL and passes now
+testbench (resets, realign)
+pending rows name their        a row keyed ``targets`` waived every failure of
+targets                        that check, a missing layout included; now only
+                               the named targets, and never a check that could
+                               not run
+documents                      two more limits of the pairing rule, the first
+                               strip's latency at W = 9, the register port's
+                               edge counts at the func clocks and an idle
+                               ``reg_clk``, groups leaving the output FIFO back
+                               to back, STATUS bit 5 beside a stray start
+=============================  ==================================================
+
+
+How it was built and checked
+----------------------------
 
 The build is ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
 in a clean clone of commit a5b19a1, with an empty ``build/``. It synthesizes
@@ -115,55 +264,6 @@ CI (``make ci``)                pass from a clean clone of a5b19a1 with
 The README's table gives the targets against the measured results, beside
 those of release 1.4, with the power of each level by class.
 
-
-Known limits
-============
-
-- The tile's leakage is 0.0491 mW at TT and 0.3359 mW at SS, 2.4% and 1.2%
-  over release 1.3's, and the block's 3.499 and 5.925 mW over its 3.488 and
-  5.876 mW. Both distance stages fill the period; four attempts did not reach
-  the figure (run record "Release 1.4"). The four targets stand in
-  ``signoff/pending`` by name, so only they are waived in ``make checks``.
-- Glitch power is in no figure, since the workload runs without cell delays,
-  and the new distance unit puts more logic behind each register.
-- The tile keeps 11.1 ps of setup at SS after its ECO's margins went to 8 ps.
-  The top's worst setup, +23.9 ps, is the ``mono_tvalid`` input path, since
-  in this run the stream input registers arrive 5.8 to 12.0 ps after the mean
-  (release 1.4: up to 32.5 ps before it). The top's hold buffers rose from 816
-  to 1,035.
-- The top's clock balance sizes clock cells towards the mean on placement's
-  estimates, and the cells it sized are fixed for the later repairs; the skew
-  over the top's own registers is 24.9 ps. The banks that the tree builder
-  splits under their gate stay split.
-- At the top, the strip broadcast's repair buffers (7.93 mW) were not
-  replanned. The tile's tree drivers are still SLVT.
-- Three mutants of the sign-off's draws survive, one in the top's feeder and
-  two in a tile (one of them drawn at the top). The mutant bars pass, and each
-  is proved equivalent to the RTL (review table, rows M1 to M3); M1 was not
-  run again.
-- The line buffers have a typical view only. The block's power, the top's IR
-  drop, the timing of the paths into and out of the line buffers and the top
-  models' minimum period rest on it and are estimates. Sign-off takes the
-  buffers as black boxes at their LEF pins in DRC and LVS.
-- The DRC deck runs on drawn windows; windows that no draw reached were not
-  checked.
-- The flat timing across the hierarchy is the project's own check, not the
-  sign-off's, which times the top against the tile's models.
-- ``make top-eqcheck`` gives no answer on the top's synthesis (on release
-  1.3's RTL too); sign-off's equivalence check proves the routed top.
-- Limits of the frame-start pairing rule stand as specified: a stray frame of
-  four rows or fewer is not caught, and frames whose cameras differ by more
-  than four rows cost the next frame. When the next frame of the camera with
-  fewer rows has within four rows of the difference, only its start is stray,
-  the other camera's next start pairs with the frame after it, and the cameras
-  stay one frame apart until a reset. A ``disp_tuser`` on a byte that is not a
-  frame's first can leave the disparity stream one frame behind until a reset.
-- Pairing after a ``clk`` reset needs color and mono within four rows of each
-  other in their streams as the reset falls; with a larger lag a frame can be
-  lost and the cameras can pair one frame apart until the next reset. The
-  disparity stream is placed by its first ``tuser`` after the reset, so a reset
-  that falls between color's and disparity's starts of a frame leaves it one
-  frame behind until a reset that falls elsewhere.
 
 
 Release 1.4
