@@ -17,6 +17,7 @@
     "rtl/top/nlm_stream_slave.sv",
     "rtl/top/nlm_row_writer.sv",
     "rtl/top/nlm_disparity_input.sv",
+    "rtl/top/nlm_start_gate.sv",
     "rtl/top/nlm_row_ring.sv",
     "rtl/top/nlm_row_control.sv",
     "rtl/top/nlm_buffer_select.sv",

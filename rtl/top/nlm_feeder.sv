@@ -34,6 +34,7 @@ module nlm_feeder #(
   input  logic         disp_head_tlast,
   input  logic [5:0]   disp_head_value,
   output logic         disp_pop,
+  output logic         disparity_wait,
   output logic         disparity_length_error,
   input  logic [767:0] color_read_data,
   input  logic [767:0] mono_read_data,
@@ -261,6 +262,7 @@ module nlm_feeder #(
   assign mono_start = in_row_q & mono_next_q & mono_free & mono_disparity_ok;
   assign disparity_missing = mono_start & mono_disparity_late;
   assign disp_pop = mono_start & mono_disparity_used;
+  assign disparity_wait = in_row_q & mono_next_q & !mono_disparity_ok;
   assign disparity = mono_disparity_used ? disp_head_value : 6'd0;
 
   // tlast must mark the last group of the row

@@ -19,7 +19,6 @@ module nlm_registers (
   input  logic [5:0]   status_set,
   output logic         commit_pending,
   output logic [10:0]  active_stripe,
-  output logic [10:0]  next_stripe,
   output logic [3:0]   active_shift_color,
   output logic [3:0]   active_shift_mono,
   output logic [7:0]   active_self_weight,
@@ -157,7 +156,6 @@ module nlm_registers (
   end
 
   assign active_stripe = {active_stripe_words, 2'b00};
-  assign next_stripe = commit_pending ? {clamped_stripe, 2'b00} : active_stripe;
 
   // read data, taken by the register port in the cycle of access_done
   always_comb begin

@@ -11,18 +11,15 @@
 // ahead of the mono rows since the two last started a frame together or since
 // reset, and a frame start that the other camera has passed by more than a few
 // rows is taken as stray and dropped with its frame. The writers are held so
-// that neither camera starts more than one row ahead of the other, and while
-// seeking no camera starts a row past its frame start before the disparity
-// stream has one queued. After a reset, the first disparity frame start is
-// placed by comparing the bytes that the disparity stream dropped before it
-// with the rows that color dropped before the start that pairs.
+// that neither camera starts more than one row ahead of the other. The start
+// gate places the disparity starts, and the row control tells it when color
+// needs one and when the next one is owed by a dropped frame.
 module nlm_row_control #(
   parameter int WINDOW_COLUMNS = 9
 ) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic [10:0] stripe,
-  input  logic [10:0] next_stripe,
   input  logic       color_row_start,
   input  logic       color_row_flag,
   input  logic       color_row_done,
@@ -43,6 +40,11 @@ module nlm_row_control #(
   input  logic       disp_head_tuser,
   input  logic       disp_tuser_queued,
   output logic       disp_drop,
+  input  logic       disparity_wait,
+  input  logic       reset_start_owed,
+  output logic       start_needed,
+  output logic       start_owed,
+  output logic       disparity_wanted,
   input  logic       boundary,
   input  logic       color_release,
   input  logic       mono_release,
@@ -59,8 +61,6 @@ module nlm_row_control #(
 
   localparam logic signed [5:0] START_SLACK = 6'sd4;
   localparam logic signed [5:0] WRITE_LEAD_LIMIT = 6'sd1;
-  localparam logic [3:0] RESET_START_ROWS = 4'd10;
-  localparam logic [3:0] RESET_LATE_ROWS = 4'd8;
 
   logic color_release_all;
   logic color_complete;
@@ -81,7 +81,6 @@ module nlm_row_control #(
   logic color_ring_free;
   logic mono_ring_free;
   logic color_flag_held;
-  logic mono_flag_held;
 
   logic       seeking_q;
   logic       row_first_q;
@@ -90,20 +89,17 @@ module nlm_row_control #(
   logic [1:0] strays_q;
   logic       color_strayed_q;
   logic       mono_strayed_q;
-  logic       stray_owed_q;
+  logic [1:0] stray_owed_q;
+  logic       stray_owed;
+  logic [1:0] owed_new;
+  logic [2:0] owed_sum;
   logic       strays_left;
   logic signed [5:0] lead_q;
   logic       start_unused_q;
   logic       start_long_q;
   logic signed [5:0] write_lead_q;
   logic signed [5:0] write_lead_synced;
-  logic       reset_check_q;
-  logic       disp_first_q;
-  logic       check_ready_q;
-  logic [3:0] color_rows_before_q;
-  logic [10:0] disp_bytes_before_q;
-  logic       disp_behind_q;
-  logic       disp_ahead_q;
+  logic       first_pairing_q;
 
   logic frame_end;
   logic abandon;
@@ -122,14 +118,8 @@ module nlm_row_control #(
   logic color_counted;
   logic mono_counted;
   logic starts_pair;
-  logic reset_disp_drop;
-  logic reset_camera_drop;
   logic color_write_held;
   logic mono_write_held;
-  logic disp_start_open;
-  logic [7:0] row_bytes;
-  logic [7:0] row_bytes_q;
-  logic [11:0] late_bytes;
 
   nlm_row_ring #(
     .ROW_EXTRA(WINDOW_COLUMNS + 3)
@@ -182,7 +172,7 @@ module nlm_row_control #(
     .window_ready (mono_window_ready),
     .window_broken(mono_window_broken),
     .rows_held    (mono_rows_held),
-    .flag_held    (mono_flag_held)
+    .flag_held    ()
   );
 
   // row boundary decisions
@@ -237,26 +227,16 @@ module nlm_row_control #(
   // frame, which goes after that byte.
   assign disp_owed = start_unused_q & (start_long_q | (mono_dropped_q >= 4'd11));
   assign disp_owed_drop = seeking_q & disp_owed & disp_head_valid & disp_head_tuser;
-  assign stray_owed_drop = seeking_q & !disp_owed & stray_owed_q & disp_head_valid & disp_head_tuser;
+  assign stray_owed = stray_owed_q != 2'd0;
+  assign stray_owed_drop = seeking_q & !disp_owed & stray_owed & disp_head_valid & disp_head_tuser;
 
   assign starts_pair = seeking_q & color_complete & color_flag & mono_complete & mono_flag
-                       & disp_head_valid & disp_head_tuser & !disp_owed & !stray_owed_q & !starts_apart;
+                       & disp_head_valid & disp_head_tuser & !disp_owed & !stray_owed & !starts_apart;
 
-  // The first starts after a reset pair only once the rows and bytes dropped before them are known, one
-  // cycle after they first could. A disparity start less than a row after the reset, while color drops
-  // RESET_START_ROWS rows or more before the start that pairs, belongs to the frame whose color start
-  // fell before the reset, and that disparity frame is dropped. A disparity start at least (rows + 2)
-  // disparity rows after the reset, while color drops at most RESET_LATE_ROWS rows, belongs to the
-  // frame after color's, and both cameras drop that frame.
-  assign seek_done = starts_pair & (!reset_check_q | (check_ready_q & !disp_behind_q & !disp_ahead_q));
-  assign reset_disp_drop = starts_pair & reset_check_q & check_ready_q & disp_behind_q;
-  assign reset_camera_drop = starts_pair & reset_check_q & check_ready_q & disp_ahead_q;
+  assign seek_done = starts_pair;
 
-  assign row_bytes = 8'((12'(next_stripe) + 12'd7) >> 3);
-  assign late_bytes = 12'(color_rows_before_q + 4'd2) * 12'(row_bytes_q);
-
-  assign color_release_all = color_release | seek_color | stray_color | frame_end | abandon | reset_camera_drop;
-  assign mono_release_all = mono_release | seek_mono | stray_mono | frame_end | abandon | reset_camera_drop;
+  assign color_release_all = color_release | seek_color | stray_color | frame_end | abandon;
+  assign mono_release_all = mono_release | seek_mono | stray_mono | frame_end | abandon;
   assign disp_drop = seek_disp | disp_owed_drop | stray_owed_drop;
 
   // A row split by a mid-row tuser and the flagged row after it are one input
@@ -271,7 +251,7 @@ module nlm_row_control #(
       strays_q <= 2'd0;
       color_strayed_q <= 1'b0;
       mono_strayed_q <= 1'b0;
-      stray_owed_q <= 1'b0;
+      stray_owed_q <= 2'd0;
       lead_q <= '0;
       start_unused_q <= 1'b0;
       start_long_q <= 1'b0;
@@ -288,11 +268,9 @@ module nlm_row_control #(
         color_strayed_q <= color_strayed_q | stray_color;
         mono_strayed_q <= mono_strayed_q | stray_mono;
       end
-      if ((stray_color & mono_strayed_q) | (stray_mono & color_strayed_q) | reset_disp_drop) begin
-        stray_owed_q <= 1'b1;
-      end else if (stray_owed_drop) begin
-        stray_owed_q <= 1'b0;
-      end
+      // Before the first pairing after a reset, a stray color start means that mono had begun the
+      // next frame before the reset. Color's frame then owns the disparity start that it would couple.
+      stray_owed_q <= owed_sum > 3'd3 ? 2'd3 : 2'(owed_sum);
 
       if (seek_done) begin
         lead_q <= '0;
@@ -339,7 +317,7 @@ module nlm_row_control #(
       end else if (seek_mono & (mono_dropped_q != 4'd15)) begin
         mono_dropped_q <= mono_dropped_q + 4'd1;
       end
-      frame_abandoned <= abandon | stray_color | stray_mono | reset_camera_drop;
+      frame_abandoned <= abandon | stray_color | stray_mono;
       data_dropped <= disp_drop | (seek_mono & (mono_dropped_q == 4'd10));
     end
   end
@@ -347,13 +325,8 @@ module nlm_row_control #(
   // writer holds
   // A camera that has started one row more than the other waits for it, unless the other's ring is
   // full, which happens only while the other holds a frame start that this camera has yet to reach.
-  // While seeking, a camera stops at its frame start until a disparity frame start that no dropped
-  // frame owns is queued.
-  assign disp_start_open = disp_tuser_queued & !disp_owed & !stray_owed_q;
-  assign color_write_held = ((write_lead_q >= WRITE_LEAD_LIMIT) & mono_ring_free)
-                            | (seeking_q & color_flag_held & !disp_start_open);
-  assign mono_write_held = ((write_lead_q <= -WRITE_LEAD_LIMIT) & color_ring_free)
-                           | (seeking_q & mono_flag_held & !disp_start_open);
+  assign color_write_held = (write_lead_q >= WRITE_LEAD_LIMIT) & mono_ring_free;
+  assign mono_write_held = (write_lead_q <= -WRITE_LEAD_LIMIT) & color_ring_free;
   assign color_buffer_free = color_ring_free & !color_write_held;
   assign mono_buffer_free = mono_ring_free & !mono_write_held;
 
@@ -372,32 +345,23 @@ module nlm_row_control #(
     end
   end
 
-  // starts after a reset
+  // disparity starts
+  // Color needs a disparity start while seeking with a frame start of its own in the ring and none
+  // queued that is not owed. A row that waits for its bytes while running wants the next byte,
+  // whatever it is.
+  assign start_owed = disp_owed | stray_owed;
+  assign owed_new = 2'((stray_color & mono_strayed_q) | (stray_mono & color_strayed_q) | (stray_color & first_pairing_q))
+                    + 2'(reset_start_owed);
+  assign owed_sum = 3'(stray_owed_q) + 3'(owed_new) - 3'(stray_owed_drop);
+  assign start_needed = seeking_q & color_flag_held & !(disp_tuser_queued & !start_owed);
+  assign disparity_wanted = !seeking_q & !disp_head_valid
+                            & ((boundary & !missing_q & color_window_ready & mono_window_ready) | disparity_wait);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_check_q <= 1'b1;
-      disp_first_q <= 1'b0;
-      check_ready_q <= 1'b0;
-      color_rows_before_q <= '0;
-      disp_bytes_before_q <= '0;
-      row_bytes_q <= '0;
-      disp_behind_q <= 1'b0;
-      disp_ahead_q <= 1'b0;
-    end else begin
-      if (seek_done | reset_disp_drop | reset_camera_drop) begin
-        reset_check_q <= 1'b0;
-      end
-      disp_first_q <= disp_first_q | (disp_head_valid & disp_head_tuser);
-      check_ready_q <= starts_pair;
-      if (reset_check_q & color_counted & (color_rows_before_q != 4'd15)) begin
-        color_rows_before_q <= color_rows_before_q + 4'd1;
-      end
-      if (!disp_first_q & seek_disp & (disp_bytes_before_q != 11'd2047)) begin
-        disp_bytes_before_q <= disp_bytes_before_q + 11'd1;
-      end
-      row_bytes_q <= row_bytes;
-      disp_behind_q <= (color_rows_before_q >= RESET_START_ROWS) & (disp_bytes_before_q < 11'(row_bytes_q));
-      disp_ahead_q <= (color_rows_before_q <= RESET_LATE_ROWS) & (12'(disp_bytes_before_q) >= late_bytes);
+      first_pairing_q <= 1'b1;
+    end else if (seek_done) begin
+      first_pairing_q <= 1'b0;
     end
   end
 

@@ -8,6 +8,9 @@
 // open a row is not taken while ROW_LIMIT rows are open already, counting the
 // rows that the ring holds (rows_held) and the rows queued here. With
 // HOLD_FIRST set, no beat is taken while a beat with the first bit is queued.
+// While peek is high, tready rises only for a beat that is already on the port
+// and that the allow input of its kind (first, last, other) lets through, and it
+// falls again after that beat, so at most every second cycle transfers.
 module nlm_stream_slave #(
   parameter int WIDTH = 42,
   parameter int DEPTH = 4,
@@ -29,7 +32,13 @@ module nlm_stream_slave #(
   input  logic             head_pop,
   input  logic [3:0]       rows_held,
   input  logic             row_started,
-  output logic             first_queued
+  output logic             first_queued,
+  input  logic             peek,
+  input  logic             allow_first,
+  input  logic             allow_last,
+  input  logic             allow_other,
+  output logic             room,
+  output logic             empty
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -47,6 +56,7 @@ module nlm_stream_slave #(
   logic                    room_next;
   logic                    row_hold_next;
   logic                    first_hold_next;
+  logic                    allowed;
 
   assign transfer = port_valid & ready_q;
   assign room_next = count_next <= (POINTER_BITS + 1)'(DEPTH - 2);
@@ -58,9 +68,13 @@ module nlm_stream_slave #(
     if (!rst_early_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= room_next & !row_hold_next & !first_hold_next;
+      ready_q <= room_next & !row_hold_next & !first_hold_next & (!peek | (port_valid & !transfer & allowed));
     end
   end
+
+  // peeked beats
+  assign allowed = port_data[FIRST_BIT] ? allow_first : port_data[LAST_BIT] ? allow_last : allow_other;
+  assign room = room_next;
 
   always_ff @(posedge clk) begin
     if (!rst_main_n) begin
@@ -107,6 +121,7 @@ module nlm_stream_slave #(
   end
 
   assign head_valid = count_q != '0;
+  assign empty = (count_q == '0) & !input_valid_q;
   assign head_data = entry_q[read_pointer_q];
 
   // open rows

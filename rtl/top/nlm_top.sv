@@ -59,7 +59,6 @@ module nlm_top #(
   logic [5:0]   status_set;
   logic         commit_pending;
   logic [10:0]  stripe;
-  logic [10:0]  next_stripe;
   logic [3:0]   shift_color;
   logic [3:0]   shift_mono;
   logic [7:0]   self_weight;
@@ -78,6 +77,24 @@ module nlm_top #(
   logic         disp_tuser_queued;
   logic [5:0]   disp_head_value;
   logic         disp_pop;
+  logic         color_room;
+  logic         color_peek;
+  logic         color_allow_first;
+  logic         color_allow_last;
+  logic         disp_room;
+  logic         disp_empty;
+  logic         disp_allow_first;
+  logic         disp_allow_last;
+  logic         color_beat_valid;
+  logic [41:0]  color_beat_data;
+  logic         disp_beat_valid;
+  logic         disp_beat_first;
+  logic         disp_beat_last;
+  logic         disparity_wait;
+  logic         reset_start_owed;
+  logic         start_needed;
+  logic         start_owed;
+  logic         disparity_wanted;
   logic         disp_drop;
   logic         disp_length_error;
   logic         row_short;
@@ -208,7 +225,6 @@ module nlm_top #(
     .status_set        (status_set),
     .commit_pending    (commit_pending),
     .active_stripe     (stripe),
-    .next_stripe       (next_stripe),
     .active_shift_color(shift_color),
     .active_shift_mono (shift_mono),
     .active_self_weight(self_weight),
@@ -232,14 +248,20 @@ module nlm_top #(
     .port_data   ({color_tlast, color_tuser, color_tdata}),
     .port_valid  (color_tvalid),
     .port_ready  (color_tready),
-    .beat_valid  (),
-    .beat_data   (),
+    .beat_valid  (color_beat_valid),
+    .beat_data   (color_beat_data),
     .head_valid  (color_head_valid),
     .head_data   (color_head_data),
     .head_pop    (color_head_pop),
     .rows_held   (color_rows_held),
     .row_started (color_row_start),
-    .first_queued()
+    .first_queued(),
+    .peek        (color_peek),
+    .allow_first (color_allow_first),
+    .allow_last  (color_allow_last),
+    .allow_other (1'b1),
+    .room        (color_room),
+    .empty       ()
   );
 
   nlm_stream_slave #(
@@ -260,7 +282,13 @@ module nlm_top #(
     .head_pop    (mono_head_pop),
     .rows_held   (mono_rows_held),
     .row_started (mono_row_start),
-    .first_queued()
+    .first_queued(),
+    .peek        (1'b0),
+    .allow_first (1'b1),
+    .allow_last  (1'b1),
+    .allow_other (1'b1),
+    .room        (),
+    .empty       ()
   );
 
   nlm_disparity_input u_disparity_input (
@@ -277,7 +305,50 @@ module nlm_top #(
     .head_tlast  (disp_head_tlast),
     .head_value  (disp_head_value),
     .head_pop    (disp_pop | disp_drop),
-    .tuser_queued(disp_tuser_queued)
+    .tuser_queued(disp_tuser_queued),
+    .allow_first (disp_allow_first),
+    .allow_last  (disp_allow_last),
+    .port_room   (disp_room),
+    .port_empty  (disp_empty),
+    .beat_valid  (disp_beat_valid),
+    .beat_first  (disp_beat_first),
+    .beat_last   (disp_beat_last)
+  );
+
+  // A disparity frame start goes in together with the color beat that completes the frame's
+  // row 10, so that a clk reset leaves the streams in places that the next pairing can tell apart.
+  nlm_start_gate u_start_gate (
+    .clk              (clk),
+    .rst_n            (rst_main_n),
+    .color_valid      (color_tvalid),
+    .color_first      (color_tuser),
+    .color_last       (color_tlast),
+    .color_transfer   (color_tvalid & color_tready),
+    .color_ready      (color_tready),
+    .color_room       (color_room),
+    .color_beat_valid (color_beat_valid),
+    .color_beat_first (color_beat_data[40]),
+    .color_beat_last  (color_beat_data[41]),
+    .color_peek       (color_peek),
+    .color_allow_first(color_allow_first),
+    .color_allow_last (color_allow_last),
+    .disp_valid       (disp_tvalid),
+    .disp_first       (disp_tuser),
+    .disp_last        (disp_tlast),
+    .disp_transfer    (disp_tvalid & disp_tready),
+    .disp_ready       (disp_tready),
+    .disp_room        (disp_room),
+    .disp_beat_valid  (disp_beat_valid),
+    .disp_beat_first  (disp_beat_first),
+    .disp_beat_last   (disp_beat_last),
+    .disp_first_queued(disp_tuser_queued),
+    .disp_empty       (disp_empty),
+    .disp_allow_first (disp_allow_first),
+    .disp_allow_last  (disp_allow_last),
+    .start_needed     (start_needed),
+    .start_owed       (start_owed),
+    .disparity_wanted (disparity_wanted),
+    .reset_start_owed (reset_start_owed)
   );
 
   // writers
@@ -328,7 +399,6 @@ module nlm_top #(
     .clk               (clk),
     .rst_n             (rst_main_n),
     .stripe            (stripe),
-    .next_stripe       (next_stripe),
     .color_row_start   (color_row_start),
     .color_row_flag    (color_row_flag),
     .color_row_done    (color_row_done),
@@ -349,6 +419,11 @@ module nlm_top #(
     .disp_head_tuser   (disp_head_tuser),
     .disp_tuser_queued (disp_tuser_queued),
     .disp_drop         (disp_drop),
+    .disparity_wait    (disparity_wait),
+    .reset_start_owed  (reset_start_owed),
+    .start_needed      (start_needed),
+    .start_owed        (start_owed),
+    .disparity_wanted  (disparity_wanted),
     .boundary          (boundary),
     .color_release     (color_release),
     .mono_release      (mono_release),
@@ -658,6 +733,7 @@ module nlm_top #(
     .disp_head_tlast   (disp_head_tlast),
     .disp_head_value   (disp_head_value),
     .disp_pop          (disp_pop),
+    .disparity_wait    (disparity_wait),
     .disparity_length_error(disp_length_error),
     .color_read_data   (color_read_data),
     .mono_read_data    (mono_read_data),

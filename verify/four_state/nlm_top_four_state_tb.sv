@@ -222,22 +222,24 @@ module nlm_top_four_state_tb #(
       color_tvalid <= 1'b0;
   endtask
 
-  task automatic send_disparity(input int bytes);
+  // The byte with tuser is left on the port, since the block takes a frame's first disparity
+  // only together with color's beat that completes the frame's row 10.
+  task automatic send_disparity();
     int waited;
-    for (int index = 0; index < bytes; index++) begin
-      disp_tdata  <= 8'(5 + index);
-      disp_tuser  <= (index == 0);
-      disp_tlast  <= (index == bytes - 1);
-      disp_tvalid <= 1'b1;
-      waited = 0;
-      do begin
-        @(posedge clk);
-        waited++;
-      end while (disp_tready !== 1'b1 && waited < WAIT_LIMIT);
-      if (waited == WAIT_LIMIT)
-        fail("disp_tready stays low");
-    end
-    disp_tvalid <= 1'b0;
+    disp_tdata  <= 8'd5;
+    disp_tuser  <= 1'b0;
+    disp_tlast  <= 1'b1;
+    disp_tvalid <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (disp_tready !== 1'b1 && waited < WAIT_LIMIT);
+    if (waited == WAIT_LIMIT)
+      fail("disp_tready stays low");
+    disp_tdata  <= 8'd6;
+    disp_tuser  <= 1'b1;
+    disp_tlast  <= 1'b0;
   endtask
 
   initial begin
@@ -255,12 +257,11 @@ module nlm_top_four_state_tb #(
     phase = "traffic";
     reg_access(1'b1, STRIPE_ADDRESS, STRIPE_VALUE, ignored);
     reg_read_expect(STRIPE_ADDRESS, STRIPE_VALUE);
-    // The disparity port takes nothing after a byte with tuser until the frame's first output row
-    // uses it, so one byte is sent.
+    // After a reset color takes its frame start only once the disparity stream shows one too.
     fork
       send_pixels(1'b0, 4);
       send_pixels(1'b1, 4);
-      send_disparity(1);
+      send_disparity();
     join
     phase = "after_traffic";
     repeat (AFTER_CYCLES) @(posedge clk);
