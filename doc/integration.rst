@@ -107,12 +107,14 @@ At power-up both resets must be asserted, because the register handshake's
 ``clk`` side becomes known only through the ``reg_clk`` reset. The derivation
 is in the Savanna-NLM specification, section Reset lengths, and what each reset
 does alone in its section Resets. After ``rst_n`` the configuration is back at
-its defaults, so software must write it again, and the streams must wait until
-it has set COMMIT. The streams may go on through ``rst_n``. A frame that had
-begun on any stream before the reset may be lost, and every later frame comes
-out exact (Savanna-NLM specification, section Pairing frame starts, which also
-gives the frame heights that this needs). ``scan_mode`` must be
-0 in operation, because it makes both resets follow their pins directly.
+its defaults, so software must write it again. The streams may go on through
+``rst_n`` and while software writes the configuration, and frames that begin
+before COMMIT run on the configuration that is active then. A frame that had
+begun on any stream before the reset may be lost, and every frame whose first
+beats on all streams come after the reset comes out exact (Savanna-NLM ports
+and registers document, section Streams, which also gives what streams that
+are already running at power-up need). ``scan_mode`` must be 0 in operation,
+because it makes both resets follow their pins directly.
 
 
 Port budgets

@@ -179,27 +179,50 @@ Rates
 
   * A camera takes no beat that opens a row while its 12 buffers are taken,
     rows still in its FIFO included.
-  * A camera that has begun one row more than the other begins no further row
-    until the other does, unless the other's buffers are all taken.
-  * At a frame start a camera begins only its first row until the disparity
-    stream's first byte of a frame has arrived.
+  * The disparity port takes a byte only after it has been on the port for a
+    cycle, so it takes at most one byte in two cycles.
+  * The disparity port takes a byte with ``tuser`` only in the same cycle as
+    the color beat that completes row 10 of color's frame, and color holds that
+    beat back until the disparity port has such a byte to take with it.
+  * The disparity port takes the last byte of its row j only once color has
+    completed row j + 10 of the same frame.
   * The disparity stream takes nothing after a byte with ``tuser`` until the
     frame's first output row uses that byte.
+
+  Behind the FIFOs, a camera's writer that has begun one row more than the
+  other's begins no further row until the other does, unless the other's
+  buffers are all taken. The streams at the ports follow from that, so that one
+  camera can have opened a few rows more than the other (section Pairing frame
+  starts of the Savanna-NLM specification gives the bound for a reset).
 
   The output rate and the frame-start fill are given in the Savanna-NLM
   specification, section Pipeline and throughput.
 
 After a reset of the ``clk`` domain each input stream is taken to be outside a
 frame. Its beats are accepted and dropped up to the first beat with ``tuser``.
-A frame that had begun on any stream before the reset may be lost. Every frame
-whose first beats on all three streams transfer after the reset comes out
-exact, for frames of at least two output rows, when software writes the
-configuration and COMMIT before the streams go on. The rules behind this, and
-the frame heights that a disparity stream running ahead of color needs, are
-given in the Savanna-NLM specification, section Pairing frame starts. Disparity
-bytes dropped after the reset set STATUS bit 4, and so do more than ten mono
-rows. A stray start, or a camera frame dropped because the disparity stream had
-begun the next one, sets bit 0. Color rows dropped there set no bit.
+Until color takes its first ``tuser``, the color and disparity ports take at
+most one beat in two cycles, and a color row ends only in the same cycle as a
+disparity row. A frame that had begun on any stream before the reset may be
+lost. Every frame whose first beats on all three streams transfer after the
+reset comes out exact, for every S and H. The streams may go on while software
+writes the configuration again, and a frame that begins before COMMIT runs on
+the configuration that is active when it starts. The rule behind this, and the
+few cycles in which a second reset before the first pairing can leave the
+disparity stream one frame behind, are given in the Savanna-NLM specification,
+section Pairing frame starts. Disparity bytes dropped after the reset set
+STATUS bit 4, and so do more than ten mono rows. A stray start sets bit 0.
+Color rows dropped there set no bit.
+
+At power-up the streams may already be running, and the block has not paced
+them. Its first frames come out exact when every stream's first beat after the
+reset carries ``tuser``. A stream that begins in mid-frame is dropped up to its
+first ``tuser`` as above, and then the frames are exact only if the first
+starts belong together in the way the rule assumes: the two cameras' next
+starts are within four rows of each other, and the disparity stream's next
+start belongs to color's next frame exactly when color has no more rows left
+before its ``tuser`` than the disparity stream has. Otherwise every frame comes
+out with the disparities of the frame before or after it, until a ``clk`` reset
+falls in traffic that the block has paced.
 
 Frames and malformed input
 --------------------------

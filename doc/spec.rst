@@ -252,7 +252,9 @@ a frame for every S that is a multiple of 8 and at least 16. Three cases differ:
   so only one row of the new frame can be written meanwhile. The other ten rows
   arrive after it, 10 x 384 beats = 3,840 cycles (3.2 us) at S = 1,460, about
   1.5 output rows. The ISP's vertical blanking must cover this fill, or the new
-  frame starts that much later.
+  frame starts that much later. The two cycles in which the start gate holds
+  color's row 10 (section Pairing frame starts) pass while mono still writes its
+  longer row, so they add nothing at full rate.
 
 The figure ``mpixels_per_s`` is measured on the sustained workload at S = 1,456,
 with every input valid and the output always ready, from the first output beat of
@@ -286,6 +288,8 @@ stream slaves             port registers, ``tready`` and a small FIFO per input
 color and mono writers    4-pixel beats packed into 6-pixel words, written into
                           the buffer that the row control assigns
 disparity input           a FIFO of one byte per group, saturation at 63
+start gate                when the color and disparity ports take row ends
+                          and frame starts, and the pairing after a reset
 row control               a ring of 12 buffers per camera, frame ends,
                           abandoned frames and stray frame starts
 feeder                    cache loaders, strip sequencer and strip register,
@@ -300,13 +304,14 @@ Stream slaves
   Each input port has a registered ``tready``, an input register and a FIFO
   (4 beats for color and mono, 8 bytes for disparity). Because ``tready`` is a
   register, a beat can still arrive in the cycle after it falls, so ``tready``
-  stays high only while at least two FIFO places will be free. Two more rules
-  keep the streams where the frame rules can place them after a reset (section
-  Pairing frame starts). A camera port takes no beat that opens a row while 12
-  rows are held in its ring or queued in its FIFO, so a camera never sends a beat
-  of a row that has no buffer. The disparity port takes nothing after a byte with
-  ``tuser`` until that byte has left its FIFO. Both rules look at the beat that
-  transfers in the same cycle, so no further beat follows it.
+  stays high only while at least two FIFO places will be free. A camera port
+  takes no beat that opens a row while 12 rows are held in its ring or queued in
+  its FIFO, so a camera never sends a beat of a row that has no buffer. The
+  disparity port takes nothing after a byte with ``tuser`` until that byte has
+  left its FIFO. Both rules look at the beat that transfers in the same cycle, so
+  no further beat follows it. The disparity port, and the color port at the
+  points that the start gate chooses, take a beat only after it has been offered
+  for a cycle with ``tready`` low (section Pairing frame starts).
 
 Writers
   A writer packs three beats into two words (pixel 6k + i of a row in word k,
@@ -417,13 +422,10 @@ first ``tuser``, and the lead counts from the reset (section Pairing frame
 starts below). Rows of an old frame that are still arriving while the control
 seeks are written and released as they complete, so the writers do not stop.
 Rows of the new frame wait
-instead. While seeking, a camera whose ring holds a flagged row starts no
-further row until a disparity byte with ``tuser`` that no dropped frame owns is
-queued. At all times, a camera that has started one row more than the other
-since the last pairing or reset starts no further row until the other starts
-one, unless the other's ring is full. At full rate the disparity start is
-queued before the old frame's last output row ends, and the slower camera sets
-the fill anyway, so neither rule delays the frame start (section Throughput).
+instead. A camera that has started one row more than the other since the last
+pairing or reset starts no further row until the other starts one, unless the
+other's ring is full. The slower camera sets the fill anyway, so this does not
+delay the frame start (section Throughput).
 A well-formed frame leaves exactly
 ten mono rows at its end (the rows of the last window past its base), so STATUS
 bit 4 is set when more than ten mono rows are released at one frame end, or when
@@ -481,45 +483,72 @@ the row is released.
   never wraps. After a seek's second stray drop the next starts pair whatever
   the lead, so the count stops there.
 
-After a reset the disparity stream is placed as well. The row control counts
-the color rows released before the color start that pairs first (c, up to 15),
-and the disparity bytes dropped before the first ``tuser`` at the head of the
-disparity FIFO (d). A color start that is dropped as stray counts with its
-rows, which happens when mono had begun the next frame before the reset. At
-the first pairing after the reset, with R = ceil(S/8) disparity bytes per row
-for the stripe width that the next frame takes, the row control decides one
-cycle later:
+The disparity stream is placed by the start gate, which sits between the color
+and disparity ports and follows two rules in normal operation:
 
-* If c is at least 10 and d is less than R, the reset fell after color's start
-  of a frame and before the disparity stream's start of it. The disparity start
-  belongs to the frame that the reset cut, so that disparity frame is dropped
-  (STATUS bit 4) and the next disparity start pairs.
-* If c is at most 8 and d is at least (c + 2) x R, the disparity stream had
-  already begun the frame after color's first start. Both cameras drop that
-  frame (STATUS bit 0) and pair their next starts with the disparity start.
-* Otherwise the starts pair as they are.
+* The disparity port takes a byte with ``tuser`` only in the same cycle as the
+  color beat that completes row 10 of color's frame.
+* The disparity port takes the byte that completes its row j (the byte with
+  ``tlast``) only once color has completed row j + 10 of the same frame, or has
+  begun a later frame.
 
-The rule rests on how far the block lets the streams drift. Within a frame the
-disparity stream trails color by the window, so color's remaining rows c and the
-disparity's remaining rows d/R differ by about one. A camera can begin a new
-frame before the disparity stream has sent the old one's last byte only while
-the last output row runs, because a camera port opens no row without a buffer
-and a seeking camera waits at its first row for the disparity start. When the
-reset falls then, c is a whole frame of at least 11 rows (with color's rest of
-the old frame added when mono began the new one first) while d is less than a
-row. The disparity stream can begin a frame before color only with the one byte
-that it sends before holding, so d is then almost a whole disparity frame while
-c is near zero.
+Neither rule delays an output row, because row j needs color rows j to j + 10
+and its first disparity anyway. To make the two beats transfer together, the
+gate peeks at the ports. The disparity port takes a byte only after it has been
+on the port for a cycle with ``tready`` low, so it takes at most one byte in two
+cycles, and the color port holds back the beat that the length of row 9 marks as
+the last of row 10. Each port's beat is registered before the other port acts
+on it, and when both beats are held, both ports raise ``tready`` in the same
+cycle, which costs two cycles per frame. A disparity start also goes in alone
+when a dropped frame owns it, when color's frame ended before row 10 or its row
+10 ended earlier than row 9 said, and when a running row waits for a byte with
+the disparity FIFO empty while the port holds a ``tuser``, which means that the
+disparity frame was too short.
 
-As an example, take S = 368 and H = 9 (19 rows per camera, 46 bytes per
-disparity row) with every stream at full rate. Color writes row 0 of frame 3
-while frame 2's last output row runs. In the top testbench's case the reset
-falls just after color's first beat of frame 3, when mono has sent all of frame
-2 and the disparity stream still has 39 bytes of frame 2 to send. After the
-reset color drops the rest of frame 3 (c = 19), mono drops frame 3, whose start
-the lead shows to be stray, and the disparity stream drops 39 bytes (d = 39,
-less than 46) before the start of frame 3. That disparity frame is dropped,
-and frame 4 pairs on all three streams.
+With these rules the places of the two streams are related at every cycle. Let
+c be the number of color rows left before color's next ``tuser`` (a row that has
+begun counts), and t the number of disparity rows left before the disparity
+stream's next ``tuser`` (its bytes with ``tlast``).
+
+* If the disparity stream has begun color's frame, color has completed at least
+  ten rows more of it than the disparity stream has, so c is at most t.
+* If it has not, color has not completed row 10, so c is at least H. Color
+  completes row 1 of a frame only after the last output row of the frame before
+  has released its buffers, and by then the disparity stream has sent all of
+  that frame. While color writes row 0 beside that last output row, t is at
+  most 1 and c at least H + 9. Either way c is greater than t.
+
+After a ``clk`` reset the gate compares c and t without knowing S or H. Until
+color takes its first ``tuser``, both ports are peeked beat by beat, and a color
+row and a disparity row end only together, so c - t keeps its value from the
+reset:
+
+* If the disparity stream shows a ``tuser`` while color still shows a beat of a
+  row, c was greater than t, and that disparity start belongs to the frame that
+  color is dropping. Color drops the rest of its frame freely. When color shows
+  its ``tuser``, the disparity port takes the owed start alone, and the row
+  control drops it with its frame (STATUS bit 4).
+* If color shows its ``tuser`` first, or both show one at once, c was at most t.
+  The disparity stream drops the rest of its frame, and its next start belongs
+  to color's next frame.
+
+Color takes its first ``tuser`` only when the disparity stream shows the start
+that goes with it, and the normal rules apply from there. A color start that is
+stray before the first pairing after a reset (mono had begun the next frame
+before the reset) owns the disparity start that it would have coupled, and that
+disparity frame is dropped as well. Nothing in this depends on the configuration,
+so the streams may go on while software writes it again after the reset.
+
+As an example, take S = 96 and H = 20 (30 rows per camera, 20 disparity rows of
+12 bytes) with every stream at full rate. A reset falls just after color's first
+beat of frame 3, while the disparity stream has 5 bytes of frame 2 left, so c =
+30 and t = 1. The first pair drops the rest of color's row 0 with the last
+disparity row of frame 2. The disparity stream then shows the start of frame 3
+while color shows row 1, so that start is owed. Color drops rows 1 to 29, the
+disparity port takes the start of frame 3 when color shows that of frame 4,
+frame 3's disparities are dropped, and frame 4 pairs on all three streams. A
+second reset while color is dropping those rows, for instance with 6 of them
+left, finds c = 6 and t = 0 and leads to the same steps.
 
 The disparity byte with ``tuser`` that a pairing found stays at the head until
 row 0 of the frame pops it. A frame that ends or is abandoned before its row 0
@@ -563,16 +592,15 @@ The rule has three known limits.
   has within four rows of the difference, only its start is stray, the other
   camera's next start pairs with the frame after it, and the cameras stay one
   frame apart until a reset.
-* The disparity rule after a ``clk`` reset needs frames of at least two output
-  rows. It finds a disparity stream that had begun the next frame first only
-  when the frame has at least floor(8/R) + 3 output rows (three from S = 68 on),
-  because a shorter frame's remaining disparity bytes and the next ``tuser`` fit
-  in the disparity FIFO, and the same bytes then follow a reset after which the
-  streams are in step. The rule takes R from the width that is committed when
-  the first starts pair, so software must write the configuration and COMMIT
-  before the streams go on, and the frames around the reset must have one
-  width. A second ``clk`` reset before the first pairing after a reset is not
-  covered.
+* When a ``clk`` reset finds the disparity stream behind color, the owed
+  disparity start is taken only once color shows its next ``tuser``. Taking it
+  earlier would put both streams in one frame with c greater than t, which a
+  later reset would read as the disparity stream being behind. A second ``clk``
+  reset that falls after color's last beat of the dropped frame and before the
+  owed start is taken (two cycles at full rate, longer if color pauses between
+  frames) finds both streams at a frame start with c = t = 0. That is also the
+  place of two streams in step, so the disparity stream then stays one frame
+  behind until a later reset falls elsewhere.
 
 The outcome for each kind of malformed input is given in the Savanna-NLM ports
 and registers document, section Frames and malformed input.
