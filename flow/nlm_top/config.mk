@@ -66,7 +66,7 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 # Hold is repaired once, after the tree on propagated clocks, with 10 ps of margin for the step from
 # placement estimates to the routed extraction.
 export HOLD_SLACK_MARGIN      = 10
-export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/common/global_route_setup.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/global_route_setup.tcl
 export PORT_CLOCK_TCL         = $(TOP_FLOW)/port_clock.tcl
 # Leaves more than 4 ps off the mean arrival on placement's estimates are sized back towards it.
 export CLOCK_BALANCE_TCL      = $(TOP_FLOW)/clock_balance.tcl
