@@ -13,6 +13,10 @@ ECO_ROUNDS ?= 3
 # the threshold recovery takes back more SLVT from the two full distance stages (run record "Release 1.4").
 ECO_SETUP_MARGIN ?= 0
 TILE_ECO_SETUP_MARGIN ?= 8
+# The top's setup margin covers the step from the ECO's extraction to sign-off's, which read the top's
+# worst setup path (mono_tvalid into its port's tready register) 4.9 ps worse than the ECO did
+# (+4.7 against -0.2 ps, run record "Release 1.7").
+TOP_ECO_SETUP_MARGIN ?= 6
 ECO_HOLD_MARGIN ?= 2
 # The top's hold margin covers the step from the ECO's extraction to sign-off's, which read the top's
 # worst hold paths (stream inputs at FF) 2.5 ps worse than the ECO did after the register-port change

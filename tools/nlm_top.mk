@@ -46,7 +46,7 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,$(TOP_FLOW)/scan_stitch.tcl,
 # sign-off limit at the typical corner, in place of the 37.5 ps of the libraries' pace. Alone that took the
 # tree from 517 buffers to 270 (run record "Power recovery at the top").
 TOP_CTS_ARGS ?= -max_slew 60
-$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,$(COMMON_FLOW)/post_cts.tcl $(COMMON_FLOW)/scan_order.tcl $(COMMON_FLOW)/global_route_setup.tcl $(TOP_FLOW)/port_clock.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/final_pre.tcl $(TOP_FLOW)/buffer_pin_stubs.tcl,$(TOP_CTS_ARGS)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,$(COMMON_FLOW)/post_cts.tcl $(COMMON_FLOW)/scan_order.tcl $(COMMON_FLOW)/global_route_setup.tcl $(TOP_FLOW)/global_route_setup.tcl $(TOP_FLOW)/port_clock.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/final_pre.tcl $(TOP_FLOW)/buffer_pin_stubs.tcl,$(TOP_CTS_ARGS)))
 
 # The tile's views come from its routed database; they are rewritten only when their content changes.
 $(TOP_STAMPS)/synth.sha $(TOP_STAMPS)/floorplan.sha: | tile-views
@@ -165,7 +165,7 @@ OPENROAD ?= openroad
 TOP_PICTURE_LEFS = $(ASAP7_TECH_LEF) $(CELL_LEFS) $(RAM_LEF) $(TILE_LEF)
 top-route: top-layout-inputs
 	$(TOP_ORFS_MAKE) $(TOP_RESULTS)/5_2_route.odb
-	$(call eco_stage,$(TOP_DIR),$(TOP_RESULTS)/5_2_route.odb,$(TOP_SDC),$(SLOW_LIBS) $(RAM_LIB) $(TILE_SLOW_LIB),$(FAST_LIBS) $(RAM_LIB) $(TILE_FAST_LIB),$(TOP_FLOW)/config.mk,$(TOP_LAYOUT_DONT_USE),,,,$(TOP_ECO_HOLD_MARGIN))
+	$(call eco_stage,$(TOP_DIR),$(TOP_RESULTS)/5_2_route.odb,$(TOP_SDC),$(SLOW_LIBS) $(RAM_LIB) $(TILE_SLOW_LIB),$(FAST_LIBS) $(RAM_LIB) $(TILE_FAST_LIB),$(TOP_FLOW)/config.mk,$(TOP_LAYOUT_DONT_USE),$(TOP_ECO_SETUP_MARGIN),,,$(TOP_ECO_HOLD_MARGIN))
 	$(TOP_ORFS_MAKE) finish
 	@mkdir -p $(TOP_FINAL)
 	DEF_DB=$(TOP_RESULTS)/6_final.odb DEF_OUT=$(TOP_FINAL)/$(TOP).def.new \
