@@ -159,6 +159,10 @@ module nlm_top_tb;
   bit clk_closed;
   bit reg_closed;
 
+  // Set while frames that are not judged may run on the reset width, whose
+  // reads go past the words written
+  bit luma_unknown_allowed;
+
   // At an edge the clk domain is in reset, and its ports must be shut, when
   // rst_n was low at the edge three edges earlier.
   always @(posedge clk) begin
@@ -179,7 +183,8 @@ module nlm_top_tb;
     if (judging && !clk_closed) begin
       if ($isunknown({color_tready, mono_tready, disp_tready, luma_tvalid}))
         fail("unknown value on a stream handshake output");
-      if (luma_tvalid === 1'b1 && $isunknown({luma_tdata, luma_tuser, luma_tlast}))
+      if (luma_tvalid === 1'b1 && $isunknown({luma_tdata, luma_tuser, luma_tlast}) &&
+          !luma_unknown_allowed)
         fail("unknown value on luma data while luma_tvalid is high");
       if ($isunknown(scan_out))
         fail("unknown value on scan_out");
@@ -218,9 +223,11 @@ module nlm_top_tb;
   // Sources that hold keep a waiting beat and offer no new one
   bit sources_hold;
 
-  // Pacing of mono and disparity: four beats in five follow 1 to 6 idle cycles
+  // Pacing: four beats in five follow 1 to 6 idle cycles
+  bit color_paced;
   bit mono_paced;
   bit disp_paced;
+  int unsigned color_idle_left;
   int unsigned mono_idle_left;
   int unsigned disp_idle_left;
 
@@ -238,13 +245,18 @@ module nlm_top_tb;
       color_tuser <= 1'($urandom);
       color_tlast <= 1'($urandom);
     end else if (!(color_tvalid === 1'b1 && color_tready !== 1'b1)) begin
-      if (color_queue.size() > 0 && !sources_hold && $urandom_range(0, 99) >= color_gap_percent) begin
+      if (color_queue.size() > 0 && !sources_hold && (color_idle_left == 0 || !color_paced) &&
+          $urandom_range(0, 99) >= color_gap_percent) begin
         color_tvalid <= 1'b1;
         color_tdata <= color_queue[0].data;
         color_tuser <= color_queue[0].user;
         color_tlast <= color_queue[0].last;
         void'(color_queue.pop_front());
+        if (color_paced && $urandom_range(0, 4) != 0)
+          color_idle_left <= $urandom_range(1, 6);
       end else begin
+        if (color_idle_left > 0 && !sources_hold)
+          color_idle_left <= color_idle_left - 1;
         color_tvalid <= 1'b0;
         color_tdata <= {$urandom, $urandom};
         color_tuser <= 1'($urandom);
@@ -609,20 +621,31 @@ module nlm_top_tb;
   end
 
   // Luma rows kept while capture_luma is set, to tell which inputs a wrong row
-  // was computed from
+  // was computed from. A row ends at tlast. captured_starts holds the tuser of
+  // its first beat, and captured_flawed whether a later beat had tuser or any
+  // beat an unknown bit.
   bit capture_luma;
   pixel_row_t captured_rows[$];
   bit captured_starts[$];
+  bit captured_flawed[$];
   pixel_row_t capture_row;
+  bit capture_flawed;
 
   always @(posedge clk)
     if (capture_luma && luma_tvalid === 1'b1 && luma_tready === 1'b1) begin
-      if (capture_row.size() == 0)
+      if (capture_row.size() == 0) begin
         captured_starts.push_back(luma_tuser);
+        capture_flawed = 0;
+      end else if (luma_tuser !== 1'b0) begin
+        capture_flawed = 1;
+      end
+      if ($isunknown({luma_tdata, luma_tuser, luma_tlast}))
+        capture_flawed = 1;
       for (int p = 0; p < 4; p++)
         capture_row.push_back(int'(luma_tdata[10 * p +: 10]));
       if (luma_tlast === 1'b1) begin
         captured_rows.push_back(capture_row);
+        captured_flawed.push_back(capture_flawed);
         capture_row.delete();
       end
     end
@@ -630,6 +653,7 @@ module nlm_top_tb;
   function automatic void capture_start();
     captured_rows.delete();
     captured_starts.delete();
+    captured_flawed.delete();
     capture_row.delete();
     capture_luma = 1;
   endfunction
@@ -2155,6 +2179,7 @@ module nlm_top_tb;
 
   task automatic test_resets();
     int unsigned stripe = 8 * $urandom_range(2, 4);
+    int unsigned short_stripes[4] = '{16, 20, 28, 32};
     watchdog_cycles = clk_cycle + 400000;
 
     // rst_n alone in mid-traffic, with output stalls
@@ -2232,22 +2257,33 @@ module nlm_top_tb;
     reset_in_frame_start_fill();
     reset_with_short_frames();
 
-    // rst_n after the disparity stream's frame start, and at random points of random traffic
+    // rst_n after one stream's frame start
     reset_after_disparity_start();
     reset_after_mono_start();
+
+    // rst_n with the disparity stream a frame ahead in short frames, in frames
+    // of one row, twice before the first pairing, and with the sources going on
+    reset_disparity_ahead(24);
+    reset_disparity_ahead(short_stripes[$urandom_range(0, 3)]);
+    reset_in_one_row_frames(64);
+    reset_in_one_row_frames($urandom_range(0, 1) != 0 ? 80 : 104);
+    reset_twice_before_pairing();
+    reset_with_sources_going_on();
+
+    // rst_n at random points of random traffic
     reset_draws();
   endtask
 
   localparam int unsigned RESET_PAIRING_FRAMES = 7;
 
-  // rst_n falls once color and disparity have taken the first beat of frame 2
-  // and mono sends the last two rows of frame 1. Frame 2 gives no row, frames 3
-  // to 6, whose starts all come after the reset, must be exact, and STATUS may
-  // show a stray start and dropped data. Mono and disparity lag through idle
-  // cycles until the reset; the sources then hold their beats until the block
-  // is configured again and go on at full rate. Color's start of frame 2 goes
-  // in while mono is still near the start of frame 1, because color fills its
-  // ring first, so the reset also waits for mono to reach its last two rows.
+  // rst_n falls once both cameras have taken the start of frame 2 while the
+  // disparity stream offers its own start of frame 2, which its port must not
+  // take before color completes row 10 of that frame. Color runs at full rate,
+  // mono and disparity are paced until the reset, and then the sources hold
+  // their beats until the block is configured again and go on at full rate.
+  // Color drops the rest of frame 2, whose disparities are owed and dropped
+  // with it, so frame 2 gives no row, frames 3 to 6 must be exact, and STATUS
+  // may show a stray start and dropped data.
   task automatic reset_between_starts(int unsigned stripe);
     string name = "rst_n between the frame starts";
     nlm_config settings = every_candidate_counts(stripe);
@@ -2257,10 +2293,10 @@ module nlm_top_tb;
     longint unsigned disp_before = disp_starts_taken;
     int unsigned frames_before = frames_checked;
     int unsigned errors_before = errors;
-    int row_beats = int'(beats_of(mono_pixels(stripe)));
-    int later_beats = 0;
-    int mono_left;
     longint unsigned limit;
+    bit color_past_row_10;
+    bit early;
+    bit reached;
 
     load_config_idle(settings);
     mono_paced = 1;
@@ -2271,26 +2307,36 @@ module nlm_top_tb;
     end
     // Rows of frame 1 up to the reset may be anything
     frames[1].exact = 0;
-    for (int f = 2; f < int'(RESET_PAIRING_FRAMES); f++)
-      later_beats += frames[f].mono.size() * row_beats;
 
-    // Mono beats of frame 1 not yet taken are those queued or waiting ahead of frame 2
+    // Point of the reset, with the start rule checked on the way
     limit = clk_cycle + 4 * frame_cycles(stripe, 2);
     do begin
       @(posedge clk);
-      mono_left = mono_queue.size() + (mono_tvalid === 1'b1 ? 1 : 0) - later_beats;
-    end while ((color_starts_taken < color_before + 3 || disp_starts_taken < disp_before + 3 ||
-                mono_left > 2 * row_beats) && clk_cycle < limit);
-    if (color_starts_taken < color_before + 3 || disp_starts_taken < disp_before + 3)
-      fail($sformatf("%s: color and disparity took %0d and %0d frame starts in %0d cycles, not 3",
-                     name, color_starts_taken - color_before, disp_starts_taken - disp_before,
-                     4 * frame_cycles(stripe, 2)));
-    if (mono_starts_taken != mono_before + 2)
-      fail($sformatf("%s: mono took %0d frame starts before the reset, not 2", name,
-                     mono_starts_taken - mono_before));
+      color_past_row_10 = color_starts_taken > color_before + 3 ||
+                          (color_starts_taken == color_before + 3 && color_frame_rows > 10);
+      early = disp_starts_taken > disp_before + 2 && !color_past_row_10;
+      reached = color_starts_taken == color_before + 3 && mono_starts_taken == mono_before + 3 &&
+                disp_starts_taken == disp_before + 2 && disp_tvalid === 1'b1 &&
+                disp_tuser === 1'b1;
+    end while (!reached && !early && clk_cycle < limit);
+    if (early)
+      fail($sformatf("%s: the disparity port took the start of frame 2 with color in frame %0d after %0d rows",
+                     name, color_starts_taken - color_before - 1, color_frame_rows));
+    else if (!reached)
+      fail({$sformatf("%s: the point was not reached in %0d cycles ", name,
+                      4 * frame_cycles(stripe, 2)),
+            $sformatf("(color, mono and disparity took %0d, %0d and %0d frame starts)",
+                      color_starts_taken - color_before, mono_starts_taken - mono_before,
+                      disp_starts_taken - disp_before)});
     if (frames_checked == frames_before)
       fail($sformatf("%s: frame 0 was not out before the reset", name));
-    $display("%s: rst_n falls with %0d mono beats of frame 1 not yet taken", name, mono_left);
+    $display("%s", {$sformatf("%s: rst_n falls with color in frame %0d after %0d rows, ", name,
+                              color_starts_taken - color_before - 1, color_frame_rows),
+                    $sformatf("mono in frame %0d after %0d rows, ", mono_starts_taken - mono_before - 1,
+                              mono_frame_rows),
+                    $sformatf("disparity in frame %0d after %0d bytes%s",
+                              disp_starts_taken - disp_before - 1, disp_frame_bytes,
+                              reached ? ", the start of frame 2 waiting" : "")});
 
     wait_fraction(clk_period_ns);
     rst_n = 1'b0;
@@ -2300,6 +2346,13 @@ module nlm_top_tb;
     configs_reset();
     #(clk_period_ns * real'(reset_clk_cycles));
     rst_n = 1'b1;
+    if (reached && !early &&
+        (color_starts_taken != color_before + 3 || mono_starts_taken != mono_before + 3 ||
+         disp_starts_taken != disp_before + 2 || color_frame_rows > 10))
+      fail({$sformatf("%s: the streams went past the point before the ports shut ", name),
+            $sformatf("(starts %0d, %0d and %0d, color %0d rows)", color_starts_taken - color_before,
+                      mono_starts_taken - mono_before, disp_starts_taken - disp_before,
+                      color_frame_rows)});
     luma_ignore = 0;
     wait_clk_open();
 
@@ -2451,7 +2504,7 @@ module nlm_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // rst_n at a chosen point of traffic in which each stream keeps its own pace
+  // rst_n at chosen points of traffic in which each stream keeps its own pace
 
   // Each stream has a feeder that queues its frames one at a time, up to the
   // stream's released count. A stream with pauses waits at each frame end until
@@ -2462,6 +2515,65 @@ module nlm_top_tb;
   localparam int DRAW_DISPARITY = 2;
   localparam int unsigned DRAW_PAUSE_MIN = 50;
 
+  // More clk cycles than the writes of a configuration and COMMIT take
+  localparam longint unsigned RESET_COMMIT_CYCLES = 1500;
+
+  // Reset points that name no stream
+  localparam int POINT_NONE = -1;
+  localparam int POINT_PAIRED = -2;
+  localparam int POINT_BEFORE_PAIRING = -3;
+
+  // What a frame begun before the reset may give
+  localparam int LOOSE_NONE = 0;
+  localparam int LOOSE_EXACT = 1;
+  localparam int LOOSE_ANY = 2;
+
+  // rst_n falls delay cycles after the stream has taken the start of the frame
+  // and then rows complete rows of it (bytes on the disparity stream), and,
+  // unless mono_frame is negative, mono has taken mono_rows rows of mono_frame
+  // or gone further. With stand set the stream must still be there when its
+  // port shuts. With refused set the point is the stream offering the start of
+  // the frame, which its port must not take in the delay nor before it shuts.
+  // POINT_PAIRED counts the delay from the pairing of frame 0. A second reset
+  // at POINT_BEFORE_PAIRING counts it from the end of the first reset's
+  // configuration, and falls earlier once both cameras have taken a frame start
+  // since the first reset, because no pairing comes before a whole first row on
+  // each camera.
+  typedef struct {
+    int stream;
+    int frame;
+    int rows;
+    int mono_frame;
+    int mono_rows;
+    longint unsigned delay;
+    bit stand;
+    bit refused;
+  } reset_point_t;
+
+  function automatic reset_point_t point_at(int stream, int frame, int rows, longint unsigned delay,
+                                            bit stand);
+    reset_point_t point;
+    point.stream = stream;
+    point.frame = frame;
+    point.rows = rows;
+    point.mono_frame = -1;
+    point.mono_rows = 0;
+    point.delay = delay;
+    point.stand = stand;
+    point.refused = 0;
+    return point;
+  endfunction
+
+  function automatic reset_point_t point_refused(int stream, int frame, longint unsigned delay);
+    reset_point_t point = point_at(stream, frame, 0, delay, 1);
+    point.refused = 1;
+    return point;
+  endfunction
+
+  function automatic reset_point_t no_point();
+    return point_at(POINT_NONE, 0, 0, 0, 0);
+  endfunction
+
   bit draw_feeding;
   bit draw_pausing;
   int draw_released[3];
@@ -2469,10 +2581,12 @@ module nlm_top_tb;
   int unsigned draw_pause_max[3];
   int draw_feeders;
 
-  int unsigned draws_judged;
-  int unsigned draws_judged_failed;
-  int unsigned draws_outside;
-  int unsigned draws_outside_failed;
+  // Frame starts taken when the last COMMIT was acknowledged
+  longint unsigned commit_starts[3];
+
+  always @(posedge reg_ack)
+    if (reg_write === 1'b1 && reg_addr === ADDR_CONTROL && reg_wdata[0] === 1'b1)
+      commit_starts = '{color_starts_taken, mono_starts_taken, disp_starts_taken};
 
   function automatic bit stream_drained(int stream);
     case (stream)
@@ -2508,6 +2622,15 @@ module nlm_top_tb;
     draw_feeders--;
   endtask
 
+  // Every frame released and every stream at full rate
+  function automatic void draw_full_rate(int unsigned count);
+    draw_released = '{count, count, count};
+    draw_pausing = 0;
+    color_paced = 0;
+    mono_paced = 0;
+    disp_paced = 0;
+  endfunction
+
   // Rough cycles of one frame, its fill included, for the draw's slowest pace
   function automatic longint unsigned draw_frame_cycles(int unsigned stripe, int unsigned height,
                                                         bit paced, int unsigned pause);
@@ -2521,18 +2644,65 @@ module nlm_top_tb;
     notes = notes == "" ? note : {notes, "; ", note};
   endfunction
 
-  // Judges the luma rows captured after a reset. Every frame from must_first
-  // on comes out whole and exact, in order. A frame from loose_first to
-  // must_first - 1 began before the reset on some stream, so it may be absent,
-  // and gives only its own exact rows (no row at all unless loose_allowed).
+  // Complete rows (bytes on the disparity stream) taken since a stream's frame start
+  function automatic int rows_taken(int stream);
+    case (stream)
+      DRAW_COLOR: return int'(color_frame_rows);
+      DRAW_MONO: return int'(mono_frame_rows);
+      default: return int'(disp_frame_bytes);
+    endcase
+  endfunction
+
+  function automatic longint unsigned starts_taken(int stream);
+    case (stream)
+      DRAW_COLOR: return color_starts_taken;
+      DRAW_MONO: return mono_starts_taken;
+      default: return disp_starts_taken;
+    endcase
+  endfunction
+
+  function automatic bit start_offered(int stream);
+    case (stream)
+      DRAW_COLOR: return color_tvalid === 1'b1 && color_tuser === 1'b1;
+      DRAW_MONO: return mono_tvalid === 1'b1 && mono_tuser === 1'b1;
+      default: return disp_tvalid === 1'b1 && disp_tuser === 1'b1;
+    endcase
+  endfunction
+
+  // The stream offers the start of frame, or has taken it
+  function automatic bit start_reached(int stream, int frame, longint unsigned case_starts);
+    longint unsigned starts = starts_taken(stream) - case_starts;
+    return starts > longint'(frame) || (starts == longint'(frame) && start_offered(stream));
+  endfunction
+
+  function automatic bit stream_reached(int stream, int frame, int rows, longint unsigned starts);
+    return starts > longint'(frame + 1) ||
+           (starts == longint'(frame + 1) && rows_taken(stream) >= rows);
+  endfunction
+
+  function automatic bit point_reached(reset_point_t point, longint unsigned case_starts[3]);
+    longint unsigned starts[3] = '{color_starts_taken - case_starts[0],
+                                   mono_starts_taken - case_starts[1],
+                                   disp_starts_taken - case_starts[2]};
+    return stream_reached(point.stream, point.frame, point.rows, starts[point.stream]) &&
+           (point.mono_frame < 0 ||
+            stream_reached(DRAW_MONO, point.mono_frame, point.mono_rows, starts[DRAW_MONO]));
+  endfunction
+
+  // Judges the luma rows captured after the last reset. Every frame from
+  // must_first on comes out whole and exact, in order. A frame from loose_first
+  // to must_first - 1 began before the reset on some stream, so it may be
+  // absent. With LOOSE_NONE it gives no row and with LOOSE_EXACT only its own
+  // exact rows. With LOOSE_ANY the rows before frame must_first are not judged.
   // Returns the number of faults and describes them in notes; out lists the
   // frames that came out.
   function automatic int judge_after_reset(nlm_frame frames[$], nlm_config settings,
-                                           int loose_first, int must_first, bit loose_allowed,
+                                           int loose_first, int must_first, int loose,
                                            output string notes, output string out);
     int faults = 0;
-    int next = loose_first;
+    int next = loose == LOOSE_ANY ? must_first : loose_first;
     int must = must_first;
+    int skipped = 0;
     int r = 0;
     notes = "";
     out = "";
@@ -2548,6 +2718,11 @@ module nlm_top_tb;
         if (captured_starts[r] && row_from(frames[f], frames[f], frames[f], settings, 0,
                                            captured_rows[r]))
           found = f;
+      if (found < 0 && loose == LOOSE_ANY && must == must_first) begin
+        skipped += rows;
+        r = last + 1;
+        continue;
+      end
       if (found < 0) begin
         faults++;
         add_note(notes, $sformatf("luma rows %0d to %0d are not frame %0d or a later one", r,
@@ -2558,8 +2733,8 @@ module nlm_top_tb;
       end
 
       for (int y = 0; y < rows; y++)
-        if (!row_from(frames[found], frames[found], frames[found], settings, y,
-                      captured_rows[r + y]))
+        if (captured_flawed[r + y] || !row_from(frames[found], frames[found], frames[found],
+                                                settings, y, captured_rows[r + y]))
           wrong++;
       if (wrong > 0) begin
         faults++;
@@ -2569,7 +2744,7 @@ module nlm_top_tb;
         faults++;
         add_note(notes, $sformatf("frames %0d to %0d gave no row", must, found - 1));
       end
-      if (found < must_first && !loose_allowed) begin
+      if (found < must_first && loose == LOOSE_NONE) begin
         faults++;
         add_note(notes, $sformatf("frame %0d began before the reset and gave %0d rows", found,
                                   rows));
@@ -2593,60 +2768,48 @@ module nlm_top_tb;
     end
     if (out == "")
       out = " none";
+    if (skipped > 0)
+      out = {$sformatf(" %0d rows not judged,", skipped), out};
     return faults;
   endfunction
 
-  // Frames of one size with rst_n at a chosen point, after a clean reset.
-  // Before the reset each stream runs at full rate or paced, may pause at its
-  // frame ends, and is fed up to released_before frames. rst_n falls delay
-  // cycles after frame 0 has paired, or, when trigger_stream is not negative,
-  // delay cycles after that stream has taken the start of trigger_frame, or
-  // once the streams have taken every frame released. The sources then
-  // hold through the reset and the new configuration, and every stream goes
-  // on at full rate. Frames out whole before the reset are judged by the
-  // scoreboard, the rows after it by judge_after_reset. A case outside the
-  // conditions of the reset rule (frames of one output row, or a disparity
-  // stream that had begun a frame before color with fewer than
-  // floor(8/R) + 3 output rows) is run and reported but not judged.
+  // Frames of one size with rst_n at one or two points, after a clean reset.
+  // Before the first reset each stream runs at full rate or paced, may pause at
+  // its frame ends, and is fed up to released_before frames. With hold set the
+  // sources hold their beats through each reset and the configuration and
+  // COMMIT that follow, and then every stream goes on at full rate. Without it
+  // every stream goes on at full rate through the reset and the configuration.
+  // Frames out whole before the first reset are judged by the scoreboard, the
+  // rows after the last reset by judge_after_reset. A frame must be exact when
+  // its first beats on all three streams transferred after the last reset, or
+  // without hold, after the last COMMIT was acknowledged.
   task automatic reset_at_point(string name, int unsigned stripe, int unsigned height,
                                 int unsigned count, int released_before[3], bit paced[3],
-                                int unsigned pauses[3], longint unsigned delay,
-                                int trigger_stream, int trigger_frame, bit loose_allowed,
-                                output bit judged, output bit passed);
+                                int unsigned pauses[3], reset_point_t first, reset_point_t second,
+                                bit hold, int loose, output bit passed);
     nlm_config settings = every_candidate_counts(stripe);
     nlm_frame frames[$];
-    longint unsigned starts[3];
-    longint unsigned color_before;
-    longint unsigned mono_before;
-    longint unsigned disp_before;
+    reset_point_t points[$];
+    longint unsigned case_starts[3];
+    longint unsigned reset_starts[3];
     int unsigned frames_before;
     int unsigned errors_before;
-    int color_frame;
-    int mono_frame;
-    int disp_frame;
-    int color_rows;
-    int mono_rows;
-    int disp_bytes;
-    int must_first;
-    int out_before;
+    int must_first = 0;
+    int out_before = 0;
     int faults = 0;
-    int beat = 0;
-    int beats_per_row = int'(stripe) / 4;
     int unsigned settle = 0;
-    int unsigned settle_cycles = 10 * beats_of(mono_pixels(stripe)) + 28 * groups_of(stripe) + 500;
+    int unsigned settle_cycles = 10 * beats_of(mono_pixels(stripe)) + 28 * groups_of(stripe) +
+                                 500;
     int unsigned longest_pause = 0;
     longint unsigned estimate;
     longint unsigned limit;
-    longint unsigned origin;
-    longint unsigned reset_cycle;
     bit [31:0] status;
+    bit [31:0] status_allowed = (1 << STATUS_ABANDONED) | (1 << STATUS_DROPPED);
     string notes = "";
     string out;
     string pacing = "";
-    string outside = "";
-    string leaders = "";
+    string resets = "";
     string names[3] = '{"color", "mono", "disparity"};
-    string point = "into the traffic";
 
     foreach (pauses[s])
       if (pauses[s] > longest_pause)
@@ -2659,14 +2822,16 @@ module nlm_top_tb;
         pacing = {pacing, $sformatf(" held after frame %0d", released_before[s] - 1)};
     end
     estimate = draw_frame_cycles(stripe, height, paced[0] | paced[1] | paced[2], longest_pause);
+    points.push_back(first);
+    if (second.stream != POINT_NONE)
+      points.push_back(second);
 
     // Clean start
     clk_reset(reset_clk_cycles);
     wait_clk_open();
     load_config_idle(settings);
-    color_before = color_starts_taken;
-    mono_before = mono_starts_taken;
-    disp_before = disp_starts_taken;
+    case_starts = '{color_starts_taken, mono_starts_taken, disp_starts_taken};
+    reset_starts = case_starts;
     frames_before = frames_checked;
     errors_before = errors;
     for (int f = 0; f < int'(count); f++) begin
@@ -2678,8 +2843,8 @@ module nlm_top_tb;
     watchdog_cycles = clk_cycle + 4 * longint'(count) * (estimate + frame_cycles(stripe, height)) +
                       50000;
 
-    // Traffic; color has no paced mode of its own, so it is paced by gaps
-    color_gap_percent = paced[DRAW_COLOR] ? 75 : 0;
+    // Traffic
+    color_paced = paced[DRAW_COLOR];
     mono_paced = paced[DRAW_MONO];
     disp_paced = paced[DRAW_DISPARITY];
     draw_pause_max = pauses;
@@ -2688,120 +2853,189 @@ module nlm_top_tb;
     draw_pausing = 1;
     draw_feeding = 1;
     draw_feeders = 3;
-    origin = clk_cycle;
     fork
       draw_feed(DRAW_COLOR, frames);
       draw_feed(DRAW_MONO, frames);
       draw_feed(DRAW_DISPARITY, frames);
     join_none
 
-    // Point of the reset
     limit = clk_cycle + 4 * longint'(count) * estimate + 10000;
-    if (trigger_stream >= 0) begin
-      do begin
-        @(posedge clk);
-        starts = '{color_starts_taken - color_before, mono_starts_taken - mono_before,
-                   disp_starts_taken - disp_before};
-      end while (starts[trigger_stream] <= trigger_frame && clk_cycle < limit &&
-                 !(draw_queued == draw_released && sources_empty()));
-      if (starts[trigger_stream] <= trigger_frame && released_before[trigger_stream] > trigger_frame)
-        fail($sformatf("%s: the %s stream did not take the start of frame %0d", name,
-                       names[trigger_stream], trigger_frame));
-      else if (starts[trigger_stream] > trigger_frame) begin
-        origin = clk_cycle;
-        point = $sformatf("after %s took the start of frame %0d", names[trigger_stream], trigger_frame);
-      end
-    end else begin
-      // Frame 0 has paired once both cameras have a whole row of it
-      while (!(color_starts_taken > color_before && mono_starts_taken > mono_before &&
-               disp_starts_taken > disp_before &&
-               (color_frame_rows > 0 || color_starts_taken > color_before + 1) &&
-               (mono_frame_rows > 0 || mono_starts_taken > mono_before + 1)) && clk_cycle < limit)
-        @(posedge clk);
-      repeat (50) @(posedge clk);
-    end
-    reset_cycle = clk_cycle + delay;
-    while (clk_cycle < reset_cycle && clk_cycle < limit &&
-           !(draw_queued == draw_released && sources_empty()))
-      @(posedge clk);
-
-    // rst_n, with the sources holding
-    wait_fraction(clk_period_ns);
-    rst_n = 1'b0;
-    sources_hold = 1;
-    draw_pausing = 0;
-    luma_ignore = 1;
-    out_before = int'(frames_checked - frames_before);
-    scoreboard_flush();
-    configs_reset();
-    reset_cycle = clk_cycle;
-    #(clk_period_ns * real'(reset_clk_cycles));
-    rst_n = 1'b1;
-
-    // The ports are shut from three edges after rst_n fell, so these are the
-    // positions at the reset
-    color_frame = int'(color_starts_taken - color_before) - 1;
-    mono_frame = int'(mono_starts_taken - mono_before) - 1;
-    disp_frame = int'(disp_starts_taken - disp_before) - 1;
-    color_rows = int'(color_frame_rows);
-    mono_rows = int'(mono_frame_rows);
-    disp_bytes = int'(disp_frame_bytes);
-    must_first = color_frame;
-    if (mono_frame > must_first)
-      must_first = mono_frame;
-    if (disp_frame > must_first)
-      must_first = disp_frame;
-    begin
+    foreach (points[k]) begin
+      reset_point_t point = points[k];
+      longint unsigned origin = clk_cycle;
+      longint unsigned reset_cycle;
+      string where = "into the traffic";
+      bit reached = 0;
+      bit start_taken = 0;
+      string leaders = "";
       string began[$];
-      if (color_frame == must_first)
-        began.push_back("color");
-      if (mono_frame == must_first)
-        began.push_back("mono");
-      if (disp_frame == must_first)
-        began.push_back("disparity");
+      int frame[3];
+      int rows[3];
+
+      // Point of the reset. A refused start counts as reached once it is
+      // taken too, so that the check below sees it.
+      if (point.refused) begin
+        while (!start_reached(point.stream, point.frame, case_starts[point.stream]) &&
+               clk_cycle < limit && !(draw_queued == draw_released && sources_empty()))
+          @(posedge clk);
+        reached = start_reached(point.stream, point.frame, case_starts[point.stream]);
+        if (reached) begin
+          origin = clk_cycle;
+          where = $sformatf("after the %s stream offered the start of frame %0d",
+                            names[point.stream], point.frame);
+        end else begin
+          faults++;
+          add_note(notes, $sformatf("reset %0d: the %s stream did not offer the start of frame %0d",
+                                    k + 1, names[point.stream], point.frame));
+        end
+      end else if (point.stream >= 0) begin
+        while (!point_reached(point, case_starts) && clk_cycle < limit &&
+               !(draw_queued == draw_released && sources_empty()))
+          @(posedge clk);
+        reached = point_reached(point, case_starts);
+        if (reached) begin
+          origin = clk_cycle;
+          if (point.rows == 0)
+            where = $sformatf("after %s took the start of frame %0d", names[point.stream],
+                              point.frame);
+          else
+            where = $sformatf("after %s took %0d %s of frame %0d", names[point.stream], point.rows,
+                              point.stream == DRAW_DISPARITY ? "bytes" : "rows", point.frame);
+          if (point.mono_frame >= 0)
+            where = {where, $sformatf(" and mono %0d rows of frame %0d", point.mono_rows,
+                                      point.mono_frame)};
+        end else begin
+          faults++;
+          add_note(notes, $sformatf("reset %0d: the %s stream did not reach frame %0d, %0d rows",
+                                    k + 1, names[point.stream], point.frame, point.rows));
+        end
+      end else if (point.stream == POINT_PAIRED) begin
+        // Frame 0 has paired once both cameras have a whole row of it
+        while (!(color_starts_taken > case_starts[0] && mono_starts_taken > case_starts[1] &&
+                 disp_starts_taken > case_starts[2] &&
+                 (color_frame_rows > 0 || color_starts_taken > case_starts[0] + 1) &&
+                 (mono_frame_rows > 0 || mono_starts_taken > case_starts[1] + 1)) &&
+             clk_cycle < limit)
+          @(posedge clk);
+        repeat (50) @(posedge clk);
+        origin = clk_cycle;
+        where = "after frame 0 paired";
+      end else begin
+        where = "after the streams went on";
+      end
+      reset_cycle = clk_cycle + point.delay;
+      while (clk_cycle < reset_cycle && clk_cycle < limit &&
+             !(draw_queued == draw_released && sources_empty()) &&
+             !(point.stream == POINT_BEFORE_PAIRING && color_starts_taken > reset_starts[0] &&
+               mono_starts_taken > reset_starts[1]) &&
+             !(point.refused && starts_taken(point.stream) - case_starts[point.stream] > point.frame))
+        @(posedge clk);
+      if (point.refused && reached &&
+          starts_taken(point.stream) - case_starts[point.stream] > point.frame) begin
+        start_taken = 1;
+        faults++;
+        add_note(notes, {$sformatf("reset %0d: the %s port took the start of frame %0d ", k + 1,
+                                   names[point.stream], point.frame),
+                         $sformatf("%0d cycles after it was offered, with color in frame %0d after %0d rows",
+                                   clk_cycle - origin, int'(color_starts_taken - case_starts[0]) - 1,
+                                   color_frame_rows)});
+      end
+
+      // rst_n; without hold the sources go on at full rate
+      wait_fraction(clk_period_ns);
+      rst_n = 1'b0;
+      sources_hold = hold;
+      draw_pausing = 0;
+      luma_ignore = 1;
+      if (k == 0)
+        out_before = int'(frames_checked - frames_before);
+      scoreboard_flush();
+      configs_reset();
+      reset_cycle = clk_cycle;
+      if (!hold) begin
+        draw_full_rate(count);
+        luma_unknown_allowed = 1;
+      end
+      #(clk_period_ns * real'(reset_clk_cycles));
+      rst_n = 1'b1;
+
+      // The ports are shut from three edges after rst_n fell, so these are the
+      // positions at the reset
+      reset_starts = '{color_starts_taken, mono_starts_taken, disp_starts_taken};
+      foreach (frame[s]) begin
+        frame[s] = int'(reset_starts[s] - case_starts[s]) - 1;
+        rows[s] = rows_taken(s);
+      end
+      must_first = frame[0];
+      foreach (frame[s])
+        if (frame[s] > must_first)
+          must_first = frame[s];
+      foreach (frame[s])
+        if (frame[s] == must_first)
+          began.push_back(names[s]);
       foreach (began[i])
         leaders = {leaders, i == 0 ? "" : i + 1 == began.size() ? " and " : ", ", began[i]};
+      must_first++;
+      if (point.stand && reached && !point.refused &&
+          (frame[point.stream] != point.frame || rows[point.stream] != point.rows)) begin
+        faults++;
+        add_note(notes, $sformatf("reset %0d: the %s stream had gone past the point", k + 1,
+                                  names[point.stream]));
+      end
+      if (point.refused && reached && !start_taken && frame[point.stream] != point.frame - 1) begin
+        faults++;
+        add_note(notes, $sformatf("reset %0d: the %s port took the start of frame %0d before it shut",
+                                  k + 1, names[point.stream], point.frame));
+      end
+      resets = {resets,
+                $sformatf("rst_n %0d falls %0d cycles %s ", k + 1, reset_cycle - origin, where),
+                $sformatf("with color in frame %0d after %0d rows, ", frame[0], rows[0]),
+                $sformatf("mono in frame %0d after %0d rows, ", frame[1], rows[1]),
+                $sformatf("disparity in frame %0d after %0d bytes, ", frame[2], rows[2]),
+                $sformatf("frame %0d begun by %s; ", must_first - 1, leaders)};
+      capture_start();
+
+      // Configuration again, then every stream at full rate
+      wait_clk_open();
+      load_config_idle(settings);
+      if (!hold) begin
+        foreach (frame[s])
+          if (int'(commit_starts[s] - case_starts[s]) > must_first)
+            must_first = int'(commit_starts[s] - case_starts[s]);
+        resets = {resets, $sformatf("COMMIT acknowledged after the starts of frames %0d, %0d, %0d; ",
+                                    commit_starts[0] - case_starts[0] - 1,
+                                    commit_starts[1] - case_starts[1] - 1,
+                                    commit_starts[2] - case_starts[2] - 1)};
+      end
+      draw_full_rate(count);
+      sources_hold = 0;
     end
-    must_first++;
-    if (height < 2)
-      outside = "frames of one output row";
-    else if (disp_frame > color_frame && height < 8 / groups_of(stripe) + 3)
-      outside = $sformatf("the disparity stream had begun frame %0d before color, H below %0d",
-                          disp_frame, 8 / groups_of(stripe) + 3);
-    judged = outside == "";
+    if (must_first >= int'(count)) begin
+      faults++;
+      add_note(notes, "no frame is left to judge");
+    end
 
-    // Configuration again, then every stream at full rate
-    wait_clk_open();
-    load_config_idle(settings);
-    draw_released = '{count, count, count};
-    capture_start();
-    color_gap_percent = 0;
-    mono_paced = 0;
-    disp_paced = 0;
-    sources_hold = 0;
-
-    // Rows after the reset, with tuser and tlast checked beat by beat. The
-    // wait ends once the inputs are in, the rows due are out, and no beat has
-    // come for longer than a frame start takes.
-    limit = clk_cycle + longint'(int'(count) - must_first + 1) * frame_cycles(stripe, height) + 5000;
+    // Rows after the last reset. The wait ends once the inputs are in, the rows
+    // due are out, and no beat has come for longer than a frame start takes.
+    // Without hold, frames begun before COMMIT may run at the reset width.
+    limit = clk_cycle + longint'(int'(count) - must_first + 1) * frame_cycles(stripe, height) +
+            5000;
+    if (!hold) begin
+      limit += longint'(must_first - out_before + 1) * frame_cycles(MAX_STRIPE, height);
+      status_allowed |= STRIPE_CHANGE_BITS;
+    end
+    if (watchdog_cycles < limit + 50000)
+      watchdog_cycles = limit + 50000;
     while (clk_cycle < limit && settle < settle_cycles) begin
       @(posedge clk);
       settle++;
-      if (luma_tvalid === 1'b1 && luma_tready === 1'b1) begin
-        if (luma_tuser === 1'b1 && beat != 0)
-          faults++;
-        if ((luma_tlast === 1'b1) != (beat == beats_per_row - 1))
-          faults++;
-        beat = luma_tlast === 1'b1 ? 0 : beat + 1;
+      if (luma_tvalid === 1'b1 && luma_tready === 1'b1)
         settle = 0;
-      end
       if (draw_feeders > 0 || !sources_empty() ||
           captured_rows.size() < (int'(count) - must_first) * int'(height))
         settle = 0;
     end
     capture_luma = 0;
-    if (faults > 0)
-      add_note(notes, $sformatf("%0d luma beats with tuser or tlast out of place", faults));
     if (!sources_empty()) begin
       faults++;
       add_note(notes, $sformatf("inputs not taken (color %0d, mono %0d, disparity %0d beats left)",
@@ -2809,7 +3043,7 @@ module nlm_top_tb;
     end
     begin
       string frame_notes;
-      int frame_faults = judge_after_reset(frames, settings, out_before, must_first, loose_allowed,
+      int frame_faults = judge_after_reset(frames, settings, out_before, must_first, loose,
                                            frame_notes, out);
       faults += frame_faults;
       if (frame_faults > 0)
@@ -2818,7 +3052,7 @@ module nlm_top_tb;
 
     // STATUS may show a stray start or a dropped frame and dropped data
     reg_read_word(ADDR_STATUS, status);
-    if ((status & ~((1 << STATUS_ABANDONED) | (1 << STATUS_DROPPED))) != 0) begin
+    if ((status & ~status_allowed) != 0) begin
       faults++;
       add_note(notes, $sformatf("STATUS 0x%02h", status));
     end
@@ -2826,52 +3060,98 @@ module nlm_top_tb;
       reg_write_word(ADDR_STATUS, status);
 
     passed = faults == 0 && errors == errors_before;
-    $display("%s", {$sformatf("%s: S=%0d H=%0d, %s; rst_n falls %0d cycles %s ", name, stripe,
-                              height, pacing, reset_cycle - origin, point),
-                    $sformatf("with color in frame %0d after %0d rows, mono in frame %0d after %0d rows, ",
-                              color_frame, color_rows, mono_frame, mono_rows),
-                    $sformatf("disparity in frame %0d after %0d bytes, %0d frames out, ", disp_frame,
-                              disp_bytes, out_before),
-                    $sformatf("frame %0d begun by %s; ", must_first - 1, leaders),
-                    $sformatf("frames %0d to %0d must be exact, out after the reset:%s, STATUS 0x%02h; ",
-                              must_first, count - 1, out, status),
-                    judged ? (passed ? "pass" : "FAIL") :
-                    $sformatf("outside the rule's conditions (%s), not judged, %s", outside,
-                              passed ? "would pass" : "would fail")});
+    $display("%s", {$sformatf("%s: S=%0d H=%0d, %s, sources %s; ", name, stripe, height, pacing,
+                              hold ? "hold through the reset" : "go on through the reset"),
+                    resets,
+                    $sformatf("frames %0d to %0d must be exact, out after the reset:%s, STATUS 0x%02h; %s",
+                              must_first, count - 1, out, status, passed ? "pass" : "FAIL")});
     if (faults > 0) begin
       $display("%s: %s", name, notes);
       report_sources(frames, settings);
-      if (judged)
-        fail($sformatf("%s: %s", name, notes));
+      fail($sformatf("%s: %s", name, notes));
     end
 
+    luma_unknown_allowed = 0;
     draw_feeding = 0;
     while (draw_feeders > 0)
       @(posedge clk);
   endtask
 
-  // The disparity stream begins frame 2 while color and mono wait at the end
-  // of frame 1, and rst_n falls just after that start. Frame 2 gives no row and
-  // frames 3 to 5 must be exact.
+  // Color and mono wait at the end of frame 1 while the disparity stream
+  // offers the start of frame 2, which its port must not take before color
+  // completes row 10 of frame 2. rst_n falls four output rows later, with the
+  // byte still on the port, and frames 2 to 5 must be exact. Frame 1's last
+  // disparities leave the FIFO well within those rows, so a port that took
+  // the start as soon as it had room would be caught.
   task automatic reset_after_disparity_start();
-    bit judged;
+    int unsigned stripe = 128;
     bit passed;
-    reset_at_point("rst_n after the disparity's frame start at S=128, H=4", 128, 4, 6, '{2, 2, 6},
-                   '{0, 0, 0}, '{0, 0, 0}, 0, DRAW_DISPARITY, 2, 0, judged, passed);
-    if (!judged)
-      fail("rst_n after the disparity's frame start: the case fell outside the rule's conditions");
+    reset_at_point($sformatf("rst_n with the disparity's frame start waiting at S=%0d, H=4", stripe),
+                   stripe, 4, 6, '{2, 2, 6}, '{0, 0, 0}, '{0, 0, 0},
+                   point_refused(DRAW_DISPARITY, 2, 4 * 14 * groups_of(stripe)), no_point(), 1,
+                   LOOSE_NONE, passed);
   endtask
 
   // Mono begins frame 2 while color waits at the end of frame 1, and rst_n
   // falls just after that start. Color's first start after the reset is stray,
   // frame 2 gives no row and frames 3 to 5 must be exact.
   task automatic reset_after_mono_start();
-    bit judged;
     bit passed;
     reset_at_point("rst_n after mono's frame start at S=148, H=6", 148, 6, 6, '{2, 6, 6},
-                   '{0, 0, 0}, '{0, 0, 0}, 0, DRAW_MONO, 2, 0, judged, passed);
-    if (!judged)
-      fail("rst_n after mono's frame start: the case fell outside the rule's conditions");
+                   '{0, 0, 0}, '{0, 0, 0}, point_at(DRAW_MONO, 2, 0, 0, 0), no_point(), 1,
+                   LOOSE_NONE, passed);
+  endtask
+
+  // Frames of two output rows, color and mono paced, the disparity stream at
+  // full rate. Frame 2's first output row starts once mono has sent 11 rows of
+  // it, and the disparity port then takes the rest of frame 2 and frame 3's
+  // first byte, while color has sent all of frame 2 and waits for a buffer.
+  // rst_n falls half an output row (7 cycles a group) after mono's 11th row.
+  // Frame 3 may be lost, and frames 4 on must be exact.
+  task automatic reset_disparity_ahead(int unsigned stripe);
+    reset_point_t point = point_at(DRAW_COLOR, 2, 12, 7 * groups_of(stripe), 1);
+    bit passed;
+    point.mono_frame = 2;
+    point.mono_rows = 11;
+    reset_at_point($sformatf("rst_n with the disparity stream ahead at S=%0d, H=2", stripe), stripe,
+                   2, 8, '{8, 8, 8}, '{1, 1, 0}, '{0, 0, 0}, point, no_point(), 1, LOOSE_EXACT,
+                   passed);
+  endtask
+
+  // Frames of one output row at full rate. Color writes row 0 of frame 3
+  // beside frame 2's only output row, which starts once mono has sent all of
+  // frame 2, and the disparity port takes frame 3's first byte while that row
+  // runs. rst_n falls 12 cycles a group after mono's last row, near the end of
+  // the output row, with color still at one row of frame 3. Frame 3 may be lost,
+  // and frames 4 on must be exact.
+  task automatic reset_in_one_row_frames(int unsigned stripe);
+    reset_point_t point = point_at(DRAW_COLOR, 3, 1, 12 * groups_of(stripe), 1);
+    bit passed;
+    point.mono_frame = 2;
+    point.mono_rows = 11;
+    reset_at_point($sformatf("rst_n in frames of one row at S=%0d", stripe), stripe, 1, 7,
+                   '{7, 7, 7}, '{0, 0, 0}, '{0, 0, 0}, point, no_point(), 1, LOOSE_EXACT, passed);
+  endtask
+
+  // Two resets before the first pairing, at full rate. The first falls just
+  // after color's first beat of frame 3, the streams go on, and the second
+  // falls with 6 color rows of frame 3 left. Frames 4 on must be exact.
+  task automatic reset_twice_before_pairing();
+    bit passed;
+    reset_at_point("rst_n twice before the first pairing at S=96, H=20", 96, 20, 7, '{7, 7, 7},
+                   '{0, 0, 0}, '{0, 0, 0}, point_at(DRAW_COLOR, 3, 0, 0, 1),
+                   point_at(DRAW_COLOR, 3, 24, 0, 1), 1, LOOSE_EXACT, passed);
+  endtask
+
+  // Sources that go on at full rate through rst_n and through the writes of
+  // the same configuration and COMMIT. rst_n falls with 10 color rows of frame
+  // 3 left. Frames begun before COMMIT was acknowledged are not judged, and
+  // every later one must be exact.
+  task automatic reset_with_sources_going_on();
+    bit passed;
+    reset_at_point("rst_n with the sources going on at S=80, H=15", 80, 15, 10, '{10, 10, 10},
+                   '{0, 0, 0}, '{0, 0, 0}, point_at(DRAW_COLOR, 3, 15, 0, 1), no_point(), 0,
+                   LOOSE_ANY, passed);
   endtask
 
   // Draws of rst_n at a random cycle of random traffic, +reset_draws of them
@@ -2879,20 +3159,21 @@ module nlm_top_tb;
 
   task automatic reset_draws();
     int unsigned draws = RESET_DRAWS;
+    int unsigned judged = 0;
+    int unsigned failed = 0;
     void'($value$plusargs("reset_draws=%d", draws));
-    draws_judged = 0;
-    draws_judged_failed = 0;
-    draws_outside = 0;
-    draws_outside_failed = 0;
     for (int draw = 0; draw < int'(draws); draw++) begin
       int unsigned stripe = $urandom_range(0, 9) == 0 ? 8 : 4 * $urandom_range(4, 100);
       int unsigned height;
+      int unsigned count = 5;
       bit paced[3];
       int unsigned pauses[3] = '{0, 0, 0};
       int unsigned pause = 200 + 28 * groups_of(stripe);
       longint unsigned delay;
-      int trigger_stream;
-      bit judged;
+      longint unsigned full_frame;
+      reset_point_t first;
+      reset_point_t second = no_point();
+      bit hold = 1;
       bit passed;
 
       case ($urandom_range(0, 15))
@@ -2913,32 +3194,41 @@ module nlm_top_tb;
         if (pauses[s] > 0)
           paced[s] = 0;
 
-      // Three frames before the reset and two more after it. In every other
+      // Three frames before the reset and two or more after it. In every other
       // draw rst_n falls shortly after one stream's start of frame 1 or 2,
       // because that is where the streams stand in a different order.
       if ($urandom_range(0, 1) == 0) begin
-        trigger_stream = -1;
         delay = 5 * draw_frame_cycles(stripe, height, paced[0] | paced[1] | paced[2],
                                       pauses[0] + pauses[1] + pauses[2] > 0 ? pause : 0) / 2;
+        first = point_at(POINT_PAIRED, 0, 0, $urandom_range(0, int'(delay)), 0);
       end else begin
-        trigger_stream = $urandom_range(0, 2);
         delay = pause + 2 * beats_of(mono_pixels(stripe));
+        first = point_at($urandom_range(0, 2), $urandom_range(1, 2), 0,
+                         $urandom_range(0, int'(delay)), 0);
       end
-      reset_at_point($sformatf("reset draw %0d", draw), stripe, height, 5, '{3, 3, 3}, paced, pauses,
-                     $urandom_range(0, int'(delay)), trigger_stream, $urandom_range(1, 2), 1, judged,
-                     passed);
-      if (judged) begin
-        draws_judged++;
-        draws_judged_failed += !passed;
-      end else begin
-        draws_outside++;
-        draws_outside_failed += !passed;
-      end
+
+      // One draw in six resets again before the first pairing. In another the
+      // sources go on through the reset and the configuration, with enough
+      // frames that some begin after COMMIT.
+      full_frame = draw_frame_cycles(stripe, height, 0, 0);
+      case ($urandom_range(0, 5))
+        0: begin
+          second = point_at(POINT_BEFORE_PAIRING, 0, 0, $urandom_range(0, 2 * int'(full_frame)), 0);
+          count = 6;
+        end
+        1: begin
+          hold = 0;
+          count = 6 + int'(RESET_COMMIT_CYCLES / full_frame);
+        end
+        default: ;
+      endcase
+
+      reset_at_point($sformatf("reset draw %0d", draw), stripe, height, count, '{3, 3, 3}, paced,
+                     pauses, first, second, hold, hold ? LOOSE_EXACT : LOOSE_ANY, passed);
+      judged++;
+      failed += !passed;
     end
-    $display("%s", {$sformatf("reset draws: %0d judged, %0d of them failed; ", draws_judged,
-                              draws_judged_failed),
-                    $sformatf("%0d outside the rule's conditions, %0d of them would fail", draws_outside,
-                              draws_outside_failed)});
+    $display("reset draws: %0d judged, %0d failed", judged, failed);
 
     // Clean state for whatever follows
     clk_reset(reset_clk_cycles);
@@ -2994,8 +3284,10 @@ module nlm_top_tb;
     disp_gap_percent = 0;
     color_rows_sent = 0;
     sources_hold = 0;
+    color_paced = 0;
     mono_paced = 0;
     disp_paced = 0;
+    color_idle_left = 0;
     mono_idle_left = 0;
     disp_idle_left = 0;
     color_starts_taken = 0;
@@ -3009,6 +3301,7 @@ module nlm_top_tb;
     reg_pin_samples = '1;
     clk_closed = 0;
     reg_closed = 0;
+    luma_unknown_allowed = 0;
     reg_requests = 0;
     reg_acks = 0;
     reg_req_seen = 0;
