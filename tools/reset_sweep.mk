@@ -23,10 +23,13 @@ reset-sweep:
 	@status=0; \
 	$(MAKE) --no-print-directory -f $(RESET_SWEEP_MAKEFILE) -k -O -j $(words $(RESET_SWEEP_SEEDS)) \
 	    $(RESET_SWEEP_TARGETS) || status=1; \
-	cat $(addsuffix /draws.txt,$(addprefix $(RESET_SWEEP_DIR)/seed,$(RESET_SWEEP_SEEDS))) 2>/dev/null | awk \
-	    '{ judged += $$3; failed += $$5; outside += $$9; worse += $$14 } \
-	     END { printf "reset-sweep: %d draws judged, %d failed; %d outside the rule'\''s conditions, %d of them would fail\n", \
-	           judged, failed, outside, worse }'; \
+	cat $(addsuffix /draws.txt,$(addprefix $(RESET_SWEEP_DIR)/seed,$(RESET_SWEEP_SEEDS))) 2>/dev/null | \
+	awk -v seeds=$(words $(RESET_SWEEP_SEEDS)) \
+	    '/^reset draws: [0-9]+ judged, [0-9]+ failed$$/ { judged += $$3; failed += $$5; counts++; next } \
+	     { unread++ } \
+	     END { printf "reset-sweep: %d draws judged, %d failed, counts from %d of %d seeds\n", judged, failed, counts, seeds; \
+	           if (unread > 0) printf "reset-sweep: %d lines of draws.txt not read\n", unread; \
+	           if (judged == 0 || failed > 0 || unread > 0 || counts != seeds) exit 1 }' || status=1; \
 	if [ $$status != 0 ]; then echo "reset-sweep: FAIL (seeds $(RESET_SWEEP_SEEDS), $(RESET_SWEEP_DRAWS) draws each)"; exit 1; fi; \
 	echo "reset-sweep: pass (seeds $(RESET_SWEEP_SEEDS), $(RESET_SWEEP_DRAWS) draws each)"
 
@@ -40,7 +43,7 @@ $(RESET_SWEEP_TARGETS): reset-sweep-%:
 	    $(POPPY) sim -f files.f --top $(RESET_SWEEP_TOP) --seed 1 --threads $(RESET_SWEEP_THREADS) \
 	    --build-threads $(RESET_SWEEP_THREADS) $(RESET_SWEEP_PLUSARGS) +seed=$* +reset_draws=$(RESET_SWEEP_DRAWS) \
 	    > simulation.log 2> simulator.err; echo $$? > status
-	@cd $(RESET_SWEEP_DIR)/seed$* && grep -E '^(reset draw|rst_n after the disparity|ERROR|BENCH)' simulation.log; \
+	@cd $(RESET_SWEEP_DIR)/seed$* && grep -E '^(reset draw|rst_n with the disparity|ERROR|BENCH)' simulation.log; \
 	    grep '^reset draws:' simulation.log > draws.txt; cat runtime.txt 2>/dev/null; \
 	    status=$$(cat status); last=$$(grep -v '^ *$$' simulation.log | tail -1); \
 	    if [ "$$status" != 0 ]; then cat simulator.err; echo "reset-sweep-$*: FAIL (the simulator exited $$status, see $(RESET_SWEEP_DIR)/seed$*/simulation.log)"; exit 1; fi; \
