@@ -213,7 +213,10 @@ module nlm_start_gate (
 
   // disparity rows behind color
   // The lag is color's completed rows less the disparity stream's in the disparity stream's frame.
-  // A disparity row end still in the input register is taken off before the lag is compared.
+  // A disparity row end still in the input register is taken off before the lag is compared. A
+  // running row that waits for bytes with the FIFO empty takes them whatever the lag: this happens
+  // only when the active stripe width is wider than the stream's, before a COMMIT after a reset,
+  // and the row would else wait for color rows that its own buffers keep out.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       color_ahead_q <= 1'b0;
@@ -247,7 +250,7 @@ module nlm_start_gate (
       color_allow_first = 1'b1;
       color_allow_last = couple | !start_row | !start_needed;
       disp_allow_first = free_start | couple;
-      disp_allow_last = color_ahead_q | (lag_now >= WINDOW_LAG);
+      disp_allow_last = color_ahead_q | (lag_now >= WINDOW_LAG) | (disparity_wanted & disp_empty);
     end
   end
 
