@@ -132,6 +132,8 @@ module nlm_stream_slave #(
   if (ROW_LIMIT > 0) begin : g_row_limit
     logic       between_q;
     logic [2:0] queued_rows_q;
+    logic [2:0] queued_kept;
+    logic [2:0] queued_opened;
     logic       opens;
     logic [4:0] open_rows;
     logic       full_now;
@@ -141,6 +143,9 @@ module nlm_stream_slave #(
     assign open_rows = 5'(rows_held) + 5'(queued_rows_q);
     assign full_now = open_rows >= 5'(ROW_LIMIT);
     assign full_if_opened = open_rows >= 5'(ROW_LIMIT - 1);
+    // Both counts are formed before the port's bits choose one.
+    assign queued_kept = queued_rows_q - 3'(row_started);
+    assign queued_opened = queued_kept + 3'd1;
     assign row_hold_next = transfer ? port_data[LAST_BIT] & (opens ? full_if_opened : full_now)
                                     : between_q & full_now;
 
@@ -152,7 +157,7 @@ module nlm_stream_slave #(
         if (transfer) begin
           between_q <= port_data[LAST_BIT];
         end
-        queued_rows_q <= queued_rows_q + 3'(opens) - 3'(row_started);
+        queued_rows_q <= opens ? queued_opened : queued_kept;
       end
     end
   end else begin : g_no_row_limit
