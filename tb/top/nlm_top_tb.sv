@@ -353,6 +353,59 @@ module nlm_top_tb;
       disp_frame_bytes <= (disp_tuser === 1'b1 ? 0 : disp_frame_bytes) + 1;
   end
 
+  // Disparity starts against the color beat that completes row 10
+  logic disp_start_taken;
+  logic row_ten_end_taken;
+  logic row_ten_end_waiting;
+  int unsigned starts_coupled;
+  int unsigned starts_alone;
+  int unsigned row_ten_ends_alone;
+  int unsigned row_ten_end_waits;
+
+  assign disp_start_taken = disp_tvalid === 1'b1 && disp_tready === 1'b1 && disp_tuser === 1'b1;
+  assign row_ten_end_taken = color_tvalid === 1'b1 && color_tready === 1'b1 && color_tuser !== 1'b1 &&
+                             color_tlast === 1'b1 && color_frame_rows == 10;
+  assign row_ten_end_waiting = color_tvalid === 1'b1 && color_tready !== 1'b1 && color_tuser !== 1'b1 &&
+                               color_tlast === 1'b1 && color_frame_rows == 10;
+
+  always @(posedge clk) begin
+    if (disp_start_taken && row_ten_end_taken)
+      starts_coupled <= starts_coupled + 1;
+    else if (disp_start_taken)
+      starts_alone <= starts_alone + 1;
+    else if (row_ten_end_taken)
+      row_ten_ends_alone <= row_ten_ends_alone + 1;
+    if (row_ten_end_waiting && !clk_closed)
+      row_ten_end_waits <= row_ten_end_waits + 1;
+  end
+
+  typedef struct {
+    int unsigned coupled;
+    int unsigned alone;
+    int unsigned color_alone;
+    int unsigned waits;
+  } pairing_t;
+
+  function automatic pairing_t pairing_mark();
+    pairing_t mark;
+    mark.coupled = starts_coupled;
+    mark.alone = starts_alone;
+    mark.color_alone = row_ten_ends_alone;
+    mark.waits = row_ten_end_waits;
+    return mark;
+  endfunction
+
+  // Frame starts since the mark, coupled or alone on either port
+  function automatic void pairing_expect(pairing_t mark, int unsigned coupled, int unsigned alone,
+                                         int unsigned color_alone, string what);
+    pairing_t now = pairing_mark();
+    if (now.coupled - mark.coupled != coupled || now.alone - mark.alone != alone ||
+        now.color_alone - mark.color_alone != color_alone)
+      fail($sformatf("%s: %0d disparity starts taken with the color beat that completes row 10, %0d disparity starts and %0d such color beats taken alone, %0d, %0d and %0d expected",
+                     what, now.coupled - mark.coupled, now.alone - mark.alone,
+                     now.color_alone - mark.color_alone, coupled, alone, color_alone));
+  endfunction
+
   function automatic bit sources_empty();
     return color_queue.size() == 0 && mono_queue.size() == 0 && disp_queue.size() == 0 &&
            color_tvalid !== 1'b1 && mono_tvalid !== 1'b1 && disp_tvalid !== 1'b1;
@@ -1133,10 +1186,12 @@ module nlm_top_tb;
     longint unsigned frame_rows[$];
     longint unsigned rows_before;
     bit taken;
+    pairing_t mark;
     settings.randomize_weights();
     settings.stripe = stripe;
     load_config_idle(settings);
     rows_before = color_rows_sent;
+    mark = pairing_mark();
     for (int f = 0; f < int'(count); f++) begin
       int unsigned rows = $urandom_range(1, 4);
       frame_rows.push_back(rows_before);
@@ -1149,6 +1204,7 @@ module nlm_top_tb;
       fail("COMMIT still waiting after the next frame has started");
     commit_traffic(stripe, frame_rows);
     wait_done(budget + 5000, $sformatf("frames at S=%0d", stripe));
+    pairing_expect(mark, count, 0, 0, $sformatf("frame starts at S=%0d", stripe));
   endtask
 
   // A write while COMMIT waits clears it; the next frame keeps the old set
@@ -1301,6 +1357,8 @@ module nlm_top_tb;
   task automatic test_edges();
     nlm_config settings = new();
     nlm_frame frame;
+    pairing_t mark;
+    longint unsigned budget = 0;
     watchdog_cycles = clk_cycle + 300000;
 
     // Smallest stripe, written below the limit
@@ -1308,9 +1366,19 @@ module nlm_top_tb;
     settings.stripe = 4;
     load_config_idle(settings);
     reg_expect(ADDR_STRIPE, 4, "STRIPE below the limit");
+    mark = pairing_mark();
     send_frame(new_frame(8, 6, "S8"));
     wait_done(frame_cycles(8, 6), "S=8");
     $display("rate at S=8: %0.1f Mpixel/s", row_rate(8, 6));
+
+    // Frame starts back to back at S=8
+    for (int f = 0; f < 3; f++) begin
+      int unsigned rows = $urandom_range(1, 2);
+      send_frame(new_frame(8, rows, $sformatf("S8 back to back %0d", f)));
+      budget += frame_cycles(8, rows);
+    end
+    wait_done(budget, "S=8 back to back");
+    pairing_expect(mark, 4, 0, 0, "frame starts at S=8");
 
     // Largest stripe with the largest disparity: its half group reads past the buffer
     settings.randomize_weights();
@@ -1319,8 +1387,10 @@ module nlm_top_tb;
     frame = new_frame(MAX_STRIPE, 2, "S1460 d63", 63);
     foreach (frame.disparity[r, g])
       frame.disparity[r][g] = ($urandom_range(0, 1) != 0) ? 63 : $urandom_range(63, 255);
+    mark = pairing_mark();
     send_frame(frame);
     wait_done(frame_cycles(MAX_STRIPE, 2), "S=1460");
+    pairing_expect(mark, 1, 0, 0, "frame start at S=1460");
     $display("rate at S=1460: %0.1f Mpixel/s", real'(MAX_STRIPE) * 1000.0 /
              (real'(row_first_cycles[1] - row_first_cycles[0]) * clk_period_ns));
     status_expect(0, STRIPE_CHANGE_BITS, "after stripe edges");
@@ -1516,6 +1586,12 @@ module nlm_top_tb;
     beat_t disparity[$];
     bit slow_color = 0;
     longint unsigned rows_before = color_rows_sent;
+    longint unsigned mono_starts_before = mono_starts_taken;
+    int color_split = -1;
+    int mono_split = -1;
+    int coupled_expected = -1;
+    int alone_expected = 0;
+    pairing_t mark = pairing_mark();
 
     image_beats(frame.color, 0, frame.color.size(), 1, color);
     image_beats(frame.mono, 0, frame.mono.size(), 1, mono);
@@ -1610,6 +1686,35 @@ module nlm_top_tb;
         color[start - 3].last = 1'b1;
         frame.spoil_input_row(12);
       end
+      "one-beat color rows 9 and 10": begin
+        // Color pauses before row 9 until mono has completed row 9, so the two one-beat rows
+        // meet an empty FIFO and row 10 must still wait for the disparity start.
+        int start = row_start(color, 9);
+        int length = row_start(color, 10) - start;
+        for (int i = start + 2 * length - 1; i > start + length; i--)
+          color.delete(i);
+        for (int i = start + length - 1; i > start; i--)
+          color.delete(i);
+        color[start].last = 1'b1;
+        color[start + 1].last = 1'b1;
+        frame.spoil_input_row(10);
+        color_split = start;
+        coupled_expected = 2;
+      end
+      "short color row 10 behind a full FIFO": begin
+        // Row 10 keeps four beats and mono stops after row 8, so the first three fill the
+        // color FIFO and the last waits on the port with tready low.
+        int start = row_start(color, 10);
+        int length = row_start(color, 11) - start;
+        for (int i = start + length - 1; i > start + 3; i--)
+          color.delete(i);
+        color[start + 3].last = 1'b1;
+        frame.spoil_input_row(10);
+        color_split = start + 3;
+        mono_split = row_start(mono, 9);
+        coupled_expected = 1;
+        alone_expected = 1;
+      end
       "stray tuser": begin
         // A tuser in the middle of row 6
         color[row_start(color, 6) + 2].user = 1'b1;
@@ -1618,13 +1723,41 @@ module nlm_top_tb;
       default: fail({"bench: unknown case ", name});
     endcase
 
-    foreach (color[i])
+    if (color_split < 0)
+      color_split = color.size();
+    if (mono_split < 0)
+      mono_split = mono.size();
+    for (int i = 0; i < color_split; i++)
       color_queue.push_back(color[i]);
-    foreach (mono[i])
+    for (int i = 0; i < mono_split; i++)
       mono_queue.push_back(mono[i]);
     foreach (disparity[i])
       disp_queue.push_back(disparity[i]);
     expect_frame(frame);
+
+    // held rows
+    if (color_split < color.size()) begin
+      longint unsigned limit = clk_cycle + frame_cycles(stripe, rows);
+      bit ready = 0;
+      while (!ready && clk_cycle < limit) begin
+        @(posedge clk);
+        if (mono_split < mono.size())
+          ready = color_queue.size() == 0 && color_tvalid !== 1'b1 && color_tready === 1'b0;
+        else
+          ready = mono_starts_taken > mono_starts_before && mono_frame_rows >= 10 &&
+                  color_queue.size() == 0 && color_tvalid !== 1'b1 && color_tready === 1'b1;
+      end
+      if (!ready)
+        fail($sformatf("%s: color port not %s before the held rows", name,
+                       mono_split < mono.size() ? "backed up" : "open"));
+      repeat (30) @(posedge clk);
+      for (int i = color_split; i < color.size(); i++)
+        color_queue.push_back(color[i]);
+      repeat (20) @(posedge clk);
+      for (int i = mono_split; i < mono.size(); i++)
+        mono_queue.push_back(mono[i]);
+    end
+
     send_frame(good);
     if (slow_color) begin
       int unsigned gaps = color_gap_percent;
@@ -1635,6 +1768,10 @@ module nlm_top_tb;
     end
     wait_done(frame_cycles(stripe, rows) + frame_cycles(stripe, 2) + 5000, name);
     status_expect(required, 6'h3F, name);
+    if (coupled_expected >= 0)
+      pairing_expect(mark, coupled_expected, alone_expected, alone_expected, name);
+    if (mono_split < mono.size() && row_ten_end_waits == mark.waits)
+      fail($sformatf("%s: the last beat of color row 10 never waited with tready low", name));
   endtask
 
   // A case that fails is followed by a reset, so that each case is judged alone
@@ -1676,6 +1813,8 @@ module nlm_top_tb;
     malformed_alone("disparity three rows short", settings, 1 << STATUS_ABANDONED);
     malformed_alone("disparity tlast misplaced", settings, 1 << STATUS_DISPARITY_LENGTH);
     malformed_alone("short color row", settings, 1 << STATUS_SHORT_ROW);
+    malformed_alone("one-beat color rows 9 and 10", settings, 1 << STATUS_SHORT_ROW);
+    malformed_alone("short color row 10 behind a full FIFO", settings, 1 << STATUS_SHORT_ROW);
     malformed_alone("stray tuser", settings, 0);
     two_beat_mono_row(settings);
     runt_frames(settings);
