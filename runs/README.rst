@@ -783,3 +783,25 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
      - 0
      - 39,473
      - 7,084
+   * - `Release 1.7 <release_1_7.rst>`_, clean build of 2d3f6b8
+     - tile
+     - 2d3f6b8
+     - SIGNOFF PASS, goal met (17.234 mW, IR 0.33%), the layout of release 1.6; leakage over 1.3's (pending)
+     - +11.1
+     - 0
+     - +8.6 (FF)
+     - 32 (the global router's congestion count)
+     - 0
+     - 23,594
+     - 3,551
+   * - `Release 1.7 <release_1_7.rst>`_, clean build of 2d3f6b8
+     - top
+     - 2d3f6b8
+     - SIGNOFF PASS, goal met (201.36 mW, IR 1.28% VDD, 1.46% VSS), start gate for the pairing after a clk reset
+     - +34.1
+     - 0
+     - +6.1 (FF)
+     - 28 (the global router's congestion count)
+     - 0
+     - 39,456
+     - 7,065
