@@ -43,11 +43,14 @@ module nlm_start_gate (
 );
 
   localparam logic [3:0] START_ROW = 4'd10;
+  localparam logic [3:0] OWED_TAKE_ROWS = 4'd10;
   localparam logic signed [5:0] WINDOW_LAG = 6'sd11;
 
   logic       resetting_q;
   logic       behind_q;
   logic       dropping_q;
+  logic       paced_q;
+  logic [3:0] reset_rows_q;
   logic       pass_q;
   logic       couple_q;
   logic       coupled_q;
@@ -82,6 +85,8 @@ module nlm_start_gate (
   logic last_after_beat;
   logic last_after_row;
   logic peek_at_start;
+  logic take_point;
+  logic owed_couple;
 
   // beats on the ports
   // Each port's beat is seen one cycle before the other port acts on it, which keeps the port
@@ -123,19 +128,22 @@ module nlm_start_gate (
   // Both ports are peeked beat by beat. A color row and a disparity row end only together, so
   // the rows that each has left keep their difference until one stream shows a tuser. When the
   // disparity stream runs out first, its next frame is the one that color is dropping, and it is
-  // taken as owed once color shows its own tuser.
-  assign paired_rows = color_shows_last & disp_shows_last & color_room & disp_room;
+  // taken as owed, early as below or else once color shows its own tuser.
+  assign paired_rows = !behind_q & color_shows_last & disp_shows_last & color_room & disp_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resetting_q <= 1'b1;
       behind_q <= 1'b0;
       dropping_q <= 1'b0;
+      paced_q <= 1'b0;
+      reset_rows_q <= '0;
     end else if (resetting_q) begin
       if (color_first_in) begin
         resetting_q <= 1'b0;
         behind_q <= 1'b0;
         dropping_q <= 1'b0;
+        paced_q <= 1'b0;
       end else begin
         if (disp_shows_first & color_shows_row) begin
           behind_q <= 1'b1;
@@ -143,9 +151,25 @@ module nlm_start_gate (
         if (disp_first_in) begin
           dropping_q <= 1'b1;
         end
+        if (owed_couple) begin
+          paced_q <= 1'b1;
+        end
+        if (color_last_in & (reset_rows_q != 4'd15)) begin
+          reset_rows_q <= reset_rows_q + 4'd1;
+        end
       end
     end
   end
+
+  // owed start taken early
+  // Color completed at most ten rows of its frame before the reset, since the disparity stream had
+  // not begun it. So once color has completed eleven rows since the reset, it has completed row 10,
+  // and the owed start can go in as a running frame's does: with color's beat that completes a row,
+  // and its rows paced by the lag from there. Taking it with that beat leaves no cycle in which
+  // color may have ended its frame without the owed start.
+  assign take_point = behind_q & !dropping_q & (reset_rows_q >= OWED_TAKE_ROWS);
+  assign owed_couple = resetting_q & take_point & color_shows_last & color_room & disp_shows_first
+                       & disp_room & !disp_first_queued;
 
   assign reset_start_owed = resetting_q & disp_first_in;
 
@@ -200,12 +224,12 @@ module nlm_start_gate (
       coupled_q <= 1'b0;
       pass_q <= 1'b0;
     end else begin
-      couple_q <= couple;
+      couple_q <= couple | owed_couple;
       coupled_q <= couple_q;
       if (disp_first_in) begin
         pass_q <= 1'b0;
       end else if (!resetting_q & start_needed & ((color_last_taken & start_row & !couple_q)
-                                                  | (color_first_taken & (color_rows_q < START_ROW)))) begin
+                                                  | (color_first_taken & (color_rows_q <= START_ROW)))) begin
         pass_q <= 1'b1;
       end
     end
@@ -221,7 +245,7 @@ module nlm_start_gate (
     if (!rst_n) begin
       color_ahead_q <= 1'b0;
       lag_q <= '0;
-    end else if (disp_first_in & (coupled_q | !start_owed) & !resetting_q) begin
+    end else if (disp_first_in & (coupled_q | (!start_owed & !resetting_q))) begin
       color_ahead_q <= color_first_in;
       lag_q <= coupled_q ? WINDOW_LAG - 6'(disp_beat_last)
                          : 6'(color_rows_q) - 6'(disp_beat_last);
@@ -240,17 +264,21 @@ module nlm_start_gate (
   assign lag_now = lag_q - 6'(disp_last_in);
 
   // port permissions
+  // While color waits at row 10 for a start, any disparity row still open belongs to a frame that
+  // color has left, such as the rows of a disparity frame whose color frame ended before row 10.
+  // Those rows go freely, because the start that color waits for is queued behind them.
   always_comb begin
     if (resetting_q) begin
       color_allow_first = disp_shows_first & (!behind_q | dropping_q);
-      color_allow_last = paired_rows | behind_q;
-      disp_allow_first = behind_q & !dropping_q & color_shows_first & disp_room;
-      disp_allow_last = paired_rows | color_shows_first | dropping_q;
+      color_allow_last = paired_rows | (behind_q & !take_point) | owed_couple;
+      disp_allow_first = (behind_q & !dropping_q & color_shows_first & disp_room) | owed_couple;
+      disp_allow_last = paired_rows | color_shows_first | (dropping_q & (!paced_q | (lag_now >= WINDOW_LAG)));
     end else begin
       color_allow_first = 1'b1;
       color_allow_last = couple | !start_row | !start_needed;
       disp_allow_first = free_start | couple;
-      disp_allow_last = color_ahead_q | (lag_now >= WINDOW_LAG) | (disparity_wanted & disp_empty);
+      disp_allow_last = color_ahead_q | (lag_now >= WINDOW_LAG) | (disparity_wanted & disp_empty)
+                        | (start_needed & start_row);
     end
   end
 
