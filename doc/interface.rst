@@ -207,9 +207,10 @@ lost. Every frame whose first beats on all three streams transfer after the
 reset comes out exact, for every S and H. The streams may go on while software
 writes the configuration again, and a frame that begins before COMMIT runs on
 the configuration that is active when it starts. The rule behind this, and the
-few cycles in which a second reset before the first pairing can leave the
-disparity stream one frame behind, are given in the Savanna-NLM specification,
-section Pairing frame starts. Disparity bytes dropped after the reset set
+one case in which a second reset leaves the disparity stream one frame behind (a
+color frame that ends fewer than eleven rows after the first reset, with the
+second reset in color's pause after it), are given in the Savanna-NLM
+specification, section Pairing frame starts. Disparity bytes dropped after the reset set
 STATUS bit 4, and so do more than ten mono rows. A stray start sets bit 0.
 Color rows dropped there set no bit.
 

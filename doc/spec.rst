@@ -500,10 +500,14 @@ cycles, and the color port holds back the beat that the length of row 9 marks as
 the last of row 10. Each port's beat is registered before the other port acts
 on it, and when both beats are held, both ports raise ``tready`` in the same
 cycle, which costs two cycles per frame. A disparity start also goes in alone
-when a dropped frame owns it, when color's frame ended before row 10 or its row
-10 ended earlier than row 9 said, and when a running row waits for a byte with
-the disparity FIFO empty while the port holds a ``tuser``, which means that the
-disparity frame was too short.
+when a dropped frame owns it, when color's frame ended before its row 10 was
+complete (a frame of ten rows or fewer) or its row 10 ended earlier than row 9
+said, and when a running row waits for a byte with the disparity FIFO empty
+while the port holds a ``tuser``, which means that the disparity frame was too
+short. A start that goes in alone after color has begun its next frame is paced
+by that frame's rows. While color waits at row 10 for a start, every disparity
+row still open ahead of it belongs to a frame that color has left, so those rows
+go freely and the start behind them can reach the port.
 
 With these rules the places of the two streams are related at every cycle. Let
 c be the number of color rows left before color's next ``tuser`` (a row that has
@@ -525,9 +529,14 @@ reset:
 
 * If the disparity stream shows a ``tuser`` while color still shows a beat of a
   row, c was greater than t, and that disparity start belongs to the frame that
-  color is dropping. Color drops the rest of its frame freely. When color shows
-  its ``tuser``, the disparity port takes the owed start alone, and the row
-  control drops it with its frame (STATUS bit 4).
+  color is dropping. Color drops the rest of its frame freely, and the row
+  control drops the owed start with its frame (STATUS bit 4). Because the
+  disparity stream had not begun color's frame, color had completed at most ten
+  rows of it at the reset, so the eleventh color row completed since the reset is
+  row 10 or later. The owed start goes in with the color beat that completes
+  that row, and its rows follow the second rule from there, so c stays at most t
+  as in a running frame. If color's frame ends first, the owed start goes in
+  alone when color shows its ``tuser``.
 * If color shows its ``tuser`` first, or both show one at once, c was at most t.
   The disparity stream drops the rest of its frame, and its next start belongs
   to color's next frame.
@@ -544,11 +553,13 @@ As an example, take S = 96 and H = 20 (30 rows per camera, 20 disparity rows of
 beat of frame 3, while the disparity stream has 5 bytes of frame 2 left, so c =
 30 and t = 1. The first pair drops the rest of color's row 0 with the last
 disparity row of frame 2. The disparity stream then shows the start of frame 3
-while color shows row 1, so that start is owed. Color drops rows 1 to 29, the
-disparity port takes the start of frame 3 when color shows that of frame 4,
-frame 3's disparities are dropped, and frame 4 pairs on all three streams. A
-second reset while color is dropping those rows, for instance with 6 of them
-left, finds c = 6 and t = 0 and leads to the same steps.
+while color shows row 1, so that start is owed. Color drops rows 1 to 9, and
+the disparity port takes the start of frame 3 with color's beat that completes
+row 10, the eleventh row since the reset. Color drops rows 11 to 29 while frame
+3's disparities follow, row j once color has completed row j + 10. Both frames
+are dropped, and frame 4 pairs on all three streams. A second reset while color
+drops those rows, for instance with 6 of them left, finds c = 6 and t at least
+6, so color shows its ``tuser`` first and frame 4 pairs as before.
 
 The disparity byte with ``tuser`` that a pairing found stays at the head until
 row 0 of the frame pops it. A frame that ends or is abandoned before its row 0
@@ -592,15 +603,19 @@ The rule has three known limits.
   has within four rows of the difference, only its start is stray, the other
   camera's next start pairs with the frame after it, and the cameras stay one
   frame apart until a reset.
-* When a ``clk`` reset finds the disparity stream behind color, the owed
-  disparity start is taken only once color shows its next ``tuser``. Taking it
-  earlier would put both streams in one frame with c greater than t, which a
-  later reset would read as the disparity stream being behind. A second ``clk``
-  reset that falls after color's last beat of the dropped frame and before the
-  owed start is taken (two cycles at full rate, longer if color pauses between
-  frames) finds both streams at a frame start with c = t = 0. That is also the
-  place of two streams in step, so the disparity stream then stays one frame
-  behind until a later reset falls elsewhere.
+* When a ``clk`` reset finds the disparity stream behind color and color's
+  frame ends fewer than eleven rows after the reset, the owed disparity start is
+  taken only once color shows its next ``tuser``. This needs a frame of ten
+  output rows or fewer, with the reset at color row H or later. A second ``clk``
+  reset after color's last beat of that frame and before the owed start is taken
+  (two cycles at full rate, and color's whole pause when it pauses between
+  frames) finds both streams at a frame start with c = t = 0, the place of two
+  streams in step. The disparity stream then stays one frame behind, and later
+  resets in running traffic keep it so, until a reset after which every stream's
+  first beat carries ``tuser``. No rule on the ports closes this. The end of
+  color's frame shows only with its next ``tuser``, and an owed start taken
+  before color's row 10 would put both streams in one frame with c greater than
+  t, which a later reset reads as the disparity stream being behind.
 
 The outcome for each kind of malformed input is given in the Savanna-NLM ports
 and registers document, section Frames and malformed input.
