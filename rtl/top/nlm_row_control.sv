@@ -117,6 +117,7 @@ module nlm_row_control #(
   logic starts_apart;
   logic color_counted;
   logic mono_counted;
+  logic starts_met;
   logic starts_pair;
   logic color_write_held;
   logic mono_write_held;
@@ -230,8 +231,8 @@ module nlm_row_control #(
   assign stray_owed = stray_owed_q != 2'd0;
   assign stray_owed_drop = seeking_q & !disp_owed & stray_owed & disp_head_valid & disp_head_tuser;
 
-  assign starts_pair = seeking_q & color_complete & color_flag & mono_complete & mono_flag
-                       & disp_head_valid & disp_head_tuser & !disp_owed & !stray_owed & !starts_apart;
+  assign starts_met = seeking_q & color_complete & color_flag & mono_complete & mono_flag & !starts_apart;
+  assign starts_pair = starts_met & disp_head_valid & disp_head_tuser & !disp_owed & !stray_owed;
 
   assign seek_done = starts_pair;
 
@@ -330,13 +331,15 @@ module nlm_row_control #(
   assign color_buffer_free = color_ring_free & !color_write_held;
   assign mono_buffer_free = mono_ring_free & !mono_write_held;
 
-  // At a pairing the lead restarts from the rows that each ring holds of the new frame.
+  // The lead restarts from the rows that each ring holds of the new frame once both cameras stand
+  // at starts that pair. The disparity start comes only with color's row 10, and a lead kept from
+  // cameras of unequal length before would hold color short of that row in a frame of 11 rows.
   assign write_lead_synced = 6'(color_rows_held) + 6'(color_row_start) - 6'(mono_rows_held) - 6'(mono_row_start);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_lead_q <= '0;
-    end else if (seek_done) begin
+    end else if (starts_met) begin
       write_lead_q <= write_lead_synced;
     end else if (color_row_start & !mono_row_start & (write_lead_q != 6'sd31)) begin
       write_lead_q <= write_lead_q + 6'sd1;
