@@ -2064,6 +2064,95 @@ module nlm_top_tb;
     realign_recover(name, errors_before);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Color frames that end at row 10 or before
+
+  // A lead frame of two output rows, the malformed frame f, then two
+  // well-formed frames of one to three rows, every stream paced. f is built as
+  // the case says from a frame as long as its longer camera, and gives the
+  // rows in produced. With commit set, a new set is committed once the lead
+  // frame is out, so it waits through f and the next frame must use it. The
+  // wait ends after the frames' time at the paced rate, so streams that stop
+  // show as missing rows and inputs not taken.
+  task automatic row_ten_case(string name, int unsigned stripe, int unsigned color_rows,
+                              int unsigned mono_rows, int unsigned disparity_rows,
+                              int unsigned produced, bit commit, bit [31:0] required,
+                              bit [31:0] allowed);
+    int unsigned errors_before = errors;
+    int unsigned longer = color_rows > mono_rows ? color_rows : mono_rows;
+    longint unsigned budget = 5000;
+    nlm_frame lead;
+    nlm_frame frame;
+    nlm_frame frames[$];
+    beat_t color[$];
+
+    realign_settings = every_candidate_counts(stripe);
+    load_config_idle(realign_settings);
+    color_paced = 1;
+    mono_paced = 1;
+    disp_paced = 1;
+    capture_start();
+
+    lead = textured_frame(stripe, 2, {name, ", lead frame"});
+    frames.push_back(lead);
+    send_frame(lead);
+    budget += 2 * frame_cycles(stripe, 2);
+    if (commit) begin
+      nlm_config update = new();
+      update.randomize_weights();
+      update.stripe = stripe;
+      wait_done(2 * frame_cycles(stripe, 2) + 5000, {name, ", lead frame"});
+      load_config_idle(update);
+    end
+
+    // Frame f
+    frame = textured_frame(stripe, longer > 10 ? longer - 10 : 0, {name, ", frame f"});
+    frames.push_back(frame);
+    image_beats(frame.color, 0, color_rows, 1, color);
+    case (name)
+      "lost tlast leaves ten color rows":
+        color[row_start(color, 5) - 1].last = 1'b0;
+      "color tuser at the start of row 10":
+        color[row_start(color, 10)].user = 1'b1;
+      "color tuser in row 10": begin
+        color[row_start(color, 10) + 2].user = 1'b1;
+        frame.spoil_input_row(10);
+      end
+      default: ;
+    endcase
+    foreach (color[i])
+      color_queue.push_back(color[i]);
+    image_beats(frame.mono, 0, mono_rows, 1, mono_queue);
+    disparity_beats(frame.disparity, 0, disparity_rows, 1, disp_queue);
+    frame.rows_expected = produced;
+    expect_frame(frame);
+    budget += 2 * frame_cycles(stripe, longer > 10 ? longer - 10 : 0);
+
+    // Two well-formed frames
+    for (int k = 0; k < 2; k++) begin
+      int unsigned height = $urandom_range(1, 3);
+      nlm_frame good = textured_frame(stripe, height,
+                                      $sformatf("%s, frame %0d after f", name, k + 1));
+      frames.push_back(good);
+      send_frame(good);
+      budget += 2 * frame_cycles(stripe, height);
+    end
+
+    watchdog_cycles = clk_cycle + 2 * budget + 50000;
+    wait_done(budget, name);
+    capture_luma = 0;
+    color_paced = 0;
+    mono_paced = 0;
+    disp_paced = 0;
+    if (errors != errors_before)
+      report_sources(frames, commit ? configs[configs.size() - 1] : realign_settings);
+    status_expect(required, allowed, name);
+    $display("%s at S=%0d: %0d color, %0d mono and %0d disparity rows in f, %0d rows due; %s",
+             name, stripe, color_rows, mono_rows, disparity_rows, produced,
+             errors == errors_before ? "pass" : "FAIL");
+    realign_recover(name, errors_before);
+  endtask
+
   task automatic test_realign();
     int unsigned stripe = 16;
     bit [31:0] abandoned = 1 << STATUS_ABANDONED;
@@ -2136,6 +2225,17 @@ module nlm_top_tb;
     uneven_frames("mono five rows short, then 47", stripe,
                   '{'{16, 11, 6, 1}, '{60, 13, 3, 0}, '{12, 12, 2, 2}, '{12, 12, 2, 2},
                     '{12, 12, 2, 2}}, abandoned, dropped);
+
+    // Color frames that end at row 10 or before, each followed by frames that
+    // must come out exact
+    row_ten_case("color frame three rows short", 36, 10, 13, 3, 0, 0, dropped, 0);
+    row_ten_case("frame too short for an output row", 8, 10, 6, 0, 0, 0, 0, 0);
+    row_ten_case("lost tlast leaves ten color rows", stripe, 11, 11, 1, 0, 0, dropped, 0);
+    row_ten_case("color tuser at the start of row 10", stripe, 16, 16, 6, 0, 0,
+                 abandoned | dropped, 0);
+    row_ten_case("color tuser in row 10", stripe, 16, 16, 6, 1, 0,
+                 abandoned | dropped | short_row, 0);
+    row_ten_case("ten-row frame while COMMIT waits", stripe, 10, 10, 0, 0, 1, 0, 0);
   endtask
 
   // ---------------------------------------------------------------------------
