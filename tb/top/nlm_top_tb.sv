@@ -2511,6 +2511,10 @@ module nlm_top_tb;
 
     // rst_n at random points of random traffic
     reset_draws();
+
+    // A second rst_n while color pauses between frames
+    reset_in_color_pause();
+    color_pause_draws();
   endtask
 
   localparam int unsigned RESET_PAIRING_FRAMES = 7;
@@ -2761,6 +2765,7 @@ module nlm_top_tb;
   localparam int POINT_NONE = -1;
   localparam int POINT_PAIRED = -2;
   localparam int POINT_BEFORE_PAIRING = -3;
+  localparam int POINT_COLOR_PAUSE = -4;
 
   // What a frame begun before the reset may give
   localparam int LOOSE_NONE = 0;
@@ -2777,7 +2782,9 @@ module nlm_top_tb;
   // at POINT_BEFORE_PAIRING counts it from the end of the first reset's
   // configuration, and falls earlier once both cameras have taken a frame start
   // since the first reset, because no pairing comes before a whole first row on
-  // each camera.
+  // each camera. At POINT_COLOR_PAUSE color pauses for pause cycles once it has
+  // sent its last beat before the start of the frame, and the delay counts from
+  // the start of that pause, which must still last when rst_n falls.
   typedef struct {
     int stream;
     int frame;
@@ -2787,6 +2794,7 @@ module nlm_top_tb;
     longint unsigned delay;
     bit stand;
     bit refused;
+    int unsigned pause;
   } reset_point_t;
 
   function automatic reset_point_t point_at(int stream, int frame, int rows, longint unsigned delay,
@@ -2800,6 +2808,14 @@ module nlm_top_tb;
     point.delay = delay;
     point.stand = stand;
     point.refused = 0;
+    point.pause = 0;
+    return point;
+  endfunction
+
+  function automatic reset_point_t point_in_color_pause(int frame, int unsigned pause,
+                                                        longint unsigned delay);
+    reset_point_t point = point_at(POINT_COLOR_PAUSE, frame, 0, delay, 0);
+    point.pause = pause;
     return point;
   endfunction
 
@@ -2820,6 +2836,12 @@ module nlm_top_tb;
   int unsigned draw_pause_max[3];
   int draw_feeders;
 
+  // One pause of color before one frame, whatever draw_pausing says, and the
+  // cycle in which it began (0 until then)
+  int draw_color_gap_frame;
+  int unsigned draw_color_gap_cycles;
+  longint unsigned draw_color_gap_began;
+
   // Frame starts taken when the last COMMIT was acknowledged
   longint unsigned commit_starts[3];
 
@@ -2838,6 +2860,13 @@ module nlm_top_tb;
   task automatic draw_feed(int stream, nlm_frame frames[$]);
     foreach (frames[f]) begin
       int unsigned pause;
+      if (stream == DRAW_COLOR && f == draw_color_gap_frame) begin
+        while (draw_feeding && !stream_drained(stream))
+          @(posedge clk);
+        draw_color_gap_began = clk_cycle;
+        for (int unsigned c = 0; draw_feeding && c < draw_color_gap_cycles; c++)
+          @(posedge clk);
+      end
       while (draw_feeding && f >= draw_released[stream])
         @(posedge clk);
       if (!draw_feeding)
@@ -3064,6 +3093,13 @@ module nlm_top_tb;
     points.push_back(first);
     if (second.stream != POINT_NONE)
       points.push_back(second);
+    draw_color_gap_frame = -1;
+    draw_color_gap_began = 0;
+    foreach (points[k])
+      if (points[k].stream == POINT_COLOR_PAUSE) begin
+        draw_color_gap_frame = points[k].frame;
+        draw_color_gap_cycles = points[k].pause;
+      end
 
     // Clean start
     clk_reset(reset_clk_cycles);
@@ -3159,6 +3195,18 @@ module nlm_top_tb;
         repeat (50) @(posedge clk);
         origin = clk_cycle;
         where = "after frame 0 paired";
+      end else if (point.stream == POINT_COLOR_PAUSE) begin
+        while (draw_color_gap_began == 0 && clk_cycle < limit)
+          @(posedge clk);
+        reached = draw_color_gap_began != 0;
+        origin = clk_cycle;
+        where = $sformatf("into color's pause of %0d cycles before frame %0d", point.pause,
+                          point.frame);
+        if (!reached) begin
+          faults++;
+          add_note(notes, $sformatf("reset %0d: color did not reach its pause before frame %0d",
+                                    k + 1, point.frame));
+        end
       end else begin
         where = "after the streams went on";
       end
@@ -3186,6 +3234,11 @@ module nlm_top_tb;
       sources_hold = hold;
       draw_pausing = 0;
       luma_ignore = 1;
+      if (point.stream == POINT_COLOR_PAUSE && reached &&
+          draw_queued[DRAW_COLOR] > point.frame) begin
+        faults++;
+        add_note(notes, $sformatf("reset %0d: color's pause had ended when rst_n fell", k + 1));
+      end
       if (k == 0)
         out_before = int'(frames_checked - frames_before);
       scoreboard_flush();
@@ -3391,6 +3444,46 @@ module nlm_top_tb;
     reset_at_point("rst_n with the sources going on at S=80, H=15", 80, 15, 10, '{10, 10, 10},
                    '{0, 0, 0}, '{0, 0, 0}, point_at(DRAW_COLOR, 3, 15, 0, 1), no_point(), 0,
                    LOOSE_ANY, passed);
+  endtask
+
+  // Two resets, all three streams at full rate. The first falls just after
+  // color's first beat of frame 3, with the disparity stream in frame 2's last
+  // row. Color drops the rest of frame 3 and then pauses for 241 cycles before
+  // frame 4 while mono and the disparity stream go on, and the second reset
+  // falls 200 cycles into that pause. Every frame whose starts all come after
+  // it must be exact, which is 5 to 8 once mono has begun frame 4.
+  task automatic reset_in_color_pause();
+    bit passed;
+    reset_at_point("rst_n twice, the second in color's pause, at S=64, H=14", 64, 14, 9,
+                   '{9, 9, 9}, '{0, 0, 0}, '{0, 0, 0}, point_at(DRAW_COLOR, 3, 0, 0, 1),
+                   point_in_color_pause(4, 241, COLOR_PAUSE_DELAY), 1, LOOSE_EXACT, passed);
+  endtask
+
+  // The same two resets at S = 64 to 120, H = 12 to 20 and pauses of 100 to
+  // 2,000 cycles, the first after color's first beat of frame 1 or 2 and the
+  // second at any cycle of the pause, +pause_draws of them
+  localparam int unsigned COLOR_PAUSE_DELAY = 200;
+  localparam int unsigned COLOR_PAUSE_DRAWS = 6;
+
+  task automatic color_pause_draws();
+    int unsigned draws = COLOR_PAUSE_DRAWS;
+    int unsigned failed = 0;
+    void'($value$plusargs("pause_draws=%d", draws));
+    for (int draw = 0; draw < int'(draws); draw++) begin
+      int unsigned stripe = 8 * $urandom_range(8, 15);
+      int unsigned height = $urandom_range(12, 20);
+      int unsigned pause = $urandom_range(100, 2000);
+      int frame = $urandom_range(1, 2);
+      int count = frame + 4;
+      bit passed;
+      reset_at_point($sformatf("rst_n in color's pause, draw %0d", draw), stripe, height, count,
+                     '{count, count, count}, '{0, 0, 0}, '{0, 0, 0},
+                     point_at(DRAW_COLOR, frame, 0, 0, 1),
+                     point_in_color_pause(frame + 1, pause, $urandom_range(0, pause - 10)), 1,
+                     LOOSE_EXACT, passed);
+      failed += !passed;
+    end
+    $display("color pause draws: %0d judged, %0d failed", draws, failed);
   endtask
 
   // Draws of rst_n at a random cycle of random traffic, +reset_draws of them
