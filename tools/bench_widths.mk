@@ -1,8 +1,10 @@
-# The top testbench's reset run in poppy at each window width, on copies whose default of WINDOW_COLUMNS is changed
+# The top testbench's reset and realign runs in poppy at each window width, on copies whose default of WINDOW_COLUMNS is changed
 
 POPPY ?= poppy
 BENCH_WIDTHS ?= 5 7 9
-BENCH_WIDTHS_PLUSARGS ?= +test=resets +seed=8 +period_ns=0.833
+BENCH_WIDTHS_RUNS ?= resets realign
+BENCH_WIDTHS_PLUSARGS_resets ?= +test=resets +seed=8 +period_ns=0.833
+BENCH_WIDTHS_PLUSARGS_realign ?= +test=realign +seed=11 +stripe=16 +period_ns=0.833
 BENCH_WIDTHS_THREADS ?= 2
 BENCH_WIDTHS_TIMEOUT ?= 900
 BENCH_WIDTHS_DIR := $(BUILD_DIR)/bench_widths
@@ -38,13 +40,16 @@ $(BENCH_WIDTHS_TARGETS): bench-width-%:
 	        || { echo "bench-width-$*: FAIL (WINDOW_COLUMNS not set to $* in $$file)"; exit 1; }; \
 	done; \
 	{ for file in $(BENCH_WIDTHS_FILES); do echo $$out/src/$$file; done; echo $(BENCH_WIDTHS_CELL_MODEL); } > $$out/files.f
-	@echo "== bench-width-$*: $(BENCH_WIDTHS_TOP) $(BENCH_WIDTHS_PLUSARGS) at W = $*"
-	-@cd $(BENCH_WIDTHS_DIR)/W$* && /usr/bin/time -f 'runtime %e s, %M kB' -o runtime.txt timeout $(BENCH_WIDTHS_TIMEOUT) \
+	-@$(foreach run,$(BENCH_WIDTHS_RUNS),echo "== bench-width-$*: $(BENCH_WIDTHS_TOP) $(BENCH_WIDTHS_PLUSARGS_$(run)) at W = $*"; \
+	    cd $(BENCH_WIDTHS_DIR)/W$* && /usr/bin/time -f 'runtime %e s, %M kB' -o $(run).runtime timeout $(BENCH_WIDTHS_TIMEOUT) \
 	    $(POPPY) sim -f files.f --top $(BENCH_WIDTHS_TOP) --seed 1 --threads $(BENCH_WIDTHS_THREADS) \
-	    --build-threads $(BENCH_WIDTHS_THREADS) $(BENCH_WIDTHS_PLUSARGS) > simulation.log 2> simulation.err; echo $$? > status
-	@cd $(BENCH_WIDTHS_DIR)/W$* && grep -E '^(ERROR|BENCH)|rst_n falls' simulation.log | head -40; cat runtime.txt 2>/dev/null; \
-	    status=$$(cat status); last=$$(grep -v '^ *$$' simulation.log | tail -1); \
-	    if [ "$$status" != 0 ]; then tail -20 simulation.err; echo "bench-width-$*: FAIL (the simulator exited $$status, see $(BENCH_WIDTHS_DIR)/W$*/simulation.log)"; exit 1; fi; \
-	    if grep -q '^BENCH FAIL' simulation.log || [ "$$last" != "BENCH PASS" ]; then \
-	        echo "bench-width-$*: FAIL (the run does not end with BENCH PASS, see $(BENCH_WIDTHS_DIR)/W$*/simulation.log)"; exit 1; fi; \
-	    echo "bench-width-$*: pass"
+	    --build-threads $(BENCH_WIDTHS_THREADS) $(BENCH_WIDTHS_PLUSARGS_$(run)) > $(run).log 2> $(run).err; echo $$? > $(run).status;)
+	@cd $(BENCH_WIDTHS_DIR)/W$* && failed=""; \
+	for run in $(BENCH_WIDTHS_RUNS); do \
+	    echo "-- $$run"; grep -E '^(ERROR|BENCH)|rst_n falls|; FAIL$$' $$run.log | head -40; cat $$run.runtime 2>/dev/null; \
+	    status=$$(cat $$run.status); last=$$(grep -v '^ *$$' $$run.log | tail -1); \
+	    if [ "$$status" != 0 ] || grep -q '^BENCH FAIL' $$run.log || [ "$$last" != "BENCH PASS" ]; then \
+	        tail -5 $$run.err; failed="$$failed $$run (exit $$status)"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-width-$*: FAIL (no BENCH PASS from:$$failed, see $(BENCH_WIDTHS_DIR)/W$*/<run>.log)"; exit 1; fi; \
+	echo "bench-width-$*: pass"
