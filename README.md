@@ -154,7 +154,7 @@ package under `build/handoff/` (`make handoff`, with a manifest of the commit, t
 checksum of each file). On this machine it took 103 minutes with
 `THREADS=4 SIGNOFF_JOBS=11` (release 1.7's build); layouts repeat exactly at a fixed thread count. `make views` builds
 the levels' views alone, `make eco-case` runs the ECO's planted case, and `make mutant-proofs` the
-proofs of the surviving mutants, and `make check-pending-cases` judges the waivers of `signoff/pending` on bad inputs. `make bench-widths` runs the top testbench's reset run at W = 5, 7 and 9, and `make reset-sweep` runs it with 40 random reset points at six seeds. Two measurements stand beside the build: `make power-report` splits
+proofs of the surviving mutants, and `make check-pending-cases` judges the waivers of `signoff/pending` on bad inputs. `make bench-widths` runs the top testbench's reset and realign runs at W = 5, 7 and 9, and `make reset-sweep` runs the reset run with 40 random reset points at six seeds. Two measurements stand beside the build: `make power-report` splits
 sign-off's power tables by cell role and unit and runs the leakage at SS (`POWER_BUILD` names the
 build it reads), `make power-place` gives the tile's power on its bench's workload run at a saved
 stage of its flow (the placed one by default), `make power-flat` runs the whole block's workload on the final netlists, times each
