@@ -2044,7 +2044,8 @@ module nlm_top_tb;
     foreach (rows[i]) begin
       int unsigned longer = (rows[i].color_rows > rows[i].mono_rows) ? rows[i].color_rows :
                             rows[i].mono_rows;
-      nlm_frame frame = textured_frame(stripe, longer - 10,
+      int unsigned height = longer > 10 ? longer - 10 : 0;
+      nlm_frame frame = textured_frame(stripe, height,
                                        $sformatf("%s, frame %s", name, letters.substr(i, i)));
       image_beats(frame.color, 0, rows[i].color_rows, 1, color_queue);
       image_beats(frame.mono, 0, rows[i].mono_rows, 1, mono_queue);
@@ -2052,7 +2053,7 @@ module nlm_top_tb;
       frame.rows_expected = rows[i].produced;
       expect_frame(frame);
       frames.push_back(frame);
-      budget += frame_cycles(stripe, longer - 10);
+      budget += frame_cycles(stripe, height);
     end
 
     capture_start();
@@ -2153,6 +2154,73 @@ module nlm_top_tb;
     realign_recover(name, errors_before);
   endtask
 
+  // Malformed frames of the table drawn at random, each followed by a
+  // well-formed frame, every stream paced. The malformed frames give the rows
+  // that the table states, exact, and STATUS is not judged here. A disparity
+  // stream short by whole rows keeps at least one row, since a frame without
+  // any would take the next frame's start for its own.
+  localparam int unsigned MALFORMED_MIXES = 2;
+
+  task automatic malformed_mix(int mix);
+    int unsigned stripe = 4 * $urandom_range(2, 16);
+    int unsigned errors_before = errors;
+    string name = $sformatf("malformed mix %0d", mix);
+    string kinds = "";
+    stream_rows_t rows[$];
+
+    for (int k = 0; k < 4; k++) begin
+      int unsigned height = $urandom_range(2, 6);
+      int unsigned missing = $urandom_range(1, 4);
+      int unsigned good_height = $urandom_range(1, 3);
+      stream_rows_t bad = '{height + 10, height + 10, height, height};
+      case ($urandom_range(0, 5))
+        0: begin
+          bad.color_rows -= missing;
+          bad.produced = bad.color_rows > 10 ? bad.color_rows - 10 : 0;
+          kinds = {kinds, $sformatf(" color %0d rows short,", missing)};
+        end
+        1: begin
+          bad.mono_rows += missing;
+          kinds = {kinds, $sformatf(" mono %0d rows long,", missing)};
+        end
+        2: begin
+          bad.mono_rows -= missing;
+          bad.produced = bad.mono_rows > 10 ? bad.mono_rows - 10 : 0;
+          kinds = {kinds, $sformatf(" mono %0d rows short,", missing)};
+        end
+        3: begin
+          bad.disparity_rows = $urandom_range(1, height - 1);
+          bad.produced = bad.disparity_rows;
+          kinds = {kinds, $sformatf(" disparity %0d rows short,", height - bad.disparity_rows)};
+        end
+        4: begin
+          bad = '{10, 10 + missing, missing, 0};
+          kinds = {kinds, $sformatf(" ten color rows against %0d,", 10 + missing)};
+        end
+        default: begin
+          int unsigned runt = $urandom_range(2, 10);
+          bad = '{runt, runt, 0, 0};
+          kinds = {kinds, $sformatf(" %0d rows on both cameras,", runt)};
+        end
+      endcase
+      rows.push_back(bad);
+      rows.push_back('{good_height + 10, good_height + 10, good_height, good_height});
+    end
+
+    realign_settings = every_candidate_counts(stripe);
+    load_config_idle(realign_settings);
+    color_paced = 1;
+    mono_paced = 1;
+    disp_paced = 1;
+    watchdog_cycles = clk_cycle + 400000;
+    uneven_frames(name, stripe, rows, 0, 6'h3F);
+    color_paced = 0;
+    mono_paced = 0;
+    disp_paced = 0;
+    $display("%s at S=%0d:%s; each followed by a well-formed frame; %s", name, stripe,
+             kinds.substr(0, kinds.len() - 2), errors == errors_before ? "pass" : "FAIL");
+  endtask
+
   task automatic test_realign();
     int unsigned stripe = 16;
     bit [31:0] abandoned = 1 << STATUS_ABANDONED;
@@ -2236,6 +2304,9 @@ module nlm_top_tb;
     row_ten_case("color tuser in row 10", stripe, 16, 16, 6, 1, 0,
                  abandoned | dropped | short_row, 0);
     row_ten_case("ten-row frame while COMMIT waits", stripe, 10, 10, 0, 0, 1, 0, 0);
+
+    for (int mix = 0; mix < int'(MALFORMED_MIXES); mix++)
+      malformed_mix(mix);
   endtask
 
   // ---------------------------------------------------------------------------
