@@ -424,8 +424,12 @@ seeks are written and released as they complete, so the writers do not stop.
 Rows of the new frame wait
 instead. A camera that has started one row more than the other since the last
 pairing or reset starts no further row until the other starts one, unless the
-other's ring is full. The slower camera sets the fill anyway, so this does not
-delay the frame start (section Throughput).
+other's ring is full. Once both base rows are frame starts that pair, the count
+restarts from the rows that each ring holds of the new frame, because the
+pairing itself waits for color's row 10 (section Pairing frame starts), and a
+count carried over from frames of unequal length could hold color short of that
+row. The slower camera sets the fill anyway, so this does not delay the frame
+start (section Throughput).
 A well-formed frame leaves exactly
 ten mono rows at its end (the rows of the last window past its base), so STATUS
 bit 4 is set when more than ten mono rows are released at one frame end, or when
