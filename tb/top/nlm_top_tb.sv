@@ -2039,6 +2039,7 @@ module nlm_top_tb;
     string letters = "fghijklm";
     int unsigned errors_before = errors;
     longint unsigned budget = 5000;
+    int unsigned rows_due = 0;
     nlm_frame frames[$];
 
     foreach (rows[i]) begin
@@ -2051,6 +2052,7 @@ module nlm_top_tb;
       image_beats(frame.mono, 0, rows[i].mono_rows, 1, mono_queue);
       disparity_beats(frame.disparity, 0, rows[i].disparity_rows, 1, disp_queue);
       frame.rows_expected = rows[i].produced;
+      rows_due += rows[i].produced;
       expect_frame(frame);
       frames.push_back(frame);
       budget += frame_cycles(stripe, height);
@@ -2062,6 +2064,8 @@ module nlm_top_tb;
     if (errors != errors_before)
       report_sources(frames, realign_settings);
     status_expect(required, allowed, name);
+    $display("%s at S=%0d: %0d frames, %0d rows due; %s", name, stripe, frames.size(),
+             rows_due, errors == errors_before ? "pass" : "FAIL");
     realign_recover(name, errors_before);
   endtask
 
@@ -2293,6 +2297,13 @@ module nlm_top_tb;
     uneven_frames("mono five rows short, then 47", stripe,
                   '{'{16, 11, 6, 1}, '{60, 13, 3, 0}, '{12, 12, 2, 2}, '{12, 12, 2, 2},
                     '{12, 12, 2, 2}}, abandoned, dropped);
+
+    // The short mono frame leaves the writers a camera lead, and the last
+    // frame of the stream must still come out with no later frame behind it
+    realign_settings = every_candidate_counts(44);
+    load_config_idle(realign_settings);
+    uneven_frames("mono two rows short, then a frame of one output row", 44,
+                  '{'{16, 14, 6, 4}, '{11, 11, 1, 1}}, abandoned, dropped);
 
     // Color frames that end at row 10 or before, each followed by frames that
     // must come out exact
