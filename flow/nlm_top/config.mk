@@ -62,7 +62,7 @@ export SCAN_BUFFER_CELL      = $(word 1,$(MIN_BUF_CELL_AND_PORTS))
 # clock tree
 # Port budgets count from the built tree, so the constraints are read again before timing repair.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 # Hold is repaired once, after the tree on propagated clocks, with 10 ps of margin for the step from
 # placement estimates to the routed extraction.
 export HOLD_SLACK_MARGIN      = 10
