@@ -46,7 +46,7 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,$(TOP_FLOW)/scan_stitch.tcl,
 # sign-off limit at the typical corner, in place of the 37.5 ps of the libraries' pace. Alone that took the
 # tree from 517 buffers to 270 (run record "Power recovery at the top").
 TOP_CTS_ARGS ?= -max_slew 60
-$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,$(COMMON_FLOW)/post_cts.tcl $(COMMON_FLOW)/scan_order.tcl $(COMMON_FLOW)/global_route_setup.tcl $(TOP_FLOW)/global_route_setup.tcl $(TOP_FLOW)/port_clock.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/final_pre.tcl $(TOP_FLOW)/buffer_pin_stubs.tcl,$(TOP_CTS_ARGS)))
+$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,$(COMMON_FLOW)/post_cts.tcl $(COMMON_FLOW)/scan_order.tcl $(COMMON_FLOW)/global_route_setup.tcl $(TOP_FLOW)/post_cts.tcl $(TOP_FLOW)/port_nets.tcl $(TOP_FLOW)/global_route_setup.tcl $(TOP_FLOW)/port_clock.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/final_pre.tcl $(TOP_FLOW)/buffer_pin_stubs.tcl,$(TOP_CTS_ARGS)))
 
 # The tile's views come from its routed database; they are rewritten only when their content changes.
 $(TOP_STAMPS)/synth.sha $(TOP_STAMPS)/floorplan.sha: | tile-views
