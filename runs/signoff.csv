@@ -14,16 +14,16 @@ nlm_tile,synth_cells,19743
 nlm_tile,timed_endpoints,11668
 nlm_tile,wire_length_um,152279
 nlm_top,bench_mpixels_per_s,686
-nlm_top,cell_area_um2,7064.56
+nlm_top,cell_area_um2,7057.48
 nlm_top,core_area_um2,150358
 nlm_top,die_area_um2,152126
 nlm_top,excepted_endpoints,308
 nlm_top,exceptions,16
-nlm_top,hold_slack_ns,0.006062
+nlm_top,hold_slack_ns,0.003189
 nlm_top,max_delays_ns,31.986
 nlm_top,period_ns,0.833
-nlm_top,power_mw,201.362
-nlm_top,setup_slack_ns,0.034079
+nlm_top,power_mw,201.506
+nlm_top,setup_slack_ns,0.043765
 nlm_top,synth_cells,30814
-nlm_top,timed_endpoints,58712
-nlm_top,wire_length_um,1.15008e+06
+nlm_top,timed_endpoints,58734
+nlm_top,wire_length_um,1.13283e+06
