@@ -805,3 +805,36 @@ later run holds that run's figures to it within 2%. The pictures in ``images/`` 
      - 0
      - 39,456
      - 7,065
+   * - `Release 1.8 <release_1_8.rst>`_, first clean build of 993a668 brought to 16fd4d3
+     - top
+     - 16fd4d3
+     - stopped in sign-off: port buffer check failed at mono_tvalid after the repair after the clock tree
+     - +35.5 (ECO)
+     - 0
+     - +6.9 (FF, ECO)
+     - not read
+     - 0
+     - 39,718
+     - not read
+   * - `Release 1.8 <release_1_8.rst>`_, clean build of d83eab4
+     - tile
+     - d83eab4
+     - SIGNOFF PASS, goal met (17.234 mW, IR 0.33%), the layout of release 1.7; leakage over 1.3's (pending)
+     - +11.1
+     - 0
+     - +8.6 (FF)
+     - 32 (the global router's congestion count)
+     - 0
+     - 23,594
+     - 3,551
+   * - `Release 1.8 <release_1_8.rst>`_, clean build of d83eab4
+     - top
+     - d83eab4
+     - SIGNOFF PASS, goal met (201.51 mW, IR 1.28% VDD, 1.46% VSS), start gate mends; own models check fails
+     - +43.8
+     - 0
+     - +3.2 (FF)
+     - 31 (the global router's congestion count)
+     - 0
+     - 39,744
+     - 7,057
