@@ -110,10 +110,12 @@ does alone in its section Resets. After ``rst_n`` the configuration is back at
 its defaults, so software must write it again. The streams may go on through
 ``rst_n`` and while software writes the configuration, and frames that begin
 before COMMIT run on the configuration that is active then. A frame that had
-begun on any stream before the reset may be lost, and every frame whose first
-beats on all streams come after the reset comes out exact (Savanna-NLM ports
-and registers document, section Streams, which also gives what streams that
-are already running at power-up need). ``scan_mode`` must be 0 in operation,
+begun on any stream before the reset may be lost. When each stream goes on
+with the frame that it was sending, or begins a frame with its first beat after
+the reset, every frame whose first beats on all streams come after the reset
+comes out exact (Savanna-NLM ports and registers document, section Streams,
+which also gives what follows otherwise and what streams that are already
+running at power-up need). ``scan_mode`` must be 0 in operation,
 because it makes both resets follow their pins directly.
 
 

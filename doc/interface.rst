@@ -170,7 +170,8 @@ Output
   cycles. Groups that wait in the FIFO leave back to back.
 
 Rates
-  Each input port can take one beat per cycle. Behind each port is a FIFO of
+  The mono port can take one beat per cycle, and so can the color port except
+  where the start gate peeks at it (below). Behind each port is a FIFO of
   4 beats (color, mono) or 8 bytes (disparity), and ``tready`` falls when fewer
   than two of its places will be free. The disparity FIFO fills when the feeder
   has not yet reached the groups that its bytes are for. ``tready`` also falls
@@ -179,8 +180,10 @@ Rates
 
   * A camera takes no beat that opens a row while its 12 buffers are taken,
     rows still in its FIFO included.
-  * The disparity port takes a byte only after it has been on the port for a
-    cycle, so it takes at most one byte in two cycles.
+  * The disparity port, and the color port from a ``clk`` reset until it takes
+    its first ``tuser`` and while it holds the beat that completes row 10, raise
+    ``tready`` only for a beat that has been on the port for a cycle, so they
+    take at most one beat in two cycles there.
   * The disparity port takes a byte with ``tuser`` only in the same cycle as
     the color beat that completes row 10 of color's frame, and color holds that
     beat back until the disparity port has such a byte to take with it.
@@ -201,10 +204,17 @@ Rates
 After a reset of the ``clk`` domain each input stream is taken to be outside a
 frame. Its beats are accepted and dropped up to the first beat with ``tuser``.
 Until color takes its first ``tuser``, the color and disparity ports take at
-most one beat in two cycles, and a color row ends only in the same cycle as a
-disparity row. A frame that had begun on any stream before the reset may be
-lost. Every frame whose first beats on all three streams transfer after the
-reset comes out exact, for every S and H. The streams may go on while software
+most one beat in two cycles, and until one of them shows a ``tuser`` a color row
+ends only in the same cycle as a disparity row. A frame that had begun on any
+stream before the reset may be lost. Each stream must either go on with the
+frame that it was sending when the reset fell, as when only the block is reset,
+or begin a frame with its first beat after the reset. Then every frame whose
+first beats on all three streams transfer after the reset comes out exact, for
+every S and H. A sender that abandons its frames in other ways, for instance by
+putting a junk beat with ``tlast`` on an emptied port at the release, can leave
+the disparity stream one frame off, and the frames then come out with the
+disparities of the frame after them until a reset after which every stream's
+first beat carries ``tuser``. The streams may go on while software
 writes the configuration again, and a frame that begins before COMMIT runs on
 the configuration that is active when it starts. The rule behind this, and the
 one case in which a second reset leaves the disparity stream one frame behind (a
@@ -222,8 +232,10 @@ starts belong together in the way the rule assumes: the two cameras' next
 starts are within four rows of each other, and the disparity stream's next
 start belongs to color's next frame exactly when color has no more rows left
 before its ``tuser`` than the disparity stream has. Otherwise every frame comes
-out with the disparities of the frame before or after it, until a ``clk`` reset
-falls in traffic that the block has paced.
+out with the disparities of the frame before or after it. A ``clk`` reset in
+that traffic keeps the offset, because the block paces the streams one frame
+apart from the first pairing on, and a reset reads them as streams in step. The
+offset ends at a reset after which every stream's first beat carries ``tuser``.
 
 Frames and malformed input
 --------------------------
@@ -361,17 +373,19 @@ therefore usually sets bit 4 too.
        the row count. When the next frame of the camera with fewer rows has
        within four rows of the difference, only its start is stray, the other
        camera's next start pairs with the frame after it, and the cameras stay
-       one frame apart until a reset.
+       one frame apart until a reset after which every stream's first beat
+       carries ``tuser``.
      - 0
      - the old frame's completed rows, no row of the next frame, then the
-       streams pair again, or in that case rows of unspecified values until a
-       reset
+       streams pair again, or in that case rows of unspecified values until
+       such a reset
    * - a ``disp_tuser`` on a byte that is not the first of a frame
      - The frame is abandoned at the row that meets it, and the byte is taken
        as the next frame's first, so the disparity stream can stay one frame
-       behind until a reset.
+       behind until a reset after which every stream's first beat carries
+       ``tuser``.
      - 0
-     - the rows before it exact, then unspecified values until a reset
+     - the rows before it exact, then unspecified values until such a reset
 
 The length checks behind bits 3 and 5 use the stripe width of the frame that the
 data belongs to, because they are made where the data is used. Bit 3 is checked
@@ -548,9 +562,19 @@ event                                                  ``clk`` edge
 ``rst_n`` falls, ``tready`` and ``luma_tvalid`` low    3
 ``rst_n`` falls, the rest of the domain in reset       4
 ``rst_n`` falls, the tiles in reset                    5
-``rst_n`` rises, ``tready`` high                       3
-``rst_n`` rises, the first beat can transfer           4
+``rst_n`` rises, ``mono_tready`` high                  3
+``rst_n`` rises, the first mono beat can transfer      4
+``rst_n`` rises, a color or disparity beat offered     4
+at the release and not held by the start gate
+transfers
+``rst_n`` rises, a color ``tuser`` with a disparity    6
+``tuser`` shown, or a color row end with a
+disparity row end, offered at the release, transfer
 =====================================================  ===========================
+
+``color_tready`` and ``disp_tready`` rise after a reset only once a beat has been
+on the port for a cycle, so with no beat offered they stay low where
+``mono_tready`` is high.
 
 The stream port registers are reset one edge before the rest of the domain, so
 ``tready`` is already low at the first edge at which the logic behind it is in

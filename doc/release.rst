@@ -177,11 +177,14 @@ Known limits
   than four rows cost the next frame. When the next frame of the camera with
   fewer rows has within four rows of the difference, only its start is stray,
   the other camera's next start pairs with the frame after it, and the cameras
-  stay one frame apart until a reset. A ``disp_tuser`` on a byte that is not a
-  frame's first can leave the disparity stream one frame behind until a reset.
+  stay one frame apart until a reset after which every stream's first beat
+  carries ``tuser``. A ``disp_tuser`` on a byte that is not a frame's first
+  can leave the disparity stream one frame behind until such a reset.
 - After a ``clk`` reset every frame whose first beats on all three streams
   transfer after the reset comes out exact, for every S and H and whether or
-  not the configuration is written again first. When color's frame ends fewer
+  not the configuration is written again first, as long as each stream goes
+  on with the frame that it was sending or begins a frame with its first beat
+  after the reset (ports and registers document, section Streams). When color's frame ends fewer
   than eleven rows after a reset that found the disparity stream behind (a
   frame of ten output rows or fewer, the reset at color row H or later), a
   second ``clk`` reset after color's last beat of that frame and before color

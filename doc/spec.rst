@@ -496,8 +496,9 @@ and disparity ports and follows two rules in normal operation:
   ``tlast``) only once color has completed row j + 10 of the same frame, or has
   begun a later frame.
 
-Neither rule delays an output row, because row j needs color rows j to j + 10
-and its first disparity anyway. To make the two beats transfer together, the
+Neither rule delays an output row by more than a cycle, because row j needs
+color rows j to j + 10 and its first disparity anyway. The cycle is lost only at
+S = 8 (section Port latencies). To make the two beats transfer together, the
 gate peeks at the ports. The disparity port takes a byte only after it has been
 on the port for a cycle with ``tready`` low, so it takes at most one byte in two
 cycles, and the color port holds back the beat that the length of row 9 marks as
@@ -606,7 +607,8 @@ The rule has three known limits.
   again at the one after it. When the next frame of the camera with fewer rows
   has within four rows of the difference, only its start is stray, the other
   camera's next start pairs with the frame after it, and the cameras stay one
-  frame apart until a reset.
+  frame apart until a reset after which every stream's first beat carries
+  ``tuser``.
 * When a ``clk`` reset finds the disparity stream behind color and color's
   frame ends fewer than eleven rows after the reset, the owed disparity start is
   taken only once color shows its next ``tuser``. This needs a frame of ten
@@ -682,6 +684,12 @@ frame, where rows arrive a whole row ahead of their use.
 * Results to luma. The tiles return a group's results in cycle r. Beat 0 (pixels
   x to x + 3) is at the luma port in r + 3, and beat 1 in r + 4 with
   ``luma_tready`` high.
+* S = 8. A disparity row is then its one ``tlast`` byte, which the start gate
+  takes only once color has completed row j + 10. When color row j + 10 of
+  output row j (j of 1 or more) arrives last, its last beat lets the byte in,
+  and everything above comes one cycle later. At W = 9 the first luma beat is
+  then at t + 47, or t + 48 when that color row ends in a 2-pixel word, against
+  t + 46 and t + 47 otherwise.
 
 
 Memories

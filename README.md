@@ -100,6 +100,10 @@ at W = 5, 7 and 9 (`make bench-widths`, which now runs the realign run beside th
   restarts once both cameras stand at frame starts that pair.
 
 Open, and listed here and in the release notes' known limits:
+- Every frame whose first beats on all three streams transfer after a `clk` reset comes out exact
+  when each stream goes on with the frame that it was sending or begins a frame with its first beat
+  after the reset; a sender that abandons its frames otherwise can leave the disparities one frame
+  off (ports and registers document, section Streams).
 - When color's frame ends fewer than eleven rows after a `clk` reset that found the disparity stream
   behind (a frame of ten output rows or fewer, the reset at color row H or later), the owed start is
   taken only when color shows its next `tuser`, and a second reset in color's pause before that
