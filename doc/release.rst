@@ -144,7 +144,7 @@ Known limits
 - The top's timing models fail the project's models check at SS: the stream
   and scan outputs' setup reads 5.2 to 5.9 ps lower on the model than on the
   netlist, against a 5 ps tolerance, as if the model's clock arrived about
-  5 ps later. Release 1.7's passed; the cause was not looked into (run record
+  5 ps later. Release 1.7's passed; the cause was not found (run record
   "Release 1.8").
 - Glitch power is in no figure, since the workload runs without cell delays,
   and the new distance unit puts more logic behind each register.

@@ -163,8 +163,10 @@ top's stream and scan outputs read 5.2 to 5.9 ps less setup on the model (worst 
 modes; at FF the outputs differ by up to 4.0 ps, and the tile's models by under 1 ps. The pattern is
 that of a clock that arrives about 5 ps later on the model. Release 1.7's models passed, and the
 change of this release that reaches the top's clock network is the repair after the clock tree,
-which now leaves every input port's net alone, ``clk`` among them. That was not tried without
-``clk``, since a new layout and sign-off did not fit in the time left; the check stays failed.
+which now leaves every input port's net alone, ``clk`` among them. A rebuild with ``clk`` left out
+of that wrapper, in a copy of this build, did not redo the top's layout (its final DEF stayed
+byte-identical) and so decided nothing, and a new layout and sign-off did not fit in the time left;
+the check stays failed and its cause open.
 
 ``signoff run --release`` was started on the top at 9d4a0c9 on the same build, with the tile's to
 follow, and was still running when this was written.

@@ -122,7 +122,7 @@ Open, and listed here and in the release notes' known limits:
 - The top's timing models miss the models check at SS: the stream and scan outputs' setup reads 5.2 to
   5.9 ps lower on the model than on the netlist, and the inputs' up to 4.7 ps apart, against a 5 ps
   tolerance, the same in both modes, as if the model's clock arrived about 5 ps later. Release 1.7's
-  models passed. The cause was not looked into; a partition that times the top from these models is
+  models passed. The cause was not found (run record "Release 1.8"); a partition that times the top from these models is
   pessimistic at its outputs by that much.
 - Glitch power is in no figure: the activity comes from runs without cell delays.
 - The tile's setup margin at SS is 11.1 ps, since its ECO keeps 8 ps. The top's worst hold is +3.2 ps
