@@ -88,8 +88,9 @@ off, builds the top with the tile's views, runs the top's ECO, signs the top
 off, writes the top's views, runs the project's own checks and gathers the
 hand-off package. The clone was brought to 9d4a0c9, which adds the recorded
 figures and the picture, while the own checks ran. Then ``signoff run
---release`` ran on the top and then on the tile, each with its own output
-folder.
+--release`` ran on the top, on the same build with its own output folder.
+The tile's release run, which was to follow, was not started for lack of
+time.
 
 ==============================  ==========================================
 check                           result
@@ -101,7 +102,10 @@ sign-off, ``nlm_tile``          SIGNOFF PASS with the power goal, 17.234 mW
 sign-off, ``nlm_top``           SIGNOFF PASS with the power goal, 201.51
                                 mW; +43.8 ps setup at SS, +3.2 ps hold at
                                 FF; drop 1.28% (VDD) and 1.46% (VSS)
-release bars                    running on the top when this was written
+release bars                    pass on the top, nothing open (30
+                                checks, its record check holding the
+                                top's figures to ``runs/signoff.csv``);
+                                not run on the tile
 own check ``targets``           fails on the tile's and the block's
                                 leakage against release 1.3's, four
                                 targets named in ``signoff/pending``;

@@ -168,8 +168,18 @@ of that wrapper, in a copy of this build, did not redo the top's layout (its fin
 byte-identical) and so decided nothing, and a new layout and sign-off did not fit in the time left;
 the check stays failed and its cause open.
 
-``signoff run --release`` was started on the top at 9d4a0c9 on the same build, with the tile's to
-follow, and was still running when this was written.
+Then ``signoff run --release -j 11`` ran on the top at 9d4a0c9 on the same build, with its own
+output folder, in 79 minutes::
+
+    PASS  gatesim      24 of 24 items passed, 2896 s
+    PASS  mutants      2 of 2 items passed, 3815 s
+    PASS  drc          3 of 3 items passed, 4766 s
+            note: the deck ran on 314 of the die's 1566 windows; --seed draws others
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS nlm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's release run was to follow and was not started, for lack of time; the tile's layout and
+figures equal release 1.7's, whose release run passed.
 
 The top's ECO found 46 hold ends below its margin on the routed database (worst -77.4 ps at SS,
 -35.2 ps at FF in its own extraction). The first build's ECO, before the change to the repair after

@@ -81,7 +81,9 @@ met. The build ran for 133 minutes and exited 2: of the project's own checks, fi
 passed, the targets check fails on the four leakage targets only, which [signoff/pending](signoff/pending)
 lists by name, and the models check fails, since at SS the top's timing models read the stream and
 scan outputs' setup 5.2 to 5.9 ps below the netlist, over its 5 ps tolerance (the tile's models
-pass). The hand-off manifest therefore reads "NOT signed off", with both verdicts in it. `signoff run --release` on the top and then on the tile was still running when this was written.
+pass). The hand-off manifest therefore reads "NOT signed off", with both verdicts in it. `signoff run --release` then passed on the top (30 checks, its record check included) on the same
+build at `9d4a0c9`; it was not run on the tile, whose layout and figures equal release 1.7's, for
+lack of time.
 
 Closed in 1.8, each with a case in the top testbench that fails on release 1.7's RTL and passes now
 at W = 5, 7 and 9 (`make bench-widths`, which now runs the realign run beside the reset run):
