@@ -74,7 +74,7 @@ Inside the tile the distance unit draws 10.94 mW and the input stage 3.36 mW.
 
 ## Status
 
-Release 1.8 is signed off at 833 ps, with one own target open. `make signoff` in a clean clone of
+Release 1.8 is signed off at 833 ps, with one own target and the own models check open. `make signoff` in a clean clone of
 `d83eab4` gave SIGNOFF PASS for the tile and then for the top, in both modes at every corner, with
 the power goals (tile at most 17.62 mW, block at most 208.9 mW), the IR limits and the outline goals
 met. The build ran for 133 minutes and exited 2: of the project's own checks, five
